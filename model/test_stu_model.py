@@ -1,0 +1,435 @@
+from pathlib import Path
+
+import pytest
+
+import stu_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def read_arith_cases():
+    cases = []
+    for number, line in enumerate((CASES / "arith_cases.txt").read_text().splitlines(), 1):
+        text, _, comment = line.partition("#")
+        fields = text.split()
+        if not fields:
+            continue
+        assert len(fields) == 6, f"line {number}: expected six hex fields"
+        values = [int(field, 16) for field in fields]
+        cases.append(pytest.param(*values, id=f"line{number}: {comment.strip()}"))
+    return cases
+
+
+# ARITHMETIC CASES
+
+@pytest.mark.parametrize("accumulator, weight0, activation0, weight1, activation1, expected", read_arith_cases())
+def test_arith_case(accumulator, weight0, activation0, weight1, activation1, expected):
+    result = model.multiply_add(accumulator, weight0, activation0, weight1, activation1)
+    assert result == expected, f"got {result:08X}, expected {expected:08X}"
+
+
+def test_arith_file_is_not_empty():
+    assert len(read_arith_cases()) > 60
+
+
+def test_products_commute_in_the_sum():
+    for accumulator, weight0, activation0, weight1, activation1, _ in [case.values for case in read_arith_cases()]:
+        straight = model.multiply_add(accumulator, weight0, activation0, weight1, activation1)
+        swapped = model.multiply_add(accumulator, weight1, activation1, weight0, activation0)
+        assert straight == swapped
+
+
+# DECODE
+
+@pytest.mark.parametrize("bits, kind, sign", [
+    (0x0000, model.ZERO, 0),
+    (0x8000, model.ZERO, 1),
+    (0x0001, model.ZERO, 0),
+    (0x807F, model.ZERO, 1),
+    (0x0080, model.FINITE, 0),
+    (0x7F80, model.INFINITY, 0),
+    (0xFF80, model.INFINITY, 1),
+    (0x7F81, model.NAN, 0),
+    (0xFFC0, model.NAN, 0),
+])
+def test_decode_bf16(bits, kind, sign):
+    value = model.decode_bf16(bits)
+    assert (value.kind, value.sign) == (kind, sign)
+
+
+def test_zero_group_test_keeps_subnormals():
+    assert model.is_zero_bf16(0x0000)
+    assert model.is_zero_bf16(0x8000)
+    assert not model.is_zero_bf16(0x0001)
+    assert not model.is_zero_bf16(0x8040)
+
+
+# LANE STEP
+
+def test_slice_fields():
+    bits = model.make_slice(0x1234, 0xABCD, 2, 3)
+    assert bits == 0xEABCD1234
+    assert model.split_slice(bits) == (0x1234, 0xABCD, 2, 3)
+
+
+def test_lane_step_selects_by_position():
+    group = (0x3F80, 0x4000, 0x4040, 0x4080)  # 1, 2, 3, 4
+    assert model.lane_step(0, model.make_slice(0x3F80, 0x3F80, 1, 3), group) == 0x40C00000  # 2 + 4
+    assert model.lane_step(0, model.make_slice(0x3F80, 0x3F80, 2, 2), group) == 0x40C00000  # 3 + 3
+    assert model.lane_step(0x3F800000, model.make_slice(0x3F80, 0xBF80, 0, 0), group) == 0x3F800000
+
+
+def test_unselected_nan_is_ignored():
+    group = (0x3F80, 0x7FC0, 0x7F80, 0x3F80)
+    assert model.lane_step(0, model.make_slice(0x4000, 0x4000, 0, 3), group) == 0x40800000
+
+
+# PASS
+
+def dense_rows(slices_by_row):
+    rows = {}
+    for row_address, slices in slices_by_row.items():
+        row = 0
+        for lane, bits in enumerate(slices):
+            row |= bits << (model.SLICE_BITS * lane)
+        rows[row_address] = row
+    return rows
+
+
+def uniform_rows(count, weight0, weight1, position0=0, position1=0, base=0):
+    bits = model.make_slice(weight0, weight1, position0, position1)
+    return dense_rows({base + row: [bits] * model.LANE_COUNT for row in range(count)})
+
+
+def test_row_layout_reaches_each_output():
+    # Lane j, row k gets weight j + 1 on activation 1.0, so output 4j + k counts up.
+    slices_by_row = {}
+    for k in range(4):
+        slices_by_row[k] = [model.make_slice(bf16_of_int(4 * lane + k + 1), 0, 0, 0) for lane in range(model.LANE_COUNT)]
+    result = model.run_pass(dense_rows(slices_by_row), [(0x3F80, 0, 0, 0)], model.PassConfig(pass_groups=1))
+    expected = [fp32_of_int(output + 1) for output in range(model.OUTPUTS)]
+    assert result.outputs == expected
+    assert result.accumulators == [0] * model.OUTPUTS
+
+
+def bf16_of_int(number):
+    return fp32_of_int(number) >> 16
+
+
+def fp32_of_int(number):
+    exponent = number.bit_length() - 1
+    return (exponent + 127) << 23 | (number << (23 - exponent)) & 0x7FFFFF
+
+
+def test_fp32_of_int_helper():
+    assert fp32_of_int(1) == 0x3F800000
+    assert fp32_of_int(3) == 0x40400000
+    assert fp32_of_int(128) == 0x43000000
+
+
+def test_groups_accumulate_in_order():
+    rows = uniform_rows(12, 0x3F80, 0x0000)
+    groups = [(0x3F80, 0, 0, 0), (0x4000, 0, 0, 0), (0x4040, 0, 0, 0)]
+    result = model.run_pass(rows, groups, model.PassConfig(pass_groups=3))
+    assert result.outputs == [0x40C00000] * model.OUTPUTS  # 1 + 2 + 3
+    assert result.slots == 12
+    assert result.skipped == 0
+
+
+def test_zero_group_is_skipped_with_its_rows():
+    rows = uniform_rows(4, 0x3F80, 0x0000)
+    rows.update(uniform_rows(4, 0x7FC0, 0x7FC0, base=4))  # a NaN would show if group 1 ran
+    rows.update(uniform_rows(4, 0x4000, 0x0000, base=8))
+    groups = [(0x3F80, 0, 0, 0), (0x8000, 0x0000, 0x8000, 0x0000), (0x3F80, 0, 0, 0)]
+    result = model.run_pass(rows, groups, model.PassConfig(pass_groups=3))
+    assert result.outputs == [0x40400000] * model.OUTPUTS
+    assert result.skipped == 1
+    assert result.slots == 8
+
+
+def test_skipped_group_keeps_negative_zero():
+    # Group 0 flushes to -0, group 1 is zero and skipped, so -0 stays.
+    rows = uniform_rows(4, 0x8080, 0x1A00, 0, 1)
+    rows.update(uniform_rows(4, 0x0000, 0x0000, base=4))
+    groups = [(0x3F80, 0x1A00, 0, 0), (0, 0, 0, 0)]
+    result = model.run_pass(rows, groups, model.PassConfig(pass_groups=2))
+    assert result.outputs == [model.NEGATIVE_ZERO] * model.OUTPUTS
+
+
+def test_subnormal_group_runs():
+    # Same start, but group 1 is a subnormal, runs, and +0 - 0 gives +0.
+    rows = uniform_rows(4, 0x8080, 0x1A00, 0, 1)
+    rows.update(uniform_rows(4, 0x3F80, 0xBF80, base=4))
+    groups = [(0x3F80, 0x1A00, 0, 0), (0x0001, 0, 0, 0)]
+    result = model.run_pass(rows, groups, model.PassConfig(pass_groups=2))
+    assert result.outputs == [model.POSITIVE_ZERO] * model.OUTPUTS
+    assert result.skipped == 0
+
+
+def test_pass_with_no_nonzero_group_drains_zeros():
+    result = model.run_pass({}, [(0, 0, 0x8000, 0)] * 3, model.PassConfig(pass_groups=3))
+    assert result.outputs == [model.POSITIVE_ZERO] * model.OUTPUTS
+    assert result.skipped == 3
+    assert result.slots == 0
+
+
+def test_keep_carries_into_next_pass():
+    rows = uniform_rows(8, 0x3F80, 0x0000)
+    groups = [(0x3F80, 0, 0, 0), (0x4000, 0, 0, 0)]
+    first = model.run_pass(rows, groups, model.PassConfig(pass_groups=1, keep=True))
+    assert first.outputs is None
+    assert first.accumulators == [0x3F800000] * model.OUTPUTS
+    second = model.run_pass(rows, groups, model.PassConfig(act_base=1, pass_groups=1, wgt_base=4), first.accumulators)
+    assert second.outputs == [0x40400000] * model.OUTPUTS
+    assert second.accumulators == [0] * model.OUTPUTS
+
+
+def test_kept_pass_with_no_nonzero_group_drains_kept_sums():
+    kept = [0x3F800000] * model.OUTPUTS
+    result = model.run_pass({}, [(0, 0, 0, 0)], model.PassConfig(pass_groups=1), kept)
+    assert result.outputs == kept
+
+
+def test_act_base_and_wgt_base_select_rows():
+    rows = uniform_rows(4, 0x7FC0, 0x7FC0)
+    rows.update(uniform_rows(4, 0x4000, 0x0000, base=20))
+    groups = [None] * 10 + [(0x3F80, 0, 0, 0)]
+    result = model.run_pass(rows, groups, model.PassConfig(act_base=10, pass_groups=1, wgt_base=20))
+    assert result.outputs == [0x40000000] * model.OUTPUTS
+
+
+def test_pass_groups_limits():
+    with pytest.raises(ValueError):
+        model.run_pass({}, [], model.PassConfig(pass_groups=0))
+    with pytest.raises(ValueError):
+        model.run_pass({}, [], model.PassConfig(pass_groups=65))
+
+
+# MESSAGES
+
+def test_row_messages_round_trip():
+    row = int.from_bytes(bytes(range(144)), "little")
+    messages = model.row_messages(row)
+    assert len(messages) == 36
+    assert messages[0] == 0x03020100
+    assert model.row_from_messages(messages) == row
+
+
+def test_group_messages_order():
+    assert model.group_messages((0x1111, 0x2222, 0x3333, 0x4444)) == [0x22221111, 0x44443333]
+    assert model.group_from_messages(0x22221111, 0x44443333) == (0x1111, 0x2222, 0x3333, 0x4444)
+
+
+# UNIT AT MESSAGE LEVEL
+
+ONE = 0x3F80
+TWO = 0x4000
+
+
+def load_events(rows, wgt_base=0):
+    events = [model.Config(load=True, wgt_base=wgt_base, load_rows=len(rows))]
+    for row in rows:
+        events.extend(model.row_messages(row))
+    return events
+
+
+def vector_events(groups):
+    events = []
+    for group in groups:
+        events.extend(model.group_messages(group))
+    return events
+
+
+def uniform_row(weight0, weight1=0, position0=0, position1=0):
+    bits = model.make_slice(weight0, weight1, position0, position1)
+    return sum(bits << (model.SLICE_BITS * lane) for lane in range(model.LANE_COUNT))
+
+
+def compute(groups, pass_groups=None, act_base=0, wgt_base=0, keep=False):
+    return model.Config(vec_groups=groups, pass_groups=pass_groups or groups, act_base=act_base, wgt_base=wgt_base, keep=keep)
+
+
+def test_unit_load_then_pass():
+    unit = model.Unit()
+    rows = [uniform_row(ONE)] * 4 + [uniform_row(TWO)] * 4
+    egress = unit.feed(load_events(rows) + [compute(2)] + vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0)]))
+    assert egress == [0x40A00000] * model.OUTPUTS  # 1 + 2*2
+    assert unit.pass_count == 1
+    assert unit.pass_rows == 8
+    assert unit.weights_ready
+
+
+def test_unit_refuses_before_any_commit():
+    unit = model.Unit()
+    assert not unit.ready()
+    assert not unit.receive(0x3F803F80)
+    unit.feed([0x3F803F80])
+    assert unit.held == [0x3F803F80]
+
+
+def test_unit_load_refuses_extra_messages():
+    unit = model.Unit()
+    unit.feed(load_events([uniform_row(ONE)]))
+    assert unit.weights_ready
+    assert not unit.ready()
+    assert unit.status() & 0x19 == 0x19  # configured, load mode, weights ready
+
+
+def test_unit_skip_count_and_zero_group_rows():
+    unit = model.Unit()
+    rows = [uniform_row(ONE)] * 4 + [uniform_row(0x7FC0, 0x7FC0)] * 4 + [uniform_row(TWO)] * 4
+    events = load_events(rows) + [compute(3)]
+    events += vector_events([(ONE, 0, 0, 0), (0x8000, 0x8000, 0, 0), (ONE, 0, 0, 0)])
+    assert unit.feed(events) == [0x40400000] * model.OUTPUTS
+    assert unit.skip_count == 1
+    assert unit.pass_rows == 8
+
+
+def test_unit_all_zero_vector_still_drains():
+    unit = model.Unit()
+    events = load_events([uniform_row(ONE)] * 4) + [compute(1)] + vector_events([(0, 0x8000, 0, 0)])
+    assert unit.feed(events) == [model.POSITIVE_ZERO] * model.OUTPUTS
+    assert unit.pass_rows == 0
+
+
+def test_unit_compute_without_weights_takes_two_vectors():
+    unit = model.Unit()
+    events = [compute(1)] + vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0), (ONE, ONE, 0, 0)])
+    assert unit.feed(events) == []
+    assert unit.held == model.group_messages((ONE, ONE, 0, 0))
+    assert unit.status() >> 6 & 3 == 3
+
+
+def test_unit_load_behind_waiting_vectors():
+    unit = model.Unit()
+    assert unit.feed([compute(1)] + vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0)])) == []
+
+    # The load is applied at once, then compute runs both vectors in the order they filled.
+    egress = unit.feed(load_events([uniform_row(ONE)] * 4) + [compute(1)])
+    assert egress == [0x3F800000] * model.OUTPUTS + [0x40000000] * model.OUTPUTS
+    assert unit.status() >> 6 & 3 == 0
+
+
+def test_unit_two_slice_layer_with_keep():
+    unit = model.Unit()
+    slice0 = [uniform_row(ONE)] * 4
+    slice1 = [uniform_row(TWO)] * 4
+    events = load_events(slice0) + [compute(2, pass_groups=1, keep=True)]
+    events += vector_events([(ONE, 0, 0, 0), (0x4040, 0, 0, 0)])
+    assert unit.feed(events) == []
+    assert unit.kept
+    assert not unit.weights_ready
+
+    egress = unit.feed(load_events(slice1) + [compute(2, pass_groups=1, act_base=1)])
+    assert egress == [0x40E00000] * model.OUTPUTS  # 1*1 + 2*3
+    assert not unit.kept
+    assert not unit.weights_ready  # a continuing pass clears the mark
+
+
+def test_unit_next_vector_waits_behind_kept_slice():
+    unit = model.Unit()
+    events = load_events([uniform_row(ONE)] * 4) + [compute(2, pass_groups=1, keep=True)]
+    events += vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0)])
+    events += vector_events([(0x4040, 0, 0, 0), (ONE, 0, 0, 0)])
+    assert unit.feed(events) == []
+    assert unit.status() >> 6 & 3 == 3
+
+    events = load_events([uniform_row(ONE)] * 4) + [compute(2, pass_groups=1, act_base=1)]
+    assert unit.feed(events) == [0x40400000] * model.OUTPUTS  # kept 1 + 2
+    assert unit.status() >> 6 & 3 == 2  # second vector waits for a load
+
+    events = load_events([uniform_row(ONE)] * 4) + [compute(2, pass_groups=1)]
+    assert unit.feed(events) == [0x40400000] * model.OUTPUTS  # fresh 3
+
+
+def test_unit_weights_stay_ready_across_plain_passes():
+    unit = model.Unit()
+    events = load_events([uniform_row(ONE)] * 4) + [compute(1)]
+    events += vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0), (0x4040, 0, 0, 0)])
+    assert unit.feed(events) == [0x3F800000] * 128 + [0x40000000] * 128 + [0x40400000] * 128
+    assert unit.weights_ready
+
+
+def test_unit_commit_waits_for_partial_vector():
+    unit = model.Unit()
+    unit.feed(load_events([uniform_row(ONE)] * 8) + [compute(2)])
+    unit.feed(vector_events([(ONE, 0, 0, 0)]))
+    unit.commit(compute(1))
+    assert unit.status() & 2
+    with pytest.raises(model.ConfigError):
+        unit.commit(compute(1))
+    egress = unit.feed(vector_events([(TWO, 0, 0, 0)]))
+    assert egress == [0x40400000] * model.OUTPUTS  # ran as a two-group vector
+    assert unit.applied == compute(1)
+
+
+def test_unit_discard_drops_partial_vector():
+    unit = model.Unit()
+    unit.feed(load_events([uniform_row(ONE)] * 8) + [compute(2)])
+    unit.feed(vector_events([(TWO, 0, 0, 0)]) + [0x3F80])
+    unit.discard()
+    egress = unit.feed(vector_events([(ONE, 0, 0, 0), (ONE, 0, 0, 0)]))
+    assert egress == [0x40000000] * model.OUTPUTS
+
+
+def test_unit_discard_ends_load():
+    unit = model.Unit()
+    row = uniform_row(ONE)
+    unit.feed([model.Config(load=True, load_rows=4)] + model.row_messages(row)[:10])
+    unit.discard()
+    assert not unit.ready()
+    assert not unit.weights_ready
+    with pytest.raises(model.UnknownWeights):
+        unit.weights[0]
+
+
+def test_unit_cut_off_load_keeps_whole_words():
+    unit = model.Unit()
+    unit.feed([model.Config(load=True, load_rows=1)] + [0x11111111] * 36)
+    unit.feed([model.Config(load=True, load_rows=1)] + [0x22222222] * 6 + [model.Discard()])
+    row = unit.weights[0]
+    assert row & 0xFFFFFFFF == 0x22222222  # first macro word rewritten
+    assert row >> 128 & 0xFFFFFFFF == 0x11111111  # half word dropped
+
+
+def test_unit_config_ranges():
+    unit = model.Unit()
+    for config in [
+        model.Config(load=True, wgt_base=200, load_rows=57),
+        model.Config(load=True, load_rows=0),
+        model.Config(vec_groups=257),
+        model.Config(vec_groups=64, pass_groups=65),
+        model.Config(vec_groups=64, pass_groups=32, act_base=33),
+        model.Config(vec_groups=64, pass_groups=32, wgt_base=129),
+    ]:
+        with pytest.raises(model.ConfigError):
+            unit.commit(config)
+    unit.commit(model.Config(vec_groups=64, pass_groups=32, act_base=32, wgt_base=128))
+    assert unit.status() & 1
+
+
+def test_unit_reset_needs_new_commit():
+    unit = model.Unit()
+    unit.feed(load_events([uniform_row(ONE)] * 4) + [compute(1)])
+    unit.feed([model.Reset()] + vector_events([(ONE, 0, 0, 0)]))
+    assert unit.status() == 0
+    assert len(unit.held) == 2
+    egress = unit.feed([compute(1)])
+    assert egress == []  # weights not ready after reset
+    egress = unit.feed(load_events([uniform_row(TWO)] * 4) + [compute(1)])
+    assert egress == [0x40000000] * model.OUTPUTS
+
+
+def test_unit_pass_reads_unloaded_row():
+    unit = model.Unit()
+    with pytest.raises(model.UnknownWeights):
+        unit.feed(load_events([uniform_row(ONE)] * 4) + [compute(2)] + vector_events([(ONE, 0, 0, 0)] * 2))
+
+
+def test_unit_held_activation_is_taken_by_a_load():
+    # The router offers whatever it holds, so a message still waiting when load mode is applied becomes weights.
+    unit = model.Unit()
+    unit.feed([compute(1)] + vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0), (ONE, ONE, 0, 0)]))
+    unit.feed([model.Config(load=True, load_rows=1)])
+    assert unit.held == []
+    assert unit.load_messages == 2
