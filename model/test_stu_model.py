@@ -433,3 +433,51 @@ def test_unit_held_activation_is_taken_by_a_load():
     unit.feed([model.Config(load=True, load_rows=1)])
     assert unit.held == []
     assert unit.load_messages == 2
+
+
+# GENERATED CORNER PASSES
+
+def read_hex_words(path):
+    words = []
+    for line in path.read_text().splitlines():
+        text = line.split("//", 1)[0].strip()
+        if text:
+            words.append(int(text, 16))
+    return words
+
+
+def test_corner_file_is_current():
+    import gen_cases
+
+    text, mismatches = gen_cases.render()
+    assert mismatches == []
+    assert (CASES / "fp_corners.hex").read_text() == text
+
+
+def test_corner_file_replays_through_pass_model():
+    words = iter(read_hex_words(CASES / "fp_corners.hex"))
+    passes = next(words)
+    assert 1 <= passes <= 8
+    for _ in range(passes):
+        group_count = next(words)
+        assert 1 <= group_count <= 4
+        rows = {}
+        for row in range(model.ACCUMULATORS * group_count):
+            rows[row] = model.row_from_messages([next(words) for _ in range(model.ROW_MESSAGES)])
+        groups = [model.group_from_messages(next(words), next(words)) for _ in range(group_count)]
+        expected = [next(words) for _ in range(model.OUTPUTS)]
+        result = model.run_pass(rows, groups, model.PassConfig(pass_groups=group_count))
+        assert result.outputs == expected
+    assert next(words, None) is None
+
+
+def test_generator_reports_a_wrong_hand_value(monkeypatch):
+    import gen_cases
+
+    name, steps, expected = gen_cases.SINGLE_GROUP["cases"][1]
+    cases = list(gen_cases.SINGLE_GROUP["cases"])
+    cases[1] = (name, steps, expected ^ 1)
+    monkeypatch.setitem(gen_cases.SINGLE_GROUP, "cases", cases)
+    _, mismatches = gen_cases.render()
+    assert len(mismatches) == 1
+    assert "tie rounds down" in mismatches[0]
