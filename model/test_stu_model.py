@@ -1,3 +1,5 @@
+import random
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -37,6 +39,79 @@ def test_products_commute_in_the_sum():
         straight = model.multiply_add(accumulator, weight0, activation0, weight1, activation1)
         swapped = model.multiply_add(accumulator, weight1, activation1, weight0, activation0)
         assert straight == swapped
+
+
+# RANDOM FINITE SUMS AGAINST EXACT FRACTIONS
+
+def fraction_of(bits, exponent_bits, fraction_bits):
+    sign = -1 if bits >> (exponent_bits + fraction_bits) & 1 else 1
+    biased = bits >> fraction_bits & ((1 << exponent_bits) - 1)
+    if biased == 0:
+        return Fraction(0), sign
+    significand = (1 << fraction_bits) | bits & ((1 << fraction_bits) - 1)
+    bias = (1 << (exponent_bits - 1)) - 1
+    return sign * Fraction(significand) * Fraction(2) ** (biased - bias - fraction_bits), sign
+
+
+def reference_sum(accumulator, weight0, activation0, weight1, activation1):
+    acc, acc_sign = fraction_of(accumulator, 8, 23)
+    values = [fraction_of(bits, 8, 7) for bits in (weight0, activation0, weight1, activation1)]
+    first = values[0][0] * values[1][0]
+    second = values[2][0] * values[3][0]
+    total = acc + first + second
+    if total == 0:
+        all_negative = acc_sign < 0 and values[0][1] * values[1][1] < 0 and values[2][1] * values[3][1] < 0
+        return 0x80000000 if all_negative else 0
+    sign = 1 if total < 0 else 0
+    magnitude = abs(total)
+    exponent = 0
+    while magnitude >= 2 ** (exponent + 1):
+        exponent += 1
+    while magnitude < 2 ** exponent:
+        exponent -= 1
+    scaled = round(magnitude / Fraction(2) ** (exponent - 23))  # round() on a Fraction ties to even
+    if scaled == 1 << 24:
+        scaled >>= 1
+        exponent += 1
+    if exponent > 127:
+        return sign << 31 | 0x7F800000
+    if exponent < -126:
+        return sign << 31
+    return sign << 31 | (exponent + 127) << 23 | scaled & 0x7FFFFF
+
+
+def random_bf16(generator):
+    sign = generator.getrandbits(1) << 15
+    exponent = generator.choice([0, 1, 2, 60, 64, 100, 120, 127, 128, 130, 190, 250, 253, 254])
+    exponent = min(254, max(0, exponent + generator.randint(-3, 3)))
+    return sign | exponent << 7 | generator.getrandbits(7)
+
+
+def random_fp32(generator):
+    if generator.random() < 0.1:
+        return generator.choice([0, 0x80000000])
+    sign = generator.getrandbits(1) << 31
+    exponent = generator.choice([1, 2, 100, 127, 128, 150, 200, 253, 254])
+    return sign | exponent << 23 | generator.getrandbits(23)
+
+
+def test_random_finite_sums_match_fractions():
+    generator = random.Random(20260)
+    for _ in range(4000):
+        operands = (random_fp32(generator), *(random_bf16(generator) for _ in range(4)))
+        assert model.multiply_add(*operands) == reference_sum(*operands), " ".join(f"{value:X}" for value in operands)
+
+
+def test_random_near_cancellation_matches_fractions():
+    # Products that nearly cancel the accumulator reach the deep normalization shifts.
+    generator = random.Random(7)
+    for _ in range(4000):
+        weight = 0x3F00 | generator.getrandbits(8)
+        activation = 0x3F00 | generator.getrandbits(8)
+        product = model.multiply(model.decode_bf16(weight), model.decode_bf16(activation))
+        accumulator = model.round_fp32(0, product.significand, product.exponent) ^ generator.getrandbits(3)
+        operands = (accumulator, weight | 0x8000, activation, random_bf16(generator), 0x3F80)
+        assert model.multiply_add(*operands) == reference_sum(*operands), " ".join(f"{value:X}" for value in operands)
 
 
 # DECODE
