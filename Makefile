@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM := $(BUILD)/platform
+
+include tools/tools.mk
+
+.PHONY: platform synth-tile floorplan-tile place-tile synth-top floorplan-top place-top clean FORCE
+.PHONY: check-floorplan-tile
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# PLATFORM
+# Liberty is unpacked once per corner and threshold; LEF is read where it lies.
+THRESHOLDS := LVT RVT SLVT
+LIB_SETS := AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123
+liberty = $(foreach vt,$(2),$(foreach set,$(LIB_SETS),\
+	$(PLATFORM)/lib/asap7sc7p5t_$(word 1,$(subst _, ,$(set)))_$(vt)_$(1)_nldm_$(word 2,$(subst _, ,$(set))).lib))
+LIB_SLOW := $(call liberty,SS,$(THRESHOLDS))
+LIB_TYPICAL := $(call liberty,TT,$(THRESHOLDS))
+LIB_FAST := $(call liberty,FF,$(THRESHOLDS))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(PLATFORM)/lib/%.lib:
+	@mkdir -p $(@D)
+	@if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz; \
+	else cat $(PLATFORM_DIR)/lib/NLDM/$*.lib; fi > $@
+
+platform: $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST)
+
+# CELL CHOICE
+# Small x1p and xp cells are left out for routability, scan flops until the
+# swap, clock gates except where the RTL places them, and the Q flop, latches
+# and reset flops, which have no scan twin. LVT is the main threshold and
+# SLVT the fast one; RVT is read for the constraints' port driver and is kept
+# for power recovery at the end of the flow.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+
+# LEVELS
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+RTL_stu_tile ?= $(call design_files,stu_tile)
+RTL_stu_top ?= $(call design_files,stu_top)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the md5 of its inputs changes, so a stage is
+# redone for a changed input and never for a newer date alone.
+stamp = { md5sum $(1); echo '$(2)'; } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(BUILD)/%/synth.md5: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(RTL_$*) tools/synth.tcl constraints/$*.sdc constraints/$*.func.sdc,$(DONT_USE))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.md5 | platform
+	$(if $(RTL_$*),,$(error no RTL files for $*))
+	SYNTH_TOP=$* SYNTH_RTL="$(RTL_$*)" SYNTH_NETLIST=$@ \
+	SYNTH_SDC=constraints/$*.func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBERTY="$(LIB_SLOW)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(call synthesize,$*)
+
+# PLACE AND ROUTE
+# Each stage reads the database of the one before and writes its own.
+export PLATFORM_DIR TECH_LEF CELL_LEFS
+FLOW_COMMON := flow/common.tcl
+pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
+	LIBERTY="$(LIB_SLOW)" DONT_USE="$(FLOW_DONT_USE)"
+
+define stage_rule
+$$(BUILD)/%/$(1).md5: $$(BUILD)/%/$(2) FORCE
+	@$$(call stamp,$$(BUILD)/$$*/$(2) flow/$(1).tcl $(FLOW_COMMON) flow/$$*.cfg.tcl constraints/$$*.sdc,$$(FLOW_DONT_USE))
+
+$$(BUILD)/%/$(1).odb: $$(BUILD)/%/$(1).md5 | platform
+	$$(call pnr_env,$$*) $$(call pnr_stage,$$*,$(1))
+endef
+$(eval $(call stage_rule,floorplan,synth.v))
+$(eval $(call stage_rule,power_grid,floorplan.odb))
+$(eval $(call stage_rule,scan_swap,power_grid.odb))
+$(eval $(call stage_rule,global_place,scan_swap.odb))
+$(eval $(call stage_rule,scan_stitch,global_place.odb))
+$(eval $(call stage_rule,detail_place,scan_stitch.odb))
+
+# CHECKS
+check-floorplan-tile: $(BUILD)/stu_tile/detail_place.odb
+	LEVEL=stu_tile CHECK_DESIGN=$< $(call pnr_check,check_floorplan)
+
+# TARGETS
+synth-tile: $(BUILD)/stu_tile/synth.v
+floorplan-tile: $(BUILD)/stu_tile/scan_swap.odb
+place-tile: $(BUILD)/stu_tile/detail_place.odb
+synth-top: $(BUILD)/stu_top/synth.v
+floorplan-top: $(BUILD)/stu_top/scan_swap.odb
+place-top: $(BUILD)/stu_top/detail_place.odb
+
+clean:
+	rm -rf $(BUILD)/stu_tile $(BUILD)/stu_top $(PLATFORM)
+
+FORCE:

@@ -1,0 +1,7 @@
+set clk_period 1000.0
+set scan_input_delay 250.0
+set scan_output_delay 300.0
+source constraints/stu_tile.sdc
+
+# Scan is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,55 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/$level.cfg.tcl
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lib $::env(LIBERTY) { read_liberty $lib }
+
+proc open_stage {stage} {
+    global build
+    read_db $build/$stage.odb
+    read_constraints
+}
+
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE)
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+}
+
+# Cells and taps over the core, fill aside.
+proc utilization {} {
+    set block [ord::get_db_block]
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set core [$block getCoreArea]
+    expr {double($area) / ([$core dx] * [$core dy])}
+}
+
+# The scan flop that replaces a plain one of the same drive and threshold, or "".
+proc scan_twin {master} {
+    global scan_map
+    set name [$master getName]
+    if {![regsub [lindex $scan_map 0] $name [lindex $scan_map 1] twin]} { return "" }
+    set found [[ord::get_db] findMaster $twin]
+    if {$found eq "NULL"} { error "no scan flop $twin for $name" }
+    return $found
+}
+
+proc area_um2 {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+proc port_names {ports} { lmap port $ports { get_full_name $port } }

@@ -1,0 +1,51 @@
+# FLOORPLAN
+set utilization 0.58            ;# cells, scan flops and taps over the core, placed
+set placement_growth 0.03       ;# port buffers and repair, over the scan-swapped netlist
+set aspect_ratio 1.15           ;# core height over width
+set core_margin 1.08            ;# die edge to core, four rows and twenty sites
+
+# PINS
+# Every signal pin is on the south edge, which faces the middle band at the
+# top. The weight row is split so that each lane's slice stands below it, and
+# the shared inputs, clock and drain sit between the halves.
+set pin_edge bottom
+array set pin_layers {horizontal M4 vertical M5}
+proc pin_groups {} {
+    set row [lsort -dictionary [port_names [get_ports wgt_row*]]]
+    set half [expr {[llength $row] / 2}]
+    list [lrange $row 0 [expr {$half - 1}]] \
+        [port_names [get_ports {act_group* ctl_*}]] \
+        [port_names [get_ports {clk rst drain_* scan_*}]] \
+        [lrange $row $half end]
+}
+
+# ROUTING LAYERS
+set signal_layers M2-M5
+set clock_layers M2-M5
+
+# TAPS
+set tap_distance 25.0
+
+# POWER GRID
+set rail_layers {M1 M2}
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+
+# SCAN
+# Chains by clock, each from scan_in[i] to scan_out[i].
+proc scan_chains {} {
+    list clk [lsort -dictionary [port_names [get_ports scan_in*]]]
+}
+set chain_max_flops 700
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set sync_first_stage {}          ;# no synchronizer in the tile
+set clock_gate_cells ICG*
+set scan_map {{^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} {SDFHx\1_\2}}
+
+# PLACEMENT
+set place_density 0.66
+set max_fanout 24
+set threshold_suffix {_ASAP7_75t_([A-Z]+)$}
