@@ -16,6 +16,6 @@ pnr_stage = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit \
 	-log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
 	|| { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
 
-# $(call pnr_check,SCRIPT): a check in flow/SCRIPT.tcl, which prints its own verdict.
-pnr_check = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit flow/$(1).tcl 2>&1 \
-	| grep -v '^read \|^\[INFO ODB-\|^generated-by:'; exit $${PIPESTATUS[0]}
+# $(call pnr_check,SCRIPT,SETTINGS): a check in flow/SCRIPT.tcl, which prints its own verdict.
+pnr_check = { $(2) $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit flow/$(1).tcl 2>&1 \
+	| grep -v '^read \|^\[INFO ODB-\|^generated-by:'; test $${PIPESTATUS[0]} -eq 0; }
