@@ -6,7 +6,7 @@ PLATFORM := $(BUILD)/platform
 include tools/tools.mk
 
 .PHONY: platform synth-tile floorplan-tile place-tile synth-top floorplan-top place-top clean FORCE
-.PHONY: check-floorplan-tile
+.PHONY: check-floorplan-tile test-floorplan-check
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -56,7 +56,8 @@ $(BUILD)/%/synth.md5: FORCE
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5 | platform
 	$(if $(RTL_$*),,$(error no RTL files for $*))
-	SYNTH_TOP=$* SYNTH_RTL="$(RTL_$*)" SYNTH_NETLIST=$@ \
+	@echo "synthesis: $*"
+	@SYNTH_TOP=$* SYNTH_RTL="$(RTL_$*)" SYNTH_NETLIST=$@ \
 	SYNTH_SDC=constraints/$*.func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBERTY="$(LIB_SLOW)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
@@ -75,7 +76,8 @@ $$(BUILD)/%/$(1).md5: $$(BUILD)/%/$(2) FORCE
 	@$$(call stamp,$$(BUILD)/$$*/$(2) flow/$(1).tcl $(FLOW_COMMON) flow/$$*.cfg.tcl constraints/$$*.sdc,$$(FLOW_DONT_USE))
 
 $$(BUILD)/%/$(1).odb: $$(BUILD)/%/$(1).md5 | platform
-	$$(call pnr_env,$$*) $$(call pnr_stage,$$*,$(1))
+	@echo "$(1): $$*"
+	@$$(call pnr_env,$$*) $$(call pnr_stage,$$*,$(1))
 endef
 $(eval $(call stage_rule,floorplan,synth.v))
 $(eval $(call stage_rule,power_grid,floorplan.odb))
@@ -86,7 +88,20 @@ $(eval $(call stage_rule,detail_place,scan_stitch.odb))
 
 # CHECKS
 check-floorplan-tile: $(BUILD)/stu_tile/detail_place.odb
-	LEVEL=stu_tile CHECK_DESIGN=$< $(call pnr_check,check_floorplan)
+	@$(call pnr_check,check_floorplan,LEVEL=stu_tile CHECK_DESIGN=$<)
+
+# The check must reject a small tile with its pins on the west edge, a plain
+# flop, an open chain and a utilization far from the target.
+test-floorplan-check:
+	@mkdir -p $(BUILD)
+	@if $(call pnr_check,check_floorplan,LEVEL=stu_tile CHECK_DESIGN=tests/cases/floorplan_bad.def) \
+		> $(BUILD)/floorplan_bad.txt; then \
+		cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad case"; exit 1; fi
+	@for expected in "FAIL utilization" "FAIL pins" "r3 (DFFHQNx1_ASAP7_75t_L) is no scan flop" \
+		"FAIL chain scan_in\[1\]: 0 flops"; do \
+		grep -q "$$expected" $(BUILD)/floorplan_bad.txt || { cat $(BUILD)/floorplan_bad.txt; \
+		echo "floorplan check missed: $$expected"; exit 1; }; done
+	@echo "floorplan check rejects tests/cases/floorplan_bad.def"
 
 # TARGETS
 synth-tile: $(BUILD)/stu_tile/synth.v
