@@ -1,6 +1,6 @@
 set clk_period 1000.0
-set scan_input_delay 250.0
-set scan_output_delay 300.0
+set scan_input_delay 400.0
+set scan_output_delay 450.0
 source constraints/stu_tile.sdc
 
 # Scan is off in functional mode.

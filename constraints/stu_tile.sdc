@@ -1,8 +1,8 @@
 # Shared by both modes, and read as it stands by the layout flow, where scan_en
 # is left free so that the shift paths are timed and get hold repair.
 if {![info exists clk_period]} { set clk_period 1000.0 }
-if {![info exists scan_input_delay]} { set scan_input_delay 250.0 }
-if {![info exists scan_output_delay]} { set scan_output_delay 300.0 }
+if {![info exists scan_input_delay]} { set scan_input_delay 400.0 }
+if {![info exists scan_output_delay]} { set scan_output_delay 450.0 }
 
 # CLOCK
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -29,11 +29,11 @@ set_input_delay {*}$outside -min 150.0 [get_ports wgt_row*]
 
 # activation group, slot controls, drain controls and reset, from top registers
 set top_registered [get_ports {act_group* ctl_* drain_read drain_index* rst}]
-set_input_delay {*}$outside -max 250.0 $top_registered
+set_input_delay {*}$outside -max 400.0 $top_registered
 set_input_delay {*}$outside -min 0.0 $top_registered
 
 # drain data, to the top's read mux and register
-set_output_delay {*}$outside -max 300.0 [get_ports drain_data*]
+set_output_delay {*}$outside -max 450.0 [get_ports drain_data*]
 set_output_delay {*}$outside -min 0.0 [get_ports drain_data*]
 
 # scan

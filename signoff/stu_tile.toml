@@ -31,27 +31,27 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "act_group*"
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drain_read"
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drain_index*"
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst"
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -60,18 +60,18 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drain_data*"
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.45]
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -83,7 +83,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.45]
 load_ff = 5.0
 
 [[timing.port]]
