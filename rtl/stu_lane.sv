@@ -9,7 +9,8 @@ module stu_lane (
   input  logic [35:0]      slot_row,
   input  logic [63:0]      act_group,
   input  logic [3:0]       drain_clear,
-  output logic [3:0][31:0] acc_value
+  output logic [3:0][31:0] acc_data,
+  output logic [3:0]       acc_holds
 );
 
   // VALID PIPELINE
@@ -193,8 +194,8 @@ module stu_lane (
   always_comb begin
     acc_word = 32'h0000_0000;
     for (int k = 0; k < 4; k++) begin
-      acc_read_enable[k] = l2_index == k[1:0] && !l2_first;
-      acc_word = acc_word | (acc_value[k] & {32{acc_read_enable[k]}});
+      acc_read_enable[k] = l2_index == k[1:0] && !l2_first && acc_holds[k];
+      acc_word = acc_word | (acc_data[k] & {32{acc_read_enable[k]}});
     end
   end
 
@@ -524,13 +525,13 @@ module stu_lane (
   end
 
   // ACCUMULATORS
-  // Only the holds flag is reset or cleared, and a clear reads as +0 from then on.
-  logic [3:0]        acc_write;
-  logic [3:0]        acc_holds;
-  logic [3:0][31:0]  acc_data;
+  // Only the holds flag is reset or cleared, and every read of an accumulator without it gives +0.
+  logic [3:0] acc_write;
 
   for (genvar k = 0; k < 4; k++) begin : accumulator
-    logic acc_clock;
+    logic        acc_clock;
+    logic [31:0] value;
+    logic        holds;
 
     assign acc_write[k] = a3_valid && a3_index == k;
 
@@ -543,11 +544,12 @@ module stu_lane (
 
     // a write in the cycle of a drain clear wins
     always_ff @(posedge acc_clock) begin
-      acc_data[k] <= result;
-      acc_holds[k] <= acc_write[k] & ~rst;
+      value <= result;
+      holds <= acc_write[k] & ~rst;
     end
 
-    assign acc_value[k] = acc_data[k] & {32{acc_holds[k]}};
+    assign acc_data[k] = value;
+    assign acc_holds[k] = holds;
   end
 
   // LOOP LENGTH CHECKS

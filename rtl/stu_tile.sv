@@ -78,7 +78,8 @@ module stu_tile #(
 
   // LANES
   logic [LANES-1:0][3:0]        drain_clear;
-  logic [LANES-1:0][3:0][31:0]  acc_value;
+  logic [LANES-1:0][3:0][31:0]  acc_data;
+  logic [LANES-1:0][3:0]        acc_holds;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     stu_lane u_lane (
@@ -91,7 +92,8 @@ module stu_tile #(
       .slot_row    (slot_row[36*l +: 36]),
       .act_group   (act_hold),
       .drain_clear (drain_clear[l]),
-      .acc_value   (acc_value[l])
+      .acc_data    (acc_data[l]),
+      .acc_holds   (acc_holds[l])
     );
   end
 
@@ -117,6 +119,7 @@ module stu_tile #(
 
   // DRAIN READ AND CLEAR
   // The read returns the value before any A4 write of the same cycle, and that write then wins over the clear.
+  // An accumulator without its holds flag reads as +0.
   logic [LANES-1:0][3:0] drain_hit;
   logic [31:0]           drain_word;
   logic                  drain_data_clock;
@@ -127,7 +130,7 @@ module stu_tile #(
       for (int k = 0; k < 4; k++) begin
         drain_hit[l][k] = drain_select == INDEX_BITS'(4 * l + k);
         drain_clear[l][k] = drain_pending & drain_hit[l][k];
-        drain_word = drain_word | (acc_value[l][k] & {32{drain_hit[l][k]}});
+        drain_word = drain_word | (acc_data[l][k] & {32{drain_hit[l][k] & acc_holds[l][k]}});
       end
     end
   end
