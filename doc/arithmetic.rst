@@ -44,7 +44,7 @@ Products
 
 A product of two normal inputs is exact. The 8-bit significands give a
 significand of 15 or 16 bits, and the product's magnitude lies between
-:math:`2^{-252}` and :math:`2^{256}`, so a product is never rounded, flushed or
+:math:`2^{-252}` and :math:`2^{256}`. A product is never rounded, flushed or
 overflowed on its own. The sign of every product, zeros included, is the
 exclusive OR of the input signs. A zero times a finite value is a zero with
 that sign. A zero (flushed subnormals included) times an infinity is a NaN,
@@ -75,7 +75,7 @@ that rounds up to :math:`2^{-126}` and stays normal, while
 :math:`S = 2^{-126} - 2^{-150}` is exact at 24 bits, lies below
 :math:`2^{-126}` and is flushed to +0. The largest finite value
 :math:`(2 - 2^{-23}) \cdot 2^{127}` plus :math:`2^{103}` is a tie whose even
-neighbour is :math:`2^{128}`, so it becomes +inf.
+neighbour is :math:`2^{128}`, and it becomes +inf.
 
 Accumulator state
 -----------------
@@ -162,8 +162,8 @@ One operand cut
    If :math:`t(Y) \ge T - 2`, the lowest bit of ``Y`` is at ``T - 25`` or
    above, so the cut operand is ``Z``, and ``X + Y`` is a multiple of
    :math:`2^{T-25}`. It is not zero, since the pair rule would have applied,
-   so :math:`|X + Y| \ge 2^{T-25}`. ``Z`` has a bit below ``T - 50`` and at
-   most 24 bits, so :math:`|Z| < 2^{T-27}`. Then
+   and therefore :math:`|X + Y| \ge 2^{T-25}`. ``Z`` has a bit below ``T - 50`` and at
+   most 24 bits, which gives :math:`|Z| < 2^{T-27}`. Then
    :math:`|S| > 2^{T-25} - 2^{T-27} = 3 \cdot 2^{T-27}`, which is more than
    :math:`2^{T-26} + 2u`. This is the case of massive cancellation between two
    operands while the third is far smaller.
