@@ -15,6 +15,32 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# FLOW CHECKS
+# An unconstrained endpoint, an open supply pin or a macro that is not fixed
+# inside the core stops the flow here.
+global_connect
+check_setup -unconstrained_endpoints -no_clock -verbose > $build/detail_place_setup.txt
+set setup [open $build/detail_place_setup.txt]
+set gaps [read $setup]
+close $setup
+if {[string match "*Warning*" $gaps]} { error "constraint gaps, see $build/detail_place_setup.txt" }
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+    if {[[$inst getMaster] isBlock]} {
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            error "macro [$inst getName] is not fixed"
+        }
+        if {![$core contains [$inst getBBox]]} { error "macro [$inst getName] lies outside the core" }
+    }
+}
+foreach net {VDD VSS} { check_power_grid -net $net }
+
 # REPORTS
 estimate_parasitics -placement
 set report [open $build/detail_place_report.txt w]

@@ -107,5 +107,6 @@ foreach {clock inputs} [scan_chains] {
     }
 }
 close $record
+global_connect
 
 save_stage scan_stitch
