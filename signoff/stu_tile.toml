@@ -91,3 +91,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.3]
 load_ff = 5.0
+
+# The top's bench tests the tile where it stands, with the SRAM models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
