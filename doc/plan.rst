@@ -1,0 +1,254 @@
+Mareeba-STU plan
+================
+
+Mareeba-STU is the structured-sparse tensor unit of a compute core. It keeps
+a 2:4-sparse BF16 weight matrix on chip, multiplies activation vectors that
+arrive from the core's router by it, accumulates in FP32 and sends the sums
+back to the router. It is closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as
+two levels: a hardened tile ``stu_tile``, placed eight times, and the top
+``stu_top``, which holds the tiles, eleven SRAM macros and the control.
+
+This plan is the specification. What is seen at the ports is in
+:doc:`interface`, the arithmetic in :doc:`arithmetic`, the pipeline and its
+interlocks in :doc:`microarchitecture`, the clock crossings in
+:doc:`crossings`, the tile's outline and budgets in :doc:`budgets`, the top's
+floorplan in :doc:`floorplan`, and the tests in :doc:`verification`. The
+findings of the plan's reviews are in :doc:`design_review`.
+
+Sizes
+-----
+
+Every size follows from ``LANES``, the lanes in a tile. We build
+``LANES`` = 4 (see the run record ``lanes_choice``: five lanes would give 160
+outputs and a 160-cycle drain, against the specification's 128).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - At ``LANES`` = 4
+   * - Lanes
+     - 8 x ``LANES``
+     - 32
+   * - Outputs in flight
+     - 4 a lane
+     - 128
+   * - Weight row
+     - 36 bits a lane
+     - 1,152 bits
+   * - Weight macros (256 x 128)
+     - one per 128 row bits
+     - 9
+   * - Activation macros (256 x 64)
+     - ping-pong, one group a word
+     - 2
+   * - Groups of weights per load
+     - 256 rows / 4
+     - 64 (256 inputs)
+   * - Messages a row, a full load
+     - row bits / 32
+     - 36, 9,216
+   * - Multiplies a cycle
+     - 2 a lane
+     - 64 (128 dense-equivalent)
+   * - Scan chains
+     - ``ceil(flops / 700)`` a tile, 3 + 1 at the top
+     - 4 a tile, 36 in all
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``stu_ingress``
+     - top
+     - router handshake, group pairing, zero-group drop and count, weight
+       word packing
+   * - ``stu_act_buffer``
+     - top
+     - two activation macros in ping-pong, nonzero maps, buffer order and
+       the kept vector
+   * - ``stu_weight_store``
+     - top
+     - nine weight macros, one registered address copy each
+   * - ``stu_feeder``
+     - top
+     - pass start, next nonzero group, slot issue, drain interlock
+   * - ``stu_drain``
+     - top
+     - accumulator reads in output order, egress buffer with reservation
+   * - ``stu_apb_regs``
+     - top
+     - APB register file in ``pclk``
+   * - ``stu_cdc``
+     - top
+     - handshakes between ``pclk`` and ``clk``
+   * - ``stu_tile``
+     - tile
+     - input registers, slot controls, drain read
+   * - ``stu_lane``
+     - tile
+     - operand select, exact products, three-operand add into four
+       accumulators
+   * - ``stu_wgt_sram``, ``stu_act_sram``, ``stu_clock_gate``, ``stu_sync``
+     - both
+     - wrappers for the macros, the clock gate cell and the synchronizer
+
+Pipeline
+--------
+
+A slot is one weight row read for one accumulator index ``k``. The feeder
+issues it in cycle F0, the row address is registered per macro, the macros
+read at the end of F1, and the tile's input registers (T0) take the row, the
+held activation group and the slot controls at the end of F2. The lane's
+stages follow, one a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - L1
+     - F3
+     - select two of four activations, flush subnormals, classify, exponent
+       sums, partial products
+   * - L2
+     - F4
+     - finish both exact 16-bit products, order them
+   * - A1
+     - F5
+     - read accumulator ``k``, compare three exponents, shift amounts
+   * - A2
+     - F6
+     - align and add in the exact window, sticky
+   * - A3
+     - F7
+     - leading-zero count and normalize
+   * - A4
+     - F8
+     - round once, flush, canonical NaN, overflow, write accumulator ``k``
+
+The accumulate loop A1 to A4 is exactly four cycles, which matches the four
+accumulators of a lane: a slot with the same ``k`` comes at most every
+fourth cycle, so it always reads the value written before it, with no
+bypass. From the weight macro's read edge to the accumulator write is 7
+cycles, against the limit of 10. Both figures are assertions in the RTL
+(``stu_lane`` and ``stu_top``), so every bench run checks them.
+
+The first slot of each accumulator in a pass adds to +0 instead of reading
+the accumulator. The next pass's slots therefore only have to wait until the
+drain has read an accumulator by the cycle of their A4 write, not their A1
+read, which gives back the four cycles that a period of 384 needs (second
+reading of the plan, R2-6). :doc:`microarchitecture` derives the interlock.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.000 ns) drives the core, the tiles and the macros; ``pclk``
+(10.0 ns) drives the APB register file only. They are asynchronous. Every
+path between them is a single register-to-register hop into a two-flop
+synchronizer or a register that a synchronized toggle enables, and is bounded
+by ``set_max_delay`` of 1.0 ns in the constraints. :doc:`crossings` lists
+them.
+
+One ``clk`` tree at the top feeds the eight tile clock pins, the macros and
+the top's registers. Each tile builds its own tree, and the top balances its
+tree to the insertion delay that the tile's routed timing views give.
+
+Both resets are asynchronous at the pins. Each is synchronized in its own
+domain and distributed as a tree of registers in which no register drives
+more than 24 sinks. ``presetn`` also reaches the core through a ``clk``
+synchronizer and resets all of it, and ``rst_n`` reaches the APB side and
+resets the ends of the handshakes there, so a reset of either domain alone
+has one outcome. Every flop resets synchronously, because the kit's scan
+flop has no reset pin. The cycle counts are in :doc:`interface`.
+
+Floorplan
+---------
+
+The die is a wide rectangle of about 1.3:1 in three bands:
+
+- the north row of four tiles;
+- the middle band, 84 um high (the weight macro's height), with the
+  activation macros and the ingress, feeder and drain at its west end
+  beside the router pins, and the nine weight macros to the east of them;
+- the south row of four tiles, mirrored so that their pins face the middle
+  band, and offset 30 um east so that the 30 x 30 um keep-out at the
+  north-east corner costs no tile a position.
+
+Logical tiles alternate north and south along x, so that the tiles follow
+the weight macros that hold their row bits. Channels between tiles are 12 um
+or less and the channels on either side of the middle band 10 um. The tile's
+outline is sized from its scan-swapped cell area at 58% utilization, with
+all its pins on the edge that faces the middle band (:doc:`budgets`). The
+top's outline, macro map and pin placement are derived in :doc:`floorplan`.
+
+Signals of the top use M2 to M7 and cross the tiles on M6 and M7. The tiles
+route to M5 and put their supply straps and pins on M5. M8 and M9 carry the
+top's power mesh and no signals.
+
+Power
+-----
+
+We budget about 15 mW a tile, 40 mW for the macros at the specification's
+figures for IR analysis (4.0 mW a weight macro, 2.0 mW an activation
+macro), and about 10 mW for the top's logic: about 170 mW in all, about
+2 W/mm2 over the die and about 3.5 W/mm2 over a tile. The sign-off workload
+measures it.
+
+The static drop limit of 3% a rail is shared: 0.5% for the tile from its M5
+pins, and 2.5% for the top from its feed points to the tile pins and its own
+cells. The kit's notes give, for 1.6 W/mm2 and bumps 50 um apart a rail,
+1.3% of drop with feeds spread over a pad's area (2.7% from point feeds).
+Scaled to the tiles' density the drop grows with the density and with the
+square of the pitch, so a pitch ``p`` must satisfy
+``1.3% x 3.5 / 1.6 x (p / 50)^2 <= 2.5%``, that is ``p`` <= 48 um. We feed
+both rails from pads about 40 um apart on M9, each feed spread over its
+pad's area, with a dense M8 and M9 mesh (estimate 1.8%).
+
+Scan
+----
+
+Every flop becomes a scan flop (the kit's ``SDFHx*``, with an inverted
+output only, so the chains invert) after the floorplan, and the chains are
+stitched by location after the first global placement. Chains never mix
+clocks, hold at most 700 flops, and never end on a synchronizer's first
+stage. A tile has ``ceil(flops / 700)`` chains on ``clk``: four at 2,223
+flops. The top has three chains on ``clk`` and one on ``pclk``. Clock gates
+are the kit's integrated gate with its test enable on ``scan_en``, and
+``scan_en`` is buffered as a tree at both levels.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured by
+   * - Setup and hold in every mode at SS and FF, 5% OCV, uncertainties,
+       port budgets, electrical limits, IR drop, layers, cell count, bench
+       throughput figures
+     - the sign-off command, against the locked limits
+   * - SLVT at most 25% of cells
+     - own script on the final netlists
+   * - Stage balance, L1 to A4 within 150 ps at SS
+     - own script on the routed tile
+   * - No register drives more than 24 sinks
+     - own script on the routed tile and top
+   * - Tile utilization 58%, channels, keep-out, pin sides, macro
+       orientation, chains, layers
+     - own floorplan checks, in CI from the placed design
+   * - Loop of exactly 4, SRAM read to accumulator at most 10
+     - assertions in the RTL
+   * - Flat timing across both levels
+     - own script, both netlists and SPEF together
+   * - Scan shift through every chain, no unknown control output after
+       reset
+     - own simulations
