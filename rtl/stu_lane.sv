@@ -553,17 +553,32 @@ module stu_lane (
   end
 
   // LOOP LENGTH CHECKS
+  // Valid bits hold no slots before the first reset, so the checks wait for one. The guards are sampled
+  // terms of the antecedent rather than disable iff, whose current values change at the same edge.
 `ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : loop_check
     read_to_write : assert property (
-      @(posedge clk) disable iff (rst)
-      acc_write[k] |-> $past(l2_valid && l2_index == k, 3)
+      @(posedge clk)
+      reset_seen && !rst && acc_write[k]
+      |-> $past(l2_valid && l2_index == k, 3)
     );
   end
 
   index_spacing : assert property (
-    @(posedge clk) disable iff (rst)
-    l2_valid && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3)
+    @(posedge clk)
+    reset_seen && !rst && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && l2_valid
     |-> !($past(l2_valid, 1) && $past(l2_index, 1) == l2_index)
      && !($past(l2_valid, 2) && $past(l2_index, 2) == l2_index)
      && !($past(l2_valid, 3) && $past(l2_index, 3) == l2_index)
