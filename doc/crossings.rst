@@ -177,9 +177,11 @@ a reset of one domain alone has one outcome whatever was in flight.
      - ``clk`` side (``core_rst``)
      - ``pclk`` side
    * - ``rst_n``
-     - All handshake registers and synchronizers of ``stu_cdc`` on ``clk``,
-       and ``core_cfg_word``. They then stay in reset until the APB side's
-       reset has passed (below).
+     - The request synchronizers, ``commit_taken``, ``discard_taken``, the
+       pulses, ``core_cfg_word`` and the status request. They then stay in
+       reset until the APB side's reset has passed (below).
+       ``status_hold`` and the two acknowledges are cleared once the APB
+       side is seen in reset.
      - Through ``core_rst_seen``: the held copy, both request toggles, the
        acknowledge and status synchronizers, ``status_ack_apb`` and
        ``apb_status_word``. The staging registers and the APB response
@@ -221,12 +223,15 @@ Both clocks must run during a reset. If ``pclk`` is stopped through a core
 reset, the ``clk`` side waits, and the core takes no configuration until the
 APB side has been reset.
 
-``status_hold`` is the only source register of a qualified crossing that a
-reset could change while the other side loads it. It is cleared only while
-the ``pclk`` side is in reset (``apb_reset_seen``), never by ``core_rst``
-alone, because ``pclk`` may already be loading the previous sample when
-``core_rst`` arrives. The held copy needs no such care. The ``pclk`` side
-resets it only while the ``clk`` side is in reset or waiting.
+``status_hold``, ``commit_ack_core`` and ``discard_ack_core`` are cleared
+only while the ``pclk`` side is in reset (``apb_reset_seen``), never by
+``core_rst`` alone. ``pclk`` may already be loading the previous status
+sample when ``core_rst`` arrives, and an acknowledge that fell back to 0
+would make a finished commit or discard read as pending until the APB side
+sees the reset. Until then the APB side keeps showing the state from before
+the reset, and a ``COMMIT`` written in that window completes and is lost
+with the reset. The held copy needs no such care. The ``pclk`` side resets
+it only while the ``clk`` side is in reset or waiting.
 
 Requirements on the core
 ------------------------
@@ -356,12 +361,14 @@ What was run:
   ``rst_n``, ``presetn`` and both together pulsed for 40 ns at each
   nanosecond of a commit handshake (200 offsets, both toggle parities).
   After each pulse it checks the first transfer after reset, that no old
-  request reaches the core, and that a new commit works. Monitors check
+  request reaches the core, and that a new commit works. It also polls
+  ``STATUS`` while a core reset crosses to ``pclk``, and writes a
+  ``COMMIT`` in that window. Monitors check
   that a qualified word never changes within 1 ns of its load.
 - The simulation was seen to fail with the wait removed from the ``clk``
   side's reset, with the acknowledge sent on ``core_cfg_applied``, with
-  ``status_hold`` cleared by ``core_rst``, and with the APB side's requests
-  not reset by ``core_rst_seen``.
+  ``status_hold`` or the acknowledges cleared by ``core_rst``, and with the
+  APB side's requests not reset by ``core_rst_seen``.
 
 What was not run: the crossing sign-off check, which needs the synthesized
 top, and any gate-level simulation of these modules.

@@ -126,18 +126,18 @@ module stu_cdc (
   logic commit_applied;
   logic commit_settled;
   logic commit_sampled;
-  logic commit_ack_core;
+  logic commit_release;
+  assign commit_release = status_turn & commit_sampled;
+
   always_ff @(posedge clk) begin
     if (core_handshake_reset) begin
       commit_applied <= 1'b0;
       commit_settled <= 1'b0;
       commit_sampled <= 1'b0;
-      commit_ack_core <= 1'b0;
-    end else if (status_turn & commit_sampled) begin
+    end else if (commit_release) begin
       commit_applied <= 1'b0;
       commit_settled <= 1'b0;
       commit_sampled <= 1'b0;
-      commit_ack_core <= commit_taken;
     end else begin
       if (core_cfg_applied) begin
         commit_applied <= 1'b1;
@@ -173,18 +173,18 @@ module stu_cdc (
   logic discard_given;
   logic discard_settled;
   logic discard_sampled;
-  logic discard_ack_core;
+  logic discard_release;
+  assign discard_release = status_turn & discard_sampled;
+
   always_ff @(posedge clk) begin
     if (core_handshake_reset) begin
       discard_given <= 1'b0;
       discard_settled <= 1'b0;
       discard_sampled <= 1'b0;
-      discard_ack_core <= 1'b0;
-    end else if (status_turn & discard_sampled) begin
+    end else if (discard_release) begin
       discard_given <= 1'b0;
       discard_settled <= 1'b0;
       discard_sampled <= 1'b0;
-      discard_ack_core <= discard_taken;
     end else begin
       if (core_discard_pulse) begin
         discard_given <= 1'b1;
@@ -196,7 +196,26 @@ module stu_cdc (
     end
   end
 
-  // ACKNOWLEDGES, APB SIDE
+  // ACKNOWLEDGES
+  // Like status_hold, the acknowledges are cleared only while the APB side is
+  // in reset. Clearing them at core_rst would make a finished commit or
+  // discard look pending again until the APB side sees the reset.
+  logic commit_ack_core;
+  logic discard_ack_core;
+  always_ff @(posedge clk) begin
+    if (apb_reset_seen) begin
+      commit_ack_core <= 1'b0;
+      discard_ack_core <= 1'b0;
+    end else if (~core_handshake_reset) begin
+      if (commit_release) begin
+        commit_ack_core <= commit_taken;
+      end
+      if (discard_release) begin
+        discard_ack_core <= discard_taken;
+      end
+    end
+  end
+
   stu_sync u_commit_ack_sync (
     .clk (pclk),
     .rst (apb_handshake_reset),
