@@ -378,7 +378,7 @@ Sign-off entries
 
 These entries describe the crossings for the sign-off configuration of
 ``stu_top``. The ``clk`` side's synchronizers are also cleared by
-``apb_wait`` and ``apb_reset_seen``, which are listed in ``gated_by``. The
+``apb_wait``, which is listed in ``gated_by``. The
 ``pclk`` side's synchronizers are cleared by the reset trees' registers
 alone.
 
@@ -387,7 +387,7 @@ alone.
    [[crossing]]
    scheme = "synchroniser"
    from = ["u_apb_regs.commit_req", "u_apb_regs.discard_req", "u_cdc.status_ack_apb"]
-   gated_by = ["u_cdc.apb_wait", "u_cdc.apb_reset_seen"]
+   gated_by = ["u_cdc.apb_wait"]
    reason = "pclk to clk request and acknowledge toggles, each into a two-stage stu_sync"
 
    [[crossing]]

@@ -57,7 +57,7 @@ module stu_cdc (
   end
 
   logic core_handshake_reset;
-  assign core_handshake_reset = core_rst | apb_wait | apb_reset_seen;
+  assign core_handshake_reset = core_rst | apb_wait;
 
   // STATUS LOOP, CORE SIDE
   logic status_ack_apb;
@@ -206,7 +206,7 @@ module stu_cdc (
     if (apb_reset_seen) begin
       commit_ack_core <= 1'b0;
       discard_ack_core <= 1'b0;
-    end else if (~core_handshake_reset) begin
+    end else begin
       if (commit_release) begin
         commit_ack_core <= commit_taken;
       end
