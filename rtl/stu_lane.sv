@@ -440,7 +440,6 @@ module stu_lane (
   logic [22:0] kept;
   logic        guard;
   logic        sticky;
-  logic [10:0] exponent_early;
 
   always_comb begin
     leading_zeros = 6'd54;
@@ -456,8 +455,30 @@ module stu_lane (
   assign guard = normalized[29];
   assign sticky = normalized[28:0] != 29'h0;
 
-  // biased position of the leading one after normalization, as an 11-bit signed value
-  assign exponent_early = {2'b00, a2_exponent} + 11'd2 - {5'b00000, leading_zeros};
+  // A3: EXPONENT LIMITS
+  // The result's leading one lies at a2_exponent + 2 - leading_zeros (biased by 256). Overflow and flush
+  // compare the leading-zero count with limits that depend on a2_exponent alone and form while it settles.
+  logic [7:0] field_base;
+  logic [5:0] overflow_limit;
+  logic [5:0] overflow_carry_limit;
+  logic [5:0] tiny_limit;
+  logic [5:0] tiny_carry_limit;
+
+  function automatic logic [5:0] count_limit(input logic [9:0] difference);
+    if (difference[9]) begin
+      return 6'd0;
+    end
+    if (difference[8:6] != 3'd0) begin
+      return 6'd63;
+    end
+    return difference[5:0];
+  endfunction
+
+  assign field_base = 8'(a2_exponent - 9'd127);
+  assign overflow_limit = count_limit({1'b0, a2_exponent} - 10'd381);
+  assign overflow_carry_limit = count_limit({1'b0, a2_exponent} - 10'd380);
+  assign tiny_limit = count_limit({1'b0, a2_exponent} - 10'd127);
+  assign tiny_carry_limit = count_limit({1'b0, a2_exponent} - 10'd126);
 
   logic [22:0] a3_fraction;
   logic        a3_round_up;
@@ -482,12 +503,12 @@ module stu_lane (
     a3_round_up <= guard & (sticky | kept[0]);
     a3_round_carry <= guard & (sticky | kept[0]) & (&kept);
     a3_zero <= ~normalized[53];
-    a3_field <= 8'(exponent_early - 11'd129);
-    a3_field_carry <= 8'(exponent_early - 11'd128);
-    a3_overflow <= $signed(exponent_early) >= 11'sd384;
-    a3_overflow_carry <= $signed(exponent_early) >= 11'sd383;
-    a3_tiny <= $signed(exponent_early) < 11'sd130;
-    a3_tiny_carry <= $signed(exponent_early) < 11'sd129;
+    a3_field <= field_base - {2'b00, leading_zeros};
+    a3_field_carry <= field_base + 8'd1 - {2'b00, leading_zeros};
+    a3_overflow <= leading_zeros < overflow_limit;
+    a3_overflow_carry <= leading_zeros < overflow_carry_limit;
+    a3_tiny <= leading_zeros >= tiny_limit;
+    a3_tiny_carry <= leading_zeros >= tiny_carry_limit;
     a3_sign <= a2_sign;
     a3_negative_zeros <= a2_negative_zeros;
     a3_nan <= a2_nan;
