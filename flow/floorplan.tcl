@@ -62,7 +62,8 @@ puts $report [format "core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f u
 close $report
 
 # PINS
-# Each group gets a stretch of the edge in proportion to its pins, in bit order.
+# Each group gets a stretch of the edge in proportion to its pins, in bit
+# order, and the pins are spread as far apart as the edge allows.
 set groups [pin_groups]
 set total 0
 foreach group $groups { incr total [llength $group] }
@@ -79,6 +80,9 @@ foreach group $groups {
 }
 set closed {}
 foreach edge [lsearch -all -inline -not {top bottom left right} $pin_edge] { lappend closed -exclude $edge:* }
-place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) {*}$closed
+set pitch [[[ord::get_db_tech] findLayer $pin_layers([expr {$pin_edge in {top bottom} ? "vertical" : "horizontal"}])] getPitch]
+set spacing [expr {max(2, int($edge_length * [$block getDbUnitsPerMicron] / $total / $pitch))}]
+place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) \
+    -min_distance $spacing -min_distance_in_tracks {*}$closed
 
 save_stage floorplan
