@@ -379,7 +379,7 @@ module stu_lane (
   end
 
   // A2: ALIGN
-  // Window bit 51 holds the reference exponent, bits 53 and 52 take carries, bit 0 is the jam bit.
+  // Window bit 51 is the place of the reference exponent, bits 53 and 52 take carries and bit 0 is the jam bit.
   logic [50:0] acc_field;
   logic [50:0] major_field;
   logic [50:0] minor_field;
