@@ -1,0 +1,389 @@
+// Feeder: finds the nonzero groups of a pass and issues four weight-row slots for each.
+module stu_feeder #(
+  parameter int TILES = 8
+) (
+  input  logic                  clk,
+  input  logic                  reset_root,
+  input  logic                  scan_en,
+
+  // applied configuration
+  input  logic                  configured,
+  input  logic                  mode_load,
+  input  logic                  weights_ready,
+  input  logic                  keep,
+  input  logic [6:0]            pass_groups,
+  input  logic [7:0]            act_base,
+  input  logic [7:0]            wgt_base,
+
+  // activation buffers
+  input  logic [1:0]            buffer_full,
+  input  logic                  head,
+  input  logic                  kept,
+  output logic                  pass_start,
+  output logic                  pass_kept,
+  output logic                  buffer_free,
+  output logic                  weights_clear,
+  output logic                  act_read,
+  output logic [7:0]            act_index,
+  input  logic [63:0]           act_data,
+  output logic [2:0]            map_chunk,
+  input  logic [31:0]           map_bits,
+
+  // weight store
+  output logic                  row_read,
+  output logic [7:0]            row_address,
+  output logic [1:0]            row_slot,
+
+  // drain
+  input  logic [3:0]            slot_clear,
+  input  logic                  drain_active,
+  input  logic                  drain_pending,
+  output logic                  drain_request,
+  output logic                  slots_landed,
+
+  // tiles, one register copy each
+  output logic [63:0]           act_group,
+  output logic [TILES-1:0]      tile_valid,
+  output logic [TILES-1:0][1:0] tile_index,
+  output logic [TILES-1:0]      tile_first,
+  output logic [TILES-1:0]      tile_act_load,
+
+  output logic                  busy,
+  output logic [31:0]           pass_count,
+  output logic [31:0]           pass_cycles
+);
+
+  // RESET LEAVES
+  logic reset_pass;
+  logic reset_slot;
+  logic reset_tile;
+  logic reset_count_low;
+  logic reset_count_high;
+  logic reset_cycles_low;
+  logic reset_cycles_high;
+
+  always_ff @(posedge clk) begin
+    reset_pass <= reset_root;
+    reset_slot <= reset_root;
+    reset_tile <= reset_root;
+    reset_count_low <= reset_root;
+    reset_count_high <= reset_root;
+    reset_cycles_low <= reset_root;
+    reset_cycles_high <= reset_root;
+  end
+
+  // PASS CONTROL
+  logic running;
+  logic continuing;
+  logic first_group;
+  logic had_slot;
+  logic pass_end;
+
+  // A pass that continues kept sums reads them in A1 without ctl_first, so it
+  // waits for the whole previous drain, not only for the reads its A4 meets.
+  assign pass_start = ~running & configured & ~mode_load & weights_ready & buffer_full[head]
+                      & ~drain_pending & ~(kept & drain_active);
+
+  // SCANNER
+  // Walks the head map 32 groups a cycle, so that a group found anywhere in a
+  // 64-group window is queued before the group ahead of it has used its four slots.
+  logic [8:0]  scan_position;
+  logic [8:0]  scan_end;
+  logic        scan_done;
+  logic [31:0] candidates;
+  logic        found;
+  logic [4:0]  found_offset;
+  logic [7:0]  found_group;
+  logic [8:0]  next_scan_position;
+  logic        queue_valid;
+  logic [7:0]  queue_group;
+  logic        queue_space;
+  logic        scan_push;
+  logic        scan_step;
+
+  assign map_chunk = scan_position[7:5];
+
+  always_comb begin
+    candidates = map_bits & (32'hFFFF_FFFF << scan_position[4:0]);
+    if (scan_end[8:5] == {1'b0, scan_position[7:5]}) begin
+      candidates = candidates & ~(32'hFFFF_FFFF << scan_end[4:0]);
+    end
+  end
+
+  always_comb begin
+    found_offset = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (candidates[i]) begin
+        found_offset = 5'(i);
+      end
+    end
+  end
+
+  assign found = |candidates;
+  assign found_group = {scan_position[7:5], found_offset};
+  assign queue_space = ~queue_valid | act_read;
+  assign scan_push = running & ~scan_done & found & queue_space;
+  assign scan_step = running & ~scan_done & (~found | queue_space);
+  assign next_scan_position = found ? {1'b0, found_group} + 9'd1 : {scan_position[8:5] + 4'd1, 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      scan_position <= {1'b0, act_base};
+      scan_end <= {1'b0, act_base} + {2'b00, pass_groups};
+    end else if (scan_step) begin
+      scan_position <= next_scan_position;
+    end
+    if (scan_push) begin
+      queue_group <= found_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_pass) begin
+      scan_done <= 1'b1;
+      queue_valid <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        scan_done <= 1'b0;
+      end else if (scan_step) begin
+        scan_done <= next_scan_position >= scan_end;
+      end
+      if (scan_push) begin
+        queue_valid <= 1'b1;
+      end else if (act_read) begin
+        queue_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ACTIVATION READ
+  // The hold register may take the next group once the group it holds has
+  // sent its first slot, which loads the tiles' own copy two cycles later.
+  logic       next_valid;
+  logic [7:0] next_row;
+  logic       active_valid;
+  logic [1:0] active_k;
+  logic [7:0] active_row;
+  logic       active_first;
+  logic       act_loading;
+  logic       act_clock;
+
+  assign act_read = queue_valid & ~next_valid & ~(active_valid & active_k == 2'd0);
+  assign act_index = queue_group;
+
+  always_ff @(posedge clk) begin
+    if (act_read) begin
+      next_row <= wgt_base + {6'(queue_group - act_base), 2'b00};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_pass) begin
+      act_loading <= 1'b0;
+    end else begin
+      act_loading <= act_read;
+    end
+  end
+
+  stu_clock_gate u_act_gate (
+    .clk         (clk),
+    .enable      (act_loading),
+    .test_enable (scan_en),
+    .gated_clock (act_clock)
+  );
+
+  always_ff @(posedge act_clock) begin
+    act_group <= act_data;
+  end
+
+  // SLOT ISSUE
+  // A slot goes when the drain has read, or has room reserved to read before
+  // this slot's A4, every accumulator that the slot writes.
+  logic issue;
+  logic activate;
+  logic group_done;
+
+  assign issue = active_valid & slot_clear[active_k];
+  assign group_done = issue & active_k == 2'd3;
+  assign activate = next_valid & (~active_valid | group_done);
+  assign pass_end = running & scan_done & ~queue_valid & ~next_valid & (~active_valid | group_done);
+
+  always_ff @(posedge clk) begin
+    if (reset_pass) begin
+      next_valid <= 1'b0;
+      active_valid <= 1'b0;
+    end else begin
+      if (act_read) begin
+        next_valid <= 1'b1;
+      end else if (activate) begin
+        next_valid <= 1'b0;
+      end
+      if (activate) begin
+        active_valid <= 1'b1;
+      end else if (group_done) begin
+        active_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (activate) begin
+      active_k <= 2'd0;
+      active_row <= next_row;
+      active_first <= first_group;
+    end else if (issue) begin
+      active_k <= active_k + 2'd1;
+      active_row <= active_row + 8'd1;
+    end
+  end
+
+  assign row_read = issue;
+  assign row_address = active_row;
+  assign row_slot = active_k;
+
+  // PASS STATE
+  logic [31:0] span;
+
+  always_ff @(posedge clk) begin
+    if (reset_pass) begin
+      running <= 1'b0;
+    end else if (pass_start) begin
+      running <= 1'b1;
+    end else if (pass_end) begin
+      running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      continuing <= kept;
+      first_group <= ~kept;
+      had_slot <= 1'b0;
+    end else begin
+      if (activate) begin
+        first_group <= 1'b0;
+      end
+      if (issue) begin
+        had_slot <= 1'b1;
+      end
+    end
+    if (issue & ~had_slot) begin
+      span <= 32'd1;
+    end else if (running) begin
+      span <= span + 32'd1;
+    end
+  end
+
+  assign pass_kept = pass_end & keep;
+  assign buffer_free = pass_end & ~keep;
+  assign drain_request = pass_end & ~keep;
+  assign weights_clear = pass_end & (keep | continuing);
+
+  // SLOT PIPELINE
+  // F0 issues, F1 holds the controls while the macros read, F2 drives the
+  // tiles from one register copy per tile.
+  logic       slot_valid;
+  logic [1:0] slot_index;
+  logic       slot_first;
+  logic       slot_act_load;
+
+  always_ff @(posedge clk) begin
+    if (reset_slot) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= issue;
+    end
+    slot_index <= active_k;
+    slot_first <= active_first;
+    slot_act_load <= active_k == 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (reset_tile) begin
+        tile_valid[t] <= 1'b0;
+      end else begin
+        tile_valid[t] <= slot_valid;
+      end
+      tile_index[t] <= slot_index;
+      tile_first[t] <= slot_first;
+      tile_act_load[t] <= slot_act_load;
+    end
+  end
+
+  assign busy = running | slot_valid;
+
+  // SLOT AGE
+  // The drain may read output 0 four cycles after the last slot's F0.
+  logic [2:0] slot_age;
+
+  always_ff @(posedge clk) begin
+    if (reset_slot) begin
+      slot_age <= 3'd7;
+    end else if (issue) begin
+      slot_age <= 3'd1;
+    end else if (slot_age != 3'd7) begin
+      slot_age <= slot_age + 3'd1;
+    end
+  end
+
+  assign slots_landed = slot_age >= 3'd4;
+
+  // COUNTERS
+  logic [31:0] next_pass_count;
+
+  assign next_pass_count = pass_count + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset_count_low) begin
+      pass_count[15:0] <= '0;
+    end else if (pass_end) begin
+      pass_count[15:0] <= next_pass_count[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_count_high) begin
+      pass_count[31:16] <= '0;
+    end else if (pass_end) begin
+      pass_count[31:16] <= next_pass_count[31:16];
+    end
+  end
+
+  // The span register counts from the first slot, so the last slot's cycle
+  // is span + 1 cycles after the first, both included.
+  logic        cycles_update;
+  logic [31:0] next_pass_cycles;
+
+  assign cycles_update = pass_end & had_slot;
+  assign next_pass_cycles = span + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles_low) begin
+      pass_cycles[15:0] <= '0;
+    end else if (cycles_update) begin
+      pass_cycles[15:0] <= next_pass_cycles[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles_high) begin
+      pass_cycles[31:16] <= '0;
+    end else if (cycles_update) begin
+      pass_cycles[31:16] <= next_pass_cycles[31:16];
+    end
+  end
+
+`ifndef SYNTHESIS
+  ends_on_last_slot : assert property (
+    @(posedge clk) disable iff (reset_pass)
+    pass_end && had_slot |-> issue
+  );
+
+  hold_after_first_slot : assert property (
+    @(posedge clk) disable iff (reset_pass)
+    act_read |-> !(active_valid && active_k == 2'd0) && !next_valid
+  );
+`endif
+
+endmodule
