@@ -15,7 +15,8 @@ spread   +40.5     55,042     57.80%
 =======  ========  =========  ===========
 
 Both runs are at 9b7e58d, the packed one with the floorplan script of its
-parent commit. At placement the spread costs 5 ps and 0.4% of wire, which
-is within the spread of placement seeds. What it gains, fewer wires at the
+parent commit. At placement the spread costs 5 ps and 0.4% of wire. Four
+placement seeds of the spread floorplan gave +40.5, +43.7, +42.7 and
++44.7 ps, so the cost is about the spread of the seeds. What it gains, fewer wires at the
 pin edge and more room for the top's channel wiring, shows only at global
 routing, which has not run yet.
