@@ -74,9 +74,9 @@ and the broadcast inputs and the drain sit in the middle.
 
 The supply straps are on M5 too, 0.12 um wide, a VDD and VSS pair every
 5.4 um, and they are the tile's supply pins, which the top reaches from M6.
-At 3.3 W/mm2 and 0.7 V a rail pair draws 2.5 uA per um of row. Between two
-straps the rails on M1 and M2 together (27 ohm/um) drop 0.25 mV, and each via
-stack from M2 to M5 (about 46 ohm) carries 13.5 uA and drops 0.62 mV: 0.9 mV
+At 3.5 W/mm2 and 0.7 V a rail pair draws 2.7 uA per um of row. Between two
+straps the rails on M1 and M2 together (27 ohm/um) drop 0.27 mV, and each via
+stack from M2 to M5 (about 46 ohm) carries 14.6 uA and drops 0.67 mV: 0.9 mV
 in all, or 0.13% of the supply, against the tile's share of 0.5%.
 
 Port budgets
