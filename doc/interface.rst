@@ -171,7 +171,11 @@ The unit accepts exactly ``LOAD_ROWS x 36`` messages and writes them to rows
 taken, the weights are marked ready (``STATUS.WEIGHTS_READY``) and
 ``rx_ready`` stays low until another configuration is applied. Applying a
 load configuration clears the weights-ready mark, and a load is only applied
-while no pass is running or pending (see `Configuration changes`_).
+while no pass is running or pending (see `Configuration changes`_). Every
+message taken in load mode is a weight: software must not let activation
+messages for the unit wait in the router when it commits a load. Rows of a
+load that was cut off by ``DISCARD`` hold whatever was last written to them,
+and no pass runs on them, since the weights are not ready.
 
 Compute mode
 ~~~~~~~~~~~~
@@ -190,6 +194,10 @@ vector. Passes take the buffers in the order in which they were filled. A
 pass reads groups ``ACT_BASE`` to ``ACT_BASE + PASS_GROUPS - 1`` of the head
 vector. Each nonzero group takes four cycles, one weight row each, and zero
 groups take none.
+
+A vector that was received under a smaller ``VEC_GROUPS`` than the window
+of its pass reads the groups that it never received as zero groups, so they
+are skipped.
 
 At the end of a pass without ``KEEP`` the 128 outputs are drained to egress
 in order, each accumulator is cleared to +0 as it is read, and the buffer is
@@ -304,7 +312,7 @@ All registers are 32 bits wide and sit at word addresses. Reserved bits read
      - ``PASS_COUNT``
      - RO
      - 0
-     - passes finished since reset, wraps
+     - passes finished since reset, with or without ``KEEP``, wraps
    * - 0x038
      - ``PASS_CYCLES``
      - RO
