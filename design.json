@@ -1,27 +1,82 @@
 {
   "top": "stu_top",
-  "files": ["rtl/stu_sync.sv", "rtl/stu_clock_gate.sv", "rtl/stu_lane.sv", "rtl/stu_tile.sv",
-            "rtl/stu_wgt_sram.sv", "rtl/stu_act_sram.sv", "rtl/stu_ingress.sv", "rtl/stu_act_buffer.sv",
-            "rtl/stu_weight_store.sv", "rtl/stu_feeder.sv", "rtl/stu_drain.sv",
-            "rtl/stu_apb_regs.sv", "rtl/stu_cdc.sv", "rtl/stu_top.sv"],
+  "files": [
+    "rtl/stu_sync.sv",
+    "rtl/stu_clock_gate.sv",
+    "rtl/stu_lane.sv",
+    "rtl/stu_tile.sv",
+    "rtl/stu_wgt_sram.sv",
+    "rtl/stu_act_sram.sv",
+    "rtl/stu_ingress.sv",
+    "rtl/stu_act_buffer.sv",
+    "rtl/stu_weight_store.sv",
+    "rtl/stu_feeder.sv",
+    "rtl/stu_drain.sv",
+    "rtl/stu_apb_regs.sv",
+    "rtl/stu_cdc.sv",
+    "rtl/stu_control.sv",
+    "rtl/stu_top.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-             {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "stu_tb",
-    "files": ["tb/stu_fp_pkg.sv", "tb/stu_model_pkg.sv", "tb/stu_tb.sv"],
+    "files": [
+      "tb/stu_fp_pkg.sv",
+      "tb/stu_model_pkg.sv",
+      "tb/stu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/fp_corners.hex"],
+    "data": [
+      "tests/cases/fp_corners.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/stu_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/stu_top.cfg.tcl", "sdc": ["constraints/stu_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/stu_top.cfg.tcl",
+    "sdc": [
+      "constraints/stu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
