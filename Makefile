@@ -91,14 +91,16 @@ check-floorplan-tile: $(BUILD)/stu_tile/detail_place.odb
 	@$(call pnr_check,check_floorplan,LEVEL=stu_tile CHECK_DESIGN=$<)
 
 # The check must reject a small tile with its pins on the west edge, a plain
-# flop, an open chain and a utilization far from the target.
+# flop, a chain of two clocks, a chain that ends on a synchronizer's first
+# stage, an open chain and a utilization far from the target.
 test-floorplan-check:
 	@mkdir -p $(BUILD)
 	@if $(call pnr_check,check_floorplan,LEVEL=stu_tile CHECK_DESIGN=tests/cases/floorplan_bad.def) \
 		> $(BUILD)/floorplan_bad.txt; then \
 		cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad case"; exit 1; fi
 	@for expected in "FAIL utilization" "FAIL pins" "r3 (DFFHQNx1_ASAP7_75t_L) is no scan flop" \
-		"FAIL chain scan_in\[1\]: 0 flops"; do \
+		"FAIL chain scan_in\[1\]: 2 flops to scan_out\[1\], clocks clk2 clk" \
+		"ends on the synchronizer stage r5" "FAIL chain scan_in\[3\]: 0 flops"; do \
 		grep -q "$$expected" $(BUILD)/floorplan_bad.txt || { cat $(BUILD)/floorplan_bad.txt; \
 		echo "floorplan check missed: $$expected"; exit 1; }; done
 	@echo "floorplan check rejects tests/cases/floorplan_bad.def"

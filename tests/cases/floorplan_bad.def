@@ -60,59 +60,92 @@ TRACKS Y 225 DO 32 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 31 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 240 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 240 STEP 36 LAYER M1 ;
-COMPONENTS 6 ;
-    - b1 BUFx2_ASAP7_75t_L + PLACED ( 1674 3510 ) S ;
-    - i1 INVx1_ASAP7_75t_L + PLACED ( 1458 3240 ) FN ;
-    - r1 SDFHx1_ASAP7_75t_L + PLACED ( 1080 2160 ) N ;
-    - r2 SDFHx1_ASAP7_75t_L + PLACED ( 2430 2160 ) N ;
-    - r3 DFFHQNx1_ASAP7_75t_L + PLACED ( 1620 2430 ) S ;
-    - t1 TIELOx1_ASAP7_75t_L + PLACED ( 1296 3240 ) FN ;
+COMPONENTS 11 ;
+    - b1 BUFx2_ASAP7_75t_L + PLACED ( 1296 1620 ) FN ;
+    - b2 BUFx2_ASAP7_75t_L + PLACED ( 3186 2700 ) FN ;
+    - b3 BUFx2_ASAP7_75t_L + PLACED ( 1782 2430 ) S ;
+    - i1 INVx1_ASAP7_75t_L + PLACED ( 3078 1620 ) FN ;
+    - r1 SDFHx1_ASAP7_75t_L + PLACED ( 4536 1890 ) FS ;
+    - r2 SDFHx1_ASAP7_75t_L + PLACED ( 4806 1620 ) FN ;
+    - r3 DFFHQNx1_ASAP7_75t_L + PLACED ( 3726 1620 ) FN ;
+    - r4 SDFHx1_ASAP7_75t_L + PLACED ( 1080 4320 ) N ;
+    - r5 SDFHx1_ASAP7_75t_L + PLACED ( 2052 2430 ) S ;
+    - r6 SDFHx1_ASAP7_75t_L + PLACED ( 3402 2430 ) S ;
+    - t1 TIELOx1_ASAP7_75t_L + PLACED ( 1080 2430 ) S ;
 END COMPONENTS
-PINS 8 ;
+PINS 13 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 4428 ) N ;
+        + PLACED ( 42 4044 ) N ;
+    - clk2 + NET clk2 + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 4524 ) N ;
     - d + NET d + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 4140 ) N ;
+        + PLACED ( 42 4332 ) N ;
     - q + NET q + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 4908 ) N ;
+        + PLACED ( 42 2988 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 4332 ) N ;
+        + PLACED ( 42 4236 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 4236 ) N ;
+        + PLACED ( 42 3948 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 4620 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 4908 ) N ;
+    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 42 780 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 4716 ) N ;
+        + PLACED ( 42 3180 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 3564 ) N ;
+        + PLACED ( 42 5004 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 5292 ) N ;
+    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 2508 ) N ;
 END PINS
-NETS 11 ;
-    - clk ( PIN clk ) ( r3 CLK ) ( r2 CLK ) ( r1 CLK ) + USE SIGNAL ;
-    - d ( PIN d ) ( r1 D ) + USE SIGNAL ;
+NETS 19 ;
+    - clk ( PIN clk ) ( r6 CLK ) ( r5 CLK ) ( r3 CLK ) ( r2 CLK ) ( r1 CLK ) + USE SIGNAL ;
+    - clk2 ( PIN clk2 ) ( r4 CLK ) + USE SIGNAL ;
+    - d ( PIN d ) ( r6 D ) ( r4 D ) ( r1 D ) + USE SIGNAL ;
     - n1 ( r2 SI ) ( r2 D ) ( r1 QN ) + USE SIGNAL ;
     - n2 ( r3 D ) ( r2 QN ) ( b1 A ) + USE SIGNAL ;
     - n3 ( r3 QN ) ( i1 A ) + USE SIGNAL ;
+    - n4 ( r6 SI ) ( r5 D ) ( r4 QN ) + USE SIGNAL ;
+    - n5 ( r5 QN ) ( b3 A ) + USE SIGNAL ;
+    - n6 ( r6 QN ) ( b2 A ) + USE SIGNAL ;
     - q ( PIN q ) ( i1 Y ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( r2 SE ) ( r1 SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( r6 SE ) ( r5 SE ) ( r4 SE ) ( r2 SE ) ( r1 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( r1 SI ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( r4 SI ) + USE SIGNAL ;
+    - scan_in[2] ( PIN scan_in[2] ) ( r5 SI ) + USE SIGNAL ;
+    - scan_in[3] ( PIN scan_in[3] ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( b1 Y ) + USE SIGNAL ;
-    - scan_out[1] ( PIN scan_out[1] ) ( t1 L ) + USE SIGNAL ;
+    - scan_out[1] ( PIN scan_out[1] ) ( b2 Y ) + USE SIGNAL ;
+    - scan_out[2] ( PIN scan_out[2] ) ( b3 Y ) + USE SIGNAL ;
+    - scan_out[3] ( PIN scan_out[3] ) ( t1 L ) + USE SIGNAL ;
 END NETS
 END DESIGN
