@@ -1,0 +1,69 @@
+# BLOCKS
+set tile_master stu_tile
+set weight_master fakeram_256x128
+set act_master fakeram_256x64
+set tile_rows {north south}     ;# logical tile t sits in row t mod 2, column t / 2
+
+# FLOORPLAN
+set die_aspect 1.3              ;# die width over height
+set edge_margin 5.0             ;# least room between the die edge and the tile rows
+set tile_channel 12.0           ;# most room between tiles in a row
+set band_channel 10.0           ;# between the middle band and each tile row
+set keepout_size 30.0           ;# square at the north-east corner, also the south row's offset
+set west_region 38.0            ;# west logic, west of the activation macros
+set end_channel 12.0            ;# east of the last weight macro, which faces it
+set min_pin_channel 10.0        ;# least channel that a macro pin edge faces
+set block_halo 1.08             ;# rows kept clear around tiles and macros
+set core_inset 0.432            ;# die edge to the rows, a multiple of the site and M5 pitch
+
+# PINS
+array set pin_layers {horizontal {M4 M6} vertical {M5 M7}}
+set router_ports {rx_* tx_* clk rst_n}
+set apb_ports {apb_* pclk presetn}
+set scan_ports {scan_*}
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M2-M7
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+
+# POWER GRID
+# Rails in the top's own rows, straps on M5 between the blocks, and a mesh on
+# M6 to M9 over everything. The tiles' M5 straps and the macros' M4 pins are
+# joined from the layer above.
+set rail_layers {M1 M2}
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set mesh {
+    M6 {width 0.288 pitch 10.8 cut_pitch {}}
+    M7 {width 0.544 pitch 10.8 cut_pitch {0.34 0.08}}
+    M8 {width 1.6   pitch 6.0  cut_pitch {}}
+    M9 {width 1.6   pitch 6.0  cut_pitch {0.114 0.114}}
+}
+set bump_pitch 40.0             ;# per rail, the other rail's bumps at the centres between
+set bump_pad 12.0               ;# square pad on M9 over which each feed is spread
+set bump_feed_step 2.0          ;# feed points along each M9 strap under a pad
+
+# SCAN
+# Three chains on clk and one on pclk, on the last four scan ports. The tile
+# chains pass straight through the tiles.
+proc scan_chains {} {
+    set ports [lsort -dictionary [port_names [get_ports scan_in*]]]
+    list clk [lrange $ports end-3 end-1] pclk [lrange $ports end end]
+}
+set chain_max_flops 700
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set sync_first_stage {*first_stage*}
+set clock_gate_cells ICG*
+set scan_map {{^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} {SDFHx\1_\2}}
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 24
+set threshold_suffix {_ASAP7_75t_([A-Z]+)$}

@@ -1,0 +1,73 @@
+.PHONY: tile-views check-floorplan-top test-floorplan-check-top
+
+# TILE VIEWS
+# The tile's abstract and one Liberty view a corner, each corner in a session
+# of its own, from the tile's SDC without its driving cell, which would
+# otherwise be counted into every arc of the view.
+TILE_VIEWS := $(BUILD)/stu_tile/views
+TILE_VIEW_STAGE ?= detail_place
+VIEW_CORNERS := SS TT FF
+LIB_SS := $(LIB_SLOW)
+LIB_TT := $(LIB_TYPICAL)
+LIB_FF := $(LIB_FAST)
+TILE_LEF := $(TILE_VIEWS)/stu_tile.lef
+TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/stu_tile_$(corner).lib)
+
+$(TILE_VIEWS)/views.md5: $(BUILD)/stu_tile/$(TILE_VIEW_STAGE).odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$< flow/tile_views.tcl $(FLOW_COMMON) flow/stu_tile.cfg.tcl constraints/stu_tile.sdc,$(TILE_VIEW_STAGE))
+
+tile_view = echo "tile views: $(1)" && $(call pnr_env,stu_tile) LIBERTY="$(LIB_$(1))" VIEW_CORNER=$(1) \
+	VIEW_DIR=$(TILE_VIEWS) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_VIEWS)/stu_tile.sdc \
+	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,stu_tile,tile_views)
+
+$(TILE_LEF) $(TILE_LIBS) &: $(TILE_VIEWS)/views.md5 | platform
+	@sed -e '/set_driving_cell/d' constraints/stu_tile.sdc > $(TILE_VIEWS)/stu_tile.sdc
+	@$(foreach corner,$(VIEW_CORNERS),$(call tile_view,$(corner)) && ) true
+
+tile-views: $(TILE_LEF) $(TILE_LIBS)
+
+# TOP LIBRARIES
+# The top reads the tile by its views and the SRAMs by the kit's, which have a
+# typical view only.
+TOP := $(BUILD)/stu_top
+RAM_MASTERS := fakeram_256x128 fakeram_256x64
+RAM_LEFS := $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lef/$(ram).lef)
+RAM_LIBS := $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+TOP_VIEWS := $(RAM_LEFS) $(RAM_LIBS) $(TILE_LEF) $(TILE_VIEWS)/stu_tile_SS.lib
+top_env = $(call pnr_env,stu_top) CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" \
+	LIBERTY="$(LIB_SLOW) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib"
+
+# TOP SYNTHESIS
+# The tile is a cell of its own view here, so its RTL stays out.
+RTL_stu_top := $(filter-out rtl/stu_tile.sv rtl/stu_lane.sv,\
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+
+$(TOP)/synth.md5: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(RTL_stu_top) tools/synth.tcl constraints/stu_top.sdc constraints/stu_top.func.sdc $(TOP_VIEWS),$(DONT_USE))
+
+$(TOP)/synth.v: private LIB_SLOW += $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib
+$(TOP)/synth.v: $(TILE_VIEWS)/stu_tile_SS.lib
+
+# TOP STAGES
+# $(call top_stage,STAGE,INPUT,SCRIPT): the top's own floorplan and grid
+# scripts, and the shared ones for the rest, with the top's libraries.
+define top_stage
+$$(TOP)/$(1).md5: $$(TOP)/$(2) $$(TOP_VIEWS) FORCE
+	@$$(call stamp,$$(TOP)/$(2) flow/$(3).tcl $$(FLOW_COMMON) flow/stu_top.cfg.tcl constraints/stu_top.sdc $$(TOP_VIEWS),$$(FLOW_DONT_USE))
+
+$$(TOP)/$(1).odb: $$(TOP)/$(1).md5 | platform
+	@echo "$(1): stu_top"
+	@$$(top_env) $$(call pnr_stage,stu_top,$(3))
+endef
+$(eval $(call top_stage,floorplan,synth.v,top_floorplan))
+$(eval $(call top_stage,power_grid,floorplan.odb,top_power_grid))
+$(eval $(call top_stage,scan_swap,power_grid.odb,top_scan_swap))
+$(eval $(call top_stage,global_place,scan_swap.odb,global_place))
+$(eval $(call top_stage,scan_stitch,global_place.odb,scan_stitch))
+$(eval $(call top_stage,detail_place,scan_stitch.odb,detail_place))
+
+# TOP CHECKS
+check-floorplan-top: $(TOP)/detail_place.odb
+	@$(call pnr_check,check_floorplan_top,$(top_env) CHECK_DESIGN=$<)
