@@ -117,3 +117,8 @@ clean:
 	rm -rf $(BUILD)/stu_tile $(BUILD)/stu_top $(PLATFORM)
 
 FORCE:
+
+# TOP LEVEL
+# The top has its own floorplan and grid stages, which override the rules above.
+-include flow/stu_top.mk
+-include tools/equiv.mk
