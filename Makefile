@@ -122,3 +122,4 @@ FORCE:
 # The top has its own floorplan and grid stages, which override the rules above.
 -include flow/stu_top.mk
 -include tools/equiv.mk
+-include checks/checks.mk
