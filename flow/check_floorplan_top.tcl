@@ -383,7 +383,7 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {
         set out [[$next getInst] findITerm [string map {scan_in scan_out} [[$next getMTerm] getName]]]
         set reached ""
         if {$out ne "NULL" && [$out getNet] ne "NULL"} { lassign [scan_next [$out getNet]] kind reached }
-        set text "chain $name: through [[$next getInst] getName] to $reached"
+        set text "chain $name: through [[$next getInst] getName] to [expr {$reached eq "" ? "no scan output" : $reached}]"
         if {$kind ne "port" || $reached ne $expected} { fail $text } else { incr tile_chains }
         continue
     }

@@ -71,3 +71,21 @@ $(eval $(call top_stage,detail_place,scan_stitch.odb,detail_place))
 # TOP CHECKS
 check-floorplan-top: $(TOP)/detail_place.odb
 	@$(call pnr_check,check_floorplan_top,$(top_env) CHECK_DESIGN=$<)
+
+# The check must reject a square die, a flop and a grid strap in the keep-out,
+# a wide tile channel, a south tile facing away, a macro facing another, a
+# router pin on the north edge, a plain flop and an open tile chain.
+TOP_BAD_CASE := tests/cases/floorplan_top_bad.def
+test-floorplan-check-top:
+	@mkdir -p $(BUILD)
+	@if $(call pnr_check,check_floorplan_top,CHECK_DESIGN=$(TOP_BAD_CASE) \
+		CELL_LEFS="$(word 1,$(CELL_LEFS)) $(word 1,$(RAM_LEFS)) tests/cases/floorplan_top_tile.lef") \
+		> $(BUILD)/floorplan_top_bad.txt; then \
+		cat $(BUILD)/floorplan_top_bad.txt; echo "top floorplan check passed a bad case"; exit 1; fi
+	@for expected in "FAIL die 200.000 x 200.000" "intrusions, such as {VDD grid on M9} {instance u_apb_flop}" \
+		"no placement blockage" "widest channel between tiles 20.000" "u_tile_1 pins on bottom, not top" \
+		"u_ram_1 left pins face 3.28 um" "rx_valid off the left edge" "u_apb_flop (DFFHQNx1_ASAP7_75t_L) is no scan flop" \
+		"chain scan_in[0]: through u_tile_0 to no scan output"; do \
+		grep -qF "$$expected" $(BUILD)/floorplan_top_bad.txt || { cat $(BUILD)/floorplan_top_bad.txt; \
+		echo "top floorplan check missed: $$expected"; exit 1; }; done
+	@echo "top floorplan check rejects $(TOP_BAD_CASE)"
