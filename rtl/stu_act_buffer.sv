@@ -15,7 +15,7 @@ module stu_act_buffer (
   input  logic        act_read,
   input  logic [7:0]  act_index,
   output logic [63:0] act_data,
-  input  logic [2:0]  map_chunk,
+  input  logic [3:0][15:0] map_select,  // buffer and chunk, one-hot, a copy for each byte
   output logic [31:0] map_bits,
   input  logic        pass_start,
   input  logic        pass_kept,
@@ -74,7 +74,16 @@ module stu_act_buffer (
     end
   end
 
-  assign map_bits = group_map[head][32*map_chunk +: 32];
+  always_comb begin
+    map_bits = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int c = 0; c < 8; c++) begin
+          map_bits[8*q +: 8] = map_bits[8*q +: 8] | (group_map[b][32*c+8*q +: 8] & {8{map_select[q][8*b+c]}});
+        end
+      end
+    end
+  end
 
   // MACROS
   logic [1:0][63:0] read_data;
@@ -103,7 +112,22 @@ module stu_act_buffer (
 `endif
   end
 
-  assign act_data = read_data[head];
+  // The read data is steered by a copy of the buffer read in the last cycle,
+  // one for each byte of the word.
+  logic [7:0][1:0] read_source;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      read_source[q] <= {head, ~head};
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      act_data[8*q +: 8] = (read_data[0][8*q +: 8] & {8{read_source[q][0]}})
+                         | (read_data[1][8*q +: 8] & {8{read_source[q][1]}});
+    end
+  end
 
 `ifndef SYNTHESIS
   fill_not_head : assert property (

@@ -159,13 +159,12 @@ module stu_drain #(
   // RESULT PIPELINE
   // The tile registers the read in the next cycle and its data a cycle
   // later, so the result is selected three cycles after the issue.
-  logic                 issued_valid;
-  logic [TILE_BITS-1:0] issued_tile;
-  logic                 request_valid;
-  logic [TILE_BITS-1:0] request_tile;
-  logic                 select_valid;
-  logic [TILES-1:0]     select_low;   // bits 15:0
-  logic [TILES-1:0]     select_high;  // bits 31:16
+  logic                  issued_valid;
+  logic [TILE_BITS-1:0]  issued_tile;
+  logic                  request_valid;
+  logic [TILE_BITS-1:0]  request_tile;
+  logic                  select_valid;
+  logic [3:0][TILES-1:0] select;       // one copy for each byte
 
   always_ff @(posedge clk) begin
     if (reset_read) begin
@@ -179,9 +178,10 @@ module stu_drain #(
     end
     issued_tile <= read_tile;
     request_tile <= issued_tile;
-    for (int t = 0; t < TILES; t++) begin
-      select_low[t] <= request_tile == TILE_BITS'(t);
-      select_high[t] <= request_tile == TILE_BITS'(t);
+    for (int q = 0; q < 4; q++) begin
+      for (int t = 0; t < TILES; t++) begin
+        select[q][t] <= request_tile == TILE_BITS'(t);
+      end
     end
   end
 
@@ -189,9 +189,10 @@ module stu_drain #(
 
   always_comb begin
     selected = '0;
-    for (int t = 0; t < TILES; t++) begin
-      selected[15:0] = selected[15:0] | (tile_data[t][15:0] & {16{select_low[t]}});
-      selected[31:16] = selected[31:16] | (tile_data[t][31:16] & {16{select_high[t]}});
+    for (int q = 0; q < 4; q++) begin
+      for (int t = 0; t < TILES; t++) begin
+        selected[8*q +: 8] = selected[8*q +: 8] | (tile_data[t][8*q +: 8] & {8{select[q][t]}});
+      end
     end
   end
 
@@ -225,8 +226,7 @@ module stu_drain #(
   logic [4:0]            stored;
   logic                  load;
   logic [DEPTH-1:0][31:0] entry;
-  logic [DEPTH-1:0]      read_select_low;   // bits 15:0
-  logic [DEPTH-1:0]      read_select_high;  // bits 31:16
+  logic [3:0][DEPTH-1:0] read_select;       // one copy for each byte
 
   assign load = (stored != '0) & (~tx_valid | tx_ready);
   assign next_read_pointer = reset_fifo ? 4'd0 : read_pointer + 4'(load);
@@ -245,11 +245,12 @@ module stu_drain #(
   end
 
   // The read selects are decoded from the next pointer, so they follow its
-  // reset without a reset of their own and each drives half the word.
+  // reset without a reset of their own.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      read_select_low[e] <= next_read_pointer == 4'(e);
-      read_select_high[e] <= next_read_pointer == 4'(e);
+    for (int q = 0; q < 4; q++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        read_select[q][e] <= next_read_pointer == 4'(e);
+      end
     end
   end
 
@@ -276,9 +277,10 @@ module stu_drain #(
 
   always_comb begin
     head_word = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      head_word[15:0] = head_word[15:0] | (entry[e][15:0] & {16{read_select_low[e]}});
-      head_word[31:16] = head_word[31:16] | (entry[e][31:16] & {16{read_select_high[e]}});
+    for (int q = 0; q < 4; q++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        head_word[8*q +: 8] = head_word[8*q +: 8] | (entry[e][8*q +: 8] & {8{read_select[q][e]}});
+      end
     end
   end
 

@@ -26,7 +26,7 @@ module stu_feeder #(
   output logic                  act_read,
   output logic [7:0]            act_index,
   input  logic [63:0]           act_data,
-  output logic [2:0]            map_chunk,
+  output logic [3:0][15:0]      map_select,     // buffer and chunk, one-hot, a copy for each byte
   input  logic [31:0]           map_bits,
 
   // weight store
@@ -81,72 +81,132 @@ module stu_feeder #(
 
   // A pass that continues kept sums reads them in A1 without ctl_first, so it
   // waits for the whole previous drain, not only for the reads its A4 meets.
-  assign pass_start = ~running & configured & ~mode_load & weights_ready & buffer_full[head]
-                      & ~drain_pending & ~(kept & drain_active);
+  // The start is decided a cycle ahead, which is safe because none of these
+  // terms can fall between passes, and it keeps the wide start enable off the
+  // buffer state.
+  logic pass_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset_pass) begin
+      pass_ready <= 1'b0;
+    end else begin
+      pass_ready <= ~running & ~pass_start & configured & ~mode_load & weights_ready & buffer_full[head]
+                    & ~drain_pending & ~(kept & drain_active);
+    end
+  end
+
+  assign pass_start = pass_ready & ~running;
 
   // SCANNER
-  // Walks the head map 32 groups a cycle, so that a group found anywhere in a
-  // 64-group window is queued before the group ahead of it has used its four slots.
-  logic [8:0]  scan_position;
-  logic [8:0]  scan_end;
+  // The window of at most 64 groups spans at most three 32-group chunks of
+  // the head map. A chunk is loaded when the last one is used up, and its
+  // groups are queued one a cycle, so the next group is always queued before
+  // the group ahead of it has sent its four slots.
+  logic [8:0]  window_end;
+  logic [2:0]  first_chunk;
+  logic [2:0]  last_chunk;
+  logic [31:0] first_mask;
+  logic [31:0] end_mask;
+  logic [31:0] pending;          // groups of the loaded chunk not yet queued
+  logic        pending_empty;
+  logic [31:0] loaded;
+  logic [31:0] remaining;
+  logic [2:0]  pending_chunk;
+  logic [2:0]  load_chunk;
+  logic [1:0]  chunks_left;
+  logic [31:0] load_mask;
+  logic [31:0] last_mask;
   logic        scan_done;
-  logic [31:0] candidates;
-  logic        found;
-  logic [4:0]  found_offset;
-  logic [7:0]  found_group;
-  logic [8:0]  next_scan_position;
+  logic        chunk_load;
+  logic [31:0] lowest;
+  logic [4:0]  lowest_offset;
   logic        queue_valid;
   logic [7:0]  queue_group;
   logic        queue_space;
   logic        scan_push;
-  logic        scan_step;
 
-  assign map_chunk = scan_position[7:5];
+  assign window_end = {1'b0, act_base} + {2'b00, pass_groups};
+  assign first_chunk = act_base[7:5];
+  assign last_chunk = 3'((window_end - 9'd1) >> 5);
+  assign first_mask = 32'hFFFF_FFFF << act_base[4:0];
+  assign end_mask = window_end[4:0] == 5'd0 ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << window_end[4:0]);
+
+  assign chunk_load = running & pending_empty & (chunks_left != 2'd0);
+  assign loaded = map_bits & load_mask;
+
+  // lowest pending group, through a log-depth prefix OR
+  logic [5:0][31:0] prefix;
+  logic [31:0]      below;
 
   always_comb begin
-    candidates = map_bits & (32'hFFFF_FFFF << scan_position[4:0]);
-    if (scan_end[8:5] == {1'b0, scan_position[7:5]}) begin
-      candidates = candidates & ~(32'hFFFF_FFFF << scan_end[4:0]);
+    prefix[0] = pending;
+    for (int level = 0; level < 5; level++) begin
+      prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
     end
   end
 
+  assign below = prefix[5] << 1;
+  assign lowest = pending & ~below;
+  assign remaining = pending & below;
+
   always_comb begin
-    found_offset = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (candidates[i]) begin
-        found_offset = 5'(i);
-      end
+    lowest_offset = '0;
+    for (int i = 0; i < 32; i++) begin
+      lowest_offset = lowest_offset | (5'(i) & {5{lowest[i]}});
     end
   end
 
-  assign found = |candidates;
-  assign found_group = {scan_position[7:5], found_offset};
   assign queue_space = ~queue_valid | act_read;
-  assign scan_push = running & ~scan_done & found & queue_space;
-  assign scan_step = running & ~scan_done & (~found | queue_space);
-  assign next_scan_position = found ? {1'b0, found_group} + 9'd1 : {scan_position[8:5] + 4'd1, 5'd0};
+  assign scan_push = ~pending_empty & queue_space;
 
+  // The map is read through one-hot selects of buffer and chunk that step to
+  // the next chunk after each load.
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      scan_position <= {1'b0, act_base};
-      scan_end <= {1'b0, act_base} + {2'b00, pass_groups};
-    end else if (scan_step) begin
-      scan_position <= next_scan_position;
+      chunks_left <= 2'(last_chunk - first_chunk + 3'd1);
+      load_mask <= first_mask & (last_chunk == first_chunk ? end_mask : 32'hFFFF_FFFF);
+      last_mask <= end_mask;
+      map_select <= {4{16'd1 << {head, first_chunk}}};
+      load_chunk <= first_chunk;
+    end else if (chunk_load) begin
+      chunks_left <= chunks_left - 2'd1;
+      load_mask <= chunks_left == 2'd2 ? last_mask : 32'hFFFF_FFFF;
+      for (int q = 0; q < 4; q++) begin
+        map_select[q] <= map_select[q] << 1;
+      end
+      load_chunk <= load_chunk + 3'd1;
+      pending_chunk <= load_chunk;
     end
     if (scan_push) begin
-      queue_group <= found_group;
+      queue_group <= {pending_chunk, lowest_offset};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_load) begin
+      pending <= loaded;
+    end else if (scan_push) begin
+      pending <= remaining;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_pass) begin
+      pending_empty <= 1'b1;
       scan_done <= 1'b1;
       queue_valid <= 1'b0;
     end else begin
       if (pass_start) begin
+        pending_empty <= 1'b1;
+      end else if (chunk_load) begin
+        pending_empty <= loaded == '0;
+      end else if (scan_push) begin
+        pending_empty <= remaining == '0;
+      end
+      if (pass_start) begin
         scan_done <= 1'b0;
-      end else if (scan_step) begin
-        scan_done <= next_scan_position >= scan_end;
+      end else if (running) begin
+        scan_done <= pending_empty & (chunks_left == 2'd0);
       end
       if (scan_push) begin
         queue_valid <= 1'b1;
@@ -242,8 +302,6 @@ module stu_feeder #(
   assign row_slot = active_k;
 
   // PASS STATE
-  logic [31:0] span;
-
   always_ff @(posedge clk) begin
     if (reset_pass) begin
       running <= 1'b0;
@@ -267,11 +325,21 @@ module stu_feeder #(
         had_slot <= 1'b1;
       end
     end
-    if (issue & ~had_slot) begin
-      span <= 32'd1;
-    end else if (running) begin
-      span <= span + 32'd1;
-    end
+  end
+
+  // first slot to last
+  logic [31:0] span;
+  logic        span_clock;
+
+  stu_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clock (span_clock)
+  );
+
+  always_ff @(posedge span_clock) begin
+    span <= (issue & ~had_slot) ? 32'd1 : span + 32'd1;
   end
 
   assign pass_kept = pass_end & keep;

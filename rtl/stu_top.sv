@@ -249,7 +249,7 @@ module stu_top #(
   logic        act_read;
   logic [7:0]  act_index;
   logic [63:0] act_data;
-  logic [2:0]  map_chunk;
+  logic [3:0][15:0] map_select;
   logic [31:0] map_bits;
   logic        pass_start;
   logic        pass_kept;
@@ -269,7 +269,7 @@ module stu_top #(
     .act_read        (act_read),
     .act_index       (act_index),
     .act_data        (act_data),
-    .map_chunk       (map_chunk),
+    .map_select      (map_select),
     .map_bits        (map_bits),
     .pass_start      (pass_start),
     .pass_kept       (pass_kept),
@@ -338,7 +338,7 @@ module stu_top #(
     .act_read      (act_read),
     .act_index     (act_index),
     .act_data      (act_data),
-    .map_chunk     (map_chunk),
+    .map_select    (map_select),
     .map_bits      (map_bits),
     .row_read      (row_read),
     .row_address   (row_address),
