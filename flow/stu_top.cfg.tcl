@@ -51,11 +51,16 @@ set bump_pad 12.0               ;# square pad on M9 over which each feed is spre
 set bump_feed_step 2.0          ;# feed points along each M9 strap under a pad
 
 # SCAN
-# Three chains on clk and one on pclk, on the last four scan ports. The tile
-# chains pass straight through the tiles.
+# The scan inputs that reach no tile carry the top's own chains: all but the
+# last on clk, the last on pclk. The tile chains pass straight through.
 proc scan_chains {} {
-    set ports [lsort -dictionary [port_names [get_ports scan_in*]]]
-    list clk [lrange $ports end-3 end-1] pclk [lrange $ports end end]
+    set block [ord::get_db_block]
+    set own {}
+    foreach port [lsort -dictionary [port_names [get_ports scan_in*]]] {
+        set net [[$block findBTerm $port] getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} { lappend own $port }
+    }
+    list clk [lrange $own 0 end-1] pclk [lrange $own end end]
 }
 set chain_max_flops 700
 set scan_out_buffer BUFx2_ASAP7_75t_L
