@@ -5,7 +5,7 @@ PLATFORM := $(BUILD)/platform
 
 include tools/tools.mk
 
-.PHONY: platform synth-tile floorplan-tile place-tile synth-top floorplan-top place-top clean FORCE
+.PHONY: platform synth-tile floorplan-tile place-tile route-tile gds-tile synth-top floorplan-top place-top clean FORCE
 .PHONY: check-floorplan-tile test-floorplan-check
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -77,7 +77,7 @@ $$(BUILD)/%/$(1).md5: $$(BUILD)/%/$(2) FORCE
 
 $$(BUILD)/%/$(1).odb: $$(BUILD)/%/$(1).md5 | platform
 	@echo "$(1): $$*"
-	@$$(call pnr_env,$$*) $$(call pnr_stage,$$*,$(1))
+	@$$(call pnr_env,$$*) $(3) $$(call pnr_stage,$$*,$(1))
 endef
 $(eval $(call stage_rule,floorplan,synth.v))
 $(eval $(call stage_rule,power_grid,floorplan.odb))
@@ -85,6 +85,26 @@ $(eval $(call stage_rule,scan_swap,power_grid.odb))
 $(eval $(call stage_rule,global_place,scan_swap.odb))
 $(eval $(call stage_rule,scan_stitch,global_place.odb))
 $(eval $(call stage_rule,detail_place,scan_stitch.odb))
+
+# From the clock tree on, each stage also reads the fast corner for hold.
+LATE_ENV := LIBERTY_FAST="$$(LIB_FAST)"
+$(eval $(call stage_rule,cts,detail_place.odb,$(LATE_ENV)))
+$(eval $(call stage_rule,global_route,cts.odb,$(LATE_ENV)))
+$(eval $(call stage_rule,detail_route,global_route.odb,$(LATE_ENV)))
+$(eval $(call stage_rule,fill,detail_route.odb,$(LATE_ENV)))
+$(eval $(call stage_rule,final,fill.odb,$(LATE_ENV)))
+
+# GDS
+# KLayout merges the routed DEF with the kit's cell layouts, which stay
+# instances under the level's own cell.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
+	@echo "gds: $*"
+	@klayout -zz -r flow/gds.py -rd design=$(BUILD)/$*/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" > $(BUILD)/$*/gds.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/gds.log; exit 1; }
 
 # CHECKS
 check-floorplan-tile: $(BUILD)/stu_tile/detail_place.odb
@@ -109,6 +129,8 @@ test-floorplan-check:
 synth-tile: $(BUILD)/stu_tile/synth.v
 floorplan-tile: $(BUILD)/stu_tile/scan_swap.odb
 place-tile: $(BUILD)/stu_tile/detail_place.odb
+route-tile: $(BUILD)/stu_tile/final.odb
+gds-tile: $(BUILD)/stu_tile/final.gds
 synth-top: $(BUILD)/stu_top/synth.v
 floorplan-top: $(BUILD)/stu_top/scan_swap.odb
 place-top: $(BUILD)/stu_top/detail_place.odb

@@ -5,7 +5,15 @@ source flow/$level.cfg.tcl
 # LIBRARIES
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
-foreach lib $::env(LIBERTY) { read_liberty $lib }
+# From the clock tree on, the fast corner is read beside the slow one, so
+# that hold is repaired where sign-off judges it.
+if {[info exists ::env(LIBERTY_FAST)]} {
+    define_corners slow fast
+    foreach lib $::env(LIBERTY) { read_liberty -corner slow $lib }
+    foreach lib $::env(LIBERTY_FAST) { read_liberty -corner fast $lib }
+} else {
+    foreach lib $::env(LIBERTY) { read_liberty $lib }
+}
 
 proc open_stage {stage} {
     global build

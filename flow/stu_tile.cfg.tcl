@@ -49,3 +49,20 @@ set scan_map {{^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} {SDFHx\1_\2}}
 set place_density 0.66
 set max_fanout 24
 set threshold_suffix {_ASAP7_75t_([A-Z]+)$}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20.0         ;# ps, well inside the port registers' 30 ps band
+set clock_cluster_size 20
+
+# REPAIR AFTER THE TREE
+set setup_margin 10.0
+set hold_margin 10.0            ;# flat timing at the top reads hold 4 to 6 ps worse
+
+# ROUTING
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold needs its own implant

@@ -3,7 +3,8 @@ design = "designs/stu_tile.json"
 
 [files]
 synth = "build/stu_tile/synth.v"
-def = "build/stu_tile/detail_place.def"
+def = "build/stu_tile/final.def"
+gds = "build/stu_tile/final.gds"
 
 [[mode]]
 name = "func"
