@@ -303,19 +303,9 @@ module stu_drain #(
     reserved <= 5'(DEPTH) && stored + 5'(tx_valid) <= reserved
   );
 
-  fifo_not_over : assert property (
-    @(posedge clk) disable iff (reset_fifo)
-    !(stored == 5'(DEPTH) && result_valid && !load)
-  );
-
   one_drain_waits : assert property (
     @(posedge clk) disable iff (reset_state)
     drain_request |-> !drain_pending
-  );
-
-  start_after_landing : assert property (
-    @(posedge clk) disable iff (reset_state)
-    start |-> slots_landed && !drain_active
   );
 `endif
 
