@@ -1,0 +1,21 @@
+# SIMULATOR
+# $(call simulate,LOG,TOP,FILES): poppy compiles and runs at once, in four
+# states from all-X, and exits 1 on an $error or a failed assertion. The cell
+# models run without their specify blocks.
+SIM_SEED ?= 1
+simulate = $(SIM_TOOL) sim --top $(2) --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
+	-nospecify $(3) > $(1) 2>&1
+
+# $(call sim_verdict,LOG): the bench's own lines and the run's errors, then
+# the run's exit status, which the caller has left in $$status. A failed
+# assertion of the design fails the run, whatever the bench printed.
+sim_verdict = grep -E '^(ERROR|chain|scan shift|reset from unknown)' $(1) | head -n 30; \
+	test $$status -eq 0 || { echo "simulation failed: $$(grep -c '^ERROR' $(1)) errors, see $(1)"; false; }
+
+# LAYOUT TOOL
+# $(call layout_script,SCRIPT,SETTINGS): a check script in laypnr, which
+# prints its own verdict; the tool's notes on reading files and on cells
+# without a timing view (taps and fill) are left out.
+layout_script = { $(2) $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(1) 2>&1 \
+	| grep -v '^read \|^wrote \|^generated-by:\|^\[INFO ODB-\|STA-0198\|LPN-0068\|EST-032'; \
+	test $${PIPESTATUS[0]} -eq 0; }
