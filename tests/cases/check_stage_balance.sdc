@@ -1,0 +1,4 @@
+create_clock -name clk -period 1000.0 [get_ports clk]
+set_clock_uncertainty -setup 30.0 [get_clocks clk]
+set_input_delay -clock clk 0.0 [get_ports d]
+set_output_delay -clock clk 0.0 [get_ports q]
