@@ -2,7 +2,7 @@ Own checks, first run
 =====================
 
 The own checks of 521179d ran on the routed tile of 85132b7
-(``build/stu_tile/final.*``). The top had no database in ``build/`` because
+(``build/stu_tile/final.*``) and on the top RTL of 24fb123. The top had no database in ``build/`` because
 the committed top RTL does not synthesize against the tile's view (the tile
 instances override ``LANES`` and ``CHAINS``, which a cell of the view does
 not take), so every check that reads the top fails for a missing input. Each
@@ -79,7 +79,7 @@ Reset from unknown
 ``apb_pready`` and ``apb_pslverr`` from APB edge 4 on (435 and 39 samples).
 The run still fails, because nine assertions of the RTL fire at core edges 0
 to 2, before the reset tree has reached their logic: ``drain_reads_first``
-(``stu_top``), ``ready_mark_alone`` (``stu_control``), ``single_port``
+(``stu_top``, twice), ``ready_mark_alone`` (``stu_control``), ``single_port``
 (``stu_act_buffer``, both buffers), ``reads_apart_from_writes``
 (``stu_weight_store``) and ``reservation_holds`` (``stu_drain``, three times).
 Each is disabled by a reset register that is still unknown then, so the
