@@ -18,11 +18,6 @@ set stages {
 foreach lib $::env(LIBERTY) { read_liberty $lib }
 switch [file extension $design] {
     .odb { read_db $design }
-    .def {
-        read_lef $::env(TECH_LEF)
-        foreach lef $::env(CELL_LEFS) { read_lef $lef }
-        read_def $design
-    }
     .v {
         read_verilog $design
         link_design $::env(CHECK_TOP)
@@ -32,9 +27,8 @@ switch [file extension $design] {
 
 # PARASITICS AND CLOCKS
 # A routed database comes with its extracted SPEF and its clock tree. A placed
-# one is timed with placement estimates, and with ideal clocks unless its tree
-# is built.
-set ::clock_tree_built [expr {$spef ne "" || [info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+# one is timed with placement estimates and ideal clocks.
+set ::clock_tree_built [expr {$spef ne ""}]
 read_sdc $::env(CHECK_SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 if {$spef ne ""} {
