@@ -95,7 +95,7 @@ def index(bit):
     return int(re.search(r"\[(\d+)\]", bit).group(1)) if "[" in bit else 0
 
 
-def write_bench(chains, design, top, folder):
+def write_bench(chains, top, folder):
     ports = max(index(chain["input"]) for chain in chains) + 1
     lines = ["package scan_chains;",
              f"  localparam int PORTS = {ports};",
@@ -167,7 +167,7 @@ def main():
     if args.bench:
         folder = Path(args.bench)
         folder.mkdir(parents=True, exist_ok=True)
-        write_bench(chains, design, modules[args.top], folder)
+        write_bench(chains, modules[args.top], folder)
     return 0
 
 

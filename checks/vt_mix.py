@@ -23,16 +23,10 @@ def lef_classes(paths):
     return classes
 
 
-# Instances as (name, master), from a DEF's components or a Verilog netlist.
+# Instances of a Verilog netlist, as (name, master).
 def instances(path):
-    text = Path(path).read_text()
-    if path.endswith(".def"):
-        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-        if not section:
-            sys.exit(f"vt mix: no COMPONENTS in {path}")
-        return re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)
     found = []
-    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", Path(path).read_text(), re.M):
         if match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
             found.append((match.group(2), match.group(1)))
     return found
