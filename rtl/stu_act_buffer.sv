@@ -106,7 +106,7 @@ module stu_act_buffer (
 
 `ifndef SYNTHESIS
     single_port : assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset !== 1'b0)
       !(macro_write && macro_read)
     );
 `endif
@@ -131,12 +131,12 @@ module stu_act_buffer (
 
 `ifndef SYNTHESIS
   fill_not_head : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     group_write |-> !buffer_full[group_buffer]
   );
 
   free_only_full : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     buffer_free |-> buffer_full[head]
   );
 `endif

@@ -108,12 +108,12 @@ module stu_control (
 
 `ifndef SYNTHESIS
   apply_between_passes : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     apply && configured && !mode_load |-> !feeder_busy && !(weights_ready && |buffer_full)
   );
 
   ready_mark_alone : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !(load_complete && (weights_clear || apply))
   );
 `endif

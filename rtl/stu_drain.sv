@@ -299,12 +299,12 @@ module stu_drain #(
 
 `ifndef SYNTHESIS
   reservation_holds : assert property (
-    @(posedge clk) disable iff (reset_fifo)
+    @(posedge clk) disable iff (reset_fifo !== 1'b0)
     reserved <= 5'(DEPTH) && stored + 5'(tx_valid) <= reserved
   );
 
   one_drain_waits : assert property (
-    @(posedge clk) disable iff (reset_state)
+    @(posedge clk) disable iff (reset_state !== 1'b0)
     drain_request |-> !drain_pending
   );
 `endif

@@ -444,12 +444,12 @@ module stu_feeder #(
 
 `ifndef SYNTHESIS
   ends_on_last_slot : assert property (
-    @(posedge clk) disable iff (reset_pass)
+    @(posedge clk) disable iff (reset_pass !== 1'b0)
     pass_end && had_slot |-> issue
   );
 
   hold_after_first_slot : assert property (
-    @(posedge clk) disable iff (reset_pass)
+    @(posedge clk) disable iff (reset_pass !== 1'b0)
     act_read |-> !(active_valid && active_k == 2'd0) && !next_valid
   );
 `endif

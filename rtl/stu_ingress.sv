@@ -291,7 +291,7 @@ module stu_ingress #(
 
 `ifndef SYNTHESIS
   ready_only_when_open : assert property (
-    @(posedge clk) disable iff (reset_port)
+    @(posedge clk) disable iff (reset_port !== 1'b0)
     rx_ready |-> configured
   );
 `endif

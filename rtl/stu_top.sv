@@ -564,9 +564,11 @@ module stu_top #(
   localparam int CAPTURE_TO_WRITE = 6;
   localparam int READ_TO_WRITE = 1 + CAPTURE_TO_WRITE;
 
+  // The checks hold off while a reset pin is low and until the reset tree is
+  // known, so that no simulation judges the cycles before the reset acts.
   logic check_reset;
 
-  assign check_reset = core_reset_root[0];
+  assign check_reset = core_reset_root[0] !== 1'b0 || rst_n !== 1'b1 || presetn !== 1'b1;
 
   initial begin
     read_to_write_limit : assert (READ_TO_WRITE <= 10);

@@ -71,7 +71,7 @@ module stu_weight_store #(
 
 `ifndef SYNTHESIS
   reads_apart_from_writes : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !(row_read && word_write)
   );
 `endif
