@@ -138,11 +138,10 @@ module stu_feeder #(
   logic [5:0][31:0] prefix;
   logic [31:0]      below;
 
-  always_comb begin
-    prefix[0] = pending;
-    for (int level = 0; level < 5; level++) begin
-      prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
-    end
+  assign prefix[0] = pending;
+
+  for (genvar level = 0; level < 5; level++) begin : prefix_level
+    assign prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
   end
 
   assign below = prefix[5] << 1;
