@@ -108,3 +108,7 @@ tile, was used to try the top's side of the checks:
 
 Not run: flat timing on routed views of both levels, and the IR split, which
 needs a sign-off run with the ir check at both levels.
+
+At 90b19c7 the RTL's assertions hold off until the reset tree is known,
+and the reset check passes: the control outputs are known from edge 4 of
+each clock and no assertion fires.
