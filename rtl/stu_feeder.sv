@@ -95,7 +95,7 @@ module stu_feeder #(
     end
   end
 
-  assign pass_start = pass_ready & ~running;
+  assign pass_start = pass_ready;
 
   // SCANNER
   // The window of at most 64 groups spans at most three 32-group chunks of
