@@ -5,7 +5,7 @@ PLATFORM := $(BUILD)/platform
 
 include tools/tools.mk
 
-.PHONY: platform synth-tile floorplan-tile place-tile route-tile gds-tile synth-top floorplan-top place-top clean FORCE
+.PHONY: platform synth-tile floorplan-tile place-tile route-tile gds-tile picture-tile synth-top floorplan-top place-top clean FORCE
 .PHONY: check-floorplan-tile test-floorplan-check
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -86,9 +86,11 @@ $(eval $(call stage_rule,global_place,scan_swap.odb))
 $(eval $(call stage_rule,scan_stitch,global_place.odb))
 $(eval $(call stage_rule,detail_place,scan_stitch.odb))
 
-# From the clock tree on, each stage also reads the fast corner for hold.
+# Registers over the fanout limit are copied ahead of the clock tree. From
+# the tree on, each stage also reads the fast corner for hold.
+$(eval $(call stage_rule,register_copies,detail_place.odb))
 LATE_ENV := LIBERTY_FAST="$$(LIB_FAST)"
-$(eval $(call stage_rule,cts,detail_place.odb,$(LATE_ENV)))
+$(eval $(call stage_rule,cts,register_copies.odb,$(LATE_ENV)))
 $(eval $(call stage_rule,global_route,cts.odb,$(LATE_ENV)))
 $(eval $(call stage_rule,detail_route,global_route.odb,$(LATE_ENV)))
 $(eval $(call stage_rule,fill,detail_route.odb,$(LATE_ENV)))
@@ -105,6 +107,17 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
 	@klayout -zz -r flow/gds.py -rd design=$(BUILD)/$*/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" > $(BUILD)/$*/gds.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$*/gds.log; exit 1; }
+
+# PICTURE
+# The layout viewer draws the routed DEF, and a palette of 125 colours keeps
+# the committed picture small.
+$(BUILD)/%/picture.ppm: $(BUILD)/%/final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/final.def PICTURE=$@ PICTURE_WIDTH=700 \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
+
+doc/%.png: $(BUILD)/%/picture.ppm flow/picture.py
+	python3 flow/picture.py $< $@ 5
 
 # CHECKS
 check-floorplan-tile: $(BUILD)/stu_tile/detail_place.odb
@@ -131,6 +144,7 @@ floorplan-tile: $(BUILD)/stu_tile/scan_swap.odb
 place-tile: $(BUILD)/stu_tile/detail_place.odb
 route-tile: $(BUILD)/stu_tile/final.odb
 gds-tile: $(BUILD)/stu_tile/final.gds
+picture-tile: doc/stu_tile.png
 synth-top: $(BUILD)/stu_top/synth.v
 floorplan-top: $(BUILD)/stu_top/scan_swap.odb
 place-top: $(BUILD)/stu_top/detail_place.odb

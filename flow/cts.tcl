@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage detail_place
+open_stage register_copies
 
 # CLOCK TREE
 # The platform's clock wire estimate (51 ohm/um) is for thin layers; the

@@ -17,6 +17,35 @@ report_worst_slack -min >> $build/global_route_report.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# THRESHOLD RECOVERY
+# Cells with more setup slack than the recovery bound take their RVT twin,
+# which has the same footprint. That gives back the slack of the short A4
+# stage and of paths off the critical ones for leakage, and keeps the lane
+# stages' worst paths in one band. Repair then mends what the swap broke,
+# with RVT held back again.
+set library [ord::get_db]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![regexp $recovery_from [$master getName] -> base]} continue
+    set worst {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set worst {}; break }
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] == 1} { lappend worst [get_property $pin slack_max] }
+    }
+    set worst [lsearch -all -inline -not $worst {}]
+    if {![llength $worst] || [tcl::mathfunc::min {*}$worst] < $recovery_slack} continue
+    set twin [$library findMaster $base$recovery_to]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
+}
+puts "threshold recovery: $swapped cells"
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt

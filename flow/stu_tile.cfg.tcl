@@ -19,6 +19,11 @@ proc pin_groups {} {
         [lrange $row $half end]
 }
 
+# THRESHOLD RECOVERY
+set recovery_slack 150.0        ;# ps at SS, the width of the stage balance band
+set recovery_from {^(.*)_ASAP7_75t_(?:L|SL)$}
+set recovery_to _ASAP7_75t_R
+
 # ROUTING LAYERS
 set signal_layers M2-M5
 set clock_layers M2-M5
@@ -50,6 +55,14 @@ set place_density 0.66
 set max_fanout 24
 set threshold_suffix {_ASAP7_75t_([A-Z]+)$}
 
+# REGISTER COPIES
+# Sinks are counted through buffers and inverters, as the fanout target does.
+set buffer_cells {^(BUF|HB)[0-9x]}
+set inverter_cells {^(INV|CKINV)[0-9x]}
+set uncounted_pins {CLK SE}
+set scan_input_pins {SI}
+set copy_inverter INVx2_ASAP7_75t_L
+
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -60,6 +73,11 @@ set clock_cluster_size 20
 # REPAIR AFTER THE TREE
 set setup_margin 10.0
 set hold_margin 10.0            ;# flat timing at the top reads hold 4 to 6 ps worse
+
+# THRESHOLD RECOVERY
+set recovery_slack 150.0        ;# ps at SS, the width of the stage balance band
+set recovery_from {^(.*)_ASAP7_75t_(?:L|SL)$}
+set recovery_to _ASAP7_75t_R
 
 # ROUTING
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
