@@ -95,7 +95,9 @@ module stu_feeder #(
     end
   end
 
-  assign pass_start = pass_ready;
+  // The running term is redundant, but it keeps the start enable, which
+  // reaches some 160 registers, a gate rather than the register itself.
+  assign pass_start = pass_ready & ~running;
 
   // SCANNER
   // The window of at most 64 groups spans at most three 32-group chunks of
