@@ -316,7 +316,7 @@ The tiles add two more register levels of their own, so their
 accumulators clear at edges 5 and 6, which no port can see before the core
 leaves reset. Data registers that a valid bit qualifies (FIFO entries,
 tags, addresses, the hold register) take no reset. In the trial synthesis
-the largest leaf in the ``clk`` tree drives 20 sinks and a root at most 14.
+the largest leaf in the ``clk`` tree drives 19 sinks and a root at most 14.
 Synthesis keeps every register, so the tree written in the RTL is the tree
 in the netlist.
 
@@ -380,9 +380,11 @@ was seen to fail on a deliberately broken copy of the RTL.
    * - ``reservation_holds``, ``one_drain_waits``
      - reserved reads cover every result in the FIFO, at most 16, and a
        drain request never meets a pending one
-   * - ``single_port``, ``fill_not_head``, ``free_only_full``
+   * - ``single_port``, ``fill_not_head``, ``free_only_full``,
+       ``read_source_settled``
      - no activation macro is read and written together, no full buffer
-       is written, and only a full buffer is freed
+       is written, only a full buffer is freed, and the copies that steer
+       the read data have caught up with the head pointer
    * - ``reads_apart_from_writes``
      - no weight row read meets a weight write
    * - ``ends_on_last_slot``, ``hold_after_first_slot``
@@ -394,17 +396,19 @@ was seen to fail on a deliberately broken copy of the RTL.
        weights-ready mark has one cause a cycle, and ``rx_ready`` needs a
        configuration
 
-The checks hold off while a reset pin is low or the reset tree is unknown.
-A bench that starts the design from random register contents without
-holding a reset pin low would see the unit-level checks judge the cycles
-before the reset acts.
+The checks in ``stu_top`` hold off while a reset pin is low or the reset
+tree is unknown, and those in the units while their reset leaf is set or
+unknown. Every register that takes a reset resets to zero, so a simulation
+that starts from zeros begins in the reset state. A simulation that starts
+from random register contents can see a unit-level check fail in the few
+cycles before the reset reaches its leaf, and should not judge them.
 
 Timing and size
 ---------------
 
 A trial synthesis of ``stu_top`` at the slow corner, with the tiles as black
-boxes and the project's register policy, gives 8,326 cells, of which 2,536
-are registers and 26 clock gates, and about 1,250 um2 of logic beside the
+boxes and the project's register policy, gives 8,027 cells, of which 2,536
+are registers and 26 clock gates, and about 1,240 um2 of logic beside the
 eleven macros. By the synthesis tool's layout estimate 1,000 ps is met with
 a few ps to spare. The latest paths are the 32-bit status counters, which
 the tool builds small as long as they meet. Every control that reaches the eight

@@ -112,13 +112,17 @@ module stu_act_buffer (
 `endif
   end
 
-  // The read data is steered by a copy of the buffer read in the last cycle,
-  // one for each byte of the word.
+  // The read data is steered by copies of the head pointer, one for each byte
+  // of the word. They are taken through one more register, so that the
+  // pointer itself drives few sinks. The head only moves at the end of a
+  // pass, several cycles before the next pass reads, which an assertion checks.
+  logic            head_copy;
   logic [7:0][1:0] read_source;
 
   always_ff @(posedge clk) begin
+    head_copy <= head;
     for (int q = 0; q < 8; q++) begin
-      read_source[q] <= {head, ~head};
+      read_source[q] <= {head_copy, ~head_copy};
     end
   end
 
@@ -133,6 +137,11 @@ module stu_act_buffer (
   fill_not_head : assert property (
     @(posedge clk) disable iff (reset !== 1'b0)
     group_write |-> !buffer_full[group_buffer]
+  );
+
+  read_source_settled : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    act_read |-> head_copy == head
   );
 
   free_only_full : assert property (

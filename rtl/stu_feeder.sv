@@ -110,7 +110,7 @@ module stu_feeder #(
   logic [31:0] first_mask;
   logic [31:0] end_mask;
   logic [31:0] pending;          // groups of the loaded chunk not yet queued
-  logic        pending_empty;
+  logic        pending_valid;     // pending holds a group
   logic [31:0] loaded;
   logic [31:0] remaining;
   logic [2:0]  pending_chunk;
@@ -118,7 +118,7 @@ module stu_feeder #(
   logic [1:0]  chunks_left;
   logic [31:0] load_mask;
   logic [31:0] last_mask;
-  logic        scan_done;
+  logic        scanning;
   logic        chunk_load;
   logic [31:0] lowest;
   logic [4:0]  lowest_offset;
@@ -133,7 +133,7 @@ module stu_feeder #(
   assign first_mask = 32'hFFFF_FFFF << act_base[4:0];
   assign end_mask = window_end[4:0] == 5'd0 ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << window_end[4:0]);
 
-  assign chunk_load = running & pending_empty & (chunks_left != 2'd0);
+  assign chunk_load = running & ~pending_valid & (chunks_left != 2'd0);
   assign loaded = map_bits & load_mask;
 
   // lowest pending group, through a log-depth prefix OR
@@ -158,7 +158,7 @@ module stu_feeder #(
   end
 
   assign queue_space = ~queue_valid | act_read;
-  assign scan_push = ~pending_empty & queue_space;
+  assign scan_push = pending_valid & queue_space;
 
   // The map is read through one-hot selects of buffer and chunk that step to
   // the next chunk after each load.
@@ -193,21 +193,21 @@ module stu_feeder #(
 
   always_ff @(posedge clk) begin
     if (reset_pass) begin
-      pending_empty <= 1'b1;
-      scan_done <= 1'b1;
+      pending_valid <= 1'b0;
+      scanning <= 1'b0;
       queue_valid <= 1'b0;
     end else begin
       if (pass_start) begin
-        pending_empty <= 1'b1;
+        pending_valid <= 1'b0;
       end else if (chunk_load) begin
-        pending_empty <= loaded == '0;
+        pending_valid <= loaded != '0;
       end else if (scan_push) begin
-        pending_empty <= remaining == '0;
+        pending_valid <= remaining != '0;
       end
       if (pass_start) begin
-        scan_done <= 1'b0;
+        scanning <= 1'b1;
       end else if (running) begin
-        scan_done <= pending_empty & (chunks_left == 2'd0);
+        scanning <= pending_valid | (chunks_left != 2'd0);
       end
       if (scan_push) begin
         queue_valid <= 1'b1;
@@ -267,7 +267,7 @@ module stu_feeder #(
   assign issue = active_valid & slot_clear[active_k];
   assign group_done = issue & active_k == 2'd3;
   assign activate = next_valid & (~active_valid | group_done);
-  assign pass_end = running & scan_done & ~queue_valid & ~next_valid & (~active_valid | group_done);
+  assign pass_end = running & ~scanning & ~queue_valid & ~next_valid & (~active_valid | group_done);
 
   always_ff @(posedge clk) begin
     if (reset_pass) begin
@@ -382,21 +382,21 @@ module stu_feeder #(
 
   assign busy = running | slot_valid;
 
-  // SLOT AGE
+  // SLOT LANDING
   // The drain may read output 0 four cycles after the last slot's F0.
-  logic [2:0] slot_age;
+  logic [1:0] landing;
 
   always_ff @(posedge clk) begin
     if (reset_slot) begin
-      slot_age <= 3'd7;
+      landing <= 2'd0;
     end else if (issue) begin
-      slot_age <= 3'd1;
-    end else if (slot_age != 3'd7) begin
-      slot_age <= slot_age + 3'd1;
+      landing <= 2'd3;
+    end else if (landing != 2'd0) begin
+      landing <= landing - 2'd1;
     end
   end
 
-  assign slots_landed = slot_age >= 3'd4;
+  assign slots_landed = (landing == 2'd0) & ~issue;
 
   // COUNTERS
   logic [31:0] next_pass_count;
