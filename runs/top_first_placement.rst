@@ -55,6 +55,15 @@ The weight row reaches tile 0 at 494 ps, against the tile's budget of
 400 ps. The tile registers it at its pin and meets it by its view, but the
 budget and the top disagree, and repair strung ten buffers on that wire.
 
+A trial global route on M2 to M7 (not a stage of the flow yet) ended with
+no overflow after three extra rounds. The layers are 5 to 12% used, and the
+tightest place is the south channel at the mouth of tile 3's pins:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (140.2, 73.0) (142.5, 75.2) um: 96% of what
+   detailed routing can fill; 0.0% of the die is above 100%.
+
 The top's floorplan check fails only on the chains (764 and 765 flops
 against 700), and the early sign-off run on the placed DEF is PARTIAL with
 placement, constrained, exceptions and sdc passing, once the configuration

@@ -25,3 +25,13 @@ and the 12 um pads. VSS drops more because its lattice is the shifted one,
 which leaves the die's edges farther from a bump. The figures are estimates:
 the powers are assumed, the tiles draw at one point each, and sign-off's own
 drop analysis at the workload's power was not run.
+
+The grid alone (no cells, M1 and V1 left out for time) was streamed from the
+same database with the platform's layer map and run through the flow's
+KLayout deck in 138 s. It found markers only in rules that stock blocks
+break too: the via arrays under wide straps (``V4.M5.AUX.2`` to
+``V7.M8.AUX.2``, 170 markers) and ``V2.AUX.1`` where the left-out M2 rails
+ended. No via spacing rule fired, so the cut pitches of 0.34 x 0.08 um
+(M6 to M7) and 0.114 um (M8 to M9) hold, and the default arrays of M7 to M8
+(46 nm apart against 45) pass.
+
