@@ -88,11 +88,12 @@ Ports
      - in
      - both
      - Scan shift enable, 0 in functional operation
-   * - ``scan_in[35:0]``
+   * - ``scan_in[36:0]``
      - in
      - both
-     - Scan chain inputs (32 tile chains, three core chains, one APB chain)
-   * - ``scan_out[35:0]``
+     - Scan chain inputs: bits 31:0 the tiles' chains (four a tile, tile
+       ``t`` on bits ``4t+3:4t``), 35:32 the core's own, 36 the APB side's
+   * - ``scan_out[36:0]``
      - out
      - both
      - Scan chain outputs

@@ -53,8 +53,8 @@ outputs and a 160-cycle drain, against the specification's 128).
      - 2 a lane
      - 64 (128 dense-equivalent)
    * - Scan chains
-     - ``ceil(flops / 700)`` a tile, 3 + 1 at the top
-     - 4 a tile, 36 in all
+     - ``ceil(flops / 700)`` on each clock of each level
+     - 4 a tile, 4 + 1 at the top, 37 in all
 
 Units
 -----
@@ -220,7 +220,9 @@ output only, so the chains invert) after the floorplan, and the chains are
 stitched by location after the first global placement. Chains never mix
 clocks, hold at most 700 flops, and never end on a synchronizer's first
 stage. A tile has ``ceil(flops / 700)`` chains on ``clk``: four at 2,223
-flops. The top has three chains on ``clk`` and one on ``pclk``. Clock gates
+flops. The top has 2,294 flops on ``clk`` (run ``top_first_placement``), more than
+the three chains of the first plan can hold, so it has four chains on
+``clk`` and one on ``pclk``. Clock gates
 are the kit's integrated gate with its test enable on ``scan_en``, and
 ``scan_en`` is buffered as a tree at both levels.
 

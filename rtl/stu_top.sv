@@ -24,12 +24,14 @@ module stu_top #(
 
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0] scan_in,     // top chains are stitched in layout
+  input  logic [36:0] scan_in,     // top chains are stitched in layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0] scan_out
+  output logic [36:0] scan_out
 );
 
   localparam int TILES = 8;
+  // The tiles are hardened at their own defaults, so LANES and CHAINS
+  // must match stu_tile's; the tile is instantiated without overrides.
   localparam int CHAINS = 4;
   localparam int TILE_ROW_BITS = 36 * LANES;
   localparam int ROW_BITS = TILES * TILE_ROW_BITS;
@@ -395,10 +397,7 @@ module stu_top #(
                              pass_cycles, pass_count, skip_count};
 
   // TILES
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_0 (
+  stu_tile u_tile_0 (
     .clk          (clk),
     .rst          (tile_reset[0]),
     .wgt_row      (row_data[TILE_ROW_BITS*0 +: TILE_ROW_BITS]),
@@ -415,10 +414,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*0 +: CHAINS])
   );
 
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_1 (
+  stu_tile u_tile_1 (
     .clk          (clk),
     .rst          (tile_reset[1]),
     .wgt_row      (row_data[TILE_ROW_BITS*1 +: TILE_ROW_BITS]),
@@ -435,10 +431,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*1 +: CHAINS])
   );
 
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_2 (
+  stu_tile u_tile_2 (
     .clk          (clk),
     .rst          (tile_reset[2]),
     .wgt_row      (row_data[TILE_ROW_BITS*2 +: TILE_ROW_BITS]),
@@ -455,10 +448,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*2 +: CHAINS])
   );
 
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_3 (
+  stu_tile u_tile_3 (
     .clk          (clk),
     .rst          (tile_reset[3]),
     .wgt_row      (row_data[TILE_ROW_BITS*3 +: TILE_ROW_BITS]),
@@ -475,10 +465,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*3 +: CHAINS])
   );
 
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_4 (
+  stu_tile u_tile_4 (
     .clk          (clk),
     .rst          (tile_reset[4]),
     .wgt_row      (row_data[TILE_ROW_BITS*4 +: TILE_ROW_BITS]),
@@ -495,10 +482,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*4 +: CHAINS])
   );
 
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_5 (
+  stu_tile u_tile_5 (
     .clk          (clk),
     .rst          (tile_reset[5]),
     .wgt_row      (row_data[TILE_ROW_BITS*5 +: TILE_ROW_BITS]),
@@ -515,10 +499,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*5 +: CHAINS])
   );
 
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_6 (
+  stu_tile u_tile_6 (
     .clk          (clk),
     .rst          (tile_reset[6]),
     .wgt_row      (row_data[TILE_ROW_BITS*6 +: TILE_ROW_BITS]),
@@ -535,10 +516,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*6 +: CHAINS])
   );
 
-  stu_tile #(
-    .LANES  (LANES),
-    .CHAINS (CHAINS)
-  ) u_tile_7 (
+  stu_tile u_tile_7 (
     .clk          (clk),
     .rst          (tile_reset[7]),
     .wgt_row      (row_data[TILE_ROW_BITS*7 +: TILE_ROW_BITS]),
@@ -555,7 +533,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*7 +: CHAINS])
   );
 
-  assign scan_out[35:32] = '0;
+  assign scan_out[36:32] = '0;
 
   // PIPELINE CHECKS
 `ifndef SYNTHESIS
