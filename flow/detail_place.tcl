@@ -21,9 +21,25 @@ check_placement
 global_connect
 check_setup -unconstrained_endpoints -no_clock -verbose > $build/detail_place_setup.txt
 set setup [open $build/detail_place_setup.txt]
-set gaps [read $setup]
+set gaps [split [read $setup] "\n"]
 close $setup
-if {[string match "*Warning*" $gaps]} { error "constraint gaps, see $build/detail_place_setup.txt" }
+
+# A synchronizer's first stage has only a set_max_delay from its pin, which
+# the report counts as unconstrained; anything else stops the flow.
+set open_ends {}
+foreach line $gaps {
+    if {![string match "  *" $line]} continue
+    set held 0
+    foreach pattern $sync_first_stage {
+        if {[string match $pattern [string trim $line]]} { set held 1 }
+    }
+    if {!$held} { lappend open_ends [string trim $line] }
+}
+set warnings [llength [lsearch -all $gaps "Warning*"]]
+set only_synchronizers [expr {$warnings == 1 && [string match "*unconstrained endpoints*" [lindex $gaps 0]]}]
+if {[llength $open_ends] || ($warnings && !$only_synchronizers)} {
+    error "constraint gaps, see $build/detail_place_setup.txt"
+}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
@@ -36,7 +52,7 @@ foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
             error "macro [$inst getName] is not fixed"
         }
-        if {![$core contains [$inst getBBox]]} { error "macro [$inst getName] lies outside the core" }
+        if {![$core contains [[$inst getBBox] getBox]]} { error "macro [$inst getName] lies outside the core" }
     }
 }
 foreach net {VDD VSS} { check_power_grid -net $net }

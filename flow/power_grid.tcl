@@ -4,7 +4,10 @@ open_stage floorplan
 # TAPS
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[$master getType] eq "CORE_WELLTAP"} { set tap_master [$master getName] }
+        # the LVT tap, so that taps don't count against the SLVT share
+        if {[$master getType] eq "CORE_WELLTAP" && [string match *_L [$master getName]]} {
+            set tap_master [$master getName]
+        }
     }
 }
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master

@@ -96,7 +96,7 @@ foreach {clock inputs} [scan_chains] {
             }]
             if {![llength $driving]} { odb::dbInst_destroy $tie }
         }
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_[string map {\[ _ \] {}} $scan_out]"]
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $out_net
         $buffer setLocation {*}[center $tail]
