@@ -7,7 +7,7 @@ source flow/stu_top.cfg.tcl
 set target {
     aspect 1.3 aspect_tolerance 0.05 keepout 30.0 tile_channel 12.0 pin_channel 10.0
     west_ports {rx_* tx_* clk rst_n} south_ports {apb_* pclk presetn scan_*}
-    pin_layers {M4 M5 M6 M7} top_layer M7 max_chain 700 chains {clk 3 pclk 1}
+    pin_layers {M4 M5 M6 M7} top_layer M7 max_chain 700
     async_inputs {rst_n presetn}
 }
 
@@ -422,9 +422,17 @@ foreach inst $tiles {
 }
 set text "$tile_chains of $tile_inputs tile chains pass through to their own scan outputs"
 if {$tile_chains != $tile_inputs || $tile_inputs == 0} { fail $text } else { pass $text }
-set text "top chains by clock [lsort -stride 2 $clocks_of_chains], [dict get $target chains] needed, hold $chained of [llength $flops] flops"
+
+# Each clock needs ceil(flops / 700) chains of its own.
+set flops_of_clock {}
+foreach flop $flops { dict incr flops_of_clock [clock_root [$flop findITerm CLK]] }
+set needed_chains {}
+dict for {clock count} $flops_of_clock {
+    dict set needed_chains $clock [expr {($count + [dict get $target max_chain] - 1) / [dict get $target max_chain]}]
+}
 set by_clock [lsort -stride 2 $clocks_of_chains]
-if {$chained != [llength $flops] || $by_clock ne [lsort -stride 2 [dict get $target chains]]} { fail $text } else { pass $text }
+set text "top chains by clock $by_clock, [lsort -stride 2 $needed_chains] needed, hold $chained of [llength $flops] flops"
+if {$chained != [llength $flops] || $by_clock ne [lsort -stride 2 $needed_chains]} { fail $text } else { pass $text }
 
 if {$failures} {
     puts "top floorplan check: $failures failed"

@@ -1,4 +1,4 @@
-include = "signoff/stu_top.limits.toml"
+include = ["signoff/stu_top.limits.toml", "signoff/stu_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -12,6 +12,11 @@ sdc = ["constraints/stu_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/stu_top.shift.sdc"]
+
+[[macro]]
+name = "stu_tile"
+lef = "build/stu_tile/views/stu_tile.lef"
+lib = { slow = "build/stu_tile/views/stu_tile_SS.lib", typical = "build/stu_tile/views/stu_tile_TT.lib", fast = "build/stu_tile/views/stu_tile_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
