@@ -88,7 +88,7 @@ proc place_at {inst point} {
 # every mode and the chain keeps its order. The buffers and inverters behind
 # it are taken out, its loads are cut into groups along the longer side of
 # their spread, and each group is driven by one register, with one inverter
-# for the loads that were inverted. The scan path stays on the original.
+# for the loads that were inverted. Scan inputs stay on the original.
 # A copy's scan input is one more sink of the register ahead of it in the
 # chain, so the pass is repeated until no register is over the limit.
 set record [open $build/register_copies.txt w]
@@ -116,11 +116,12 @@ for {set round 1} {$round <= 4} {incr round} {
             lassign $leaf load polarity
             set sinks [weight $load]
             if {$sinks > $max_fanout} { error "[$inst getName]: a port's buffer carries $sinks sinks" }
-            if {[[$load getMTerm] getName] in $scan_input_pins && !$polarity} {
-                lappend kept $load
+            set entry [list $load $polarity $sinks {*}[center [$load getInst]]]
+            if {[[$load getMTerm] getName] in $scan_input_pins} {
+                lappend kept $entry
                 incr filled $sinks
             } else {
-                lappend shared [list $load $polarity $sinks {*}[center [$load getInst]]]
+                lappend shared $entry
             }
         }
         set xs [lmap entry $shared { lindex $entry 3 }]
@@ -143,6 +144,7 @@ for {set round 1} {$round <= 4} {incr round} {
             incr filled $sinks
         }
         lappend cuts $group
+        lset cuts 0 [concat $kept [lindex $cuts 0]]
 
         foreach leaf $found { [lindex $leaf 0] disconnect }
         foreach passed_inst $passed {
@@ -150,7 +152,6 @@ for {set round 1} {$round <= 4} {incr round} {
             odb::dbInst_destroy $passed_inst
             if {$out ne "NULL"} { odb::dbNet_destroy $out }
         }
-        foreach load $kept { $load connect $net }
 
         set index 0
         foreach group $cuts {
