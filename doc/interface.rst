@@ -395,7 +395,9 @@ The configuration is checked at the commit, in the mode that it selects:
   ``WGT_BASE + 4 x PASS_GROUPS`` <= 256;
 - load: 1 <= ``LOAD_ROWS`` <= 256 and ``WGT_BASE + LOAD_ROWS`` <= 256.
 
-A ``DISCARD`` sets ``DISCARD_PENDING`` and completes at once. When the core
+A ``DISCARD`` sets ``DISCARD_PENDING`` and completes at once. A second
+``DISCARD`` while one is pending merges with it, and a ``DISCARD`` while
+``STATUS.CORE_RESET`` is set has no effect; neither is an error. When the core
 takes it, it drops a half-received group and a partly received vector (their
 buffer returns to empty, and ``SKIP_COUNT`` keeps what it counted), and in
 load mode it ends the load: the weights are not ready, unless the load had
@@ -420,6 +422,11 @@ that it is receiving and then holds ``rx_ready`` low, so the boundary is
 reached. A drain may still be in progress when the new configuration is
 applied. A vector that is waiting in a buffer when a compute configuration
 is applied is run under the new configuration.
+
+``COMMIT_PENDING`` and ``DISCARD_PENDING`` clear at most 12 ``pclk``
+cycles after the core has applied the commit or taken the discard, and the
+read of ``STATUS`` that first finds one of them clear already shows its
+result (``CONFIGURED``, ``MODE_LOAD`` and the rest).
 
 A commit never stalls the APB. If the boundary is never reached (a vector
 that is never completed), ``COMMIT_PENDING`` stays set, and a ``DISCARD``
@@ -499,7 +506,8 @@ synchronizer samples it high, with no configuration applied, so
 is not taken. On the APB side the same holds with ``pclk`` edges: the
 registers take reset at edge 4, ``apb_pready`` is low in reset, and a
 transfer in the first cycle after reset completes normally, reading the
-reset values.
+reset values. A transfer whose setup phase fell in the reset completes one
+cycle after the reset ends.
 
 On the APB side, ``STATUS.CORE_RESET`` is ``rst_n`` seen through a ``pclk``
 synchronizer and register tree, so it is set within 4 ``pclk`` cycles of
