@@ -194,18 +194,34 @@ Signs and rounding in the datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When two or three operands are negative, A1 flips every sign and marks the
-result to be negated, so at most one operand is subtracted. A2 inverts that
-operand, compresses the three terms to two and forms both ``A + B`` and
-``A + B + c``, where ``c`` is 1 when an operand is subtracted. The second is
-the true sum. When it is negative, its magnitude is the complement of the
-first, which saves a separate negation.
+result to be negated, so at most one operand is subtracted. A1 names that
+operand with a two-bit code (none, accumulator, major or minor product). A2
+inverts that operand, compresses the three terms to two and forms both
+``A + B`` and ``A + B + c``, where ``c`` is 1 when an operand is subtracted.
+The second is the true sum. When it is negative, its magnitude is the
+complement of the first, which saves a separate negation.
 
-A3 counts the leading zeros of the 54-bit magnitude and normalizes it. The
-kept 24 bits, a guard bit and the OR of all lower bits (the sticky bit, which
-takes in the jam position) drive the rounding in A4. The result's exponent is
-``T + 2`` minus the leading-zero count, plus one when the rounding carries
-out. A3 prepares the overflow and flush decisions for both carry outcomes, and
-A4 selects one.
+The three shift amounts and the subtract code steer every place of the
+window, so A1 writes each of them into four registers. Copy ``c`` serves
+window bits ``14c`` to ``14c + 13`` (the last one bits 42 to 54), where A2
+decodes it into the selects of three 4:1 shift levels (two shift bits each)
+and one inversion per operand. A single register would drive about 75 pins,
+over the limit of 24.
+
+A3 counts the leading zeros of the 54-bit magnitude and shifts it left by the
+count rounded down to a multiple of four, so that the leading one lies in the
+top four places. A4 shifts by the remaining zero to three places. The kept 24
+bits, a guard bit and the OR of all lower bits (the sticky bit, which takes in
+the jam position) then drive the rounding in A4. A3 passes on places 52 to
+26 of its shifted magnitude and the OR of places 25 to 0, which end up below
+the guard bit whatever the remaining shift. Place 53 holds the leading one or
+a zero and is not kept. The result's exponent is ``T + 2`` minus the
+leading-zero count, plus one when the rounding carries out. A3 prepares the
+overflow and flush decisions for both carry outcomes, and A4 selects one.
+
+The normalization is split this way to balance the stages. With the whole
+shift in A3, the rounding decision ended A3's longest path, and A4 held only
+the increment and the result select.
 
 Worked examples
 ---------------

@@ -338,37 +338,50 @@ module stu_lane (
               | (use_acc & acc_sign & use_minor & l2_minor_sign)
               | (use_major & l2_major_sign & use_minor & l2_minor_sign);
 
-  logic [23:0] a1_acc_significand;
-  logic [15:0] a1_major_significand;
-  logic [15:0] a1_minor_significand;
-  logic [5:0]  a1_acc_shift;
-  logic [5:0]  a1_major_shift;
-  logic [5:0]  a1_minor_shift;
-  logic        a1_acc_jam;
-  logic        a1_minor_jam;
-  logic        a1_acc_subtract;
-  logic        a1_major_subtract;
-  logic        a1_minor_subtract;
-  logic        a1_flip;
-  logic [8:0]  a1_exponent;
-  logic        a1_negative_zeros;
-  logic        a1_nan;
-  logic        a1_inf;
-  logic        a1_inf_sign;
-  logic [1:0]  a1_index;
+  logic       acc_subtract;
+  logic       major_subtract;
+  logic       minor_subtract;
+  logic [1:0] subtract_code;      // 0 none, 1 accumulator, 2 major, 3 minor
+
+  assign acc_subtract = use_acc & (acc_sign ^ flip);
+  assign major_subtract = use_major & (l2_major_sign ^ flip);
+  assign minor_subtract = use_minor & (l2_minor_sign ^ flip);
+  assign subtract_code = {major_subtract | minor_subtract, acc_subtract | minor_subtract};
+
+  // A1: ALIGNER CONTROL COPIES
+  // The shift amounts and the subtract code steer every place of the 55-bit window, which would put about 75
+  // pins on one register. Each is held in COPIES registers instead, and copy c steers window bits SLICE*c to
+  // SLICE*c + SLICE - 1.
+  localparam int COPIES = 4;
+  localparam int SLICE = 14;
+
+  logic [23:0]            a1_acc_significand;
+  logic [15:0]            a1_major_significand;
+  logic [15:0]            a1_minor_significand;
+  logic [COPIES-1:0][5:0] a1_acc_shift_copy;
+  logic [COPIES-1:0][5:0] a1_major_shift_copy;
+  logic [COPIES-1:0][5:0] a1_minor_shift_copy;
+  logic [COPIES-1:0][1:0] a1_subtract_copy;
+  logic                   a1_acc_jam;
+  logic                   a1_minor_jam;
+  logic                   a1_flip;
+  logic [8:0]             a1_exponent;
+  logic                   a1_negative_zeros;
+  logic                   a1_nan;
+  logic                   a1_inf;
+  logic                   a1_inf_sign;
+  logic [1:0]             a1_index;
 
   always_ff @(posedge a1_clock) begin
     a1_acc_significand <= acc_significand & {24{use_acc}};
     a1_major_significand <= l2_major_significand & {16{use_major}};
     a1_minor_significand <= l2_minor_significand & {16{use_minor}};
-    a1_acc_shift <= acc_shift;
-    a1_major_shift <= major_shift;
-    a1_minor_shift <= minor_shift;
+    a1_acc_shift_copy <= {COPIES{acc_shift}};
+    a1_major_shift_copy <= {COPIES{major_shift}};
+    a1_minor_shift_copy <= {COPIES{minor_shift}};
+    a1_subtract_copy <= {COPIES{subtract_code}};
     a1_acc_jam <= acc_jam;
     a1_minor_jam <= minor_jam;
-    a1_acc_subtract <= use_acc & (acc_sign ^ flip);
-    a1_major_subtract <= use_major & (l2_major_sign ^ flip);
-    a1_minor_subtract <= use_minor & (l2_minor_sign ^ flip);
     a1_flip <= flip;
     a1_exponent <= reference_exponent;
     a1_negative_zeros <= l2_negative_zeros & acc_zero & acc_sign;
@@ -378,8 +391,67 @@ module stu_lane (
     a1_index <= l2_index;
   end
 
+  // A2: ALIGNER CONTROL
+  // Each copy is decoded for its own slice, two shift bits at a time, into the one-hot selects of three 4:1
+  // shift levels, and its subtract code into one inversion per operand. A copy's registers then drive only
+  // its own decoders.
+  function automatic logic [2:0][3:0] decode(input logic [5:0] shift);
+    logic [2:0][3:0] select;
+    for (int level = 0; level < 3; level++) begin
+      for (int value = 0; value < 4; value++) begin
+        select[level][value] = shift[2*level +: 2] == 2'(value);
+      end
+    end
+    return select;
+  endfunction
+
+  logic [COPIES-1:0][2:0][3:0] acc_select;
+  logic [COPIES-1:0][2:0][3:0] major_select;
+  logic [COPIES-1:0][2:0][3:0] minor_select;
+  logic [COPIES-1:0]           acc_invert;
+  logic [COPIES-1:0]           major_invert;
+  logic [COPIES-1:0]           minor_invert;
+
+  for (genvar c = 0; c < COPIES; c++) begin : copy
+    assign acc_select[c] = decode(a1_acc_shift_copy[c]);
+    assign major_select[c] = decode(a1_major_shift_copy[c]);
+    assign minor_select[c] = decode(a1_minor_shift_copy[c]);
+    assign acc_invert[c] = a1_subtract_copy[c] == 2'd1;
+    assign major_invert[c] = a1_subtract_copy[c] == 2'd2;
+    assign minor_invert[c] = a1_subtract_copy[c] == 2'd3;
+  end
+
   // A2: ALIGN
   // Window bit 51 is the place of the reference exponent, bits 53 and 52 take carries and bit 0 is the jam bit.
+  // Field bit p is window bit p + 1, and it takes its selects from the copy of that window bit.
+  function automatic logic [50:0] align(input logic [50:0] unaligned, input logic [COPIES-1:0][2:0][3:0] select);
+    logic [50:0] shifted;
+    logic [50:0] level_input;
+    int          source;
+    shifted = unaligned;
+    for (int level = 0; level < 3; level++) begin
+      level_input = shifted;
+      for (int place = 0; place < 51; place++) begin
+        shifted[place] = 1'b0;
+        for (int value = 0; value < 4; value++) begin
+          source = place + (value << (2 * level));
+          if (source < 51) begin
+            shifted[place] = shifted[place] | (select[(place + 1) / SLICE][level][value] & level_input[source]);
+          end
+        end
+      end
+    end
+    return shifted;
+  endfunction
+
+  function automatic logic [54:0] spread(input logic [COPIES-1:0] invert);
+    logic [54:0] window;
+    for (int place = 0; place < 55; place++) begin
+      window[place] = invert[place / SLICE];
+    end
+    return window;
+  endfunction
+
   logic [50:0] acc_field;
   logic [50:0] major_field;
   logic [50:0] minor_field;
@@ -387,13 +459,13 @@ module stu_lane (
   logic [54:0] major_term;
   logic [54:0] minor_term;
 
-  assign acc_field = {a1_acc_significand, 27'h0} >> a1_acc_shift;
-  assign major_field = {a1_major_significand, 35'h0} >> a1_major_shift;
-  assign minor_field = {a1_minor_significand, 35'h0} >> a1_minor_shift;
+  assign acc_field = align({a1_acc_significand, 27'h0}, acc_select);
+  assign major_field = align({a1_major_significand, 35'h0}, major_select);
+  assign minor_field = align({a1_minor_significand, 35'h0}, minor_select);
 
-  assign acc_term = {3'b000, acc_field, a1_acc_jam} ^ {55{a1_acc_subtract}};
-  assign major_term = {3'b000, major_field, 1'b0} ^ {55{a1_major_subtract}};
-  assign minor_term = {3'b000, minor_field, a1_minor_jam} ^ {55{a1_minor_subtract}};
+  assign acc_term = {3'b000, acc_field, a1_acc_jam} ^ spread(acc_invert);
+  assign major_term = {3'b000, major_field, 1'b0} ^ spread(major_invert);
+  assign minor_term = {3'b000, minor_field, a1_minor_jam} ^ spread(minor_invert);
 
   // A2: COMPRESS AND ADD
   logic [54:0] partial_sum;
@@ -406,7 +478,7 @@ module stu_lane (
 
   assign partial_sum = acc_term ^ major_term ^ minor_term;
   assign partial_carry = {(acc_term[53:0] & major_term[53:0]) | (acc_term[53:0] & minor_term[53:0]) | (major_term[53:0] & minor_term[53:0]), 1'b0};
-  assign carry_in = a1_acc_subtract | a1_major_subtract | a1_minor_subtract;
+  assign carry_in = a1_subtract_copy[0] != 2'd0;
 
   // the negated total is the complement of the sum without carry in, so both sums are formed side by side
   assign sum_plain = partial_sum[53:0] + partial_carry[53:0];
@@ -434,12 +506,11 @@ module stu_lane (
     a2_index <= a1_index;
   end
 
-  // A3: LEADING ZEROS AND NORMALIZE
+  // A3: LEADING ZEROS AND COARSE NORMALIZE
+  // A3 shifts by the multiple of four in the leading-zero count, which leaves the leading one in bits 53
+  // to 50, and A4 shifts by the rest. The rounding decision then falls in A4.
   logic [5:0]  leading_zeros;
-  logic [53:0] normalized;
-  logic [22:0] kept;
-  logic        guard;
-  logic        sticky;
+  logic [52:0] coarse;            // bit 53 is never needed
 
   always_comb begin
     leading_zeros = 6'd54;
@@ -450,10 +521,7 @@ module stu_lane (
     end
   end
 
-  assign normalized = a2_magnitude << leading_zeros;
-  assign kept = normalized[52:30];
-  assign guard = normalized[29];
-  assign sticky = normalized[28:0] != 29'h0;
+  assign coarse = 53'(a2_magnitude << {leading_zeros[5:2], 2'b00});
 
   // A3: EXPONENT LIMITS
   // The result's leading one lies at a2_exponent + 2 - leading_zeros (biased by 256). Overflow and flush
@@ -480,9 +548,9 @@ module stu_lane (
   assign tiny_limit = count_limit({1'b0, a2_exponent} - 10'd127);
   assign tiny_carry_limit = count_limit({1'b0, a2_exponent} - 10'd126);
 
-  logic [22:0] a3_fraction;
-  logic        a3_round_up;
-  logic        a3_round_carry;
+  logic [26:0] a3_coarse;         // coarse bits 52 to 26
+  logic        a3_coarse_sticky;  // any of coarse bits 25 to 0
+  logic [1:0]  a3_fine_shift;
   logic        a3_zero;
   logic [7:0]  a3_field;
   logic [7:0]  a3_field_carry;
@@ -499,10 +567,10 @@ module stu_lane (
 
   // both exponent outcomes are prepared because the rounding carry is known only in A4
   always_ff @(posedge a3_clock) begin
-    a3_fraction <= kept;
-    a3_round_up <= guard & (sticky | kept[0]);
-    a3_round_carry <= guard & (sticky | kept[0]) & (&kept);
-    a3_zero <= ~normalized[53];
+    a3_coarse <= coarse[52:26];
+    a3_coarse_sticky <= coarse[25:0] != 26'h0;
+    a3_fine_shift <= leading_zeros[1:0];
+    a3_zero <= a2_magnitude == 54'h0;
     a3_field <= field_base - {2'b00, leading_zeros};
     a3_field_carry <= field_base + 8'd1 - {2'b00, leading_zeros};
     a3_overflow <= leading_zeros < overflow_limit;
@@ -517,17 +585,44 @@ module stu_lane (
     a3_index <= a2_index;
   end
 
+  // A4: FINE NORMALIZE
+  // Bit m of normalized is bit m + 26 of the fully normalized magnitude. Its leading one, bit 53, is
+  // implied and never stored.
+  logic [3:0]  fine_select;
+  logic [26:0] normalized;
+  logic [22:0] kept;
+  logic        guard;
+  logic        sticky;
+
+  always_comb begin
+    for (int value = 0; value < 4; value++) begin
+      fine_select[value] = a3_fine_shift == 2'(value);
+    end
+    normalized = 27'h0;
+    for (int value = 0; value < 4; value++) begin
+      normalized = normalized | ((a3_coarse << value) & {27{fine_select[value]}});
+    end
+  end
+
+  assign kept = normalized[26:4];
+  assign guard = normalized[3];
+  assign sticky = a3_coarse_sticky | (normalized[2:0] != 3'h0);
+
   // A4: ROUND AND PACK
+  logic        round_up;
+  logic        round_carry;
   logic [22:0] fraction;
   logic [7:0]  field;
   logic        overflow;
   logic        tiny;
   logic [31:0] result;
 
-  assign fraction = a3_fraction + {22'h0, a3_round_up};
-  assign field = a3_round_carry ? a3_field_carry : a3_field;
-  assign overflow = a3_round_carry ? a3_overflow_carry : a3_overflow;
-  assign tiny = a3_round_carry ? a3_tiny_carry : a3_tiny;
+  assign round_up = guard & (sticky | kept[0]);
+  assign round_carry = round_up & (&kept);
+  assign fraction = kept + {22'h0, round_up};
+  assign field = round_carry ? a3_field_carry : a3_field;
+  assign overflow = round_carry ? a3_overflow_carry : a3_overflow;
+  assign tiny = round_carry ? a3_tiny_carry : a3_tiny;
 
   always_comb begin
     if (a3_nan) begin
