@@ -62,7 +62,8 @@
   "model": "model/stu_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "stu_tile"
   ],
   "platform": "asap7",
   "flow": {
