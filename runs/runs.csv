@@ -7,3 +7,7 @@ tile_pins_packed,9b7e58d,stu_tile,detail_place,45.5,0.0,,,,16490,2323,pins packe
 tile_pins_spread,9b7e58d,stu_tile,detail_place,40.5,0.0,,,,16468,2326,pins four tracks apart over the whole edge; HPWL 55042 um; utilization 57.80%
 top_first_placement,ae13fe5,stu_top,detail_place,-36.8,-71.7,18.0,,,14440,2091,SS with placement parasitics and ideal clocks; only scan_en paths miss; tile instances without parameter overrides and 800-flop chains in a scratch copy
 top_grid_estimate,ae13fe5,stu_top,detail_place,,,,,,14440,2091,static drop with assumed powers (159 mW); VDD 1.33% VSS 1.88%; 47 bumps a rail at 40 um and 12 um pads
+lane_balance_before,4fce170,stu_tile,final,72.7,0.0,4.7,1,0,16886,2487,lane of 0794c6c; stage spread 116.2 ps (A4 691.6 ps slack +143.9) with the threshold recovery; 118 flow copies for 72 registers over 24 sinks
+lane_balance_after,b866fec,stu_tile,final,65.0,0.0,7.3,3,0,17200,2548,stage spread 92.0 ps (A4 715.1 ps slack +119.8); no register over 21 sinks and no flow copies; routed netlist proved equal to the RTL
+lane_balance_before_no_recovery,0794c6c,stu_tile,final,72.4,0.0,4.1,1,0,16923,2493,threshold recovery off in a scratch copy of the flow; stage spread 210.0 ps (A4 599.8 ps slack +236.2)
+lane_balance_after_no_recovery,b866fec,stu_tile,final,65.8,0.0,6.8,3,0,17181,2551,lane of b866fec with the flow of 0794c6c and the threshold recovery off; stage spread 84.9 ps (A4 719.8 ps slack +115.0)
