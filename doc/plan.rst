@@ -129,10 +129,11 @@ stages follow, one a cycle:
      - align and add in the exact window, sticky
    * - A3
      - F7
-     - leading-zero count and normalize
+     - leading-zero count, normalize by multiples of four
    * - A4
      - F8
-     - round once, flush, canonical NaN, overflow, write accumulator ``k``
+     - last normalize step (0 to 3 places), round once, flush, canonical
+       NaN, overflow, write accumulator ``k``
 
 The accumulate loop A1 to A4 is exactly four cycles, which matches the four
 accumulators of a lane: a slot with the same ``k`` comes at most every
