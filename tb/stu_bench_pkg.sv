@@ -1,0 +1,1903 @@
+package stu_bench_pkg;
+
+  import stu_fp_pkg::*;
+  import stu_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_MODE = 12'h010;
+  localparam logic [11:0] ADDRESS_VEC_GROUPS = 12'h014;
+  localparam logic [11:0] ADDRESS_PASS_GROUPS = 12'h018;
+  localparam logic [11:0] ADDRESS_ACT_BASE = 12'h01C;
+  localparam logic [11:0] ADDRESS_WGT_BASE = 12'h020;
+  localparam logic [11:0] ADDRESS_LOAD_ROWS = 12'h024;
+  localparam logic [11:0] ADDRESS_SKIP_COUNT = 12'h030;
+  localparam logic [11:0] ADDRESS_PASS_COUNT = 12'h034;
+  localparam logic [11:0] ADDRESS_PASS_CYCLES = 12'h038;
+  localparam logic [31:0] ID_VALUE = 32'h5354_5501;
+
+  // STATUS FIELDS
+  localparam int CONFIGURED = 0;
+  localparam int COMMIT_PENDING = 1;
+  localparam int CORE_RESET = 2;
+  localparam int MODE_LOAD = 3;
+  localparam int WEIGHTS_READY = 4;
+  localparam int BUSY = 5;
+  localparam int KEPT = 8;
+  localparam int DISCARD_PENDING = 9;
+
+  localparam real PCLK_PERIOD = 10.0;
+  localparam int ERROR_LIMIT = 40;
+
+  class stu_bench;
+
+    virtual stu_bench_if ports;
+
+    function new(virtual stu_bench_if ports);
+      this.ports = ports;
+      model = new();
+      staged = new();
+      rst_n_pin = 1'b0;
+      presetn_pin = 1'b0;
+    endfunction
+
+    // BENCH STATE
+    stu_unit_model model;
+    stu_config staged;
+    string test_name = "workload";
+    string phase = "start";
+    int seed = 1;
+    longint unsigned random_state;
+    int error_count;
+    longint cycle;
+    realtime deadline = 2_000_000.0;
+
+    // The shortest reset that the specification allows: 4 pclk cycles
+    function real reset_minimum();
+      return 4.0 * pclk_period;
+    endfunction
+
+    // RANDOM NUMBERS
+    // A local generator keeps every run the same in each simulator.
+    function int unsigned random_word();
+      random_state ^= random_state >> 12;
+      random_state ^= random_state << 25;
+      random_state ^= random_state >> 27;
+      return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random_word() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    // ERRORS
+    function void fail(string text);
+      error_count++;
+      if (error_count <= ERROR_LIMIT)
+        $display("ERROR %0.3f ns cycle %0d [%s %s]: %s", $realtime, cycle, test_name, phase, text);
+    endfunction
+
+    function void collect_model_faults();
+      while (model.faults.size() > 0)
+        fail(model.faults.pop_front());
+    endfunction
+
+    // The watchdog ends a run that hangs or has failed too often.
+    task watchdog();
+      forever begin
+        #1000.0;
+        if ($realtime > deadline) begin
+          fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+          finish_run();
+        end
+        if (error_count > ERROR_LIMIT)
+          finish_run();
+      end
+    endtask
+
+    // PIN CONTROL
+    // The top module owns every input of the unit. It changes them a quarter
+    // period after each rising edge, samples at the falling edge, and asks
+    // this class what to drive; no input moves at an active edge.
+    logic rst_n_pin;
+    logic presetn_pin;
+    event reset_pins_changed;
+    real pclk_period = PCLK_PERIOD;
+
+    function void set_reset_pins(logic core_value, logic apb_value);
+      rst_n_pin = core_value;
+      presetn_pin = apb_value;
+      -> reset_pins_changed;
+    endfunction
+
+    // RESET WINDOWS
+    int core_reset_edge = -1;     // clk edges since the synchronizer saw rst_n low
+    realtime presetn_fall;
+    bit reset_active;             // the bench has a reset asserted or just released
+    realtime reset_release_time;
+
+    task count_edges();
+      forever begin
+        @(posedge ports.clk);
+        cycle++;
+        if (!ports.rst_n)
+          core_reset_edge = core_reset_edge + 1;
+        else
+          core_reset_edge = -1;
+      end
+    endtask
+
+    // Once the core is in reset no port may move a message. With rst_n the
+    // port registers take reset at edge 4, so they are low in the cycle after it.
+    function bit core_quiet();
+      return (!ports.rst_n && core_reset_edge >= 4)
+             || (!ports.presetn && $realtime - presetn_fall > reset_minimum() + ports.clk_period);
+    endfunction
+
+    function void check_quiet(logic ready_or_valid, string name);
+      if (core_quiet() && ready_or_valid !== 1'b0)
+        fail($sformatf("core in reset but %s is %b", name, ready_or_valid));
+      if (!reset_active && ports.presetn && ports.rst_n && $isunknown(ready_or_valid))
+        fail($sformatf("%s unknown out of reset", name));
+    endfunction
+
+    // INGRESS
+    logic [31:0] rx_queue [$];
+    int rx_gap_percent;
+    bit rx_flush;
+    longint rx_taken;
+
+    function void offer_ingress(output logic valid, output logic [31:0] data);
+      if (rx_flush) begin
+        rx_queue.delete();
+        rx_flush = 1'b0;
+      end
+      valid = rx_queue.size() > 0 && !(rx_gap_percent > 0 && chance(rx_gap_percent));
+      data = valid ? rx_queue[0] : random_word();
+    endfunction
+
+    function void sample_ingress(logic valid, logic ready, logic [31:0] data);
+      check_quiet(ready, "rx_ready");
+      if (valid && ready === 1'b1) begin
+        rx_taken++;
+        if (rx_queue.size() > 0)
+          void'(rx_queue.pop_front());
+        if (!reset_active) begin
+          void'(model.receive(data));
+          collect_model_faults();
+        end
+      end
+    endfunction
+
+    // EGRESS
+    int tx_stall_percent;         // chance of a one-cycle stall
+    int tx_long_stall_percent;    // chance of starting a long stall
+    int tx_long_stall_max = 200;
+    int tx_stall_left;
+    bit tx_hold_low;
+    bit tx_waiting;
+    logic [31:0] tx_waiting_data;
+    longint tx_count;
+    longint pass_first_cycle [int];
+    longint pass_last_cycle [int];
+    int pass_dense [int];
+
+    function logic egress_ready();
+      if (tx_hold_low)
+        return 1'b0;
+      if (tx_stall_left > 0) begin
+        tx_stall_left--;
+        return 1'b0;
+      end
+      if (tx_long_stall_percent > 0 && chance(tx_long_stall_percent)) begin
+        tx_stall_left = random_range(10, tx_long_stall_max);
+        return 1'b0;
+      end
+      return !(tx_stall_percent > 0 && chance(tx_stall_percent));
+    endfunction
+
+    function void sample_egress(logic valid, logic ready, logic [31:0] data);
+      int pass_serial;
+      logic [31:0] expected;
+      check_quiet(valid, "tx_valid");
+      if (valid === 1'b1 && ready) begin
+        tx_count++;
+        if (model.expected.size() == 0)
+          fail($sformatf("unexpected egress message %08h", data));
+        else begin
+          expected = model.expected.pop_front();
+          pass_serial = model.expected_pass.pop_front();
+          if (data !== expected)
+            fail($sformatf("output %0d of pass %0d: got %08h, expected %08h", 127 - model.expected.size() % 128,
+                           pass_serial, data, expected));
+          if (!pass_first_cycle.exists(pass_serial))
+            pass_first_cycle[pass_serial] = cycle;
+          pass_last_cycle[pass_serial] = cycle;
+        end
+      end
+
+      // A message once offered stays, unchanged, until it is taken.
+      if (tx_waiting && !reset_active) begin
+        if (valid !== 1'b1)
+          fail("tx_valid withdrawn before the transfer");
+        else if (data !== tx_waiting_data)
+          fail($sformatf("tx_data changed from %08h to %08h before the transfer", tx_waiting_data, data));
+      end
+      tx_waiting = valid === 1'b1 && !ready;
+      tx_waiting_data = data;
+      if (valid === 1'b1 && !reset_active && model.expected.size() == 0 && !ready)
+        fail("tx_valid high with no result expected");
+    endfunction
+
+    // APB MASTER
+    // One transfer at a time: a task posts it, the pin process runs its setup
+    // and access phases, and the task waits for the result.
+    bit apb_wait_allowed;
+    bit apb_requested;
+    bit apb_done;
+    bit apb_write_request;
+    logic [11:0] apb_address_request;
+    logic [31:0] apb_data_request;
+    logic [31:0] apb_read_result;
+    bit apb_error_result;
+    int apb_waits;
+    int apb_phase;                // 0 idle, 1 setup, 2 access, 3 completed
+    realtime apb_access_time;
+
+    function void apb_drive(output logic select, output logic enable, output logic write,
+                            output logic [11:0] address, output logic [31:0] data);
+      if (apb_phase == 3)
+        apb_phase = 0;
+      if (apb_phase == 0 && apb_requested) begin
+        apb_requested = 1'b0;
+        apb_phase = 1;
+      end else if (apb_phase == 1) begin
+        apb_phase = 2;
+        apb_access_time = $realtime;
+      end
+      select = apb_phase != 0;
+      enable = apb_phase == 2;
+      write = apb_phase != 0 && apb_write_request;
+      address = apb_address_request;
+      data = apb_write_request ? apb_data_request : random_word();
+    endfunction
+
+    function void apb_sample(logic ready, logic [31:0] read_data, logic error);
+      if (apb_phase != 2)
+        return;
+      if (ready === 1'b1) begin
+        apb_read_result = read_data;
+        apb_error_result = error;
+        apb_done = 1'b1;
+        apb_phase = 3;
+        if ($isunknown(error) || (!apb_write_request && $isunknown(read_data)))
+          fail($sformatf("APB transfer at %03h: unknown response %b %h", apb_address_request, error, read_data));
+      end else
+        apb_waits++;
+    endfunction
+
+    task apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                    output logic [31:0] read_data, output bit error);
+      apb_write_request = write;
+      apb_address_request = address;
+      apb_data_request = write_data;
+      apb_waits = 0;
+      apb_done = 1'b0;
+      apb_requested = 1'b1;
+      while (!apb_done) begin
+        @(posedge ports.pclk);
+        if (apb_waits > 100) begin
+          fail($sformatf("APB transfer at %03h never completes", address));
+          apb_done = 1'b1;
+          apb_error_result = 1'b1;
+        end
+      end
+      if (apb_waits > 0 && !apb_wait_allowed)
+        fail($sformatf("APB transfer at %03h took %0d wait states", address, apb_waits));
+      read_data = apb_read_result;
+      error = apb_error_result;
+    endtask
+
+    task apb_write(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      bit error;
+      apb_access(1'b1, address, data, unused, error);
+      if (error)
+        fail($sformatf("write of %08h to %03h ended with pslverr", data, address));
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] data);
+      bit error;
+      apb_access(1'b0, address, '0, data, error);
+      if (error)
+        fail($sformatf("read of %03h ended with pslverr", address));
+    endtask
+
+    task expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
+      logic [31:0] data;
+      apb_read(address, data);
+      if (data !== value)
+        fail($sformatf("%s: read %08h from %03h, expected %08h", what, data, address, value));
+    endtask
+
+    task expect_refused(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input string what);
+      logic [31:0] read_data;
+      bit error;
+      apb_access(write, address, data, read_data, error);
+      if (!error)
+        fail($sformatf("%s: %0s of %03h completed without pslverr", what, write ? "write" : "read", address));
+      if (!write && read_data !== 0)
+        fail($sformatf("%s: erroneous read gave %08h, expected 0", what, read_data));
+    endtask
+
+    // STAGING REGISTERS
+    function logic [31:0] staged_value(logic [11:0] address);
+      case (address)
+        ADDRESS_MODE: return {30'h0, staged.keep, staged.load};
+        ADDRESS_VEC_GROUPS: return 32'(staged.vec_groups);
+        ADDRESS_PASS_GROUPS: return 32'(staged.pass_groups);
+        ADDRESS_ACT_BASE: return 32'(staged.act_base);
+        ADDRESS_WGT_BASE: return 32'(staged.wgt_base);
+        ADDRESS_LOAD_ROWS: return 32'(staged.load_rows);
+        default: return '0;
+      endcase
+    endfunction
+
+    // Reserved bits are dropped, as the registers do.
+    task write_staging(input logic [11:0] address, input logic [31:0] data);
+      apb_write(address, data);
+      case (address)
+        ADDRESS_MODE: begin
+          staged.load = data[0];
+          staged.keep = data[1];
+        end
+        ADDRESS_VEC_GROUPS: staged.vec_groups = int'(data[8:0]);
+        ADDRESS_PASS_GROUPS: staged.pass_groups = int'(data[6:0]);
+        ADDRESS_ACT_BASE: staged.act_base = int'(data[7:0]);
+        ADDRESS_WGT_BASE: staged.wgt_base = int'(data[7:0]);
+        ADDRESS_LOAD_ROWS: staged.load_rows = int'(data[8:0]);
+        default: fail("bench fault: not a staging register");
+      endcase
+    endtask
+
+    task check_staging(input string what);
+      expect_read(ADDRESS_MODE, staged_value(ADDRESS_MODE), what);
+      expect_read(ADDRESS_VEC_GROUPS, staged_value(ADDRESS_VEC_GROUPS), what);
+      expect_read(ADDRESS_PASS_GROUPS, staged_value(ADDRESS_PASS_GROUPS), what);
+      expect_read(ADDRESS_ACT_BASE, staged_value(ADDRESS_ACT_BASE), what);
+      expect_read(ADDRESS_WGT_BASE, staged_value(ADDRESS_WGT_BASE), what);
+      expect_read(ADDRESS_LOAD_ROWS, staged_value(ADDRESS_LOAD_ROWS), what);
+    endtask
+
+    function void reset_staging();
+      staged = new();
+    endfunction
+
+    task stage_load(input int wgt_base, input int load_rows);
+      write_staging(ADDRESS_MODE, 32'h1);
+      write_staging(ADDRESS_WGT_BASE, 32'(wgt_base));
+      write_staging(ADDRESS_LOAD_ROWS, 32'(load_rows));
+    endtask
+
+    task stage_compute(input int vec_groups, input int pass_groups, input int act_base, input int wgt_base,
+                                 input bit keep);
+      write_staging(ADDRESS_MODE, {30'h0, keep, 1'b0});
+      write_staging(ADDRESS_VEC_GROUPS, 32'(vec_groups));
+      write_staging(ADDRESS_PASS_GROUPS, 32'(pass_groups));
+      write_staging(ADDRESS_ACT_BASE, 32'(act_base));
+      write_staging(ADDRESS_WGT_BASE, 32'(wgt_base));
+    endtask
+
+    // STATUS POLLING
+    task wait_status(input logic [31:0] mask, input logic [31:0] value, input real timeout_ns,
+                               input string what);
+      logic [31:0] status;
+      realtime start;
+      start = $realtime;
+      forever begin
+        apb_read(ADDRESS_STATUS, status);
+        if ((status & mask) == value)
+          return;
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%s: STATUS %03h after %0.0f ns, waiting for %03h under mask %03h", what, status,
+                         timeout_ns, value, mask));
+          return;
+        end
+      end
+    endtask
+
+    task expect_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+      logic [31:0] status;
+      apb_read(ADDRESS_STATUS, status);
+      if ((status & mask) !== value)
+        fail($sformatf("%s: STATUS %03h, expected %03h under mask %03h", what, status, value, mask));
+    endtask
+
+    // Sampled fields and counters reach the APB side within 8 pclk cycles.
+    task settle_status();
+      repeat (10) @(posedge ports.pclk);
+    endtask
+
+    // COMMIT AND DISCARD
+    // The bench offers no message while a commit or discard is on its way to the
+    // core, so that the model and the core meet the same boundary.
+    task wait_rx_idle(input real timeout_ns);
+      realtime start;
+      start = $realtime;
+      while (rx_queue.size() > 0 || ports.rx_valid) begin
+        @(posedge ports.clk);
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%0d messages still not taken after %0.0f ns", rx_queue.size(), timeout_ns));
+          rx_flush = 1'b1;
+          @(posedge ports.clk);
+          @(posedge ports.clk);
+          return;
+        end
+      end
+    endtask
+
+    task stop_offering();
+      rx_flush = 1'b1;
+      @(posedge ports.clk);
+      @(posedge ports.clk);
+    endtask
+
+    task wait_cycles_until_taken(input longint count, input real timeout_ns);
+      realtime start;
+      start = $realtime;
+      while (rx_taken < count && $realtime - start < timeout_ns)
+        @(posedge ports.clk);
+    endtask
+
+    task wait_results_below(input int count, input real timeout_ns);
+      realtime start;
+      start = $realtime;
+      while ((model.expected.size() == 0 || model.expected.size() >= count) && $realtime - start < timeout_ns)
+        @(posedge ports.clk);
+      if (model.expected.size() == 0 || model.expected.size() >= count)
+        fail($sformatf("drain never reached %0d outstanding results", count));
+    endtask
+
+    task commit(input bit core_in_reset = 1'b0);
+      logic [31:0] unused;
+      bit error;
+      bit should_fail;
+      should_fail = !staged.in_range() || model.commit_pending || core_in_reset;
+      if (!core_in_reset)
+        wait_rx_idle(200_000.0);
+      apb_access(1'b1, ADDRESS_CTRL, 32'h1, unused, error);
+      if (error != should_fail)
+        fail($sformatf("COMMIT of %s: pslverr %0d, expected %0d", staged.describe(), error, should_fail));
+      if (!error && !core_in_reset)
+        model.commit(staged);
+    endtask
+
+    // Commit and wait until the core has applied the configuration.
+    task commit_and_apply(input real timeout_ns = 100_000.0);
+      commit();
+      if (model.commit_pending)
+        fail("bench fault: commit not expected to apply");
+      wait_status(32'h00B, {28'h0, staged.load, 3'b001}, timeout_ns, "commit applied");
+    endtask
+
+    task discard();
+      wait_rx_idle(200_000.0);
+      apb_write(ADDRESS_CTRL, 32'h2);
+      model.discard();
+      wait_status(32'h200, 32'h000, 2_000.0, "discard taken");
+    endtask
+
+    // STIMULUS
+    function logic [15:0] random_value(int low_exponent = 119, int high_exponent = 135);
+      logic [15:0] value;
+      value[15] = 1'(random_word());
+      value[14:7] = 8'(random_range(low_exponent, high_exponent));
+      value[6:0] = 7'(random_word());
+      return value;
+    endfunction
+
+    // Mostly moderate values, with a share of zeros, subnormals and specials when asked
+    function logic [15:0] random_operand(int special_percent);
+      if (!chance(special_percent))
+        return random_value();
+      case (random_range(0, 9))
+        0: return 16'h0000;
+        1: return 16'h8000;
+        2: return {random_word() % 2 == 1, 8'h00, 7'(random_range(1, 127))};
+        3: return {random_word() % 2 == 1, 8'hFF, 7'h00};
+        4: return {random_word() % 2 == 1, 8'hFF, 7'(random_range(1, 127))};
+        5: return random_value(1, 20);
+        6: return random_value(230, 254);
+        7: return random_value(60, 100);
+        default: return random_value(1, 254);
+      endcase
+    endfunction
+
+    function row_t random_row(int special_percent = 0);
+      row_t row;
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        row[36 * lane +: 16] = random_operand(special_percent);
+        row[36 * lane + 16 +: 16] = random_operand(special_percent);
+        row[36 * lane + 32 +: 4] = 4'(random_word());
+      end
+      return row;
+    endfunction
+
+    // zero_percent groups are all zero (mixed +0 and -0), subnormal_percent hold only subnormals and zeros
+    function group_t random_group(int zero_percent, int subnormal_percent, int special_percent = 0);
+      group_t group;
+      if (chance(zero_percent)) begin
+        for (int position = 0; position < 4; position++)
+          group[16 * position +: 16] = {random_word() % 2 == 1, 15'h0};
+        return group;
+      end
+      if (chance(subnormal_percent)) begin
+        for (int position = 0; position < 4; position++)
+          group[16 * position +: 16] = {random_word() % 2 == 1, 8'h00, 7'(random_word())};
+        group[7:0] = 8'(random_range(1, 255));
+        return group;
+      end
+      for (int position = 0; position < 4; position++)
+        group[16 * position +: 16] = random_operand(special_percent);
+      return group;
+    endfunction
+
+    task push_row(input row_t row);
+      for (int message = 0; message < ROW_MESSAGES; message++)
+        rx_queue.push_back(row[32 * message +: 32]);
+    endtask
+
+    task push_group(input group_t group);
+      rx_queue.push_back(group[31:0]);
+      rx_queue.push_back(group[63:32]);
+    endtask
+
+    task push_vector(input int groups, input int zero_percent, input int subnormal_percent,
+                               input int special_percent = 0);
+      for (int group_index = 0; group_index < groups; group_index++)
+        push_group(random_group(zero_percent, subnormal_percent, special_percent));
+    endtask
+
+    // Load random rows and wait for the weights-ready mark.
+    task load_random(input int wgt_base, input int load_rows, input int special_percent = 0);
+      stage_load(wgt_base, load_rows);
+      commit_and_apply();
+      for (int row = 0; row < load_rows; row++)
+        push_row(random_row(special_percent));
+      wait_rx_idle(200_000.0);
+      wait_status(32'h010, 32'h010, 5_000.0, "weights ready after the load");
+    endtask
+
+    task wait_drained(input real timeout_ns = 200_000.0);
+      realtime start;
+      start = $realtime;
+      while (model.expected.size() > 0 || rx_queue.size() > 0) begin
+        @(posedge ports.clk);
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%0d results and %0d messages still outstanding after %0.0f ns", model.expected.size(),
+                         rx_queue.size(), timeout_ns));
+          return;
+        end
+      end
+    endtask
+
+    // Compare STATUS and the counters with the model once the unit is quiet.
+    task check_idle(input bit exact_cycles = 1'b1);
+      logic [31:0] status;
+      logic [31:0] expected;
+      logic [31:0] value;
+      wait_drained();
+      repeat (40) @(posedge ports.clk);
+      settle_status();
+      apb_read(ADDRESS_STATUS, status);
+      expected = model.idle_status();
+      if ((status & 32'h33F) !== (expected & 32'h33F))
+        fail($sformatf("STATUS %03h, expected %03h (buffer bits aside)", status, expected));
+      if (int'(status[6]) + int'(status[7]) != model.full_buffer_count())
+        fail($sformatf("STATUS.BUFFER_FULL %b, expected %0d full", status[7:6], model.full_buffer_count()));
+      if (status[31:10] != 0)
+        fail($sformatf("STATUS reserved bits set: %08h", status));
+      apb_read(ADDRESS_SKIP_COUNT, value);
+      if (value !== model.skip_count)
+        fail($sformatf("SKIP_COUNT %0d, expected %0d", value, model.skip_count));
+      apb_read(ADDRESS_PASS_COUNT, value);
+      if (value !== model.pass_count)
+        fail($sformatf("PASS_COUNT %0d, expected %0d", value, model.pass_count));
+      apb_read(ADDRESS_PASS_CYCLES, value);
+      if (exact_cycles ? value !== 32'(model.last_pass_slots) : value < 32'(model.last_pass_slots))
+        fail($sformatf("PASS_CYCLES %0d, expected %s%0d", value, exact_cycles ? "" : "at least ",
+                       model.last_pass_slots));
+    endtask
+
+    // RESETS
+    // Assert one or both resets off the clock edges, hold them, then release.
+    task pulse_reset(input bit core, input bit apb, input real length_ns);
+      reset_active = 1'b1;
+      apb_wait_allowed = apb;
+      if (apb)
+        presetn_fall = $realtime;
+      set_reset_pins(core ? 1'b0 : ports.rst_n, apb ? 1'b0 : ports.presetn);
+      #0;
+
+      // Offer messages all through the reset: none may be taken once the core is in reset.
+      rx_queue.delete();
+      for (int message = 0; message < 400; message++)
+        rx_queue.push_back(random_word());
+      #(length_ns);
+      set_reset_pins(1'b1, 1'b1);
+      #0;
+      reset_release_time = $realtime;
+      model.reset_core();
+      if (apb)
+        reset_staging();
+      reset_active = 1'b0;
+    endtask
+
+    task reset_off_edge(input bit core, input bit apb, input real length_ns);
+      @(posedge ports.clk);
+      #(ports.clk_period * random_range(10, 90) / 100.0);
+      pulse_reset(core, apb, length_ns);
+    endtask
+
+    // First accesses after a reset ends: a message is offered and must not be
+    // taken, STATUS reads with no configuration and nothing pending.
+    task check_after_reset(input bit core, input bit apb);
+      logic [31:0] status;
+      apb_read(ADDRESS_STATUS, status);
+      apb_wait_allowed = 1'b0;
+      if ((status & ~(32'h1 << CORE_RESET)) !== 0)
+        fail($sformatf("first STATUS after reset %03h, expected 0 apart from CORE_RESET", status));
+      if (apb && !core && status[CORE_RESET])
+        fail("STATUS.CORE_RESET set after an APB reset alone");
+      repeat (200) @(posedge ports.clk);
+      stop_offering();
+      settle_status();
+      expect_read(ADDRESS_STATUS, 32'h0, "STATUS settled after reset");
+      expect_read(ADDRESS_SKIP_COUNT, 32'h0, "SKIP_COUNT after reset");
+      expect_read(ADDRESS_PASS_COUNT, 32'h0, "PASS_COUNT after reset");
+      expect_read(ADDRESS_PASS_CYCLES, 32'h0, "PASS_CYCLES after reset");
+      check_staging(apb ? "staging registers after the APB reset" : "staging registers kept through the core reset");
+    endtask
+
+    // Load a few rows, run one vector and check it: the unit works again.
+    task recover(input int groups = 4);
+      load_random(0, 4 * groups);
+      stage_compute(groups, groups, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(groups, 10, 5);
+      check_idle();
+    endtask
+
+    // FIGURES
+    task print_figures();
+      int passes [$];
+      int dense [$];
+      longint drain_worst;
+      longint spacing_worst;
+      logic [31:0] pass_cycles;
+      foreach (pass_first_cycle[pass_serial])
+        passes.push_back(pass_serial);
+      foreach (passes[index])
+        if (pass_dense.exists(passes[index]))
+          dense.push_back(passes[index]);
+      if (dense.size() < 4) begin
+        fail($sformatf("only %0d dense passes drained, four or more needed for the figures", dense.size()));
+        return;
+      end
+
+      drain_worst = 0;
+      foreach (dense[index])
+        if (pass_last_cycle[dense[index]] - pass_first_cycle[dense[index]] + 1 > drain_worst)
+          drain_worst = pass_last_cycle[dense[index]] - pass_first_cycle[dense[index]] + 1;
+
+      // The first pair waits on the ingress, so steady state starts at the second.
+      spacing_worst = 0;
+      for (int index = 2; index < dense.size(); index++)
+        if (pass_first_cycle[dense[index]] - pass_first_cycle[dense[index-1]] > spacing_worst)
+          spacing_worst = pass_first_cycle[dense[index]] - pass_first_cycle[dense[index-1]];
+
+      apb_read(ADDRESS_PASS_CYCLES, pass_cycles);
+      $display("FIGURE compute_cycles %0d", pass_cycles);
+      $display("FIGURE drain_cycles %0d", drain_worst);
+      $display("FIGURE pass_cycles %0d", spacing_worst);
+      if (pass_cycles != 256)
+        fail($sformatf("PASS_CYCLES %0d after a dense pass, expected 256", pass_cycles));
+      if (drain_worst != 128)
+        fail($sformatf("a dense drain took %0d cycles, expected 128", drain_worst));
+      if (spacing_worst > 384)
+        fail($sformatf("dense passes drained %0d cycles apart, at most 384 allowed", spacing_worst));
+    endtask
+
+    // RUN: WORKLOAD
+    task run_workload();
+      int first_pass;
+      phase = "full load";
+      load_random(0, 256);
+
+      phase = "dense passes";
+      stage_compute(64, 64, 0, 0, 1'b0);
+      commit_and_apply();
+      first_pass = model.pass_serial + 1;
+      $display("FIGURE workload_start_ns %0d", int'($realtime));
+      for (int vector = 0; vector < 10; vector++)
+        push_vector(64, 0, 0);
+      wait_drained();
+      $display("FIGURE workload_end_ns %0d", int'($realtime));
+      for (int pass_serial = first_pass; pass_serial <= model.pass_serial; pass_serial++)
+        pass_dense[pass_serial] = 1;
+      check_idle();
+      print_figures();
+    endtask
+
+    // RUN: SPARSE
+    task run_sparse();
+      int zero_percents [6] = '{0, 25, 50, 90, 100, 40};
+      phase = "load";
+      load_random(100, 96);
+
+      // The pass window sits inside the vector, so zero groups outside it are counted but never read.
+      phase = "sparse vectors";
+      stage_compute(40, 24, 8, 100, 1'b0);
+      commit_and_apply();
+      foreach (zero_percents[index]) begin
+        push_vector(40, zero_percents[index], 20);
+        check_idle();
+      end
+
+      phase = "subnormal groups only";
+      for (int group_index = 0; group_index < 40; group_index++)
+        push_group(random_group(30, 100));
+      check_idle();
+
+      phase = "back to back";
+      for (int vector = 0; vector < 4; vector++)
+        push_vector(40, 60, 10);
+      check_idle();
+    endtask
+
+    // RUN: SLICES
+    task run_slices();
+      row_t slice0 [256];
+      row_t slice1 [16];
+      phase = "slice 0 load";
+      stage_load(0, 256);
+      commit_and_apply();
+      for (int row = 0; row < 256; row++) begin
+        slice0[row] = random_row();
+        push_row(slice0[row]);
+      end
+      wait_rx_idle(200_000.0);
+      wait_status(32'h010, 32'h010, 5_000.0, "slice 0 weights ready");
+
+      // Two 128-group vectors: the second waits in the other buffer.
+      phase = "slice 0 pass with keep";
+      stage_compute(128, 64, 0, 0, 1'b1);
+      commit_and_apply();
+      push_vector(128, 10, 0);
+      push_vector(128, 10, 0);
+      wait_rx_idle(20_000.0);
+      wait_status(32'h1D0, 32'h1C0, 20_000.0, "slice 0 kept, both buffers full");
+
+      // Slice 1 differs from slice 0 in its first 16 rows only, so a short reload serves.
+      phase = "slice 1 load";
+      stage_load(0, 16);
+      commit_and_apply();
+      for (int row = 0; row < 16; row++) begin
+        slice1[row] = random_row();
+        push_row(slice1[row]);
+      end
+      wait_rx_idle(50_000.0);
+
+      phase = "slice 1 pass";
+      stage_compute(128, 64, 64, 0, 1'b0);
+      commit_and_apply();
+      check_idle();
+
+      // The waiting vector must not have run with slice 1's weights.
+      phase = "second vector waits";
+      repeat (500) @(posedge ports.clk);
+      if (model.full_buffer_count() != 1)
+        fail("bench fault: second vector not waiting");
+      check_idle();
+
+      phase = "second vector slices";
+      stage_load(0, 16);
+      commit_and_apply();
+      for (int row = 0; row < 16; row++)
+        push_row(slice0[row]);
+      wait_rx_idle(50_000.0);
+      stage_compute(128, 64, 0, 0, 1'b1);
+      commit_and_apply();
+      wait_status(32'h100, 32'h100, 20_000.0, "second vector kept");
+      stage_load(0, 16);
+      commit_and_apply();
+      for (int row = 0; row < 16; row++)
+        push_row(slice1[row]);
+      wait_rx_idle(50_000.0);
+      stage_compute(128, 64, 64, 0, 1'b0);
+      commit_and_apply();
+      check_idle();
+
+      // A slice whose groups are all zero still drains, with the kept sums.
+      phase = "all-zero second slice";
+      stage_load(0, 16);
+      commit_and_apply();
+      for (int row = 0; row < 16; row++)
+        push_row(slice0[row]);
+      wait_rx_idle(50_000.0);
+      stage_compute(128, 64, 0, 0, 1'b1);
+      commit_and_apply();
+      push_vector(64, 20, 0);
+      push_vector(64, 100, 0);
+      wait_rx_idle(20_000.0);
+      wait_status(32'h100, 32'h100, 20_000.0, "kept before the all-zero slice");
+      stage_load(16, 1);
+      commit_and_apply();
+      push_row(random_row());
+      wait_rx_idle(50_000.0);
+      stage_compute(128, 64, 64, 0, 1'b0);
+      commit_and_apply();
+      check_idle();
+
+      phase = "all-zero first slice";
+      stage_load(16, 1);
+      commit_and_apply();
+      push_row(random_row());
+      wait_rx_idle(50_000.0);
+      stage_compute(128, 64, 0, 0, 1'b1);
+      commit_and_apply();
+      push_vector(64, 100, 0);
+      push_vector(64, 20, 0);
+      wait_rx_idle(20_000.0);
+      wait_status(32'h100, 32'h100, 20_000.0, "all-zero slice kept");
+      stage_load(16, 1);
+      commit_and_apply();
+      push_row(random_row());
+      wait_rx_idle(50_000.0);
+      stage_compute(128, 64, 64, 0, 1'b0);
+      commit_and_apply();
+      check_idle();
+
+      phase = "all-zero vector";
+      stage_load(16, 1);
+      commit_and_apply();
+      push_row(random_row());
+      wait_rx_idle(50_000.0);
+      stage_compute(64, 64, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(64, 100, 0);
+      check_idle();
+    endtask
+
+    // RUN: STALLS
+    task run_stalls();
+      phase = "load with gaps";
+      rx_gap_percent = 30;
+      load_random(0, 192);
+
+      phase = "passes under stalls";
+      tx_stall_percent = 20;
+      tx_long_stall_percent = 2;
+      tx_long_stall_max = 300;
+      stage_compute(48, 48, 0, 0, 1'b0);
+      commit_and_apply();
+      for (int vector = 0; vector < 8; vector++)
+        push_vector(48, vector % 3 == 2 ? 50 : 0, 5);
+      wait_drained(400_000.0);
+      check_idle(1'b0);
+
+      // Long stalls across a drain that the next pass overlaps
+      phase = "long drain stalls";
+      rx_gap_percent = 60;
+      tx_stall_percent = 0;
+      tx_long_stall_percent = 1;
+      tx_long_stall_max = 600;
+      for (int vector = 0; vector < 5; vector++)
+        push_vector(48, 0, 0);
+      wait_drained(400_000.0);
+      check_idle(1'b0);
+
+      phase = "egress held low";
+      tx_long_stall_percent = 0;
+      rx_gap_percent = 0;
+      tx_hold_low = 1'b1;
+      for (int vector = 0; vector < 4; vector++)
+        push_vector(48, 0, 0);
+      repeat (3000) @(posedge ports.clk);
+      if (rx_queue.size() == 0)
+        fail("four vectors were taken while egress was held low");
+      tx_hold_low = 1'b0;
+      wait_drained(400_000.0);
+      check_idle(1'b0);
+    endtask
+
+    // RUN: RESET_CORE
+    task run_reset_core();
+      // During a load
+      phase = "reset during a load";
+      stage_load(0, 64);
+      commit_and_apply();
+      for (int row = 0; row < 64; row++)
+        push_row(random_row());
+      wait_cycles_until_taken(rx_taken + 700, 20_000.0);
+      reset_off_edge(1'b1, 1'b0, reset_minimum());
+      check_after_reset(1'b1, 1'b0);
+      recover();
+
+      // During a pass, with partial sums in the accumulators
+      phase = "reset during a pass";
+      load_random(0, 256);
+      stage_compute(64, 64, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(64, 0, 0);
+      wait_rx_idle(20_000.0);
+      repeat (random_range(20, 200)) @(posedge ports.clk);
+      reset_off_edge(1'b1, 1'b0, reset_minimum());
+      check_after_reset(1'b1, 1'b0);
+      recover();
+
+      // During a drain, with egress stalls
+      phase = "reset during a drain";
+      tx_stall_percent = 30;
+      recover();
+      push_vector(4, 0, 0);
+      wait_results_below(70, 50_000.0);
+      reset_off_edge(1'b1, 1'b0, reset_minimum());
+      tx_stall_percent = 0;
+      check_after_reset(1'b1, 1'b0);
+      recover();
+
+      // With half a group received
+      phase = "reset with half a group";
+      recover();
+      push_group(random_group(0, 0));
+      push_vector(1, 0, 0);
+      void'(rx_queue.pop_back());
+      wait_rx_idle(5_000.0);
+      repeat (50) @(posedge ports.clk);
+      reset_off_edge(1'b1, 1'b0, reset_minimum());
+      check_after_reset(1'b1, 1'b0);
+      recover();
+
+      // A commit refused while the core is in reset, in a longer reset
+      phase = "commit during reset";
+      fork
+        pulse_reset(1'b1, 1'b0, 600.0);
+        begin
+          wait_status(32'h004, 32'h004, 300.0, "CORE_RESET set");
+          stage_compute(4, 4, 0, 0, 1'b0);
+          commit(1'b1);
+          expect_read(ADDRESS_STATUS, 32'h004, "STATUS during the core reset");
+        end
+      join
+      check_after_reset(1'b1, 1'b0);
+      recover();
+
+      // From traffic in random states
+      phase = "random reset points";
+      for (int trial = 0; trial < 4; trial++) begin
+        load_random(0, 32);
+        stage_compute(8, 8, 0, 0, 1'b0);
+        commit_and_apply();
+        tx_stall_percent = 20;
+        for (int vector = 0; vector < 6; vector++)
+          push_vector(8, 20, 5);
+        repeat (random_range(1, 400)) @(posedge ports.clk);
+        reset_off_edge(1'b1, 1'b0, reset_minimum() + random_range(0, 2) * 7.3);
+        tx_stall_percent = 0;
+        check_after_reset(1'b1, 1'b0);
+      end
+      recover(16);
+    endtask
+
+    // RUN: RESET_APB
+    task run_reset_apb();
+      // Staging values that differ from the reset values
+      phase = "reset during a pass";
+      load_random(0, 256);
+      stage_compute(64, 64, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(64, 0, 0);
+      wait_rx_idle(20_000.0);
+      repeat (random_range(20, 200)) @(posedge ports.clk);
+      reset_off_edge(1'b0, 1'b1, reset_minimum());
+      check_after_reset(1'b0, 1'b1);
+      recover();
+
+      phase = "reset with half a group";
+      push_group(random_group(0, 0));
+      push_vector(1, 0, 0);
+      void'(rx_queue.pop_back());
+      wait_rx_idle(5_000.0);
+      repeat (30) @(posedge ports.clk);
+      reset_off_edge(1'b0, 1'b1, reset_minimum());
+      check_after_reset(1'b0, 1'b1);
+      recover();
+
+      phase = "reset during a load";
+      stage_load(0, 32);
+      commit_and_apply();
+      for (int row = 0; row < 32; row++)
+        push_row(random_row());
+      wait_cycles_until_taken(rx_taken + 300, 20_000.0);
+      reset_off_edge(1'b0, 1'b1, reset_minimum());
+      check_after_reset(1'b0, 1'b1);
+      recover();
+
+      phase = "reset during a drain";
+      tx_stall_percent = 30;
+      push_vector(4, 0, 0);
+      wait_results_below(80, 50_000.0);
+      reset_off_edge(1'b0, 1'b1, reset_minimum());
+      tx_stall_percent = 0;
+      check_after_reset(1'b0, 1'b1);
+      recover();
+
+      // A longer reset, so that the core is seen quiet for a while
+      phase = "long reset in traffic";
+      load_random(0, 16);
+      stage_compute(4, 4, 0, 0, 1'b0);
+      commit_and_apply();
+      for (int vector = 0; vector < 4; vector++)
+        push_vector(4, 20, 0);
+      repeat (random_range(10, 60)) @(posedge ports.clk);
+      reset_off_edge(1'b0, 1'b1, 400.0);
+      check_after_reset(1'b0, 1'b1);
+      recover(16);
+    endtask
+
+    // RUN: RESET_CDC
+    // A reset at every pclk cycle of one commit, from before its APB transfer
+    // to after the core's acknowledge, at several clk phases.
+    task run_reset_cdc();
+      logic [31:0] status;
+      phase = "both resets in traffic";
+      load_random(0, 16);
+      stage_compute(4, 4, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(4, 0, 0);
+      push_vector(4, 0, 0);
+      repeat (random_range(5, 40)) @(posedge ports.clk);
+      reset_off_edge(1'b1, 1'b1, reset_minimum());
+      check_after_reset(1'b1, 1'b1);
+      recover();
+
+      // A pclk a little slow of 10 ns walks the commit across every clk phase.
+      // The commit's transfer takes pclk cycles 1 to 3 after the start. A core
+      // reset alone also comes up to 8 cycles before it, so that the commit
+      // meets CORE_RESET. An APB reset comes only after it, since that reset
+      // would end the transfer too.
+      pclk_period = PCLK_PERIOD * 1.0037;
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = (kind == 0 ? -8 : 3); offset < 16; offset++) begin
+          bit core;
+          bit apb;
+          realtime reset_delay;
+          realtime commit_delay;
+          core = kind != 1;
+          apb = kind != 0;
+          phase = $sformatf("%s reset at pclk %0d of a commit", kind == 0 ? "core" : kind == 1 ? "APB" : "both",
+                            offset);
+          stage_compute(4, 4, 0, 0, 1'b0);
+          reset_delay = (offset > 0 ? offset : 0) * pclk_period + random_range(5, 95) / 10.0;
+          commit_delay = (offset < 0 ? -offset : 0) * pclk_period;
+          @(posedge ports.pclk);
+          fork
+            begin
+              #(reset_delay);
+              pulse_reset(core, apb, reset_minimum());
+            end
+            begin
+              #(commit_delay);
+              commit_during_reset_sweep();
+            end
+          join
+          stop_offering();
+          apb_wait_allowed = 1'b0;
+
+          // A commit decided before the reset ended is refused or lost with it;
+          // one decided after the reset is an ordinary commit and applies.
+          if (sweep_commit_taken && sweep_commit_decided > reset_release_time) begin
+            sweep_after++;
+            model.commit(staged);
+            wait_status(32'h00B, 32'h001, 2_000.0, "commit after the reset applied");
+          end else begin
+            if (sweep_commit_taken)
+              sweep_lost++;
+            else
+              sweep_refused++;
+            settle_status();
+            apb_read(ADDRESS_STATUS, status);
+            if (status[CONFIGURED] || status[COMMIT_PENDING])
+              fail($sformatf("STATUS %03h after the reset: a configuration or commit survived", status));
+          end
+          if (apb)
+            check_staging("staging registers after the APB reset");
+          if (offset % 4 == 1)
+            recover(1);
+          else begin
+            stage_compute(4, 4, 0, 0, 1'b0);
+            commit_and_apply(2_000.0);
+          end
+        end
+      pclk_period = PCLK_PERIOD;
+      $display("reset sweep: %0d commits lost with the reset, %0d refused in core reset, %0d after it",
+               sweep_lost, sweep_refused, sweep_after);
+      if (sweep_lost == 0 || sweep_refused == 0)
+        fail("the reset sweep did not meet both a lost and a refused commit");
+      recover(8);
+    endtask
+
+    // The commit of the sweep meets a reset at an unknown point: it may be refused
+    // (core in reset) or taken and then lost, so only a hang is an error here.
+    int sweep_refused;
+    int sweep_lost;
+    int sweep_after;
+    bit sweep_commit_taken;
+    realtime sweep_commit_decided;
+
+    // The register file decides a transfer at the edge that ends its setup phase.
+    task commit_during_reset_sweep();
+      logic [31:0] unused;
+      bit error;
+      apb_access(1'b1, ADDRESS_CTRL, 32'h1, unused, error);
+      sweep_commit_taken = !error;
+      sweep_commit_decided = apb_access_time - pclk_period / 4.0;
+    endtask
+
+    // RUN: MODES
+    task run_modes();
+      logic [31:0] status;
+
+      phase = "no configuration";
+      push_vector(2, 0, 0);
+      repeat (300) @(posedge ports.clk);
+      if (rx_queue.size() != 4)
+        fail("messages taken with no configuration");
+      stop_offering();
+      expect_read(ADDRESS_STATUS, 32'h0, "STATUS with no configuration");
+
+      // Compute without weights: two vectors are taken, the third waits.
+      phase = "no weights";
+      stage_compute(4, 4, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(4, 10, 0);
+      push_vector(4, 10, 0);
+      wait_rx_idle(5_000.0);
+      push_vector(4, 0, 0);
+      repeat (300) @(posedge ports.clk);
+      if (rx_queue.size() != 8)
+        fail($sformatf("%0d of the third vector's messages taken with both buffers full", 8 - rx_queue.size()));
+      stop_offering();
+      check_idle();
+      // They then run under the new window, past their own end, which reads as zero groups.
+      load_random(0, 32);
+      stage_compute(8, 8, 0, 0, 1'b0);
+      commit_and_apply();
+      check_idle();
+
+      // Messages beyond LOAD_ROWS x 36 are refused.
+      phase = "extra load messages";
+      stage_load(32, 8);
+      commit_and_apply();
+      for (int row = 0; row < 8; row++)
+        push_row(random_row());
+      for (int message = 0; message < 5; message++)
+        rx_queue.push_back(random_word());
+      repeat (600) @(posedge ports.clk);
+      if (rx_queue.size() != 5)
+        fail($sformatf("%0d messages left of the 5 beyond the load", rx_queue.size()));
+      stop_offering();
+      expect_read(ADDRESS_STATUS, 32'h019, "STATUS after a completed load");
+
+      // A load committed while a pass runs and a vector with ready weights waits
+      phase = "load behind passes";
+      stage_compute(8, 8, 0, 0, 1'b0);
+      commit_and_apply();
+      tx_hold_low = 1'b1;
+      push_vector(8, 0, 0);
+      push_vector(8, 0, 0);
+      wait_rx_idle(5_000.0);
+      stage_load(0, 32);
+      commit();
+      repeat (20) @(posedge ports.pclk);
+      apb_read(ADDRESS_STATUS, status);
+      if (!status[COMMIT_PENDING] || status[MODE_LOAD])
+        fail($sformatf("STATUS %03h: the load was applied before the waiting passes ran", status));
+      for (int row = 0; row < 32; row++)
+        push_row(random_row());
+      repeat (500) @(posedge ports.clk);
+      if (rx_queue.size() != 32 * 36)
+        fail($sformatf("%0d weight messages taken before the waiting passes ran", 32 * 36 - rx_queue.size()));
+      tx_hold_low = 1'b0;
+      wait_rx_idle(50_000.0);
+      wait_status(32'h01B, 32'h019, 5_000.0, "load done behind the passes");
+      stage_compute(8, 8, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(8, 10, 0);
+      check_idle();
+
+      // A commit in mid-load waits for the load to complete.
+      phase = "commit in mid-load";
+      stage_load(0, 8);
+      commit_and_apply();
+      for (int row = 0; row < 4; row++)
+        push_row(random_row());
+      wait_rx_idle(5_000.0);
+      stage_compute(8, 8, 0, 0, 1'b0);
+      commit();
+      repeat (20) @(posedge ports.pclk);
+      expect_read(ADDRESS_STATUS, 32'h00B, "STATUS with a commit waiting in mid-load");
+      for (int row = 0; row < 4; row++)
+        push_row(random_row());
+      wait_rx_idle(5_000.0);
+      wait_status(32'h01B, 32'h011, 5_000.0, "compute applied after the load");
+      push_vector(8, 0, 0);
+      check_idle();
+
+      // A commit with half a group received waits for the vector, and the staging
+      // registers written meanwhile are seen only by the next commit.
+      phase = "commit with half a group";
+      push_group(random_group(0, 0));
+      void'(rx_queue.pop_back());
+      wait_rx_idle(5_000.0);
+      stage_load(32, 2);
+      commit();
+      repeat (20) @(posedge ports.pclk);
+      expect_status(32'h31B, 32'h013, "STATUS with a commit waiting on half a group");
+      stage_load(0, 5);
+      push_group(random_group(0, 0));
+      void'(rx_queue.pop_front());
+      push_vector(7, 10, 0);
+      wait_rx_idle(5_000.0);
+      wait_status(32'h00B, 32'h009, 10_000.0, "load applied after the vector");
+      for (int row = 0; row < 2; row++)
+        push_row(random_row());
+      wait_rx_idle(5_000.0);
+      wait_status(32'h010, 32'h010, 5_000.0, "two-row load done");
+      check_idle();
+
+      // A discard drops part of a vector and lets the waiting commit through.
+      phase = "discard part of a vector";
+      stage_compute(8, 8, 0, 0, 1'b0);
+      commit_and_apply();
+      push_group(64'h8000_0000_0000_8000);
+      push_group(random_group(0, 0));
+      push_group(random_group(0, 0));
+      void'(rx_queue.pop_back());
+      wait_rx_idle(5_000.0);
+      stage_load(0, 4);
+      commit();
+      repeat (20) @(posedge ports.pclk);
+      apb_read(ADDRESS_STATUS, status);
+      if (!status[COMMIT_PENDING])
+        fail("commit applied with part of a vector received");
+      discard();
+      wait_status(32'h00B, 32'h009, 5_000.0, "load applied after the discard");
+      for (int row = 0; row < 4; row++)
+        push_row(random_row());
+      wait_rx_idle(5_000.0);
+      stage_compute(8, 8, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(8, 0, 0);
+      check_idle();
+
+      // A discard in mid-load ends the load without ready weights.
+      phase = "discard in mid-load";
+      stage_load(0, 8);
+      commit_and_apply();
+      for (int row = 0; row < 3; row++)
+        push_row(random_row());
+      wait_rx_idle(5_000.0);
+      discard();
+      push_row(random_row());
+      repeat (300) @(posedge ports.clk);
+      if (rx_queue.size() != 36)
+        fail("messages taken after a discard ended the load");
+      stop_offering();
+      expect_read(ADDRESS_STATUS, 32'h009, "STATUS after a discarded load");
+
+      // A discard after a completed load keeps the weights.
+      phase = "discard after the load";
+      load_random(0, 8);
+      discard();
+      expect_read(ADDRESS_STATUS, 32'h019, "STATUS after a discard of a completed load");
+      stage_compute(2, 2, 0, 0, 1'b0);
+      commit_and_apply();
+      push_vector(2, 0, 0);
+      check_idle();
+
+      // A discard with nothing partial in compute mode changes nothing.
+      phase = "idle discard";
+      discard();
+      push_vector(2, 0, 0);
+      check_idle();
+    endtask
+
+    // RUN: APB
+    task run_apb();
+      logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+      logic [11:0] read_only [5] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_SKIP_COUNT, ADDRESS_PASS_COUNT,
+                                     ADDRESS_PASS_CYCLES};
+      logic [31:0] unused;
+
+      phase = "reset values";
+      expect_read(ADDRESS_ID, ID_VALUE, "ID");
+      expect_read(ADDRESS_ID | 12'h3, ID_VALUE, "ID with address bits 1:0 set");
+      expect_read(ADDRESS_CTRL, 32'h0, "CTRL reads 0");
+      expect_read(ADDRESS_STATUS, 32'h0, "STATUS");
+      check_staging("reset values");
+      expect_read(ADDRESS_VEC_GROUPS, 32'd64, "VEC_GROUPS reset value");
+      expect_read(ADDRESS_LOAD_ROWS, 32'd256, "LOAD_ROWS reset value");
+
+      phase = "field widths";
+      write_staging(ADDRESS_MODE, 32'hFFFF_FFFF);
+      write_staging(ADDRESS_VEC_GROUPS, 32'hFFFF_FFFF);
+      write_staging(ADDRESS_PASS_GROUPS, 32'hFFFF_FFFF);
+      write_staging(ADDRESS_ACT_BASE, 32'hFFFF_FFFF);
+      write_staging(ADDRESS_WGT_BASE, 32'hFFFF_FFFF);
+      write_staging(ADDRESS_LOAD_ROWS, 32'hFFFF_FFFF);
+      check_staging("all ones written");
+      write_staging(ADDRESS_MODE, 32'hA5A5_A5A6);
+      write_staging(ADDRESS_VEC_GROUPS, 32'h5A5A_5A5A);
+      check_staging("patterns written");
+
+      phase = "unmapped and read-only";
+      foreach (unmapped[index]) begin
+        expect_refused(1'b0, unmapped[index], '0, "unmapped address");
+        expect_refused(1'b1, unmapped[index], 32'hFFFF_FFFF, "unmapped address");
+      end
+      foreach (read_only[index])
+        expect_refused(1'b1, read_only[index], 32'h0000_0001, "read-only register");
+      check_staging("after refused writes");
+      expect_read(ADDRESS_ID, ID_VALUE, "ID after a refused write");
+      expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused writes");
+
+      phase = "CTRL";
+      expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD");
+      apb_write(ADDRESS_CTRL, 32'h0);
+      apb_write(ADDRESS_CTRL, 32'hFFFF_FFF0);
+      expect_read(ADDRESS_STATUS, 32'h0, "STATUS after CTRL writes that do nothing");
+
+      // Each range rule, just outside and just inside
+      phase = "compute ranges";
+      stage_compute(0, 1, 0, 0, 1'b0);
+      commit();
+      stage_compute(257, 1, 0, 0, 1'b0);
+      commit();
+      stage_compute(10, 0, 0, 0, 1'b0);
+      commit();
+      stage_compute(256, 65, 0, 0, 1'b0);
+      commit();
+      stage_compute(10, 5, 6, 0, 1'b0);
+      commit();
+      stage_compute(256, 64, 193, 0, 1'b0);
+      commit();
+      stage_compute(256, 10, 0, 217, 1'b0);
+      commit();
+      stage_compute(256, 64, 0, 1, 1'b0);
+      commit();
+      expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused commits");
+
+      phase = "load ranges";
+      stage_load(0, 0);
+      commit();
+      stage_load(0, 257);
+      commit();
+      stage_load(200, 57);
+      commit();
+      stage_load(255, 2);
+      commit();
+      stage_load(0, 511);
+      commit();
+      expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused load commits");
+
+      phase = "bounds inside";
+      stage_load(255, 1);
+      commit_and_apply();
+      stage_load(0, 256);
+      commit_and_apply();
+      stage_compute(256, 64, 192, 0, 1'b0);
+      commit_and_apply();
+      stage_compute(64, 1, 63, 252, 1'b0);
+      commit_and_apply();
+      stage_compute(1, 1, 0, 0, 1'b1);
+      commit_and_apply();
+
+      // A second commit while one waits is refused, and the first stays.
+      phase = "commit while pending";
+      load_random(0, 8);
+      stage_compute(2, 2, 0, 0, 1'b0);
+      commit_and_apply();
+      push_group(random_group(0, 0));
+      void'(rx_queue.pop_back());
+      wait_rx_idle(5_000.0);
+      stage_load(8, 1);
+      commit();
+      stage_compute(2, 2, 0, 0, 1'b0);
+      commit();
+      expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD while pending");
+      repeat (20) @(posedge ports.pclk);
+      expect_status(32'h31B, 32'h013, "STATUS with the first commit pending");
+      push_group(random_group(0, 0));
+      void'(rx_queue.pop_front());
+      push_vector(1, 0, 0);
+      wait_rx_idle(5_000.0);
+      wait_status(32'h00B, 32'h009, 5_000.0, "first commit applied");
+      push_row(random_row());
+      wait_rx_idle(5_000.0);
+      wait_status(32'h010, 32'h010, 5_000.0, "one-row load done");
+      check_idle();
+
+      phase = "commit in core reset";
+      fork
+        pulse_reset(1'b1, 1'b0, 400.0);
+        begin
+          wait_status(32'h004, 32'h004, 200.0, "CORE_RESET set");
+          stage_compute(4, 4, 0, 0, 1'b0);
+          commit(1'b1);
+          expect_read(ADDRESS_STATUS, 32'h004, "STATUS after a commit in core reset");
+        end
+      join
+      check_after_reset(1'b1, 1'b0);
+      recover();
+    endtask
+
+    // RUN: FP
+    int arithmetic_lines;
+
+    // Hold this bench's arithmetic to the hand-worked cases.
+    task check_arith_cases();
+      int file;
+      string line;
+      logic [31:0] accumulator;
+      logic [31:0] expected;
+      logic [31:0] result;
+      logic [15:0] weight0, activation0, weight1, activation1;
+      file = $fopen("tests/cases/arith_cases.txt", "r");
+      if (file == 0) begin
+        fail("tests/cases/arith_cases.txt cannot be read");
+        return;
+      end
+      arithmetic_lines = 0;
+      while ($fgets(line, file) != 0)
+        if ($sscanf(line, "%h %h %h %h %h %h", accumulator, weight0, activation0, weight1, activation1,
+                    expected) == 6) begin
+          arithmetic_lines++;
+          result = stu_fp::multiply_add(accumulator, weight0, activation0, weight1, activation1);
+          if (result !== expected)
+            fail($sformatf("bench arithmetic gives %08h for the case: %s", result, line));
+        end
+      $fclose(file);
+      if (arithmetic_lines < 60)
+        fail($sformatf("only %0d arithmetic cases read", arithmetic_lines));
+    endtask
+
+    // Replay the reference model's corner passes: the unit must give the file's
+    // results, and so must this bench's model.
+    logic [31:0] corner_words [$];
+
+    task replay_corner_file();
+      int file;
+      string line;
+      logic [31:0] value;
+      int word;
+      int passes;
+      int groups;
+      file = $fopen("tests/cases/fp_corners.hex", "r");
+      if (file == 0) begin
+        fail("tests/cases/fp_corners.hex cannot be read");
+        return;
+      end
+      while ($fgets(line, file) != 0)
+        if (line.len() >= 2 && line.substr(0, 1) != "//" && $sscanf(line, "%h", value) == 1)
+          corner_words.push_back(value);
+      $fclose(file);
+
+      passes = corner_words.size() > 0 ? int'(corner_words[0]) : 0;
+      word = 1;
+      if (passes < 1 || passes > 64) begin
+        fail($sformatf("fp_corners.hex gives %0d passes", passes));
+        return;
+      end
+      for (int pass_index = 0; pass_index < passes; pass_index++) begin
+        phase = $sformatf("corner pass %0d", pass_index);
+        groups = word < corner_words.size() ? int'(corner_words[word]) : 0;
+        word++;
+        if (groups < 1 || groups > 64 || word + 4 * groups * ROW_MESSAGES + 2 * groups + 128 > corner_words.size()) begin
+          fail($sformatf("fp_corners.hex: pass %0d with %0d groups runs past the end", pass_index, groups));
+          return;
+        end
+        stage_load(0, 4 * groups);
+        commit_and_apply();
+        for (int message = 0; message < 4 * groups * ROW_MESSAGES; message++)
+          rx_queue.push_back(corner_words[word++]);
+        wait_rx_idle(100_000.0);
+        wait_status(32'h010, 32'h010, 5_000.0, "corner weights ready");
+        stage_compute(groups, groups, 0, 0, 1'b0);
+        commit_and_apply();
+        for (int message = 0; message < 2 * groups; message++)
+          rx_queue.push_back(corner_words[word++]);
+        wait_rx_idle(20_000.0);
+
+        // The model's prediction against the file, then the unit against both
+        if (model.expected.size() != 128)
+          fail($sformatf("model predicts %0d results for corner pass %0d", model.expected.size(), pass_index));
+        else
+          for (int output_index = 0; output_index < 128; output_index++)
+            if (model.expected[output_index] !== corner_words[word + output_index])
+              fail($sformatf("bench model gives %08h for output %0d of corner pass %0d, the file %08h",
+                             model.expected[output_index], output_index, pass_index,
+                             corner_words[word + output_index]));
+        word += 128;
+        check_idle();
+      end
+      if (word != corner_words.size())
+        fail($sformatf("fp_corners.hex holds %0d words, its passes use %0d", corner_words.size(), word));
+    endtask
+
+    // Directed passes. Each output gets its own case: groups 0 and 1 build an
+    // FP32 accumulator exactly from products with 1, 2^-64 and 2^64, and group
+    // 2 adds the two products under test.
+    localparam logic [15:0] ONE = 16'h3F80;
+    localparam logic [15:0] TWO_TO_MINUS_64 = 16'h1F80;
+    localparam logic [15:0] TWO_TO_64 = 16'h5F80;
+
+    logic [31:0] case_accumulator [$];
+    logic [35:0] case_final [$];
+
+    function logic [35:0] field(logic [15:0] weight0, int position0, logic [15:0] weight1, int position1);
+      return {2'(position1), 2'(position0), weight1, weight0};
+    endfunction
+
+    function void add_case(logic [31:0] accumulator, logic [15:0] weight0, int position0,
+                                     logic [15:0] weight1, int position1);
+      case_accumulator.push_back(accumulator);
+      case_final.push_back(field(weight0, position0, weight1, position1));
+    endfunction
+
+    // One chunk of up to 8 bits, value * 2^lowest, as a weight and the position
+    // of the scale that brings the weight into the BF16 normal range.
+    function logic [17:0] chunk_weight(bit sign, logic [7:0] value, int lowest);
+      int leading;
+      int exponent;
+      int position;
+      logic [7:0] significand;
+      if (value == 0)
+        return {2'd0, sign, 15'h0};
+      leading = 7;
+      while (!value[leading])
+        leading--;
+      significand = value << (7 - leading);
+      exponent = lowest + leading;
+      position = 0;
+      if (exponent < -126) begin
+        exponent += 64;
+        position = 1;
+      end else if (exponent > 127) begin
+        exponent -= 64;
+        position = 2;
+      end
+      return {2'(position), sign, 8'(exponent + 127), significand[6:0]};
+    endfunction
+
+    function void build_fields(logic [31:0] accumulator, output logic [35:0] first, output logic [35:0] second);
+      logic [17:0] high, middle, low;
+      logic [23:0] significand;
+      int lowest;
+      first = field(16'h0000, 0, 16'h0000, 0);
+      second = field(16'h0000, 0, 16'h0000, 0);
+      if (accumulator[30:23] == 8'hFF) begin
+        first = field(accumulator[22:0] != 0 ? 16'h7FC0 : {accumulator[31], 15'h7F80}, 0, 16'h0000, 0);
+        return;
+      end
+      if (accumulator[30:0] == 0) begin
+        // -0 comes from a tiny negative sum flushed with its sign.
+        if (accumulator[31]) begin
+          first = field(16'h8D80, 1, 16'h0000, 0);
+          second = field(16'h8000, 0, 16'h8000, 0);
+        end
+        return;
+      end
+      significand = {1'b1, accumulator[22:0]};
+      lowest = int'(accumulator[30:23]) - 150;
+      high = chunk_weight(accumulator[31], significand[23:16], lowest + 16);
+      middle = chunk_weight(accumulator[31], significand[15:8], lowest + 8);
+      low = chunk_weight(accumulator[31], significand[7:0], lowest);
+      first = field(high[15:0], int'(high[17:16]), middle[15:0], int'(middle[17:16]));
+      second = field(low[15:0], int'(low[17:16]), 16'h0000, 0);
+    endfunction
+
+    task run_directed_pass(input logic [15:0] final_activations [4]);
+      row_t rows [12];
+      logic [35:0] first, second;
+      logic [31:0] accumulator;
+      logic [35:0] final_field;
+      while (case_accumulator.size() < 128) begin
+        accumulator = {random_word() % 2 == 1, 8'(random_range(100, 150)), 23'(random_word())};
+        add_case(accumulator, random_operand(20), random_range(0, 3), random_operand(20), random_range(0, 3));
+      end
+      for (int output_index = 0; output_index < 128; output_index++) begin
+        accumulator = case_accumulator.pop_front();
+        final_field = case_final.pop_front();
+        build_fields(accumulator, first, second);
+        rows[output_index % 4][36 * (output_index / 4) +: 36] = first;
+        rows[4 + output_index % 4][36 * (output_index / 4) +: 36] = second;
+        rows[8 + output_index % 4][36 * (output_index / 4) +: 36] = final_field;
+      end
+      stage_load(0, 12);
+      commit_and_apply();
+      foreach (rows[row])
+        push_row(rows[row]);
+      wait_rx_idle(20_000.0);
+      wait_status(32'h010, 32'h010, 5_000.0, "directed weights ready");
+      stage_compute(3, 3, 0, 0, 1'b0);
+      commit_and_apply();
+      push_group({ONE, TWO_TO_64, TWO_TO_MINUS_64, ONE});
+      push_group({ONE, TWO_TO_64, TWO_TO_MINUS_64, ONE});
+      push_group({final_activations[3], final_activations[2], final_activations[1], final_activations[0]});
+      check_idle();
+    endtask
+
+    task run_fp();
+      logic [15:0] ordinary [4];
+      logic [15:0] special [4];
+      phase = "bench arithmetic";
+      check_arith_cases();
+      replay_corner_file();
+
+      // Final activations 1, 2^-64, 2^64 and 1.9921875
+      phase = "directed ordinary";
+      ordinary = '{ONE, TWO_TO_MINUS_64, TWO_TO_64, 16'h3FFF};
+      add_case(32'h0000_0000, 16'h3F80, 0, 16'h3F80, 0);
+      add_case(32'h3F80_0000, 16'h4040, 0, 16'hBF00, 0);
+      add_case(32'h0000_0000, 16'h3FFF, 3, 16'h3FFF, 3);
+      add_case(32'h0000_0000, 16'h3FFF, 3, 16'h35FF, 3);
+      add_case(32'h3F80_0000, 16'h7180, 2, 16'hF180, 2);
+      add_case(32'h0000_0000, 16'h7F7F, 2, 16'hFF7F, 2);
+      add_case(32'h0000_0000, 16'h2080, 1, 16'h0000, 0);
+      // cancellation
+      add_case(32'h3F80_0000, 16'hBF80, 0, 16'h3580, 0);
+      add_case(32'h7180_0000, 16'hF180, 0, 16'h0D80, 0);
+      add_case(32'h0D80_0000, 16'h7180, 0, 16'hF180, 0);
+      add_case(32'h3F80_0001, 16'hBF80, 0, 16'h3080, 0);
+      add_case(32'h4E80_0000, 16'hCE7F, 0, 16'h3F40, 0);
+      add_case(32'h3F80_0000, 16'hBF80, 0, 16'h8000, 0);
+      add_case(32'hBF80_0000, 16'h3F80, 0, 16'h8000, 0);
+      add_case(32'h8000_0000, 16'h3F80, 0, 16'hBF80, 0);
+      add_case(32'h4B00_0001, 16'hCB00, 0, 16'h2F80, 0);
+      add_case(32'h7F7F_FFFF, 16'hFF7F, 0, 16'hF77F, 0);
+      add_case(32'h5F80_0000, 16'hBF80, 2, 16'h2F80, 1);
+      add_case(32'h6000_0001, 16'hC000, 2, 16'h1F80, 1);
+      // ties to even
+      add_case(32'h0000_0000, 16'h3F80, 0, 16'h3380, 0);
+      add_case(32'h0000_0000, 16'h3F80, 0, 16'h3440, 0);
+      add_case(32'h3F80_0001, 16'h3380, 0, 16'h0000, 0);
+      add_case(32'h3F80_0002, 16'h3380, 0, 16'h0000, 0);
+      add_case(32'h0000_0000, 16'hBF80, 0, 16'hB380, 0);
+      add_case(32'h3F80_0000, 16'h3380, 0, 16'h2B80, 0);
+      add_case(32'h3F80_0000, 16'h3380, 0, 16'hAB80, 0);
+      add_case(32'h3F80_0000, 16'h5380, 1, 16'h4B80, 1);
+      add_case(32'h3F80_0000, 16'h5380, 1, 16'hCB80, 1);
+      add_case(32'hBF80_0003, 16'hB380, 0, 16'h0000, 0);
+      // overflow
+      add_case(32'h0000_0000, 16'h7F7F, 2, 16'h0000, 0);
+      add_case(32'h0000_0000, 16'hFF7F, 2, 16'h0000, 0);
+      add_case(32'h7F00_0000, 16'h7F00, 0, 16'h0000, 0);
+      add_case(32'h7F7F_FF00, 16'h777F, 0, 16'h0000, 0);
+      add_case(32'h7F7F_FFFF, 16'h7300, 0, 16'h0000, 0);
+      add_case(32'h7F7F_FFFF, 16'h7280, 0, 16'h7280, 0);
+      add_case(32'h7F7F_FFFF, 16'h7280, 0, 16'h0000, 0);
+      add_case(32'hFF7F_FFFF, 16'hF300, 0, 16'h0000, 0);
+      add_case(32'h7F7F_FFFF, 16'h7F7F, 0, 16'hFF7F, 0);
+      add_case(32'h0000_0000, 16'h5F80, 2, 16'h5F80, 2);
+      // smallest normal and flush
+      add_case(32'h0000_0000, 16'h0080, 0, 16'h9480, 1);
+      add_case(32'h0000_0000, 16'h0080, 0, 16'h9400, 1);
+      add_case(32'h0000_0000, 16'h0080, 0, 16'h9380, 1);
+      add_case(32'h0000_0000, 16'h8080, 0, 16'h1480, 1);
+      add_case(32'h0080_0000, 16'hA000, 1, 16'h0000, 0);
+      add_case(32'h0080_0001, 16'h9500, 1, 16'h0000, 0);
+      add_case(32'h0080_0000, 16'h9500, 1, 16'h0000, 0);
+      add_case(32'h0000_0000, 16'h0D80, 1, 16'h0D80, 1);
+      add_case(32'h0000_0000, 16'h0000, 0, 16'h8D80, 1);
+      add_case(32'h0100_0000, 16'h8080, 0, 16'h0000, 0);
+      add_case(32'h0080_0000, 16'h0080, 0, 16'h8080, 0);
+      add_case(32'h8080_0000, 16'h0080, 0, 16'h1480, 1);
+      // subnormal weights
+      add_case(32'h0000_0000, 16'h0001, 0, 16'h3F80, 0);
+      add_case(32'h8000_0000, 16'h8001, 0, 16'h807F, 0);
+      add_case(32'h8000_0000, 16'h0001, 0, 16'h8000, 0);
+      add_case(32'h3F80_0000, 16'h807F, 3, 16'h0040, 2);
+      // infinities
+      add_case(32'h0000_0000, 16'h7F80, 0, 16'h3F80, 0);
+      add_case(32'h7F80_0000, 16'h3F80, 0, 16'hBF80, 0);
+      add_case(32'hFF80_0000, 16'h7F7F, 2, 16'h7F7F, 2);
+      add_case(32'h0000_0000, 16'h7F80, 3, 16'h0000, 0);
+      add_case(32'h0000_0000, 16'h7F80, 0, 16'h7F80, 3);
+      add_case(32'h7F80_0000, 16'hFF80, 0, 16'h0000, 0);
+      add_case(32'h0000_0000, 16'h7F80, 0, 16'hFF80, 0);
+      add_case(32'hFF80_0000, 16'h3F80, 0, 16'h7F80, 0);
+      add_case(32'h7F80_0000, 16'h7F80, 1, 16'h0000, 0);
+      add_case(32'hFF80_0000, 16'hFF80, 2, 16'h8000, 0);
+      // NaN
+      add_case(32'h7FC0_0000, 16'h3F80, 0, 16'h3F80, 0);
+      add_case(32'h7FC0_0000, 16'h7F80, 0, 16'h0000, 0);
+      add_case(32'h0000_0000, 16'h7FC1, 0, 16'h3F80, 0);
+      add_case(32'h0000_0000, 16'h3F80, 0, 16'hFFC0, 0);
+      add_case(32'h0000_0000, 16'h7FC0, 0, 16'h0000, 0);
+      add_case(32'h7F80_0000, 16'h7FC0, 0, 16'h0000, 0);
+      add_case(32'hFF80_0000, 16'h7F80, 0, 16'hFFFF, 1);
+      add_case(32'h0000_0000, 16'h7F81, 3, 16'h0000, 2);
+      // signed zeros
+      add_case(32'h0000_0000, 16'h0000, 0, 16'h0000, 0);
+      add_case(32'h0000_0000, 16'h0000, 0, 16'h8000, 0);
+      add_case(32'h0000_0000, 16'h8000, 0, 16'h8000, 0);
+      add_case(32'h8000_0000, 16'h0000, 0, 16'h0000, 0);
+      add_case(32'h8000_0000, 16'h0000, 0, 16'h8000, 0);
+      add_case(32'h8000_0000, 16'h8000, 0, 16'h8000, 3);
+      add_case(32'h8000_0000, 16'h8000, 2, 16'h0000, 0);
+      add_case(32'h8000_0000, 16'h8000, 1, 16'h8001, 2);
+      run_directed_pass(ordinary);
+
+      // Final activations +inf, -inf, a NaN and a negative subnormal
+      phase = "directed special";
+      special = '{16'h7F80, 16'hFF80, 16'h7FA0, 16'h8001};
+      add_case(32'h0000_0000, 16'h3F80, 0, 16'h0000, 3);
+      add_case(32'h0000_0000, 16'hBF80, 0, 16'h0000, 3);
+      add_case(32'h0000_0000, 16'h3F80, 0, 16'h3F80, 1);
+      add_case(32'h0000_0000, 16'h0000, 0, 16'h3F80, 3);
+      add_case(32'h0000_0000, 16'h3F80, 2, 16'h0000, 3);
+      add_case(32'h3F80_0000, 16'h3F80, 3, 16'h3F80, 3);
+      add_case(32'h8000_0000, 16'h3F80, 3, 16'h3F80, 3);
+      add_case(32'h8000_0000, 16'hBF80, 3, 16'h3F80, 3);
+      add_case(32'h7F80_0000, 16'h3F80, 1, 16'h0000, 3);
+      add_case(32'hFF80_0000, 16'h3F80, 1, 16'h0000, 3);
+      add_case(32'h7FC0_0000, 16'h0000, 3, 16'h0000, 3);
+      add_case(32'h7F80_0000, 16'h3F80, 0, 16'h3F80, 0);
+      add_case(32'h0000_0000, 16'h8000, 0, 16'h3F80, 3);
+      add_case(32'h0000_0000, 16'h7F7F, 0, 16'h0000, 3);
+      add_case(32'h0000_0000, 16'h0001, 0, 16'h3F80, 3);
+      add_case(32'hFF7F_FFFF, 16'h3F80, 1, 16'h0000, 3);
+      add_case(32'h0080_0000, 16'h3F80, 3, 16'h0000, 3);
+      add_case(32'h0000_0000, 16'hBF80, 1, 16'h3F80, 0);
+      add_case(32'h0000_0000, 16'hBF80, 1, 16'hBF80, 0);
+      add_case(32'h7F7F_FFFF, 16'h0000, 3, 16'h8000, 3);
+      run_directed_pass(special);
+    endtask
+
+    // RUN: RANDOM
+    task run_random();
+      int steps;
+      int pass_groups;
+      int vec_groups;
+      int act_base;
+      int wgt_base;
+      int vectors;
+      bit keep;
+      bit core_reset;
+      bit apb_reset;
+      rx_gap_percent = random_range(0, 40);
+      for (int step = 0; step < 12; step++) begin
+        phase = $sformatf("random step %0d", step);
+        tx_stall_percent = random_range(0, 50);
+        tx_long_stall_percent = chance(30) ? 1 : 0;
+        pass_groups = random_range(1, 24);
+        act_base = random_range(0, 8);
+        vec_groups = act_base + pass_groups + random_range(0, 8);
+        wgt_base = random_range(0, 256 - 4 * pass_groups);
+        keep = chance(25) && vec_groups >= 2 * pass_groups + act_base;
+        load_random(wgt_base, 4 * pass_groups, random_range(0, 3) == 0 ? 3 : 0);
+        stage_compute(vec_groups, pass_groups, act_base, wgt_base, keep);
+        commit_and_apply();
+        vectors = keep ? random_range(1, 2) : random_range(1, 4);
+        for (int vector = 0; vector < vectors; vector++)
+          push_vector(vec_groups, random_range(0, 60), random_range(0, 10), random_range(0, 3));
+        if (keep) begin
+          // Second slice of the head vector, after a reload
+          wait_rx_idle(100_000.0);
+          wait_status(32'h100, 32'h100, 50_000.0, "random slice kept");
+          load_random(wgt_base, 4 * pass_groups, 0);
+          stage_compute(vec_groups, pass_groups, act_base + pass_groups, wgt_base, 1'b0);
+          commit_and_apply();
+          check_idle(1'b0);
+          // Vectors left behind the kept one need a load of their own.
+          while (model.full_buffer_count() > 0) begin
+            load_random(wgt_base, 4 * pass_groups, 0);
+            stage_compute(vec_groups, pass_groups, act_base, wgt_base, 1'b0);
+            commit_and_apply();
+            check_idle(1'b0);
+          end
+        end
+        case (random_range(0, 5))
+          0: begin
+            // Reset in mid-traffic
+            push_vector(vec_groups, 10, 0);
+            repeat (random_range(1, 300)) @(posedge ports.clk);
+            core_reset = chance(60);
+            apb_reset = !core_reset || chance(30);
+            reset_off_edge(core_reset, apb_reset, reset_minimum() + random_range(0, 3) * 11.0);
+            check_after_reset(core_reset, apb_reset);
+          end
+          1: begin
+            // Discard part of a vector
+            for (int message = 0; message < random_range(1, 2 * vec_groups - 1); message++)
+              rx_queue.push_back(random_word());
+            wait_rx_idle(50_000.0);
+            discard();
+            check_idle(1'b0);
+          end
+          default: check_idle(1'b0);
+        endcase
+      end
+    endtask
+
+    // RUN CONTROL
+    task finish_run();
+      collect_model_faults();
+      if (error_count == 0 && test_name != "")
+        $display("BENCH PASS");
+      else
+        $fatal(1, "BENCH FAIL: %0d errors in %s", error_count, test_name);
+      $finish;
+    endtask
+
+    task run();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+      fork
+        count_edges();
+        watchdog();
+      join_none
+      case (test_name)
+        "workload", "sparse", "stalls", "modes", "apb": deadline = 400_000.0;
+        default: deadline = 1_000_000.0;
+      endcase
+
+      // Power-on reset of both domains
+      apb_wait_allowed = 1'b1;
+      reset_active = 1'b1;
+      set_reset_pins(1'b0, 1'b0);
+      #(reset_minimum() + 13.1);
+      set_reset_pins(1'b1, 1'b1);
+      #0;
+      reset_active = 1'b0;
+      expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
+      apb_wait_allowed = 1'b0;
+      settle_status();
+
+      case (test_name)
+        "workload": run_workload();
+        "sparse": run_sparse();
+        "slices": run_slices();
+        "stalls": run_stalls();
+        "reset_core": run_reset_core();
+        "reset_apb": run_reset_apb();
+        "reset_cdc": run_reset_cdc();
+        "modes": run_modes();
+        "apb": run_apb();
+        "fp": run_fp();
+        "random": run_random();
+        default: fail($sformatf("no run named %s", test_name));
+      endcase
+
+      phase = "end";
+      wait_drained();
+      if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
+        fail("egress still offering a message at the end");
+      $display("run %s seed %0d: %0d messages in, %0d results out, %0d passes", test_name, seed, rx_taken, tx_count,
+               model.pass_serial);
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
