@@ -11,3 +11,6 @@ lane_balance_before,4fce170,stu_tile,final,72.7,0.0,4.7,1,0,16886,2487,lane of 0
 lane_balance_after,b866fec,stu_tile,final,65.0,0.0,7.3,3,0,17200,2548,stage spread 92.0 ps (A4 715.1 ps slack +119.8); no register over 21 sinks and no flow copies; routed netlist proved equal to the RTL
 lane_balance_before_no_recovery,0794c6c,stu_tile,final,72.4,0.0,4.1,1,0,16923,2493,threshold recovery off in a scratch copy of the flow; stage spread 210.0 ps (A4 599.8 ps slack +236.2)
 lane_balance_after_no_recovery,b866fec,stu_tile,final,65.8,0.0,6.8,3,0,17181,2551,lane of b866fec with the flow of 0794c6c and the threshold recovery off; stage spread 84.9 ps (A4 719.8 ps slack +115.0)
+tile_first_route,85132b7,stu_tile,final,39.2,0.0,10.0,0,0,16785,2414.6,sign-off func SS setup and FF hold; 70 registers over 24 sinks; lane stages 207.9 ps apart
+tile_copies_recovery,2b9677d,stu_tile,final,34.2,0.0,10.1,0,0,16886,2454.4,118 register copies and 5087 cells to RVT; no register over 24 sinks; stages 116.2 ps apart
+tile_split_a4,b866fec,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,RTL splits A3 and A4 and copies the aligner controls; no flow copies; stages 92.0 ps apart

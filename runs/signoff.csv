@@ -1,0 +1,12 @@
+name,figure,value
+stu_tile,cell_area_um2,2514.7
+stu_tile,core_area_um2,4210.59
+stu_tile,die_area_um2,4495.89
+stu_tile,excepted_endpoints,0
+stu_tile,exceptions,2
+stu_tile,hold_slack_ns,0.01051
+stu_tile,period_ns,1
+stu_tile,setup_slack_ns,0.033886
+stu_tile,synth_cells,15473
+stu_tile,timed_endpoints,9844
+stu_tile,wire_length_um,70158.1
