@@ -1,5 +1,8 @@
 interface stu_bench_if;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // CLOCKS AND RESETS
   real clk_period = 1.0;
   logic clk = 1'b0;

@@ -1,5 +1,8 @@
 package stu_bench_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import stu_fp_pkg::*;
   import stu_model_pkg::*;
 
@@ -1687,6 +1690,17 @@ package stu_bench_pkg;
       add_case(32'h3F80_0000, 16'h5380, 1, 16'h4B80, 1);
       add_case(32'h3F80_0000, 16'h5380, 1, 16'hCB80, 1);
       add_case(32'hBF80_0003, 16'hB380, 0, 16'h0000, 0);
+      // a tie whose third operand has its lowest bit at the window's edge (T - 50) or one below it
+      add_case(32'h3F80_0000, 16'h3380, 0, 16'h2680, 0);
+      add_case(32'h3F80_0000, 16'h3380, 0, 16'h2600, 0);
+      add_case(32'h3F80_0000, 16'h3380, 0, 16'hA600, 0);
+      add_case(32'h3F80_0000, 16'h3380, 0, 16'h26C0, 0);
+      add_case(32'h3F80_0000, 16'hB380, 0, 16'h26C0, 0);
+      add_case(32'h2680_0000, 16'h3F80, 0, 16'h3380, 0);
+      add_case(32'h2600_0000, 16'h3F80, 0, 16'h3380, 0);
+      add_case(32'hA600_0000, 16'h3F80, 0, 16'h3380, 0);
+      add_case(32'h26C0_0000, 16'h3F80, 0, 16'h3380, 0);
+      add_case(32'h2680_0001, 16'h3F80, 0, 16'h3380, 0);
       // overflow
       add_case(32'h0000_0000, 16'h7F7F, 2, 16'h0000, 0);
       add_case(32'h0000_0000, 16'hFF7F, 2, 16'h0000, 0);

@@ -1,5 +1,8 @@
 module stu_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import stu_bench_pkg::*;
 
   stu_bench_if ports ();
