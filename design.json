@@ -47,15 +47,28 @@
     "files": [
       "tb/stu_fp_pkg.sv",
       "tb/stu_model_pkg.sv",
+      "tb/stu_bench_if.sv",
+      "tb/stu_bench_pkg.sv",
       "tb/stu_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/fp_corners.hex"
+      "tests/cases/fp_corners.hex",
+      "tests/cases/arith_cases.txt"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sparse",
+      "+test=slices",
+      "+test=stalls",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_cdc",
+      "+test=modes",
+      "+test=apb",
+      "+test=fp",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

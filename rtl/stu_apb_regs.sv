@@ -41,6 +41,11 @@ module stu_apb_regs (
   logic handshake_reset;
   assign handshake_reset = apb_rst | core_rst_seen;
 
+  // The snapshot takes reset a cycle after CORE_RESET shows, so its fields
+  // are masked meanwhile and no read finds both.
+  logic [102:0] status_seen;
+  assign status_seen = core_rst_seen ? '0 : status_word;
+
   // STAGING REGISTERS
   logic       mode_load;
   logic       mode_keep;
@@ -96,7 +101,7 @@ module stu_apb_regs (
       end
       ADDR_STATUS: begin
         address_writable = 1'b0;
-        read_value = {22'd0, discard_pending, status_word[102:97], core_rst_seen, commit_pending, status_word[96]};
+        read_value = {22'd0, discard_pending, status_seen[102:97], core_rst_seen, commit_pending, status_seen[96]};
       end
       ADDR_MODE: begin
         read_value = {30'd0, mode_keep, mode_load};
@@ -118,15 +123,15 @@ module stu_apb_regs (
       end
       ADDR_SKIP_COUNT: begin
         address_writable = 1'b0;
-        read_value = status_word[31:0];
+        read_value = status_seen[31:0];
       end
       ADDR_PASS_COUNT: begin
         address_writable = 1'b0;
-        read_value = status_word[63:32];
+        read_value = status_seen[63:32];
       end
       ADDR_PASS_CYCLES: begin
         address_writable = 1'b0;
-        read_value = status_word[95:64];
+        read_value = status_seen[95:64];
       end
       default: begin
         address_known = 1'b0;
