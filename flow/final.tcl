@@ -28,14 +28,13 @@ foreach inst [$block getInsts] {
 puts $report [format "utilization %.4f" [utilization]]
 puts $report [format "cells %d" $cells]
 puts $report "antenna_violations $antenna_faults"
-close $report
 foreach corner {slow fast} {
     foreach side {max min} {
         set path [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
-        set text [format "%s %s slack %.2f" $corner $side [get_property $path slack]]
-        exec echo $text >> $build/final_report.txt
+        puts $report [format "%s %s slack %.2f" $corner $side [get_property $path slack]]
     }
 }
+close $report
 report_tns >> $build/final_report.txt
 report_tns -min >> $build/final_report.txt
 report_clock_skew >> $build/final_report.txt
