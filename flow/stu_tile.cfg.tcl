@@ -58,7 +58,7 @@ set threshold_suffix {_ASAP7_75t_([A-Z]+)$}
 # REGISTER COPIES
 # Sinks are counted through buffers and inverters, as the fanout target does.
 set buffer_cells {^(BUF|HB)[0-9x]}
-set inverter_cells {^(INV|CKINV)[0-9x]}
+set inverter_cells {^(INV|CKINVDC)x}
 set uncounted_pins {CLK SE}
 set scan_input_pins {SI}
 set copy_inverter INVx2_ASAP7_75t_L
