@@ -31,14 +31,18 @@
       "rtl/stu_drain.sv",
       "rtl/stu_apb_regs.sv",
       "rtl/stu_cdc.sv",
+      "rtl/stu_control.sv",
       "rtl/stu_top.sv",
       "tb/stu_fp_pkg.sv",
       "tb/stu_model_pkg.sv",
+      "tb/stu_bench_if.sv",
+      "tb/stu_bench_pkg.sv",
       "tb/stu_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/fp_corners.hex"
+      "tests/cases/fp_corners.hex",
+      "tests/cases/arith_cases.txt"
     ],
     "seconds": 40,
     "instance": "dut.u_tile_0",
