@@ -921,6 +921,35 @@ package stu_bench_pkg;
       check_idle(1'b0);
     endtask
 
+    // RESETS IN HELD STATES
+    // A reset while a kept slice waits for its reload, and one while a finished
+    // pass waits behind a stalled drain: neither the kept mark nor the waiting
+    // drain may survive.
+    task reset_in_held_states(input bit core, input bit apb);
+      phase = "reset with kept sums";
+      load_random(0, 16);
+      stage_compute(8, 4, 0, 0, 1'b1);
+      commit_and_apply();
+      push_vector(8, 0, 0);
+      wait_rx_idle(5_000.0);
+      wait_status(32'h100, 32'h100, 5_000.0, "slice kept before the reset");
+      reset_off_edge(core, apb, reset_minimum());
+      check_after_reset(core, apb);
+      recover();
+
+      // The all-zero vector's pass reads nothing and ends at once, so its drain waits.
+      phase = "reset with a drain waiting";
+      tx_hold_low = 1'b1;
+      push_vector(4, 0, 0);
+      push_vector(4, 100, 0);
+      wait_rx_idle(5_000.0);
+      repeat (100) @(posedge ports.clk);
+      reset_off_edge(core, apb, reset_minimum());
+      tx_hold_low = 1'b0;
+      check_after_reset(core, apb);
+      recover();
+    endtask
+
     // RUN: RESET_CORE
     task run_reset_core();
       // During a load
@@ -998,6 +1027,7 @@ package stu_bench_pkg;
         check_after_reset(1'b1, 1'b0);
       end
       recover(16);
+      reset_in_held_states(1'b1, 1'b0);
     endtask
 
     // RUN: RESET_APB
@@ -1054,6 +1084,7 @@ package stu_bench_pkg;
       reset_off_edge(1'b0, 1'b1, 400.0);
       check_after_reset(1'b0, 1'b1);
       recover(16);
+      reset_in_held_states(1'b0, 1'b1);
     endtask
 
     // RUN: RESET_CDC
