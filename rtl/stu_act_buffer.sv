@@ -104,12 +104,6 @@ module stu_act_buffer (
       .read_data  (read_data[b])
     );
 
-`ifndef SYNTHESIS
-    single_port : assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
-      !(macro_write && macro_read)
-    );
-`endif
   end
 
   // The read data is steered by copies of the head pointer, one for each byte
@@ -134,18 +128,34 @@ module stu_act_buffer (
   end
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state is not judged.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) reset_seen <= 1'b1;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : ports
+    single_port : assert property (
+      @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
+      !(buffer[b].macro_write && buffer[b].macro_read)
+    );
+  end
+
   fill_not_head : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     group_write |-> !buffer_full[group_buffer]
   );
 
   read_source_settled : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     act_read |-> head_copy == head
   );
 
   free_only_full : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     buffer_free |-> buffer_full[head]
   );
 `endif

@@ -107,13 +107,22 @@ module stu_control (
   end
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state is not judged.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) reset_seen <= 1'b1;
+  end
+
   apply_between_passes : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     apply && configured && !mode_load |-> !feeder_busy && !(weights_ready && |buffer_full)
   );
 
   ready_mark_alone : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(load_complete && (weights_clear || apply))
   );
 `endif

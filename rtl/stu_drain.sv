@@ -298,13 +298,30 @@ module stu_drain #(
   assign busy = drain_active | drain_pending | (reserved != '0);
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state is not judged.
+  logic reset_fifo_seen;
+
+  initial reset_fifo_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_fifo === 1'b1) reset_fifo_seen <= 1'b1;
+  end
+
+  logic reset_state_seen;
+
+  initial reset_state_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_state === 1'b1) reset_state_seen <= 1'b1;
+  end
+
   reservation_holds : assert property (
-    @(posedge clk) disable iff (reset_fifo !== 1'b0)
+    @(posedge clk) disable iff (reset_fifo !== 1'b0 || !reset_fifo_seen)
     reserved <= 5'(DEPTH) && stored + 5'(tx_valid) <= reserved
   );
 
   one_drain_waits : assert property (
-    @(posedge clk) disable iff (reset_state !== 1'b0)
+    @(posedge clk) disable iff (reset_state !== 1'b0 || !reset_state_seen)
     drain_request |-> !drain_pending
   );
 `endif

@@ -444,13 +444,22 @@ module stu_feeder #(
   end
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state is not judged.
+  logic reset_pass_seen;
+
+  initial reset_pass_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_pass === 1'b1) reset_pass_seen <= 1'b1;
+  end
+
   ends_on_last_slot : assert property (
-    @(posedge clk) disable iff (reset_pass !== 1'b0)
+    @(posedge clk) disable iff (reset_pass !== 1'b0 || !reset_pass_seen)
     pass_end && had_slot |-> issue
   );
 
   hold_after_first_slot : assert property (
-    @(posedge clk) disable iff (reset_pass !== 1'b0)
+    @(posedge clk) disable iff (reset_pass !== 1'b0 || !reset_pass_seen)
     act_read |-> !(active_valid && active_k == 2'd0) && !next_valid
   );
 `endif

@@ -290,8 +290,17 @@ module stu_ingress #(
                                                 : ~vector_open);
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state is not judged.
+  logic reset_port_seen;
+
+  initial reset_port_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_port === 1'b1) reset_port_seen <= 1'b1;
+  end
+
   ready_only_when_open : assert property (
-    @(posedge clk) disable iff (reset_port !== 1'b0)
+    @(posedge clk) disable iff (reset_port !== 1'b0 || !reset_port_seen)
     rx_ready |-> configured
   );
 `endif

@@ -546,7 +546,15 @@ module stu_top #(
   // known, so that no simulation judges the cycles before the reset acts.
   logic check_reset;
 
-  assign check_reset = core_reset_root[0] !== 1'b0 || rst_n !== 1'b1 || presetn !== 1'b1;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset_root[0] === 1'b1) reset_seen <= 1'b1;
+  end
+
+  assign check_reset = !reset_seen || core_reset_root[0] !== 1'b0 || rst_n !== 1'b1 || presetn !== 1'b1;
 
   initial begin
     read_to_write_limit : assert (READ_TO_WRITE <= 10);
