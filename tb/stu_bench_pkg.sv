@@ -1710,6 +1710,10 @@ package stu_bench_pkg;
       add_case(32'h7F7F_FFFF, 16'hFF7F, 0, 16'hF77F, 0);
       add_case(32'h5F80_0000, 16'hBF80, 2, 16'h2F80, 1);
       add_case(32'h6000_0001, 16'hC000, 2, 16'h1F80, 1);
+      // the accumulator cancels the smaller product
+      add_case(32'h3F80_0000, 16'h4B80, 0, 16'hBF80, 0);
+      add_case(32'h0D80_0000, 16'h7180, 0, 16'h8D80, 0);
+      add_case(32'hBF80_0000, 16'h4000, 2, 16'h3F80, 0);
       // ties to even
       add_case(32'h0000_0000, 16'h3F80, 0, 16'h3380, 0);
       add_case(32'h0000_0000, 16'h3F80, 0, 16'h3440, 0);
