@@ -1,0 +1,332 @@
+Verification
+============
+
+The top-level testbench checks the unit through its ports alone. It was
+written from :doc:`interface` and :doc:`arithmetic`, not from the RTL, and it
+carries its own model of the unit at the level of messages and commits. Every
+egress word is predicted from the messages that the unit took and the
+configurations that it applied, and compared bit for bit and in order. The
+loop length and the SRAM-to-accumulator latency cannot be seen at the ports,
+so the RTL checks them with its own assertions, which every run evaluates.
+
+Testbench
+---------
+
+The bench is one top module, an interface and three packages:
+
+- ``stu_tb`` holds the unit as ``dut``, makes both clocks and owns every
+  input of the unit.
+- ``stu_bench_if`` bundles the unit's pins.
+- ``stu_bench_pkg`` holds the class ``stu_bench``: the stimulus, the APB
+  master, the port checks and the runs.
+- ``stu_model_pkg`` holds the model of the unit (``stu_unit_model``).
+- ``stu_fp_pkg`` holds the arithmetic.
+
+Inputs change a quarter period after each rising edge and outputs are sampled
+at the falling edge. A transfer is counted when valid and ready are both high
+at that sample. We keep every input away from the active edge because
+Verilator let the design's flip-flops see a nonblocking assignment that the
+bench made at the same edge, and because writes through a virtual interface
+did not always reach the unit's input ports. The top module therefore drives
+the pins itself and asks the class what to drive. The bench is a class
+because Verilator expands a module's tasks at every call, which gave a
+generated C++ file of 93 MB.
+
+``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 10.0 ns from
+an offset of 0.37 ns, so its edges never meet those of ``clk``. ``reset_cdc``
+slows it by 0.37% so that its edges walk across every phase of ``clk``.
+
+Model
+-----
+
+The model applies the rules of :doc:`interface` to each message taken and
+each commit written. A pass runs in the model as soon as its vector is
+complete and its weights are ready, and its 128 results join the queue of
+expected egress words. The arithmetic forms the exact sum of the accumulator
+and both products in a 544-bit fixed-point window, whose lowest bit weighs
+:math:`2^{-266}`, and rounds it once.
+
+A commit or discard is applied in the model when the APB write completes,
+while the unit applies it some cycles later. We keep the two in step by
+offering no message while a commit or discard is on its way. The bench
+waits until ``COMMIT_PENDING`` clears, or, where the commit must wait for a
+vector, until the core has seen it. The model's boundary is then the unit's.
+
+Two runs hold the model to the reference model. ``fp`` checks the bench's
+arithmetic against every line of ``tests/cases/arith_cases.txt``, and its
+predictions against the results in ``tests/cases/fp_corners.hex``. A run that
+cannot read either file fails.
+
+Checks in every run
+-------------------
+
+- Every egress word matches the model, bit for bit and in order. NaN is
+  always ``0x7FC00000``.
+- No egress word arrives that the model does not expect, and ``tx_valid``
+  is never high while nothing is expected.
+- An offered egress word stays, unchanged, until it is taken.
+- No message is taken that the specification says must be refused (no
+  configuration, both buffers full, a finished or discarded load, a vector
+  begun while a commit waits).
+- From edge 4 of a core reset on, ``rx_ready`` and ``tx_valid`` are low.
+  Under ``presetn`` they are low from the end of the minimum length.
+- Out of reset, ``rx_ready``, ``tx_valid`` and every APB response are known.
+- Every APB transfer completes without wait states, except in the APB
+  reset.
+- At quiet points, ``STATUS``, ``SKIP_COUNT``, ``PASS_COUNT`` and
+  ``PASS_CYCLES`` match the model. ``PASS_CYCLES`` must be exactly four per
+  nonzero group, except in runs with egress stalls, where it may be larger.
+- A watchdog fails a run that hangs, and a run stops after 40 errors.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - full load of 256 rows, then ten dense 64-group vectors back to back,
+       ``tx_ready`` high
+     - every result; ``PASS_CYCLES`` = 256; each drain takes 128 cycles;
+       drains start at most 384 cycles apart
+     - DR-1, DR-2, R2-6; throughput; activity for power
+   * - ``sparse``
+     - vectors of 40 groups with 0 to 100% zero groups (mixed +0 and -0) and
+       subnormal-only groups; pass window 8 to 31, ``WGT_BASE`` 100
+     - ``SKIP_COUNT`` over the whole vector, ``PASS_CYCLES`` = 4 per nonzero
+       group of the window, results
+     - DR-4; zero-group rule
+   * - ``slices``
+     - 128-group vectors as two kept slices with reloads, a second vector
+       waiting in the other buffer, an all-zero second slice, an all-zero
+       first slice, an all-zero vector
+     - the waiting vector does not run on the second slice's weights, kept
+       sums, ``KEPT``, ``BUFFER_FULL``, results
+     - DR-8, R2-1, R2-5; keep rules
+   * - ``stalls``
+     - random ``rx_valid`` gaps, short and long ``tx_ready`` stalls across
+       drains that the next pass overlaps, egress held low
+     - results unchanged; the ingress stops while egress is held
+     - R2-6; interlock between feeder and drain
+   * - ``reset_core``
+     - ``rst_n`` alone for 4 pclk cycles during a load, a pass, a drain,
+       half a group, a kept slice, a drain waiting behind a stall, and at
+       random points; a commit during a longer reset
+     - ports quiet in reset; first message after reset refused; first
+       ``STATUS`` reads 0 apart from ``CORE_RESET``; staging registers kept;
+       commit refused in reset; recovery from +0
+     - DR-5, DR-6, DR-7
+   * - ``reset_apb``
+     - ``presetn`` alone, the same situations
+     - as above, with the staging registers back at their reset values and a
+       first transfer that waits out the APB reset and reads reset values
+     - DR-5, DR-6, R2-2
+   * - ``reset_cdc``
+     - both resets together; then ``rst_n``, ``presetn`` and both, asserted
+       at every pclk cycle of one commit's handshake, 50 points at walking
+       ``clk`` phases
+     - a commit decided before the reset ends is refused or lost
+       (``CONFIGURED`` and ``COMMIT_PENDING`` read 0), one decided after it
+       applies; a fresh commit works; the sweep must meet both outcomes
+     - DR-5; each cycle of a transfer between clocks
+   * - ``modes``
+     - no configuration; compute without weights; messages past
+       ``LOAD_ROWS x 36``; a load committed behind waiting passes; commits in
+       mid-load and with half a group; ``DISCARD`` of part of a vector, in
+       mid-load, after a load and when idle
+     - refused messages stay offered; commits wait for their boundary;
+       staging writes while pending are seen only by the next commit; short
+       vectors read as zero past their end
+     - DR-8, DR-9, R2-3, R2-4
+   * - ``apb``
+     - reset values, field widths, unmapped addresses, writes to read-only
+       registers, ``CTRL`` with both bits, every range bound of a commit
+       just outside and just inside, a second commit while one waits, a
+       commit in core reset
+     - ``apb_pslverr`` and read data 0 exactly where specified; refused
+       transfers change nothing
+     - DR-7, DR-9, R2-3
+   * - ``fp``
+     - the arithmetic cases and the corner passes from ``tests/cases``;
+       then two directed passes in which each output builds its own FP32
+       accumulator exactly and adds two chosen products
+     - the bench's model against both files; the unit against the model
+     - DR-4; cancellation, ties, jam edge, overflow, flush, NaN,
+       infinities, signed zeros
+   * - ``random``
+     - seeded mix (``+seed=N``) of configurations, sparsity, specials,
+       stalls, gaps, keep slices, discards and resets
+     - all of the above
+     - combinations that no directed run makes
+
+The directed passes of ``fp`` use activations 1, :math:`2^{-64}`,
+:math:`2^{64}` and 1.9921875 in the ordinary pass, and +inf, -inf, a NaN and a
+negative subnormal in the special one. An accumulator is built from three
+chunks of its significand, as products of a weight with 1 or
+:math:`2^{\pm 64}`, so that it is exact after two groups.
+
+Figures
+-------
+
+``workload`` prints the figures that the sign-off goals read, and the window
+of steady traffic for the power run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Result
+     - Goal
+   * - ``compute_cycles``
+     - ``PASS_CYCLES`` after a dense pass
+     - 256
+     - 256
+   * - ``drain_cycles``
+     - first to last egress transfer of a dense pass, both included (worst
+       of ten)
+     - 128
+     - 128
+   * - ``pass_cycles``
+     - first egress to first egress of consecutive dense passes (worst from
+       the second pair on)
+     - 377
+     - 384
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - the ten dense passes, for the activity window
+     - 9885, 13807
+     -
+
+Running
+-------
+
+The sign-off command builds the bench in Verilator from the files and
+``plusargs`` of ``design.json`` and adds ``+period_ns``. By hand:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal --top stu_tb -Mdir build/bench/obj \
+     tb/stu_fp_pkg.sv tb/stu_model_pkg.sv tb/stu_bench_if.sv tb/stu_bench_pkg.sv \
+     tb/stu_tb.sv rtl/*.sv tb/models/*.v \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/bench/obj/Vstu_tb +test=stalls +period_ns=1.0
+
+The bench declares its own time unit (1 ns, precision 1 ps), so it does not
+depend on a ``--timescale`` option. It reads its data files relative to the
+project's root. The same files also run in the project simulator, which
+``tools/README.rst`` names, in four states.
+
+Results
+-------
+
+Verilator 5.046, at ``41be680``. The build takes 59 s, and the twelve runs
+take 9.1 s together. All of them also pass in the project simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated
+     - Seconds
+   * - ``workload``
+     - pass
+     - 14 us
+     - 0.47
+   * - ``sparse``
+     - pass
+     - 9 us
+     - 0.25
+   * - ``slices``
+     - pass
+     - 20 us
+     - 0.58
+   * - ``stalls``
+     - pass
+     - 27 us
+     - 0.81
+   * - ``reset_core``
+     - pass
+     - 42 us
+     - 1.14
+   * - ``reset_apb``
+     - pass
+     - 29 us
+     - 0.99
+   * - ``reset_cdc``
+     - pass
+     - 44 us
+     - 1.27
+   * - ``modes``
+     - pass
+     - 13 us
+     - 0.35
+   * - ``apb``
+     - pass
+     - 8 us
+     - 0.21
+   * - ``fp``
+     - pass
+     - 8 us
+     - 0.22
+   * - ``random +seed=1``
+     - pass
+     - 48 us
+     - 1.33
+   * - ``random +seed=2``
+     - pass
+     - 52 us
+     - 1.44
+
+The first full run of ``reset_core`` failed. After a core reset of the
+minimum length, the first ``STATUS`` read showed ``CORE_RESET`` together with
+the ``CONFIGURED`` and ``MODE_LOAD`` of the configuration from before the reset
+(``0x00D``). The APB side's copy of the sampled status took its reset one
+pclk cycle after ``CORE_RESET`` showed. The RTL now masks the sampled fields
+while ``CORE_RESET`` shows, and the run passes.
+
+To judge the bench before the sign-off mutants, we changed the RTL by hand in
+40 places (scratch copies, one change each), mostly in control logic:
+boundaries, the weights-ready mark, range checks, counters, lost resets,
+interlocks and the lane's special cases. One change did not apply, and two
+cannot alter any output (a row's last message always ends a weight word, and
+``half`` never toggles in load mode). Of the other 37, 34 failed a run at
+once. The other three were a jam threshold one place off and lost resets of
+the kept mark and of a waiting drain request. The jam-edge cases in ``fp``
+and the resets in held states were added for them, and all three now fail.
+
+Misses and known weaknesses
+---------------------------
+
+No run fails at present.
+
+- The model applies a commit or discard when its write completes, so the
+  bench never lets traffic race a commit. A vector begun in the cycles in
+  which the core first sees a commit, and a discard that meets the last
+  message of a vector, are not tested.
+- ``BUSY`` is not compared while a vector is partly received, since the
+  specification does not say whether a half group counts as a vector in a
+  buffer. ``BUFFER_FULL`` is compared as a count of full buffers, because
+  which buffer the next vector takes after a discard is not specified.
+- The specification says that the port registers take reset at edge 4 and
+  that messages taken on edges 0 to 3 are discarded. The bench allows a
+  transfer on edge 4 and requires the ports to be low from the cycle after
+  it. For ``presetn`` the specification gives no edge count, and the bench
+  requires the ports quiet from the end of the minimum length.
+- The bench does not measure the 8-cycle bound on sampled status. It waits
+  10 pclk cycles before comparing.
+- No counter is driven past 16 bits, so the wrap of the 32-bit counters is
+  not tested.
+- The random mix keeps passes to 24 groups and vectors to 40 groups.
+  ``VEC_GROUPS`` above 64 is run only in ``slices``.
+- The scan inputs are held at 0. Scan shift has its own simulation.
+- The bench's arithmetic and the reference model were written from the same
+  rules. They agree on every line of the case files and on 100,000 random
+  operand sets with cancellation, but a rule misread in both would pass.
+- A random start state and gate-level netlists are run by the sign-off
+  command, not by these runs.
