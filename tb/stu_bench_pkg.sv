@@ -26,10 +26,6 @@ package stu_bench_pkg;
   localparam int COMMIT_PENDING = 1;
   localparam int CORE_RESET = 2;
   localparam int MODE_LOAD = 3;
-  localparam int WEIGHTS_READY = 4;
-  localparam int BUSY = 5;
-  localparam int KEPT = 8;
-  localparam int DISCARD_PENDING = 9;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam int ERROR_LIMIT = 40;
@@ -1824,7 +1820,6 @@ package stu_bench_pkg;
 
     // RUN: RANDOM
     task run_random();
-      int steps;
       int pass_groups;
       int vec_groups;
       int act_base;

@@ -89,7 +89,6 @@ package stu_model_pkg;
     // COUNTERS
     int unsigned skip_count;
     int unsigned pass_count;
-    int unsigned pass_cycles;
     int last_pass_slots;
 
     // RESULTS AND FAULTS
@@ -125,7 +124,6 @@ package stu_model_pkg;
       kept = 1'b0;
       skip_count = 0;
       pass_count = 0;
-      pass_cycles = 0;
       last_pass_slots = 0;
       expected.delete();
       expected_pass.delete();
