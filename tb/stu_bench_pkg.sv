@@ -53,7 +53,7 @@ package stu_bench_pkg;
     longint cycle;
     realtime deadline = 2_000_000.0;
 
-    // The shortest reset that the specification allows: 4 pclk cycles
+    // The shortest reset that the specification allows, 4 pclk cycles
     function real reset_minimum();
       return 4.0 * pclk_period;
     endfunction
@@ -102,8 +102,8 @@ package stu_bench_pkg;
 
     // PIN CONTROL
     // The top module owns every input of the unit. It changes them a quarter
-    // period after each rising edge, samples at the falling edge, and asks
-    // this class what to drive; no input moves at an active edge.
+    // period after each rising edge and samples at the falling edge, so no
+    // input moves at an active edge. This class decides what it drives.
     logic rst_n_pin;
     logic presetn_pin;
     event reset_pins_changed;
@@ -235,8 +235,8 @@ package stu_bench_pkg;
     endfunction
 
     // APB MASTER
-    // One transfer at a time: a task posts it, the pin process runs its setup
-    // and access phases, and the task waits for the result.
+    // A task posts one transfer at a time. The pin process runs its setup and
+    // access phases, and the task waits for the result.
     bit apb_wait_allowed;
     bit apb_requested;
     bit apb_done;
@@ -625,7 +625,7 @@ package stu_bench_pkg;
       set_reset_pins(core ? 1'b0 : ports.rst_n, apb ? 1'b0 : ports.presetn);
       #0;
 
-      // Offer messages all through the reset: none may be taken once the core is in reset.
+      // Messages are offered all through the reset, and none may be taken once the core is in reset.
       rx_queue.delete();
       for (int message = 0; message < 400; message++)
         rx_queue.push_back(random_word());
@@ -645,8 +645,8 @@ package stu_bench_pkg;
       pulse_reset(core, apb, length_ns);
     endtask
 
-    // First accesses after a reset ends: a message is offered and must not be
-    // taken, STATUS reads with no configuration and nothing pending.
+    // In the first cycle after a reset a message is offered, which must not be
+    // taken, and STATUS must show no configuration and nothing pending.
     task check_after_reset(input bit core, input bit apb);
       logic [31:0] status;
       apb_read(ADDRESS_STATUS, status);
@@ -665,7 +665,7 @@ package stu_bench_pkg;
       check_staging(apb ? "staging registers after the APB reset" : "staging registers kept through the core reset");
     endtask
 
-    // Load a few rows, run one vector and check it: the unit works again.
+    // Load a few rows and run one vector, to show that the unit works again.
     task recover(input int groups = 4);
       load_random(0, 4 * groups);
       stage_compute(groups, groups, 0, 0, 1'b0);
@@ -714,7 +714,7 @@ package stu_bench_pkg;
         fail($sformatf("dense passes drained %0d cycles apart, at most 384 allowed", spacing_worst));
     endtask
 
-    // RUN: WORKLOAD
+    // WORKLOAD RUN
     task run_workload();
       int first_pass;
       phase = "full load";
@@ -735,7 +735,7 @@ package stu_bench_pkg;
       print_figures();
     endtask
 
-    // RUN: SPARSE
+    // SPARSE RUN
     task run_sparse();
       int zero_percents [6] = '{0, 25, 50, 90, 100, 40};
       phase = "load";
@@ -761,7 +761,7 @@ package stu_bench_pkg;
       check_idle();
     endtask
 
-    // RUN: SLICES
+    // SLICES RUN
     task run_slices();
       row_t slice0 [256];
       row_t slice1 [16];
@@ -775,7 +775,7 @@ package stu_bench_pkg;
       wait_rx_idle(200_000.0);
       wait_status(32'h010, 32'h010, 5_000.0, "slice 0 weights ready");
 
-      // Two 128-group vectors: the second waits in the other buffer.
+      // Two 128-group vectors, the second waiting in the other buffer
       phase = "slice 0 pass with keep";
       stage_compute(128, 64, 0, 0, 1'b1);
       commit_and_apply();
@@ -875,7 +875,7 @@ package stu_bench_pkg;
       check_idle();
     endtask
 
-    // RUN: STALLS
+    // STALLS RUN
     task run_stalls();
       phase = "load with gaps";
       rx_gap_percent = 30;
@@ -919,7 +919,7 @@ package stu_bench_pkg;
 
     // RESETS IN HELD STATES
     // A reset while a kept slice waits for its reload, and one while a finished
-    // pass waits behind a stalled drain: neither the kept mark nor the waiting
+    // pass waits behind a stalled drain. Neither the kept mark nor the waiting
     // drain may survive.
     task reset_in_held_states(input bit core, input bit apb);
       phase = "reset with kept sums";
@@ -946,7 +946,7 @@ package stu_bench_pkg;
       recover();
     endtask
 
-    // RUN: RESET_CORE
+    // RESET_CORE RUN
     task run_reset_core();
       // During a load
       phase = "reset during a load";
@@ -1026,7 +1026,7 @@ package stu_bench_pkg;
       reset_in_held_states(1'b1, 1'b0);
     endtask
 
-    // RUN: RESET_APB
+    // RESET_APB RUN
     task run_reset_apb();
       // Staging values that differ from the reset values
       phase = "reset during a pass";
@@ -1083,7 +1083,7 @@ package stu_bench_pkg;
       reset_in_held_states(1'b0, 1'b1);
     endtask
 
-    // RUN: RESET_CDC
+    // RESET_CDC RUN
     // A reset at every pclk cycle of one commit, from before its APB transfer
     // to after the core's acknowledge, at several clk phases.
     task run_reset_cdc();
@@ -1132,8 +1132,8 @@ package stu_bench_pkg;
           stop_offering();
           apb_wait_allowed = 1'b0;
 
-          // A commit decided before the reset ended is refused or lost with it;
-          // one decided after the reset is an ordinary commit and applies.
+          // A commit decided before the reset ended is refused or lost with it.
+          // One decided after the reset is an ordinary commit and applies.
           if (sweep_commit_taken && sweep_commit_decided > reset_release_time) begin
             sweep_after++;
             model.commit(staged);
@@ -1165,8 +1165,8 @@ package stu_bench_pkg;
       recover(8);
     endtask
 
-    // The commit of the sweep meets a reset at an unknown point: it may be refused
-    // (core in reset) or taken and then lost, so only a hang is an error here.
+    // The sweep's commit meets the reset at any point, so its transfer may end
+    // with or without pslverr. The run judges the outcome afterwards.
     int sweep_refused;
     int sweep_lost;
     int sweep_after;
@@ -1182,7 +1182,7 @@ package stu_bench_pkg;
       sweep_commit_decided = apb_access_time - pclk_period / 4.0;
     endtask
 
-    // RUN: MODES
+    // MODES RUN
     task run_modes();
       logic [31:0] status;
 
@@ -1194,7 +1194,7 @@ package stu_bench_pkg;
       stop_offering();
       expect_read(ADDRESS_STATUS, 32'h0, "STATUS with no configuration");
 
-      // Compute without weights: two vectors are taken, the third waits.
+      // Compute without weights takes two vectors, and the third waits.
       phase = "no weights";
       stage_compute(4, 4, 0, 0, 1'b0);
       commit_and_apply();
@@ -1351,7 +1351,7 @@ package stu_bench_pkg;
       check_idle();
     endtask
 
-    // RUN: APB
+    // APB RUN
     task run_apb();
       logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
       logic [11:0] read_only [5] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_SKIP_COUNT, ADDRESS_PASS_COUNT,
@@ -1480,7 +1480,7 @@ package stu_bench_pkg;
       recover();
     endtask
 
-    // RUN: FP
+    // FP RUN
     int arithmetic_lines;
 
     // Hold this bench's arithmetic to the hand-worked cases.
@@ -1510,7 +1510,7 @@ package stu_bench_pkg;
         fail($sformatf("only %0d arithmetic cases read", arithmetic_lines));
     endtask
 
-    // Replay the reference model's corner passes: the unit must give the file's
+    // Replay the reference model's corner passes. The unit must give the file's
     // results, and so must this bench's model.
     logic [31:0] corner_words [$];
 
@@ -1573,7 +1573,7 @@ package stu_bench_pkg;
         fail($sformatf("fp_corners.hex holds %0d words, its passes use %0d", corner_words.size(), word));
     endtask
 
-    // Directed passes. Each output gets its own case: groups 0 and 1 build an
+    // Directed passes. Each output gets its own case. Groups 0 and 1 build an
     // FP32 accumulator exactly from products with 1, 2^-64 and 2^64, and group
     // 2 adds the two products under test.
     localparam logic [15:0] ONE = 16'h3F80;
@@ -1721,7 +1721,7 @@ package stu_bench_pkg;
       add_case(32'h3F80_0000, 16'h5380, 1, 16'h4B80, 1);
       add_case(32'h3F80_0000, 16'h5380, 1, 16'hCB80, 1);
       add_case(32'hBF80_0003, 16'hB380, 0, 16'h0000, 0);
-      // a tie whose third operand has its lowest bit at the window's edge (T - 50) or one below it
+      // tie with the third operand's lowest bit at the window's edge (T - 50) or one below
       add_case(32'h3F80_0000, 16'h3380, 0, 16'h2680, 0);
       add_case(32'h3F80_0000, 16'h3380, 0, 16'h2600, 0);
       add_case(32'h3F80_0000, 16'h3380, 0, 16'hA600, 0);
@@ -1818,7 +1818,7 @@ package stu_bench_pkg;
       run_directed_pass(special);
     endtask
 
-    // RUN: RANDOM
+    // RANDOM RUN
     task run_random();
       int pass_groups;
       int vec_groups;
