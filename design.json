@@ -68,7 +68,8 @@
       "+test=modes",
       "+test=apb",
       "+test=fp",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
