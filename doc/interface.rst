@@ -346,7 +346,8 @@ All registers are 32 bits wide and sit at word addresses. Reserved bits read
      - a load has completed and its weights may be used
    * - 5
      - ``BUSY``
-     - a vector is in a buffer, or a pass is running or draining
+     - a vector is in a buffer or partly received (a half group counts),
+       or a pass is running or draining
    * - 7:6
      - ``BUFFER_FULL``
      - one bit for each activation buffer
@@ -403,7 +404,7 @@ buffer returns to empty, and ``SKIP_COUNT`` keeps what it counted), and in
 load mode it ends the load: the weights are not ready, unless the load had
 already completed, and ``rx_ready`` stays low until the next configuration
 is applied. Full buffers, kept sums and a running pass or drain are not
-touched. A discard that meets the last message of a vector in the same cycle
+touched, and the next vector fills the buffer that the dropped one had. A discard that meets the last message of a vector in the same cycle
 finds the vector complete.
 
 Configuration changes
@@ -498,8 +499,10 @@ vector.
 Counting core edges from the first rising edge of ``clk`` at which the
 synchronizer samples the reset low as edge 0, the ingress and egress
 handshake registers and all core control state take reset at edge 4:
-``rx_ready`` and ``tx_valid`` are low from edge 4 on. A message taken on
-edges 0 to 3 is discarded by the reset, and so is a result offered then.
+``rx_ready`` and ``tx_valid`` are low in the cycle after edge 4. A message
+taken on edges 0 to 4 is discarded by the reset, and so is a result offered
+then. The same counts hold for ``presetn``, with edge 0 the first ``clk``
+edge at which the core's own synchronizer of ``presetn`` samples it low.
 After the reset pin rises, the core leaves reset 4 edges after the
 synchronizer samples it high, with no configuration applied, so
 ``rx_ready`` stays low and a message offered in the first cycle after reset
