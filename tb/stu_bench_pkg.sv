@@ -119,6 +119,7 @@ package stu_bench_pkg;
     int core_reset_edge = -1;     // clk edges since the synchronizer saw rst_n low
     realtime presetn_fall;
     bit reset_active;             // the bench has a reset asserted or just released
+    bit outputs_judged;           // the power-on reset has acted
     realtime reset_release_time;
 
     task count_edges();
@@ -162,6 +163,8 @@ package stu_bench_pkg;
     endfunction
 
     function void sample_ingress(logic valid, logic ready, logic [31:0] data);
+      if (!outputs_judged)
+        return;
       check_quiet(ready, "rx_ready");
       if (valid && ready === 1'b1) begin
         rx_taken++;
@@ -204,6 +207,8 @@ package stu_bench_pkg;
     function void sample_egress(logic valid, logic ready, logic [31:0] data);
       int pass_serial;
       logic [31:0] expected;
+      if (!outputs_judged)
+        return;
       check_quiet(valid, "tx_valid");
       if (valid === 1'b1 && ready) begin
         tx_count++;
@@ -1907,10 +1912,14 @@ package stu_bench_pkg;
       endcase
 
       // Power-on reset of both domains
+      // The unit starts in any state, so its outputs mean nothing until the
+      // reset has been held for its minimum length.
       apb_wait_allowed = 1'b1;
       reset_active = 1'b1;
       set_reset_pins(1'b0, 1'b0);
-      #(reset_minimum() + 13.1);
+      #(reset_minimum());
+      outputs_judged = 1'b1;
+      #13.1;
       set_reset_pins(1'b1, 1'b1);
       #0;
       reset_active = 1'b0;
