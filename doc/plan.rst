@@ -82,6 +82,10 @@ Units
    * - ``stu_drain``
      - top
      - accumulator reads in output order, egress buffer with reservation
+   * - ``stu_control``
+     - top
+     - applied configuration, commit at a clean boundary, weights-ready
+       mark
    * - ``stu_apb_regs``
      - top
      - APB register file in ``pclk``
