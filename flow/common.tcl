@@ -23,6 +23,7 @@ proc open_stage {stage} {
 
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
+    if {[llength [info procs flow_constraints]]} { flow_constraints }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)
 }

@@ -1,4 +1,4 @@
-# klayout -zz -r flow/gds.py -rd design=DEF -rd out=GDS -rd tech=LYT -rd lefs="LEF ..." -rd cells="GDS ..."
+# klayout -zz -r flow/gds.py -rd design=DEF -rd out=GDS -rd tech=LYT -rd lefs="LEF ..." -rd cells="GDS ..." [-rd empty="CELL ..."]
 import klayout.db as db
 
 technology = db.Technology()
@@ -21,7 +21,9 @@ top = layout.top_cell()
 # kit's layout from the cell files, so cells stay instances.
 for path in cells.split():
     layout.read(path)
-missing = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell())
+# Macros named in "empty" have no layout and stay empty cells.
+allowed = set(globals().get("empty", "").split())
+missing = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell() and cell.name not in allowed)
 if missing:
     raise RuntimeError(f"no layout for {len(missing)} cells, among them {', '.join(missing[:5])}")
 

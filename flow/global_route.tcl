@@ -28,7 +28,7 @@ set library [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] || ![regexp $recovery_from [$master getName] -> base]} continue
+    if {[$master isSequential] || [$inst isDoNotTouch] || ![regexp $recovery_from [$master getName] -> base]} continue
     set worst {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -72,3 +72,43 @@ set scan_map {{^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} {SDFHx\1_\2}}
 set place_density 0.60
 set max_fanout 24
 set threshold_suffix {_ASAP7_75t_([A-Z]+)$}
+
+# CLOCK TREE
+# The SRAM clock pins are taken off the clock before the tree is built and
+# hung on the register tree after it, each by a buffer of its own beside a
+# leaf buffer of the nearest top register.
+set ram_masters {fakeram_256x128 fakeram_256x64}
+set ram_clock_pin clk
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20.0         ;# ps, inside the port registers' 30 ps band
+set clock_cluster_size 20
+
+# PORT BUFFERS
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set buffer_cells {^(BUF|HB)[0-9x]}
+
+# REPAIR AFTER THE TREE
+set setup_margin 10.0
+set hold_margin 10.0
+
+# FLOW CONSTRAINTS
+# Functional mode holds scan_en low and shift mode runs at 10 ns, so the
+# flow bounds its paths, into both clocks, by the shift period and keeps
+# their hold check. Without this, repair spends buffers on paths that no mode
+# times at 1 ns.
+proc flow_constraints {} {
+    set_max_delay 10000.0 -from [get_ports scan_en]
+}
+
+# THRESHOLD RECOVERY
+set recovery_slack 150.0        ;# ps at SS
+set recovery_from {^(.*)_ASAP7_75t_(?:L|SL)$}
+set recovery_to _ASAP7_75t_R
+
+# ROUTING
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold needs its own implant

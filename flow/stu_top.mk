@@ -5,7 +5,7 @@
 # of its own, from the tile's SDC without its driving cell, which would
 # otherwise be counted into every arc of the view.
 TILE_VIEWS := $(BUILD)/stu_tile/views
-TILE_VIEW_STAGE ?= detail_place
+TILE_VIEW_STAGE ?= final
 VIEW_CORNERS := SS TT FF
 LIB_SS := $(LIB_SLOW)
 LIB_TT := $(LIB_TYPICAL)
@@ -34,7 +34,7 @@ TOP := $(BUILD)/stu_top
 RAM_MASTERS := fakeram_256x128 fakeram_256x64
 RAM_LEFS := $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lef/$(ram).lef)
 RAM_LIBS := $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
-TOP_VIEWS := $(RAM_LEFS) $(RAM_LIBS) $(TILE_LEF) $(TILE_VIEWS)/stu_tile_SS.lib
+TOP_VIEWS := $(RAM_LEFS) $(RAM_LIBS) $(TILE_LEF) $(TILE_VIEWS)/stu_tile_SS.lib $(TILE_VIEWS)/stu_tile_FF.lib
 top_env = $(call pnr_env,stu_top) CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" \
 	LIBERTY="$(LIB_SLOW) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib"
 
@@ -51,15 +51,15 @@ $(TOP)/synth.v: private LIB_SLOW += $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib
 $(TOP)/synth.v: $(TILE_VIEWS)/stu_tile_SS.lib
 
 # TOP STAGES
-# $(call top_stage,STAGE,INPUT,SCRIPT): the top's own floorplan and grid
-# scripts, and the shared ones for the rest, with the top's libraries.
+# $(call top_stage,STAGE,INPUT,SCRIPT[,SETTINGS]): the top's own floorplan and
+# grid scripts, and the shared ones for the rest, with the top's libraries.
 define top_stage
 $$(TOP)/$(1).md5: $$(TOP)/$(2) $$(TOP_VIEWS) FORCE
 	@$$(call stamp,$$(TOP)/$(2) flow/$(3).tcl $$(FLOW_COMMON) flow/stu_top.cfg.tcl constraints/stu_top.sdc $$(TOP_VIEWS),$$(FLOW_DONT_USE))
 
 $$(TOP)/$(1).odb: $$(TOP)/$(1).md5 | platform
 	@echo "$(1): stu_top"
-	@$$(top_env) $$(call pnr_stage,stu_top,$(3))
+	@$$(top_env) $(4) $$(call pnr_stage,stu_top,$(3))
 endef
 $(eval $(call top_stage,floorplan,synth.v,top_floorplan))
 $(eval $(call top_stage,power_grid,floorplan.odb,top_power_grid))
@@ -105,3 +105,36 @@ check-power-sources: $(TOP)/power_sources.committed
 	@cmp -s $< $(POWER_SOURCES) || { echo "$(POWER_SOURCES) differs from the grid's feed points"; exit 1; }
 	@echo "power sources match the grid"
 .PHONY: power-sources check-power-sources
+
+# TOP LATE STAGES
+# From the clock tree on, the fast corner is read beside the slow one, with
+# the tile's fast view and the SRAMs' typical one.
+TOP_LATE_ENV = LIBERTY_FAST="$(LIB_FAST) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_FF.lib"
+$(eval $(call top_stage,cts,detail_place.odb,top_cts,$(TOP_LATE_ENV)))
+$(eval $(call top_stage,global_route,cts.odb,global_route,$(TOP_LATE_ENV)))
+$(eval $(call top_stage,detail_route,global_route.odb,detail_route,$(TOP_LATE_ENV)))
+$(eval $(call top_stage,fill,detail_route.odb,fill,$(TOP_LATE_ENV)))
+$(eval $(call top_stage,final,fill.odb,final,$(TOP_LATE_ENV)))
+
+# TOP GDS
+# The tile's own GDS fills its cell. The SRAMs have no layout in the kit and
+# stay empty cells, which sign-off takes as black boxes.
+TILE_GDS := $(BUILD)/stu_tile/final.gds
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE_GDS) flow/gds.py
+	@echo "gds: stu_top"
+	@klayout -zz -r flow/gds.py -rd design=$(TOP)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" -rd cells="$(CELL_GDS) $(TILE_GDS)" \
+		-rd empty="$(RAM_MASTERS)" > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
+
+# TOP PICTURE
+$(TOP)/picture.ppm: $(TOP)/final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_WIDTH=700 \
+		CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" \
+		openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 \
+		|| { tail -n 20 $(TOP)/picture.log; exit 1; }
+
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+picture-top: doc/stu_top.png
+.PHONY: cts-top route-top gds-top picture-top

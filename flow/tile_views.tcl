@@ -2,10 +2,16 @@ source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 
+# The views are written from the routed tile with its built tree, so the
+# port budgets count from the tree's mean arrival and the arcs carry the
+# extracted wires and the clock latency that the top must balance to.
 read_db $build/$::env(VIEW_STAGE).odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/stu_tile_$corner.spef
+read_spef $views/stu_tile_$corner.spef
 
 # TIMING VIEW
 # One corner per session, because with several corners loaded every view

@@ -115,9 +115,11 @@ foreach inst $tiles {
 # over the pair channels.
 set macro_y [up_to $band_y $macro_y_grid]
 set act_x [expr {$margin_x + [up_to [dbu $west_region] $x_grid]}]
-foreach inst $act_macros row {0 1} {
-    lappend placements $inst $act_x [up_to [expr {$band_y + $row * $act_height}] $macro_y_grid] R0
-}
+# The upper one sits at the top of the band, so the rows' spare height lies
+# between the two: abutted, the router shorts the upper one's lowest pin to
+# the supply strap beside it.
+lappend placements [lindex $act_macros 0] $act_x [up_to $band_y $macro_y_grid] R0
+lappend placements [lindex $act_macros 1] $act_x [down_to [expr {$band_y + $band_height - $act_height}] $macro_y_grid] R0
 set count [llength $weight_macros]
 set pairs [expr {$count / 2}]
 set east_x [expr {$die_width - $margin_x}]
@@ -183,8 +185,28 @@ foreach group {rx_* tx_*} {
 set apb_end [expr {$margin_x + $south_offset}]
 set_io_pin_constraint -pin_names [get_ports $apb_ports] -region [format "bottom:%.3f-%.3f" [um $inset] [um $apb_end]]
 set_io_pin_constraint -pin_names [get_ports [lsort -dictionary [port_names [get_ports apb_p*]]]] -group -order
+
+# A tile's chains end on the south edge below it, since functional mode times
+# them against the router's 360 ps budget and a tile at the east end is too
+# far from the APB corner for that. The top's own chains and scan_en stay
+# beside the APB.
+set tile_scan {}
+foreach {inst x y orientation} $placements {
+    if {[$inst getMaster] ne $tile_master_db} continue
+    set ports {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match scan_in* [[$iterm getMTerm] getName]] && ![string match scan_out* [[$iterm getMTerm] getName]]} continue
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+    }
+    set low [expr {max($x, $apb_end)}]
+    set_io_pin_constraint -pin_names [get_ports $ports] -region [format "bottom:%.3f-%.3f" [um $low] [um [expr {$x + $tile_width}]]]
+    lappend tile_scan {*}$ports
+}
+set own_scan [lmap port [port_names [get_ports $scan_ports]] { if {$port in $tile_scan} continue; set port }]
 set scan_end [expr {$apb_end + $tile_width / 2}]
-set_io_pin_constraint -pin_names [get_ports $scan_ports] -region [format "bottom:%.3f-%.3f" [um $apb_end] [um $scan_end]]
+set_io_pin_constraint -pin_names [get_ports $own_scan] -region [format "bottom:%.3f-%.3f" [um $apb_end] [um $scan_end]]
 place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) -exclude top:* -exclude right:*
 
 # REPORT

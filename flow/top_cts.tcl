@@ -1,0 +1,172 @@
+source flow/common.tcl
+open_stage detail_place
+set block [ord::get_db_block]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# The clock port that a net of the tree comes from, up through its buffers
+# and inverters. A net behind a clock gate has none.
+proc clock_port {net} {
+    global ports_of
+    set name [$net getName]
+    if {[info exists ports_of($name)]} { return $ports_of($name) }
+    set port ""
+    foreach bterm [$net getBTerms] { set port [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$port eq "" && $driver ne "NULL"} {
+        set inputs [lmap iterm [[$driver getInst] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set iterm
+        }]
+        if {[llength $inputs] == 1} { set port [clock_port [[lindex $inputs 0] getNet]] }
+    }
+    set ports_of($name) $port
+}
+
+# SRAM CLOCKS OFF
+# The tree builder would give the SRAMs a tree of their own, balanced apart
+# from the registers, and clock them about 150 ps early. Their clock pins go
+# back on the register tree below.
+set rams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $ram_masters} continue
+    set pin [$inst findITerm $ram_clock_pin]
+    lappend rams [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# CLOCK TREE
+# The tiles' views carry their own insertion delay, so the tree clocks each
+# tile pin that much ahead of the top's registers. The platform's clock wire
+# estimate (51 ohm/um) is for thin layers, and the trunks run on M5.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+set_propagated_clock [all_clocks]
+
+# SRAM CLOCKS ON
+# Each SRAM gets a copy of the leaf buffer of the nearest top register on its
+# own clock, fed from the same branch, so it is clocked with the registers
+# that write its inputs. The pin's 25 fF would slow a shared leaf.
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match $clock_gate_cells [$master getName]]} continue
+    lappend registers [list $inst {*}[center $inst]]
+}
+set record [open $build/ram_clocks.txt w]
+foreach entry $rams {
+    lassign $entry ram root_net
+    set pin [$ram findITerm $ram_clock_pin]
+    set port [clock_port $root_net]
+    set box [$pin getBBox]
+    set spot [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set best {}
+    set best_distance {}
+    foreach register $registers {
+        lassign $register inst x y
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set leaf [$clock getNet]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
+        if {[clock_port $leaf] ne $port} continue
+        set gap [distance $spot [list $x $y]]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $driver
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} { error "no leaf buffer for [$ram getName]" }
+    set leaf_buffer [$best getInst]
+    set branch NULL
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} { set branch [$iterm getNet] }
+    }
+    set name "[$ram getName]_clock"
+    regsub -all {[^A-Za-z0-9]+} $name _ name
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $branch }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $pin connect $net
+    $buffer setLocation {*}$spot
+    $buffer setPlacementStatus PLACED
+    puts $record [format "%s: %s beside %s on %s, %.1f um away" [$ram getName] [$buffer getName] \
+        [$leaf_buffer getName] [$branch getName] [expr {$best_distance / 1000.0}]]
+}
+close $record
+global_connect
+detailed_placement
+
+# PORT BUFFERS
+# Setup repair at placement can take out the buffer of a critical input
+# (tx_ready). Each input that reaches logic gets one back, and every input's
+# buffer is kept through the later repairs.
+set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set loads [$net getITerms]
+    set bare [lmap iterm $loads {
+        if {[$iterm isInputSignal] && ![regexp $buffer_cells [[[$iterm getInst] getMaster] getName]]} { set iterm } else continue
+    }]
+    if {[llength $bare]} {
+        set name "input_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]_buffer"
+        set buffer [odb::dbInst_create $block $port_buffer $name]
+        set buffered [odb::dbNet_create $block "${name}_net"]
+        foreach iterm $bare { $iterm disconnect; $iterm connect $buffered }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $net }
+            if {[$iterm isOutputSignal]} { $iterm connect $buffered }
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "input buffer $name for [llength $bare] loads"
+    }
+    foreach iterm [$net getITerms] {
+        if {[regexp $buffer_cells [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
+global_connect
+detailed_placement
+
+# PORT BUDGETS
+# The budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $build/cts_report.txt w]
+puts $report [format "utilization %.4f" [utilization]]
+puts $report [format "instances %d" [llength [$block getInsts]]]
+close $report
+report_worst_slack -max >> $build/cts_report.txt
+report_worst_slack -min >> $build/cts_report.txt
+report_tns >> $build/cts_report.txt
+report_clock_skew >> $build/cts_report.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $build/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -scenes fast > $build/cts_hold_paths.txt
+
+save_stage cts
