@@ -670,11 +670,15 @@ package stu_bench_pkg;
       check_staging(apb ? "staging registers after the APB reset" : "staging registers kept through the core reset");
     endtask
 
-    // Load a few rows and run one vector, to show that the unit works again.
+    // Load a few rows and run one vector, to show that the unit works again. An
+    // all-zero vector runs first, and its pass must drain +0 from every tile,
+    // whatever the accumulators held when the reset came.
     task recover(input int groups = 4);
       load_random(0, 4 * groups);
       stage_compute(groups, groups, 0, 0, 1'b0);
       commit_and_apply();
+      push_vector(groups, 100, 0);
+      wait_drained();
       push_vector(groups, 10, 5);
       check_idle();
     endtask
@@ -764,6 +768,50 @@ package stu_bench_pkg;
       for (int vector = 0; vector < 4; vector++)
         push_vector(40, 60, 10);
       check_idle();
+
+      // The second message of a vector's last group comes late, so a pass that
+      // started on the first would miss the group.
+      phase = "last group late";
+      for (int vec_groups = 1; vec_groups <= 4; vec_groups += 3) begin
+        stage_compute(vec_groups, vec_groups, 0, 100, 1'b0);
+        commit_and_apply();
+        push_vector(vec_groups - 1, 100, 0);
+        late_group = random_group(0, 0);
+        rx_queue.push_back(late_group[31:0]);
+        wait_rx_idle(5_000.0);
+        repeat (30) @(posedge ports.clk);
+        rx_queue.push_back(late_group[63:32]);
+        check_idle();
+      end
+
+      // Window ends at many offsets within a 32-group chunk of the map, with
+      // nonzero groups on both sides of the window
+      phase = "window edges";
+      foreach (window_bases[index])
+        run_window(window_bases[index], window_lengths[index]);
+      for (int trial = 0; trial < 4; trial++)
+        run_window(random_range(0, 200), random_range(1, 24));
+      check_idle();
+    endtask
+
+    group_t late_group;
+    int window_bases [15] = '{0, 1, 30, 33, 60, 10, 31, 45, 57, 70, 95, 121, 160, 226, 250};
+    int window_lengths [15] = '{3, 5, 5, 4, 8, 22, 2, 19, 6, 24, 9, 24, 7, 16, 6};
+
+    task run_window(input int act_base, input int pass_groups);
+      int window_end;
+      int vec_groups;
+      window_end = act_base + pass_groups;
+      vec_groups = window_end + 8 > 256 ? 256 : window_end + 8;
+      stage_compute(vec_groups, pass_groups, act_base, 100, 1'b0);
+      commit_and_apply();
+      for (int group_index = 0; group_index < vec_groups; group_index++)
+        if (group_index >= act_base && group_index < window_end)
+          push_group(random_group(30, 10));
+        else if (group_index >= act_base - 8)
+          push_group(random_group(0, 0));
+        else
+          push_group(random_group(100, 0));
     endtask
 
     // SLICES RUN
@@ -1821,6 +1869,83 @@ package stu_bench_pkg;
       add_case(32'h0000_0000, 16'hBF80, 1, 16'hBF80, 0);
       add_case(32'h7F7F_FFFF, 16'h0000, 3, 16'h8000, 3);
       run_directed_pass(special);
+
+      run_rotated_corners();
+    endtask
+
+    // ROTATED CORNERS
+    // Cases that one lane's own logic decides run in every lane, in both weight
+    // slots and with their activations in all four positions, over eight passes.
+    // Sources are 1.0, 2^-64, 1.1171875 and a NaN.
+    localparam logic [15:0] RICH = 16'h3F8F;
+
+    // Minor products at the jam edge, added with 1.0 to -(1 - 2^-24). The first
+    // twelve have trailing zero counts 2 to 13 and fall on a tie that a spurious
+    // jam breaks. The rest have counts 0 to 11 (no case for 7 with these
+    // sources) and lose one bit that only the jam keeps.
+    localparam int JAM_CASES = 23;
+    localparam logic [15:0] JAM_WEIGHTS [JAM_CASES] = '{
+      16'hAD86, 16'hAD0C, 16'hAC98, 16'hAC30, 16'hABE0, 16'hAB40, 16'hAA81, 16'hAA02, 16'hA984, 16'hA908,
+      16'hA890, 16'hA820, 16'h2D67, 16'h2D07, 16'h2C8E, 16'h2C1C, 16'hABD8, 16'hAB30, 16'h2AE0, 16'hA985,
+      16'hA90A, 16'hA894, 16'hA828};
+    localparam int JAM_SOURCES [JAM_CASES] = '{2, 2, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 2, 2, 2, 2, 2, 2, 2, 0, 0, 0, 0};
+
+    function void rotated_corner(int index, output logic [31:0] accumulator, output logic [15:0] weight0,
+                                 output int source0, output logic [15:0] weight1, output int source1);
+      source0 = 0;
+      source1 = 0;
+      if (index < JAM_CASES) begin
+        accumulator = 32'hBF7F_FFFF;
+        weight0 = ONE;
+        weight1 = JAM_WEIGHTS[index];
+        source1 = JAM_SOURCES[index];
+        return;
+      end
+      case (index - JAM_CASES)
+        // 2^-128 - 2^-153 rounds up to 2^-128 and is flushed
+        0: begin accumulator = 32'h0; weight0 = 16'h1F80; source0 = 1; weight1 = 16'h9300; source1 = 1; end
+        // -(2^-129 - 2^-154) rounds to -2^-129 and is flushed to -0
+        1: begin accumulator = 32'h0; weight0 = 16'h9F00; source0 = 1; weight1 = 16'h1280; source1 = 1; end
+        // 2^-126 - 2^-151 rounds up onto 2^-126 and stays normal
+        2: begin accumulator = 32'h0; weight0 = 16'h0880; source0 = 1; weight1 = 16'h9400; source1 = 1; end
+        // 2^-126 - 2^-150 is exact below 2^-126 and is flushed
+        3: begin accumulator = 32'h0; weight0 = 16'h0880; source0 = 1; weight1 = 16'h9480; source1 = 1; end
+        // the largest finite value plus 2^103 rounds to +inf
+        4: begin accumulator = 32'h7F7F_FFFF; weight0 = 16'h7300; weight1 = 16'h0000; end
+        5: begin accumulator = 32'h3F80_0000; weight0 = ONE; source0 = 3; weight1 = ONE; end
+        6: begin accumulator = 32'h0; weight0 = 16'h0000; source0 = 3; weight1 = 16'h8000; end
+        // the accumulator and one product cancel, or both products do
+        7: begin accumulator = 32'h3F80_0000; weight0 = 16'hBF80; weight1 = 16'h0D80; end
+        default: begin accumulator = 32'h0080_0000; weight0 = 16'h7180; weight1 = 16'hF180; end
+      endcase
+    endfunction
+
+    task run_rotated_corners();
+      logic [15:0] nans [8] = '{16'h7FA0, 16'hFF81, 16'h7FFF, 16'hFFC0, 16'h7F81, 16'hFFA5, 16'h7FC0, 16'hFFFE};
+      logic [15:0] sources [4];
+      logic [15:0] final_activations [4];
+      logic [31:0] accumulator;
+      logic [15:0] weight0, weight1;
+      int source0, source1;
+      int lane, k;
+      for (int rotation = 0; rotation < 8; rotation++) begin
+        phase = $sformatf("rotated corners %0d", rotation);
+        sources = '{ONE, TWO_TO_MINUS_64, RICH, nans[rotation]};
+        foreach (sources[source])
+          final_activations[(source + rotation) % 4] = sources[source];
+        for (int output_index = 0; output_index < 128; output_index++) begin
+          lane = output_index / 4;
+          k = output_index % 4;
+          rotated_corner((lane + 8 * k + rotation) % 32, accumulator, weight0, source0, weight1, source1);
+          source0 = (source0 + rotation) % 4;
+          source1 = (source1 + rotation) % 4;
+          if ((k + rotation) % 2 == 1)
+            add_case(accumulator, weight1, source1, weight0, source0);
+          else
+            add_case(accumulator, weight0, source0, weight1, source1);
+        end
+        run_directed_pass(final_activations);
+      end
     endtask
 
     // RANDOM RUN
