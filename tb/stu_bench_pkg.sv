@@ -163,9 +163,9 @@ package stu_bench_pkg;
     endfunction
 
     function void sample_ingress(logic valid, logic ready, logic [31:0] data);
+      check_quiet(ready, "rx_ready");
       if (!outputs_judged)
         return;
-      check_quiet(ready, "rx_ready");
       if (valid && ready === 1'b1) begin
         rx_taken++;
         if (rx_queue.size() > 0)
@@ -207,9 +207,9 @@ package stu_bench_pkg;
     function void sample_egress(logic valid, logic ready, logic [31:0] data);
       int pass_serial;
       logic [31:0] expected;
+      check_quiet(valid, "tx_valid");
       if (!outputs_judged)
         return;
-      check_quiet(valid, "tx_valid");
       if (valid === 1'b1 && ready) begin
         tx_count++;
         if (model.expected.size() == 0)
@@ -2037,8 +2037,9 @@ package stu_bench_pkg;
       endcase
 
       // Power-on reset of both domains
-      // The unit starts in any state, so its outputs mean nothing until the
-      // reset has been held for its minimum length.
+      // The unit starts in any state, so no transfer counts until the reset has
+      // been held for its minimum length. The ports must still be quiet from
+      // edge 4 on.
       apb_wait_allowed = 1'b1;
       reset_active = 1'b1;
       set_reset_pins(1'b0, 1'b0);
