@@ -159,3 +159,15 @@ FORCE:
 -include flow/stu_top.mk
 -include tools/equiv.mk
 -include checks/checks.mk
+
+# SIGN-OFF
+# Every level from its committed sources to GDS, then the sign-off command on
+# each level, the tile first since the top's level check reads its report,
+# and the own checks. Every step runs; the target fails if any of them fails.
+.PHONY: signoff
+signoff: gds-tile gds-top
+	@status=0; \
+	signoff run signoff/stu_tile.toml -j $(TOOL_THREADS) || status=1; \
+	signoff run signoff/stu_top.toml -j $(TOOL_THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
