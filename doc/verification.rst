@@ -70,6 +70,10 @@ Checks in every run
   begun while a commit waits).
 - From edge 4 of a core reset on, ``rx_ready`` and ``tx_valid`` are low.
   Under ``presetn`` they are low from the end of the minimum length.
+- Every run begins with both resets held for the minimum length and 13.1 ns
+  more. The unit may start in any state, so a transfer on either router port
+  counts only from the end of the minimum length on. The edge-4 check
+  above already holds during this first reset.
 - Out of reset, ``rx_ready``, ``tx_valid`` and every APB response are known.
 - Every APB transfer completes without wait states, except in the APB
   reset.
@@ -97,10 +101,15 @@ Runs
      - DR-1, DR-2, R2-6; throughput; activity for power
    * - ``sparse``
      - vectors of 40 groups with 0 to 100% zero groups (mixed +0 and -0) and
-       subnormal-only groups; pass window 8 to 31, ``WGT_BASE`` 100
+       subnormal-only groups; pass window 8 to 31, ``WGT_BASE`` 100; vectors
+       of one and four groups whose last group is the only nonzero one, with
+       30 cycles between its two messages; 19 pass windows (15 fixed, four
+       seeded) that end at many offsets within a 32-group chunk, with nonzero
+       groups on both sides
      - ``SKIP_COUNT`` over the whole vector, ``PASS_CYCLES`` = 4 per nonzero
-       group of the window, results
-     - DR-4; zero-group rule
+       group of the window, results; no pass starts before a vector's last
+       message; no group outside the window is read
+     - DR-4; zero-group rule; vector completion; window ends
    * - ``slices``
      - 128-group vectors as two kept slices with reloads, a second vector
        waiting in the other buffer, an all-zero second slice, an all-zero
@@ -119,7 +128,8 @@ Runs
        random points; a commit during a longer reset
      - ports quiet in reset; first message after reset refused; first
        ``STATUS`` reads 0 apart from ``CORE_RESET``; staging registers kept;
-       commit refused in reset; recovery from +0
+       commit refused in reset; after each reset an all-zero pass drains +0
+       from all 128 outputs, then an ordinary pass runs
      - DR-5, DR-6, DR-7
    * - ``reset_apb``
      - ``presetn`` alone, the same situations
@@ -154,9 +164,12 @@ Runs
    * - ``fp``
      - the arithmetic cases and the corner passes from ``tests/cases``;
        then two directed passes in which each output builds its own FP32
-       accumulator exactly and adds two chosen products
+       accumulator exactly and adds two chosen products; then eight passes
+       that rotate 32 corner cases over every lane, both weight slots and all
+       four activation positions
      - the bench's model against both files; the unit against the model
-     - DR-4; cancellation, ties, jam edge, overflow, flush, NaN,
+     - DR-4; cancellation, ties, jam edge at each trailing zero count,
+       overflow, flush, rounding onto and into the flushed range, NaN,
        infinities, signed zeros
    * - ``random``
      - seeded mix (``+seed=N``) of configurations, sparsity, specials,
@@ -169,6 +182,30 @@ The directed passes of ``fp`` use activations 1, :math:`2^{-64}`,
 negative subnormal in the special one. An accumulator is built from three
 chunks of its significand, as products of a weight with 1 or
 :math:`2^{\pm 64}`, so that it is exact after two groups.
+
+The directed cases above each run in one lane, but the logic that decides
+them is copied in all 32. The rotated passes therefore use a smaller set of
+32 cases, with activations 1, :math:`2^{-64}`, 1.1171875 and a NaN whose sign
+and payload change from pass to pass. In pass ``r``, output ``o = 4j + k``
+takes case ``(j + 8k + r) mod 32``, its activations move ``r`` positions, and
+its two weights trade slots when ``k + r`` is odd. Over the eight passes each
+case meets every lane once.
+
+- 23 cases add 1.0 and a small product to the accumulator
+  :math:`-(1 - 2^{-24})`, so that the sum is near :math:`2^{-25}` and its
+  rounding bits fall among the small product's bits. For trailing zero
+  counts 2 to 13, the exact sum is a tie that a jam bit set without a lost
+  bit would break. For counts 0 to 11, one bit falls below the add window
+  and only the jam bit keeps it. A count of 7 with a lost bit cannot be
+  formed from these activations.
+- :math:`2^{-128} - 2^{-153}` and :math:`-(2^{-129} - 2^{-154})` round up to a
+  power of two that is still below :math:`2^{-126}`, so both flush.
+  :math:`2^{-126} - 2^{-151}` rounds up onto :math:`2^{-126}` and stays
+  normal, and :math:`2^{-126} - 2^{-150}` flushes.
+- The largest finite value plus :math:`2^{103}` rounds to +inf.
+- A NaN activation times a weight of 1 and of 0.
+- The accumulator cancels one product exactly, and the two products cancel
+  each other.
 
 Figures
 -------
@@ -224,8 +261,11 @@ project's root. The same files also run in the project simulator, which
 Results
 -------
 
-Verilator 5.046, at ``41be680``. The build takes 59 s, and the twelve runs
-take 9.1 s together. All of them also pass in the project simulator.
+Verilator 5.046, at ``d8aae17``, on a shared machine. The sign-off
+command's bench check (``signoff run signoff/stu_top.toml --only
+lock,design,bench``) passes in 40 s with its build, and the twelve runs take
+7.1 s together. All of them also pass in the project simulator, in four
+states from unknown.
 
 .. list-table::
    :header-rows: 1
@@ -237,51 +277,60 @@ take 9.1 s together. All of them also pass in the project simulator.
    * - ``workload``
      - pass
      - 14 us
-     - 0.47
+     - 0.37
    * - ``sparse``
      - pass
-     - 9 us
-     - 0.25
+     - 17 us
+     - 0.36
    * - ``slices``
      - pass
      - 20 us
-     - 0.58
+     - 0.41
    * - ``stalls``
      - pass
      - 27 us
-     - 0.81
+     - 0.62
    * - ``reset_core``
      - pass
-     - 42 us
-     - 1.14
+     - 43 us
+     - 0.84
    * - ``reset_apb``
      - pass
-     - 29 us
-     - 0.99
+     - 30 us
+     - 0.60
    * - ``reset_cdc``
      - pass
-     - 44 us
-     - 1.27
+     - 46 us
+     - 1.08
    * - ``modes``
      - pass
      - 13 us
-     - 0.35
+     - 0.27
    * - ``apb``
      - pass
      - 8 us
-     - 0.21
+     - 0.15
    * - ``fp``
      - pass
-     - 8 us
-     - 0.22
+     - 18 us
+     - 0.36
    * - ``random +seed=1``
      - pass
      - 48 us
-     - 1.33
+     - 1.01
    * - ``random +seed=2``
      - pass
      - 52 us
-     - 1.44
+     - 1.05
+
+Every run also passes from a random start state of the unit, with
+``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N = 2 to 6, and from
+all ones with ``+verilator+rand+reset+1``. At first every run failed at seed 2
+in cycle 1 with ``unexpected egress message ffffffff``: the random state had
+``tx_valid`` high before the reset reached the port register, and the bench
+counted the transfer. The bench now ignores transfers until the power-on
+reset has been held for its minimum length, and still requires quiet ports
+from edge 4.
 
 The first full run of ``reset_core`` failed. After a core reset of the
 minimum length, the first ``STATUS`` read showed ``CORE_RESET`` together with
@@ -299,6 +348,69 @@ cannot alter any output (a row's last message always ends a weight word, and
 once. The other three were a jam threshold one place off and lost resets of
 the kept mark and of a waiting drain request. The jam-edge cases in ``fp``
 and the resets in held states were added for them, and all three now fail.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutants check (``signoff run signoff/stu_top.toml
+--only mutants``, 264 s with ``-j 6``) and coverage check (``--only
+coverage``, 61 s) were run at ``208f4e2``. The RTL was the same as at the
+run before, so the same mutants were drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Limit
+   * - mutants caught, all modules
+     - 25 of 30
+     - 29 of 30
+     - 26
+   * - mutants caught, control logic
+     - 18 of 20
+     - 19 of 20
+     - 14
+   * - lines covered
+     -
+     - 857 of 857
+     - 90%
+   * - branches covered
+     -
+     - 329 of 329
+     - 90%
+
+Five of the seven survivors now fail a run:
+
+- ``end_mask[6]`` stuck at 1 in the feeder let a pass read the group six
+  places into the last chunk when its window ended before it. The window
+  edges in ``sparse`` catch it.
+- ``message_second`` inverted in the ingress completed a vector on the first
+  message of its last group. With a gap before the second message, the pass
+  started without that group. The late last group in ``sparse`` catches it.
+- A trailing zero count of 6 read as 4 in lane 23 set the jam bit of a small
+  product that had lost nothing. The rotated corners in ``fp`` catch it.
+- ``a3_tiny_carry`` stuck at 0 in lane 12 packed a result that rounded up to
+  :math:`2^{-128}` as +inf instead of flushing it. The rotated corners catch
+  it.
+- Tile 1 without its reset kept the sums of an interrupted pass, and a later
+  pass with no nonzero group drained them. The all-zero pass after each
+  reset in the reset runs catches it.
+
+The other two cannot change any output:
+
+- ``activation_inf`` of operand 1 in lane 18, stuck at its fraction test,
+  marks a NaN activation as an infinity too. The same activation already
+  makes the product a NaN, and a NaN operand gives ``0x7FC00000`` whatever
+  the infinity flags say. For every other activation the flag is unchanged.
+  The proof of this did not finish in the check's time.
+- Macro 8's address register, with its write select inverted, takes the row
+  address on writes to the other macros and keeps it on its own writes. A
+  row's nine words are always written in macro order, so the write to
+  macro 8 follows the write to macro 7 of the same row, and the register
+  already holds that row. Pass reads load the address themselves. Only the
+  idle macro's address pins differ.
 
 Misses and known weaknesses
 ---------------------------
@@ -328,5 +440,14 @@ No run fails at present.
 - The bench's arithmetic and the reference model were written from the same
   rules. They agree on every line of the case files and on 100,000 random
   operand sets with cancellation, but a rule misread in both would pass.
-- A random start state and gate-level netlists are run by the sign-off
-  command, not by these runs.
+- Runs from a random start state were made on the RTL only. Gate-level
+  runs on the netlists are left to the sign-off command and were not made
+  here.
+- Transfers in the first 40 ns of the power-on reset are not judged, apart
+  from the quiet ports from edge 4 on.
+- The directed cases of ``fp`` run in one lane each, and only the 32
+  rotated cases run in every lane. Among the jam cases, a trailing zero
+  count of 7 with a lost bit is missing. We found no case for a jam
+  threshold one place too low: the small product's lowest bit then lies
+  among the sticky bits, and in every case that we worked through the extra
+  jam bit did not move the sum across a rounding boundary.
