@@ -330,7 +330,11 @@ in cycle 1 with ``unexpected egress message ffffffff``: the random state had
 ``tx_valid`` high before the reset reached the port register, and the bench
 counted the transfer. The bench now ignores transfers until the power-on
 reset has been held for its minimum length, and still requires quiet ports
-from edge 4.
+from edge 4. The sign-off command's gate-level check (``--only gatesim``,
+78 s with ``-j 4``) then passed all twelve runs on the synthesized and the
+final netlist of the top, from three random starts and from all ones. The
+tiles ran as RTL there, and the netlists were those of the layout in
+progress at ``f79c8d2``.
 
 The first full run of ``reset_core`` failed. After a core reset of the
 minimum length, the first ``STATUS`` read showed ``CORE_RESET`` together with
@@ -440,9 +444,8 @@ No run fails at present.
 - The bench's arithmetic and the reference model were written from the same
   rules. They agree on every line of the case files and on 100,000 random
   operand sets with cancellation, but a rule misread in both would pass.
-- Runs from a random start state were made on the RTL only. Gate-level
-  runs on the netlists are left to the sign-off command and were not made
-  here.
+- The gate-level runs used the top's netlists with the tiles' RTL, so the
+  tiles' own netlists were not simulated.
 - Transfers in the first 40 ns of the power-on reset are not judged, apart
   from the quiet ports from edge 4 on.
 - The directed cases of ``fp`` run in one lane each, and only the 32
