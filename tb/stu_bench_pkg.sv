@@ -1890,34 +1890,36 @@ package stu_bench_pkg;
       16'hA90A, 16'hA894, 16'hA828};
     localparam int JAM_SOURCES [JAM_CASES] = '{2, 2, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 2, 2, 2, 2, 2, 2, 2, 0, 0, 0, 0};
 
+    // The rest, in order: 2^-128 - 2^-153 and -(2^-129 - 2^-154), which round up
+    // below 2^-126 and flush; 2^-126 - 2^-151, which rounds up onto 2^-126 and
+    // stays normal; 2^-126 - 2^-150, exact and flushed; the largest finite value
+    // plus 2^103, which rounds to +inf; a NaN activation times 1 and times 0; the
+    // accumulator cancelling one product; the two products cancelling.
+    localparam int OTHER_CASES = 9;
+    localparam logic [31:0] OTHER_ACCUMULATORS [OTHER_CASES] = '{
+      32'h0, 32'h0, 32'h0, 32'h0, 32'h7F7F_FFFF, 32'h3F80_0000, 32'h0, 32'h3F80_0000, 32'h0080_0000};
+    localparam logic [15:0] OTHER_WEIGHTS0 [OTHER_CASES] = '{
+      16'h1F80, 16'h9F00, 16'h0880, 16'h0880, 16'h7300, 16'h3F80, 16'h0000, 16'hBF80, 16'h7180};
+    localparam int OTHER_SOURCES0 [OTHER_CASES] = '{1, 1, 1, 1, 0, 3, 3, 0, 0};
+    localparam logic [15:0] OTHER_WEIGHTS1 [OTHER_CASES] = '{
+      16'h9300, 16'h1280, 16'h9400, 16'h9480, 16'h0000, 16'h3F80, 16'h8000, 16'h0D80, 16'hF180};
+    localparam int OTHER_SOURCES1 [OTHER_CASES] = '{1, 1, 1, 1, 0, 0, 0, 0, 0};
+
     function void rotated_corner(int index, output logic [31:0] accumulator, output logic [15:0] weight0,
                                  output int source0, output logic [15:0] weight1, output int source1);
-      source0 = 0;
-      source1 = 0;
       if (index < JAM_CASES) begin
         accumulator = 32'hBF7F_FFFF;
         weight0 = ONE;
+        source0 = 0;
         weight1 = JAM_WEIGHTS[index];
         source1 = JAM_SOURCES[index];
-        return;
+      end else begin
+        accumulator = OTHER_ACCUMULATORS[index - JAM_CASES];
+        weight0 = OTHER_WEIGHTS0[index - JAM_CASES];
+        source0 = OTHER_SOURCES0[index - JAM_CASES];
+        weight1 = OTHER_WEIGHTS1[index - JAM_CASES];
+        source1 = OTHER_SOURCES1[index - JAM_CASES];
       end
-      case (index - JAM_CASES)
-        // 2^-128 - 2^-153 rounds up to 2^-128 and is flushed
-        0: begin accumulator = 32'h0; weight0 = 16'h1F80; source0 = 1; weight1 = 16'h9300; source1 = 1; end
-        // -(2^-129 - 2^-154) rounds to -2^-129 and is flushed to -0
-        1: begin accumulator = 32'h0; weight0 = 16'h9F00; source0 = 1; weight1 = 16'h1280; source1 = 1; end
-        // 2^-126 - 2^-151 rounds up onto 2^-126 and stays normal
-        2: begin accumulator = 32'h0; weight0 = 16'h0880; source0 = 1; weight1 = 16'h9400; source1 = 1; end
-        // 2^-126 - 2^-150 is exact below 2^-126 and is flushed
-        3: begin accumulator = 32'h0; weight0 = 16'h0880; source0 = 1; weight1 = 16'h9480; source1 = 1; end
-        // the largest finite value plus 2^103 rounds to +inf
-        4: begin accumulator = 32'h7F7F_FFFF; weight0 = 16'h7300; weight1 = 16'h0000; end
-        5: begin accumulator = 32'h3F80_0000; weight0 = ONE; source0 = 3; weight1 = ONE; end
-        6: begin accumulator = 32'h0; weight0 = 16'h0000; source0 = 3; weight1 = 16'h8000; end
-        // the accumulator and one product cancel, or both products do
-        7: begin accumulator = 32'h3F80_0000; weight0 = 16'hBF80; weight1 = 16'h0D80; end
-        default: begin accumulator = 32'h0080_0000; weight0 = 16'h7180; weight1 = 16'hF180; end
-      endcase
     endfunction
 
     task run_rotated_corners();
