@@ -47,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sparse",
+      "+test=slices",
+      "+test=stalls",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_cdc",
+      "+test=modes",
+      "+test=apb",
+      "+test=fp",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
