@@ -1,4 +1,6 @@
 # klayout -zz -r flow/gds.py -rd design=DEF -rd out=GDS -rd tech=LYT -rd lefs="LEF ..." -rd cells="GDS ..." [-rd empty="CELL ..."]
+import os
+
 import klayout.db as db
 
 technology = db.Technology()
@@ -7,9 +9,11 @@ options = technology.load_layout_options
 
 # ROUTED LAYOUT
 # The technology file names its LEF relative to the DEF, so the LEF list is
-# given here in full to keep every via of the routing.
+# given here in full to keep every via of the routing. The reader also takes
+# a relative path from the DEF's folder, so each is made absolute: a block
+# whose LEF goes unread has no size, and a mirrored copy lands one height low.
 lefdef = options.lefdef_config
-lefdef.lef_files = lefs.split()
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 layout = db.Layout()
