@@ -261,7 +261,7 @@ project's root. The same files also run in the project simulator, which
 Results
 -------
 
-Verilator 5.046, at ``d8aae17``, on a shared machine. The sign-off
+Verilator 5.046, at ``5a77808``, on a shared machine. The sign-off
 command's bench check (``signoff run signoff/stu_top.toml --only
 lock,design,bench``) passes in 40 s with its build, and the twelve runs take
 7.1 s together. All of them also pass in the project simulator, in four
@@ -356,10 +356,10 @@ and the resets in held states were added for them, and all three now fail.
 Mutants and coverage
 --------------------
 
-The sign-off command's mutants check (``signoff run signoff/stu_top.toml
---only mutants``, 264 s with ``-j 6``) and coverage check (``--only
-coverage``, 61 s) were run at ``208f4e2``. The RTL was the same as at the
-run before, so the same mutants were drawn.
+The sign-off command's mutants and coverage checks (``signoff run
+signoff/stu_top.toml --only lock,design,bench,mutants,coverage -j 6``, 284 s
+and 70 s) were run at ``5a77808``. The RTL was the same as at the run before,
+so the same mutants were drawn.
 
 .. list-table::
    :header-rows: 1
