@@ -263,9 +263,9 @@ Results
 
 Verilator 5.046, at ``5a77808``, on a shared machine. The sign-off
 command's bench check (``signoff run signoff/stu_top.toml --only
-lock,design,bench``) passes in 40 to 50 s with its build, and the twelve runs take
-7.1 s together. All of them also pass in the project simulator, in four
-states from unknown.
+lock,design,bench``) passes in 40 to 50 s with its build, and the twelve
+runs take 7.1 s together. All of them also pass in the project simulator,
+in four states from unknown.
 
 .. list-table::
    :header-rows: 1
