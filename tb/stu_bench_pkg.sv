@@ -1870,14 +1870,18 @@ package stu_bench_pkg;
       add_case(32'h7F7F_FFFF, 16'h0000, 3, 16'h8000, 3);
       run_directed_pass(special);
 
-      run_rotated_corners();
+      run_rotated(0);
+      run_rotated(1);
     endtask
 
-    // ROTATED CORNERS
+    // ROTATED CASES
     // Cases that one lane's own logic decides run in every lane, in both weight
-    // slots and with their activations in all four positions, over eight passes.
-    // Sources are 1.0, 2^-64, 1.1171875 and a NaN.
+    // slots and with their activations in all four positions, over eight passes
+    // for each set of 32. The corner set takes its sources from 1.0, 2^-64,
+    // 1.1171875 and a NaN, the normalization set from 1.0, 2^-64, 1.1796875 and
+    // 1.1171875.
     localparam logic [15:0] RICH = 16'h3F8F;
+    localparam logic [15:0] RICH_SECOND = 16'h3F97;
 
     // Minor products at the jam edge, added with 1.0 to -(1 - 2^-24). The first
     // twelve have trailing zero counts 2 to 13 and fall on a tie that a spurious
@@ -1905,9 +1909,32 @@ package stu_bench_pkg;
       16'h9300, 16'h1280, 16'h9400, 16'h9480, 16'h0000, 16'h3F80, 16'h8000, 16'h0D80, 16'hF180};
     localparam int OTHER_SOURCES1 [OTHER_CASES] = '{1, 1, 1, 1, 0, 0, 0, 0, 0};
 
-    function void rotated_corner(int index, output logic [31:0] accumulator, output logic [15:0] weight0,
-                                 output int source0, output logic [15:0] weight1, output int source1);
-      if (index < JAM_CASES) begin
+    // Normalization depths: 1.0 is taken from an accumulator near 1, and the
+    // small product leaves a sum whose leading one lies 38 to 7 places below
+    // the add window's reference (window bits 13 to 44). The deeper half needs
+    // all three operands to cancel.
+    localparam logic [31:0] DEPTH_ACCUMULATORS [32] = '{
+      32'h3F7F_FFFE, 32'h3F7F_FFFC, 32'h3F7F_FFF8, 32'h3F7F_FFF0, 32'h3F7F_FFE0, 32'h3F7F_FFC0, 32'h3F7F_FF80,
+      32'h3F7F_FFFE, 32'h3F7F_FFFE, 32'h3F7F_FFFC, 32'h3F7F_FFF8, 32'h3F7F_FFF0, 32'h3F7F_FFE0, 32'h3F7F_FFFE,
+      32'h3F7F_FFFE, 32'h3F80_0001, 32'h3F80_0002, 32'h3F80_0004, 32'h3F80_0008, 32'h3F80_0010, 32'h3F80_0020,
+      32'h3F80_0040, 32'h3F80_0080, 32'h3F80_0100, 32'h3F80_0200, 32'h3F80_0400, 32'h3F80_0800, 32'h3F80_1000,
+      32'h3F80_2000, 32'h3F80_4000, 32'h3F80_8000, 32'h3F81_0000};
+    localparam logic [15:0] DEPTH_WEIGHTS [32] = '{
+      16'h33D9, 16'h3459, 16'h34D9, 16'h3559, 16'h35D9, 16'h3659, 16'h36D9, 16'h33FF, 16'h3401, 16'h3481, 16'h3501,
+      16'h3581, 16'h3601, 16'h3381, 16'h2E00, 16'h2F80, 16'h3000, 16'h3080, 16'h3100, 16'h3180, 16'h3200, 16'h3280,
+      16'h3300, 16'h3380, 16'h3400, 16'h3480, 16'h3500, 16'h3580, 16'h3600, 16'h3680, 16'h3700, 16'h3780};
+    localparam int DEPTH_SOURCES [32] = '{2, 2, 2, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                          0, 0, 0, 0, 0, 0};
+
+    function void rotated_case(int set, int index, output logic [31:0] accumulator, output logic [15:0] weight0,
+                               output int source0, output logic [15:0] weight1, output int source1);
+      if (set == 1) begin
+        accumulator = DEPTH_ACCUMULATORS[index];
+        weight0 = 16'hBF80;
+        source0 = 0;
+        weight1 = DEPTH_WEIGHTS[index];
+        source1 = DEPTH_SOURCES[index];
+      end else if (index < JAM_CASES) begin
         accumulator = 32'hBF7F_FFFF;
         weight0 = ONE;
         source0 = 0;
@@ -1922,7 +1949,7 @@ package stu_bench_pkg;
       end
     endfunction
 
-    task run_rotated_corners();
+    task run_rotated(input int set);
       logic [15:0] nans [8] = '{16'h7FA0, 16'hFF81, 16'h7FFF, 16'hFFC0, 16'h7F81, 16'hFFA5, 16'h7FC0, 16'hFFFE};
       logic [15:0] sources [4];
       logic [15:0] final_activations [4];
@@ -1931,14 +1958,20 @@ package stu_bench_pkg;
       int source0, source1;
       int lane, k;
       for (int rotation = 0; rotation < 8; rotation++) begin
-        phase = $sformatf("rotated corners %0d", rotation);
-        sources = '{ONE, TWO_TO_MINUS_64, RICH, nans[rotation]};
+        if (set == 1)
+          phase = $sformatf("rotated depths %0d", rotation);
+        else
+          phase = $sformatf("rotated corners %0d", rotation);
+        if (set == 1)
+          sources = '{ONE, TWO_TO_MINUS_64, RICH_SECOND, RICH};
+        else
+          sources = '{ONE, TWO_TO_MINUS_64, RICH, nans[rotation]};
         foreach (sources[source])
           final_activations[(source + rotation) % 4] = sources[source];
         for (int output_index = 0; output_index < 128; output_index++) begin
           lane = output_index / 4;
           k = output_index % 4;
-          rotated_corner((lane + 8 * k + rotation) % 32, accumulator, weight0, source0, weight1, source1);
+          rotated_case(set, (lane + 8 * k + rotation) % 32, accumulator, weight0, source0, weight1, source1);
           source0 = (source0 + rotation) % 4;
           source1 = (source1 + rotation) % 4;
           if ((k + rotation) % 2 == 1)
