@@ -164,13 +164,13 @@ Runs
    * - ``fp``
      - the arithmetic cases and the corner passes from ``tests/cases``;
        then two directed passes in which each output builds its own FP32
-       accumulator exactly and adds two chosen products; then eight passes
-       that rotate 32 corner cases over every lane, both weight slots and all
-       four activation positions
+       accumulator exactly and adds two chosen products; then sixteen passes
+       that rotate two sets of 32 cases over every lane, both weight slots and
+       all four activation positions
      - the bench's model against both files; the unit against the model
      - DR-4; cancellation, ties, jam edge at each trailing zero count,
-       overflow, flush, rounding onto and into the flushed range, NaN,
-       infinities, signed zeros
+       normalization depths, overflow, flush, rounding onto and into the
+       flushed range, NaN, infinities, signed zeros
    * - ``random``
      - seeded mix (``+seed=N``) of configurations, sparsity, specials,
        stalls, gaps, keep slices, discards and resets
@@ -184,12 +184,14 @@ chunks of its significand, as products of a weight with 1 or
 :math:`2^{\pm 64}`, so that it is exact after two groups.
 
 The directed cases above each run in one lane, but the logic that decides
-them is copied in all 32. The rotated passes therefore use a smaller set of
-32 cases, with activations 1, :math:`2^{-64}`, 1.1171875 and a NaN whose sign
-and payload change from pass to pass. In pass ``r``, output ``o = 4j + k``
-takes case ``(j + 8k + r) mod 32``, its activations move ``r`` positions, and
-its two weights trade slots when ``k + r`` is odd. Over the eight passes each
+them is copied in all 32. The rotated passes therefore use two smaller sets
+of 32 cases. In pass ``r`` of a set, output ``o = 4j + k`` takes case
+``(j + 8k + r) mod 32``, its activations move ``r`` positions, and its two
+weights trade slots when ``k + r`` is odd. Over a set's eight passes each
 case meets every lane once.
+
+The corner set uses activations 1, :math:`2^{-64}`, 1.1171875 and a NaN
+whose sign and payload change from pass to pass.
 
 - 23 cases add 1.0 and a small product to the accumulator
   :math:`-(1 - 2^{-24})`, so that the sum is near :math:`2^{-25}` and its
@@ -206,6 +208,14 @@ case meets every lane once.
 - A NaN activation times a weight of 1 and of 0.
 - The accumulator cancels one product exactly, and the two products cancel
   each other.
+
+The depth set uses activations 1, :math:`2^{-64}`, 1.1796875 and 1.1171875.
+Each case adds -1.0 and a small product to an accumulator near 1, so that the
+sum's leading one falls on one of the add window's bits 13 to 44, which is 38
+to 7 places below the reference. Below bit 28 all three operands must
+cancel, and bit 13 is the deepest that this form reaches. The normalizer's
+leading-zero count is decoded separately for each position, so each depth
+needs its own case.
 
 Figures
 -------
@@ -261,10 +271,10 @@ project's root. The same files also run in the project simulator, which
 Results
 -------
 
-Verilator 5.046, at ``5a77808``, on a shared machine. The sign-off
+Verilator 5.046, at ``1d22770``, on a shared machine. The sign-off
 command's bench check (``signoff run signoff/stu_top.toml --only
 lock,design,bench``) passes in 40 to 50 s with its build, and the twelve
-runs take 7.1 s together. All of them also pass in the project simulator,
+runs take 6.7 s together. All of them also pass in the project simulator,
 in four states from unknown.
 
 .. list-table::
@@ -277,31 +287,31 @@ in four states from unknown.
    * - ``workload``
      - pass
      - 14 us
-     - 0.37
+     - 0.34
    * - ``sparse``
      - pass
      - 17 us
-     - 0.36
+     - 0.34
    * - ``slices``
      - pass
      - 20 us
-     - 0.41
+     - 0.40
    * - ``stalls``
      - pass
      - 27 us
-     - 0.62
+     - 0.58
    * - ``reset_core``
      - pass
      - 43 us
-     - 0.84
+     - 0.81
    * - ``reset_apb``
      - pass
      - 30 us
-     - 0.60
+     - 0.58
    * - ``reset_cdc``
      - pass
      - 46 us
-     - 1.08
+     - 0.83
    * - ``modes``
      - pass
      - 13 us
@@ -309,19 +319,19 @@ in four states from unknown.
    * - ``apb``
      - pass
      - 8 us
-     - 0.15
+     - 0.14
    * - ``fp``
      - pass
-     - 18 us
-     - 0.36
+     - 28 us
+     - 0.52
    * - ``random +seed=1``
      - pass
      - 48 us
-     - 1.01
+     - 0.92
    * - ``random +seed=2``
      - pass
      - 52 us
-     - 1.05
+     - 1.01
 
 Every run also passes from a random start state of the unit, with
 ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N = 2 to 6, and from
@@ -357,8 +367,8 @@ Mutants and coverage
 --------------------
 
 The sign-off command's mutants and coverage checks (``signoff run
-signoff/stu_top.toml --only lock,design,bench,mutants,coverage -j 6``, 284 s
-and 70 s) were run at ``5a77808``. The RTL was the same as at the run before,
+signoff/stu_top.toml --only lock,design,bench,mutants,coverage -j 6``, 268 s
+and 69 s) were run at ``1d22770``. The RTL was the same as at the run before,
 so the same mutants were drawn.
 
 .. list-table::
@@ -415,6 +425,43 @@ The other two cannot change any output:
   macro 8 follows the write to macro 7 of the same row, and the register
   already holds that row. Pass reads load the address themselves. Only the
   idle macro's address pins differ.
+
+The tile's own configuration draws its mutants inside the tile and runs the
+same bench through the top (``signoff run signoff/stu_tile.toml --only
+lock,design,bench,coverage,mutants -j 6``, at ``1d22770``). Before the depth
+set it caught 14 of 20 in control logic, the least that passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Limit
+   * - mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+     - 26
+   * - mutants caught, control logic
+     - 14 of 20
+     - 17 of 20
+     - 14
+   * - lines covered
+     - 206 of 206
+     - 206 of 206
+     - 90%
+   * - branches covered
+     - 66 of 66
+     - 66 of 66
+     - 90%
+
+The depth set catches the three leading-zero mutants that put the sum's
+leading one at window bits 15, 20 and 24. Of the four left, three sit on the
+lane's resets: a write enable, a valid stage and the slot valid that ignore
+the reset. The lane's reset lasts at least 40 cycles, and the valid stages
+and the holds flags are cleared within two cycles of it, so none of them
+outlives the reset. The fourth changes the leading-zero count only when the
+leading one lies below window bit 11, which no case of ours reaches.
 
 Misses and known weaknesses
 ---------------------------
