@@ -341,10 +341,10 @@ in cycle 1 with ``unexpected egress message ffffffff``: the random state had
 counted the transfer. The bench now ignores transfers until the power-on
 reset has been held for its minimum length, and still requires quiet ports
 from edge 4. The sign-off command's gate-level check (``--only gatesim``,
-78 s with ``-j 4``) then passed all twelve runs on the synthesized and the
-final netlist of the top, from three random starts and from all ones. The
-tiles ran as RTL there, and the netlists were those of the layout in
-progress at ``f79c8d2``.
+76 s with ``-j 4``) then passed all twelve runs on the synthesized and the
+final netlist of the top, from three random starts and from all ones, at
+``1d22770``. The tiles ran as RTL there, and the netlists were those of the
+layout then in progress.
 
 The first full run of ``reset_core`` failed. After a core reset of the
 minimum length, the first ``STATUS`` read showed ``CORE_RESET`` together with
@@ -497,7 +497,8 @@ No run fails at present.
   from the quiet ports from edge 4 on.
 - The directed cases of ``fp`` run in one lane each, and only the 32
   rotated cases run in every lane. Among the jam cases, a trailing zero
-  count of 7 with a lost bit is missing. We found no case for a jam
+  count of 7 with a lost bit is missing, and the depth set reaches no
+  leading one below window bit 13. We found no case for a jam
   threshold one place too low: the small product's lowest bit then lies
   among the sticky bits, and in every case that we worked through the extra
   jam bit did not move the sum across a rounding boundary.
