@@ -117,7 +117,7 @@ package stu_bench_pkg;
 
     // RESET WINDOWS
     int core_reset_edge = -1;     // clk edges since the synchronizer saw rst_n low
-    realtime presetn_fall;
+    int apb_reset_edge = -1;      // clk edges since the core's synchronizer saw presetn low
     bit reset_active;             // the bench has a reset asserted or just released
     bit outputs_judged;           // the power-on reset has acted
     realtime reset_release_time;
@@ -130,14 +130,17 @@ package stu_bench_pkg;
           core_reset_edge = core_reset_edge + 1;
         else
           core_reset_edge = -1;
+        if (!ports.presetn)
+          apb_reset_edge = apb_reset_edge + 1;
+        else
+          apb_reset_edge = -1;
       end
     endtask
 
-    // Once the core is in reset no port may move a message. With rst_n the
-    // port registers take reset at edge 4, so they are low in the cycle after it.
+    // Once the core is in reset no port may move a message. With either reset
+    // the port registers take reset at edge 4, so they are low in the cycle after it.
     function bit core_quiet();
-      return (!ports.rst_n && core_reset_edge >= 4)
-             || (!ports.presetn && $realtime - presetn_fall > reset_minimum() + ports.clk_period);
+      return (!ports.rst_n && core_reset_edge >= 4) || (!ports.presetn && apb_reset_edge >= 4);
     endfunction
 
     function void check_quiet(logic ready_or_valid, string name);
@@ -602,10 +605,8 @@ package stu_bench_pkg;
       settle_status();
       apb_read(ADDRESS_STATUS, status);
       expected = model.idle_status();
-      if ((status & 32'h33F) !== (expected & 32'h33F))
-        fail($sformatf("STATUS %03h, expected %03h (buffer bits aside)", status, expected));
-      if (int'(status[6]) + int'(status[7]) != model.full_buffer_count())
-        fail($sformatf("STATUS.BUFFER_FULL %b, expected %0d full", status[7:6], model.full_buffer_count()));
+      if ((status & 32'h3FF) !== expected)
+        fail($sformatf("STATUS %03h, expected %03h", status, expected));
       if (status[31:10] != 0)
         fail($sformatf("STATUS reserved bits set: %08h", status));
       apb_read(ADDRESS_SKIP_COUNT, value);
@@ -625,8 +626,6 @@ package stu_bench_pkg;
     task pulse_reset(input bit core, input bit apb, input real length_ns);
       reset_active = 1'b1;
       apb_wait_allowed = apb;
-      if (apb)
-        presetn_fall = $realtime;
       set_reset_pins(core ? 1'b0 : ports.rst_n, apb ? 1'b0 : ports.presetn);
       #0;
 
@@ -1334,7 +1333,7 @@ package stu_bench_pkg;
       stage_load(32, 2);
       commit();
       repeat (20) @(posedge ports.pclk);
-      expect_status(32'h31B, 32'h013, "STATUS with a commit waiting on half a group");
+      expect_status(32'h33B, 32'h033, "STATUS with a commit waiting on half a group");
       stage_load(0, 5);
       push_group(random_group(0, 0));
       void'(rx_queue.pop_front());
@@ -1401,6 +1400,25 @@ package stu_bench_pkg;
       phase = "idle discard";
       discard();
       push_vector(2, 0, 0);
+      check_idle();
+
+      // With no ready weights, vectors stay in their buffers. After a discard
+      // the next vector takes the buffer that the dropped one had.
+      phase = "buffer after a discard";
+      stage_load(0, 1);
+      commit_and_apply();
+      stage_compute(4, 4, 0, 0, 1'b0);
+      commit_and_apply();
+      for (int round = 0; round < 2; round++) begin
+        push_vector(2, 0, 0);
+        wait_rx_idle(5_000.0);
+        discard();
+        push_vector(4, 0, 0);
+        check_idle();
+      end
+      load_random(0, 16);
+      stage_compute(4, 4, 0, 0, 1'b0);
+      commit_and_apply();
       check_idle();
     endtask
 
@@ -1508,7 +1526,7 @@ package stu_bench_pkg;
       commit();
       expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD while pending");
       repeat (20) @(posedge ports.pclk);
-      expect_status(32'h31B, 32'h013, "STATUS with the first commit pending");
+      expect_status(32'h33B, 32'h033, "STATUS with the first commit pending");
       push_group(random_group(0, 0));
       void'(rx_queue.pop_front());
       push_vector(1, 0, 0);

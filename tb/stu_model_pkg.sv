@@ -144,9 +144,11 @@ package stu_model_pkg;
       try_apply();
     endfunction
 
+    // The next vector fills the buffer that the dropped one had.
     function void discard();
       if (filling >= 0) begin
         buffer_length[filling] = 0;
+        next_buffer = filling;
         filling = -1;
         filled_groups = 0;
       end
@@ -331,6 +333,8 @@ package stu_model_pkg;
       status[3] = configured && applied.load;
       status[4] = weights_ready;
       status[5] = full_buffers.size() > 0 || partial_vector();
+      foreach (full_buffers[index])
+        status[6 + full_buffers[index]] = 1'b1;
       status[8] = kept;
       return status;
     endfunction
