@@ -1,7 +1,7 @@
 // APB register file: staging registers, commit and discard requests, and the status view.
 module stu_apb_regs (
   input  logic         pclk,
-  input  logic         apb_rst,
+  input  logic [4:0]   apb_rst,     // leaves of the APB reset tree
   input  logic         core_rst_seen,
 
   input  logic         apb_psel,
@@ -39,7 +39,7 @@ module stu_apb_regs (
 
   // Requests and acknowledges are cleared while either clock domain is in reset.
   logic handshake_reset;
-  assign handshake_reset = apb_rst | core_rst_seen;
+  assign handshake_reset = apb_rst[4] | core_rst_seen;
 
   // The snapshot takes reset a cycle after CORE_RESET shows, so its fields
   // are masked meanwhile and no read finds both.
@@ -157,51 +157,66 @@ module stu_apb_regs (
   assign write_done = complete & apb_pwrite & ~apb_pslverr;
 
   always_ff @(posedge pclk) begin
-    if (apb_rst) begin
+    if (apb_rst[0]) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      apb_prdata[15:0] <= '0;
     end else begin
       apb_pready <= 1'b1;
       apb_pslverr <= decide & access_error;
-      apb_prdata <= (decide & ~apb_pwrite & ~access_error) ? read_value : '0;
+      apb_prdata[15:0] <= (decide & ~apb_pwrite & ~access_error) ? read_value[15:0] : '0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst[1]) begin
+      apb_prdata[31:16] <= '0;
+    end else begin
+      apb_prdata[31:16] <= (decide & ~apb_pwrite & ~access_error) ? read_value[31:16] : '0;
     end
   end
 
   // STAGING WRITES
+  // Each group of staging registers takes its own leaf of the reset tree.
   always_ff @(posedge pclk) begin
-    if (apb_rst) begin
-      mode_load <= 1'b0;
-      mode_keep <= 1'b0;
+    if (apb_rst[2]) begin
       vec_groups <= 9'd64;
       pass_groups <= 7'd64;
+    end else if (write_done) begin
+      if (address == ADDR_VEC_GROUPS) begin
+        vec_groups <= apb_pwdata[8:0];
+      end
+      if (address == ADDR_PASS_GROUPS) begin
+        pass_groups <= apb_pwdata[6:0];
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst[3]) begin
+      mode_load <= 1'b0;
+      mode_keep <= 1'b0;
       act_base <= 8'd0;
       wgt_base <= 8'd0;
-      load_rows <= 9'd256;
     end else if (write_done) begin
-      case (address)
-        ADDR_MODE: begin
-          mode_load <= apb_pwdata[0];
-          mode_keep <= apb_pwdata[1];
-        end
-        ADDR_VEC_GROUPS: begin
-          vec_groups <= apb_pwdata[8:0];
-        end
-        ADDR_PASS_GROUPS: begin
-          pass_groups <= apb_pwdata[6:0];
-        end
-        ADDR_ACT_BASE: begin
-          act_base <= apb_pwdata[7:0];
-        end
-        ADDR_WGT_BASE: begin
-          wgt_base <= apb_pwdata[7:0];
-        end
-        ADDR_LOAD_ROWS: begin
-          load_rows <= apb_pwdata[8:0];
-        end
-        default: begin
-        end
-      endcase
+      if (address == ADDR_MODE) begin
+        mode_load <= apb_pwdata[0];
+        mode_keep <= apb_pwdata[1];
+      end
+      if (address == ADDR_ACT_BASE) begin
+        act_base <= apb_pwdata[7:0];
+      end
+      if (address == ADDR_WGT_BASE) begin
+        wgt_base <= apb_pwdata[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst[4]) begin
+      load_rows <= 9'd256;
+    end else if (write_done && address == ADDR_LOAD_ROWS) begin
+      load_rows <= apb_pwdata[8:0];
     end
   end
 

@@ -85,11 +85,26 @@ module stu_cdc (
   // The holding register is cleared only while the APB side is in reset.
   // Clearing it at core_rst could change it under a capture that pclk has
   // already begun, because the APB side enters its reset later.
+  // The clear reaches the 103 holding bits through five copies of the
+  // synchronized reset, a cycle later, so that no register drives more than
+  // 24 sinks. Loads are blocked meanwhile, since the core side is in reset
+  // whenever the APB side is.
+  localparam int HOLD_SLICES = 5;
+  localparam int HOLD_SLICE = (103 + HOLD_SLICES - 1) / HOLD_SLICES;
+  logic [HOLD_SLICES-1:0] hold_clear;
   always_ff @(posedge clk) begin
-    if (apb_reset_seen) begin
-      status_hold <= '0;
-    end else if (status_turn & ~core_handshake_reset) begin
-      status_hold <= core_status_word;
+    hold_clear <= {HOLD_SLICES{apb_reset_seen}};
+  end
+
+  for (genvar slice = 0; slice < HOLD_SLICES; slice++) begin : hold_slice
+    localparam int LOW = slice * HOLD_SLICE;
+    localparam int HIGH = (LOW + HOLD_SLICE > 103) ? 102 : LOW + HOLD_SLICE - 1;
+    always_ff @(posedge clk) begin
+      if (hold_clear[slice]) begin
+        status_hold[HIGH:LOW] <= '0;
+      end else if (status_turn & ~core_handshake_reset) begin
+        status_hold[HIGH:LOW] <= core_status_word[HIGH:LOW];
+      end
     end
   end
 
