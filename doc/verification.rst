@@ -68,8 +68,9 @@ Checks in every run
 - No message is taken that the specification says must be refused (no
   configuration, both buffers full, a finished or discarded load, a vector
   begun while a commit waits).
-- From edge 4 of a core reset on, ``rx_ready`` and ``tx_valid`` are low.
-  Under ``presetn`` they are low from the end of the minimum length.
+- ``rx_ready`` and ``tx_valid`` are low in every cycle after edge 4 of
+  either reset, counted in ``clk`` from the first edge with the reset pin
+  low.
 - Every run begins with both resets held for the minimum length and 13.1 ns
   more. The unit may start in any state, so a transfer on either router port
   counts only from the end of the minimum length on. The edge-4 check
@@ -77,8 +78,8 @@ Checks in every run
 - Out of reset, ``rx_ready``, ``tx_valid`` and every APB response are known.
 - Every APB transfer completes without wait states, except in the APB
   reset.
-- At quiet points, ``STATUS``, ``SKIP_COUNT``, ``PASS_COUNT`` and
-  ``PASS_CYCLES`` match the model. ``PASS_CYCLES`` must be exactly four per
+- At quiet points, ``STATUS`` (``BUFFER_FULL`` bit by bit), ``SKIP_COUNT``,
+  ``PASS_COUNT`` and ``PASS_CYCLES`` match the model. ``PASS_CYCLES`` must be exactly four per
   nonzero group, except in runs with egress stalls, where it may be larger.
 - A watchdog fails a run that hangs, and a run stops after 40 errors.
 
@@ -148,10 +149,12 @@ Runs
      - no configuration; compute without weights; messages past
        ``LOAD_ROWS x 36``; a load committed behind waiting passes; commits in
        mid-load and with half a group; ``DISCARD`` of part of a vector, in
-       mid-load, after a load and when idle
+       mid-load, after a load and when idle; vectors after a discard while
+       no weights are ready
      - refused messages stay offered; commits wait for their boundary;
        staging writes while pending are seen only by the next commit; short
-       vectors read as zero past their end
+       vectors read as zero past their end; ``BUSY`` with half a group; the
+       next vector takes the dropped vector's buffer
      - DR-8, DR-9, R2-3, R2-4
    * - ``apb``
      - reset values, field widths, unmapped addresses, writes to read-only
@@ -472,15 +475,11 @@ No run fails at present.
   bench never lets traffic race a commit. A vector begun in the cycles in
   which the core first sees a commit, and a discard that meets the last
   message of a vector, are not tested.
-- ``BUSY`` is not compared while a vector is partly received, since the
-  specification does not say whether a half group counts as a vector in a
-  buffer. ``BUFFER_FULL`` is compared as a count of full buffers, because
-  which buffer the next vector takes after a discard is not specified.
-- The specification says that the port registers take reset at edge 4 and
-  that messages taken on edges 0 to 3 are discarded. The bench allows a
-  transfer on edge 4 and requires the ports to be low from the cycle after
-  it. For ``presetn`` the specification gives no edge count, and the bench
-  requires the ports quiet from the end of the minimum length.
+- ``BUSY`` with half a group is compared only at the two commits that wait
+  on one (``modes`` and ``apb``).
+- The bench counts reset edges from the first ``clk`` edge with the pin low,
+  which is where the synchronizer first samples it in a simulation without
+  delays. Metastability at the synchronizer is not modelled.
 - The bench does not measure the 8-cycle bound on sampled status. It waits
   10 pclk cycles before comparing.
 - No counter is driven past 16 bits, so the wrap of the 32-bit counters is
