@@ -274,10 +274,10 @@ project's root. The same files also run in the project simulator, which
 Results
 -------
 
-Verilator 5.046, at ``1d22770``, on a shared machine. The sign-off
+Verilator 5.046, at ``29f285f``, on a shared machine. The sign-off
 command's bench check (``signoff run signoff/stu_top.toml --only
 lock,design,bench``) passes in 40 to 50 s with its build, and the twelve
-runs take 6.7 s together. All of them also pass in the project simulator,
+runs take 6.8 s together. All of them also pass in the project simulator,
 in four states from unknown.
 
 .. list-table::
@@ -317,8 +317,8 @@ in four states from unknown.
      - 0.83
    * - ``modes``
      - pass
-     - 13 us
-     - 0.27
+     - 16 us
+     - 0.31
    * - ``apb``
      - pass
      - 8 us
@@ -326,7 +326,7 @@ in four states from unknown.
    * - ``fp``
      - pass
      - 28 us
-     - 0.52
+     - 0.54
    * - ``random +seed=1``
      - pass
      - 48 us
@@ -346,7 +346,7 @@ reset has been held for its minimum length, and still requires quiet ports
 from edge 4. The sign-off command's gate-level check (``--only gatesim``,
 76 s with ``-j 4``) then passed all twelve runs on the synthesized and the
 final netlist of the top, from three random starts and from all ones, at
-``1d22770``. The tiles ran as RTL there, and the netlists were those of the
+``29f285f``. The tiles ran as RTL there, and the netlists were those of the
 layout then in progress.
 
 The first full run of ``reset_core`` failed. After a core reset of the
@@ -370,8 +370,8 @@ Mutants and coverage
 --------------------
 
 The sign-off command's mutants and coverage checks (``signoff run
-signoff/stu_top.toml --only lock,design,bench,mutants,coverage -j 6``, 268 s
-and 69 s) were run at ``1d22770``. The RTL was the same as at the run before,
+signoff/stu_top.toml --only lock,design,bench,mutants,coverage -j 6``, 270 s
+and 64 s) were run at ``29f285f``. The RTL was the same as at the run before,
 so the same mutants were drawn.
 
 .. list-table::
@@ -431,7 +431,7 @@ The other two cannot change any output:
 
 The tile's own configuration draws its mutants inside the tile and runs the
 same bench through the top (``signoff run signoff/stu_tile.toml --only
-lock,design,bench,coverage,mutants -j 6``, at ``1d22770``). Before the depth
+lock,design,bench,coverage,mutants -j 6``, at ``29f285f``). Before the depth
 set it caught 14 of 20 in control logic, the least that passes.
 
 .. list-table::
