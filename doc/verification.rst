@@ -79,8 +79,9 @@ Checks in every run
 - Every APB transfer completes without wait states, except in the APB
   reset.
 - At quiet points, ``STATUS`` (``BUFFER_FULL`` bit by bit), ``SKIP_COUNT``,
-  ``PASS_COUNT`` and ``PASS_CYCLES`` match the model. ``PASS_CYCLES`` must be exactly four per
-  nonzero group, except in runs with egress stalls, where it may be larger.
+  ``PASS_COUNT`` and ``PASS_CYCLES`` match the model. ``PASS_CYCLES`` must
+  be exactly four per nonzero group, except in runs with egress stalls,
+  where it may be larger.
 - A watchdog fails a run that hangs, and a run stops after 40 errors.
 
 Runs
@@ -494,7 +495,7 @@ No run fails at present.
   tiles' own netlists were not simulated.
 - Transfers in the first 40 ns of the power-on reset are not judged, apart
   from the quiet ports from edge 4 on.
-- The directed cases of ``fp`` run in one lane each, and only the 32
+- The directed cases of ``fp`` run in one lane each, and only the 64
   rotated cases run in every lane. Among the jam cases, a trailing zero
   count of 7 with a lost bit is missing, and the depth set reaches no
   leading one below window bit 13. We found no case for a jam
