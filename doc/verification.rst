@@ -465,7 +465,10 @@ lane's resets: a write enable, a valid stage and the slot valid that ignore
 the reset. The lane's reset lasts at least 40 cycles, and the valid stages
 and the holds flags are cleared within two cycles of it, so none of them
 outlives the reset. The fourth changes the leading-zero count only when the
-leading one lies below window bit 11, which no case of ours reaches.
+leading one lies below window bit 11. We believe that no input reaches it:
+the accumulator's last bit is at window bit 27 or above, so the bits below
+come from the small product alone, and a 16-bit product whose upper bits
+cancel at bit 27 or above cannot leave a leading one below bit 12.
 
 Misses and known weaknesses
 ---------------------------
