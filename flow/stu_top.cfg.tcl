@@ -27,7 +27,9 @@ set signal_layers M2-M7
 set clock_layers M2-M7
 
 # TAPS
-set tap_master TAPCELL_ASAP7_75t_L
+# The tile's own tap, because sign-off counts only the top's tap masters as
+# taps when it looks for the wells of the tiles' cells.
+set tap_master TAPCELL_WITH_FILLER_ASAP7_75t_L
 set tap_distance 25.0
 
 # POWER GRID
