@@ -259,3 +259,13 @@ Targets
    * - Scan shift through every chain, no unknown control output after
        reset
      - own simulations
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1bedf0e, after the reports of the first whole
+runs: the lane's stage split and aligner copies (stage balance and fanout on
+the routed tile), the reset holds of the top's assertions (gate-level
+simulation from random start states), the masked status (a testbench run)
+and the APB reset leaves (fanout on the placed top). A later RTL change names
+the report, review or failing test that calls for it in its commit message.
