@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/stu_top/synth.v"
-def = "build/stu_top/detail_place.def"
+def = "build/stu_top/final.def"
+gds = "build/stu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +18,7 @@ sdc = ["constraints/stu_top.shift.sdc"]
 name = "stu_tile"
 lef = "build/stu_tile/views/stu_tile.lef"
 lib = { slow = "build/stu_tile/views/stu_tile_SS.lib", typical = "build/stu_tile/views/stu_tile_TT.lib", fast = "build/stu_tile/views/stu_tile_FF.lib" }
+gds = "build/stu_tile/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
