@@ -14,3 +14,6 @@ lane_balance_after_no_recovery,b866fec,stu_tile,final,65.8,0.0,6.8,3,0,17181,255
 tile_first_route,85132b7,stu_tile,final,39.2,0.0,10.0,0,0,16785,2414.6,sign-off func SS setup and FF hold; 70 registers over 24 sinks; lane stages 207.9 ps apart
 tile_copies_recovery,2b9677d,stu_tile,final,34.2,0.0,10.1,0,0,16886,2454.4,118 register copies and 5087 cells to RVT; no register over 24 sinks; stages 116.2 ps apart
 tile_split_a4,b866fec,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,RTL splits A3 and A4 and copies the aligner controls; no flow copies; stages 92.0 ps apart
+top_first_route,b7d4f9d,stu_top,final,142.7,0.0,2.8,0,5669,18102,2320.3,first whole sign-off on routed tile views; the south tiles sit one height low in the GDS (relative LEF path) so drc and lvs fail
+top_gds_paths,21f9a29,stu_top,final,142.7,0.0,2.8,0,0,18102,2320.3,GDS merge with absolute LEF paths; drc clean; lvs counts 1008 tile n-wells as untied under the top's tap master
+top_tile_taps,fe2ce31,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,the tile's tap cell at the top and the APB reset split of 1bedf0e; every timing layout and deck check passes
