@@ -119,8 +119,11 @@ test-check-reset-x:
 		'tx_valid x' 'reset from unknown: failed')
 
 # IR SPLIT
+# The reports of the levels' whole runs, in their default folders unless named.
+TILE_REPORT ?= $(BUILD)/signoff/stu_tile/report.json
+TOP_REPORT ?= $(BUILD)/signoff/stu_top/report.json
 check-ir-split:
-	@python3 checks/ir_split.py --tile $(BUILD)/signoff/stu_tile/report.json --top $(BUILD)/signoff/stu_top/report.json
+	@python3 checks/ir_split.py --tile $(TILE_REPORT) --top $(TOP_REPORT)
 
 test-check-ir-split:
 	$(call reject,ir-split,python3 checks/ir_split.py --tile tests/cases/check_ir/tile_report.json \
