@@ -16,3 +16,21 @@ stu_tile,setup_slack_ns,0.033886
 stu_tile,synth_cells,15473
 stu_tile,timed_endpoints,9844
 stu_tile,wire_length_um,70158.1
+stu_top,bench_compute_cycles,256
+stu_top,bench_drain_cycles,128
+stu_top,bench_pass_cycles,377
+stu_top,bench_workload_end_ns,13807
+stu_top,bench_workload_start_ns,9885
+stu_top,cell_area_um2,2354.16
+stu_top,core_area_um2,85883.4
+stu_top,die_area_um2,86485.5
+stu_top,excepted_endpoints,624
+stu_top,exceptions,8
+stu_top,hold_slack_ns,0.009019
+stu_top,max_delays_ns,1
+stu_top,period_ns,1
+stu_top,power_mw,93.935
+stu_top,setup_slack_ns,0.118418
+stu_top,synth_cells,8312
+stu_top,timed_endpoints,16790
+stu_top,wire_length_um,295506
