@@ -102,14 +102,16 @@ the tile's tap cell.
 
 The third run passed every check but the level check, because the top's RTL
 had changed (the APB reset tree split of 1bedf0e) after the tile's whole run,
-whose inputs include the top's RTL through the bench. The tile's run was
-repeated, then the top's.
+whose inputs include the top's RTL through the bench. The tile's whole run
+was repeated (``signoff run signoff/stu_tile.toml -j 8``, SIGNOFF PASS), and
+the fourth run of the top, on the same layout as the third, ended with
+``SIGNOFF PASS stu_top: 29 passed``.
 
 Results
 -------
 
 ==========================  ===============  ===============
-Figure                      First run        Third run
+Figure                      First run        Fourth run
 ==========================  ===============  ===============
 Setup, func SS              +142.7 ps        +118.4 ps
 Hold, func FF               +2.8 ps          +9.0 ps
@@ -126,19 +128,50 @@ Power at TT (workload)      93.9 mW          93.9 mW
 Clock latency, skew         381 ps, 32 ps    389 ps, 30 ps
 ==========================  ===============  ===============
 
-Every timing item passes in both modes at all three corners. The tightest
-hold path is ``u_drain.request_valid`` to a scan input in the drain FIFO
-(+9.0 ps at FF), and the tightest setup path runs from ``tx_ready`` into
-``u_drain.reserved[4]`` (+118.4 ps at SS).
+Every timing item passes in both modes at all three corners, so TNS is
+zero everywhere. The table gives the worst slack of each kind:
+
+=========  ============  ============  ============
+Mode       Corner        Setup (ps)    Hold (ps)
+=========  ============  ============  ============
+func       SS            +118.4        +17.6
+func       TT            +264.9        +12.1
+func       FF            +345.5        +9.0
+shift      SS            +804.4        +17.6
+shift      TT            +868.1        +12.1
+shift      FF            +901.9        +9.0
+=========  ============  ============  ============
+
+The tightest hold path is ``u_drain.request_valid`` to a scan input in the
+drain FIFO (+9.0 ps at FF), and the tightest setup path runs from
+``tx_ready`` into ``u_drain.reserved[4]`` (+118.4 ps at SS). The deck's
+126,944 markers in rules that stock blocks break too are not judged.
+
+Own checks
+----------
+
+The project's own checks were run on the routed top of the fourth run:
+
+=============================  ==============================================
+Check                          Result
+=============================  ==============================================
+``make check-fanout``          no register of either level over 24 sinks
+``make check-vt-mix``          top SLVT 0.7% of 18,334 cells
+``make check-scan-shift``      all 37 chains of the top shift
+``make check-flat-timing``     func SS setup +27.9 ps, FF hold +8.4 ps
+``checks/ir_split.py``         VDD 1.147%, VSS 1.192% of 3% with the tile
+=============================  ==============================================
+
+Flat timing reads setup 90 ps below the top's own figure because its worst
+paths lie inside the tiles, which the top's run times only by their views.
 
 What was not checked
 --------------------
 
 - SRAM timing and power rest on the typical-only view with a 10% derate,
-  and the tiles are timed by their views, so these slacks are estimates
-  until flat timing runs on both netlists.
+  so every figure that touches an SRAM is an estimate.
 - The flow's own final report still times without wires after extraction
   and reads fast-corner hold at -4.3 ps where sign-off reads a pass.
 - The SRAM inputs carry about 2,100 hold buffers. Clocking the SRAMs a
   little ahead of the registers would save many of them, but it costs the
-  activation address path, which has about 60 ps to spare; it was not tried.
+  activation address path, which has about 60 ps to spare. It was not tried.
