@@ -43,6 +43,13 @@ would have gated an SRAM clock; the search now stops at a gate.
 buffers at the tree stage, most of them on the SRAM inputs, whose hold time
 is 50 ps at every corner.
 
+Global routing on M2 to M7 ended with no overflow after three extra
+iterations. The layers are 5 to 11% used, and the tightest gcell, at 97% of
+what the detailed router can fill, lies at the activation macros' pin edge
+(42.2, 125.4 um), so the design went on to detailed routing unchanged. The
+repair on global routes added 2,783 buffers on nets into the tiles, whose
+views ask for sharper edges than the long wires give, and 522 hold buffers.
+
 Causes and fixes
 ----------------
 
