@@ -8,7 +8,8 @@ offset 30 um east. The north-east corner holds a 30 x 30 um keep-out. The
 floorplan script finds every tile and macro by its master and orders them by
 the number in the instance name, and it derives every size below from the
 tile's abstract and the macros' LEF, so the figures here follow the tile's
-present outline of 62.748 x 68.58 um.
+present outline of 64.044 x 70.2 um (the routed tile of b866fec's lane). The
+figures below are read from the routed top of cce9a89.
 
 .. list-table:: Die and bands at the present tile outline
    :header-rows: 1
@@ -17,23 +18,23 @@ present outline of 62.748 x 68.58 um.
      - Lower edge (um)
      - Height (um)
    * - South tile row
-     - 5.022
-     - 68.58
+     - 6.372
+     - 70.2
    * - Channel
-     - 73.602
+     - 76.572
      - 10.26
    * - Middle band
-     - 83.862
+     - 86.832
      - 84.24
    * - Channel
-     - 168.102
+     - 171.072
      - 10.26
    * - North tile row
-     - 178.362
-     - 68.58
+     - 181.332
+     - 70.2
    * - Die
      - 0
-     - 251.964 (width 327.564, aspect 1.300)
+     - 257.904 (width 335.34, aspect 1.300)
 
 Outline
 -------
@@ -55,7 +56,7 @@ Every block sits on the site grid and on the M5 track pitch in x (a 0.432 um
 grid), so the tiles' M5 pins land on the top's M5 tracks; this rounds ``c``
 down to 11.988 um and ``K`` up to 30.24 um. Macros sit on the M4 pitch in y,
 so their M4 pins land on tracks too. At the present tile this gives
-``m`` = 5.184 um in x and 5.022 um in y, and a die of 327.564 x 251.964 um.
+``m`` = 6.48 um in x and 6.372 um in y, and a die of 335.34 x 257.904 um.
 
 Middle band
 -----------
@@ -77,7 +78,7 @@ logic.
 
 We set the west region to 38 um (3,190 um2 of the band, for the ingress,
 feeder, drain, activation map and control), the end channel to 12 um, and share out the rest over the four pair channels:
-24.6 um each at the present tile. A pair channel holds the inputs of two
+25.92 um each at the present tile. A pair channel holds the inputs of two
 macros (138 each), and at about five hold buffers an input and corner that
 is 1,380 buffers of 0.073 um2, about 100 um2, against 1,890 um2 of rows in
 the channel.
@@ -93,61 +94,61 @@ the channel.
      - Read by tiles
    * - activation 0 and 1
      - (groups)
-     - 43.200
-     - R0, stacked
+     - 44.496
+     - R0, stacked at y 86.832 and 129.072
      - west logic
      - (feeder)
    * - weight 0
      - 0 to 127
-     - 59.920
+     - 61.216
      - MY
      - channel 1
      - 0
    * - weight 1
      - 128 to 255
-     - 101.264
+     - 103.856
      - R0
      - channel 1
      - 0, 1
    * - weight 2
      - 256 to 383
-     - 117.984
+     - 120.576
      - MY
      - channel 2
      - 1, 2
    * - weight 3
      - 384 to 511
-     - 159.328
+     - 163.216
      - R0
      - channel 2
      - 2, 3
    * - weight 4
      - 512 to 639
-     - 176.048
+     - 179.936
      - MY
      - channel 3
      - 3, 4
    * - weight 5
      - 640 to 767
-     - 217.392
+     - 222.576
      - R0
      - channel 3
      - 4, 5
    * - weight 6
      - 768 to 895
-     - 234.112
+     - 239.296
      - MY
      - channel 4
      - 5, 6
    * - weight 7
      - 896 to 1,023
-     - 275.456
+     - 281.936
      - R0
      - channel 4
      - 6, 7
    * - weight 8
      - 1,024 to 1,151
-     - 292.176
+     - 298.656
      - MY
      - east channel
      - 7
@@ -162,7 +163,7 @@ Tiles
 Logical tile ``t`` sits in the north row for even ``t`` and the south row for
 odd ``t``, in order along x, so that the tiles follow their macros. The north
 row stands as drawn, with its pins on the south edge facing the band; the
-south row is mirrored (MX) to face its pins north. Tiles are 74.736 um apart
+south row is mirrored (MX) to face its pins north. Tiles are 76.032 um apart
 in a row, which leaves 11.988 um channels.
 
 .. list-table:: Tile positions (lower left, um)
@@ -175,16 +176,16 @@ in a row, which leaves 11.988 um channels.
      - Orientation
    * - 0, 2, 4, 6
      - north
-     - 5.184, 79.920, 154.656, 229.392
-     - 178.362
+     - 6.480, 82.512, 158.544, 234.576
+     - 181.332
      - R0
    * - 1, 3, 5, 7
      - south
-     - 35.424, 110.160, 184.896, 259.632
-     - 5.022
+     - 36.720, 112.752, 188.784, 264.816
+     - 6.372
      - MX
 
-The north row ends 35.4 um short of the east die edge, so the keep-out takes
+The north row ends 36.7 um short of the east die edge, so the keep-out takes
 no tile position, and the 30 um that the south row leaves at its west end
 holds the APB block beside its pins. Tiles 0 to 2 sit 20 to 50 um west of the
 channels that feed them. At placement the worst weight path (macro 0 to
@@ -211,12 +212,19 @@ Pins
      - south
      - from the west end to the south row's first tile
      - M5, M7
-   * - ``scan_en``, ``scan_in*``, ``scan_out*``
+   * - ``scan_en``, the top's own ``scan_in`` and ``scan_out``
      - south
      - the next half tile width
      - M5, M7
+   * - each tile's ``scan_in`` and ``scan_out``
+     - south
+     - below that tile
+     - M5, M7
 
-The north and east edges hold no pins. The router's buses keep their bit
+Each tile's chain ends stand below the tile, since in functional mode they
+are timed like the router's ports and a chain end at the west corner missed
+by up to 61 ps (run ``top_first_route``). The north and east edges hold no
+pins. The router's buses keep their bit
 order.
 
 Keep-out
