@@ -18,3 +18,4 @@ top_first_route,b7d4f9d,stu_top,final,142.7,0.0,2.8,0,5669,18102,2320.3,first wh
 top_gds_paths,21f9a29,stu_top,final,142.7,0.0,2.8,0,0,18102,2320.3,GDS merge with absolute LEF paths; drc clean; lvs counts 1008 tile n-wells as untied under the top's tap master
 top_tile_taps,fe2ce31,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,the tile's tap cell at the top and the APB reset split of 1bedf0e; every timing layout and deck check passes
 top_signoff_pass,01c6cda,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,layout of top_tile_taps after the tile's whole run was repeated on the same RTL; SIGNOFF PASS with 29 checks
+tile_signoff_pass,513df7d,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,whole sign-off run with all twelve bench runs; SIGNOFF PASS with 26 checks; IR 0.167%; power 2.21 mW at TT
