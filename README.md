@@ -14,32 +14,38 @@ with eleven SRAM macros.
 
 ## Status
 
-The tile is signed off: its whole sign-off run gives `SIGNOFF PASS stu_tile`
-(run `tile_signoff`, commit 513df7d). The top is routed to GDS and its
-whole sign-off run is open; the unit as a whole is **not signed off**.
-`signoff/pending` lists every open item with its figure. The RTL is not
-frozen yet.
+Both levels are signed off. A clean checkout of 7457f78, built by
+`make signoff` (both levels from RTL to GDS, the sign-off command on each,
+then the own checks), gave `SIGNOFF PASS stu_tile: 27 passed` and
+`SIGNOFF PASS stu_top: 30 passed`, and every own check passed
+(`runs/release_signoff.rst`). `signoff/pending` is empty. The RTL is frozen
+at 1bedf0e.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile, SS 0.63 V 100 C | 1,000 ps | setup +33.9 ps, hold at FF +10.5 ps (sign-off, extracted, 5% OCV) | `tile_signoff`, 513df7d |
-| Core clock, top | 1,000 ps | routed; sign-off figures open | |
-| Dense pass compute cycles | 256 | 256 | bench `workload`, 513df7d |
-| Drain cycles | 128 | 128 | bench `workload`, 513df7d |
-| Pass period | 384 | 377 | bench `workload`, 513df7d |
-| Accumulate loop | exactly 4 | 4 (RTL assertion, every bench run) | bench, 513df7d |
-| SRAM read to accumulator | at most 10 | 7 (RTL assertion) | bench, 513df7d |
-| Tile utilization | 58% placed | 57.2% placed, 60.5% after repair | `tile_split_a4`, b866fec |
+| Core clock 1.0 GHz, tile, SS 0.63 V 100 C | setup, hold at SS and FF | setup +33.9 ps, hold +10.5 ps at FF (extracted, 5% OCV, both modes) | `tile_signoff_pass`, 513df7d |
+| Core clock 1.0 GHz, top | setup, hold at SS and FF | setup +118.4 ps, hold +9.0 ps at FF | `top_signoff_pass`, 01c6cda |
+| Flat timing, both levels | | setup +27.9 ps at SS, hold +8.4 ps at FF | `make checks`, 7457f78 |
+| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +804 ps) | `top_signoff_pass`, 01c6cda |
+| Dense pass compute cycles | 256 | 256 | bench `workload`, 7457f78 |
+| Drain cycles | 128 | 128 | bench `workload`, 7457f78 |
+| Pass period | 384 | 377 | bench `workload`, 7457f78 |
+| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, 7457f78 |
 | Stage balance L1 to A4 | 150 ps | 92.0 ps spread | `tile_split_a4`, b866fec |
-| Register fanout | 24 sinks | tile 21; top 111 and 56 on two reset registers | `tile_split_a4`; placed top at 25247b0 |
-| SLVT share | 25% | tile 4.8% | `tile_signoff`, 513df7d |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.167%; top open | `tile_signoff`, 513df7d |
-| Tile placed cells | plan: about 24,000 | 17,200 | `tile_signoff`, 513df7d |
-| Top channels, keep-out, pins, chains | plan | floorplan check passes | CI, 25247b0 |
+| Register fanout | 24 sinks | tile 21, top 23 | `make checks`, 7457f78 |
+| SLVT share | 25% | tile 4.8%, top 0.7% | `make checks`, 7457f78 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.17%, top 1.03%, 1.19% in all (VSS) | `make checks`, 7457f78 |
+| Tile utilization | 58% placed | 57.2% placed, 60.5% after repair | `tile_split_a4`, b866fec |
+| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass (channels 11.988 um) | CI, 7457f78 |
+| Placed cells | about 206,000 | 8 x 17,200 + 18,334 = 155,934 | `tile_signoff_pass`, `top_signoff_pass` |
+| Power at TT, workload | (plan estimate 170 mW) | 93.9 mW (SRAMs by their typical view, an estimate) | `top_signoff_pass`, 01c6cda |
 
-The placed total is about 20% under the plan's 206,000 cells because a lane
-synthesized to about 3,900 cells instead of 5,500; five lanes a tile would
-break the 128-cycle drain, so `LANES` stays 4 (`runs/lanes_choice.rst`).
+The placed total is about 24% under the plan's 206,000 cells, because a lane
+synthesized to about 3,900 cells instead of 5,500. Five lanes a tile would
+come nearer, but would drain 160 outputs against the specification's 128 in
+128 cycles, so `LANES` stays 4 (`runs/lanes_choice.rst`). Hold at the fast
+corner has about 9 ps of margin at both levels. SRAM timing and power rest
+on the kit's typical-only view with a 10% derate.
 
 ## Building and testing
 
