@@ -171,3 +171,19 @@ signoff: gds-tile gds-top
 	signoff run signoff/stu_top.toml -j $(TOOL_THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# HAND-OFF
+# The views that chip integration takes: GDS, abstract LEF, Liberty at each
+# corner, the final netlist, its extracted parasitics and the constraints of
+# each mode, for the tile and for the top.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds-tile gds-top tile-views top-views
+	@mkdir -p $(HANDOFF)
+	@for level in stu_tile stu_top; do \
+		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF)/ && \
+		for kind in gds v spef; do mv $(HANDOFF)/final.$$kind $(HANDOFF)/$$level.$$kind; done && \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/ && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.sdc $(HANDOFF)/ || exit 1; \
+	done
+	@ls $(HANDOFF)

@@ -138,3 +138,20 @@ route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 picture-top: doc/stu_top.png
 .PHONY: cts-top route-top gds-top picture-top
+
+# TOP VIEWS
+# The top's abstract and timing views for core integration, written like the
+# tile's, each corner with the tile's and the SRAMs' views of that corner.
+TOP_VIEWS_DIR := $(TOP)/views
+TOP_HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/stu_top_$(corner).lib)
+top_view = echo "top views: $(1)" && $(top_env) LIBERTY="$(LIB_$(1)) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_$(1).lib" \
+	VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_STAGE=final VIEW_SDC=$(TOP_VIEWS_DIR)/stu_top.sdc \
+	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,stu_top,tile_views)
+
+$(TOP_VIEWS_DIR)/stu_top.lef $(TOP_HANDOFF_LIBS) &: $(TOP)/final.odb $(TILE_LIBS) flow/tile_views.tcl | platform
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@sed -e '/set_driving_cell/d' constraints/stu_top.sdc > $(TOP_VIEWS_DIR)/stu_top.sdc
+	@$(foreach corner,$(VIEW_CORNERS),$(call top_view,$(corner)) && ) true
+
+top-views: $(TOP_VIEWS_DIR)/stu_top.lef $(TOP_HANDOFF_LIBS)
+.PHONY: top-views
