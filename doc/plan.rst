@@ -12,7 +12,8 @@ This plan is the specification. What is seen at the ports is in
 :doc:`interface`, the arithmetic in :doc:`arithmetic`, the pipeline and its
 interlocks in :doc:`microarchitecture`, the clock crossings in
 :doc:`crossings`, the tile's outline and budgets in :doc:`budgets`, the top's
-floorplan in :doc:`floorplan`, and the tests in :doc:`verification`. The
+floorplan in :doc:`floorplan`, the tests in :doc:`verification` and
+:doc:`checks`, and what core integration needs in :doc:`integration`. The
 findings of the plan's reviews are in :doc:`design_review`.
 
 Sizes
