@@ -19,4 +19,5 @@ top_gds_paths,21f9a29,stu_top,final,142.7,0.0,2.8,0,0,18102,2320.3,GDS merge wit
 top_tile_taps,fe2ce31,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,the tile's tap cell at the top and the APB reset split of 1bedf0e; every timing layout and deck check passes
 top_signoff_pass,01c6cda,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,layout of top_tile_taps after the tile's whole run was repeated on the same RTL; SIGNOFF PASS with 29 checks
 tile_signoff_pass,513df7d,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,whole sign-off run with all twelve bench runs; SIGNOFF PASS with 26 checks; IR 0.167%; power 2.21 mW at TT
-release_signoff,7457f78,both,final,33.9 / 118.4,0.0,10.5 / 9.0,0,0,17200 / 18334,2514.7 / 2354.2,clean checkout; make signoff; SIGNOFF PASS stu_tile (27) and stu_top (30); own checks passed; 19 min
+release_signoff_tile,7457f78,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,clean checkout through make signoff; SIGNOFF PASS with 27 checks
+release_signoff_top,7457f78,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks passed; 19 minutes for both levels
