@@ -41,7 +41,8 @@ First reading
        them.
      - low
      - The SRAM to T0 path is budgeted (about 480 ps of 1,000) in the plan.
-     - placed timing of the top
+     - top sign-off timing (setup +118.4 ps at SS), run
+       ``release_signoff``
    * - DR-4
      - A group holding only a subnormal was taken for zero by an
        exponent-only test, counted as skipped, and could change a sign.
@@ -91,20 +92,22 @@ First reading
      - medium
      - Size from about 0.125 um2 a cell plus the scan swap, and judge
        utilization on the placed tile after the swap.
-     - floorplan check on the placed tile
+     - floorplan check on the placed tile (57.2%)
    * - DR-11
      - The IR-drop split failed at the tiles' power density.
      - medium
      - Tile 0.5%, top 2.5%, feeds spread over pad areas at a bump pitch of
        about 40 um or less, dense M8/M9 mesh.
-     - sign-off ``ir`` at each level (not run yet)
+     - sign-off ``ir`` at each level (tile 0.17%, top 1.03%) and the IR
+       split check (1.19% in all), run ``release_signoff``
    * - DR-12
      - The tile's input stage cannot sit in a 150 ps band with the loop
        stages.
      - low
      - The stage-balance set is L1 to A4; T0 is timed by the tile's port
        budgets.
-     - stage-balance script on the routed tile (not run yet)
+     - stage-balance check on the routed tile (92.0 ps spread), run
+       ``release_signoff``
    * - DR-13
      - ``LANES`` = 5 breaks the floorplan figures and the chain count.
      - low
