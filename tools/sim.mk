@@ -19,3 +19,18 @@ sim_verdict = grep -E '^(ERROR|chain|scan shift|reset from unknown)' $(1) | head
 layout_script = { $(2) $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(1) 2>&1 \
 	| grep -v '^read \|^wrote \|^generated-by:\|^\[INFO ODB-\|STA-0198\|LPN-0068\|EST-032'; \
 	test $${PIPESTATUS[0]} -eq 0; }
+
+# TESTBENCH
+# make bench TEST=workload runs one run of the top-level testbench in the
+# simulator, with the RTL, the bench and the SRAM models of design.json and
+# signoff/stu_top.toml; BENCH_ARGS adds plusargs (+seed=2).
+TEST ?= workload
+BENCH_ARGS ?=
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: bench
+bench:
+	@mkdir -p $(BUILD)/bench
+	@$(SIM_TOOL) sim --top stu_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(TOOL_THREADS) -nospecify \
+		$(BENCH_FILES) +test=$(TEST) $(BENCH_ARGS) +period_ns=1.0 > $(BUILD)/bench/$(TEST).log 2>&1; \
+	status=$$?; tail -n 3 $(BUILD)/bench/$(TEST).log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/bench/$(TEST).log
