@@ -62,6 +62,8 @@ make gds-tile         # tile to routed database and GDS
 make gds-top          # top to GDS, on the routed tile's views
 make signoff          # both levels to GDS, the sign-off command on each, and the own checks
 make checks           # the own checks of targets that sign-off does not measure
+make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+make bench TEST=fp    # one testbench run in the simulator (runs are listed in design.json)
 ```
 
 `build/` is the working folder; it may be a link to a folder outside the
@@ -75,6 +77,8 @@ checkout. Every result is rebuilt from committed files.
   `doc/microarchitecture.rst`, `doc/crossings.rst`, `doc/budgets.rst` and
   `doc/floorplan.rst`.
 - `doc/design_review.rst`: findings of the plan's reviews and their fixes.
+- `doc/integration.rst`: outline, pins, bumps, power, clocks and margins for
+  core integration.
 - `doc/verification.rst` and `doc/checks.rst`: the testbench and the own
   checks.
 - `runs/`: the run table (`runs/runs.csv`) and records of deciding runs.
