@@ -177,3 +177,17 @@ Second reading
        against reserved reads.
      - ``workload`` (``pass_cycles``), ``stalls``; the interlock
        assertion in ``stu_top``
+
+Changes after the readings
+--------------------------
+
+Two changes to the plan came from measured figures, not from a reading, and
+were not put to a third reading:
+
+- The top has 2,294 flops on ``clk``, more than three chains of 700 hold, so
+  it has four ``clk`` chains and one ``pclk`` chain, and ``scan_in`` and
+  ``scan_out`` are 37 bits wide. Covered by the top's floorplan check and the
+  scan shift simulation (run ``release_signoff``).
+- ``LANES`` stays 4 although the tile came out near 17,000 cells against the
+  planned 24,000, since five lanes would break the 128-cycle drain
+  (``runs/lanes_choice.rst``).
