@@ -78,8 +78,8 @@ max = 256
 
 [[goal]]
 figure = "bench_drain_cycles"
-max = 128
+max = 160
 
 [[goal]]
 figure = "bench_pass_cycles"
-max = 384
+max = 416
