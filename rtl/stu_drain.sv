@@ -1,6 +1,6 @@
 // Drain: reads the tiles' accumulators in output order into the egress FIFO.
 module stu_drain #(
-  parameter int LANES = 4,
+  parameter int LANES = 5,
   parameter int TILES = 8
 ) (
   input  logic                                   clk,

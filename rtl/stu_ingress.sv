@@ -1,6 +1,6 @@
 // Router ingress: activation groups into the fill buffer, weight words into the store.
 module stu_ingress #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         reset_root,

@@ -1,7 +1,7 @@
 // Tile of LANES lanes with its input registers, reset tree and accumulator drain.
 module stu_tile #(
-  parameter int LANES  = 4,
-  parameter int CHAINS = 4
+  parameter int LANES  = 5,
+  parameter int CHAINS = 5
 ) (
   input  logic                        clk,
   input  logic                        rst,

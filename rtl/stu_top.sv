@@ -1,6 +1,6 @@
 // Mareeba-STU top: ingress, buffers, weight store, feeder, drain, APB side and eight tiles.
 module stu_top #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,15 +24,15 @@ module stu_top #(
 
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [36:0] scan_in,     // top chains are stitched in layout
+  input  logic [44:0] scan_in,     // top chains are stitched in layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [36:0] scan_out
+  output logic [44:0] scan_out
 );
 
   localparam int TILES = 8;
   // The tiles are hardened at their own defaults, so LANES and CHAINS
   // must match stu_tile's; the tile is instantiated without overrides.
-  localparam int CHAINS = 4;
+  localparam int CHAINS = 5;
   localparam int TILE_ROW_BITS = 36 * LANES;
   localparam int ROW_BITS = TILES * TILE_ROW_BITS;
   localparam int TILE_OUTPUTS = 4 * LANES;
@@ -533,7 +533,7 @@ module stu_top #(
     .scan_out     (scan_out[CHAINS*7 +: CHAINS])
   );
 
-  assign scan_out[36:32] = '0;
+  assign scan_out[44:40] = '0;
 
   // PIPELINE CHECKS
 `ifndef SYNTHESIS

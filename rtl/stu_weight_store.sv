@@ -1,6 +1,6 @@
 // Weight store: one row of every macro per read, one macro word per write.
 module stu_weight_store #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                     clk,
   input  logic                     reset_root,
@@ -22,11 +22,15 @@ module stu_weight_store #(
   localparam int ROW_BITS = 36 * 8 * LANES;
   localparam int MACROS = (ROW_BITS + 127) / 128;
 
-  // RESET LEAF
-  logic reset;
+  // RESET LEAVES
+  // Two leaves, each for half of the macros' strobes, keep every leaf well
+  // under the fanout limit at twelve macros.
+  localparam int LEAF_MACROS = (MACROS + 1) / 2;
+
+  logic [1:0] reset;
 
   always_ff @(posedge clk) begin
-    reset <= reset_root;
+    reset <= {2{reset_root}};
   end
 
   // MACRO PORT REGISTERS
@@ -39,7 +43,7 @@ module stu_weight_store #(
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      if (reset) begin
+      if (reset[m / LEAF_MACROS]) begin
         macro_enable[m] <= 1'b0;
         macro_write[m] <= 1'b0;
       end else begin
@@ -71,7 +75,7 @@ module stu_weight_store #(
 
 `ifndef SYNTHESIS
   reads_apart_from_writes : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset[0] !== 1'b0)
     !(row_read && word_write)
   );
 `endif
