@@ -1,14 +1,15 @@
+import copy
 from dataclasses import dataclass, field
 
-# SIZES AT LANES = 4
+# SIZES AT LANES = 5
 TILES = 8
-LANES = 4
+LANES = 5
 LANE_COUNT = TILES * LANES
 ACCUMULATORS = 4
 OUTPUTS = ACCUMULATORS * LANE_COUNT
 SLICE_BITS = 36
 ROW_BITS = SLICE_BITS * LANE_COUNT
-ROW_MESSAGES = ROW_BITS // 32
+ROW_MESSAGES = (ROW_BITS + 31) // 32
 ROWS = 256
 GROUPS = 256
 PASS_GROUPS_MAX = 64
@@ -187,7 +188,7 @@ def weight_row(config, group_index, k):
 def run_pass(rows, groups, config, accumulators=None):
     """Run one pass over the activation buffer.
 
-    `rows` maps a weight row address to its 1,152-bit value, and `groups`
+    `rows` maps a weight row address to its 1,440-bit value, and `groups`
     holds the buffer's groups by index, with None for a group that was never
     written (its map bit is clear). A zero group is treated as unwritten.
     """
@@ -240,8 +241,8 @@ def group_from_messages(first, second):
 # UNIT AT MESSAGE LEVEL
 
 WORD_BITS = 128
-ROW_WORDS = ROW_BITS // WORD_BITS
 WORD_MESSAGES = WORD_BITS // 32
+ROW_WORDS = (ROW_MESSAGES + WORD_MESSAGES - 1) // WORD_MESSAGES  # one word a weight macro
 VECTOR_GROUPS_MAX = 256
 
 
@@ -317,7 +318,9 @@ class WeightMemory:
             if (row, word) not in self.words:
                 raise UnknownWeights(f"row {row} word {word} was never loaded")
             value |= self.words[(row, word)] << (WORD_BITS * word)
-        return value
+
+        # The last macro's word is only partly used.
+        return value & ((1 << ROW_BITS) - 1)
 
 
 class Unit:
@@ -405,12 +408,14 @@ class Unit:
     def receive_weight(self, message):
         self.load_word.append(message)
         self.load_messages += 1
-        if len(self.load_word) == WORD_MESSAGES:
+        row, row_message = divmod(self.load_messages - 1, ROW_MESSAGES)
+
+        # A row ends in a short word (one message at five lanes), written to the last macro.
+        if len(self.load_word) == WORD_MESSAGES or row_message == ROW_MESSAGES - 1:
             value = 0
             for index, part in enumerate(self.load_word):
                 value |= part << (32 * index)
-            slot = (self.load_messages - 1) // WORD_MESSAGES
-            self.weights.write(self.applied.wgt_base + slot // ROW_WORDS, slot % ROW_WORDS, value)
+            self.weights.write(self.applied.wgt_base + row, row_message // WORD_MESSAGES, value)
             self.load_word = []
         if self.load_messages == self.applied.load_rows * ROW_MESSAGES:
             self.weights_ready = True
@@ -511,3 +516,17 @@ class Unit:
             while self.held and self.receive(self.held[0]):
                 self.held.pop(0)
         return self.egress[start:]
+
+
+# RACES
+# A commit can meet the first message of a vector, and a discard the last
+# one, in the cycles in which the core first sees the request. Either order
+# is allowed, and nothing else.
+
+def race_outcomes(unit, request, message):
+    """Return the unit after `request` (a Config or Discard) then `message`, and after the reverse order."""
+    request_first = copy.deepcopy(unit)
+    request_first.feed([request, message])
+    message_first = copy.deepcopy(unit)
+    message_first.feed([message, request])
+    return request_first, message_first

@@ -283,11 +283,27 @@ def test_pass_groups_limits():
 # MESSAGES
 
 def test_row_messages_round_trip():
-    row = int.from_bytes(bytes(range(144)), "little")
+    row = int.from_bytes(bytes(range(180)), "little")
     messages = model.row_messages(row)
-    assert len(messages) == 36
+    assert len(messages) == 45
     assert messages[0] == 0x03020100
     assert model.row_from_messages(messages) == row
+
+
+def test_sizes_at_five_lanes():
+    assert (model.LANE_COUNT, model.OUTPUTS, model.ROW_BITS) == (40, 160, 1440)
+    assert model.ROW_MESSAGES == 45
+    assert model.ROW_WORDS == 12
+
+
+def test_last_macro_word_holds_the_row_tail():
+    # Message 44 alone fills macro 11's word, which holds row bits 1,408 to 1,439.
+    row = int.from_bytes(bytes((7 * index + 3) & 0xFF for index in range(180)), "little")
+    unit = model.Unit()
+    unit.feed([model.Config(load=True, wgt_base=9, load_rows=1)] + model.row_messages(row))
+    assert unit.weights_ready
+    assert unit.weights.words[(9, 11)] == row >> 1408
+    assert unit.weights[9] == row
 
 
 def test_group_messages_order():
@@ -421,7 +437,8 @@ def test_unit_weights_stay_ready_across_plain_passes():
     unit = model.Unit()
     events = load_events([uniform_row(ONE)] * 4) + [compute(1)]
     events += vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0), (0x4040, 0, 0, 0)])
-    assert unit.feed(events) == [0x3F800000] * 128 + [0x40000000] * 128 + [0x40400000] * 128
+    outputs = model.OUTPUTS
+    assert unit.feed(events) == [0x3F800000] * outputs + [0x40000000] * outputs + [0x40400000] * outputs
     assert unit.weights_ready
 
 
@@ -460,7 +477,7 @@ def test_unit_discard_ends_load():
 
 def test_unit_cut_off_load_keeps_whole_words():
     unit = model.Unit()
-    unit.feed([model.Config(load=True, load_rows=1)] + [0x11111111] * 36)
+    unit.feed([model.Config(load=True, load_rows=1)] + [0x11111111] * model.ROW_MESSAGES)
     unit.feed([model.Config(load=True, load_rows=1)] + [0x22222222] * 6 + [model.Discard()])
     row = unit.weights[0]
     assert row & 0xFFFFFFFF == 0x22222222  # first macro word rewritten
@@ -508,6 +525,43 @@ def test_unit_held_activation_is_taken_by_a_load():
     unit.feed([model.Config(load=True, load_rows=1)])
     assert unit.held == []
     assert unit.load_messages == 2
+
+
+# RACES
+
+def test_commit_meets_first_message_of_a_vector():
+    # Old window groups 0 and 1 on rows 0 to 7, new window group 1 alone on rows 8 to 11.
+    rows = [uniform_row(ONE)] * 8 + [uniform_row(TWO)] * 4
+    unit = model.Unit()
+    unit.feed(load_events(rows) + [compute(2)])
+    messages = vector_events([(ONE, 0, 0, 0), (0x4040, 0, 0, 0)])
+    request_first, message_first = model.race_outcomes(unit, compute(2, pass_groups=1, act_base=1, wgt_base=8),
+                                                       messages[0])
+
+    assert message_first.status() & 2  # the commit waits for the vector that the message began
+    assert request_first.feed(messages[1:]) == [0x40C00000] * model.OUTPUTS  # 2 * 3
+    assert message_first.feed(messages[1:]) == [0x40800000] * model.OUTPUTS  # 1 + 3
+    assert request_first.applied == message_first.applied
+    assert not message_first.status() & 2
+
+
+def test_discard_meets_last_message_of_a_vector():
+    rows = [uniform_row(ONE)] * 8
+    unit = model.Unit()
+    unit.feed(load_events(rows) + [compute(2)])
+    messages = vector_events([(ONE, 0, 0, 0), (TWO, 0, 0, 0)])
+    unit.feed(messages[:-1])
+    request_first, message_first = model.race_outcomes(unit, model.Discard(), messages[-1])
+
+    # Discard first: the vector is dropped and the last message begins a new one as half a group.
+    assert request_first.egress == []
+    assert request_first.half_group == messages[-1]
+    assert request_first.status() & 0x20
+
+    # Message first: the vector is complete and runs, and the discard finds nothing to drop.
+    assert message_first.egress == [0x40400000] * model.OUTPUTS
+    assert message_first.half_group is None
+    assert not message_first.status() & 0x20
 
 
 # GENERATED CORNER PASSES
