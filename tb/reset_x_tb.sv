@@ -27,8 +27,8 @@ module reset_x_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic        scan_en;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
+  logic [44:0] scan_in;
+  logic [44:0] scan_out;
 
   stu_top u_dut (
     .clk         (clk),

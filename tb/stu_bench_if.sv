@@ -30,7 +30,7 @@ interface stu_bench_if;
 
   // SCAN
   logic scan_en = 1'b0;
-  logic [36:0] scan_in = '0;
-  logic [36:0] scan_out;
+  logic [44:0] scan_in = '0;
+  logic [44:0] scan_out;
 
 endinterface

@@ -28,6 +28,7 @@ package stu_bench_pkg;
   localparam int MODE_LOAD = 3;
 
   localparam real PCLK_PERIOD = 10.0;
+  localparam int PASS_PERIOD_LIMIT = 416;
   localparam int ERROR_LIMIT = 40;
 
   class stu_bench;
@@ -221,8 +222,8 @@ package stu_bench_pkg;
           expected = model.expected.pop_front();
           pass_serial = model.expected_pass.pop_front();
           if (data !== expected)
-            fail($sformatf("output %0d of pass %0d: got %08h, expected %08h", 127 - model.expected.size() % 128,
-                           pass_serial, data, expected));
+            fail($sformatf("output %0d of pass %0d: got %08h, expected %08h",
+                           OUTPUTS - 1 - model.expected.size() % OUTPUTS, pass_serial, data, expected));
           if (!pass_first_cycle.exists(pass_serial))
             pass_first_cycle[pass_serial] = cycle;
           pass_last_cycle[pass_serial] = cycle;
@@ -716,10 +717,11 @@ package stu_bench_pkg;
       $display("FIGURE pass_cycles %0d", spacing_worst);
       if (pass_cycles != 256)
         fail($sformatf("PASS_CYCLES %0d after a dense pass, expected 256", pass_cycles));
-      if (drain_worst != 128)
-        fail($sformatf("a dense drain took %0d cycles, expected 128", drain_worst));
-      if (spacing_worst > 384)
-        fail($sformatf("dense passes drained %0d cycles apart, at most 384 allowed", spacing_worst));
+      if (drain_worst != OUTPUTS)
+        fail($sformatf("a dense drain took %0d cycles, expected %0d", drain_worst, OUTPUTS));
+      if (spacing_worst > PASS_PERIOD_LIMIT)
+        fail($sformatf("dense passes drained %0d cycles apart, at most %0d allowed", spacing_worst,
+                       PASS_PERIOD_LIMIT));
     endtask
 
     // WORKLOAD RUN
@@ -1265,7 +1267,7 @@ package stu_bench_pkg;
       commit_and_apply();
       check_idle();
 
-      // Messages beyond LOAD_ROWS x 36 are refused.
+      // Messages beyond LOAD_ROWS x 45 are refused.
       phase = "extra load messages";
       stage_load(32, 8);
       commit_and_apply();
@@ -1296,8 +1298,8 @@ package stu_bench_pkg;
       for (int row = 0; row < 32; row++)
         push_row(random_row());
       repeat (500) @(posedge ports.clk);
-      if (rx_queue.size() != 32 * 36)
-        fail($sformatf("%0d weight messages taken before the waiting passes ran", 32 * 36 - rx_queue.size()));
+      if (rx_queue.size() != 32 * ROW_MESSAGES)
+        fail($sformatf("%0d weight messages taken before the waiting passes ran", 32 * ROW_MESSAGES - rx_queue.size()));
       tx_hold_low = 1'b0;
       wait_rx_idle(50_000.0);
       wait_status(32'h01B, 32'h019, 5_000.0, "load done behind the passes");
@@ -1381,7 +1383,7 @@ package stu_bench_pkg;
       discard();
       push_row(random_row());
       repeat (300) @(posedge ports.clk);
-      if (rx_queue.size() != 36)
+      if (rx_queue.size() != ROW_MESSAGES)
         fail("messages taken after a discard ended the load");
       stop_offering();
       expect_read(ADDRESS_STATUS, 32'h009, "STATUS after a discarded load");
@@ -1612,7 +1614,8 @@ package stu_bench_pkg;
         phase = $sformatf("corner pass %0d", pass_index);
         groups = word < corner_words.size() ? int'(corner_words[word]) : 0;
         word++;
-        if (groups < 1 || groups > 64 || word + 4 * groups * ROW_MESSAGES + 2 * groups + 128 > corner_words.size()) begin
+        if (groups < 1 || groups > 64 || word + 4 * groups * ROW_MESSAGES + 2 * groups + OUTPUTS > corner_words.size())
+        begin
           fail($sformatf("fp_corners.hex: pass %0d with %0d groups runs past the end", pass_index, groups));
           return;
         end
@@ -1629,15 +1632,15 @@ package stu_bench_pkg;
         wait_rx_idle(20_000.0);
 
         // The model's prediction against the file, then the unit against both
-        if (model.expected.size() != 128)
+        if (model.expected.size() != OUTPUTS)
           fail($sformatf("model predicts %0d results for corner pass %0d", model.expected.size(), pass_index));
         else
-          for (int output_index = 0; output_index < 128; output_index++)
+          for (int output_index = 0; output_index < OUTPUTS; output_index++)
             if (model.expected[output_index] !== corner_words[word + output_index])
               fail($sformatf("bench model gives %08h for output %0d of corner pass %0d, the file %08h",
                              model.expected[output_index], output_index, pass_index,
                              corner_words[word + output_index]));
-        word += 128;
+        word += OUTPUTS;
         check_idle();
       end
       if (word != corner_words.size())
@@ -1721,11 +1724,11 @@ package stu_bench_pkg;
       logic [35:0] first, second;
       logic [31:0] accumulator;
       logic [35:0] final_field;
-      while (case_accumulator.size() < 128) begin
+      while (case_accumulator.size() < OUTPUTS) begin
         accumulator = {random_word() % 2 == 1, 8'(random_range(100, 150)), 23'(random_word())};
         add_case(accumulator, random_operand(20), random_range(0, 3), random_operand(20), random_range(0, 3));
       end
-      for (int output_index = 0; output_index < 128; output_index++) begin
+      for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
         accumulator = case_accumulator.pop_front();
         final_field = case_final.pop_front();
         build_fields(accumulator, first, second);
@@ -1986,7 +1989,7 @@ package stu_bench_pkg;
           sources = '{ONE, TWO_TO_MINUS_64, RICH, nans[rotation]};
         foreach (sources[source])
           final_activations[(source + rotation) % 4] = sources[source];
-        for (int output_index = 0; output_index < 128; output_index++) begin
+        for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
           lane = output_index / 4;
           k = output_index % 4;
           rotated_case(set, (lane + 8 * k + rotation) % 32, accumulator, weight0, source0, weight1, source1);

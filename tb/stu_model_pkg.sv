@@ -2,11 +2,11 @@ package stu_model_pkg;
 
   import stu_fp_pkg::*;
 
-  // SIZES AT LANES = 4
-  localparam int LANE_COUNT = 32;
-  localparam int OUTPUTS = 128;
-  localparam int ROW_BITS = 1152;
-  localparam int ROW_MESSAGES = 36;
+  // SIZES AT LANES = 5
+  localparam int LANE_COUNT = 40;
+  localparam int OUTPUTS = 160;
+  localparam int ROW_BITS = 1440;
+  localparam int ROW_MESSAGES = 45;
   localparam int ROWS = 256;
   localparam int MAX_VECTOR_GROUPS = 256;
   localparam int MAX_PASS_GROUPS = 64;
@@ -135,6 +135,38 @@ package stu_model_pkg;
 
     function void fault(string text);
       faults.push_back(text);
+    endfunction
+
+    // An independent copy, for the second order of a race
+    function stu_unit_model clone();
+      clone = new();
+      clone.rows = rows;
+      clone.row_loaded = row_loaded;
+      clone.configured = configured;
+      clone.applied = applied.copy();
+      clone.held = held.copy();
+      clone.commit_pending = commit_pending;
+      clone.load_messages = load_messages;
+      clone.load_ended = load_ended;
+      clone.weights_ready = weights_ready;
+      clone.buffer_groups = buffer_groups;
+      clone.buffer_nonzero = buffer_nonzero;
+      clone.buffer_length = buffer_length;
+      clone.full_buffers = full_buffers;
+      clone.filling = filling;
+      clone.filled_groups = filled_groups;
+      clone.half_valid = half_valid;
+      clone.half_message = half_message;
+      clone.next_buffer = next_buffer;
+      clone.accumulators = accumulators;
+      clone.kept = kept;
+      clone.skip_count = skip_count;
+      clone.pass_count = pass_count;
+      clone.last_pass_slots = last_pass_slots;
+      clone.expected = expected;
+      clone.expected_pass = expected_pass;
+      clone.pass_serial = pass_serial;
+      clone.faults = faults;
     endfunction
 
     // APB SIDE

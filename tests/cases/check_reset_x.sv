@@ -19,8 +19,8 @@ module stu_top (
   output logic        apb_pready,
   output logic        apb_pslverr,
   input  logic        scan_en,
-  input  logic [35:0] scan_in,
-  output logic [35:0] scan_out
+  input  logic [44:0] scan_in,
+  output logic [44:0] scan_out
 );
 
   logic [1:0] core_sync;
@@ -40,6 +40,6 @@ module stu_top (
     apb_prdata <= '0;
   end
 
-  assign scan_out = scan_in & {36{scan_en}};
+  assign scan_out = scan_in & {45{scan_en}};
 
 endmodule
