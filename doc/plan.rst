@@ -6,7 +6,7 @@ a 2:4-sparse BF16 weight matrix on chip, multiplies activation vectors that
 arrive from the core's router by it, accumulates in FP32 and sends the sums
 back to the router. It is closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as
 two levels: a hardened tile ``stu_tile``, placed eight times, and the top
-``stu_top``, which holds the tiles, eleven SRAM macros and the control.
+``stu_top``, which holds the tiles, fourteen SRAM macros and the control.
 
 This plan is the specification. What is seen at the ports is in
 :doc:`interface`, the arithmetic in :doc:`arithmetic`, the pipeline and its
@@ -19,43 +19,93 @@ findings of the plan's reviews are in :doc:`design_review`.
 Sizes
 -----
 
-Every size follows from ``LANES``, the lanes in a tile. We build
-``LANES`` = 4 (see the run record ``lanes_choice``: five lanes would give 160
-outputs and a 160-cycle drain, against the specification's 128).
+Every size follows from ``LANES``, the lanes in a tile. The specification
+accepts 3 to 5 lanes after trial synthesis, and scales the outputs in
+flight, the throughput and the weight macros with it. We build ``LANES`` = 5,
+which comes nearest the specification's 206,000 placed cells (run record
+``lanes_five``, which supersedes ``lanes_choice``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Rule
-     - At ``LANES`` = 4
+     - At ``LANES`` = 5
    * - Lanes
-     - 8 x ``LANES``
-     - 32
+     - 8 x ``LANES``, lane ``l`` of tile ``t`` is lane ``j = 5t + l``
+     - 40
    * - Outputs in flight
-     - 4 a lane
-     - 128
+     - 4 a lane, output ``o = 4j + k``
+     - 160, drained in order 0 to 159
    * - Weight row
-     - 36 bits a lane
-     - 1,152 bits
+     - 36 bits a lane, lane ``j`` at ``[36j +: 36]``, tile ``t`` at
+       ``[180t +: 180]``
+     - 1,440 bits
    * - Weight macros (256 x 128)
-     - one per 128 row bits
-     - 9
+     - one per 128 row bits, rounded up
+     - 12
    * - Activation macros (256 x 64)
      - ping-pong, one group a word
      - 2
+   * - SRAM macros
+     - weight and activation
+     - 14
    * - Groups of weights per load
      - 256 rows / 4
      - 64 (256 inputs)
    * - Messages a row, a full load
      - row bits / 32
-     - 36, 9,216
+     - 45, 11,520
+   * - Dense pass, 160 outputs by 256 inputs
+     - 256 compute cycles, then one drain cycle an output
+     - 256 + 160 cycles, passes every 416 cycles or fewer
    * - Multiplies a cycle
      - 2 a lane
-     - 64 (128 dense-equivalent)
+     - 80 (160 dense-equivalent)
    * - Scan chains
      - ``ceil(flops / 700)`` on each clock of each level
-     - 4 a tile, 4 + 1 at the top, 37 in all
+     - 5 a tile, 4 + 1 at the top, 45 in all
+
+Weight row and macros
+~~~~~~~~~~~~~~~~~~~~~
+
+Message ``i`` of a row (0 to 44) carries row bits ``[32i +: 32]``. A load
+packs four messages into one 128-bit word and writes it to macro ``i / 4``,
+so macro ``m`` holds row bits ``[128m +: 128]``. The 45 messages make eleven
+full words and one word of a single message, so macro 11 holds only bits
+1,408 to 1,439 and its other 96 bits are never read. A tile's 180 bits span
+two or three macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Row bits
+     - Macros (row bits read from each)
+   * - 0
+     - 0 to 179
+     - 0 (0 to 127), 1 (128 to 179)
+   * - 1
+     - 180 to 359
+     - 1 (180 to 255), 2 (256 to 359)
+   * - 2
+     - 360 to 539
+     - 2 (360 to 383), 3 (384 to 511), 4 (512 to 539)
+   * - 3
+     - 540 to 719
+     - 4 (540 to 639), 5 (640 to 719)
+   * - 4
+     - 720 to 899
+     - 5 (720 to 767), 6 (768 to 895), 7 (896 to 899)
+   * - 5
+     - 900 to 1,079
+     - 7 (900 to 1,023), 8 (1,024 to 1,079)
+   * - 6
+     - 1,080 to 1,259
+     - 8 (1,080 to 1,151), 9 (1,152 to 1,259)
+   * - 7
+     - 1,260 to 1,439
+     - 9 (1,260 to 1,279), 10 (1,280 to 1,407), 11 (1,408 to 1,439)
 
 Units
 -----
@@ -76,7 +126,7 @@ Units
        the kept vector
    * - ``stu_weight_store``
      - top
-     - nine weight macros, one registered address copy each
+     - twelve weight macros, one registered address copy each
    * - ``stu_feeder``
      - top
      - pass start, next nonzero group, slot issue, drain interlock
@@ -150,8 +200,9 @@ cycles, against the limit of 10. Both figures are assertions in the RTL
 The first slot of each accumulator in a pass adds to +0 instead of reading
 the accumulator. The next pass's slots therefore only have to wait until the
 drain has read an accumulator by the cycle of their A4 write, not their A1
-read, which gives back the four cycles that a period of 384 needs (second
-reading of the plan, R2-6). :doc:`microarchitecture` derives the interlock.
+read. That keeps dense passes 409 cycles apart, where a deadline at the A1
+read would give 418 against the limit of 416 (second reading of the plan,
+R2-6). :doc:`microarchitecture` derives the interlock.
 
 Clocks and resets
 -----------------
@@ -182,15 +233,19 @@ The die is a wide rectangle of about 1.3:1 in three bands:
 
 - the north row of four tiles;
 - the middle band, 84 um high (the weight macro's height), with the
-  activation macros and the ingress, feeder and drain at its west end
-  beside the router pins, and the nine weight macros to the east of them;
+  ingress, feeder and drain at its west end beside the router pins, the two
+  activation macros stacked east of them, and the twelve weight macros in
+  row-bit order to the east, in pairs that face a shared pin channel;
 - the south row of four tiles, mirrored so that their pins face the middle
   band, and offset 30 um east so that the 30 x 30 um keep-out at the
   north-east corner costs no tile a position.
 
 Logical tiles alternate north and south along x, so that the tiles follow
 the weight macros that hold their row bits. Channels between tiles are 12 um
-or less and the channels on either side of the middle band 10 um. The tile's
+or less and the channels on either side of the middle band 10 um. At five
+lanes the middle band sets the width of the macros' pin channels, since the
+twelve weight macros, the activation pair and the west logic fill most of
+the width that a tile row gives it. The tile's
 outline is sized from its scan-swapped cell area at 58% utilization, with
 all its pins on the edge that faces the middle band (:doc:`budgets`). The
 top's outline, macro map and pin placement are derived in :doc:`floorplan`.
@@ -202,11 +257,11 @@ top's power mesh and no signals.
 Power
 -----
 
-We budget about 15 mW a tile, 40 mW for the macros at the specification's
-figures for IR analysis (4.0 mW a weight macro, 2.0 mW an activation
-macro), and about 10 mW for the top's logic: about 170 mW in all, about
-2 W/mm2 over the die and about 3.5 W/mm2 over a tile. The sign-off workload
-measures it.
+We budget about 19 mW a tile (3.5 W/mm2 over its outline of 5,530 um2),
+52 mW for the macros at the specification's figures for IR analysis
+(4.0 mW for each of the twelve weight macros, 2.0 mW for each activation
+macro), and about 10 mW for the top's logic: about 214 mW in all, or about
+1.8 W/mm2 over the die. The sign-off workload measures it.
 
 The static drop limit of 3% a rail is shared: 0.5% for the tile from its M5
 pins, and 2.5% for the top from its feed points to the tile pins and its own
@@ -225,12 +280,14 @@ Every flop becomes a scan flop (the kit's ``SDFHx*``, with an inverted
 output only, so the chains invert) after the floorplan, and the chains are
 stitched by location after the first global placement. Chains never mix
 clocks, hold at most 700 flops, and never end on a synchronizer's first
-stage. A tile has ``ceil(flops / 700)`` chains on ``clk``: four at 2,223
-flops. The top has 2,294 flops on ``clk`` (run ``top_first_placement``), more than
-the three chains of the first plan can hold, so it has four chains on
-``clk`` and one on ``pclk``. Clock gates
-are the kit's integrated gate with its test enable on ``scan_en``, and
-``scan_en`` is buffered as a tree at both levels.
+stage. Each clock of each level has ``ceil(flops / 700)`` chains. A tile
+has 3,003 flops on ``clk`` (run ``tile_five_synthesis``), so it has five
+chains of 600 or 601. The top has 2,339 flops on ``clk`` and 246 on
+``pclk`` (run ``top_five_floorplan``), so it has four chains on ``clk`` and
+one on ``pclk``. ``scan_in`` and ``scan_out`` are therefore
+8 x 5 + 4 + 1 = 45 bits wide. Clock gates are the kit's integrated gate with
+its test enable on ``scan_en``, and ``scan_en`` is buffered as a tree at
+both levels.
 
 Targets
 -------
@@ -264,9 +321,14 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1bedf0e, after the reports of the first whole
-runs: the lane's stage split and aligner copies (stage balance and fanout on
-the routed tile), the reset holds of the top's assertions (gate-level
-simulation from random start states), the masked status (a testbench run)
-and the APB reset leaves (fanout on the placed top). A later RTL change names
-the report, review or failing test that calls for it in its commit message.
+The four-lane RTL was frozen at commit 1bedf0e, after the reports of the
+first whole runs: the lane's stage split and aligner copies (stage balance
+and fanout on the routed tile), the reset holds of the top's assertions
+(gate-level simulation from random start states), the masked status (a
+testbench run) and the APB reset leaves (fanout on the placed top).
+
+The five-lane sizing supersedes that freeze, since it changes the lane
+count, the weight store and the scan ports (run record ``lanes_five``).
+The RTL is frozen at five lanes at commit FREEZE_COMMIT. A later RTL change
+names the report, review or failing test that calls for it in its commit
+message.
