@@ -4,11 +4,11 @@ Mareeba-STU microarchitecture
 The top runs on one clock, ``clk``, apart from the APB register file. Six
 units sit between the router ports and the tiles: ``stu_ingress`` takes
 messages, ``stu_act_buffer`` holds two activation vectors and their nonzero
-maps, ``stu_weight_store`` holds the nine weight macros, ``stu_feeder``
+maps, ``stu_weight_store`` holds the twelve weight macros, ``stu_feeder``
 finds the nonzero groups of a pass and issues weight-row slots,
 ``stu_drain`` reads the accumulators back and sends them, and
 ``stu_control`` holds the applied configuration and decides when a commit
-takes effect. Cycle counts are at ``LANES`` = 4 unless a rule is given.
+takes effect. Cycle counts are at ``LANES`` = 5 unless a rule is given.
 
 Slot pipeline
 -------------
@@ -28,7 +28,7 @@ it.
      - feeder issues the slot, row ``WGT_BASE + 4(g - ACT_BASE) + k``
      -
    * - F1
-     - per-macro address registers drive the nine macros, which read at
+     - per-macro address registers drive the twelve macros, which read at
        the end of the cycle, and the slot controls wait in one register
      -
    * - F2
@@ -56,7 +56,7 @@ and ``stu_lane`` checks its loop.
 
 The SRAM output to T0 path has no register in the top. By the floorplan's
 estimate it takes about 480 ps of the 1,000 ps period, so a register there
-would only add a cycle to every pass and a row of 1,152 flops.
+would only add a cycle to every pass and a row of 1,440 flops.
 
 Feeder
 ------
@@ -123,8 +123,8 @@ it keeps the wide start enable off the buffer and drain state.
 Drain and interlock
 -------------------
 
-The drain reads outputs ``o`` = 0 to 127 in order: tile ``t = o / 16``,
-``drain_index = o mod 16`` (tile ``o / (4 x LANES)`` in general). A read
+The drain reads outputs ``o`` = 0 to 159 in order: tile ``t = o / 20``,
+``drain_index = o mod 20`` (tile ``o / (4 x LANES)`` in general). A read
 issued in cycle D goes through these registers:
 
 .. list-table::
@@ -175,7 +175,7 @@ by then, that is read in a cycle no later than F8, because the tile's A4
 write wins over a drain clear in the same cycle and the read still returns
 the old value. The slot adds to +0 through ``ctl_first``, so its A1 read in
 F5 does not need the old value. The drain reads in order, so the output
-that matters is the last one, ``L(k) = 4 x (32 - 1) + k``.
+that matters is the last one, ``L(k) = 4 x (40 - 1) + k = 156 + k``.
 
 The drain computes ``slot_clear[k]`` in cycle ``s - 1`` from its output
 count ``n`` and its free room ``R = 16 - reserved``, and registers it for a
@@ -202,13 +202,16 @@ Throughput
 ~~~~~~~~~~
 
 A dense pass issues slots in cycles 0 to 255. Its drain issues output ``o``
-in cycle ``259 + o``, so output ``L(k)`` goes in ``383 + k``. The next
-pass's slot ``k`` may issue in ``s`` when ``383 + k <= s + 6``, so its first
-group issues in 377 to 380 and the rest follow without a gap. Consecutive
-dense passes therefore repeat every 377 cycles with ``tx_ready`` high,
-against the limit of 384, and the first result of a pass leaves 265 cycles
-after its first slot. Directed simulation measured 377 cycles between
-first egresses and 128 cycles from first to last egress of a pass.
+in cycle ``259 + o``, so output ``L(k)`` goes in ``415 + k``. The next
+pass's slot ``k`` may issue in ``s`` when ``415 + k <= s + 6``, so its first
+group issues in 409 to 412 and the rest follow without a gap. Consecutive
+dense passes therefore repeat every 409 cycles with ``tx_ready`` high,
+against the limit of 416, and the first result of a pass leaves 265 cycles
+after its first slot. The period is ``256 + 4 x 8 x LANES - 7`` cycles in
+general. At four lanes, directed simulation and the bench's workload run
+measured the derived 377 cycles between first egresses and 128 from first to
+last egress (bench ``workload``, 7457f78). The same run gives the five-lane
+figures, and has not yet been run at five lanes.
 
 FIFO depth
 ~~~~~~~~~~
@@ -216,9 +219,9 @@ FIFO depth
 With ``tx_ready`` high a result leaves 6 cycles after its read is issued,
 so 6 reads stay reserved. When the next pass starts the drain is 7 outputs
 short of ``L(k)``, and ``slot_clear`` then needs ``d + 1 = 8`` free places.
-The FIFO needs at least 14 places for a period of 377. We use 16, a power
-of two, which leaves 2 to spare. At ``LANES`` = 5 the same depth holds,
-and the period becomes ``256 + 160 - 7 = 409`` cycles.
+The FIFO needs at least 14 places for a period of 409. We use 16, a power
+of two, which leaves 2 to spare. None of these counts depends on
+``LANES``.
 
 Buffers, weights and configuration
 ----------------------------------
@@ -274,10 +277,11 @@ that the cycle leaves behind, so a commit, a full buffer or the end of a
 load closes the port in the next cycle.
 
 In load mode four messages fill one 128-bit word, and the word is written
-to macro ``m / 4`` of row ``WGT_BASE`` plus the row count, where ``m`` is
-the message's place in the row (the last word of a row has fewer messages
-when ``LANES`` is 3 or 5). The weight store registers the request and the
-macro writes it a cycle later, in the cycle in which the next message can
+to macro ``i / 4`` of row ``WGT_BASE`` plus the row count, where ``i`` is
+the message's place in the row. At five lanes a row is 45 messages, so its
+last word holds one message and is written to macro 11 as soon as that
+message arrives. The weight store registers the request and the macro
+writes it a cycle later, in the cycle in which the next message can
 overwrite the word's first part.
 
 Resets
@@ -304,8 +308,8 @@ through buffers and inverters.
      - one root
      - one root
    * - 3
-     - leaves: one a tile, one for ``stu_cdc``, and 17 in the units
-     - one leaf each for ``stu_apb_regs`` and ``stu_cdc``
+     - leaves: one a tile, one for ``stu_cdc``, and 18 in the units
+     - five leaves for ``stu_apb_regs``, one for ``stu_cdc``
      - one leaf each for ``stu_apb_regs`` and ``stu_cdc``
    * - 4
      - every control register, ``rx_ready`` and ``tx_valid``
@@ -315,10 +319,12 @@ through buffers and inverters.
 The tiles add two more register levels of their own, so their
 accumulators clear at edges 5 and 6, which no port can see before the core
 leaves reset. Data registers that a valid bit qualifies (FIFO entries,
-tags, addresses, the hold register) take no reset. In the trial synthesis
-the largest leaf in the ``clk`` tree drives 19 sinks and a root at most 14.
-Synthesis keeps every register, so the tree written in the RTL is the tree
-in the netlist.
+tags, addresses, the hold register) take no reset. The weight store has two
+leaves, each for the enable and write strobes of six macros (12 sinks),
+since one leaf for all twelve macros would drive 24, exactly the limit. In
+the four-lane trial synthesis the largest leaf in the ``clk`` tree drove 19
+sinks and a root at most 14. Synthesis keeps every register, so the tree
+written in the RTL is the tree in the netlist.
 
 Latencies
 ---------
@@ -343,7 +349,7 @@ Counts run from the cycle of the first event to the cycle of the second.
    * - first slot's F0 of a dense pass, to its first result
      - 265
    * - dense pass to dense pass, ``tx_ready`` high
-     - 377
+     - 409
    * - commit reaching the core (``core_cfg_pulse``), to applied, at a
        clean boundary
      - 1
@@ -406,16 +412,18 @@ cycles before the reset reaches its leaf, and should not judge them.
 Timing and size
 ---------------
 
-A trial synthesis of ``stu_top`` at the slow corner, with the tiles as black
-boxes and the project's register policy, gives 8,027 cells, of which 2,536
-are registers and 26 clock gates, and about 1,240 um2 of logic beside the
-eleven macros. By the synthesis tool's layout estimate 1,000 ps is met with
-a few ps to spare. The latest paths are the 32-bit status counters, which
-the tool builds small as long as they meet. Every control that reaches the eight
-tiles leaves the top from one register copy per tile, and selects that fan
-out to a whole word (map chunk, drain tile, FIFO entry, activation source)
-have one register copy per byte. Apart from two reset registers of the APB
-side, no register drives more than 24 sinks in that netlist.
+The synthesis of ``stu_top`` at the slow corner, with the tiles as black
+boxes and the project's register policy, gives 8,051 cells beside the tiles
+and macros, of which 2,585 are registers and 26 clock gates, and
+1,259.5 um2 of logic beside the fourteen macros (run ``top_five_floorplan``,
+e5ecd4b). By the synthesis tool's layout estimate 1,000 ps is met with
+16 ps to spare, on the path from the applied ``ACT_BASE`` into the
+feeder's window mask. Every control that reaches the eight tiles leaves the
+top from one register copy per tile, and selects that fan out to a whole
+word (map chunk, drain tile, FIFO entry, activation source) have one
+register copy per byte. The fanout check on the routed top judges the rest.
+At four lanes its largest register drove 23 sinks (``make checks``,
+7457f78). It has not yet been run at five lanes.
 
 Clock gates cover the registers that hold still most of the time: the
 applied configuration, the ingress message and word parts, the activation
