@@ -13,42 +13,56 @@ Outline
 We size the core from the scan-swapped cell area at 58% utilization, where
 utilization counts cells, scan flops and taps over the core on the placed
 tile before the clock tree. The figures come from the first synthesis of the
-committed RTL (run ``tile_first_synthesis``) and its placement (run
-``tile_placement_growth``).
+five-lane RTL and the outline that the floorplan stage derived from it (run
+``tile_five_synthesis``, e5ecd4b).
 
 =========================================  ==========
 Item                                       Area (um2)
 =========================================  ==========
-Synthesized cells (15,048, 2,223 flops)    2,063.3
-Scan swap, 0.073 um2 a flop                162.1
-Port buffers and repair, 3%                66.8
-Taps                                       43.0
-Placed cells and taps                      2,335.2
-Core at 58%                                4,026
+Synthesized cells (19,283, 3,003 flops)    2,676.7
+Scan swap, 0.073 um2 a flop                218.9
+Port buffers and repair, 3%                86.9
+Taps                                       49.0
+Placed cells and taps                      3,031.5
+Core at 58%                                5,226.7
 =========================================  ==========
 
-The shape comes from the top. With four tiles a row, channels of 12 um, the
-30 um offset of the south row, a middle band of 84 um with its two 10 um
-channels and a die margin ``m`` of 5 um, the die is
-``W = 4 Wt + 3 x 12 + 30 + 2m`` wide and ``H = 2 Ht + 84 + 2 x 10 + 2m``
-high. For ``W = 1.3 H`` and a tile outline of 4,296 um2 (the core and a
-1.08 um margin all round), ``Ht`` is 68.6 um and ``Wt`` 62.6 um, so the core
-is 1.10 times as high as it is wide.
+The floorplan stage rounds the core to whole rows and sites and keeps it
+1.10 times as high as it is wide, with a 1.08 um margin all round:
 
-=========  ==========================  ==================
-Item       Tile                        Top (derived)
-=========  ==========================  ==================
-Core       60.480 x 66.420 um
-           (1,120 sites, 246 rows)
-Die        62.640 x 68.580 um          326.6 x 251.2 um
-Ratio      1.10 high over wide         1.30 wide over high
-=========  ==========================  ==================
+=========  ====================================
+Item       Tile
+=========  ====================================
+Core       68.958 x 75.600 um (1,277 sites, 280 rows), 5,213.2 um2
+Die        71.118 x 77.760 um, 5,530.1 um2
+Ratio      1.10 high over wide
+=========  ====================================
 
-The middle band then has 316.6 um inside the margins, of which the eleven
-macros take 183.9 um, which leaves 132.7 um for their pin channels and the
-west logic. The flow computes the outline anew from each netlist, so these
-figures move with the RTL. The growth factor was measured on a tile that met
-timing before repair, and a netlist that misses by more needs a larger one.
+Placed, the tile reads 57.45% before the clock tree (run
+``tile_five_route``, e5ecd4b), within a point of the target.
+
+The ratio of 1.10 was derived at four lanes, where it gave the top a die of
+1.3:1 with the least margin of 5 um. The top's width is
+``W = 4 Wt + 3 c + K + 2 m`` and its height ``H = 2 Ht + B + 2 b + 2 m``
+(:doc:`floorplan`), and at five lanes the same ratio makes the tile row too
+wide for its height, so the margin that gives 1.3:1 grows to 19.9 um. A
+core of 1.14 with the same area would need only the 5 um margin:
+
+=====================  =====================  =====================
+Item                   Core 1.10 (as built)   Core 1.14
+=====================  =====================  =====================
+Tile                   71.118 x 77.760 um     69.876 x 79.380 um
+Die margin             19.872 um              5.0 um
+Die                    389.934 x 300.024 um   355.4 x 273.6 um
+Die area               0.1170 mm2             0.0972 mm2
+Pair channel           15.552 um              14.688 um
+=====================  =====================  =====================
+
+The second column is computed with the floorplan scripts' rounding and has
+not been built. The flow computes the outline anew from each netlist, so
+these figures move with the RTL. The growth factor was measured on a tile
+that met timing before repair, and a netlist that misses by more needs a
+larger one.
 
 Pin edge
 --------
@@ -58,19 +72,23 @@ and so crosses the edge. The north row faces the middle band with that edge,
 and the south row is mirrored (MX) so that the same edge faces north. MX
 keeps the order along x, so both rows present the same pin order to the top:
 
-======================  ====================================
+======================  ====================================================
 Stretch, west to east   Pins
-======================  ====================================
-1                       ``wgt_row[71:0]`` (lanes 0 and 1)
+======================  ====================================================
+1                       ``wgt_row[89:0]`` (lanes 0 and 1, low half of lane 2)
 2                       ``act_group``, ``ctl_*``
 3                       ``clk``, ``rst``, ``drain_*``, ``scan_*``
-4                       ``wgt_row[143:72]`` (lanes 2 and 3)
-======================  ====================================
+4                       ``wgt_row[179:90]`` (high half of lane 2, lanes 3
+                        and 4)
+======================  ====================================================
 
-Each stretch is as long as its share of the 261 pins, over the width of the
-core, with the bits in ascending order. That is 0.23 um a pin, or about five
-M5 tracks. Each lane's slice of the weight row then stands below the lane,
-and the broadcast inputs and the drain sit in the middle.
+Each stretch is as long as its share of the 300 pins over the width of the
+core (0.23 um a pin), and holds its pins in ascending bit order, four M5
+tracks (0.192 um) apart. Each lane's slice of the weight row then stands
+below the lane, and the broadcast inputs and the drain sit in the middle.
+The row is split at its middle bit, so lane 2's slice lies in both outer
+stretches, about 28 um apart. The tile's input registers take both halves
+within the port budget below.
 
 The supply straps are on M5 too, 0.12 um wide, a VDD and VSS pair every
 5.4 um, and they are the tile's supply pins, which the top reaches from M6.
@@ -84,10 +102,11 @@ Port budgets
 
 Each budget counts from the mean clock arrival at the tile's registers, as
 the top balances the tile's clock pin to it. We take the top's longest route
-to or from a tile pin, give it time at 0.7 ps/um (a BUFx4_ASAP7_75t_L at SS
-takes 55 ps to drive 75 um of M4, and M6 and M7 are faster), add 30 ps of
-skew, and round up, leaving the rest to the tile. The tile registers every
-input and its output, so its own side needs 150 ps at most.
+to or from a tile pin in the five-lane floorplan (run ``top_five_floorplan``,
+e5ecd4b), give it time at 0.7 ps/um (a BUFx4_ASAP7_75t_L at SS takes 55 ps
+to drive 75 um of M4, and M6 and M7 are faster), add 30 ps of skew, and
+round up, leaving the rest to the tile. The tile registers every input and
+its output, so its own side needs 150 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -97,24 +116,25 @@ input and its output, so its own side needs 150 ps at most.
      - Need (ps)
      - Budget (ps)
    * - ``wgt_row``
-     - SRAM clock to output 218 ps, 240 with the 10% derate; up to 150 um
-       of wire (130 ps)
-     - 400
+     - SRAM clock to output 218 ps, 240 with the 10% derate; up to 161 um
+       from a macro pin to a tile pin (113 ps)
+     - 383
      - input 150 to 400
    * - ``act_group``, ``ctl_*``, ``drain_read``, ``drain_index``, ``rst``,
        ``scan_en``, ``scan_in``
-     - top register 50 ps; up to 330 um from the west logic to the far
-       tiles (230 ps)
-     - 310
+     - top register 50 ps; up to 340 um from the west logic to the far
+       tiles (240 ps)
+     - 320
      - input 0 to 400
    * - ``drain_data``, ``scan_out``
-     - up to 330 um to the drain (230 ps), the 8:1 read mux 60 ps, setup
+     - up to 340 um to the drain (240 ps), the 8:1 read mux 60 ps, setup
        20 ps
-     - 340
+     - 350
      - output 0 to 450
    * - ``scan_in``, ``scan_out`` in shift mode
-     - the top's scan ports at 5.0 ns and 300 um of wire
-     - 5,250
+     - the top's scan ports at 5.0 ns and up to 280 um of wire, from a north
+       tile to the south edge below it
+     - 5,230
      - 5,300
 
 The smallest input delays are for hold. The SRAM's earliest output is 196 ps
@@ -126,3 +146,13 @@ repeater. Every output sees 5 fF: about 25 um of M4 or M5 to the top's first
 buffer (4.5 fF) and that buffer's pin. In shift mode the clock runs at
 10.0 ns and the other budgets stay as they are, since the wires do not
 change.
+
+The five-lane floorplan breaks none of these budgets by this derivation,
+but the weight row's is the tightest, and the derivation understates it.
+The macro's output pin drives its wire with no buffer, and at four lanes,
+with the longest wire about as long (161.5 um), the worst weight path
+already reached the tile pin at 494 ps at placement, after repair had put
+ten buffers on the wire (run ``top_first_placement``, ae13fe5). The tile met
+it by its timing view, with 428 ps of slack, and the top's routed timing
+judges it again at five lanes. Both figures rest on the SRAM's typical-only
+view and are estimates.
