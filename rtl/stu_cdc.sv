@@ -85,11 +85,11 @@ module stu_cdc (
   // The holding register is cleared only while the APB side is in reset.
   // Clearing it at core_rst could change it under a capture that pclk has
   // already begun, because the APB side enters its reset later.
-  // The clear reaches the 103 holding bits through five copies of the
+  // The clear reaches the 103 holding bits through six copies of the
   // synchronized reset, a cycle later, so that no register drives more than
-  // 24 sinks. Loads are blocked meanwhile, since the core side is in reset
+  // 20 sinks. Loads are blocked meanwhile, since the core side is in reset
   // whenever the APB side is.
-  localparam int HOLD_SLICES = 5;
+  localparam int HOLD_SLICES = 6;
   localparam int HOLD_SLICE = (103 + HOLD_SLICES - 1) / HOLD_SLICES;
   logic [HOLD_SLICES-1:0] hold_clear;
   always_ff @(posedge clk) begin

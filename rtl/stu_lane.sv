@@ -121,6 +121,7 @@ module stu_lane (
   logic [1:0][8:0]  l1_exponent_sum;
   logic [1:0]       l1_sign;
   logic [1:0]       l1_zero;
+  logic [1:0]       l1_exponent_zero;   // copy for the exponent masks, to keep l1_zero under 20 sinks
   logic             l1_nan;
   logic             l1_pos_inf;
   logic             l1_neg_inf;
@@ -133,6 +134,7 @@ module stu_lane (
     l1_exponent_sum <= exponent_sum;
     l1_sign <= product_sign;
     l1_zero <= product_zero;
+    l1_exponent_zero <= product_zero;
     l1_nan <= |product_nan;
     l1_pos_inf <= |(product_inf & ~product_sign);
     l1_neg_inf <= |(product_inf & product_sign);
@@ -150,7 +152,7 @@ module stu_lane (
   for (genvar n = 0; n < 2; n++) begin : multiply
     assign product[n] = {4'h0, l1_low[n]} + {l1_high[n], 4'h0};
     assign significand[n] = product[n][15] ? product[n] : {product[n][14:0], 1'b0};
-    assign exponent[n] = l1_zero[n] ? 9'd0 : l1_exponent_sum[n] + {7'd0, 1'b1, product[n][15]};
+    assign exponent[n] = l1_exponent_zero[n] ? 9'd0 : l1_exponent_sum[n] + {7'd0, 1'b1, product[n][15]};
   end
 
   assign swap = exponent[1] > exponent[0];
