@@ -2,39 +2,40 @@ Top floorplan
 =============
 
 The top ``stu_top`` is a wide die of 1.3:1 in three horizontal bands: the
-north row of four tiles, a middle band of the eleven SRAM macros with the
+north row of four tiles, a middle band of the fourteen SRAM macros with the
 west logic at its west end, and the south row of four tiles, mirrored and
 offset 30 um east. The north-east corner holds a 30 x 30 um keep-out. The
 floorplan script finds every tile and macro by its master and orders them by
 the number in the instance name, and it derives every size below from the
-tile's abstract and the macros' LEF, so the figures here follow the tile's
-present outline of 64.044 x 70.2 um (the routed tile of b866fec's lane). The
-figures below are read from the routed top of cce9a89.
+tile's abstract and the macros' LEF. The figures here follow the five-lane
+tile's outline of 71.118 x 77.760 um (run ``tile_five_synthesis``, e5ecd4b)
+and are read from the top's floorplan report (run ``top_five_floorplan``,
+e5ecd4b).
 
-.. list-table:: Die and bands at the present tile outline
+.. list-table:: Die and bands
    :header-rows: 1
 
    * - Item
      - Lower edge (um)
      - Height (um)
    * - South tile row
-     - 6.372
-     - 70.2
+     - 19.872
+     - 77.76
    * - Channel
-     - 76.572
+     - 97.632
      - 10.26
    * - Middle band
-     - 86.832
+     - 107.892
      - 84.24
    * - Channel
-     - 171.072
+     - 192.132
      - 10.26
    * - North tile row
-     - 181.332
-     - 70.2
+     - 202.392
+     - 77.76
    * - Die
      - 0
-     - 257.904 (width 335.34, aspect 1.300)
+     - 300.024 (width 389.934, aspect 1.300)
 
 Outline
 -------
@@ -47,16 +48,25 @@ height holds two tile rows, the middle band and its two channels:
 
 with the tile's width ``Wt`` and height ``Ht``, the channel between tiles
 ``c`` (12 um or less), the keep-out ``K`` (30 um, which is also the south
-row's offset), the band ``B`` (the weight macro's 84 um, rounded up to whole
-rows), the band channels ``b`` (10 um) and the margin ``m`` from the die edge
-to the tile rows. We solve ``W / H = 1.3`` for ``m`` and keep at least 5 um,
-which leaves room for the port buffers and a tap column beside the tiles.
+row's offset), the band ``B`` (the weight macro's 84 um, or two activation
+macros of 42 um, rounded up to whole rows), the band channels ``b`` (10 um)
+and the margin ``m`` from the die edge to the tile rows. We solve
+``W / H = 1.3`` for ``m`` and keep at least 5 um, which leaves room for the
+port buffers and a tap column beside the tiles.
 
 Every block sits on the site grid and on the M5 track pitch in x (a 0.432 um
 grid), so the tiles' M5 pins land on the top's M5 tracks; this rounds ``c``
-down to 11.988 um and ``K`` up to 30.24 um. Macros sit on the M4 pitch in y,
+down to 11.826 um and ``K`` up to 30.24 um. Macros sit on the M4 pitch in y,
 so their M4 pins land on tracks too. At the present tile this gives
-``m`` = 6.48 um in x and 6.372 um in y, and a die of 335.34 x 257.904 um.
+``m`` = 19.872 um in both directions and a die of 389.934 x 300.024 um
+(0.1170 mm2).
+
+The margin is far above the 5 um minimum, because the tile's ratio of 1.10
+makes the tile row wide for the height of the bands. The margins hold only
+rows for the top's own cells, and they put the router pins 13.4 um further
+from the west logic than at four lanes, about 9 ps at 0.7 ps/um.
+:doc:`budgets` gives the tile shape that would bring the margin down to
+5 um and the die to about 355 x 274 um.
 
 Middle band
 -----------
@@ -64,98 +74,118 @@ Middle band
 The band must hold, from the west, the west logic, the activation macros and
 the weight macros with their pin channels:
 
-``W - 2 m >= w + Wa + 9 Wm + 4 p + e``
+``W - 2 m >= w + Wa + 12 Wm + 6 p``
 
 with the west region ``w``, the activation macro's width ``Wa`` and the
-weight macro's ``Wm`` (both 16.72 um), the pair channels ``p`` and the end
-channel ``e``. Every macro has its pins on its west edge in M4. The weight
-macros go in pairs that face one shared channel: the first of each pair is
-mirrored (MY) so that its pins face east, and the second stands as drawn, so
-the backs of neighbouring pairs abut. The ninth macro is mirrored to face a
-channel at the east end. The two activation macros stand one above the
-other, backs to the first weight macro, with their pins facing the west
-logic.
+weight macro's ``Wm`` (both 16.72 um, read from the LEF) and the pair
+channels ``p``. Every macro has all its signal pins on its west edge in M4:
+the read outputs in the lower 37 um, the write data, address and strobes
+above them. The weight macros go in pairs that face one shared channel: the
+first of each pair is mirrored (MY) so that its pins face east, and the
+second stands as drawn, so the backs of neighbouring pairs abut. With twelve
+macros every macro has a partner, and the east end needs no channel of its
+own. The two activation macros stand one above the other, backs to the first
+weight macro, with their pins facing the west logic.
 
-We set the west region to 38 um (3,190 um2 of the band, for the ingress,
-feeder, drain, activation map and control), the end channel to 12 um, and share out the rest over the four pair channels:
-25.92 um each at the present tile. A pair channel holds the inputs of two
-macros (138 each), and at about five hold buffers an input and corner that
-is 1,380 buffers of 0.073 um2, about 100 um2, against 1,890 um2 of rows in
-the channel.
+We set the west region to 38 um (3,202 um2 of the band, for the ingress,
+feeder, drain, activation map and control), which rounds to 38.016 um. The
+fixed parts then take 255.376 um of the 350.190 um between the margins. Six
+channels of the 10 um minimum would need 315.376 um, so the band fits, and
+the script shares out the rest: 15.552 um a pair channel on the 0.432 um
+grid, which leaves 1.502 um east of the last macro. At four lanes the nine
+macros left 25.92 um a pair channel.
 
-.. list-table:: Macro map, west to east
+Channels of their own for each macro would need twelve of at least 10 um,
+375.4 um in all, more than the band has, so the pairs are needed at five
+lanes. A pair channel holds the inputs of two macros (138 each, the clock
+aside), and at about five hold buffers an input and corner that is 1,380
+buffers of 0.073 um2, about 100 um2, against 1,128 um2 of rows in the
+channel (15.552 um less two 1.08 um halos, over the band's height). At four
+lanes hold repair at FF put 2,078 buffers on the whole top, most of them on
+the SRAM inputs (run ``top_first_route``, b7d4f9d). A channel has about 750
+vertical tracks on M3, M5 and M7 once the router's 25% reduction is taken
+off, for at most 256 read outputs and 276 inputs. Both are estimates, which
+the top's global route and hold repair judge.
+
+.. list-table:: Macro map, west to east (all at y 107.904 um but the
+   upper activation macro)
    :header-rows: 1
 
    * - Macro
-     - Row bits
      - x (um)
      - Orientation
      - Pins face
      - Read by tiles
    * - activation 0 and 1
-     - (groups)
-     - 44.496
-     - R0, stacked at y 86.832 and 129.072
+     - 57.888
+     - R0, stacked at y 107.904 and 150.096
      - west logic
      - (feeder)
    * - weight 0
-     - 0 to 127
-     - 61.216
+     - 74.608
      - MY
      - channel 1
      - 0
    * - weight 1
-     - 128 to 255
-     - 103.856
+     - 106.880
      - R0
      - channel 1
      - 0, 1
    * - weight 2
-     - 256 to 383
-     - 120.576
+     - 123.600
      - MY
      - channel 2
      - 1, 2
    * - weight 3
-     - 384 to 511
-     - 163.216
+     - 155.872
      - R0
      - channel 2
-     - 2, 3
+     - 2
    * - weight 4
-     - 512 to 639
-     - 179.936
+     - 172.592
      - MY
+     - channel 3
+     - 2, 3
+   * - weight 5
+     - 204.864
+     - R0
      - channel 3
      - 3, 4
-   * - weight 5
-     - 640 to 767
-     - 222.576
-     - R0
-     - channel 3
-     - 4, 5
    * - weight 6
-     - 768 to 895
-     - 239.296
+     - 221.584
      - MY
      - channel 4
-     - 5, 6
+     - 4
    * - weight 7
-     - 896 to 1,023
-     - 281.936
+     - 253.856
      - R0
      - channel 4
-     - 6, 7
+     - 4, 5
    * - weight 8
-     - 1,024 to 1,151
-     - 298.656
+     - 270.576
      - MY
-     - east channel
+     - channel 5
+     - 5, 6
+   * - weight 9
+     - 302.848
+     - R0
+     - channel 5
+     - 6, 7
+   * - weight 10
+     - 319.568
+     - MY
+     - channel 6
+     - 7
+   * - weight 11
+     - 351.840
+     - R0
+     - channel 6
      - 7
 
-Tile ``t`` reads row bits ``[144t +: 144]``, which lie in macros
-``floor(144t / 128)`` and ``floor((144t + 143) / 128)``, so each pair
-channel feeds the tiles above and below it.
+Macro ``m`` holds row bits ``[128m +: 128]`` and tile ``t`` reads
+``[180t +: 180]``, so each tile reads two or three macros, which the plan
+lists. Channel ``i`` lies between macros ``2i - 2`` and ``2i - 1``, from
+91.328 um for channel 1 in steps of 48.992 um.
 
 Tiles
 -----
@@ -163,8 +193,8 @@ Tiles
 Logical tile ``t`` sits in the north row for even ``t`` and the south row for
 odd ``t``, in order along x, so that the tiles follow their macros. The north
 row stands as drawn, with its pins on the south edge facing the band; the
-south row is mirrored (MX) to face its pins north. Tiles are 76.032 um apart
-in a row, which leaves 11.988 um channels.
+south row is mirrored (MX) to face its pins north. Tiles are 82.944 um apart
+in a row, which leaves 11.826 um channels.
 
 .. list-table:: Tile positions (lower left, um)
    :header-rows: 1
@@ -176,23 +206,84 @@ in a row, which leaves 11.988 um channels.
      - Orientation
    * - 0, 2, 4, 6
      - north
-     - 6.480, 82.512, 158.544, 234.576
-     - 181.332
+     - 19.872, 102.816, 185.760, 268.704
+     - 202.392
      - R0
    * - 1, 3, 5, 7
      - south
-     - 36.720, 112.752, 188.784, 264.816
-     - 6.372
+     - 50.112, 133.056, 216.000, 298.944
+     - 19.872
      - MX
 
-The north row ends 36.7 um short of the east die edge, so the keep-out takes
-no tile position, and the 30 um that the south row leaves at its west end
-holds the APB block beside its pins. Tiles 0 to 2 sit 20 to 50 um west of the
-channels that feed them. At placement the worst weight path (macro 0 to
-tile 0) arrives at the tile pin at 494 ps, against the tile's budget of
-400 ps, and the tile still meets it by its view with 428 ps of slack. Both
-figures are estimates, since the SRAMs have a typical view only and the
-tile's view comes from its placed database.
+The north row ends 50.1 um short of the east die edge, 20.1 um west of the
+keep-out, and the 30 um that the south row leaves at its west end holds the
+APB block beside its pins. Taken centre to centre and weighted by the row
+bits that each channel brings, tiles 0, 1 and 3 sit 28 to 44 um west of the
+channels that feed them, and the others within 18 um.
+
+SRAM-to-tile wires
+~~~~~~~~~~~~~~~~~~
+
+The weight row runs from each macro's read outputs straight to the tile
+pins, with no top register. The table gives the distance along x plus y
+from each read output pin to the tile pin that it feeds, from the LEF pin
+positions and the placements above. The routes are longer where they bend
+round a macro, so these figures are lower bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Macros
+     - Channels
+     - Longest (um)
+     - Mean (um)
+   * - 0
+     - 0, 1
+     - 1
+     - 161.3
+     - 119.7
+   * - 1
+     - 1, 2
+     - 1, 2
+     - 84.8
+     - 70.3
+   * - 2
+     - 2, 3, 4
+     - 2, 3
+     - 138.4
+     - 99.0
+   * - 3
+     - 4, 5
+     - 3
+     - 78.7
+     - 55.4
+   * - 4
+     - 5, 6, 7
+     - 3, 4
+     - 133.2
+     - 87.1
+   * - 5
+     - 7, 8
+     - 4, 5
+     - 64.9
+     - 44.1
+   * - 6
+     - 8, 9
+     - 5
+     - 110.2
+     - 90.9
+   * - 7
+     - 9, 10, 11
+     - 5, 6
+     - 70.1
+     - 44.5
+
+The north tiles' wires are the longer ones, since the read outputs sit in
+the lower part of each macro's pin edge and climb about 95 um to the north
+row. The longest, 161.3 um from macro 0 to tile 0, is no longer than at four
+lanes (161.5 um, the same measure on the four-lane floorplan of 7457f78).
+:doc:`budgets` turns it into the weight row's port budget.
 
 Pins
 ----
@@ -216,7 +307,8 @@ Pins
      - south
      - the next half tile width
      - M5, M7
-   * - each tile's ``scan_in`` and ``scan_out``
+   * - each tile's ``scan_in`` and ``scan_out`` (bits ``5t`` to ``5t + 4``
+       of tile ``t``; the top's own chains are bits 40 to 44)
      - south
      - below that tile
      - M5, M7
@@ -224,8 +316,7 @@ Pins
 Each tile's chain ends stand below the tile, since in functional mode they
 are timed like the router's ports and a chain end at the west corner missed
 by up to 61 ps (run ``top_first_route``). The north and east edges hold no
-pins. The router's buses keep their bit
-order.
+pins. The router's buses keep their bit order.
 
 Keep-out
 --------
@@ -282,14 +373,17 @@ tile from its M5 pins and 2.5% for the top from its feed points to the tile
 pins and its own cells, which allows a pitch of 48 um a rail. We place each
 rail's bumps on a square lattice of 40 um, the other rail's lattice shifted
 by 20 um both ways, with 12 um square pads on M9. None lies over the
-keep-out: at the present die that is 47 bumps a rail. Each bump feeds its
-rail's M9 straps under the pad at points 2 um apart along them, which the
-grid stage writes as the top's supply sources for sign-off.
+keep-out: at the present die that is 79 bumps on VDD and 62 on VSS. Each
+bump feeds its rail's M9 straps under the pad at points 2 um apart along
+them, which the grid stage writes as the top's supply sources for sign-off.
 
-A placed estimate, with each tile at 3.3 W/mm2 of its outline (14.2 mW), the
-SRAMs at the specification's figures for IR analysis and the top's cells at
-a toggle rate of 0.2 (159 mW in all), drops 1.33% on VDD and 1.88% on VSS,
-worst at the tile pins. Sign-off judges the drop at the workload's power.
+At four lanes a placed estimate, with each tile at 3.3 W/mm2 of its
+outline (14.2 mW), the SRAMs at the specification's figures for IR analysis
+and the top's cells at a toggle rate of 0.2 (159 mW in all), dropped 1.33%
+on VDD and 1.88% on VSS, worst at the tile pins (run ``top_grid_estimate``,
+ae13fe5). It has not been repeated at five lanes, where the tiles' density
+is about the same and the three added weight macros draw 12 mW more.
+Sign-off judges the drop at the workload's power.
 
 Scan
 ----
@@ -307,5 +401,6 @@ aspect (1.3 within 0.05), the empty and held keep-out, tile order and pin
 facing, channels between tiles of 12 um or less, upright macros whose pins
 face a channel of 10 um or more, pin edges and layers, the routing layers,
 and the chains (every flop chained, at most 700 a chain, one clock a chain,
-none ending on a synchronizer's first stage, three on ``clk`` and one on
-``pclk``). A bad case in the test cases is seen to fail every rule.
+none ending on a synchronizer's first stage, and ``ceil(flops / 700)`` on
+each clock, which is four on ``clk`` and one on ``pclk`` at five lanes). A
+bad case in the test cases is seen to fail every rule.
