@@ -82,7 +82,7 @@ Every register under ``u_lane`` must fall in exactly one stage, or the check
 fails, so that a renamed register cannot drop out of the set. T0, the tile's
 input registers, is left out because its paths are timed by the port
 budgets. For each stage the check takes the worst setup path into the
-``D`` pins of all four lanes' registers, and prints its delay from the
+``D`` pins of all five lanes' registers, and prints its delay from the
 launching clock pin, its slack, endpoint and startpoint. The target is met
 when the worst slacks of the six stages lie within 150 ps of each other. We
 compare slacks rather than delays so that the clock tree's skew, which the
