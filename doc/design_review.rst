@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements twice, each time by readers who
-had no part in it and who worked concrete cases through it. Each finding
-below gave a failing case. The plan and the specification were fixed before
-the RTL was written, and each fix has a test or a run that covers it. Runs
-are the testbench's (``+test=NAME``) unless a sign-off check or a script is
-named.
+The plan was read against the requirements twice before the RTL was
+written, and once more when it moved to five lanes, each time by readers
+who had no part in it and who worked concrete cases through it. Each
+finding below gave a failing case. The plan and the specification were
+fixed after each reading, and each fix names the test or run that covers it.
+Runs are the testbench's (``+test=NAME``) unless a sign-off check or a
+script is named.
 
 First reading
 -------------
@@ -27,7 +28,8 @@ First reading
      - The drain starts at output 0 as soon as its last update lands, the
        next pass overlaps the drain, and the activation is held for four
        valid slots.
-     - ``workload`` (``FIGURE pass_cycles``, goal at most 384)
+     - ``workload`` (``FIGURE pass_cycles``, goal at most 384 at four
+       lanes and 416 at five)
    * - DR-2
      - The loop length and the SRAM-to-accumulator latency cannot be seen
        by a bench that only drives ports.
@@ -83,8 +85,9 @@ First reading
      - Messages after the last weight were packed as weights, and row
        ``WGT_BASE + 256`` wrapped.
      - medium
-     - A load takes exactly ``LOAD_ROWS x 36`` messages, then holds
-       ``rx_ready`` low; a load past row 255 is refused at the commit.
+     - A load takes exactly ``LOAD_ROWS`` times a row's messages (45 at
+       five lanes), then holds ``rx_ready`` low; a load past row 255 is
+       refused at the commit.
      - ``modes``, ``apb``
    * - DR-10
      - The tile was sized from too small a cell area and would have placed
@@ -113,7 +116,8 @@ First reading
      - low
      - The plan derives the band width and the macro map for the chosen
        ``LANES``, and the tile has ``ceil(flops / 700)`` chains.
-     - plan derivation; floorplan check
+     - the floorplan derivation (run ``top_five_floorplan``); floorplan
+       check
 
 Second reading
 --------------
@@ -182,12 +186,127 @@ Changes after the readings
 --------------------------
 
 Two changes to the plan came from measured figures, not from a reading, and
-were not put to a third reading:
+were not put to a reading of their own:
 
-- The top has 2,294 flops on ``clk``, more than three chains of 700 hold, so
-  it has four ``clk`` chains and one ``pclk`` chain, and ``scan_in`` and
-  ``scan_out`` are 37 bits wide. Covered by the top's floorplan check and the
-  scan shift simulation (run ``release_signoff``).
-- ``LANES`` stays 4 although the tile came out near 17,000 cells against the
-  planned 24,000, since five lanes would break the 128-cycle drain
-  (``runs/lanes_choice.rst``).
+- The four-lane top had 2,294 flops on ``clk``, more than three chains of
+  700 hold, so it got four ``clk`` chains and one ``pclk`` chain, and
+  ``scan_in`` and ``scan_out`` became 37 bits wide. Covered by the top's
+  floorplan check and the scan shift simulation (run ``release_signoff``).
+  At five lanes the same rule gives 45 bits (R3-7).
+- ``LANES`` first stayed 4 although the tile came out near 17,000 cells
+  against the planned 24,000, on the reading that five lanes would break a
+  128-cycle drain (run record ``lanes_choice``). The specification scales
+  outputs, throughput and weight macros with the lane count, so that
+  reading was wrong, and ``LANES`` is now 5 (run record ``lanes_five``).
+  The five-lane revision was read as below.
+
+Third reading: five lanes a tile
+--------------------------------
+
+The five-lane revision of the plan was read against the requirements, and
+the signed-off four-lane unit that it builds on was read against its own
+records and reports. R3-1 to R3-5 come from the unit as built and R3-6 to
+R3-8 from the revision. R3-6 and R3-7 were also recorded as DR-14 and
+DR-15. Where the covering test or run has not been run at five lanes, the
+last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The integration notes put 88.9 of the top's 93.9 mW in the SRAMs,
+       at the specification's figures for IR analysis, but nine weight and
+       two activation macros at those figures draw 40 mW.
+     - medium
+     - The breakdown is taken from the power report by group (tiles,
+       SRAMs, top logic, clock tree), with the model that each part rests
+       on, and the notes are corrected.
+     - power breakdown in the integration notes, from the top's sign-off
+       power report (to be run at five lanes)
+   * - R3-2
+     - A vector that begins in the cycles in which the core first sees a
+       commit, and a discard that meets the last message of a vector, had
+       no stated outcome and were listed as untested.
+     - medium
+     - The interface gives the outcome of each race or the outcomes
+       allowed; the bench drives both in every cycle offset around the
+       synchronizer edge, and the model accepts exactly those outcomes.
+     - bench race sweeps of a commit and of a discard against a vector
+       (to be run)
+   * - R3-3
+     - The routed four-lane top held 18,334 cells against 8,312
+       synthesized: 2,078 hold buffers at the clock tree stage, most on
+       SRAM inputs, 522 more after global routing, and 2,783 slew buffers
+       on nets into the tiles, with no cause found for any group.
+     - medium
+     - The cause of each group is read from the reports at five lanes
+       (macro-to-tile wire length, the transition limit in the tile's
+       views, the SRAM clock arrival against its 50 ps hold), and the fixes
+       that the reports justify go into the floorplan and the clock plan.
+     - the top's repair-buffer counts before and after, in a run record to
+       come (to be run)
+   * - R3-4
+     - The README's layout picture shows routing over the macros, so the
+       macros, their pin channels and the keep-out cannot be made out at
+       its size.
+     - low
+     - The picture shows the tiles, the outlined macros, the channels and
+       the keep-out legibly at its small size.
+     - README picture of the five-lane top (to be drawn)
+   * - R3-5
+     - Hold at FF is about 9 ps at both levels and 8.4 ps flat, while the
+       SRAMs have a typical-only view, so the margin on the SRAM paths is
+       not known.
+     - medium
+     - Hold slack at FF is reported for the SRAM input and output paths,
+       and the integration notes state the margin that is left.
+     - hold at FF on the SRAM paths, flat and at the top (to be run at
+       five lanes)
+   * - R3-6
+     - A first draft of the revision put row bits ``[120m +: 120]`` in
+       macro ``m``. The load writes four messages to one 128-bit word of
+       macro ``i / 4``, so message 4 (row bits 128 to 159) lands in macro 1
+       bits 0 to 31, which that map reads as row bits 120 to 151. Every
+       word after the first is then 8 bits off a macro, and outputs 12 to
+       159 are wrong.
+     - high
+     - The map stays as built, ``[128m +: 128]``: 45 messages a row,
+       macro 11 holding bits 1,408 to 1,439, and tiles 2, 4 and 7 reading
+       three macros each.
+     - bench load with a distinct pattern in every lane field, including
+       the partly filled last word of macro 11, checking all 160 outputs of
+       a dense pass (to be run)
+   * - R3-7
+     - A five-lane tile has about 3,050 flops (542 a lane and the tile's
+       own), so four chains would hold over 750 each, against 700.
+     - medium
+     - Five chains a tile and a 45-bit top scan port, with the tile's and
+       the top's pin plans widened. The first five-lane synthesis has 3,003
+       flops in five chains of 600 and 601.
+     - tile and top floorplan checks (chains); scan shift simulation
+       through all 45 chains (to be run at five lanes)
+   * - R3-8
+     - The weight store's single reset leaf drives the enable and write
+       strobes of twelve macros, 24 sinks, exactly the limit, and the
+       group-hold enables and the interleave index now reach 40 lanes.
+     - medium
+     - The weight store has two reset leaves of 12 strobes each. The other
+       nets are read in the fanout report of the routed levels, with margin
+       left under 24.
+     - fanout check on the routed tile and top (to be run at five lanes)
+
+The reading of the revision also worked through these and found them
+sound: the middle band at about 15 um a pair channel, the die aspect with a
+5 um margin, SRAM-to-tile wires no longer than at four lanes, a pass period
+of 409 cycles against 416 with 14 of the egress buffer's 16 places used,
+and the power density. It did not count the routing tracks in the pin
+channels or the clock tree's spread over the fourteen macros.
+:doc:`floorplan` derives the band, the wire lengths and a track estimate
+from the five-lane floorplan, where the aspect takes a margin of 19.9 um
+instead of 5 um.
