@@ -287,10 +287,11 @@ last column says so.
        own), so four chains would hold over 750 each, against 700.
      - medium
      - Five chains a tile and a 45-bit top scan port, with the tile's and
-       the top's pin plans widened. The first five-lane synthesis has 3,003
-       flops in five chains of 600 and 601.
-     - tile and top floorplan checks (chains); scan shift simulation
-       through all 45 chains (to be run at five lanes)
+       the top's pin plans widened. The first five-lane tile has 3,003
+       flops, stitched in five chains of 600 and 601 (run
+       ``tile_five_route``).
+     - tile and top floorplan checks on the chains, and the scan shift
+       simulation through all 45 chains (both to be run at five lanes)
    * - R3-8
      - The weight store's single reset leaf drives the enable and write
        strobes of twelve macros, 24 sinks, exactly the limit, and the
