@@ -282,7 +282,7 @@ stitched by location after the first global placement. Chains never mix
 clocks, hold at most 700 flops, and never end on a synchronizer's first
 stage. Each clock of each level has ``ceil(flops / 700)`` chains. A tile
 has 3,003 flops on ``clk`` (run ``tile_five_synthesis``), so it has five
-chains of 600 or 601. The top has 2,339 flops on ``clk`` and 246 on
+chains of about 600. The top has 2,339 flops on ``clk`` and 246 on
 ``pclk`` (run ``top_five_floorplan``), so it has four chains on ``clk`` and
 one on ``pclk``. ``scan_in`` and ``scan_out`` are therefore
 8 x 5 + 4 + 1 = 45 bits wide. Clock gates are the kit's integrated gate with
