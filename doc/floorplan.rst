@@ -101,8 +101,8 @@ lanes. A pair channel holds the inputs of two macros (138 each, the clock
 aside), and at about five hold buffers an input and corner that is 1,380
 buffers of 0.073 um2, about 100 um2, against 1,128 um2 of rows in the
 channel (15.552 um less two 1.08 um halos, over the band's height). At four
-lanes hold repair at FF put 2,078 buffers on the whole top, most of them on
-the SRAM inputs (run ``top_first_route``, b7d4f9d). A channel has about 750
+lanes hold repair at FF took 2,078 buffers at the clock tree stage, most of
+them on the SRAM inputs (run ``top_first_route``, b7d4f9d). A channel has about 750
 vertical tracks on M3, M5 and M7 once the router's 25% reduction is taken
 off, for at most 256 read outputs and 276 inputs. Both are estimates, which
 the top's global route and hold repair judge.
