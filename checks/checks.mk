@@ -1,9 +1,10 @@
 include tools/sim.mk
 
 OWN_CHECKS := vt-mix stage-balance fanout flat-timing scan-shift reset-x ir-split
-.PHONY: checks test-checks $(addprefix check-,$(OWN_CHECKS)) $(addprefix test-check-,$(OWN_CHECKS))
+.PHONY: checks test-checks $(addprefix check-,$(OWN_CHECKS)) $(addprefix test-check-,$(OWN_CHECKS)) accept-top test-check-accept-top
 
 CHECKS := $(BUILD)/checks
+REPORTS := $(CHECKS)/reports
 CHECK_LEVELS := stu_tile stu_top
 CHECK_RAM_LIBS := $(foreach ram,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 CHECK_RAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
@@ -37,9 +38,11 @@ test-check-vt-mix:
 STAGE_ROUTED = $(and $(wildcard $(BUILD)/stu_tile/final.odb),$(call spef,stu_tile))
 STAGE_DESIGN = $(if $(STAGE_ROUTED),$(BUILD)/stu_tile/final.odb,$(BUILD)/stu_tile/detail_place.odb)
 
+# The report is also kept for the hand-off.
 check-stage-balance: | platform
-	@$(call layout_script,checks/stage_balance.tcl,CHECK_DESIGN=$(STAGE_DESIGN) CHECK_SPEF=$(call spef,stu_tile) \
-		CHECK_SDC=constraints/stu_tile.func.sdc LIBERTY="$(LIB_SLOW)")
+	@mkdir -p $(REPORTS)
+	@set -o pipefail; $(call layout_script,checks/stage_balance.tcl,CHECK_DESIGN=$(STAGE_DESIGN) CHECK_SPEF=$(call spef,stu_tile) \
+		CHECK_SDC=constraints/stu_tile.func.sdc LIBERTY="$(LIB_SLOW)") | tee $(REPORTS)/stu_tile.stage_balance.txt
 
 test-check-stage-balance: | platform
 	$(call reject,stage-balance,$(call layout_script,checks/stage_balance.tcl,\
@@ -48,10 +51,14 @@ test-check-stage-balance: | platform
 		'FAIL spread' 'lane\[0\].u_lane.b1_stray is in no stage')
 
 # FANOUT
+# Each level's report is also kept for the hand-off.
 check-fanout: $(call views,$(CHECK_LEVELS)) | platform
-	@status=0; \
-	python3 checks/fanout.py --liberty $(LIB_SLOW) --top stu_tile $(call view,stu_tile) || status=1; \
-	python3 checks/fanout.py --liberty $(LIB_SLOW) $(CHECK_RAM_LIBS) --top stu_top $(top_netlists) || status=1; \
+	@mkdir -p $(REPORTS)
+	@status=0; set -o pipefail; \
+	python3 checks/fanout.py --liberty $(LIB_SLOW) --top stu_tile $(call view,stu_tile) \
+		| tee $(REPORTS)/stu_tile.fanout.txt || status=1; \
+	python3 checks/fanout.py --liberty $(LIB_SLOW) $(CHECK_RAM_LIBS) --top stu_top $(top_netlists) \
+		| tee $(REPORTS)/stu_top.fanout.txt || status=1; \
 	exit $$status
 
 test-check-fanout: | platform
@@ -131,13 +138,50 @@ test-check-ir-split:
 	$(call reject,ir-split-missing,python3 checks/ir_split.py --tile tests/cases/check_ir/tile_report.json \
 		--top tests/cases/check_ir/top_no_ir.json,'FAIL top: tests/cases/check_ir/top_no_ir.json has no ir_drop_pct')
 
+# ACCEPTANCE OF THE TOP ABSTRACT
+# The top's hand-off views alone, held to the integration notes, then timed
+# in a stand-in parent at SS and FF. Every part runs and prints its verdict.
+# $(call accept_top,VIEWS,PLAN,OUT): VIEWS is a folder with the top's
+# LEF, GDS, netlist and Liberty named as the hand-off names them.
+KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+ACCEPT_CORNERS := SS FF
+accept_top = mkdir -p $(3) && status=0; \
+	python3 checks/accept_top.py abstract --lef $(1)/stu_top.lef --gds $(1)/stu_top.gds --netlist $(1)/stu_top.v \
+		--liberty $(foreach corner,$(VIEW_CORNERS),$(1)/stu_top_$(corner).lib) --plan $(2) \
+		--layers $(KLAYOUT_LAYERS) --limits signoff/stu_top.limits.toml || status=1; \
+	if python3 checks/accept_top.py parent --lef $(1)/stu_top.lef --netlist $(1)/stu_top.v --plan $(2) --out $(3); then \
+		$(foreach corner,$(ACCEPT_CORNERS),$(call layout_script,checks/accept_top.tcl,ACCEPT_DIR=$(3) ACCEPT_CORNER=$(corner) \
+			UNIT_LEF=$(1)/stu_top.lef UNIT_LIB=$(1)/stu_top_$(corner).lib) || status=1;) \
+	else status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "accept top: PASS"; else echo "accept top: FAIL"; fi; test $$status -eq 0
+
+accept-top: handoff
+	@$(call accept_top,$(HANDOFF),doc/integration.rst,$(CHECKS)/accept_top)
+
+# A small unit whose views are written by the case's generator, first as
+# they should be and then with one fault each.
+ACCEPT_CASE := tests/cases/check_accept_top
+accept_case = python3 $(ACCEPT_CASE)/make_case.py --out $(CHECKS)/cases/accept_$(1) --fault $(1) && \
+	$(call accept_top,$(CHECKS)/cases/accept_$(1),$(ACCEPT_CASE)/plan.rst,$(CHECKS)/cases/accept_$(1)/parent)
+
+test-check-accept-top:
+	@mkdir -p $(CHECKS)/cases
+	@{ $(call accept_case,none); } > $(CHECKS)/cases/accept-top-good.txt 2>&1 \
+		|| { cat $(CHECKS)/cases/accept-top-good.txt; echo "accept-top: the check failed its good case"; exit 1; }
+	$(call reject,accept-top-moved-pin,$(call accept_case,moved_pin),\
+		'FAIL pin rx_data\[1\] at ' 'is off the west edge' 'on the north edge' 'accept top: FAIL')
+	$(call reject,accept-top-obstruction,$(call accept_case,no_obstruction),\
+		'FAIL M3: 8000.0 um2 of the outline is neither obstructed nor pin' 'accept top: FAIL')
+	$(call reject,accept-top-budget,$(call accept_case,slow_arc),\
+		'FAIL SS router in setup -200.0 ps at rx_data\[1\]' 'budgets at FF: passed' 'accept top: FAIL')
+
 # ALL
 # Every check runs, and the summary names those that failed.
 checks:
 	@failed=""; $(foreach check,$(OWN_CHECKS),echo "== $(check)"; $(MAKE) --no-print-directory check-$(check) || failed="$$failed $(check)";) \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-test-checks: $(addprefix test-check-,$(OWN_CHECKS))
+test-checks: $(addprefix test-check-,$(OWN_CHECKS)) test-check-accept-top
 
 # $(call reject,NAME,COMMAND,EXPECTED): the check must fail on its bad case
 # and print every expected line, quoted for grep.

@@ -38,6 +38,9 @@ and ``make test-checks`` shows that each of them rejects a bad case kept under
    * - IR drop shared 0.5% and 2.5%
      - ``check-ir-split``
      - both levels' sign-off reports
+   * - Top abstract accepted by core integration
+     - ``accept-top``
+     - the top's hand-off views and the integration notes
 
 Views
 -----
@@ -200,3 +203,21 @@ drop, fails.
 
 Bad cases: ``check_ir``, a tile at 0.62% with a top at 2.44% on VDD, and a top
 report with no IR figure.
+
+Acceptance of the top abstract
+------------------------------
+
+``make accept-top`` reads only the top's views in ``build/handoff`` and the
+tables of :doc:`integration`, and is described there. Its Python part reads
+the abstract, the layout, the netlist and the Liberty views, and writes a
+stand-in parent (netlist, budget models of the router and the APB master as
+Liberty and LEF, and the plan's clock and budget figures), which the layout
+tool then places and times at SS and FF. It is not one of ``make checks``,
+since it needs the hand-off, but ``make signoff`` runs it after them.
+
+Bad cases: ``check_accept_top/make_case.py`` writes a small unit of
+100 x 80 um whose views agree with ``check_accept_top/plan.rst``, and the
+same unit with one fault each: a router pin moved to the north edge in the
+abstract, the M3 obstruction left out, and a setup arc of 700 ps on
+``rx_data[1]`` in the SS view. The sound unit must pass, and each faulty one
+must fail on its fault alone.
