@@ -1,86 +1,323 @@
 Integration notes
 =================
 
-These notes are for the core's integration team. The unit is delivered as
-the hardened top ``stu_top`` with its eight tiles inside. ``make handoff``
-collects its views in ``build/handoff``: GDS, abstract LEF, Liberty at SS,
-TT and FF, the final netlist, the extracted SPEF and the SDC of each mode,
-for the top and, for reference, for the tile. What the unit does at its
-ports is specified in :doc:`interface`.
+The unit is delivered as one hard block, ``stu_top``, with its eight tiles
+and fourteen SRAM macros inside. The core places it from its abstract,
+connects the router on its west edge and the APB master and scan on its
+south edge, and lands its own bumps on the unit's M9 supply straps. What the
+unit does at its ports is specified in :doc:`interface`.
 
-Outline and pins
-----------------
+``make handoff`` builds the views from the routed databases of both levels
+into ``build/handoff``, with a manifest that names each file's source and
+the commit. ``make accept-top`` reads only the top's views from there and
+holds them to the tables in these notes, so the tables keep the layout that
+the check reads (one row a line, the header words as shown).
 
-The die is 335.340 x 257.904 um. A 30 x 30 um square at its north-east
-corner is kept free of cells, wires and power on every layer, for the core's
-process monitor and thermal diode.
+Figures marked *four lanes* were measured on the four-lane build
+(``LANES`` = 4, release ``7457f78``) and do not yet describe the five-lane
+unit. Each figure names the run that gave it.
+
+Views
+-----
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Layers
-   * - west, at the height of the middle band
-     - ``rx_*``, ``tx_*``, ``clk``, ``rst_n``
-     - M4, M6
-   * - south, west end
-     - ``apb_*``, ``pclk``, ``presetn``, ``scan_en``, the top's own scan
-       chain ends
-     - M5, M7
-   * - south, below each tile
-     - that tile's four scan chain ends
-     - M5, M7
+   * - File
+     - Content
+   * - ``stu_top.gds``
+     - layout, with the tiles' layout inside; the SRAMs are empty cells of
+       the kit's ``fakeram_256x128`` and ``fakeram_256x64``
+   * - ``stu_top.lef``
+     - abstract: outline, pins, supply straps and obstructions
+   * - ``stu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, one corner each, with the clock insertion as clock tree
+       path arcs
+   * - ``stu_top.v``
+     - routed netlist, with ``stu_tile`` as a cell
+   * - ``stu_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed top
+   * - ``stu_top.func.sdc``, ``stu_top.shift.sdc``
+     - constraints of each mode, each in one file
+   * - ``stu_tile.*``
+     - the same views of the tile, for flat timing
+   * - ``stu_tile.stage_balance.txt``, ``stu_tile.fanout.txt``,
+       ``stu_top.fanout.txt``
+     - the stage-balance and fanout reports of the routed levels
 
-The north and east edges carry no pin. The router abuts the west edge, and
-the port budgets (360 ps on the router's ports, 5.0 ns on the APB and scan
-ports) assume it does. Signals use M2 to M7; the abstract closes M1 to M7
-over the die, and M8 and M9 carry the unit's power mesh only.
+ASAP7 has one set of extraction rules. Each corner's SPEF is therefore the
+same extraction of the routed database, written in the session that wrote
+that corner's timing view, and the corners differ only in their Liberty.
+Sign-off extracts the routed database again for each corner with the same
+rules.
 
-Power
------
+Outline and keep-out
+--------------------
 
-Both rails come in on M9 through bumps: each rail on a 40 um square lattice,
-the other rail's shifted by 20 um in both directions, with 12 um square pads,
-47 a rail, none over the keep-out. The feed points are listed in
-``signoff/stu_top.sources.toml``. The pitch follows from the tiles' power
-density as the plan derives.
+=====================  ==========  ========================================
+Outline                um          Run
+=====================  ==========  ========================================
+width                  335.340     ``release_signoff_top``, four lanes
+height                 257.904     ``release_signoff_top``, four lanes
+keep-out               30.000      the specification's
+=====================  ==========  ========================================
 
-The workload run gives 93.9 mW at TT, of which 88.9 mW is the SRAMs at the
-specification's figures for IR analysis (4.0 mW a weight macro, 2.0 mW an
-activation macro), so the figure is an estimate. At that power the static
-drop is 1.03% at the top and 0.17% inside a tile, 1.19% in all against 3%.
+The keep-out is the square of that side at the north-east corner, reserved
+for the core's process monitor and thermal diode. The unit's layout has no
+shape on any metal or via layer in it, and no instance. The abstract's
+obstructions cover the keep-out like the rest of the outline, so the core's
+floorplan must open it before placing the monitor there.
 
-Clocks and resets
------------------
+Signals of the unit use M2 to M7. The abstract obstructs M1 to M7 over the
+whole outline outside the pins, so the core routes nothing across the unit
+below M8. M8 and M9 carry the unit's supply mesh and nothing else.
+
+Pins
+----
+
+Every signal pin is on the west or south edge. The router abuts the west
+edge, so its pins face the unit's at the heights given below.
+
+==================================================================================  =========  =====  ======  =======  =====  ===================================
+Pins                                                                                Direction  Edge   Layers  From um  To um  Run
+==================================================================================  =========  =====  ======  =======  =====  ===================================
+``rx_valid``, ``rx_data[*]``                                                        input      west   M4      141.8    145.0  ``release_signoff_top``, four lanes
+``rx_ready``                                                                        output     west   M4      141.8    145.0  ``release_signoff_top``, four lanes
+``tx_ready``                                                                        input      west   M4      86.8     90.1   ``release_signoff_top``, four lanes
+``tx_valid``, ``tx_data[*]``                                                        output     west   M4      86.8     90.1   ``release_signoff_top``, four lanes
+``clk``                                                                             input      west   M4      104.7    104.8  ``release_signoff_top``, four lanes
+``rst_n``                                                                           input      west   M6      86.9     87.0   ``release_signoff_top``, four lanes
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[*]``, ``apb_pwdata[*]``  input      south  M5      29.0     36.7   ``release_signoff_top``, four lanes
+``apb_prdata[*]``, ``apb_pready``, ``apb_pslverr``                                  output     south  M5      29.0     36.7   ``release_signoff_top``, four lanes
+``pclk``, ``presetn``                                                               input      south  M7      32.7     36.7   ``release_signoff_top``, four lanes
+``scan_en``                                                                         input      south  M5      51.7     51.8   ``release_signoff_top``, four lanes
+``scan_in[*]``                                                                      input      south  M5 M7   36.7     308.4  ``release_signoff_top``, four lanes
+``scan_out[*]``                                                                     output     south  M5 M7   36.7     308.4  ``release_signoff_top``, four lanes
+==================================================================================  =========  =====  ======  =======  =====  ===================================
+
+The unit ignores the address bits below the word and the write-data bits
+above its widest field, so these inputs have no timing arc in the views and
+may be left unconnected:
+
+==============================================================================================================================
+Unread inputs
+==============================================================================================================================
+``apb_paddr[0]``, ``apb_paddr[1]``, ``apb_pwdata[9]``, ``apb_pwdata[1?]``, ``apb_pwdata[2?]``, ``apb_pwdata[30]``, ``apb_pwdata[31]``
+==============================================================================================================================
+
+The span is the position of the pin's centre along its edge, counted from
+the south-west corner. The scan pins of each tile's chains sit below that
+tile, those of the top's own chains at the west end beside the APB pins.
+The north and east edges carry no pin.
+
+Bumps and power
+---------------
+
+The supply pins are the M9 straps of the unit's mesh (1.6 um wide, VDD and
+VSS alternating, 6.0 um apart). The core lands its bumps on them, each rail
+on a square lattice of 40 um and the other rail's bumps in the centres
+between, with 12 um pads. The lattice is centred on the die in steps of
+20 um, VDD where both step counts are even and VSS where both are odd, and
+no pad reaches into the keep-out. That pitch follows from the tiles' power
+density, as the plan derives.
+
+==========  ======  =====  =====  ========  ======  ======================================
+Net         Use     Layer  Bumps  Pitch um  Pad um  Run
+==========  ======  =====  =====  ========  ======  ======================================
+VDD         power   M9     62     40.0      12.0    ``release_signoff_top``, four lanes
+VSS         ground  M9     47     40.0      12.0    ``release_signoff_top``, four lanes
+==========  ======  =====  =====  ========  ======  ======================================
+
+The unit draws 93.94 mW at TT in the workload run (``top_signoff_pass``,
+four lanes). The sign-off power report gives it in groups, and its instance
+table (``power/instances.tsv``) gives each macro, so the breakdown is taken
+as follows:
+
+- tiles: each ``stu_tile`` instance counts with the power of the tile's own
+  whole run, which is the tile's netlist with extracted parasitics at TT and
+  the activity of the same workload (``tile_signoff_pass``: 2.21 mW);
+- SRAMs: each macro's row of the instance table, which is the kit's
+  typical-only Liberty at the workload's activity, plus the figure that
+  the specification gives for IR analysis (4.0 mW a 256x128 macro, 2.0 mW
+  a 256x64 macro), which sign-off adds to every instance;
+- clock tree: the report's clock group (clock buffers and clock gates of
+  the top);
+- top logic: the report's sequential and combinational groups.
+
+The tiles and the SRAMs together are the report's macro group.
+
+=============  ========  ==============================================================
+Part           mW        Model
+=============  ========  ==============================================================
+Tiles          17.68     8 x 2.21, the tile's own run (TT Liberty, extracted wires)
+SRAMs          71.20     31.20 from the kit's typical view, plus 9 x 4.0 + 2 x 2.0 = 40.0
+Clock tree     2.00      TT Liberty, extracted wires
+Top logic      3.05      TT Liberty, extracted wires (1.98 registers, 1.07 logic)
+Total          93.94     ``top_signoff_pass``, four lanes
+=============  ========  ==============================================================
+
+The SRAM figure rests on a typical-only model and on the specification's
+figures, so it and the total are estimates. At five lanes the same method
+applies to fourteen macros, whose added share is 12 x 4.0 + 2 x 2.0 =
+52.0 mW. At the four-lane power the static drop is 1.03% at the top and
+0.17% inside a tile, 1.19% in all against the specification's 3%
+(``make checks``, four lanes).
+
+Clocks
+------
 
 ``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous, and every path
-between them is synchronized inside the unit. The top's ``clk`` tree has an
-insertion delay of about 389 ps at SS with 30 ps of skew; the Liberty views
-carry it. Both resets are asynchronous at the pins and must be held low for
-at least 4 ``pclk`` cycles.
+between them is synchronized inside the unit. Each has its own tree inside
+the unit, and the timing views carry the insertion from the clock pin to the
+unit's registers as clock tree path arcs. The core balances the router's
+registers to ``clk`` and the APB master's to ``pclk`` at the middle of the
+range below, at an ideal edge on the pin.
 
-In test mode ``scan_en`` is high, both clocks run at 100 MHz and the 37
-chains shift from ``scan_in`` to ``scan_out``: 32 through the tiles (605 or
-606 flops each), four on ``clk`` and one on ``pclk`` through the top's own
-flops. The chains invert at every stage, since the scan flops have only an
-inverted output.
+========  ======  ===========  =========  ===================================
+Clock     Corner  Earliest ps  Latest ps  Run
+========  ======  ===========  =========  ===================================
+``clk``   SS      359.0        410.7      ``release_signoff_top``, four lanes
+``clk``   TT      271.2        315.2      ``release_signoff_top``, four lanes
+``clk``   FF      221.1        262.5      ``release_signoff_top``, four lanes
+``pclk``  SS      101.1        109.6      ``release_signoff_top``, four lanes
+``pclk``  TT      79.0         85.4       ``release_signoff_top``, four lanes
+``pclk``  FF      66.1         72.0       ``release_signoff_top``, four lanes
+========  ======  ===========  =========  ===================================
+
+Sign-off reads the mean arrival at the port registers, with the port's
+driver, as 388.5 ps (SS), 294.3 ps (TT) and 241.7 ps (FF) on ``clk``, and
+116.7, 89.7 and 74.8 ps on ``pclk``, with 30 ps of skew on ``clk`` at SS
+(``top_signoff_pass``, four lanes).
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins, and
+each is synchronized in both clock domains inside the unit. Each must be held
+low for at least 4 ``pclk`` cycles (40 ns). The counts of edges from a reset
+to the ports' handshakes are given in :doc:`interface`.
+
+Scan and test mode
+------------------
+
+In test mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every flop is
+a scan flop with an inverted output only, so each chain inverts at every
+stage. ``scan_in`` and ``scan_out`` are 45 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Flops a chain
+   * - 0 to 39
+     - five in each tile on ``clk``, bits ``5t`` to ``5t + 4`` for tile ``t``
+     - 600 or 601 (``tile_five_synthesis``)
+   * - 40 to 43
+     - the top's own flops on ``clk``
+     - about 585 (2,339 flops, ``top_five_floorplan``)
+   * - 44
+     - the top's own flops on ``pclk``
+     - 246 (``top_five_floorplan``)
+
+Chain lengths are counted again on the routed netlists by the scan shift
+check (``make checks``). Clock gates are transparent while ``scan_en`` is 1.
 
 Constraints
 -----------
 
-The SDC files are in ps and fF. They take the port delays against the mean
-clock arrival at the registers through the sign-off command's helper
-``/opt/signoff/sdc.tcl`` (``at_mean_arrival``), so a tool that reads them
-needs that file beside it, or plain ``-clock`` delays in its place before
-the clock tree. Functional mode holds ``scan_en`` at 0 by case analysis.
+The SDC files are in ps and fF. Each holds the whole constraint set of its
+mode.
+
+=========  ===========================  ===========================  ===================
+Mode       ``clk``                      ``pclk``                     ``scan_en``
+=========  ===========================  ===========================  ===================
+``func``   1,000 ps                     10,000 ps                    0 by case analysis
+``shift``  10,000 ps                    10,000 ps                    1 by case analysis
+=========  ===========================  ===========================  ===================
+
+Port delays count from the mean clock arrival at the unit's registers,
+through the sign-off command's helper ``/opt/signoff/sdc.tcl``
+(``at_mean_arrival``). A tool without it must replace those delays by plain
+``-clock`` delays plus the mean arrival above. Paths between the clocks are
+bounded to 1,000 ps, and the resets to 1,000 ps with no hold check.
+
+Port budgets
+------------
+
+The router and the APB master must meet these budgets at the unit's pins,
+counted from the mean clock arrival at the unit's registers. The delay is
+the time that the outside takes: the latest input arrival after the clock,
+and the time needed before the next clock for an output. The earliest input
+may change at the clock (0 ps), and an output may be required to hold until
+0 ps.
+
+==================  ========  =========  ========  ========  =======
+Ports               Clock     Period ps  Delay ps  Setup ps  Hold ps
+==================  ========  =========  ========  ========  =======
+``rx_*``, ``tx_*``  ``clk``   1000       360       30        8
+``apb_*``           ``pclk``  10000      5000      300       8
+==================  ========  =========  ========  ========  =======
+
+Setup and hold are the clock uncertainties that the budgets are timed
+with. In shift mode the scan ports take 5,000 ps on a 10,000 ps clock.
 
 Margins
 -------
 
-At sign-off the top meets setup by +118 ps at SS and hold by +9 ps at FF,
-and flat timing of both levels together reads +27.9 ps setup (inside a
-tile) and +8.4 ps hold. The hold margin at the fast corner is the smallest
-figure and should be kept in mind if the unit's clock is skewed against its
-neighbours. The SRAMs are timed by the kit's typical-only view with a 10%
-derate.
+=========================================  ===========  ==========================================
+Figure                                     Margin       Run
+=========================================  ===========  ==========================================
+Top setup at SS, extracted, 5% OCV         +118.4 ps    ``top_signoff_pass``, four lanes
+Top hold at FF                             +9.0 ps      ``top_signoff_pass``, four lanes
+Flat timing of both levels, setup at SS    +27.9 ps     ``make checks`` at ``7457f78``, four lanes
+Flat timing of both levels, hold at FF     +8.4 ps      ``make checks`` at ``7457f78``, four lanes
+Static IR drop, both levels                1.81 points  ``make checks`` at ``7457f78``, four lanes
+=========================================  ===========  ==========================================
+
+The acceptance check on the four-lane hand-off views (``make accept-top``
+on the release database of ``7457f78``, views written at ``6cf1ef5``) gives
+these worst slacks against the port budgets in the stand-in parent:
+
+=================  ===========  ==========  ===========  ==========
+Pins               Setup SS ps  Hold SS ps  Setup FF ps  Hold FF ps
+=================  ===========  ==========  ===========  ==========
+router inputs      +148.7       +85.4       +357.9       +38.5
+router outputs     +288.6       +175.1      +459.9       +79.6
+APB inputs         +3639.0      +46.2       +4188.4      +23.2
+APB outputs        +4508.3      +104.2      +4607.7      +48.8
+=================  ===========  ==========  ===========  ==========
+
+The worst router input is ``tx_ready`` and the worst router output a bit
+of ``tx_data`` (four lanes).
+
+Hold at the fast corner is the smallest margin, and the SRAMs are timed by
+the kit's typical-only view with a 10% derate, so the core should not skew
+the unit's clocks against the router's by more than a few picoseconds.
+
+Acceptance of the abstract
+--------------------------
+
+``make accept-top`` reads the hand-off views as the core would and fails on
+any of these:
+
+- the abstract's size against the outline above and the layout's extent,
+  its pins against the netlist's ports and the SS and FF views' pins, by
+  name and direction;
+- each pin's edge, layer and span against the pin table, and each pin's
+  shape and label in the layout;
+- any part of the outline on M1 to M7 that is neither obstructed nor pin;
+- a signal pin on M8 or M9, a supply that the bump table lacks, and a bump
+  of the lattice above that lands on no supply pin shape of its rail;
+- any shape or instance in the keep-out;
+- the views' clock insertion against the clock table (within 1 ps), and the
+  budget table against the specification's limits;
+- in a stand-in parent with the unit placed as a fixed block and budget
+  models of the router and the APB master abutting its west and south edges,
+  a negative setup or hold slack at SS or FF on any router or APB pin, or a
+  pin with no timed path.
+
+The budget models launch each input of the unit at the budget's delay (0 ps
+for hold) and check each output against the budget's delay as setup and
+0 ps as hold, with a 20 ps edge and the specification's port loads (2 fF on
+the router, 5 fF on the APB).
