@@ -1,7 +1,7 @@
 # FLOORPLAN
 set utilization 0.58            ;# cells, scan flops and taps over the core, placed
 set placement_growth 0.03       ;# port buffers and repair, over the scan-swapped netlist
-set aspect_ratio 1.10           ;# core height over width
+set aspect_ratio 1.14           ;# core height over width
 set core_margin 1.08            ;# die edge to core, four rows and twenty sites
 
 # PINS
