@@ -175,7 +175,14 @@ package stu_bench_pkg;
         if (rx_queue.size() > 0)
           void'(rx_queue.pop_front());
         if (!reset_active) begin
-          void'(model.receive(data));
+          if (race_armed)
+            take_racing_message(data);
+          else begin
+            void'(model.receive(data));
+            if (alternate != null)
+              void'(alternate.receive(data));
+          end
+          weigh_faults();
           collect_model_faults();
         end
       end
@@ -216,6 +223,8 @@ package stu_bench_pkg;
         return;
       if (valid === 1'b1 && ready) begin
         tx_count++;
+        if (alternate != null)
+          weigh_result(data);
         if (model.expected.size() == 0)
           fail($sformatf("unexpected egress message %08h", data));
         else begin
@@ -239,7 +248,8 @@ package stu_bench_pkg;
       end
       tx_waiting = valid === 1'b1 && !ready;
       tx_waiting_data = data;
-      if (valid === 1'b1 && !reset_active && model.expected.size() == 0 && !ready)
+      if (valid === 1'b1 && !reset_active && model.expected.size() == 0 && !ready
+          && (alternate == null || alternate.expected.size() == 0))
         fail("tx_valid high with no result expected");
     endfunction
 
@@ -280,6 +290,7 @@ package stu_bench_pkg;
       if (apb_phase != 2)
         return;
       if (ready === 1'b1) begin
+        apb_complete_time = $realtime + pclk_period / 2.0;  // the rising edge that ends the access phase
         apb_read_result = read_data;
         apb_error_result = error;
         apb_done = 1'b1;
@@ -502,6 +513,172 @@ package stu_bench_pkg;
       wait_status(32'h200, 32'h000, 2_000.0, "discard taken");
     endtask
 
+    // RACES
+    // A commit that meets the first message of a vector, or a discard that
+    // meets the last, is taken in either order when the message is taken in
+    // the first RACE_WINDOW clk periods after the pclk edge that completes the
+    // write. The bench then keeps a model of each order, and drops the one that
+    // an egress word, a fault or the registers contradict.
+    localparam real RACE_WINDOW = 5.0;
+    localparam int RACE_COMMIT = 1;
+    localparam int RACE_DISCARD = 2;
+    localparam int ORDER_OPEN = 0;
+    localparam int ORDER_REQUEST_FIRST = 1;
+    localparam int ORDER_MESSAGE_FIRST = 2;
+
+    stu_unit_model alternate;     // the message-first order while both are open
+    int race_kind;
+    stu_config race_config;
+    logic [31:0] race_messages [$];
+    realtime race_completion;
+    realtime apb_complete_time;
+    bit race_armed;               // the racing message is still to be taken
+    real race_offset;             // clk periods from the completing edge to the taking edge
+    int race_order;
+    int race_request_first;
+    int race_message_first;
+
+    function void apply_race_request(stu_unit_model target);
+      if (race_kind == RACE_COMMIT)
+        target.commit(race_config);
+      else
+        target.discard();
+    endfunction
+
+    // Called at the falling edge before the rising edge that takes the message.
+    function void take_racing_message(logic [31:0] data);
+      realtime taken;
+      taken = $realtime + ports.clk_period / 2.0;
+      race_offset = (taken - race_completion) / ports.clk_period;
+      race_armed = 1'b0;
+      if (race_offset < 0.0) begin
+        race_order = ORDER_MESSAGE_FIRST;
+        void'(model.receive(data));
+        apply_race_request(model);
+      end else if (race_offset > RACE_WINDOW) begin
+        race_order = ORDER_REQUEST_FIRST;
+        apply_race_request(model);
+        void'(model.receive(data));
+      end else begin
+        alternate = model.clone();
+        apply_race_request(model);
+        void'(model.receive(data));
+        void'(alternate.receive(data));
+        apply_race_request(alternate);
+      end
+    endfunction
+
+    function void choose_order(bit message_first);
+      if (message_first)
+        model = alternate;
+      alternate = null;
+      race_order = message_first ? ORDER_MESSAGE_FIRST : ORDER_REQUEST_FIRST;
+    endfunction
+
+    // An order whose model reports a fault is not the one taken, while the other is clean.
+    function void weigh_faults();
+      if (alternate == null || (model.faults.size() == 0 && alternate.faults.size() == 0))
+        return;
+      choose_order(model.faults.size() > 0 && alternate.faults.size() == 0);
+      alternate.faults.delete();
+    endfunction
+
+    function void weigh_result(logic [31:0] data);
+      bit model_fits;
+      bit alternate_fits;
+      model_fits = model.expected.size() > 0 && model.expected[0] === data;
+      alternate_fits = alternate.expected.size() > 0 && alternate.expected[0] === data;
+      if (model_fits && alternate_fits) begin
+        void'(alternate.expected.pop_front());
+        void'(alternate.expected_pass.pop_front());
+        return;
+      end
+      choose_order(alternate_fits);
+    endfunction
+
+    function bit registers_fit(stu_unit_model candidate, logic [31:0] status, logic [31:0] skips,
+                               logic [31:0] passes);
+      return (status & 32'h3FF) === candidate.idle_status() && skips === candidate.skip_count
+             && passes === candidate.pass_count;
+    endfunction
+
+    // At a quiet point the registers tell the two orders apart.
+    task weigh_registers();
+      logic [31:0] status;
+      logic [31:0] skips;
+      logic [31:0] passes;
+      bit model_fits;
+      bit alternate_fits;
+      if (alternate == null)
+        return;
+      settle_status();
+      apb_read(ADDRESS_STATUS, status);
+      apb_read(ADDRESS_SKIP_COUNT, skips);
+      apb_read(ADDRESS_PASS_COUNT, passes);
+      model_fits = registers_fit(model, status, skips, passes);
+      alternate_fits = registers_fit(alternate, status, skips, passes);
+      if (model_fits && alternate_fits)
+        fail("bench fault: the registers do not tell the two orders of the race apart");
+      if (!model_fits && !alternate_fits)
+        fail($sformatf("STATUS %03h, SKIP_COUNT %0d, PASS_COUNT %0d fit neither order of the race", status, skips,
+                       passes));
+      choose_order(alternate_fits && !model_fits);
+    endtask
+
+    function real clk_phase(realtime moment);
+      real cycles;
+      cycles = (moment - ports.clk_period / 2.0) / ports.clk_period;
+      return cycles - $floor(cycles);
+    endfunction
+
+    // Post the request so that its write completes at a pclk edge near the
+    // given phase of clk, and offer the racing messages so that the first is
+    // taken at clk edge `offset` after that pclk edge (edge 1 is the first
+    // after it), unless the port holds it.
+    task race_request(input int kind, input int offset, input real phase);
+      logic [31:0] unused;
+      bit error;
+      realtime first_edge;
+      realtime offer_time;
+      real distance;
+      do begin
+        @(posedge ports.pclk);
+        distance = clk_phase($realtime + 2.0 * pclk_period) - phase;
+        if (distance < 0.0)
+          distance = -distance;
+      end while (distance > 0.05 && distance < 0.95);
+
+      race_kind = kind;
+      race_config = staged.copy();
+      race_completion = $realtime + 2.0 * pclk_period;
+      race_order = ORDER_OPEN;
+      race_armed = 1'b1;
+      first_edge = ports.clk_period / 2.0 + ($floor((race_completion - ports.clk_period / 2.0) / ports.clk_period) + 1.0)
+                   * ports.clk_period;
+      offer_time = first_edge + (offset - 2) * ports.clk_period + ports.clk_period / 8.0;
+      fork
+        apb_access(1'b1, ADDRESS_CTRL, kind == RACE_COMMIT ? 32'h1 : 32'h2, unused, error);
+        begin
+          #(offer_time - $realtime);
+          foreach (race_messages[index])
+            rx_queue.push_back(race_messages[index]);
+        end
+      join
+      if (error)
+        fail($sformatf("%s in a race ended with pslverr", kind == RACE_COMMIT ? "COMMIT" : "DISCARD"));
+      if (apb_complete_time - race_completion > 0.01 || race_completion - apb_complete_time > 0.01)
+        fail($sformatf("bench fault: the racing write completed at %0.3f ns, not %0.3f ns", apb_complete_time,
+                       race_completion));
+
+      for (int wait_cycle = 0; race_armed && wait_cycle < 2000; wait_cycle++)
+        @(posedge ports.clk);
+      if (race_armed) begin
+        fail("the racing message was never taken");
+        race_armed = 1'b0;
+        apply_race_request(model);
+      end
+    endtask
+
     // STIMULUS
     function logic [15:0] random_value(int low_exponent = 119, int high_exponent = 135);
       logic [15:0] value;
@@ -639,6 +816,8 @@ package stu_bench_pkg;
       #0;
       reset_release_time = $realtime;
       model.reset_core();
+      alternate = null;
+      race_armed = 1'b0;
       if (apb)
         reset_staging();
       reset_active = 1'b0;
@@ -724,9 +903,59 @@ package stu_bench_pkg;
                        PASS_PERIOD_LIMIT));
     endtask
 
+    // LANE FIELD PATTERN
+    // Every field of every row is distinct: weight 0 carries the lane in its
+    // fraction and the row in its exponent, weight 1 the lane reversed, and the
+    // positions step through all sixteen pairs. A field read from the wrong row
+    // bits or macro word, including the short last word of the last macro,
+    // changes the output that it feeds.
+    localparam int PATTERN_GROUPS = 4;
+
+    function row_t pattern_row(int row);
+      row_t value;
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        value[36 * lane +: 16] = {1'(lane % 2), 8'(121 + row % 8), 7'(lane + 1)};
+        value[36 * lane + 16 +: 16] = {1'(row % 2), 8'(124 + row / 4), 7'(126 - 3 * lane)};
+        value[36 * lane + 32 +: 2] = 2'(lane + row);
+        value[36 * lane + 34 +: 2] = 2'(lane / 4 + row);
+      end
+      return value;
+    endfunction
+
+    task run_lane_pattern();
+      logic [31:0] results [$];
+      phase = "lane field pattern";
+      stage_load(0, 4 * PATTERN_GROUPS);
+      commit_and_apply();
+      for (int row = 0; row < 4 * PATTERN_GROUPS; row++)
+        push_row(pattern_row(row));
+      wait_rx_idle(20_000.0);
+      wait_status(32'h010, 32'h010, 5_000.0, "pattern weights ready");
+      stage_compute(PATTERN_GROUPS, PATTERN_GROUPS, 0, 0, 1'b0);
+      commit_and_apply();
+
+      // Activations of four different sizes, so that a position read wrongly shows too
+      for (int group_index = 0; group_index < PATTERN_GROUPS; group_index++)
+        push_group({1'b1, 8'(133 + group_index), 7'(9 + group_index), 1'b0, 8'(127 - group_index), 7'(83),
+                    1'b0, 8'(114 + group_index), 7'(37 * group_index), 1'b0, 8'(126), 7'(5 + 11 * group_index)});
+      wait_rx_idle(5_000.0);
+
+      // The pass must give a different value at every output.
+      results = model.expected;
+      if (results.size() != OUTPUTS)
+        fail($sformatf("bench fault: %0d results expected from the pattern pass", results.size()));
+      results.sort();
+      for (int index = 1; index < results.size(); index++)
+        if (results[index] == results[index - 1])
+          fail($sformatf("bench fault: the pattern gives %08h at two outputs", results[index]));
+      check_idle();
+    endtask
+
     // WORKLOAD RUN
     task run_workload();
       int first_pass;
+      run_lane_pattern();
+
       phase = "full load";
       load_random(0, 256);
 
@@ -1422,6 +1651,115 @@ package stu_bench_pkg;
       stage_compute(4, 4, 0, 0, 1'b0);
       commit_and_apply();
       check_idle();
+
+      run_races();
+    endtask
+
+    // RACE SWEEPS
+    // Each race is run with its message taken at clk edges -2 to 9 around the
+    // write's completion, at four phases of that pclk edge within the clk
+    // period. A pclk period of 10.23 ns moves the phase by about a quarter of a
+    // clk period from one pclk edge to the next, so every phase comes soon.
+    localparam real RACE_PCLK_PERIOD = 10.23;
+    localparam int RACE_FIRST_OFFSET = -2;
+    localparam int RACE_LAST_OFFSET = 9;
+    localparam real RACE_PHASES [4] = '{0.125, 0.375, 0.625, 0.875};
+
+    string race_table [int];
+
+    function void record_order(int offset);
+      if (!race_table.exists(offset))
+        race_table[offset] = "";
+      race_table[offset] = {race_table[offset], race_order == ORDER_MESSAGE_FIRST ? " M"
+                                                : race_order == ORDER_REQUEST_FIRST ? " R" : " ?"};
+      if (race_order == ORDER_MESSAGE_FIRST)
+        race_message_first++;
+      else if (race_order == ORDER_REQUEST_FIRST)
+        race_request_first++;
+      else
+        fail("the race ended with both orders still open");
+    endfunction
+
+    function void report_races(string name);
+      $display("%s race, order by offset (M message first, R request first), four phases each:", name);
+      for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+        $display("  offset %0d:%s", offset, race_table.exists(offset) ? race_table[offset] : " none");
+      $display("%s race: %0d message first, %0d request first", name, race_message_first, race_request_first);
+      if (race_message_first == 0 || race_request_first == 0)
+        fail($sformatf("the %s race did not meet both orders", name));
+      race_table.delete();
+      race_message_first = 0;
+      race_request_first = 0;
+    endfunction
+
+    // A commit against the first message of a vector. The two windows read
+    // different rows, so every result tells the orders apart.
+    task run_commit_race();
+      group_t group;
+      int iteration;
+      phase = "commit race";
+      load_random(0, 64);
+      stage_compute(8, 8, 0, 0, 1'b0);
+      commit_and_apply();
+      iteration = 0;
+      for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+        foreach (RACE_PHASES[phase_index]) begin
+          phase = $sformatf("commit race at offset %0d, phase %0.2f", offset, RACE_PHASES[phase_index]);
+          iteration++;
+          if (iteration % 2 == 1)
+            stage_compute(8, 4, 4, 32, 1'b0);
+          else
+            stage_compute(8, 8, 0, 0, 1'b0);
+          race_messages.delete();
+          for (int group_index = 0; group_index < 8; group_index++) begin
+            group = random_group(0, 0);
+            race_messages.push_back(group[31:0]);
+            race_messages.push_back(group[63:32]);
+          end
+          race_request(RACE_COMMIT, offset, RACE_PHASES[phase_index]);
+          wait_rx_idle(5_000.0);
+          for (int wait_cycle = 0; alternate != null && wait_cycle < 1000; wait_cycle++)
+            @(posedge ports.clk);
+          weigh_registers();
+          record_order(offset);
+          wait_status(32'h002, 32'h000, 5_000.0, "race commit applied");
+          check_idle();
+        end
+      report_races("commit");
+    endtask
+
+    // A discard against the last message of a vector. Discard first leaves
+    // that message as half a group of a new vector, which a second discard drops.
+    task run_discard_race();
+      group_t group;
+      phase = "discard race";
+      load_random(0, 16);
+      stage_compute(4, 4, 0, 0, 1'b0);
+      commit_and_apply();
+      for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+        foreach (RACE_PHASES[phase_index]) begin
+          phase = $sformatf("discard race at offset %0d, phase %0.2f", offset, RACE_PHASES[phase_index]);
+          push_vector(3, 0, 0);
+          group = random_group(0, 0);
+          rx_queue.push_back(group[31:0]);
+          wait_rx_idle(5_000.0);
+          race_messages.delete();
+          race_messages.push_back(group[63:32]);
+          race_request(RACE_DISCARD, offset, RACE_PHASES[phase_index]);
+          repeat (300) @(posedge ports.clk);
+          weigh_registers();
+          record_order(offset);
+          discard();
+          check_idle();
+        end
+      report_races("discard");
+    endtask
+
+    task run_races();
+      pclk_period = RACE_PCLK_PERIOD;
+      run_commit_race();
+      run_discard_race();
+      pclk_period = PCLK_PERIOD;
     endtask
 
     // APB RUN
