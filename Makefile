@@ -93,7 +93,8 @@ LATE_ENV := LIBERTY_FAST="$$(LIB_FAST)"
 $(eval $(call stage_rule,cts,register_copies.odb,$(LATE_ENV)))
 $(eval $(call stage_rule,global_route,cts.odb,$(LATE_ENV)))
 $(eval $(call stage_rule,detail_route,global_route.odb,$(LATE_ENV)))
-$(eval $(call stage_rule,fill,detail_route.odb,$(LATE_ENV)))
+$(eval $(call stage_rule,eco,detail_route.odb,$(LATE_ENV)))
+$(eval $(call stage_rule,fill,eco.odb,$(LATE_ENV)))
 $(eval $(call stage_rule,final,fill.odb,$(LATE_ENV)))
 
 # GDS

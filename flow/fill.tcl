@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage detail_route
+open_stage eco
 
 # FILL
 # Plain fillers only: their metal is the rails, so the routed wires keep

@@ -84,3 +84,14 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold needs its own implant
+
+# ECO
+# The router's extraction reads setup a few ps below sign-off's and hold at FF
+# within 0.5 ps of it. Setup keeps 5 ps, because the nets that the repair
+# changes are timed by estimate until they are routed again, and hold keeps
+# 7 ps, because flat timing at the top reads hold up to 6 ps worse than the
+# tile alone. Slew and capacitance keep to the Liberty limits, as sign-off does.
+set eco_setup_margin 5.0
+set eco_hold_margin 7.0
+set eco_slew_margin 0           ;# percent of the limit
+set eco_cap_margin 0            ;# percent of the limit

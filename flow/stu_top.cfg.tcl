@@ -114,3 +114,11 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold needs its own implant
+
+# ECO
+# The tile's margins, since the top's extraction compares with sign-off's as
+# the tile's does.
+set eco_setup_margin 5.0
+set eco_hold_margin 7.0
+set eco_slew_margin 0           ;# percent of the limit
+set eco_cap_margin 0            ;# percent of the limit

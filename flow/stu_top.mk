@@ -113,7 +113,8 @@ TOP_LATE_ENV = LIBERTY_FAST="$(LIB_FAST) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_FF.l
 $(eval $(call top_stage,cts,detail_place.odb,top_cts,$(TOP_LATE_ENV)))
 $(eval $(call top_stage,global_route,cts.odb,global_route,$(TOP_LATE_ENV)))
 $(eval $(call top_stage,detail_route,global_route.odb,detail_route,$(TOP_LATE_ENV)))
-$(eval $(call top_stage,fill,detail_route.odb,fill,$(TOP_LATE_ENV)))
+$(eval $(call top_stage,eco,detail_route.odb,eco,$(TOP_LATE_ENV)))
+$(eval $(call top_stage,fill,eco.odb,fill,$(TOP_LATE_ENV)))
 $(eval $(call top_stage,final,fill.odb,final,$(TOP_LATE_ENV)))
 
 # TOP GDS
