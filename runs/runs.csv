@@ -21,3 +21,5 @@ top_signoff_pass,01c6cda,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,layout of 
 tile_signoff_pass,513df7d,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,whole sign-off run with all twelve bench runs; SIGNOFF PASS with 26 checks; IR 0.167%; power 2.21 mW at TT
 release_signoff_tile,7457f78,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,clean checkout through make signoff; SIGNOFF PASS with 27 checks
 release_signoff_top,7457f78,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks passed; 19 minutes for both levels
+eco_stage_as_built,58aa4e9,stu_tile,eco,42.4,0.0,9.6,,0,21279,3124.8,ECO stage on the routed tile changed nothing (flow setup +35.49 and hold +9.84 ps at FF against margins of 5 and 7 ps); sign-off timing checks only; area is cells without taps and fill
+eco_stage_planted,58aa4e9,stu_tile,eco,14.3,0.0,10.0,,0,21588,3148.5,copy of eco_stage_as_built with planted damage (flow setup -476 ps; hold -17.5 ps at FF; 73 slew and 1 capacitance violations) repaired by the ECO with 327 cells added and 52 resized; sign-off timing and routing checks only
