@@ -88,12 +88,12 @@ Ports
      - in
      - both
      - Scan shift enable, 0 in functional operation
-   * - ``scan_in[36:0]``
+   * - ``scan_in[44:0]``
      - in
      - both
-     - Scan chain inputs: bits 31:0 the tiles' chains (four a tile, tile
-       ``t`` on bits ``4t+3:4t``), 35:32 the core's own, 36 the APB side's
-   * - ``scan_out[36:0]``
+     - Scan chain inputs: bits 39:0 the tiles' chains (five a tile, tile
+       ``t`` on bits ``5t+4:5t``), 43:40 the core's own, 44 the APB side's
+   * - ``scan_out[44:0]``
      - out
      - both
      - Scan chain outputs
@@ -125,7 +125,7 @@ message carries two activations, and two messages make a group:
 
 A vector is ``VEC_GROUPS`` groups, sent in order from group 0.
 
-A weight row is 1,152 bits. Lane ``j`` (0 to 31) owns row bits
+A weight row is 1,440 bits. Lane ``j`` (0 to 39) owns row bits
 ``[36j+35:36j]``:
 
 .. list-table::
@@ -142,8 +142,12 @@ A weight row is 1,152 bits. Lane ``j`` (0 to 31) owns row bits
    * - 35:34
      - position 1, the activation that weight 1 multiplies
 
-In load mode a row takes 36 messages, and message ``m`` of a row carries row
-bits ``[32m+31:32m]``. Rows are written from ``WGT_BASE`` upwards.
+In load mode a row takes 45 messages, and message ``m`` of a row carries row
+bits ``[32m+31:32m]``. Rows are written from ``WGT_BASE`` upwards. The unit
+keeps a row as twelve 128-bit words, one in each weight macro: word ``w``
+holds row bits ``[128w+127:128w]`` and is written when its fourth message
+arrives, except the last, which holds row bits 1,408 to 1,439 and is
+written with message 44 alone.
 
 Row ``WGT_BASE + 4(g - ACT_BASE) + k`` holds the weights that group ``g``
 applies to accumulator ``k`` (0 to 3) of every lane. Lane ``j`` then
@@ -153,10 +157,10 @@ computes, for each nonzero group ``g`` of the pass and each ``k``::
 
 with a single rounding (see :doc:`arithmetic`). Positions 0 and 1 may be
 equal. Output ``o = 4j + k`` is accumulator ``k`` of lane ``j``, so there are
-128 outputs.
+160 outputs.
 
 Every egress message is one FP32 output. A drained pass sends outputs
-``o = 0`` to ``127`` in that order, and nothing else is ever sent.
+``o = 0`` to ``159`` in that order, and nothing else is ever sent.
 
 Operation
 ---------
@@ -167,7 +171,7 @@ one of two modes.
 Load mode
 ~~~~~~~~~
 
-The unit accepts exactly ``LOAD_ROWS x 36`` messages and writes them to rows
+The unit accepts exactly ``LOAD_ROWS x 45`` messages and writes them to rows
 ``WGT_BASE`` to ``WGT_BASE + LOAD_ROWS - 1``. When the last one has been
 taken, the weights are marked ready (``STATUS.WEIGHTS_READY``) and
 ``rx_ready`` stays low until another configuration is applied. Applying a
@@ -200,7 +204,7 @@ A vector that was received under a smaller ``VEC_GROUPS`` than the window
 of its pass reads the groups that it never received as zero groups, so they
 are skipped.
 
-At the end of a pass without ``KEEP`` the 128 outputs are drained to egress
+At the end of a pass without ``KEEP`` the 160 outputs are drained to egress
 in order, each accumulator is cleared to +0 as it is read, and the buffer is
 freed. A pass in which every group is zero still drains: its outputs are
 +0, or the kept sums of the slice before it.
@@ -237,12 +241,15 @@ Throughput
 ~~~~~~~~~~
 
 With ``tx_ready`` high and the next vector complete, a dense pass of 64
-groups reads 256 weight rows on 256 consecutive cycles, its drain sends 128
-results on 128 consecutive cycles, and consecutive dense passes start their
-drains at most 384 cycles apart. The next pass overlaps the drain of the one
-before. A ``tx_ready`` stall slows the drain, and the next pass then waits,
-cycle by cycle, so that it never overwrites a sum before the drain has read
-it. A starved ingress or a waiting drain never changes a result.
+groups (160 outputs by 256 inputs) reads 256 weight rows on 256 consecutive
+cycles, its drain sends 160 results on 160 consecutive cycles, and
+consecutive dense passes start their drains at most 416 cycles apart. While
+rows are read the 40 lanes make 80 multiplies a cycle, which is 160
+dense-equivalent, because each lane applies the two nonzero weights of a
+2:4 group. The next pass overlaps the drain of the one before. A
+``tx_ready`` stall slows the drain, and the next pass then waits, cycle by
+cycle, so that it never overwrites a sum before the drain has read it. A
+starved ingress or a waiting drain never changes a result.
 
 Registers
 ---------
@@ -320,6 +327,13 @@ All registers are 32 bits wide and sit at word addresses. Reserved bits read
      - 0
      - cycles from the first to the last weight row read of the most recent
        pass that read any, both included
+
+No register field depends on the number of lanes, so every field keeps its
+width at 160 outputs and twelve weight macros. The fields count groups
+(``VEC_GROUPS``, ``PASS_GROUPS``, ``ACT_BASE``), weight rows (``WGT_BASE``,
+``LOAD_ROWS``) and cycles, which the 256-word depth of the activation
+buffers and of the weight macros bounds, and ``PASS_CYCLES`` reaches 256 at
+most. No register holds an output index or a macro number.
 
 ``STATUS`` fields:
 
@@ -404,8 +418,7 @@ buffer returns to empty, and ``SKIP_COUNT`` keeps what it counted), and in
 load mode it ends the load: the weights are not ready, unless the load had
 already completed, and ``rx_ready`` stays low until the next configuration
 is applied. Full buffers, kept sums and a running pass or drain are not
-touched, and the next vector fills the buffer that the dropped one had. A discard that meets the last message of a vector in the same cycle
-finds the vector complete.
+touched, and the next vector fills the buffer that the dropped one had.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -432,6 +445,50 @@ result (``CONFIGURED``, ``MODE_LOAD`` and the rest).
 A commit never stalls the APB. If the boundary is never reached (a vector
 that is never completed), ``COMMIT_PENDING`` stays set, and a ``DISCARD``
 clears the way.
+
+Requests that meet a message
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``COMMIT`` or ``DISCARD`` reaches the core through a synchronizer, so the
+core acts on it a few ``clk`` cycles after the ``pclk`` edge that completes
+the write. Relative to that edge, the order of a message and the request
+is:
+
+- message first, for a message taken at a ``clk`` edge before it;
+- request first, for a message taken more than 5 ``clk`` periods after it;
+- free in between, and the outcome is then exactly that of one of the two
+  orders.
+
+The window covers the two synchronizer stages, the register behind them and
+one cycle for a synchronizer that resolves late. Two cases change what the
+unit does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Message first
+     - Request first
+   * - ``COMMIT`` of a compute configuration against the first message of
+       a vector
+     - The vector is received under the configuration applied before,
+       with its ``VEC_GROUPS``. The commit is applied at the next clean
+       boundary after it, so a vector with ready weights runs its pass
+       under the old configuration first.
+     - The commit is applied, and the vector is received and run under the
+       new configuration.
+   * - ``DISCARD`` against the last message of a vector
+     - The vector is complete and runs as usual. The discard finds nothing
+       partial and has no effect.
+     - The partial vector is dropped. The message is the first half of
+       group 0 of a new vector in the same buffer, and stays as half a
+       group until more messages or another ``DISCARD`` follow.
+
+In neither case is a vector split between two configurations, or a message
+lost or taken twice. Software that needs a known order waits until
+``COMMIT_PENDING`` or ``DISCARD_PENDING`` reads 0 before it lets the router
+send the message.
 
 Cases where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,6 +526,10 @@ Cases where requests meet
      - ``rx_ready`` low, nothing starts.
    * - A load of more rows than remain below row 256
      - Refused at the commit with ``apb_pslverr``.
+   * - Compute commit against the first message of a vector, or discard
+       against the last
+     - Either order, with the outcomes given in `Requests that meet a
+       message`_.
 
 Clocks and resets
 -----------------
