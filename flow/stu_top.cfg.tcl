@@ -77,10 +77,12 @@ set threshold_suffix {_ASAP7_75t_([A-Z]+)$}
 
 # CLOCK TREE
 # The SRAM clock pins are taken off the clock before the tree is built and
-# hung on the register tree after it, each by a buffer of its own beside a
-# leaf buffer of the nearest top register.
+# hung on the register tree after it, each by a buffer at its pin and a tap
+# that climbs the tree from the nearest top register's leaf until the SRAM's
+# inputs meet hold.
 set ram_masters {fakeram_256x128 fakeram_256x64}
 set ram_clock_pin clk
+set ram_setup_reserve 100.0     ;# ps of setup slack that the SRAM inputs keep as the tap climbs
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L

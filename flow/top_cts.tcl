@@ -52,15 +52,58 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS ON
-# Each SRAM gets a copy of the leaf buffer of the nearest top register on its
-# own clock, fed from the same branch, so it is clocked with the registers
-# that write its inputs. The pin's 25 fF would slow a shared leaf.
+# Each SRAM is clocked by a copy of the leaf buffer of the nearest top
+# register at its clock pin, since the pin's 25 fF would slow a shared leaf.
+# A second copy feeds it from beside the driver of a branch of the tree, so
+# that no branch gets a long stub. That tap climbs from the leaf's branch one
+# level at a time while the SRAM's inputs miss the hold margin, which puts
+# the SRAM's 50 ps hold time inside the clock-to-output delay of the
+# registers that feed it. It stops at the first branch that serves, and
+# before one that costs the outputs their hold margin or the inputs the
+# setup reserve. The SRAMs' typical-only view gives their outputs one delay
+# at every corner, so a clock far ahead breaks hold at the tiles at SS.
+proc ram_slack {ram direction side} {
+    set worst {}
+    foreach pin [get_pins -of_objects $ram -filter "direction == $direction"] {
+        if {[get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_$side]
+        if {$slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc tap_on {tap branch} {
+    foreach iterm [$tap getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    $tap setLocation {*}[center [[$branch getFirstOutput] getInst]]
+    estimate_parasitics -placement
+}
+
+proc clock_copy {master name sink location} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $sink connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match $clock_gate_cells [$master getName]]} continue
     lappend registers [list $inst {*}[center $inst]]
 }
+set tree_buffers [concat $clock_buffers $clock_root_buffer]
 set record [open $build/ram_clocks.txt w]
 foreach entry $rams {
     lassign $entry ram root_net
@@ -92,18 +135,34 @@ foreach entry $rams {
     }
     set name "[$ram getName]_clock"
     regsub -all {[^A-Za-z0-9]+} $name _ name
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
+    set buffer [clock_copy [$leaf_buffer getMaster] $name $pin $spot]
     foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $branch }
-        if {[$iterm isOutputSignal]} { $iterm connect $net }
+        if {[$iterm isInputSignal]} { set buffer_input $iterm }
     }
-    $pin connect $net
-    $buffer setLocation {*}$spot
-    $buffer setPlacementStatus PLACED
-    puts $record [format "%s: %s beside %s on %s, %.1f um away" [$ram getName] [$buffer getName] \
-        [$leaf_buffer getName] [$branch getName] [expr {$best_distance / 1000.0}]]
+    set tap [clock_copy [$leaf_buffer getMaster] "${name}_tap" $buffer_input [center $leaf_buffer]]
+    tap_on $tap $branch
+
+    set sta_ram [get_cells [$ram getName]]
+    set levels 0
+    while {[ram_slack $sta_ram input min] < $hold_margin} {
+        set driver [$branch getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} break
+        set parent NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+        }
+        if {$parent eq "NULL" || [llength [$parent getBTerms]]} break
+        tap_on $tap $parent
+        if {[ram_slack $sta_ram output min] < $hold_margin || [ram_slack $sta_ram input max] < $ram_setup_reserve} {
+            tap_on $tap $branch
+            break
+        }
+        set branch $parent
+        incr levels
+    }
+    puts $record [format "%s: %s on %s, %d above the branch of %s; hold slack %.1f ps in, %.1f ps out" \
+        [$ram getName] [$tap getName] [$branch getName] $levels [$leaf_buffer getName] \
+        [ram_slack $sta_ram input min] [ram_slack $sta_ram output min]]
 }
 close $record
 global_connect
