@@ -23,3 +23,6 @@ release_signoff_tile,7457f78,stu_tile,final,33.9,0.0,10.5,0,0,17200,2514.7,clean
 release_signoff_top,7457f78,stu_top,final,118.4,0.0,9.0,0,0,18334,2354.2,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks passed; 19 minutes for both levels
 eco_stage_as_built,58aa4e9,stu_tile,eco,42.4,0.0,9.6,,0,21279,3124.8,ECO stage on the routed tile changed nothing (flow setup +35.49 and hold +9.84 ps at FF against margins of 5 and 7 ps); sign-off timing checks only; area is cells without taps and fill
 eco_stage_planted,58aa4e9,stu_tile,eco,14.3,0.0,10.0,,0,21588,3148.5,copy of eco_stage_as_built with planted damage (flow setup -476 ps; hold -17.5 ps at FF; 73 slew and 1 capacitance violations) repaired by the ECO with 327 cells added and 52 resized; sign-off timing and routing checks only
+top_before_repair_buffers,d36dff1,stu_top,final,120.6,0.0,0.7,,,19349,2471.1,five-lane top at the 1.14 tile outline before the SRAM clock change; 10402 repair buffers of which 2715 hold and 1397 on SRAM inputs; sign-off timing checks only
+top_repair_buffers,0036f8a,stu_top,final,140.1,0.0,8.2,,0,18000,2335.5,SRAM clocks through taps that climb the tree until the SRAM inputs meet hold; 9035 repair buffers of which 1184 hold and 18 on SRAM inputs; sign-off timing checks only
+top_turned_macros,0036f8a,stu_top,final,,,,,0,18810,,trial with weight macros 0 3 6 and 9 turned upside down; read-data buffers 1450 to 735 but write-word buffers 1599 to 2327 and 9841 repair buffers in all; not kept and not timed by sign-off
