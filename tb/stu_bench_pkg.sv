@@ -2231,6 +2231,7 @@ package stu_bench_pkg;
 
       run_rotated(0);
       run_rotated(1);
+      run_rotated(2);
     endtask
 
     // ROTATED CASES
@@ -2238,7 +2239,7 @@ package stu_bench_pkg;
     // slots and with their activations in all four positions, over eight passes
     // for each set of 32. The corner set takes its sources from 1.0, 2^-64,
     // 1.1171875 and a NaN, the normalization set from 1.0, 2^-64, 1.1796875 and
-    // 1.1171875.
+    // 1.1171875, and the carry set from 1.0 and 2^-64.
     localparam logic [15:0] RICH = 16'h3F8F;
     localparam logic [15:0] RICH_SECOND = 16'h3F97;
 
@@ -2262,7 +2263,7 @@ package stu_bench_pkg;
     localparam logic [31:0] OTHER_ACCUMULATORS [OTHER_CASES] = '{
       32'h0, 32'h0, 32'h0, 32'h0, 32'h7F7F_FFFF, 32'h3F80_0000, 32'h0, 32'h3F80_0000, 32'h0080_0000};
     localparam logic [15:0] OTHER_WEIGHTS0 [OTHER_CASES] = '{
-      16'h1F80, 16'h9F00, 16'h0880, 16'h0880, 16'h7300, 16'h3F80, 16'h0000, 16'hBF80, 16'h7180};
+      16'h1F80, 16'h9F00, 16'h2080, 16'h2080, 16'h7300, 16'h3F80, 16'h0000, 16'hBF80, 16'h7180};
     localparam int OTHER_SOURCES0 [OTHER_CASES] = '{1, 1, 1, 1, 0, 3, 3, 0, 0};
     localparam logic [15:0] OTHER_WEIGHTS1 [OTHER_CASES] = '{
       16'h9300, 16'h1280, 16'h9400, 16'h9480, 16'h0000, 16'h3F80, 16'h8000, 16'h0D80, 16'hF180};
@@ -2285,9 +2286,31 @@ package stu_bench_pkg;
     localparam int DEPTH_SOURCES [32] = '{2, 2, 2, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
                                           0, 0, 0, 0, 0, 0};
 
+    // Rounding carries: (2 - 2^-23) * 2^e plus 1.5 * 2^(e-24) rounds up across
+    // the whole significand to 2^(e+1). The result's exponent fields below set
+    // and clear every bit of the field, and alternate cases are negative.
+    localparam int CARRY_FIELDS [32] = '{
+      2, 3, 4, 6, 8, 12, 16, 24, 32, 48, 64, 96, 127, 128, 129, 130, 132, 136, 144, 160, 191, 192, 223, 224, 239, 240,
+      247, 248, 251, 252, 253, 254};
+
+    function void carry_case(int index, output logic [31:0] accumulator, output logic [15:0] weight,
+                             output int source);
+      int exponent;
+      logic sign;
+      sign = 1'(index % 2);
+      accumulator = {sign, 8'(CARRY_FIELDS[index] - 1), 23'h7F_FFFF};
+      exponent = CARRY_FIELDS[index] - 128 - 24;
+      source = exponent < -126 ? 1 : 0;
+      weight = {sign, 8'(exponent + 127 + 64 * source), 7'h40};
+    endfunction
+
     function void rotated_case(int set, int index, output logic [31:0] accumulator, output logic [15:0] weight0,
                                output int source0, output logic [15:0] weight1, output int source1);
-      if (set == 1) begin
+      if (set == 2) begin
+        carry_case(index, accumulator, weight0, source0);
+        weight1 = 16'h0000;
+        source1 = 2;
+      end else if (set == 1) begin
         accumulator = DEPTH_ACCUMULATORS[index];
         weight0 = 16'hBF80;
         source0 = 0;
@@ -2317,11 +2340,15 @@ package stu_bench_pkg;
       int source0, source1;
       int lane, k;
       for (int rotation = 0; rotation < 8; rotation++) begin
-        if (set == 1)
+        if (set == 2)
+          phase = $sformatf("rotated carries %0d", rotation);
+        else if (set == 1)
           phase = $sformatf("rotated depths %0d", rotation);
         else
           phase = $sformatf("rotated corners %0d", rotation);
-        if (set == 1)
+        if (set == 2)
+          sources = '{ONE, TWO_TO_MINUS_64, RICH, RICH_SECOND};
+        else if (set == 1)
           sources = '{ONE, TWO_TO_MINUS_64, RICH_SECOND, RICH};
         else
           sources = '{ONE, TWO_TO_MINUS_64, RICH, nans[rotation]};
