@@ -1,7 +1,7 @@
 // APB register file: staging registers, commit and discard requests, and the status view.
 module stu_apb_regs (
   input  logic         pclk,
-  input  logic [4:0]   apb_rst,     // leaves of the APB reset tree
+  input  logic [5:0]   apb_rst,     // leaves of the APB reset tree
   input  logic         core_rst_seen,
 
   input  logic         apb_psel,
@@ -197,7 +197,6 @@ module stu_apb_regs (
       mode_load <= 1'b0;
       mode_keep <= 1'b0;
       act_base <= 8'd0;
-      wgt_base <= 8'd0;
     end else if (write_done) begin
       if (address == ADDR_MODE) begin
         mode_load <= apb_pwdata[0];
@@ -206,9 +205,14 @@ module stu_apb_regs (
       if (address == ADDR_ACT_BASE) begin
         act_base <= apb_pwdata[7:0];
       end
-      if (address == ADDR_WGT_BASE) begin
-        wgt_base <= apb_pwdata[7:0];
-      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst[5]) begin
+      wgt_base <= 8'd0;
+    end else if (write_done && address == ADDR_WGT_BASE) begin
+      wgt_base <= apb_pwdata[7:0];
     end
   end
 

@@ -98,12 +98,12 @@ module stu_tile #(
   end
 
   // DRAIN REQUEST
-  logic                  drain_pending;
+  logic [1:0]            drain_pending;   // two copies, each for half of the lanes' clears
   logic [INDEX_BITS-1:0] drain_select;
   logic                  drain_index_clock;
 
   always_ff @(posedge clk) begin
-    drain_pending <= drain_read & ~reset_tile;
+    drain_pending <= {2{drain_read & ~reset_tile}};
   end
 
   stu_clock_gate u_drain_index_gate (
@@ -129,7 +129,7 @@ module stu_tile #(
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < 4; k++) begin
         drain_hit[l][k] = drain_select == INDEX_BITS'(4 * l + k);
-        drain_clear[l][k] = drain_pending & drain_hit[l][k];
+        drain_clear[l][k] = drain_pending[2 * l / LANES] & drain_hit[l][k];
         drain_word = drain_word | (acc_data[l][k] & {32{drain_hit[l][k] & acc_holds[l][k]}});
       end
     end
@@ -137,7 +137,7 @@ module stu_tile #(
 
   stu_clock_gate u_drain_data_gate (
     .clk         (clk),
-    .enable      (drain_pending),
+    .enable      (drain_pending[0]),
     .test_enable (scan_en),
     .gated_clock (drain_data_clock)
   );

@@ -72,7 +72,7 @@ module stu_top #(
   logic [1:0] apb_pins;            // presetn, rst_n
   logic       apb_reset_root;
   logic       core_seen_root;
-  logic [4:0] regs_apb_reset;     // one leaf for each register group
+  logic [5:0] regs_apb_reset;     // one leaf for each register group
   logic       cdc_apb_reset;
   logic       regs_core_seen;
   logic       cdc_core_seen;
@@ -92,7 +92,7 @@ module stu_top #(
   end
 
   always_ff @(posedge pclk) begin
-    regs_apb_reset <= {5{apb_reset_root}};
+    regs_apb_reset <= {6{apb_reset_root}};
     cdc_apb_reset <= apb_reset_root;
     regs_core_seen <= core_seen_root;
     cdc_core_seen <= core_seen_root;
