@@ -18,6 +18,9 @@ set antenna_faults [check_antennas -report_file $build/final_antennas.txt]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
 
+# The timer sees the extracted wires only once the SPEF is read back.
+read_spef $build/final.spef
+
 # REPORTS
 set report [open $build/final_report.txt w]
 set cells 0
