@@ -329,6 +329,7 @@ testbench run) and the APB reset leaves (fanout on the placed top).
 
 The five-lane sizing supersedes that freeze, since it changes the lane
 count, the weight store and the scan ports (run record ``lanes_five``).
-The RTL is frozen at five lanes at commit FREEZE_COMMIT. A later RTL change
+The RTL is frozen at five lanes at commit 7b95c07, the last of the changes
+that the five-lane sizing and the fanout margin called for. A later RTL change
 names the report, review or failing test that calls for it in its commit
 message.
