@@ -1,21 +1,21 @@
 name,figure,value
 stu_tile,bench_compute_cycles,256
-stu_tile,bench_drain_cycles,128
-stu_tile,bench_pass_cycles,377
-stu_tile,bench_workload_end_ns,13807
-stu_tile,bench_workload_start_ns,9885
-stu_tile,cell_area_um2,2514.7
-stu_tile,core_area_um2,4210.59
-stu_tile,die_area_um2,4495.89
+stu_tile,bench_drain_cycles,160
+stu_tile,bench_pass_cycles,409
+stu_tile,bench_workload_end_ns,18027
+stu_tile,bench_workload_start_ns,13785
+stu_tile,cell_area_um2,3135.5
+stu_tile,core_area_um2,5237.4
+stu_tile,die_area_um2,5555.3
 stu_tile,excepted_endpoints,0
 stu_tile,exceptions,2
-stu_tile,hold_slack_ns,0.01051
+stu_tile,hold_slack_ns,0.009526
 stu_tile,period_ns,1
-stu_tile,power_mw,2.20996
-stu_tile,setup_slack_ns,0.033886
-stu_tile,synth_cells,15473
-stu_tile,timed_endpoints,9844
-stu_tile,wire_length_um,70158.1
+stu_tile,power_mw,2.44003
+stu_tile,setup_slack_ns,0.044007
+stu_tile,synth_cells,19370
+stu_tile,timed_endpoints,12228
+stu_tile,wire_length_um,90870.0
 stu_top,bench_compute_cycles,256
 stu_top,bench_drain_cycles,128
 stu_top,bench_pass_cycles,377
