@@ -41,16 +41,55 @@ Model
 
 The model applies the rules of :doc:`interface` to each message taken and
 each commit written. A pass runs in the model as soon as its vector is
-complete and its weights are ready, and its 128 results join the queue of
+complete and its weights are ready, and its 160 results join the queue of
 expected egress words. The arithmetic forms the exact sum of the accumulator
 and both products in a 544-bit fixed-point window, whose lowest bit weighs
 :math:`2^{-266}`, and rounds it once.
 
 A commit or discard is applied in the model when the APB write completes,
-while the unit applies it some cycles later. We keep the two in step by
-offering no message while a commit or discard is on its way. The bench
-waits until ``COMMIT_PENDING`` clears, or, where the commit must wait for a
-vector, until the core has seen it. The model's boundary is then the unit's.
+while the unit applies it some cycles later. Outside the race sweeps we keep
+the two in step by offering no message while a commit or discard is on its
+way. The bench waits until ``COMMIT_PENDING`` clears, or, where the commit
+must wait for a vector, until the core has seen it. The model's boundary is
+then the unit's.
+
+Races
+-----
+
+The race sweeps in ``modes`` let a message meet the request on purpose, as
+:doc:`interface` allows under "Requests that meet a message". The bench
+places the write so that it completes at a known ``pclk`` edge, and offers
+the racing message so that it is taken at a chosen ``clk`` edge after it.
+When the message is taken, the bench classifies it by its distance ``d``
+from that ``pclk`` edge:
+
+- ``d`` below 0: the model takes the message, then the request;
+- ``d`` above 5 ``clk`` periods: the request, then the message;
+- otherwise the model is copied, and one copy takes each order.
+
+Both copies then take every later message. An egress word that only one
+copy expects, a fault that only one copy reports (a message taken that it
+would have refused), or a quiet-point reading of ``STATUS``, ``SKIP_COUNT``
+and ``PASS_COUNT`` that only one copy matches decides between them. A
+reading that matches neither copy fails the run, and so does a race that no
+reading decides. A result that fits neither copy fails as any wrong result
+does.
+
+- Commit race: compute mode with ``VEC_GROUPS`` = 8 is applied, and
+  commits alternate between a window of groups 0 to 7 on rows 0 to 31 and
+  one of groups 4 to 7 on rows 32 to 47. The first message of an 8-group
+  vector races the commit, so every result tells the orders apart.
+- Discard race: three groups and the first half of the last group of a
+  4-group vector are taken, and the second half races a ``DISCARD``. When
+  the discard comes first, the message is left as half a group, and a
+  second ``DISCARD`` drops it before the quiet-point check.
+
+Each race runs its message at ``clk`` edges -2 to 9 after the write's
+completion (edge 1 is the first edge after it), and each edge at four
+phases of that ``pclk`` edge within the ``clk`` period (0.125, 0.375,
+0.625 and 0.875). ``pclk`` runs at 10.23 ns in the sweeps, so that its
+edges reach each phase within a few cycles. The run fails unless each race
+meets both orders.
 
 Two runs hold the model to the reference model. ``fp`` checks the bench's
 arithmetic against every line of ``tests/cases/arith_cases.txt``, and its
@@ -96,11 +135,13 @@ Runs
      - Checks
      - Covers
    * - ``workload``
-     - full load of 256 rows, then ten dense 64-group vectors back to back,
-       ``tx_ready`` high
-     - every result; ``PASS_CYCLES`` = 256; each drain takes 128 cycles;
-       drains start at most 384 cycles apart
-     - DR-1, DR-2, R2-6; throughput; activity for power
+     - a 16-row load in which every lane field differs (lane pattern) and a
+       dense 4-group pass on it; then a full load of 256 rows and ten dense
+       64-group vectors back to back, ``tx_ready`` high
+     - all 160 outputs of the pattern pass, which must all differ; every
+       result; ``PASS_CYCLES`` = 256; each drain takes 160 cycles; drains
+       start at most 416 cycles apart
+     - DR-1, DR-2, R2-6, R3-6; throughput; activity for power
    * - ``sparse``
      - vectors of 40 groups with 0 to 100% zero groups (mixed +0 and -0) and
        subnormal-only groups; pass window 8 to 31, ``WGT_BASE`` 100; vectors
@@ -131,7 +172,7 @@ Runs
      - ports quiet in reset; first message after reset refused; first
        ``STATUS`` reads 0 apart from ``CORE_RESET``; staging registers kept;
        commit refused in reset; after each reset an all-zero pass drains +0
-       from all 128 outputs, then an ordinary pass runs
+       from all 160 outputs, then an ordinary pass runs
      - DR-5, DR-6, DR-7
    * - ``reset_apb``
      - ``presetn`` alone, the same situations
@@ -151,12 +192,14 @@ Runs
        ``LOAD_ROWS x 36``; a load committed behind waiting passes; commits in
        mid-load and with half a group; ``DISCARD`` of part of a vector, in
        mid-load, after a load and when idle; vectors after a discard while
-       no weights are ready
+       no weights are ready; the commit and discard race sweeps (see
+       `Races`_), 48 races each
      - refused messages stay offered; commits wait for their boundary;
        staging writes while pending are seen only by the next commit; short
        vectors read as zero past their end; ``BUSY`` with half a group; the
-       next vector takes the dropped vector's buffer
-     - DR-8, DR-9, R2-3, R2-4
+       next vector takes the dropped vector's buffer; each race ends in one
+       of its two allowed orders, and each sweep meets both
+     - DR-8, DR-9, R2-3, R2-4, R3-2
    * - ``apb``
      - reset values, field widths, unmapped addresses, writes to read-only
        registers, ``CTRL`` with both bits, every range bound of a commit
@@ -168,18 +211,28 @@ Runs
    * - ``fp``
      - the arithmetic cases and the corner passes from ``tests/cases``;
        then two directed passes in which each output builds its own FP32
-       accumulator exactly and adds two chosen products; then sixteen passes
-       that rotate two sets of 32 cases over every lane, both weight slots and
-       all four activation positions
+       accumulator exactly and adds two chosen products; then 24 passes
+       that rotate three sets of 32 cases over all 40 lanes, both weight
+       slots and all four activation positions
      - the bench's model against both files; the unit against the model
      - DR-4; cancellation, ties, jam edge at each trailing zero count,
-       normalization depths, overflow, flush, rounding onto and into the
-       flushed range, NaN, infinities, signed zeros
+       normalization depths, rounding carries into every exponent bit,
+       overflow, flush, rounding onto and into the flushed range, NaN,
+       infinities, signed zeros
    * - ``random``
      - seeded mix (``+seed=N``) of configurations, sparsity, specials,
        stalls, gaps, keep slices, discards and resets
      - all of the above
      - combinations that no directed run makes
+
+The lane pattern of ``workload`` gives every field of its 16 rows its own
+value: weight 0 carries the lane number in its fraction and the row in its
+exponent, weight 1 the lane number in reverse, and the two positions step
+through all sixteen pairs across the lanes. The four activations of a group
+differ in size. A field read from the wrong bits of the row or from another
+macro's word, the last macro's short word included (row bits 1,408 to
+1,439, which lane 39 reads), changes the output that it feeds. The bench
+also checks that the pass's 160 expected results all differ.
 
 The directed passes of ``fp`` use activations 1, :math:`2^{-64}`,
 :math:`2^{64}` and 1.9921875 in the ordinary pass, and +inf, -inf, a NaN and a
@@ -188,7 +241,7 @@ chunks of its significand, as products of a weight with 1 or
 :math:`2^{\pm 64}`, so that it is exact after two groups.
 
 The directed cases above each run in one lane, but the logic that decides
-them is copied in all 32. The rotated passes therefore use two smaller sets
+them is copied in all 40. The rotated passes therefore use three smaller sets
 of 32 cases. In pass ``r`` of a set, output ``o = 4j + k`` takes case
 ``(j + 8k + r) mod 32``, its activations move ``r`` positions, and its two
 weights trade slots when ``k + r`` is odd. Over a set's eight passes each
@@ -221,11 +274,20 @@ cancel, and bit 13 is the deepest that this form reaches. The normalizer's
 leading-zero count is decoded separately for each position, so each depth
 needs its own case.
 
+The carry set uses activations 1 and :math:`2^{-64}`. Each case adds
+:math:`1.5 \cdot 2^{e-24}` to the accumulator :math:`(2 - 2^{-23}) \cdot 2^e`,
+so that the sum rounds up across the whole significand to :math:`2^{e+1}`.
+The 32 results' exponent fields run from 2 to 254 and set and clear every
+bit of the field, and every other case is negative.
+
 Figures
 -------
 
 ``workload`` prints the figures that the sign-off goals read, and the window
-of steady traffic for the power run.
+of steady traffic for the power run. The results below are from the
+sign-off command's bench check at ``1629184`` (folder ``build/h1/fn``). The
+activity window starts later than at four lanes (9,885 ns), because the run
+now opens with the lane pattern and a row takes 45 messages.
 
 .. list-table::
    :header-rows: 1
@@ -241,16 +303,16 @@ of steady traffic for the power run.
    * - ``drain_cycles``
      - first to last egress transfer of a dense pass, both included (worst
        of ten)
-     - 128
-     - 128
+     - 160
+     - 160
    * - ``pass_cycles``
      - first egress to first egress of consecutive dense passes (worst from
        the second pair on)
-     - 377
-     - 384
+     - 409
+     - 416
    * - ``workload_start_ns``, ``workload_end_ns``
      - the ten dense passes, for the activity window
-     - 9885, 13807
+     - 13785, 18027
      -
 
 Running
@@ -275,11 +337,14 @@ project's root. The same files also run in the project simulator, which
 Results
 -------
 
-Verilator 5.046, at ``29f285f``, on a shared machine. The sign-off
-command's bench check (``signoff run signoff/stu_top.toml --only
-lock,design,bench``) passes in 40 to 50 s with its build, and the twelve
-runs take 6.8 s together. All of them also pass in the project simulator,
-in four states from unknown.
+These results are for five lanes, from Verilator 5.046 on a shared machine,
+at ``1629184``. The sign-off command's bench check (``signoff run
+signoff/stu_top.toml --only lock,design,bench -j 6``, folder
+``build/h1/fn``) passes in 343 s with its build. The twelve runs take 17.1 s
+together, against the 40 s that the sign-off allows. On a quieter machine,
+at ``0014406`` (before the carry set), they took 10.5 s. The tile's
+configuration runs the same bench through the top, and it passes there too
+(folder ``build/h1/tile_mc``).
 
 .. list-table::
    :header-rows: 1
@@ -290,197 +355,260 @@ in four states from unknown.
      - Seconds
    * - ``workload``
      - pass
-     - 14 us
-     - 0.34
+     - 18 us
+     - 0.82
    * - ``sparse``
      - pass
-     - 17 us
-     - 0.34
+     - 19 us
+     - 0.81
    * - ``slices``
      - pass
-     - 20 us
-     - 0.40
+     - 23 us
+     - 0.88
    * - ``stalls``
      - pass
-     - 27 us
-     - 0.58
+     - 31 us
+     - 1.30
    * - ``reset_core``
      - pass
-     - 43 us
-     - 0.81
+     - 50 us
+     - 1.83
    * - ``reset_apb``
      - pass
-     - 30 us
-     - 0.58
+     - 35 us
+     - 1.25
    * - ``reset_cdc``
      - pass
-     - 46 us
-     - 0.83
+     - 48 us
+     - 1.76
    * - ``modes``
      - pass
-     - 16 us
-     - 0.31
+     - 89 us
+     - 3.09
    * - ``apb``
      - pass
      - 8 us
-     - 0.14
+     - 0.28
    * - ``fp``
      - pass
-     - 28 us
-     - 0.54
+     - 43 us
+     - 1.51
    * - ``random +seed=1``
      - pass
-     - 48 us
-     - 0.92
+     - 53 us
+     - 1.76
    * - ``random +seed=2``
      - pass
-     - 52 us
-     - 1.01
+     - 51 us
+     - 1.80
+
+The race sweeps in ``modes`` print the order that each race took. Both races
+give the same table at all four phases: the message came first when it was
+taken at ``clk`` edges -2 to 4 after the write's completion, and the request
+came first from edge 5 on. In 48 races each, 28 were message first and 20
+request first. A message taken at edge 5 falls inside the window, so both
+models were kept until the results (commit) or the registers (discard)
+decided.
+
+.. code-block:: text
+
+   commit race, order by offset (M message first, R request first), four phases each:
+     offset -2: M M M M
+     ...
+     offset 4: M M M M
+     offset 5: R R R R
+     ...
+     offset 9: R R R R
+   commit race: 28 message first, 20 request first
 
 Every run also passes from a random start state of the unit, with
 ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N = 2 to 6, and from
-all ones with ``+verilator+rand+reset+1``. At first every run failed at seed 2
-in cycle 1 with ``unexpected egress message ffffffff``: the random state had
-``tx_valid`` high before the reset reached the port register, and the bench
-counted the transfer. The bench now ignores transfers until the power-on
-reset has been held for its minimum length, and still requires quiet ports
-from edge 4. The sign-off command's gate-level check (``--only gatesim``,
-76 s with ``-j 4``) then passed all twelve runs on the synthesized and the
-final netlist of the top, from three random starts and from all ones, at
-``29f285f``. The tiles ran as RTL there, and the netlists were those of the
-layout then in progress.
+all ones with ``+verilator+rand+reset+1`` (72 runs on the sign-off check's
+build, at ``1629184``). All twelve runs also pass in the project simulator,
+in four states from unknown (``make bench``, at ``1629184``).
 
-The first full run of ``reset_core`` failed. After a core reset of the
-minimum length, the first ``STATUS`` read showed ``CORE_RESET`` together with
-the ``CONFIGURED`` and ``MODE_LOAD`` of the configuration from before the reset
-(``0x00D``). The APB side's copy of the sampled status took its reset one
-pclk cycle after ``CORE_RESET`` showed. The RTL now masks the sampled fields
-while ``CORE_RESET`` shows, and the run passes.
+Hand changes to the RTL
+-----------------------
 
-To judge the bench before the sign-off mutants, we changed the RTL by hand in
-40 places (scratch copies, one change each), mostly in control logic:
-boundaries, the weights-ready mark, range checks, counters, lost resets,
-interlocks and the lane's special cases. One change did not apply, and two
-cannot alter any output (a row's last message always ends a weight word, and
-``half`` never toggles in load mode). Of the other 37, 34 failed a run at
-once. The other three were a jam threshold one place off and lost resets of
-the kept mark and of a waiting drain request. The jam-edge cases in ``fp``
-and the resets in held states were added for them, and all three now fail.
+To judge the new parts of the bench at five lanes, we changed the RTL by hand
+(scratch copies, one change each) and ran the run that should catch each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change
+     - Result
+   * - Row bits ``[120m +: 120]`` read from macro ``m``, the revision's
+       first draft of the map
+     - ``workload`` fails in the lane pattern at output 12, the first
+       output whose field lies past the first macro word
+   * - Macro 11's word left out of the row
+     - ``workload`` fails in the lane pattern at outputs 156 to 159 (lane
+       39)
+   * - A discard in the cycle of a vector's last message also stops the
+       vector from completing
+     - ``modes`` fails in the discard race at edge 4: the registers fit
+       neither order
+   * - The ingress no longer closes the port while a commit waits
+     - ``modes`` fails where a load is committed behind waiting passes. The
+       race sweeps alone pass, because with the unit idle the commit is
+       applied before the port would have closed.
+   * - The carried exponent's bit 6 stuck at 1 in lane 2 of every tile (the
+       tile's surviving mutant below)
+     - ``fp`` fails in the rotated corners, after the fix below; the bench
+       at ``0014406`` passed
+   * - Macro 0's address register with its write select inverted
+     - ``workload`` fails at output 0 of the lane pattern
+   * - Macro 11's address register with its write select inverted
+     - every run passes (only idle address pins change, see below)
+
+The fourth change shows a limit of the race sweeps: a pending commit only
+closes the port while it waits for a boundary, and with nothing in flight
+the commit reaches its boundary at once.
+
+The tile's sign-off mutants at ``0014406`` left the carried exponent's bit 6
+stuck at 1 in lane 2 alive, although the corner set was meant to round a sum
+onto :math:`2^{-126}` in every lane. Two of its cases, :math:`2^{-126} -
+2^{-151}` and :math:`2^{-126} - 2^{-150}`, had the weight ``0x0880``
+(:math:`2^{-110}`) instead of ``0x2080`` (:math:`2^{-62}`), so both summed
+to a flushed :math:`-2^{-151}` or :math:`-2^{-150}` and no rotated case
+rounded onto :math:`2^{-126}`. The weights are corrected, and the carry set
+now sets and clears every bit of the carried exponent in every lane.
+
+Earlier results at four lanes
+-----------------------------
+
+These were found at four lanes and still shape the bench.
+
+- At first every run failed from a random start state, at seed 2 in cycle 1
+  with ``unexpected egress message ffffffff``: the random state had
+  ``tx_valid`` high before the reset reached the port register, and the
+  bench counted the transfer. The bench now ignores transfers until the
+  power-on reset has been held for its minimum length, and still requires
+  quiet ports from edge 4. The sign-off command's gate-level check
+  (``--only gatesim``) then passed all twelve runs on the top's synthesized
+  and final netlists, with the tiles as RTL, at ``29f285f``.
+- The first full run of ``reset_core`` failed. After a core reset of the
+  minimum length, the first ``STATUS`` read showed ``CORE_RESET`` together
+  with the ``CONFIGURED`` and ``MODE_LOAD`` of the configuration from before
+  the reset (``0x00D``). The APB side's copy of the sampled status took its
+  reset one pclk cycle after ``CORE_RESET`` showed. The RTL now masks the
+  sampled fields while ``CORE_RESET`` shows, and the run passes.
+- Hand changes in 40 places, mostly in control logic, failed a run in 34 of
+  the 37 that could alter an output. The other three were a jam threshold
+  one place off and lost resets of the kept mark and of a waiting drain
+  request. The jam-edge cases in ``fp`` and the resets in held states were
+  added for them, and all three now fail.
+- The sign-off mutants at ``29f285f`` left seven survivors at the top. Five
+  were answered by the window edges and the late last group in ``sparse``,
+  the rotated corners in ``fp`` and the all-zero pass after each reset.
 
 Mutants and coverage
 --------------------
 
-The sign-off command's mutants and coverage checks (``signoff run
-signoff/stu_top.toml --only lock,design,bench,mutants,coverage -j 6``, 270 s
-and 64 s) were run at ``29f285f``. The RTL was the same as at the run before,
-so the same mutants were drawn.
+The sign-off command's mutants and coverage checks were run at ``1629184``
+for both configurations: ``signoff run signoff/stu_top.toml --only
+mutants,coverage -j 6`` (folder ``build/h1/mc``, 657 s and 330 s) and
+``signoff run signoff/stu_tile.toml --only design,bench,mutants,coverage
+-j 6`` (folder ``build/h1/tile_mc``, 218 s and 161 s). The RTL has changed
+since four lanes, so other mutants were drawn.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - Four lanes, ``29f285f``
+     - Five lanes, ``1629184``
      - Limit
-   * - mutants caught, all modules
-     - 25 of 30
+   * - top: mutants caught, all modules
      - 29 of 30
+     - 30 of 30 (2 set aside)
      - 26
-   * - mutants caught, control logic
-     - 18 of 20
+   * - top: mutants caught, control logic
      - 19 of 20
+     - 18 of 20
      - 14
-   * - lines covered
-     -
+   * - top: lines covered
      - 857 of 857
+     - 870 of 870
      - 90%
-   * - branches covered
-     -
+   * - top: branches covered
      - 329 of 329
+     - 343 of 343
      - 90%
-
-Five of the seven survivors now fail a run:
-
-- ``end_mask[6]`` stuck at 1 in the feeder let a pass read the group six
-  places into the last chunk when its window ended before it. The window
-  edges in ``sparse`` catch it.
-- ``message_second`` inverted in the ingress completed a vector on the first
-  message of its last group. With a gap before the second message, the pass
-  started without that group. The late last group in ``sparse`` catches it.
-- A trailing zero count of 6 read as 4 in lane 23 set the jam bit of a small
-  product that had lost nothing. The rotated corners in ``fp`` catch it.
-- ``a3_tiny_carry`` stuck at 0 in lane 12 packed a result that rounded up to
-  :math:`2^{-128}` as +inf instead of flushing it. The rotated corners catch
-  it.
-- Tile 1 without its reset kept the sums of an interrupted pass, and a later
-  pass with no nonzero group drained them. The all-zero pass after each
-  reset in the reset runs catches it.
-
-The other two cannot change any output:
-
-- ``activation_inf`` of operand 1 in lane 18, stuck at its fraction test,
-  marks a NaN activation as an infinity too. The same activation already
-  makes the product a NaN, and a NaN operand gives ``0x7FC00000`` whatever
-  the infinity flags say. For every other activation the flag is unchanged.
-  The proof of this did not finish in the check's time.
-- Macro 8's address register, with its write select inverted, takes the row
-  address on writes to the other macros and keeps it on its own writes. A
-  row's nine words are always written in macro order, so the write to
-  macro 8 follows the write to macro 7 of the same row, and the register
-  already holds that row. Pass reads load the address themselves. Only the
-  idle macro's address pins differ.
-
-The tile's own configuration draws its mutants inside the tile and runs the
-same bench through the top (``signoff run signoff/stu_tile.toml --only
-lock,design,bench,coverage,mutants -j 6``, at ``29f285f``). Before the depth
-set it caught 14 of 20 in control logic, the least that passes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Before
-     - After
-     - Limit
-   * - mutants caught, all modules
+   * - tile: mutants caught, all modules
      - 29 of 30
-     - 29 of 30
+     - 29 of 30 (2 more proved equivalent)
      - 26
-   * - mutants caught, control logic
-     - 14 of 20
+   * - tile: mutants caught, control logic
+     - 17 of 20
      - 17 of 20
      - 14
-   * - lines covered
+   * - tile: lines covered
      - 206 of 206
-     - 206 of 206
+     - 207 of 207
      - 90%
-   * - branches covered
+   * - tile: branches covered
      - 66 of 66
      - 66 of 66
      - 90%
 
-The depth set catches the three leading-zero mutants that put the sum's
-leading one at window bits 15, 20 and 24. Of the four left, three sit on the
-lane's resets: a write enable, a valid stage and the slot valid that ignore
-the reset. The lane's reset lasts at least 40 cycles, and the valid stages
-and the holds flags are cleared within two cycles of it, so none of them
-outlives the reset. The fourth changes the leading-zero count only when the
-leading one lies below window bit 11. We believe that no input reaches it:
-the accumulator's last bit is at window bit 27 or above, so the bits below
-come from the small product alone, and a 16-bit product whose upper bits
-cancel at bit 27 or above cannot leave a leading one below bit 12.
+At ``0014406``, with the same RTL, the top caught 29 of 30 over all modules
+and 19 of 20 in control logic (868 of 868 lines, 342 of 342 branches), and
+the tile caught 28 of 30 over all modules. The tile's extra survivor was the
+carried exponent above, which ``fp`` now catches. The top's draw moved
+between the two runs: its survivor over all modules at ``0014406``, which
+the run at ``1629184`` set aside by rule, was ``activation_inf`` of operand
+1 in lane 22 (tile 4, lane 2) stuck at its fraction test. It marks a NaN
+activation as an infinity too, and the same activation already makes the
+product a NaN, which gives ``0x7FC00000`` whatever the infinity flags say.
+
+The top's two survivors at ``1629184`` cannot change any output:
+
+- In tile 6, lane 0, the drain clear of accumulator 0 has its index match
+  inverted. The accumulator (output 120) is then not cleared when it is
+  read, but cleared when each other output of the tile is read, so it is
+  clear by the end of the tile's drain either way. The next pass writes it
+  only after the drain has read output 156, the last accumulator that its
+  first slot reads, so no write falls between the two clears.
+- One weight macro's address register, with its write select inverted,
+  takes the row address on writes to the other macros and keeps it on its
+  own writes. A row's twelve words are written in macro order, so for any
+  macro but 0 the register already holds the row when its own word comes,
+  and pass reads load the address themselves. Only the idle macro's address
+  pins differ. For macro 0 the register would lag one row, which the lane
+  pattern catches at once (hand changes above), so the draw is another
+  macro.
+
+The tile's four survivors are of the same kinds as at four lanes:
+
+- Three sit on the lane's resets: the holds flag of an accumulator, a valid
+  stage and the slot valid that ignore the reset. The lane's reset lasts at
+  least 40 cycles, the valid stages and the holds flags are cleared within
+  two cycles of it, and the feeder's slot valid is low in the same reset, so
+  none of them outlives the reset.
+- The fourth changes the leading-zero count only when the sum's leading one
+  lies below the window bits that the depth set reaches (13 to 44), since
+  the depth set runs in every lane and does not catch it. We believe that
+  no input reaches those bits: the accumulator's last bit is at window bit
+  27 or above, so the bits below come from the small product alone, and a
+  16-bit product whose upper bits cancel at bit 27 or above cannot leave a
+  leading one below bit 12.
 
 Misses and known weaknesses
 ---------------------------
 
 No run fails at present.
 
-- The model applies a commit or discard when its write completes, so the
-  bench never lets traffic race a commit. A vector begun in the cycles in
-  which the core first sees a commit, and a discard that meets the last
-  message of a vector, are not tested.
-- ``BUSY`` with half a group is compared only at the two commits that wait
-  on one (``modes`` and ``apb``).
+- The race window's last edge (5) is reached only by the request-first
+  order in simulation, because no synchronizer resolves late without
+  delays. The bench accepts either order there, as the specification does.
+- Races are swept only for a compute commit against a vector's first
+  message and a discard against its last. A discard against a load's last
+  message and a commit against a vector's later messages are not swept.
+- ``BUSY`` with half a group is compared at the two commits that wait on one
+  (``modes`` and ``apb``) and after each discard race that the discard won.
 - The bench counts reset edges from the first ``clk`` edge with the pin low,
   which is where the synchronizer first samples it in a simulation without
   delays. Metastability at the synchronizer is not modelled.
@@ -494,11 +622,12 @@ No run fails at present.
 - The bench's arithmetic and the reference model were written from the same
   rules. They agree on every line of the case files and on 100,000 random
   operand sets with cancellation, but a rule misread in both would pass.
-- The gate-level runs used the top's netlists with the tiles' RTL, so the
+- The gate-level check has not been run with this bench or at five lanes.
+  At four lanes it used the top's netlists with the tiles' RTL, so the
   tiles' own netlists were not simulated.
 - Transfers in the first 40 ns of the power-on reset are not judged, apart
   from the quiet ports from edge 4 on.
-- The directed cases of ``fp`` run in one lane each, and only the 64
+- The directed cases of ``fp`` run in one lane each, and only the 96
   rotated cases run in every lane. Among the jam cases, a trailing zero
   count of 7 with a lost bit is missing, and the depth set reaches no
   leading one below window bit 13. We found no case for a jam
