@@ -12,57 +12,73 @@ Outline
 
 We size the core from the scan-swapped cell area at 58% utilization, where
 utilization counts cells, scan flops and taps over the core on the placed
-tile before the clock tree. The figures come from the first synthesis of the
-five-lane RTL and the outline that the floorplan stage derived from it (run
-``tile_five_synthesis``, e5ecd4b).
+tile before the clock tree. The figures come from the synthesis of the
+frozen RTL and the outline that the floorplan stage derived from it (run
+``fanout_margin``, 7b95c07).
 
 =========================================  ==========
 Item                                       Area (um2)
 =========================================  ==========
-Synthesized cells (19,283, 3,003 flops)    2,676.7
-Scan swap, 0.073 um2 a flop                218.9
-Port buffers and repair, 3%                86.9
-Taps                                       49.0
-Placed cells and taps                      3,031.5
-Core at 58%                                5,226.7
+Synthesized cells (19,370, 3,014 flops)    2,684.4
+Scan swap, 0.073 um2 a flop                219.7
+Port buffers and repair, 3%                87.1
+Taps                                       50.0
+Placed cells and taps                      3,041.3
+Core at 58%                                5,243.6
 =========================================  ==========
 
 The floorplan stage rounds the core to whole rows and sites and keeps it
-1.10 times as high as it is wide, with a 1.08 um margin all round:
+1.14 times as high as it is wide, with a 1.08 um margin all round:
 
 =========  ====================================
 Item       Tile
 =========  ====================================
-Core       68.958 x 75.600 um (1,277 sites, 280 rows), 5,213.2 um2
-Die        71.118 x 77.760 um, 5,530.1 um2
-Ratio      1.10 high over wide
+Core       67.824 x 77.220 um (1,256 sites, 286 rows), 5,237.4 um2
+Die        69.984 x 79.380 um, 5,555.3 um2
+Ratio      1.14 high over wide
 =========  ====================================
 
-Placed, the tile reads 57.45% before the clock tree (run
-``tile_five_route``, e5ecd4b), within a point of the target.
+Placed, the tile reads 57.54% before the clock tree (run ``fanout_margin``),
+within a point of the target.
 
-The ratio of 1.10 was derived at four lanes, where it gave the top a die of
-1.3:1 with the least margin of 5 um. The top's width is
+Tile shape
+~~~~~~~~~~
+
+The ratio is set by the top, not by the tile. The top's width is
 ``W = 4 Wt + 3 c + K + 2 m`` and its height ``H = 2 Ht + B + 2 b + 2 m``
-(:doc:`floorplan`), and at five lanes the same ratio makes the tile row too
-wide for its height, so the margin that gives 1.3:1 grows to 19.9 um. A
-core of 1.14 with the same area would need only the 5 um margin:
+(:doc:`floorplan`), and the specification asks for ``W / H`` of about 1.3.
+A flat tile makes the tile row wide for the height of the bands, and the
+top then reaches 1.3 only by widening its margins, which costs die area and
+puts the router pins further from the west logic. We therefore choose the
+tile's shape so that 1.3 is met at the least margin, ``m`` = 5 um.
 
-=====================  =====================  =====================
-Item                   Core 1.10 (as built)   Core 1.14
-=====================  =====================  =====================
-Tile                   71.118 x 77.760 um     69.876 x 79.380 um
-Die margin             19.872 um              5.0 um
-Die                    389.934 x 300.024 um   355.4 x 273.6 um
-Die area               0.1170 mm2             0.0972 mm2
-Pair channel           15.552 um              14.688 um
-=====================  =====================  =====================
+With the channel ``c`` of about 11.7 um, the keep-out ``K`` of 30.24 um, the
+band ``B`` of 84.24 um and the band channels ``b`` of 10.26 um, the aspect at
+``m`` = 5 um asks for ``4 Wt - 2.6 Ht = 73.9`` um. The tile is its core
+plus 2.16 um each way, so the core's width ``w`` and height ``h`` must
+satisfy ``4 w - 2.6 h = 70.8`` um at ``w h`` = 5,244 um2. That gives a core
+of about 67.9 x 77.2 um, 1.14 high over wide, which the settings hold.
+A taller tile would need a margin under 5 um or a die under 1.3:1, and a
+flatter one a wider margin:
 
-The second column is computed with the floorplan scripts' rounding and has
-not been built. The flow computes the outline anew from each netlist, so
-these figures move with the RTL. The growth factor was measured on a tile
-that met timing before repair, and a netlist that misses by more needs a
-larger one.
+=====================  =====================  =====================  =====================
+Item                   Core 1.10              Core 1.14              Core 1.14, frozen RTL
+=====================  =====================  =====================  =====================
+Run                    ``tile_five_route``,   ``tile_ratio``,        ``fanout_margin``,
+                       e5ecd4b                7fa6098                7b95c07
+Tile                   71.118 x 77.760 um     69.876 x 79.380 um     69.984 x 79.380 um
+Die margin             19.872 um              about 5 um             5.184 x 5.022 um
+Die                    389.934 x 300.024 um   355.428 x 273.564 um   355.536 x 273.564 um
+Die area               0.1170 mm2             0.0972 mm2             0.0973 mm2
+Tile channel           11.826 um              11.772 um              11.664 um
+Pair channel           15.552 um              14.688 um              14.688 um
+=====================  =====================  =====================  =====================
+
+The drain request copy of the frozen RTL added a few cells, and the
+rounding to whole sites widened the tile by two sites. The flow computes
+the outline anew from each netlist, so these figures move with the RTL. The
+growth factor was measured on a tile that met timing before repair, and a
+netlist that misses by more needs a larger one.
 
 Pin edge
 --------
@@ -87,7 +103,7 @@ core (0.23 um a pin), and holds its pins in ascending bit order, four M5
 tracks (0.192 um) apart. Each lane's slice of the weight row then stands
 below the lane, and the broadcast inputs and the drain sit in the middle.
 The row is split at its middle bit, so lane 2's slice lies in both outer
-stretches, about 28 um apart. The tile's input registers take both halves
+stretches, about 27 um apart. The tile's input registers take both halves
 within the port budget below.
 
 The supply straps are on M5 too, 0.12 um wide, a VDD and VSS pair every
@@ -102,8 +118,8 @@ Port budgets
 
 Each budget counts from the mean clock arrival at the tile's registers, as
 the top balances the tile's clock pin to it. We take the top's longest route
-to or from a tile pin in the five-lane floorplan (run ``top_five_floorplan``,
-e5ecd4b), give it time at 0.7 ps/um (a BUFx4_ASAP7_75t_L at SS takes 55 ps
+to or from a tile pin in the top's floorplan (run ``fanout_margin``,
+7b95c07), give it time at 0.7 ps/um (a BUFx4_ASAP7_75t_L at SS takes 55 ps
 to drive 75 um of M4, and M6 and M7 are faster), add 30 ps of skew, and
 round up, leaving the rest to the tile. The tile registers every input and
 its output, so its own side needs 150 ps at most.
@@ -116,14 +132,14 @@ its output, so its own side needs 150 ps at most.
      - Need (ps)
      - Budget (ps)
    * - ``wgt_row``
-     - SRAM clock to output 218 ps, 240 with the 10% derate; up to 161 um
-       from a macro pin to a tile pin (113 ps)
+     - SRAM clock to output 218 ps, 240 with the 10% derate, and up to
+       162 um from a macro pin to a tile pin (113 ps)
      - 383
      - input 150 to 400
    * - ``act_group``, ``ctl_*``, ``drain_read``, ``drain_index``, ``rst``,
        ``scan_en``, ``scan_in``
-     - top register 50 ps; up to 340 um from the west logic to the far
-       tiles (240 ps)
+     - top register 50 ps, and up to 340 um from the west logic to the
+       far tiles (240 ps)
      - 320
      - input 0 to 400
    * - ``drain_data``, ``scan_out``
@@ -132,9 +148,9 @@ its output, so its own side needs 150 ps at most.
      - 350
      - output 0 to 450
    * - ``scan_in``, ``scan_out`` in shift mode
-     - the top's scan ports at 5.0 ns and up to 280 um of wire, from a north
+     - the top's scan ports at 5.0 ns and up to 190 um of wire, from a north
        tile to the south edge below it
-     - 5,230
+     - 5,170
      - 5,300
 
 The smallest input delays are for hold. The SRAM's earliest output is 196 ps
@@ -147,12 +163,14 @@ buffer (4.5 fF) and that buffer's pin. In shift mode the clock runs at
 10.0 ns and the other budgets stay as they are, since the wires do not
 change.
 
-The five-lane floorplan breaks none of these budgets by this derivation,
-but the weight row's is the tightest, and the derivation understates it.
-The macro's output pin drives its wire with no buffer, and at four lanes,
-with the longest wire about as long (161.5 um), the worst weight path
-already reached the tile pin at 494 ps at placement, after repair had put
-ten buffers on the wire (run ``top_first_placement``, ae13fe5). The tile met
-it by its timing view, with 428 ps of slack, and the top's routed timing
-judges it again at five lanes. Both figures rest on the SRAM's typical-only
-view and are estimates.
+The floorplan breaks none of these budgets by this derivation, but the
+weight row's is the tightest, and the derivation understates it. The
+macro's output pin drives its wire with no buffer, and repair puts about
+three buffers on each wire over 100 um. At four lanes, with the longest
+wire about as long (161.5 um), the worst weight path reached the tile pin
+at 494 ps at placement (run ``top_first_placement``, ae13fe5), and the tile
+met it by its timing view with 428 ps of slack. The routed five-lane top
+meets every timing check of sign-off with +140.1 ps of setup at func SS,
+and the weight row's worst hold slack is +143.3 ps at FF and +106.8 ps at
+SS (run ``top_repair_buffers``, 0036f8a). Every figure on the weight row
+rests on the SRAM's typical-only view and is an estimate.

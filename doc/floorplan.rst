@@ -7,10 +7,9 @@ west logic at its west end, and the south row of four tiles, mirrored and
 offset 30 um east. The north-east corner holds a 30 x 30 um keep-out. The
 floorplan script finds every tile and macro by its master and orders them by
 the number in the instance name, and it derives every size below from the
-tile's abstract and the macros' LEF. The figures here follow the five-lane
-tile's outline of 71.118 x 77.760 um (run ``tile_five_synthesis``, e5ecd4b)
-and are read from the top's floorplan report (run ``top_five_floorplan``,
-e5ecd4b).
+tile's abstract and the macros' LEF. The figures here are read from the
+top's floorplan report on the frozen RTL, with the tile's outline of
+69.984 x 79.380 um (run ``fanout_margin``, 7b95c07).
 
 .. list-table:: Die and bands
    :header-rows: 1
@@ -19,23 +18,23 @@ e5ecd4b).
      - Lower edge (um)
      - Height (um)
    * - South tile row
-     - 19.872
-     - 77.76
+     - 5.022
+     - 79.38
    * - Channel
-     - 97.632
+     - 84.402
      - 10.26
    * - Middle band
-     - 107.892
+     - 94.662
      - 84.24
    * - Channel
-     - 192.132
+     - 178.902
      - 10.26
    * - North tile row
-     - 202.392
-     - 77.76
+     - 189.162
+     - 79.38
    * - Die
      - 0
-     - 300.024 (width 389.934, aspect 1.300)
+     - 273.564 (width 355.536, aspect 1.300)
 
 Outline
 -------
@@ -55,18 +54,22 @@ and the margin ``m`` from the die edge to the tile rows. We solve
 port buffers and a tap column beside the tiles.
 
 Every block sits on the site grid and on the M5 track pitch in x (a 0.432 um
-grid), so the tiles' M5 pins land on the top's M5 tracks; this rounds ``c``
-down to 11.826 um and ``K`` up to 30.24 um. Macros sit on the M4 pitch in y,
-so their M4 pins land on tracks too. At the present tile this gives
-``m`` = 19.872 um in both directions and a die of 389.934 x 300.024 um
-(0.1170 mm2).
+grid), so the tiles' M5 pins land on the top's M5 tracks. This rounds ``c``
+down to 11.664 um and ``K`` up to 30.24 um. Macros sit on the M4 pitch in y,
+so their M4 pins land on tracks too. The tile's core is 1.14 times as high
+as it is wide, the shape at which the aspect is met with the least margin
+(:doc:`budgets`). The margin that gives exactly 1.3 then falls just under
+5 um, so the least margin holds, and on the grids it becomes 5.184 um in x
+and 5.022 um in y. The die is 355.536 x 273.564 um (0.0973 mm2) with an
+aspect of 1.300.
 
-The margin is far above the 5 um minimum, because the tile's ratio of 1.10
-makes the tile row wide for the height of the bands. The margins hold only
-rows for the top's own cells, and they put the router pins 13.4 um further
-from the west logic than at four lanes, about 9 ps at 0.7 ps/um.
-:doc:`budgets` gives the tile shape that would bring the margin down to
-5 um and the die to about 355 x 274 um.
+With the tile at 1.10, as first built at five lanes, the margin had to grow
+to 19.872 um for the aspect, and the die was 389.934 x 300.024 um (run
+``top_five_floorplan``, e5ecd4b). The 1.14 core took it to
+355.428 x 273.564 um (run ``tile_ratio``, 7fa6098). The tile's drain
+request copy in the frozen RTL (7b95c07) added a few cells, and the
+rounding to whole sites then widened the tile by two sites, which gives the
+figures above.
 
 Middle band
 -----------
@@ -80,7 +83,7 @@ with the west region ``w``, the activation macro's width ``Wa`` and the
 weight macro's ``Wm`` (both 16.72 um, read from the LEF) and the pair
 channels ``p``. Every macro has all its signal pins on its west edge in M4:
 the read outputs in the lower 37 um, the write data, address and strobes
-above them. The weight macros go in pairs that face one shared channel: the
+above them. The weight macros go in pairs that face one shared channel. The
 first of each pair is mirrored (MY) so that its pins face east, and the
 second stands as drawn, so the backs of neighbouring pairs abut. With twelve
 macros every macro has a partner, and the east end needs no channel of its
@@ -89,26 +92,24 @@ weight macro, with their pins facing the west logic.
 
 We set the west region to 38 um (3,202 um2 of the band, for the ingress,
 feeder, drain, activation map and control), which rounds to 38.016 um. The
-fixed parts then take 255.376 um of the 350.190 um between the margins. Six
+fixed parts then take 255.376 um of the 345.168 um between the margins. Six
 channels of the 10 um minimum would need 315.376 um, so the band fits, and
-the script shares out the rest: 15.552 um a pair channel on the 0.432 um
-grid, which leaves 1.502 um east of the last macro. At four lanes the nine
-macros left 25.92 um a pair channel.
+the script shares out the rest: 14.688 um a pair channel on the 0.432 um
+grid, which leaves 1.664 um east of the last macro. At the 1.10 tile the
+band was 5 um wider and gave 15.552 um, and at four lanes the nine macros
+left 25.92 um.
 
 Channels of their own for each macro would need twelve of at least 10 um,
 375.4 um in all, more than the band has, so the pairs are needed at five
-lanes. A pair channel holds the inputs of two macros (138 each, the clock
-aside), and at about five hold buffers an input and corner that is 1,380
-buffers of 0.073 um2, about 100 um2, against 1,128 um2 of rows in the
-channel (15.552 um less two 1.08 um halos, over the band's height). At four
-lanes hold repair at FF took 2,078 buffers at the clock tree stage, most of
-them on the SRAM inputs (run ``top_first_route``, b7d4f9d). A channel has about 750
-vertical tracks on M3, M5 and M7 once the router's 25% reduction is taken
-off, for at most 256 read outputs and 276 inputs. Both are estimates, which
-the top's global route and hold repair judge.
+lanes. A pair channel holds 1,055 um2 of rows (14.688 um less two 1.08 um
+halos, over the band's height) for the hold and slew buffers of two macros'
+138 inputs. With the SRAM clocks below, 18 hold buffers remain on the
+SRAM inputs of the whole top (run ``top_repair_buffers``, 0036f8a). The
+routed top ends its global route with an overflow of one track on one gcell
+edge, and its detailed route with no violation (run ``fanout_margin``).
 
-.. list-table:: Macro map, west to east (all at y 107.904 um but the
-   upper activation macro)
+.. list-table:: Macro map, west to east (all at y 94.704 um but the upper
+   activation macro)
    :header-rows: 1
 
    * - Macro
@@ -117,67 +118,67 @@ the top's global route and hold repair judge.
      - Pins face
      - Read by tiles
    * - activation 0 and 1
-     - 57.888
-     - R0, stacked at y 107.904 and 150.096
+     - 43.200
+     - R0, stacked at y 94.704 and 136.896
      - west logic
      - (feeder)
    * - weight 0
-     - 74.608
+     - 59.920
      - MY
      - channel 1
      - 0
    * - weight 1
-     - 106.880
+     - 91.328
      - R0
      - channel 1
      - 0, 1
    * - weight 2
-     - 123.600
+     - 108.048
      - MY
      - channel 2
      - 1, 2
    * - weight 3
-     - 155.872
+     - 139.456
      - R0
      - channel 2
      - 2
    * - weight 4
-     - 172.592
+     - 156.176
      - MY
      - channel 3
      - 2, 3
    * - weight 5
-     - 204.864
+     - 187.584
      - R0
      - channel 3
      - 3, 4
    * - weight 6
-     - 221.584
+     - 204.304
      - MY
      - channel 4
      - 4
    * - weight 7
-     - 253.856
+     - 235.712
      - R0
      - channel 4
      - 4, 5
    * - weight 8
-     - 270.576
+     - 252.432
      - MY
      - channel 5
      - 5, 6
    * - weight 9
-     - 302.848
+     - 283.840
      - R0
      - channel 5
      - 6, 7
    * - weight 10
-     - 319.568
+     - 300.560
      - MY
      - channel 6
      - 7
    * - weight 11
-     - 351.840
+     - 331.968
      - R0
      - channel 6
      - 7
@@ -185,16 +186,16 @@ the top's global route and hold repair judge.
 Macro ``m`` holds row bits ``[128m +: 128]`` and tile ``t`` reads
 ``[180t +: 180]``, so each tile reads two or three macros, which the plan
 lists. Channel ``i`` lies between macros ``2i - 2`` and ``2i - 1``, from
-91.328 um for channel 1 in steps of 48.992 um.
+76.640 um for channel 1 in steps of 48.128 um.
 
 Tiles
 -----
 
 Logical tile ``t`` sits in the north row for even ``t`` and the south row for
 odd ``t``, in order along x, so that the tiles follow their macros. The north
-row stands as drawn, with its pins on the south edge facing the band; the
-south row is mirrored (MX) to face its pins north. Tiles are 82.944 um apart
-in a row, which leaves 11.826 um channels.
+row stands as drawn, with its pins on the south edge facing the band. The
+south row is mirrored (MX) to face its pins north. Tiles are 81.648 um apart
+in a row, which leaves 11.664 um channels.
 
 .. list-table:: Tile positions (lower left, um)
    :header-rows: 1
@@ -206,29 +207,30 @@ in a row, which leaves 11.826 um channels.
      - Orientation
    * - 0, 2, 4, 6
      - north
-     - 19.872, 102.816, 185.760, 268.704
-     - 202.392
+     - 5.184, 86.832, 168.480, 250.128
+     - 189.162
      - R0
    * - 1, 3, 5, 7
      - south
-     - 50.112, 133.056, 216.000, 298.944
-     - 19.872
+     - 35.424, 117.072, 198.720, 280.368
+     - 5.022
      - MX
 
-The north row ends 50.1 um short of the east die edge, 20.1 um west of the
-keep-out, and the 30 um that the south row leaves at its west end holds the
-APB block beside its pins. Taken centre to centre and weighted by the row
-bits that each channel brings, tiles 0, 1 and 3 sit 28 to 44 um west of the
-channels that feed them, and the others within 18 um.
+The north row ends 5.4 um west of the keep-out, and the 30 um that the south
+row leaves at its west end holds the APB block beside its pins. Taken centre
+to centre and weighted by the row bits that each channel brings, tiles 0, 1
+and 3 sit 28 to 44 um west of the channels that feed them, and the others
+within 18 um.
 
 SRAM-to-tile wires
 ~~~~~~~~~~~~~~~~~~
 
 The weight row runs from each macro's read outputs straight to the tile
 pins, with no top register. The table gives the distance along x plus y
-from each read output pin to the tile pin that it feeds, from the LEF pin
-positions and the placements above. The routes are longer where they bend
-round a macro, so these figures are lower bounds.
+from each read output pin to the tile pin that it feeds, taken from the
+pins' placed shapes in the top's floorplan database (run ``fanout_margin``).
+The routes are longer where they bend round a macro, so these figures are
+lower bounds.
 
 .. list-table::
    :header-rows: 1
@@ -241,49 +243,99 @@ round a macro, so these figures are lower bounds.
    * - 0
      - 0, 1
      - 1
-     - 161.3
-     - 119.7
+     - 161.7
+     - 120.0
    * - 1
      - 1, 2
      - 1, 2
-     - 84.8
-     - 70.3
+     - 84.3
+     - 70.1
    * - 2
      - 2, 3, 4
      - 2, 3
-     - 138.4
-     - 99.0
+     - 138.3
+     - 99.1
    * - 3
      - 4, 5
      - 3
-     - 78.7
-     - 55.4
+     - 78.6
+     - 55.2
    * - 4
      - 5, 6, 7
      - 3, 4
-     - 133.2
-     - 87.1
+     - 133.6
+     - 87.0
    * - 5
      - 7, 8
      - 4, 5
-     - 64.9
-     - 44.1
+     - 65.0
+     - 43.9
    * - 6
      - 8, 9
      - 5
      - 110.2
-     - 90.9
+     - 91.0
    * - 7
      - 9, 10, 11
      - 5, 6
-     - 70.1
+     - 69.8
      - 44.5
 
+Over all 1,440 bits the median is 73.8 um and the 90th percentile 122.5 um.
 The north tiles' wires are the longer ones, since the read outputs sit in
-the lower part of each macro's pin edge and climb about 95 um to the north
-row. The longest, 161.3 um from macro 0 to tile 0, is no longer than at four
-lanes (161.5 um, the same measure on the four-lane floorplan of 7457f78).
-:doc:`budgets` turns it into the weight row's port budget.
+the lower part of each macro's pin edge and climb 57 to 94 um to the north
+row. The die and the band shrank together, so the wires are within 0.5 um
+of those on the 1.10 tile. The longest, 161.7 um from macro 0 to tile 0, is
+about as long as at four lanes (161.5 um, the same measure on the four-lane
+floorplan of 7457f78). :doc:`budgets` turns it into the weight row's port
+budget. Repair puts about three buffers on each of these wires over 100 um
+and none on those under 60 um, because it cuts long wires although no
+transition limit binds (run record ``top_repair_buffers``).
+
+SRAM clocks
+-----------
+
+The SRAMs are clocked from the register tree of the top, not from a tree of
+their own. The tree builder would balance them apart from the registers and
+clock them about 150 ps early, so their clock pins are taken off before the
+tree is built and joined again after it. Each SRAM then gets two copies of
+the leaf buffer of the nearest top register:
+
+- one at its clock pin, because the pin's 25 fF would slow a shared leaf,
+- a tap that feeds the first copy and sits beside the driver of a branch of
+  the tree, so that no branch gets a long stub.
+
+The tap starts on the branch of that leaf and climbs one level at a time
+while the SRAM's inputs miss the 10 ps hold margin. It stops at the first
+branch that serves, and never takes one that leaves the SRAM's outputs under
+the hold margin or its inputs under 100 ps of setup slack. Climbing puts the
+SRAM's 50 ps hold time inside the clock-to-output delay of the registers
+that write it. It cannot climb further, because the SRAM's typical-only
+view gives its read data the same delay at every corner while the tiles'
+hold requirement at their inputs grows at SS.
+
+With the copy at the pin alone, every SRAM was clocked 40 to 60 ps after the
+registers that feed it at FF, and hold repair filled the pair channels with
+buffers on the SRAM inputs. The taps removed nearly all of them:
+
+==================================  ===============  ===============
+Figure (top, routed)                Copy at the pin  With the tap
+==================================  ===============  ===============
+Hold buffers on SRAM inputs         1,397            18
+Hold buffers in all                 2,715            1,184
+Placed cells (tiles, SRAMs aside)   19,349           18,000
+SRAM clock buffers                  14               28
+Hold at func FF                     +0.7 ps          +8.2 ps
+Setup at func SS                    +120.6 ps        +140.1 ps
+==================================  ===============  ===============
+
+The columns are runs ``top_before_repair_buffers`` (d36dff1) and
+``top_repair_buffers`` (0036f8a), timed by sign-off's timing checks. On the
+frozen RTL the taps climb three to seven levels, and macros 9 to 11 share
+the highest branch. At the clock tree stage the SRAM inputs read 10.7 to
+30.4 ps of hold slack, and the routed top holds 1,071 hold buffers in all
+(run ``fanout_margin``). Every hold figure on an SRAM pin rests on the
+SRAM's typical-only view and is an estimate.
 
 Pins
 ----
@@ -308,7 +360,7 @@ Pins
      - the next half tile width
      - M5, M7
    * - each tile's ``scan_in`` and ``scan_out`` (bits ``5t`` to ``5t + 4``
-       of tile ``t``; the top's own chains are bits 40 to 44)
+       of tile ``t``, with the top's own chains at bits 40 to 44)
      - south
      - below that tile
      - M5, M7
@@ -356,7 +408,7 @@ The grid joins the top's rows, the SRAMs and the tiles under one mesh:
      - 0.544
      - 10.8
    * - M8, M9
-     - mesh; M9 straps are the supply pins and take the bumps
+     - mesh, in which the M9 straps are the supply pins and take the bumps
      - 1.6
      - 6.0
 
@@ -373,17 +425,17 @@ tile from its M5 pins and 2.5% for the top from its feed points to the tile
 pins and its own cells, which allows a pitch of 48 um a rail. We place each
 rail's bumps on a square lattice of 40 um, the other rail's lattice shifted
 by 20 um both ways, with 12 um square pads on M9. None lies over the
-keep-out: at the present die that is 79 bumps on VDD and 62 on VSS. Each
-bump feeds its rail's M9 straps under the pad at points 2 um apart along
-them, which the grid stage writes as the top's supply sources for sign-off.
+keep-out. The grid stage places 62 bumps on VDD and 62 on VSS on the present
+die (run ``fanout_margin``). Each bump feeds its rail's M9 straps under the
+pad at points 2 um apart along them, which the grid stage writes as the
+top's supply sources for sign-off.
 
 At four lanes a placed estimate, with each tile at 3.3 W/mm2 of its
 outline (14.2 mW), the SRAMs at the specification's figures for IR analysis
 and the top's cells at a toggle rate of 0.2 (159 mW in all), dropped 1.33%
 on VDD and 1.88% on VSS, worst at the tile pins (run ``top_grid_estimate``,
-ae13fe5). It has not been repeated at five lanes, where the tiles' density
-is about the same and the three added weight macros draw 12 mW more.
-Sign-off judges the drop at the workload's power.
+ae13fe5). The five-lane drop is measured by the top's whole sign-off run at
+the workload's power, and is not given here until that run is recorded.
 
 Scan
 ----
@@ -391,7 +443,9 @@ Scan
 The top's flops form chains by clock on the scan inputs that reach no tile:
 all but the last on ``clk`` and the last on ``pclk``. Each is stitched by
 location in stripes across the die. The tiles' chains pass from their scan
-inputs straight to their own scan outputs.
+inputs straight to their own scan outputs. On the frozen RTL the top's four
+``clk`` chains hold 585 flops each and its ``pclk`` chain 247 (run
+``fanout_margin``).
 
 Checks
 ------
@@ -400,7 +454,8 @@ The top's floorplan check reads the placed design and holds it to the die's
 aspect (1.3 within 0.05), the empty and held keep-out, tile order and pin
 facing, channels between tiles of 12 um or less, upright macros whose pins
 face a channel of 10 um or more, pin edges and layers, the routing layers,
-and the chains (every flop chained, at most 700 a chain, one clock a chain,
-none ending on a synchronizer's first stage, and ``ceil(flops / 700)`` on
-each clock, which is four on ``clk`` and one on ``pclk`` at five lanes). A
-bad case in the test cases is seen to fail every rule.
+and the chains. Every flop must be chained, with at most 700 a chain, one
+clock a chain, none ending on a synchronizer's first stage, and
+``ceil(flops / 700)`` chains on each clock, which is four on ``clk`` and one
+on ``pclk`` at five lanes. A bad case in the test cases is seen to fail
+every rule.

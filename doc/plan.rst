@@ -65,6 +65,15 @@ which comes nearest the specification's 206,000 placed cells (run record
    * - Scan chains
      - ``ceil(flops / 700)`` on each clock of each level
      - 5 a tile, 4 + 1 at the top, 45 in all
+   * - Tile outline
+     - scan-swapped cells and taps at 58%, core 1.14 high over wide
+     - 69.984 x 79.380 um
+   * - Top die
+     - two tile rows and the middle band at 1.3:1, margin at least 5 um
+     - 355.536 x 273.564 um (0.0973 mm2)
+
+The outlines are those of the frozen RTL (run ``fanout_margin``, 7b95c07),
+derived in :doc:`budgets` and :doc:`floorplan`.
 
 Weight row and macros
 ~~~~~~~~~~~~~~~~~~~~~
@@ -218,6 +227,19 @@ One ``clk`` tree at the top feeds the eight tile clock pins, the macros and
 the top's registers. Each tile builds its own tree, and the top balances its
 tree to the insertion delay that the tile's routed timing views give.
 
+The SRAMs hang on the register tree, not on a tree of their own, which
+would be balanced apart and clock them about 150 ps early. Each SRAM's
+clock pin has a copy of the nearest top register's leaf buffer, fed by a
+tap beside the driver of a branch of the tree. The tap climbs the tree from
+that leaf's branch, one level at a time, until the SRAM's inputs meet hold
+with 10 ps of margin, so that the SRAM's 50 ps hold time lies inside the
+clock-to-output delay of the registers that write it. It never climbs to a
+branch that costs the SRAM's outputs their hold margin or its inputs 100 ps
+of setup slack, because the SRAM's typical-only view gives its read data
+one delay at every corner. The taps took the hold buffers on SRAM inputs
+from 1,397 to 18 (run ``top_repair_buffers``, 0036f8a), and
+:doc:`floorplan` gives the figures.
+
 Both resets are asynchronous at the pins. Each is synchronized in its own
 domain and distributed as a tree of registers in which no register drives
 more than 24 sinks. ``presetn`` also reaches the core through a ``clk``
@@ -242,13 +264,16 @@ The die is a wide rectangle of about 1.3:1 in three bands:
 
 Logical tiles alternate north and south along x, so that the tiles follow
 the weight macros that hold their row bits. Channels between tiles are 12 um
-or less and the channels on either side of the middle band 10 um. At five
-lanes the middle band sets the width of the macros' pin channels, since the
-twelve weight macros, the activation pair and the west logic fill most of
-the width that a tile row gives it. The tile's
-outline is sized from its scan-swapped cell area at 58% utilization, with
-all its pins on the edge that faces the middle band (:doc:`budgets`). The
-top's outline, macro map and pin placement are derived in :doc:`floorplan`.
+or less (11.664 um) and the channels on either side of the middle band
+10 um. At five lanes the middle band sets the width of the macros' pin
+channels, since the twelve weight macros, the activation pair and the west
+logic fill most of the width that a tile row gives it, and leave 14.688 um
+for each pair channel. The tile's outline is sized from its scan-swapped
+cell area at 58% utilization, with all its pins on the edge that faces the
+middle band. Its core is 1.14 times as high as it is wide, the shape at
+which the die reaches 1.3:1 with the least margin of 5 um (run
+``tile_ratio``, 7fa6098, and :doc:`budgets`). The top's outline, macro map
+and pin placement are derived in :doc:`floorplan`.
 
 Signals of the top use M2 to M7 and cross the tiles on M6 and M7. The tiles
 route to M5 and put their supply straps and pins on M5. M8 and M9 carry the
@@ -257,11 +282,13 @@ top's power mesh and no signals.
 Power
 -----
 
-We budget about 19 mW a tile (3.5 W/mm2 over its outline of 5,530 um2),
-52 mW for the macros at the specification's figures for IR analysis
-(4.0 mW for each of the twelve weight macros, 2.0 mW for each activation
-macro), and about 10 mW for the top's logic: about 214 mW in all, or about
-1.8 W/mm2 over the die. The sign-off workload measures it.
+We budget about 19 mW a tile (3.4 W/mm2 over its outline of 5,555 um2,
+which we round up to 3.5 W/mm2 for the grid), 52 mW for the macros at the
+specification's figures for IR analysis (4.0 mW for each of the twelve
+weight macros, 2.0 mW for each activation macro), and about 10 mW for the
+top's logic. That is about 214 mW in all, or about 2.2 W/mm2 over the die.
+The sign-off workload measures it, and the integration notes give the
+breakdown by part once the top's whole sign-off run is recorded.
 
 The static drop limit of 3% a rail is shared: 0.5% for the tile from its M5
 pins, and 2.5% for the top from its feed points to the tile pins and its own
@@ -280,14 +307,66 @@ Every flop becomes a scan flop (the kit's ``SDFHx*``, with an inverted
 output only, so the chains invert) after the floorplan, and the chains are
 stitched by location after the first global placement. Chains never mix
 clocks, hold at most 700 flops, and never end on a synchronizer's first
-stage. Each clock of each level has ``ceil(flops / 700)`` chains. A tile
-has 3,003 flops on ``clk`` (run ``tile_five_synthesis``), so it has five
-chains of about 600. The top has 2,339 flops on ``clk`` and 246 on
-``pclk`` (run ``top_five_floorplan``), so it has four chains on ``clk`` and
-one on ``pclk``. ``scan_in`` and ``scan_out`` are therefore
-8 x 5 + 4 + 1 = 45 bits wide. Clock gates are the kit's integrated gate with
-its test enable on ``scan_en``, and ``scan_en`` is buffered as a tree at
-both levels.
+stage. Each clock of each level has ``ceil(flops / 700)`` chains. On the
+frozen RTL a tile has 3,014 flops on ``clk``, so it has five chains of 602
+or 603. The top has 2,340 flops on ``clk`` and 247 on ``pclk``, so it has
+four chains of 585 on ``clk`` and one on ``pclk`` (run ``fanout_margin``).
+``scan_in`` and ``scan_out`` are therefore 8 x 5 + 4 + 1 = 45 bits wide.
+Clock gates are the kit's integrated gate with its test enable on
+``scan_en``, and ``scan_en`` is buffered as a tree at both levels.
+
+Flow
+----
+
+Make builds each level from its RTL to GDS, tile first, in one stage a
+script, and each stage reads the database of the one before. The top reads
+the tile by its routed abstract and Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - synthesis
+     - netlist at SS, the tile as a cell of its own views at the top
+   * - floorplan
+     - outline from the netlist, blocks at the top, pins
+   * - power grid
+     - rails, straps and mesh, and the top's bumps and supply sources
+   * - scan swap
+     - every flop to its scan twin
+   * - global placement
+     - cells at the level's placement density
+   * - scan stitch
+     - chains by location and clock
+   * - detailed placement
+     - electrical and setup repair, flow checks
+   * - register copies
+     - the tile only: copies of registers over 24 sinks, by placed timing
+   * - clock tree
+     - tree, the top's SRAM clock taps, port buffers, setup and hold repair
+   * - global route
+     - repair on the routes, threshold recovery
+   * - detailed route
+     - signals to M5 in the tile and M7 at the top
+   * - ECO
+     - timing with the extracted wires at SS and FF, repair of slew,
+       capacitance, setup and hold under the level's margins, incremental
+       routing of the touched nets
+   * - fill
+     - plain fillers, each on its own threshold's implant
+   * - final
+     - DEF, netlist, SPEF and reports of the repaired database
+   * - GDS
+     - merge with the cells' and the blocks' layouts
+
+The ECO stage keeps 5 ps of setup and 7 ps of hold at FF. The nets that it
+changes are timed by estimate until they are routed again, and flat timing
+reads hold up to 6 ps worse than each level alone. It removes no cell and
+adds no flop, legalizes only the cells that it adds, resizes or moves, and
+prints a before-and-after table even when it changes nothing (run record
+``eco_stage``, 58aa4e9). On the frozen RTL every slack met its margin at
+both levels, and the stage changed nothing (run ``fanout_margin``).
 
 Targets
 -------
