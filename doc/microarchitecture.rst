@@ -136,7 +136,7 @@ issued in cycle D goes through these registers:
    * - D
      - per-tile ``drain_read`` and ``drain_index`` copies
    * - D + 1
-     - the tile registers the request
+     - the tile registers the request, in two copies
    * - D + 2
      - the tile reads the accumulator, clears it, and registers
        ``drain_data``
@@ -148,6 +148,11 @@ issued in cycle D goes through these registers:
      - ``tx_data`` and ``tx_valid``, the FIFO's head
    * - D + 6
      - first cycle in which the result can be taken
+
+The tile's request register has two copies, one for the clears of lanes 0
+to 2 and the data register's clock gate, the other for the clears of lanes
+3 and 4, since one register for all 20 clears and the gate came within a
+few sinks of the limit on the routed tile.
 
 The drain issues a read only while fewer than 16 results are reserved, a
 read counting from its issue until its result leaves on the egress port.
@@ -210,8 +215,9 @@ against the limit of 416, and the first result of a pass leaves 265 cycles
 after its first slot. The period is ``256 + 4 x 8 x LANES - 7`` cycles in
 general. At four lanes, directed simulation and the bench's workload run
 measured the derived 377 cycles between first egresses and 128 from first to
-last egress (bench ``workload``, 7457f78). The same run gives the five-lane
-figures, and has not yet been run at five lanes.
+last egress (bench ``workload``, 7457f78). At five lanes the same run
+measured 409 and 160 cycles in the sign-off command's bench check at
+1629184 (:doc:`verification`).
 
 FIFO depth
 ~~~~~~~~~~
@@ -309,7 +315,7 @@ through buffers and inverters.
      - one root
    * - 3
      - leaves: one a tile, one for ``stu_cdc``, and 18 in the units
-     - five leaves for ``stu_apb_regs``, one for ``stu_cdc``
+     - six leaves for ``stu_apb_regs``, one for ``stu_cdc``
      - one leaf each for ``stu_apb_regs`` and ``stu_cdc``
    * - 4
      - every control register, ``rx_ready`` and ``tx_valid``
@@ -318,8 +324,13 @@ through buffers and inverters.
 
 The tiles add two more register levels of their own, so their
 accumulators clear at edges 5 and 6, which no port can see before the core
-leaves reset. Data registers that a valid bit qualifies (FIFO entries,
-tags, addresses, the hold register) take no reset. The weight store has two
+leaves reset. The APB register file has one leaf a register group, and the
+weight base register has a leaf of its own, the sixth, so that no leaf
+drives more than about 20 sinks. The 103 bits of the status crossing's
+holding register are cleared in ``clk`` while the APB side is in reset,
+through six copies of that reset as the core sees it, each for at most 18
+bits. Data registers that a valid bit qualifies (FIFO entries, tags,
+addresses, the hold register) take no reset. The weight store has two
 leaves, each for the enable and write strobes of six macros (12 sinks),
 since one leaf for all twelve macros would drive 24, exactly the limit. In
 the four-lane trial synthesis the largest leaf in the ``clk`` tree drove 19
@@ -418,12 +429,38 @@ and macros, of which 2,585 are registers and 26 clock gates, and
 1,259.5 um2 of logic beside the fourteen macros (run ``top_five_floorplan``,
 e5ecd4b). By the synthesis tool's layout estimate 1,000 ps is met with
 16 ps to spare, on the path from the applied ``ACT_BASE`` into the
-feeder's window mask. Every control that reaches the eight tiles leaves the
+feeder's window mask. On the frozen RTL synthesis gives 8,230 cells, of
+which 2,587 are registers (run ``fanout_margin``, 7b95c07). Every control that reaches the eight tiles leaves the
 top from one register copy per tile, and selects that fan out to a whole
 word (map chunk, drain tile, FIFO entry, activation source) have one
 register copy per byte. The fanout check on the routed top judges the rest.
 At four lanes its largest register drove 23 sinks (``make checks``,
-7457f78). It has not yet been run at five lanes.
+7457f78).
+
+At five lanes the first routed levels had registers at 22 and 23 sinks, so
+the RTL gained copies where a register came within a few sinks of the limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Register
+     - Copy
+   * - ``l1_zero`` in each lane
+     - ``l1_exponent_zero``, a second register of the two product zero
+       flags, which drives the exponent masks of L2
+   * - ``hold_clear`` in ``stu_cdc``
+     - six slices of the status holding register instead of five
+   * - APB reset leaves
+     - a sixth leaf, for the weight base register
+   * - ``drain_pending`` in the tile
+     - two copies, each for part of the lanes' clears
+
+The weight store's two reset leaves date from the move to five lanes. On
+the frozen RTL no register drives more than 22 sinks, the largest being
+``l1_exponent_zero[1]`` of lane 3 in every tile, and no register of the top
+itself more than 21 (fanout check on the routed tile and top, run
+``fanout_margin``, 7b95c07).
 
 Clock gates cover the registers that hold still most of the time: the
 applied configuration, the ingress message and word parts, the activation
