@@ -185,8 +185,8 @@ Second reading
 Changes after the readings
 --------------------------
 
-Two changes to the plan came from measured figures, not from a reading, and
-were not put to a reading of their own:
+Four changes to the plan came from measured figures, not from a reading,
+and were not put to a reading of their own:
 
 - The four-lane top had 2,294 flops on ``clk``, more than three chains of
   700 hold, so it got four ``clk`` chains and one ``pclk`` chain, and
@@ -199,6 +199,14 @@ were not put to a reading of their own:
   outputs, throughput and weight macros with the lane count, so that
   reading was wrong, and ``LANES`` is now 5 (run record ``lanes_five``).
   The five-lane revision was read as below.
+- The tile's core became 1.14 times as high as it is wide, since at 1.10
+  the top reached 1.3:1 only with a 19.9 um margin. The die went from
+  389.9 x 300.0 to 355.4 x 273.6 um (run ``tile_ratio``, 7fa6098). Covered
+  by the floorplan checks of both levels.
+- The SRAM clocks come from taps that climb the top's register tree until
+  the SRAM inputs meet hold, since the copies at their pins clocked them
+  40 to 60 ps late at FF (run ``top_repair_buffers``, 0036f8a). Covered by
+  sign-off timing at both corners and the clock skew checks.
 
 Third reading: five lanes a tile
 --------------------------------
@@ -207,8 +215,8 @@ The five-lane revision of the plan was read against the requirements, and
 the signed-off four-lane unit that it builds on was read against its own
 records and reports. R3-1 to R3-5 come from the unit as built and R3-6 to
 R3-8 from the revision. R3-6 and R3-7 were also recorded as DR-14 and
-DR-15. Where the covering test or run has not been run at five lanes, the
-last column says so.
+DR-15. Where a figure waits for the whole sign-off runs, the last column
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +235,9 @@ last column says so.
      - The breakdown is taken from the power report by group (tiles,
        SRAMs, top logic, clock tree), with the model that each part rests
        on, and the notes are corrected.
-     - power breakdown in the integration notes, from the top's sign-off
-       power report (to be run at five lanes)
+     - power breakdown in the integration notes by part and model, with the
+       method in place (25fce58). The five-lane figures follow the top's
+       whole sign-off run.
    * - R3-2
      - A vector that begins in the cycles in which the core first sees a
        commit, and a discard that meets the last message of a vector, had
@@ -237,8 +246,10 @@ last column says so.
      - The interface gives the outcome of each race or the outcomes
        allowed; the bench drives both in every cycle offset around the
        synchronizer edge, and the model accepts exactly those outcomes.
-     - bench race sweeps of a commit and of a discard against a vector
-       (to be run)
+     - ``modes``: race sweeps of a commit against a vector's first message
+       and of a discard against its last, at ``clk`` edges -2 to 9 and four
+       phases, 48 races each (0014406), passing in the sign-off bench check
+       at 1629184 (:doc:`verification`)
    * - R3-3
      - The routed four-lane top held 18,334 cells against 8,312
        synthesized: 2,078 hold buffers at the clock tree stage, most on
@@ -249,8 +260,10 @@ last column says so.
        (macro-to-tile wire length, the transition limit in the tile's
        views, the SRAM clock arrival against its 50 ps hold), and the fixes
        that the reports justify go into the floorplan and the clock plan.
-     - the top's repair-buffer counts before and after, in a run record to
-       come (to be run)
+     - runs ``top_before_repair_buffers`` (d36dff1) and
+       ``top_repair_buffers`` (0036f8a): SRAM clock taps, repair buffers
+       10,402 to 9,035, hold buffers on SRAM inputs 1,397 to 18 (run record
+       ``top_repair_buffers``)
    * - R3-4
      - The README's layout picture shows routing over the macros, so the
        macros, their pin channels and the keep-out cannot be made out at
@@ -258,7 +271,9 @@ last column says so.
      - low
      - The picture shows the tiles, the outlined macros, the channels and
        the keep-out legibly at its small size.
-     - README picture of the five-lane top (to be drawn)
+     - README picture ``doc/stu_top.png``, redrawn from the five-lane top
+       with the routing left out, blocks outlined, pin edges marked and the
+       keep-out crossed (18b8f98)
    * - R3-5
      - Hold at FF is about 9 ps at both levels and 8.4 ps flat, while the
        SRAMs have a typical-only view, so the margin on the SRAM paths is
@@ -266,8 +281,11 @@ last column says so.
      - medium
      - Hold slack at FF is reported for the SRAM input and output paths,
        and the integration notes state the margin that is left.
-     - hold at FF on the SRAM paths, flat and at the top (to be run at
-       five lanes)
+     - sign-off timing of the top, worst hold of each SRAM pin group at FF
+       and SS (run ``top_repair_buffers``, 0036f8a): +8.2 ps at FF on the
+       weight SRAMs' ``we_in`` the least, +143.3 ps from the weight SRAMs
+       to the tiles, estimates on the typical-only view. Flat hold follows
+       the whole sign-off runs.
    * - R3-6
      - A first draft of the revision put row bits ``[120m +: 120]`` in
        macro ``m``. The load writes four messages to one 128-bit word of
@@ -279,9 +297,10 @@ last column says so.
      - The map stays as built, ``[128m +: 128]``: 45 messages a row,
        macro 11 holding bits 1,408 to 1,439, and tiles 2, 4 and 7 reading
        three macros each.
-     - bench load with a distinct pattern in every lane field, including
-       the partly filled last word of macro 11, checking all 160 outputs of
-       a dense pass (to be run)
+     - ``workload``: the lane pattern, a load with a distinct value in every
+       lane field, including the partly filled last word of macro 11,
+       checking all 160 outputs of a dense pass (0014406), passing in the
+       sign-off bench check at 1629184 (:doc:`verification`)
    * - R3-7
      - A five-lane tile has about 3,050 flops (542 a lane and the tile's
        own), so four chains would hold over 750 each, against 700.
@@ -289,9 +308,12 @@ last column says so.
      - Five chains a tile and a 45-bit top scan port, with the tile's and
        the top's pin plans widened. The first five-lane tile has 3,003
        flops, stitched in five chains of 600 and 601 (run
-       ``tile_five_route``).
+       ``tile_five_route``), and the frozen tile 3,014 in chains of 602
+       and 603 (run ``fanout_margin``).
      - tile and top floorplan checks on the chains, and the scan shift
-       simulation through all 45 chains (both to be run at five lanes)
+       simulation through all 45 chains, which passed on the routed
+       netlists of the frozen RTL (``make checks`` on run
+       ``fanout_margin``, 7b95c07)
    * - R3-8
      - The weight store's single reset leaf drives the enable and write
        strobes of twelve macros, 24 sinks, exactly the limit, and the
@@ -300,7 +322,9 @@ last column says so.
      - The weight store has two reset leaves of 12 strobes each. The other
        nets are read in the fanout report of the routed levels, with margin
        left under 24.
-     - fanout check on the routed tile and top (to be run at five lanes)
+     - fanout check on the routed tile and top: at most 22 sinks of 24
+       after the copies of 4a11c51 and 7b95c07 (run ``fanout_margin``,
+       7b95c07)
 
 The reading of the revision also worked through these and found them
 sound: the middle band at about 15 um a pair channel, the die aspect with a
@@ -308,6 +332,10 @@ sound: the middle band at about 15 um a pair channel, the die aspect with a
 of 409 cycles against 416 with 14 of the egress buffer's 16 places used,
 and the power density. It did not count the routing tracks in the pin
 channels or the clock tree's spread over the fourteen macros.
-:doc:`floorplan` derives the band, the wire lengths and a track estimate
-from the five-lane floorplan, where the aspect takes a margin of 19.9 um
-instead of 5 um.
+:doc:`floorplan` derives the band and the wire lengths from the floorplan
+of the frozen RTL. With the tile's core at 1.14 high over wide the aspect
+takes the 5 um margin, and the pair channels are 14.688 um (run
+``tile_ratio``, 7fa6098). The routed top ends its global route with an
+overflow of one track and its detailed route with no violation (run
+``fanout_margin``). The clock tree's spread over the macros is handled by
+the SRAM clock taps (run ``top_repair_buffers``, 0036f8a).
