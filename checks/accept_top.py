@@ -267,10 +267,15 @@ def check_abstract(args):
 
     # OBSTRUCTIONS
     dbu = 0.001
-    whole = region([(0.0, 0.0, width, height)], dbu)
+    # The keep-out stays open on every closed layer, for the core's monitor.
+    reserved = region([keepout_box], dbu) if keepout else db.Region()
+    whole = region([(0.0, 0.0, width, height)], dbu) - reserved
     for layer in CLOSED:
         covered = region([box for name, box in lef["obstructions"] if name == layer], dbu)
         pins = region([box for pin in lef["pins"].values() for name, box in pin["shapes"] if name == layer], dbu)
+        blocked = (covered + pins) & reserved
+        if not blocked.is_empty():
+            failures.append(f"{layer}: {blocked.area() * dbu * dbu:.1f} um2 of the keep-out is obstructed or pin")
         open_area = whole - covered - pins
         if not open_area.is_empty():
             box = open_area.bbox().to_dtype(dbu)

@@ -171,7 +171,7 @@ test-check-accept-top:
 	$(call reject,accept-top-moved-pin,$(call accept_case,moved_pin),\
 		'FAIL pin rx_data\[1\] at ' 'is off the west edge' 'on the north edge' 'accept top: FAIL')
 	$(call reject,accept-top-obstruction,$(call accept_case,no_obstruction),\
-		'FAIL M3: 8000.0 um2 of the outline is neither obstructed nor pin' 'accept top: FAIL')
+		'FAIL M3: 7600.0 um2 of the outline is neither obstructed nor pin' 'accept top: FAIL')
 	$(call reject,accept-top-budget,$(call accept_case,slow_arc),\
 		'FAIL SS router in setup -200.0 ps at rx_data\[1\]' 'budgets at FF: passed' 'accept top: FAIL')
 

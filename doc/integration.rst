@@ -13,9 +13,8 @@ the commit. ``make accept-top`` reads only the top's views from there and
 holds them to the tables in these notes, so the tables keep the layout that
 the check reads (one row a line, the header words as shown).
 
-Figures marked *four lanes* were measured on the four-lane build
-(``LANES`` = 4, release ``7457f78``) and do not yet describe the five-lane
-unit. Each figure names the run that gave it.
+Each figure names the run that gave it. ``release_five_signoff`` is
+``make signoff`` on a clean checkout of ``00e6f23``.
 
 Views
 -----
@@ -57,20 +56,19 @@ Outline and keep-out
 =====================  ==========  ========================================
 Outline                um          Run
 =====================  ==========  ========================================
-width                  335.340     ``release_signoff_top``, four lanes
-height                 257.904     ``release_signoff_top``, four lanes
+width                  355.536     ``release_five_signoff``
+height                 273.564     ``release_five_signoff``
 keep-out               30.000      the specification's
 =====================  ==========  ========================================
 
 The keep-out is the square of that side at the north-east corner, reserved
 for the core's process monitor and thermal diode. The unit's layout has no
-shape on any metal or via layer in it, and no instance. The abstract's
-obstructions cover the keep-out like the rest of the outline, so the core's
-floorplan must open it before placing the monitor there.
+shape on any metal or via layer in it, and no instance. The abstract leaves
+it open on every layer, so the core can place and wire its monitor there.
 
 Signals of the unit use M2 to M7. The abstract obstructs M1 to M7 over the
-whole outline outside the pins, so the core routes nothing across the unit
-below M8. M8 and M9 carry the unit's supply mesh and nothing else.
+whole outline outside the pins and the keep-out, so the core routes nothing
+across the unit below M8. M8 and M9 carry the unit's supply mesh and nothing else.
 
 Pins
 ----
@@ -81,18 +79,18 @@ edge, so its pins face the unit's at the heights given below.
 ==================================================================================  =========  =====  ======  =======  =====  ===================================
 Pins                                                                                Direction  Edge   Layers  From um  To um  Run
 ==================================================================================  =========  =====  ======  =======  =====  ===================================
-``rx_valid``, ``rx_data[*]``                                                        input      west   M4      141.8    145.0  ``release_signoff_top``, four lanes
-``rx_ready``                                                                        output     west   M4      141.8    145.0  ``release_signoff_top``, four lanes
-``tx_ready``                                                                        input      west   M4      86.8     90.1   ``release_signoff_top``, four lanes
-``tx_valid``, ``tx_data[*]``                                                        output     west   M4      86.8     90.1   ``release_signoff_top``, four lanes
-``clk``                                                                             input      west   M4      104.7    104.8  ``release_signoff_top``, four lanes
-``rst_n``                                                                           input      west   M6      86.9     87.0   ``release_signoff_top``, four lanes
-``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[*]``, ``apb_pwdata[*]``  input      south  M5      29.0     36.7   ``release_signoff_top``, four lanes
-``apb_prdata[*]``, ``apb_pready``, ``apb_pslverr``                                  output     south  M5      29.0     36.7   ``release_signoff_top``, four lanes
-``pclk``, ``presetn``                                                               input      south  M7      32.7     36.7   ``release_signoff_top``, four lanes
-``scan_en``                                                                         input      south  M5      51.7     51.8   ``release_signoff_top``, four lanes
-``scan_in[*]``                                                                      input      south  M5 M7   36.7     308.4  ``release_signoff_top``, four lanes
-``scan_out[*]``                                                                     output     south  M5 M7   36.7     308.4  ``release_signoff_top``, four lanes
+``rx_valid``, ``rx_data[*]``                                                        input      west   M4      140.8    144.1  ``release_five_signoff``
+``rx_ready``                                                                        output     west   M4      140.8    144.1  ``release_five_signoff``
+``tx_ready``                                                                        input      west   M4      94.6     97.9   ``release_five_signoff``
+``tx_valid``, ``tx_data[*]``                                                        output     west   M4      94.6     97.9   ``release_five_signoff``
+``clk``                                                                             input      west   M6      101.7    101.8  ``release_five_signoff``
+``rst_n``                                                                           input      west   M6      94.7     94.8   ``release_five_signoff``
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[*]``, ``apb_pwdata[*]``  input      south  M5      27.5     35.3   ``release_five_signoff``
+``apb_prdata[*]``, ``apb_pready``, ``apb_pslverr``                                  output     south  M5      27.5     35.3   ``release_five_signoff``
+``pclk``, ``presetn``                                                               input      south  M5 M7   26.0     30.7   ``release_five_signoff``
+``scan_en``                                                                         input      south  M7      48.2     48.3   ``release_five_signoff``
+``scan_in[*]``                                                                      input      south  M5 M7   35.4     327.2  ``release_five_signoff``
+``scan_out[*]``                                                                     output     south  M5 M7   35.4     327.2  ``release_five_signoff``
 ==================================================================================  =========  =====  ======  =======  =====  ===================================
 
 The unit ignores the address bits below the word and the write-data bits
@@ -124,44 +122,42 @@ density, as the plan derives.
 ==========  ======  =====  =====  ========  ======  ======================================
 Net         Use     Layer  Bumps  Pitch um  Pad um  Run
 ==========  ======  =====  =====  ========  ======  ======================================
-VDD         power   M9     62     40.0      12.0    ``release_signoff_top``, four lanes
-VSS         ground  M9     47     40.0      12.0    ``release_signoff_top``, four lanes
+VDD         power   M9     62     40.0      12.0    ``release_five_signoff``
+VSS         ground  M9     62     40.0      12.0    ``release_five_signoff``
 ==========  ======  =====  =====  ========  ======  ======================================
 
-The unit draws 93.94 mW at TT in the workload run (``top_signoff_pass``,
-four lanes). The sign-off power report gives it in groups, and its instance
-table (``power/instances.tsv``) gives each macro, so the breakdown is taken
-as follows:
+The unit draws 116.46 mW at TT in the workload run (``release_five_signoff``).
+The sign-off power report gives it in groups, and its instance table
+(``power/instances.tsv``) gives each macro, so the breakdown is taken as
+follows:
 
 - tiles: each ``stu_tile`` instance counts with the power of the tile's own
   whole run, which is the tile's netlist with extracted parasitics at TT and
-  the activity of the same workload (``tile_signoff_pass``: 2.21 mW);
+  the activity of the same workload (2.44 mW);
 - SRAMs: each macro's row of the instance table, which is the kit's
   typical-only Liberty at the workload's activity, plus the figure that
   the specification gives for IR analysis (4.0 mW a 256x128 macro, 2.0 mW
   a 256x64 macro), which sign-off adds to every instance;
 - clock tree: the report's clock group (clock buffers and clock gates of
   the top);
-- top logic: the report's sequential and combinational groups.
+- top logic: the rest of the total.
 
-The tiles and the SRAMs together are the report's macro group.
+The tiles and the SRAMs together are the report's macro group (111.17 mW).
 
 =============  ========  ==============================================================
 Part           mW        Model
 =============  ========  ==============================================================
-Tiles          17.68     8 x 2.21, the tile's own run (TT Liberty, extracted wires)
-SRAMs          71.20     31.20 from the kit's typical view, plus 9 x 4.0 + 2 x 2.0 = 40.0
-Clock tree     2.00      TT Liberty, extracted wires
-Top logic      3.05      TT Liberty, extracted wires (1.98 registers, 1.07 logic)
-Total          93.94     ``top_signoff_pass``, four lanes
+Tiles          19.52     8 x 2.44, the tile's own run (TT Liberty, extracted wires)
+SRAMs          91.65     39.65 from the kit's typical view, plus 12 x 4.0 + 2 x 2.0 = 52.0
+Clock tree     2.24      TT Liberty, extracted wires
+Top logic      3.05      TT Liberty, extracted wires
+Total          116.46    ``release_five_signoff``
 =============  ========  ==============================================================
 
 The SRAM figure rests on a typical-only model and on the specification's
-figures, so it and the total are estimates. At five lanes the same method
-applies to fourteen macros, whose added share is 12 x 4.0 + 2 x 2.0 =
-52.0 mW. At the four-lane power the static drop is 1.03% at the top and
-0.17% inside a tile, 1.19% in all against the specification's 3%
-(``make checks``, four lanes).
+figures, so it and the total are estimates. At that power the static drop
+is 0.98% at the top and 0.15% inside a tile, 1.12% in all on VSS against the
+specification's 3% (own check ``ir-split``, ``release_five_signoff``).
 
 Clocks
 ------
@@ -176,18 +172,18 @@ range below, at an ideal edge on the pin.
 ========  ======  ===========  =========  ===================================
 Clock     Corner  Earliest ps  Latest ps  Run
 ========  ======  ===========  =========  ===================================
-``clk``   SS      359.0        410.7      ``release_signoff_top``, four lanes
-``clk``   TT      271.2        315.2      ``release_signoff_top``, four lanes
-``clk``   FF      221.1        262.5      ``release_signoff_top``, four lanes
-``pclk``  SS      101.1        109.6      ``release_signoff_top``, four lanes
-``pclk``  TT      79.0         85.4       ``release_signoff_top``, four lanes
-``pclk``  FF      66.1         72.0       ``release_signoff_top``, four lanes
+``clk``   SS      288.4        447.0      ``release_five_signoff``
+``clk``   TT      227.5        340.4      ``release_five_signoff``
+``clk``   FF      192.0        280.7      ``release_five_signoff``
+``pclk``  SS      91.4         99.9       ``release_five_signoff``
+``pclk``  TT      69.7         76.8       ``release_five_signoff``
+``pclk``  FF      57.7         64.1       ``release_five_signoff``
 ========  ======  ===========  =========  ===================================
 
 Sign-off reads the mean arrival at the port registers, with the port's
-driver, as 388.5 ps (SS), 294.3 ps (TT) and 241.7 ps (FF) on ``clk``, and
-116.7, 89.7 and 74.8 ps on ``pclk``, with 30 ps of skew on ``clk`` at SS
-(``top_signoff_pass``, four lanes).
+driver, as 425.5 ps (SS), 324.7 ps (TT) and 267.9 ps (FF) on ``clk``, and
+108.9, 82.2 and 67.6 ps on ``pclk``, with 19.6 ps of skew on ``clk`` at SS
+(``release_five_signoff``).
 
 Resets
 ------
@@ -212,13 +208,13 @@ stage. ``scan_in`` and ``scan_out`` are 45 bits wide:
      - Flops a chain
    * - 0 to 39
      - five in each tile on ``clk``, bits ``5t`` to ``5t + 4`` for tile ``t``
-     - 600 or 601 (``tile_five_synthesis``)
+     - 602 or 603 (``release_five_signoff``)
    * - 40 to 43
      - the top's own flops on ``clk``
-     - about 585 (2,339 flops, ``top_five_floorplan``)
+     - 585 (2,340 flops, ``release_five_signoff``)
    * - 44
      - the top's own flops on ``pclk``
-     - 246 (``top_five_floorplan``)
+     - 247 (``release_five_signoff``)
 
 Chain lengths are counted again on the routed netlists by the scan shift
 check (``make checks``). Clock gates are transparent while ``scan_en`` is 1.
@@ -268,28 +264,31 @@ Margins
 =========================================  ===========  ==========================================
 Figure                                     Margin       Run
 =========================================  ===========  ==========================================
-Top setup at SS, extracted, 5% OCV         +118.4 ps    ``top_signoff_pass``, four lanes
-Top hold at FF                             +9.0 ps      ``top_signoff_pass``, four lanes
-Flat timing of both levels, setup at SS    +27.9 ps     ``make checks`` at ``7457f78``, four lanes
-Flat timing of both levels, hold at FF     +8.4 ps      ``make checks`` at ``7457f78``, four lanes
-Static IR drop, both levels                1.81 points  ``make checks`` at ``7457f78``, four lanes
+Top setup at SS, extracted, 5% OCV         +128.6 ps    ``release_five_signoff``
+Top hold at FF                             +6.9 ps      ``release_five_signoff``
+Tile setup at SS                           +44.0 ps     ``release_five_signoff``
+Tile hold at FF                            +9.5 ps      ``release_five_signoff``
+Flat timing of both levels, setup at SS    +37.6 ps     own check ``flat-timing``, ``release_five_signoff``
+Flat timing of both levels, hold at FF     +6.6 ps      own check ``flat-timing``, ``release_five_signoff``
+Static IR drop, both levels                1.88 points  own check ``ir-split``, ``release_five_signoff``
 =========================================  ===========  ==========================================
 
-The acceptance check on the four-lane hand-off views (``make accept-top``
-on the release database of ``7457f78``, views written at ``6cf1ef5``) gives
-these worst slacks against the port budgets in the stand-in parent:
+The acceptance check on the five-lane hand-off views (``make accept-top``
+on the build of ``release_five_signoff``) gives these worst slacks against
+the port budgets in the stand-in parent:
 
 =================  ===========  ==========  ===========  ==========
 Pins               Setup SS ps  Hold SS ps  Setup FF ps  Hold FF ps
 =================  ===========  ==========  ===========  ==========
-router inputs      +148.7       +85.4       +357.9       +38.5
-router outputs     +288.6       +175.1      +459.9       +79.6
-APB inputs         +3639.0      +46.2       +4188.4      +23.2
-APB outputs        +4508.3      +104.2      +4607.7      +48.8
+router inputs      +218.6       +41.3       +393.7       +11.7
+router outputs     +172.5       +244.8      +401.9       +119.6
+APB inputs         +3599.4      +50.6       +4175.6      +22.9
+APB outputs        +4515.5      +105.5      +4611.9      +48.8
 =================  ===========  ==========  ===========  ==========
 
 The worst router input is ``tx_ready`` and the worst router output a bit
-of ``tx_data`` (four lanes).
+of ``tx_data``. The SRAM pins' own hold margins at FF (8.2 to 18.3 ps on
+the weight macros' inputs) are in the run record ``top_repair_buffers``.
 
 Hold at the fast corner is the smallest margin, and the SRAMs are timed by
 the kit's typical-only view with a 10% derate, so the core should not skew
@@ -306,7 +305,8 @@ any of these:
   name and direction;
 - each pin's edge, layer and span against the pin table, and each pin's
   shape and label in the layout;
-- any part of the outline on M1 to M7 that is neither obstructed nor pin;
+- any part of the outline on M1 to M7, the keep-out aside, that is neither
+  obstructed nor pin, and any obstruction or pin in the keep-out;
 - a signal pin on M8 or M9, a supply that the bump table lacks, and a bump
   of the lattice above that lands on no supply pin shape of its rail;
 - any shape or instance in the keep-out;

@@ -93,7 +93,8 @@ def write_lef(path, pins, fault):
     for number in range(1, 8):
         if fault == "no_obstruction" and number == 3:
             continue
-        lines += [f"    LAYER M{number} ;", f"      RECT 0 0 {WIDTH:.3f} {HEIGHT:.3f} ;"]
+        lines += [f"    LAYER M{number} ;", f"      RECT 0 0 {WIDTH:.3f} {HEIGHT - KEEPOUT:.3f} ;",
+                  f"      RECT 0 {HEIGHT - KEEPOUT:.3f} {WIDTH - KEEPOUT:.3f} {HEIGHT:.3f} ;"]
     lines += ["  END", "END stu_top", "END LIBRARY"]
     Path(path).write_text("\n".join(lines) + "\n")
 
