@@ -14,7 +14,8 @@ holds them to the tables in these notes, so the tables keep the layout that
 the check reads (one row a line, the header words as shown).
 
 Each figure names the run that gave it. ``release_five_signoff`` is
-``make signoff`` on a clean checkout of ``00e6f23``.
+``make signoff`` on a clean checkout of ``f7f4c51``; the same command on
+``00e6f23`` gave the same figures (run record ``release_five_signoff``).
 
 Views
 -----

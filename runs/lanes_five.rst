@@ -83,3 +83,13 @@ sign-off, the own checks (fanout, stage balance, flat timing, scan shift,
 IR split), and the placed total, which waits for the routed top. The top's
 margin of 19.9 um comes from the tile's 1.10 ratio, and the tile budget
 notes give the shape that would bring it to 5 um.
+
+Later runs
+----------
+
+The tile's core became 1.14 high over wide (record ``tile_ratio``), the
+RTL gained the fanout copies of 4a11c51 and 7b95c07 and was frozen there
+(record ``fanout_margin``), and a clean checkout then signed off at both
+levels with 8 x 21,407 + 17,933 = 189,189 placed cells (record
+``release_five_signoff``, which holds the final four-against-five table).
+The figures above are those of e5ecd4b and are kept as they were.

@@ -26,3 +26,13 @@ eco_stage_planted,58aa4e9,stu_tile,eco,14.3,0.0,10.0,,0,21588,3148.5,copy of eco
 top_before_repair_buffers,d36dff1,stu_top,final,120.6,0.0,0.7,,,19349,2471.1,five-lane top at the 1.14 tile outline before the SRAM clock change; 10402 repair buffers of which 2715 hold and 1397 on SRAM inputs; sign-off timing checks only
 top_repair_buffers,0036f8a,stu_top,final,140.1,0.0,8.2,,0,18000,2335.5,SRAM clocks through taps that climb the tree until the SRAM inputs meet hold; 9035 repair buffers of which 1184 hold and 18 on SRAM inputs; sign-off timing checks only
 top_turned_macros,0036f8a,stu_top,final,,,,,0,18810,,trial with weight macros 0 3 6 and 9 turned upside down; read-data buffers 1450 to 735 but write-word buffers 1599 to 2327 and 9841 repair buffers in all; not kept and not timed by sign-off
+tile_five_synthesis,e5ecd4b,stu_tile,synth,,,,,,19283,2676.7,first five-lane synthesis of the tile and its floorplan; core 68.958 x 75.600 um; record lanes_five
+top_five_floorplan,e5ecd4b,stu_top,floorplan,,,,,,8051,1259.5,first five-lane top floorplan on the 1.10 tile; die 389.934 x 300.024 um with a 19.872 um margin; record lanes_five
+tile_five_route,e5ecd4b,stu_tile,final,34.9,0.0,8.6,,,21399,,first routed five-lane tile; sign-off timing and layout checks only; power and IR not measured because the bench failed at the load on the routed netlist; record lanes_five
+tile_ratio,7fa6098,stu_top,floorplan,,,,,,,,tile core 1.14 high over wide; tile 69.876 x 79.380 um; top die 355.428 x 273.564 um at about 5 um margin; timing not kept; record tile_ratio
+fanout_margin,7b95c07,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,frozen RTL; largest register fanout 22; ECO stage changed nothing; sign-off figures in signoff.csv; record fanout_margin
+fanout_margin,7b95c07,stu_top,final,128.6,0.0,6.9,1,0,17933,2340.1,frozen RTL; global route overflow one track on one gcell edge; largest top register fanout 21; record fanout_margin
+release_five_first,00e6f23,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,clean checkout through make signoff; SIGNOFF PASS with 27 checks; record release_five_signoff
+release_five_first,00e6f23,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks passed; acceptance check failed on the four-lane tables of the integration notes; 26 min 52 s
+release_five_signoff,f7f4c51,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,clean checkout through make signoff; SIGNOFF PASS with 27 checks; record release_five_signoff
+release_five_signoff,f7f4c51,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks and acceptance check passed; 51 min 55 s on eight threads

@@ -1,51 +1,79 @@
 # Mareeba-STU
 
 Mareeba-STU is a 2:4 structured-sparse BF16 tensor unit for the compute core
-of a wafer-scale training processor. It holds a sparse weight matrix of 128
-outputs by 256 inputs in nine SRAM macros, takes activation vectors from the
-core's router in 32-bit messages, drops all-zero groups of four, multiplies
-each remaining group by the weights of 32 lanes (64 multiplies a cycle) and
-accumulates exactly in FP32 with one rounding, then sends the sums back to
-the router. It is built on ASAP7 for 1.0 GHz at the slow corner (SS,
-0.63 V, 100 C), as eight hardened tiles (`stu_tile`) and a top (`stu_top`)
-with eleven SRAM macros.
+of a wafer-scale training processor. It holds a sparse weight matrix of 160
+outputs by 256 inputs in twelve SRAM macros, takes activation vectors from
+the core's router in 32-bit messages through two activation macros, drops
+all-zero groups of four, multiplies each remaining group by the weights of
+40 lanes (80 multiplies a cycle) and accumulates exactly in FP32 with one
+rounding, then sends the 160 sums back to the router in order. It is built
+on ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), as eight
+hardened tiles (`stu_tile`) of five lanes each and a top (`stu_top`) with
+fourteen SRAM macros.
 
-![Routed top: eight tiles in two rows, the SRAM band between them](doc/stu_top.png)
+![Top: eight tiles in two rows, the fourteen SRAMs in the band between them, pin edges marked, keep-out crossed](doc/stu_top.png)
 
 ## Status
 
-Both levels are signed off. A clean checkout of 7457f78, built by
-`make signoff` (both levels from RTL to GDS, the sign-off command on each,
-then the own checks), gave `SIGNOFF PASS stu_tile: 27 passed` and
-`SIGNOFF PASS stu_top: 30 passed`, and every own check passed
-(`runs/release_signoff.rst`). `signoff/pending` is empty. The RTL is frozen
-at 1bedf0e.
+Both levels are signed off at five lanes a tile. A clean checkout of
+f7f4c51, built by `make signoff` (both levels from RTL to GDS, the
+sign-off command on each, then the own checks and the acceptance check of
+the top's hand-off views), gave `SIGNOFF PASS stu_tile: 27 passed` and
+`SIGNOFF PASS stu_top: 30 passed`, and every own check and the acceptance
+check passed (run `release_five_signoff`, record
+`runs/release_five_signoff.rst`). `signoff/pending` is empty.
+
+The RTL is frozen at 7b95c07, the last change that the five-lane sizing and
+the fanout margin called for (`doc/plan.rst`, RTL freeze). This is not yet
+release 1.0: the die-area goals of both levels are not yet among the
+locked limits, and the release run waits for them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 1.0 GHz, tile, SS 0.63 V 100 C | setup, hold at SS and FF | setup +33.9 ps, hold +10.5 ps at FF (extracted, 5% OCV, both modes) | `tile_signoff_pass`, 513df7d |
-| Core clock 1.0 GHz, top | setup, hold at SS and FF | setup +118.4 ps, hold +9.0 ps at FF | `top_signoff_pass`, 01c6cda |
-| Flat timing, both levels | | setup +27.9 ps at SS, hold +8.4 ps at FF | `make checks`, 7457f78 |
-| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +804 ps) | `top_signoff_pass`, 01c6cda |
-| Dense pass compute cycles | 256 | 256 | bench `workload`, 7457f78 |
-| Drain cycles | 128 | 128 | bench `workload`, 7457f78 |
-| Pass period | 384 | 377 | bench `workload`, 7457f78 |
-| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, 7457f78 |
-| Stage balance L1 to A4 | 150 ps | 92.0 ps spread | `tile_split_a4`, b866fec |
-| Register fanout | 24 sinks | tile 21, top 23 | `make checks`, 7457f78 |
-| SLVT share | 25% | tile 4.8%, top 0.7% | `make checks`, 7457f78 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.17%, top 1.03%, 1.19% in all (VSS) | `make checks`, 7457f78 |
-| Tile utilization | 58% placed | 57.2% placed, 60.5% after repair | `tile_split_a4`, b866fec |
-| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass (channels 11.988 um) | CI, 7457f78 |
-| Placed cells | about 206,000 | 8 x 17,200 + 18,334 = 155,934 | `tile_signoff_pass`, `top_signoff_pass` |
-| Power at TT, workload | (plan estimate 170 mW) | 93.9 mW (SRAMs by their typical view, an estimate) | `top_signoff_pass`, 01c6cda |
+| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_five_signoff`, f7f4c51 |
+| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +128.6 ps (TT +268.7, FF +345.2), hold +6.9 ps (SS +24.3, TT +13.6); TNS 0 | `release_five_signoff`, f7f4c51 |
+| Flat timing, both levels | | setup +37.6 ps at SS, hold +6.6 ps at FF | `make checks`, `release_five_signoff` |
+| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +828 ps top) | `release_five_signoff` |
+| Dense pass compute cycles | 256 | 256 | bench `workload`, `release_five_signoff` |
+| Drain cycles | 160 | 160 | bench `workload`, `release_five_signoff` |
+| Pass period | 416 | 409 | bench `workload`, `release_five_signoff` |
+| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, `release_five_signoff` |
+| Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_five_signoff` |
+| Register fanout | 24 sinks | tile 22, top 22 | `make checks`, `release_five_signoff` |
+| SLVT share | 25% | tile 1.6%, top 1.7% | `make checks`, `release_five_signoff` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.979%; in all VDD 0.990%, VSS 1.122% | `release_five_signoff` |
+| DRC, LVS | clean | 0 violations, LVS clean at both levels | `release_five_signoff` |
+| Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_five_signoff` |
+| Tile outline | | 69.984 x 79.380 um, 5,555.3 um2 | `release_five_signoff` |
+| Top outline | aspect 1.3 | 355.536 x 273.564 um, 97,262 um2 | `release_five_signoff` |
+| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass | `release_five_signoff` |
+| Scan | chains of 700 flops at most | tile 5 of 602 or 603; top 45 chains, all shift | `make checks`, `release_five_signoff` |
+| Placed cells | about 206,000 | tile 21,407, top 17,933; 8 x 21,407 + 17,933 = 189,189 | `release_five_signoff` |
+| SRAM macros | one weight macro per 128 row bits, two activation | 12 + 2 = 14 | `release_five_signoff` |
+| Power at TT, workload | (plan estimate) | 116.46 mW: tiles 19.52, SRAMs 91.65, clock tree 2.24, top logic 3.05 | `release_five_signoff` |
+| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | passes at SS and FF in a stand-in parent | `make accept-top`, `release_five_signoff` |
 
-The placed total is about 24% under the plan's 206,000 cells, because a lane
-synthesized to about 3,900 cells instead of 5,500. Five lanes a tile would
-come nearer, but would drain 160 outputs against the specification's 128 in
-128 cycles, so `LANES` stays 4 (`runs/lanes_choice.rst`). Hold at the fast
-corner has about 9 ps of margin at both levels. SRAM timing and power rest
-on the kit's typical-only view with a 10% derate.
+The placed total is 8% under the specification's 206,000 cells. Five lanes
+a tile is the largest count that the specification allows (3 to 5), and
+the design is neither padded nor cut to reach a size (`runs/lanes_five.rst`).
+Against the four-lane unit (155,934 cells, `runs/release_signoff.rst`) it
+carries 25% more lanes, outputs and weight macros.
+
+Open or estimated:
+
+- The SRAMs have a typical-only timing view, derated by 10% at the other
+  corners, so every path through them is an estimate; of the SRAM power,
+  39.65 mW comes from their view and 52.0 mW from the specification's
+  figures for IR analysis (`doc/integration.rst`).
+- Hold at FF has 6.9 ps of margin at the top and 9.5 ps in the tile; flat
+  timing reads 6.6 ps.
+- Not run: races are swept only for a compute commit against a vector's
+  first message and a discard against its last, not for a discard against a
+  load's last message; no late synchronizer resolution or metastability is
+  modelled. `doc/verification.rst` (Misses and known weaknesses) lists the
+  rest.
+- The die-area goals and the release run (`signoff run --release`) wait for
+  the lock.
 
 ## Building and testing
 
