@@ -288,8 +288,12 @@ APB outputs        +4515.5      +105.5      +4611.9      +48.8
 =================  ===========  ==========  ===========  ==========
 
 The worst router input is ``tx_ready`` and the worst router output a bit
-of ``tx_data``. The SRAM pins' own hold margins at FF (8.2 to 18.3 ps on
-the weight macros' inputs) are in the run record ``top_repair_buffers``.
+of ``tx_data``. The top's smallest hold margin is on an SRAM input: +6.9 ps
+at FF from ``u_weight_store.macro_address[63]`` into ``addr_in[7]`` of
+weight macro 7 (``release_five_signoff``). The hold margins of each SRAM
+pin group at FF and SS, 8.2 to 18.3 ps on the weight macros' inputs before
+the fanout copies of the frozen RTL, are in the run record
+``top_repair_buffers``.
 
 Hold at the fast corner is the smallest margin, and the SRAMs are timed by
 the kit's typical-only view with a 10% derate, so the core should not skew
