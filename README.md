@@ -88,9 +88,10 @@ bash .ci/run          # the test command: CI's checks, ending in "N passed, N fa
 make place-tile       # tile from RTL through detailed placement
 make gds-tile         # tile to routed database and GDS
 make gds-top          # top to GDS, on the routed tile's views
-make signoff          # both levels to GDS, the sign-off command on each, and the own checks
+make signoff          # both levels to GDS, the sign-off command on each, the own checks and accept-top
 make checks           # the own checks of targets that sign-off does not measure
 make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+make accept-top       # core integration's acceptance of the top's abstract and views
 make bench TEST=fp    # one testbench run in the simulator (runs are listed in design.json)
 ```
 
@@ -109,6 +110,9 @@ checkout. Every result is rebuilt from committed files.
   core integration.
 - `doc/verification.rst` and `doc/checks.rst`: the testbench and the own
   checks.
+- `doc/design_review.rst` and `runs/release_five_signoff.rst` answer the
+  five-lane revision's review findings and give the four-lane against
+  five-lane figures.
 - `runs/`: the run table (`runs/runs.csv`) and records of deciding runs.
 
 ## Layout of the repository
