@@ -164,11 +164,13 @@ FORCE:
 # SIGN-OFF
 # Every level from its committed sources to GDS, then the sign-off command on
 # each level, the tile first since the top's level check reads its report,
-# the own checks and the acceptance of the top's hand-off views. Every step
-# runs; the target fails if any of them fails.
+# the own checks and the acceptance of the top's hand-off views. The top's
+# committed bump feed points are compared with the grid first, since its IR
+# analysis reads them. Every step runs; the target fails if any of them fails.
 .PHONY: signoff
 signoff: gds-tile gds-top
 	@status=0; \
+	$(MAKE) --no-print-directory check-power-sources || status=1; \
 	signoff run signoff/stu_tile.toml -j $(TOOL_THREADS) || status=1; \
 	signoff run signoff/stu_top.toml -j $(TOOL_THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
