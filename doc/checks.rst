@@ -221,3 +221,17 @@ same unit with one fault each: a router pin moved to the north edge in the
 abstract, the M3 obstruction left out, and a setup arc of 700 ps on
 ``rx_data[1]`` in the SS view. The sound unit must pass, and each faulty one
 must fail on its fault alone.
+
+Bump feed points
+----------------
+
+The top's sign-off configuration includes ``signoff/stu_top.sources.toml``,
+the points at which each bump feeds its rail's M9 straps, which the grid
+stage writes and ``make power-sources`` copies in as a generated file.
+``make check-power-sources`` compares the committed copy with the grid's and
+fails when they differ, since the top's IR analysis would then read bumps
+that the layout does not have. ``make signoff`` runs it before the sign-off
+runs, and CI runs it after the top's placement. It failed once in CI on a
+real stale copy, the four-lane die's points at f7f4c51 (run record
+``release_five_signoff``); no bad case is kept in ``tests/cases``, since the
+check compares two files byte for byte.

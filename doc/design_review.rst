@@ -239,7 +239,7 @@ says so.
        method in place (25fce58). At five lanes: 116.46 mW, of which tiles
        19.52, SRAMs 91.65 (39.65 from their typical view, 52.0 at the
        specification's figures), clock tree 2.24 and top logic 3.05 mW (run
-       ``release_five_signoff``, f7f4c51).
+       ``release_five_signoff``, 996a8a1).
    * - R3-2
      - A vector that begins in the cycles in which the core first sees a
        commit, and a discard that meets the last message of a vector, had
@@ -289,7 +289,7 @@ says so.
        to the tiles, estimates on the typical-only view. On the frozen RTL
        the top's worst hold at FF is itself an SRAM input, +6.9 ps into a
        weight macro's ``addr_in``, and flat hold is +6.6 ps (run
-       ``release_five_signoff``, f7f4c51).
+       ``release_five_signoff``, 996a8a1).
    * - R3-6
      - A first draft of the revision put row bits ``[120m +: 120]`` in
        macro ``m``. The load writes four messages to one 128-bit word of

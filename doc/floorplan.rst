@@ -434,8 +434,10 @@ At four lanes a placed estimate, with each tile at 3.3 W/mm2 of its
 outline (14.2 mW), the SRAMs at the specification's figures for IR analysis
 and the top's cells at a toggle rate of 0.2 (159 mW in all), dropped 1.33%
 on VDD and 1.88% on VSS, worst at the tile pins (run ``top_grid_estimate``,
-ae13fe5). The five-lane drop is measured by the top's whole sign-off run at
-the workload's power, and is not given here until that run is recorded.
+ae13fe5). At five lanes, with the workload's power at TT (116.46 mW), the
+top's sign-off run reads a static drop of 0.861% on VDD and 0.996% on VSS,
+worst at the activation SRAMs, and 1.015% and 1.138% in all with the tile's
+own (run ``release_five_signoff``, 996a8a1).
 
 Scan
 ----

@@ -14,8 +14,10 @@ holds them to the tables in these notes, so the tables keep the layout that
 the check reads (one row a line, the header words as shown).
 
 Each figure names the run that gave it. ``release_five_signoff`` is
-``make signoff`` on a clean checkout of ``f7f4c51``; the same command on
-``00e6f23`` gave the same figures (run record ``release_five_signoff``).
+``make signoff`` on a clean checkout of ``996a8a1``; the same command on
+``00e6f23`` and ``f7f4c51`` gave the same figures but the top's IR drop,
+which there read stale bump feed points (run record
+``release_five_signoff``).
 
 Views
 -----
@@ -157,7 +159,7 @@ Total          116.46    ``release_five_signoff``
 
 The SRAM figure rests on a typical-only model and on the specification's
 figures, so it and the total are estimates. At that power the static drop
-is 0.98% at the top and 0.15% inside a tile, 1.12% in all on VSS against the
+is 1.00% at the top and 0.14% inside a tile, 1.14% in all on VSS against the
 specification's 3% (own check ``ir-split``, ``release_five_signoff``).
 
 Clocks
@@ -271,7 +273,7 @@ Tile setup at SS                           +44.0 ps     ``release_five_signoff``
 Tile hold at FF                            +9.5 ps      ``release_five_signoff``
 Flat timing of both levels, setup at SS    +37.6 ps     own check ``flat-timing``, ``release_five_signoff``
 Flat timing of both levels, hold at FF     +6.6 ps      own check ``flat-timing``, ``release_five_signoff``
-Static IR drop, both levels                1.88 points  own check ``ir-split``, ``release_five_signoff``
+Static IR drop, both levels                1.86 points  own check ``ir-split``, ``release_five_signoff``
 =========================================  ===========  ==========================================
 
 The acceptance check on the five-lane hand-off views (``make accept-top``

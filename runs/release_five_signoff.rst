@@ -11,14 +11,26 @@ hand-off views and the acceptance check of the top's abstract.
   because the integration notes still held the four-lane pin and outline
   tables and the abstract now leaves the keep-out open. The notes and the
   check were brought to the five-lane views in f7f4c51.
-- ``release_five_signoff``, f7f4c51: 51 minutes 55 seconds on another
-  machine of the same kind, of which the top's sign-off run took 34 (its DRC
-  deck 2,034 s and its mutants 1,959 s from the start of that run, side by
-  side). Every figure below equals that of ``release_five_first``, and the
-  record check found every main figure within 2% of ``runs/signoff.csv``.
+- ``release_five_stale_sources``, f7f4c51: 51 minutes 55 seconds on another
+  machine of the same kind. Both levels gave SIGNOFF PASS, and every own
+  check and the acceptance check passed. CI on the next commit then failed
+  ``check-power-sources``: the committed bump feed points that the top's IR
+  analysis reads were still those of the four-lane die (868 points on VDD
+  and 658 on VSS, against 868 on each from the five-lane grid), and
+  ``make signoff`` did not compare them. The IR figures of both runs above
+  rest on those points, so they are set aside. 939de32 regenerated the
+  points and 996a8a1 makes ``make signoff`` compare them before the
+  sign-off runs.
+- ``release_five_signoff``, 996a8a1: 47 minutes 0 seconds, of which the
+  tile's sign-off run took about 13 and the top's about 29 (its DRC deck,
+  1,724 s, and its mutants, 1,706 s, side by side). ``power sources match the grid``
+  was its first line after the layouts. Every figure but the top's IR drop
+  equals those of the two runs above, and the record check found every main
+  figure within 2% of ``runs/signoff.csv``.
 
 Lines from ``release_five_signoff``::
 
+   power sources match the grid
    SIGNOFF PASS stu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS stu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    own checks passed
@@ -66,8 +78,9 @@ Flat timing             func setup +37.6 ps at SS, hold +6.6 ps at FF; shift
 Scan shift              5 tile chains of 602 or 603; 45 top chains (40 tile,
                         four of 585 on clk, one of 247 on pclk)
 Reset from unknown      control outputs known from edge 4 of each clock
-IR split                VDD 0.154 + 0.836 = 0.990%, VSS 0.143 + 0.979 =
-                        1.122%, against 3%
+IR split                VDD 0.154 + 0.861 = 1.015%, VSS 0.143 + 0.996 =
+                        1.138%, against 3% (with the four-lane feed points
+                        of the earlier runs: 0.990% and 1.122%)
 Acceptance              abstract passed; port budgets at SS and FF passed
 ======================  =====================================================
 
@@ -108,9 +121,9 @@ Top other repair buffers            2,783 slew; rest not    3,297 slew, 637 wire
 Tile repair buffers                 not counted             917 hold, 355
                                                             rebuffer, 1 slew
 Power at TT, tile / unit            2.21 / 93.9 mW          2.44 / 116.46 mW
-Static IR, tile / top / all (VSS)   0.161 / 1.031 / 1.192%  0.143 / 0.979 / 1.122%
+Static IR, tile / top / all (VSS)   0.161 / 1.031 / 1.192%  0.143 / 0.996 / 1.138%
 make signoff, clean checkout        19 min 19 s             26 min 52 s (00e6f23);
-                                                            51 min 55 s (f7f4c51,
+                                                            47 min 0 s (996a8a1,
                                                             another machine)
 ==================================  ======================  ======================
 

@@ -33,6 +33,8 @@ tile_ratio,7fa6098,stu_top,floorplan,,,,,,,,tile core 1.14 high over wide; tile 
 fanout_margin,7b95c07,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,frozen RTL; largest register fanout 22; ECO stage changed nothing; sign-off figures in signoff.csv; record fanout_margin
 fanout_margin,7b95c07,stu_top,final,128.6,0.0,6.9,1,0,17933,2340.1,frozen RTL; global route overflow one track on one gcell edge; largest top register fanout 21; record fanout_margin
 release_five_first,00e6f23,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,clean checkout through make signoff; SIGNOFF PASS with 27 checks; record release_five_signoff
-release_five_first,00e6f23,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks passed; acceptance check failed on the four-lane tables of the integration notes; 26 min 52 s
-release_five_signoff,f7f4c51,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,clean checkout through make signoff; SIGNOFF PASS with 27 checks; record release_five_signoff
-release_five_signoff,f7f4c51,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks and acceptance check passed; 51 min 55 s on eight threads
+release_five_first,00e6f23,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks passed; acceptance check failed on the four-lane tables of the integration notes; IR read the four-lane bump feed points; 26 min 52 s
+release_five_stale_sources,f7f4c51,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,clean checkout through make signoff; SIGNOFF PASS with 27 checks; record release_five_signoff
+release_five_stale_sources,f7f4c51,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks and acceptance check passed; IR read the four-lane bump feed points and is set aside; 51 min 55 s
+release_five_signoff,996a8a1,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,clean checkout through make signoff; SIGNOFF PASS with 27 checks; IR 0.154% VDD; record release_five_signoff
+release_five_signoff,996a8a1,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff with the five-lane bump feed points; SIGNOFF PASS with 30 checks; own checks and acceptance check passed; IR 0.996% VSS at the top and 1.138% in all; 47 min 0 s on eight threads

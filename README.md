@@ -16,7 +16,7 @@ fourteen SRAM macros.
 ## Status
 
 Both levels are signed off at five lanes a tile. A clean checkout of
-f7f4c51, built by `make signoff` (both levels from RTL to GDS, the
+996a8a1, built by `make signoff` (both levels from RTL to GDS, the
 sign-off command on each, then the own checks and the acceptance check of
 the top's hand-off views), gave `SIGNOFF PASS stu_tile: 27 passed` and
 `SIGNOFF PASS stu_top: 30 passed`, and every own check and the acceptance
@@ -30,8 +30,8 @@ locked limits, and the release run waits for them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_five_signoff`, f7f4c51 |
-| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +128.6 ps (TT +268.7, FF +345.2), hold +6.9 ps (SS +24.3, TT +13.6); TNS 0 | `release_five_signoff`, f7f4c51 |
+| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_five_signoff`, 996a8a1 |
+| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +128.6 ps (TT +268.7, FF +345.2), hold +6.9 ps (SS +24.3, TT +13.6); TNS 0 | `release_five_signoff`, 996a8a1 |
 | Flat timing, both levels | | setup +37.6 ps at SS, hold +6.6 ps at FF | `make checks`, `release_five_signoff` |
 | APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +828 ps top) | `release_five_signoff` |
 | Dense pass compute cycles | 256 | 256 | bench `workload`, `release_five_signoff` |
@@ -41,7 +41,7 @@ locked limits, and the release run waits for them.
 | Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_five_signoff` |
 | Register fanout | 24 sinks | tile 22, top 22 | `make checks`, `release_five_signoff` |
 | SLVT share | 25% | tile 1.6%, top 1.7% | `make checks`, `release_five_signoff` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.979%; in all VDD 0.990%, VSS 1.122% | `release_five_signoff` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.996%; in all VDD 1.015%, VSS 1.138% | `release_five_signoff` |
 | DRC, LVS | clean | 0 violations, LVS clean at both levels | `release_five_signoff` |
 | Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_five_signoff` |
 | Tile outline | | 69.984 x 79.380 um, 5,555.3 um2 | `release_five_signoff` |
