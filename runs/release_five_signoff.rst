@@ -38,6 +38,10 @@ Lines from ``release_five_signoff``::
    budgets at FF: passed
    accept top: PASS
 
+CI (``bash .ci/run`` on a fresh clone of 996a8a1 with an empty HOME) passed
+all 15 steps in 16 minutes 8 seconds, ``check-power-sources`` among them; on
+19e6546 it had failed that step alone.
+
 Worst slack by mode and corner
 ------------------------------
 

@@ -21,7 +21,9 @@ sign-off command on each, then the own checks and the acceptance check of
 the top's hand-off views), gave `SIGNOFF PASS stu_tile: 27 passed` and
 `SIGNOFF PASS stu_top: 30 passed`, and every own check and the acceptance
 check passed (run `release_five_signoff`, record
-`runs/release_five_signoff.rst`). `signoff/pending` is empty.
+`runs/release_five_signoff.rst`). `signoff/pending` is empty. CI
+(`bash .ci/run` on a fresh clone with an empty HOME) passed all 15 steps on
+996a8a1 in 16 minutes.
 
 The RTL is frozen at 7b95c07, the last change that the five-lane sizing and
 the fanout margin called for (`doc/plan.rst`, RTL freeze). This is not yet
