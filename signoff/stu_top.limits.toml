@@ -83,3 +83,7 @@ max = 160
 [[goal]]
 figure = "bench_pass_cycles"
 max = 416
+
+[[goal]]
+figure = "die_area_um2"
+max = 97262
