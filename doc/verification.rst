@@ -504,6 +504,59 @@ These were found at four lanes and still shape the bench.
   were answered by the window edges and the late last group in ``sparse``,
   the rotated corners in ``fp`` and the all-zero pass after each reset.
 
+Gate-level simulation
+---------------------
+
+The sign-off command's gate-level check runs the twelve runs of this bench
+on each level's synthesized netlist and on its final netlist from layout,
+each from three random start states and from all ones. Cells take their
+function from Liberty with no delay, the SRAMs run as the models in
+``tb/models``, and ``scan_en`` and the scan inputs are held at 0. The table
+gives what each level's check ran in run ``release_five_signoff`` (clean
+checkout of ``996a8a1``). We read it from the check's build commands and
+logs, and from the simulator's generated model, which holds netlist nets
+(``n_so20720`` and the like) inside every one of ``u_tile_0`` to
+``u_tile_7`` in the tile's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Runs as a netlist
+     - Runs as RTL
+     - Runs
+     - Seconds
+   * - ``stu_tile``
+     - the tile's ``synth.v``, then its final netlist, in all eight tile
+       instances
+     - ``stu_top`` and its other blocks
+     - 12 x 4 on each netlist, all passed
+     - 637
+   * - ``stu_top``
+     - the top's ``synth.v``, then its final netlist, with its hold and
+       repair buffers
+     - the eight tiles
+     - 12 x 4 on each netlist, all passed
+     - 935
+
+The start states are random ones and zeros, with the SRAM contents and the
+bench's own variables filled the same way. Unknown values at power-on are
+run only on the RTL, in ``make bench`` and ``check-reset-x``.
+
+No simulation covers the following:
+
+- The two levels' netlists together. Every run has one level as gates and
+  the other as RTL. In the same run, the sign-off checks ``equiv`` and
+  ``rtl`` proved each level's final netlist against its synthesized netlist
+  and against its RTL, every output and register, with ``scan_en`` at 0 and
+  the scan outputs left out.
+- Delays. Timing rests on static analysis alone, including the
+  synchronizers, the SRAM pins and the clock tree.
+- Scan shift at gate level inside the bench. The chains are flushed by
+  ``check-scan-shift`` on each level's stitched netlist, alone.
+- The SRAMs' own netlists. Their models are the project's, written to the
+  kit macros' pin lists.
+
 Mutants and coverage
 --------------------
 
@@ -622,9 +675,8 @@ No run fails at present.
 - The bench's arithmetic and the reference model were written from the same
   rules. They agree on every line of the case files and on 100,000 random
   operand sets with cancellation, but a rule misread in both would pass.
-- The gate-level check has not been run with this bench or at five lanes.
-  At four lanes it used the top's netlists with the tiles' RTL, so the
-  tiles' own netlists were not simulated.
+- No run simulates the top's netlist and the tiles' netlists together, and
+  no gate-level run has delays (see `Gate-level simulation`_).
 - Transfers in the first 40 ns of the power-on reset are not judged, apart
   from the quiet ports from edge 4 on.
 - The directed cases of ``fp`` run in one lane each, and only the 96
