@@ -460,8 +460,14 @@ is:
   orders.
 
 The window covers the two synchronizer stages, the register behind them and
-one cycle for a synchronizer that resolves late. Two cases change what the
-unit does:
+one cycle for a synchronizer that resolves late. A ``DISCARD`` in load mode
+closes the port, so in its request-first order the message is refused, not
+taken. A last load message that the unit has not taken within the window is
+therefore never taken in that load.
+
+Four cases meet on one resource. In three of them the order changes what the
+unit does. In the fourth the order is free, and both orders give the same
+outcome:
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +490,26 @@ unit does:
      - The partial vector is dropped. The message is the first half of
        group 0 of a new vector in the same buffer, and stays as half a
        group until more messages or another ``DISCARD`` follow.
+   * - ``DISCARD`` against the last message of a load
+     - The load completes and the weights are ready. The discard finds no
+       load in progress and has no effect, and ``rx_ready`` stays low until
+       the next configuration is applied, as after any completed load.
+     - The load ends and the weights are not ready. The message is refused
+       and ``rx_ready`` stays low until the next configuration is applied.
+       The message stays in the router, so the next configuration that
+       opens the port takes it first, unless the router withdraws it.
+   * - ``COMMIT`` of a compute configuration against a later message of a
+       vector (any message but the first, the last included)
+     - The message is taken into the vector, which is received under the
+       configuration applied before, with its ``VEC_GROUPS``. The commit is
+       applied at the next clean boundary after the vector, so a vector
+       with ready weights runs its pass under the old configuration first.
+     - The same outcome. A pending commit closes the port only between
+       vectors, so the message is taken and the vector ends as in the other
+       order.
 
-In neither case is a vector split between two configurations, or a message
-lost or taken twice. Software that needs a known order waits until
+In no case is a vector split between two configurations, or a message lost
+or taken twice. Software that needs a known order waits until
 ``COMMIT_PENDING`` or ``DISCARD_PENDING`` reads 0 before it lets the router
 send the message.
 
@@ -526,10 +549,11 @@ Cases where requests meet
      - ``rx_ready`` low, nothing starts.
    * - A load of more rows than remain below row 256
      - Refused at the commit with ``apb_pslverr``.
-   * - Compute commit against the first message of a vector, or discard
-       against the last
+   * - Compute commit against any message of a vector, or discard against
+       the last message of a vector or of a load
      - Either order, with the outcomes given in `Requests that meet a
-       message`_.
+       message`_. Against a later message of a vector both orders of the
+       commit give the same outcome.
 
 Clocks and resets
 -----------------
