@@ -580,7 +580,6 @@ package stu_bench_pkg;
       if (alternate == null || (model.faults.size() == 0 && alternate.faults.size() == 0))
         return;
       choose_order(model.faults.size() > 0 && alternate.faults.size() == 0);
-      alternate.faults.delete();
     endfunction
 
     function void weigh_result(logic [31:0] data);
