@@ -514,17 +514,19 @@ package stu_bench_pkg;
     endtask
 
     // RACES
-    // A commit that meets the first message of a vector, or a discard that
-    // meets the last, is taken in either order when the message is taken in
-    // the first RACE_WINDOW clk periods after the pclk edge that completes the
-    // write. The bench then keeps a model of each order, and drops the one that
-    // an egress word, a fault or the registers contradict.
+    // A commit or a discard that meets a message is taken in either order when
+    // the message is taken in the first RACE_WINDOW clk periods after the pclk
+    // edge that completes the write. The bench then keeps a model of each
+    // order, and drops the one that an egress word, a fault or the registers
+    // contradict. Where both orders have one outcome, both models are kept to
+    // the quiet point and must agree.
     localparam real RACE_WINDOW = 5.0;
     localparam int RACE_COMMIT = 1;
     localparam int RACE_DISCARD = 2;
     localparam int ORDER_OPEN = 0;
     localparam int ORDER_REQUEST_FIRST = 1;
     localparam int ORDER_MESSAGE_FIRST = 2;
+    localparam int ORDER_EITHER = 3;
 
     stu_unit_model alternate;     // the message-first order while both are open
     int race_kind;
@@ -537,6 +539,9 @@ package stu_bench_pkg;
     int race_order;
     int race_request_first;
     int race_message_first;
+    int race_either;
+    bit race_one_outcome;         // both orders leave the same state
+    bit race_closes_port;         // request first, the message is refused and stays offered
 
     function void apply_race_request(stu_unit_model target);
       if (race_kind == RACE_COMMIT)
@@ -579,6 +584,8 @@ package stu_bench_pkg;
     function void weigh_faults();
       if (alternate == null || (model.faults.size() == 0 && alternate.faults.size() == 0))
         return;
+      if (race_one_outcome && model.faults.size() != alternate.faults.size())
+        fail("bench fault: only one order of a one-outcome race reports a fault");
       choose_order(model.faults.size() > 0 && alternate.faults.size() == 0);
     endfunction
 
@@ -592,6 +599,8 @@ package stu_bench_pkg;
         void'(alternate.expected_pass.pop_front());
         return;
       end
+      if (race_one_outcome && model_fits != alternate_fits)
+        fail("bench fault: the orders of a one-outcome race expect different results");
       choose_order(alternate_fits);
     endfunction
 
@@ -610,6 +619,10 @@ package stu_bench_pkg;
       bit alternate_fits;
       if (alternate == null)
         return;
+      if (race_one_outcome) begin
+        weigh_one_outcome();
+        return;
+      end
       settle_status();
       apb_read(ADDRESS_STATUS, status);
       apb_read(ADDRESS_SKIP_COUNT, skips);
@@ -623,6 +636,15 @@ package stu_bench_pkg;
                        passes));
       choose_order(alternate_fits && !model_fits);
     endtask
+
+    // Both orders were kept to the quiet point. They must agree, and the
+    // unit's registers are then checked against them by check_idle.
+    function void weigh_one_outcome();
+      if (!model.same_outcome(alternate))
+        fail("bench fault: the two orders of a one-outcome race left different states");
+      alternate = null;
+      race_order = ORDER_EITHER;
+    endfunction
 
     function real clk_phase(realtime moment);
       real cycles;
@@ -669,12 +691,17 @@ package stu_bench_pkg;
         fail($sformatf("bench fault: the racing write completed at %0.3f ns, not %0.3f ns", apb_complete_time,
                        race_completion));
 
-      for (int wait_cycle = 0; race_armed && wait_cycle < 2000; wait_cycle++)
+      // Where the request closes the port, a message still waiting 300 cycles
+      // after the write was refused, which only the request-first order allows.
+      for (int wait_cycle = 0; race_armed && wait_cycle < (race_closes_port ? 300 : 2000); wait_cycle++)
         @(posedge ports.clk);
       if (race_armed) begin
-        fail("the racing message was never taken");
         race_armed = 1'b0;
         apply_race_request(model);
+        if (race_closes_port)
+          race_order = ORDER_REQUEST_FIRST;
+        else
+          fail("the racing message was never taken");
       end
     endtask
 
@@ -1670,25 +1697,42 @@ package stu_bench_pkg;
       if (!race_table.exists(offset))
         race_table[offset] = "";
       race_table[offset] = {race_table[offset], race_order == ORDER_MESSAGE_FIRST ? " M"
-                                                : race_order == ORDER_REQUEST_FIRST ? " R" : " ?"};
+                                                : race_order == ORDER_REQUEST_FIRST ? " R"
+                                                : race_order == ORDER_EITHER ? " E" : " ?"};
       if (race_order == ORDER_MESSAGE_FIRST)
         race_message_first++;
       else if (race_order == ORDER_REQUEST_FIRST)
         race_request_first++;
+      else if (race_order == ORDER_EITHER)
+        race_either++;
       else
         fail("the race ended with both orders still open");
     endfunction
 
+    // A one-outcome race must have kept both orders to the quiet point at
+    // least once, and every other race must have met both orders.
     function void report_races(string name);
-      $display("%s race, order by offset (M message first, R request first), four phases each:", name);
+      if (race_one_outcome)
+        $display("%s race, order by offset (M message first, R request first, E either with one outcome), %s",
+                 name, "four phases each:");
+      else
+        $display("%s race, order by offset (M message first, R request first), four phases each:", name);
       for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
         $display("  offset %0d:%s", offset, race_table.exists(offset) ? race_table[offset] : " none");
-      $display("%s race: %0d message first, %0d request first", name, race_message_first, race_request_first);
-      if (race_message_first == 0 || race_request_first == 0)
-        fail($sformatf("the %s race did not meet both orders", name));
+      if (race_one_outcome) begin
+        $display("%s race: %0d message first, %0d request first, %0d either", name, race_message_first,
+                 race_request_first, race_either);
+        if (race_message_first == 0 || race_request_first == 0 || race_either == 0)
+          fail($sformatf("the %s race did not meet both forced orders and the window", name));
+      end else begin
+        $display("%s race: %0d message first, %0d request first", name, race_message_first, race_request_first);
+        if (race_message_first == 0 || race_request_first == 0 || race_either != 0)
+          fail($sformatf("the %s race did not meet both orders", name));
+      end
       race_table.delete();
       race_message_first = 0;
       race_request_first = 0;
+      race_either = 0;
     endfunction
 
     // A commit against the first message of a vector. The two windows read
@@ -1754,10 +1798,96 @@ package stu_bench_pkg;
       report_races("discard");
     endtask
 
+    // A commit against a later message of a vector, in the middle or the
+    // last. The message is taken in both orders and the vector runs under the
+    // configuration before, so the orders have one outcome. The windows
+    // alternate, so the next race's vector shows that the commit was applied.
+    localparam int LATER_GROUPS = 8;
+
+    task run_later_commit_race(input bit last_message);
+      group_t group;
+      int racing;
+      int iteration;
+      string name;
+      name = last_message ? "last message commit" : "middle message commit";
+      phase = name;
+      load_random(0, 64);
+      stage_compute(LATER_GROUPS, LATER_GROUPS, 0, 0, 1'b0);
+      commit_and_apply();
+      race_one_outcome = 1'b1;
+      racing = last_message ? 2 * LATER_GROUPS - 1 : LATER_GROUPS;
+      iteration = 0;
+      for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+        foreach (RACE_PHASES[phase_index]) begin
+          phase = $sformatf("%s race at offset %0d, phase %0.2f", name, offset, RACE_PHASES[phase_index]);
+          iteration++;
+          race_messages.delete();
+          for (int group_index = 0; group_index < LATER_GROUPS; group_index++) begin
+            group = random_group(0, 0);
+            for (int half = 0; half < 2; half++)
+              if (2 * group_index + half < racing)
+                rx_queue.push_back(group[32 * half +: 32]);
+              else
+                race_messages.push_back(group[32 * half +: 32]);
+          end
+          wait_rx_idle(5_000.0);
+          if (iteration % 2 == 1)
+            stage_compute(LATER_GROUPS, 4, 4, 32, 1'b0);
+          else
+            stage_compute(LATER_GROUPS, LATER_GROUPS, 0, 0, 1'b0);
+          race_request(RACE_COMMIT, offset, RACE_PHASES[phase_index]);
+          wait_drained();
+          weigh_registers();
+          record_order(offset);
+          wait_status(32'h002, 32'h000, 5_000.0, "race commit applied");
+          check_idle();
+        end
+      report_races(name);
+      race_one_outcome = 1'b0;
+    endtask
+
+    // A discard against the last message of a load. Discard first ends the
+    // load without ready weights and refuses the message, which stays offered
+    // until the bench withdraws it.
+    localparam int LOAD_RACE_ROW = 64;
+
+    task run_load_discard_race();
+      row_t row;
+      phase = "load discard race";
+      stage_load(LOAD_RACE_ROW, 1);
+      race_closes_port = 1'b1;
+      for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+        foreach (RACE_PHASES[phase_index]) begin
+          phase = $sformatf("load discard race at offset %0d, phase %0.2f", offset, RACE_PHASES[phase_index]);
+          commit_and_apply(5_000.0);
+          row = random_row();
+          for (int message = 0; message < ROW_MESSAGES - 1; message++)
+            rx_queue.push_back(row[32 * message +: 32]);
+          wait_rx_idle(5_000.0);
+          race_messages.delete();
+          race_messages.push_back(row[32 * (ROW_MESSAGES - 1) +: 32]);
+          race_request(RACE_DISCARD, offset, RACE_PHASES[phase_index]);
+          weigh_registers();
+          record_order(offset);
+          if (race_order == ORDER_REQUEST_FIRST) begin
+            if (rx_queue.size() != 1)
+              fail("the last message was taken after the discard ended the load");
+            stop_offering();
+          end
+          wait_status(32'h200, 32'h000, 2_000.0, "race discard taken");
+          check_idle();
+        end
+      report_races("load discard");
+      race_closes_port = 1'b0;
+    endtask
+
     task run_races();
       pclk_period = RACE_PCLK_PERIOD;
       run_commit_race();
       run_discard_race();
+      run_later_commit_race(1'b0);
+      run_later_commit_race(1'b1);
+      run_load_discard_race();
       pclk_period = PCLK_PERIOD;
     endtask
 

@@ -169,6 +169,41 @@ package stu_model_pkg;
       clone.faults = faults;
     endfunction
 
+    // Both orders of a race that the specification gives one outcome must
+    // leave the same state, results and faults included. Unwritten rows and
+    // groups are unknown in both copies, so the comparison is case equality.
+    function bit same_outcome(stu_unit_model other);
+      if (configured != other.configured || applied.describe() != other.applied.describe()
+          || held.describe() != other.held.describe() || commit_pending != other.commit_pending
+          || load_messages != other.load_messages || load_ended != other.load_ended
+          || weights_ready != other.weights_ready || kept != other.kept || skip_count != other.skip_count
+          || pass_count != other.pass_count || last_pass_slots != other.last_pass_slots
+          || filling != other.filling || filled_groups != other.filled_groups || half_valid != other.half_valid
+          || half_message !== other.half_message || next_buffer != other.next_buffer
+          || buffer_length[0] != other.buffer_length[0] || buffer_length[1] != other.buffer_length[1]
+          || full_buffers.size() != other.full_buffers.size() || expected.size() != other.expected.size()
+          || faults.size() != other.faults.size())
+        return 1'b0;
+      for (int row = 0; row < ROWS; row++)
+        if (row_loaded[row] != other.row_loaded[row] || rows[row] !== other.rows[row])
+          return 1'b0;
+      for (int buffer = 0; buffer < 2; buffer++)
+        for (int group_index = 0; group_index < MAX_VECTOR_GROUPS; group_index++)
+          if (buffer_nonzero[buffer][group_index] != other.buffer_nonzero[buffer][group_index]
+              || buffer_groups[buffer][group_index] !== other.buffer_groups[buffer][group_index])
+            return 1'b0;
+      foreach (full_buffers[index])
+        if (full_buffers[index] != other.full_buffers[index])
+          return 1'b0;
+      foreach (accumulators[index])
+        if (accumulators[index] !== other.accumulators[index])
+          return 1'b0;
+      foreach (expected[index])
+        if (expected[index] !== other.expected[index] || expected_pass[index] != other.expected_pass[index])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     // APB SIDE
     function void commit(stu_config staged);
       held = staged.copy();
