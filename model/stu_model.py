@@ -519,9 +519,10 @@ class Unit:
 
 
 # RACES
-# A commit can meet the first message of a vector, and a discard the last
-# one, in the cycles in which the core first sees the request. Either order
-# is allowed, and nothing else.
+# A commit can meet any message of a vector, and a discard the last message
+# of a vector or of a load, in the cycles in which the core first sees the
+# request. Either order is allowed, and nothing else. Against a later message
+# of a vector both orders of a commit give the same unit.
 
 def race_outcomes(unit, request, message):
     """Return the unit after `request` (a Config or Discard) then `message`, and after the reverse order."""

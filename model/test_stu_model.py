@@ -564,6 +564,48 @@ def test_discard_meets_last_message_of_a_vector():
     assert not message_first.status() & 0x20
 
 
+@pytest.mark.parametrize("racing", [1, 2, 3])  # every message of the vector but the first
+def test_commit_meets_a_later_message_of_a_vector(racing):
+    # Old window groups 0 and 1 on rows 0 to 7, new window group 1 alone on rows 8 to 11.
+    rows = [uniform_row(ONE)] * 8 + [uniform_row(TWO)] * 4
+    unit = model.Unit()
+    unit.feed(load_events(rows) + [compute(2)])
+    messages = vector_events([(ONE, 0, 0, 0), (0x4040, 0, 0, 0)])
+    unit.feed(messages[:racing])
+    request_first, message_first = model.race_outcomes(unit, compute(2, pass_groups=1, act_base=1, wgt_base=8),
+                                                       messages[racing])
+
+    # Either order takes the message into the vector, which runs under the old window before the commit applies.
+    for outcome in (request_first, message_first):
+        outcome.feed(messages[racing + 1:])
+        assert outcome.held == []
+        assert outcome.egress == [0x40800000] * model.OUTPUTS  # 1 + 3
+        assert outcome.applied == compute(2, pass_groups=1, act_base=1, wgt_base=8)
+        assert outcome.status() == 0x11
+    assert request_first.pass_count == message_first.pass_count == 1
+
+
+def test_discard_meets_last_message_of_a_load():
+    row = uniform_row(ONE)
+    unit = model.Unit()
+    messages = model.row_messages(row)
+    unit.feed([model.Config(load=True, load_rows=1)] + messages[:-1])
+    request_first, message_first = model.race_outcomes(unit, model.Discard(), messages[-1])
+
+    # Discard first: the load ends without ready weights, and the message is refused and stays offered.
+    assert request_first.held == [messages[-1]]
+    assert not request_first.weights_ready
+    assert not request_first.ready()
+    assert request_first.status() == 0x09
+
+    # Message first: the load completes, and the discard finds nothing to end.
+    assert message_first.held == []
+    assert message_first.weights_ready
+    assert not message_first.ready()
+    assert message_first.status() == 0x19
+    assert message_first.weights[0] == row
+
+
 # GENERATED CORNER PASSES
 
 def read_hex_words(path):
