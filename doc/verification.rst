@@ -75,6 +75,22 @@ reading that matches neither copy fails the run, and so does a race that no
 reading decides. A result that fits neither copy fails as any wrong result
 does.
 
+Two kinds of race differ from this:
+
+- Where both orders have one outcome (a commit against a later message of
+  a vector), nothing can decide between the copies. Both are kept to the
+  quiet point, where they must agree in every expected result, counter,
+  buffer and configuration field. The race is then recorded as either
+  order, and the unit's results and registers are checked against the one
+  outcome. A result or fault that only one copy expects fails the run as a
+  bench fault.
+- Where the request closes the port (a ``DISCARD`` in load mode), the
+  request-first order refuses the message instead of taking it. A racing
+  message still offered 300 cycles after the write was refused, so the
+  request came first. A message taken inside the window leaves the
+  request-first copy with a fault (a message taken after the load had
+  ended), which decides for the other copy.
+
 - Commit race: compute mode with ``VEC_GROUPS`` = 8 is applied, and
   commits alternate between a window of groups 0 to 7 on rows 0 to 31 and
   one of groups 4 to 7 on rows 32 to 47. The first message of an 8-group
@@ -83,13 +99,25 @@ does.
   4-group vector are taken, and the second half races a ``DISCARD``. When
   the discard comes first, the message is left as half a group, and a
   second ``DISCARD`` drops it before the quiet-point check.
+- Middle and last message commit races: the configurations of the commit
+  race, but the vector's first 8 or 15 messages are taken before the
+  write, and the first half of group 4 or the second half of group 7 races
+  the commit. In either order the vector runs under the window applied
+  before the commit, and the next race's vector runs under the new one, so
+  the results show where the commit was applied.
+- Load discard race: a one-row load to row 64 is committed, 44 of its 45
+  messages are taken, and the last races a ``DISCARD``. Message first, the
+  load completes and ``STATUS`` reads ``0x019``. Discard first, the message
+  must stay refused, ``STATUS`` reads ``0x009``, and the bench then
+  withdraws the message. Each race commits the load afresh.
 
 Each race runs its message at ``clk`` edges -2 to 9 after the write's
 completion (edge 1 is the first edge after it), and each edge at four
 phases of that ``pclk`` edge within the ``clk`` period (0.125, 0.375,
 0.625 and 0.875). ``pclk`` runs at 10.23 ns in the sweeps, so that its
 edges reach each phase within a few cycles. The run fails unless each race
-meets both orders.
+meets both orders. A sweep whose orders have one outcome must instead meet
+both forced orders and keep both copies to the quiet point at least once.
 
 Two runs hold the model to the reference model. ``fp`` checks the bench's
 arithmetic against every line of ``tests/cases/arith_cases.txt``, and its
@@ -189,16 +217,20 @@ Runs
      - DR-5; each cycle of a transfer between clocks
    * - ``modes``
      - no configuration; compute without weights; messages past
-       ``LOAD_ROWS x 36``; a load committed behind waiting passes; commits in
+       ``LOAD_ROWS x 45``; a load committed behind waiting passes; commits in
        mid-load and with half a group; ``DISCARD`` of part of a vector, in
        mid-load, after a load and when idle; vectors after a discard while
-       no weights are ready; the commit and discard race sweeps (see
-       `Races`_), 48 races each
+       no weights are ready; five race sweeps (see `Races`_) of 48 races
+       each, 240 in all: a commit against the first, a middle and the last
+       message of a vector, and a discard against the last message of a
+       vector and of a load
      - refused messages stay offered; commits wait for their boundary;
        staging writes while pending are seen only by the next commit; short
        vectors read as zero past their end; ``BUSY`` with half a group; the
        next vector takes the dropped vector's buffer; each race ends in one
-       of its two allowed orders, and each sweep meets both
+       of its allowed orders; each sweep meets both orders, or keeps both
+       to the quiet point where they have one outcome; a discarded load
+       refuses its last message
      - DR-8, DR-9, R2-3, R2-4, R3-2
    * - ``apb``
      - reset values, field widths, unmapped addresses, writes to read-only
@@ -402,8 +434,8 @@ configuration runs the same bench through the top, and it passes there too
      - 51 us
      - 1.80
 
-The race sweeps in ``modes`` print the order that each race took. Both races
-give the same table at all four phases: the message came first when it was
+The race sweeps in ``modes`` print the order that each race took. The
+commit and discard races give the same table at all four phases: the message came first when it was
 taken at ``clk`` edges -2 to 4 after the write's completion, and the request
 came first from edge 5 on. In 48 races each, 28 were message first and 20
 request first. A message taken at edge 5 falls inside the window, so both
@@ -420,6 +452,64 @@ decided.
      ...
      offset 9: R R R R
    commit race: 28 message first, 20 request first
+
+The three later sweeps were run at ``4523bab`` in the project simulator
+(``make bench TEST=modes``) and in Verilator 5.046, with the same tables in
+both and at all four phases:
+
+- Middle and last message commit: the message came first at edges -2 to
+  0, which it reaches before the write completes, and the request came
+  first from edge 6 on. At edges 1 to 5 the message fell in the window, and
+  both copies were kept to the quiet point, where they agreed and the unit
+  matched them. Of 48 races each, 12 were message first, 16 request first
+  and 20 either.
+- Load discard: the message was taken at edges -2 to 4 and refused from
+  edge 5 on, the same split as in the discard race. At edges 1 to 4 the
+  request-first copy reported a message taken after the load had ended,
+  which decided. Of 48 races, 28 were message first and 20 request first.
+
+.. code-block:: text
+
+   middle message commit race, order by offset (M message first, R request first, E either with one outcome), four phases each:
+     offset -2: M M M M
+     ...
+     offset 0: M M M M
+     offset 1: E E E E
+     ...
+     offset 5: E E E E
+     offset 6: R R R R
+     ...
+     offset 9: R R R R
+   middle message commit race: 12 message first, 16 request first, 20 either
+   last message commit race: 12 message first, 16 request first, 20 either
+   load discard race, order by offset (M message first, R request first), four phases each:
+     offset -2: M M M M
+     ...
+     offset 4: M M M M
+     offset 5: R R R R
+     ...
+     offset 9: R R R R
+   load discard race: 28 message first, 20 request first
+
+The first run of the load discard sweep stopped on a null handle in the
+bench. No earlier race had been decided by a fault, and that path cleared
+the dropped copy's faults after it had already released the copy. The
+bench now drops the copy once.
+
+With the three sweeps, ``modes`` simulates 188 us instead of 89 us. We
+timed it on the shared machine under a load average of about 9, next to a
+build of ``f9530aa`` (before the sweeps), so both figures carry the same
+load. In Verilator, ``modes`` took 7.4 to 9.5 s in three runs before and
+14.9 to 19.2 s in four runs after. The twelve runs together took 48.9 s
+before, and 48.5 s and 56.5 s in two passes after, so the load moved them
+as much as the sweeps did. That machine was over the 40 s of the sign-off
+before the change too. Scaled by simulated time from the table above,
+``modes`` would take about 6.5 s on the machine of ``1629184`` and the
+twelve runs about 20.5 s, but we have not measured that. In the project
+simulator, ``modes`` took 6.8 s before and 11.0 to 14.5 s in three runs
+after. At ``4523bab`` the other eleven runs pass once each in both
+simulators. The sign-off command's bench, mutants and coverage checks have
+not been run with these sweeps.
 
 Every run also passes from a random start state of the unit, with
 ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N = 2 to 6, and from
@@ -462,10 +552,44 @@ To judge the new parts of the bench at five lanes, we changed the RTL by hand
      - ``workload`` fails at output 0 of the lane pattern
    * - Macro 11's address register with its write select inverted
      - every run passes (only idle address pins change, see below)
+   * - A discard in the cycle of a load's last message also drops that
+       message, which is taken but never written, so the load does not
+       complete
+     - ``modes`` fails in the load discard race at edge 4, at all four
+       phases: ``STATUS`` reads ``0x009`` where the message-first order
+       gives ``0x019``. Nothing else in the run fails.
+   * - The core applies a waiting commit in the cycle after a vector's last
+       message, before the buffer shows full (the ingress boundary without
+       the message register in compute mode)
+     - ``modes`` fails first in the commit with half a group, whose vector's
+       pass never runs. The three later sweeps run alone fail at the first
+       middle message race (edge -2): its vector runs under the new window,
+       and every output differs.
 
 The fourth change shows a limit of the race sweeps: a pending commit only
 closes the port while it waits for a boundary, and with nothing in flight
 the commit reaches its boundary at once.
+
+For the three later sweeps we also changed the bench's model (scratch
+copies again) and ran ``modes`` in full and with those sweeps alone, by a
+scratch change that skips the rest of the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change
+     - Result
+   * - Inside the window the model keeps only the request-first order
+     - ``modes`` fails first in the commit race at edge 1. Alone, the load
+       discard sweep fails at edge 1, where the kept copy finds the message
+       taken after the load had ended, and each later-message commit sweep
+       fails its closing check with 36 request first and none either. Their
+       results and registers all matched, as one outcome predicts.
+   * - The model applies a compute commit between two groups while a vector
+       is partly received
+     - both fail in the middle message commit race at edge 1, phase 0.125:
+       the two copies of a one-outcome race expect different results
 
 The tile's sign-off mutants at ``0014406`` left the carried exponent's bit 6
 stuck at 1 in lane 2 alive, although the corner set was meant to round a sum
@@ -604,9 +728,17 @@ No run fails at present.
 - The race window's last edge (5) is reached only by the request-first
   order in simulation, because no synchronizer resolves late without
   delays. The bench accepts either order there, as the specification does.
-- Races are swept only for a compute commit against a vector's first
-  message and a discard against its last. A discard against a load's last
-  message and a commit against a vector's later messages are not swept.
+- A commit against a later message of a vector has one outcome, so the
+  bench cannot tell which order the unit took inside the window. Those
+  sweeps check the outcome only.
+- The later-message commit sweeps run with ready weights only, and only a
+  compute configuration is committed. A load committed against a later
+  message, and a discard against a load message other than the last, are
+  not swept.
+- We believe that the load discard sweep would pass a port that closes one
+  cycle late after the discard, since the message would then be taken at
+  edge 5, inside the window, and the message-first registers would follow.
+  This was reasoned and not run.
 - ``BUSY`` with half a group is compared at the two commits that wait on one
   (``modes`` and ``apb``) and after each discard race that the discard won.
 - The bench counts reset edges from the first ``clk`` edge with the pin low,
