@@ -69,11 +69,11 @@ Open or estimated:
   figures for IR analysis (`doc/integration.rst`).
 - Hold at FF has 6.9 ps of margin at the top and 9.5 ps in the tile; flat
   timing reads 6.6 ps.
-- Not run: races are swept only for a compute commit against a vector's
-  first message and a discard against its last, not for a discard against a
-  load's last message; no late synchronizer resolution or metastability is
-  modelled. `doc/verification.rst` (Misses and known weaknesses) lists the
-  rest.
+- Not run: no late synchronizer resolution or metastability is modelled,
+  and the race sweeps cover a compute commit against any message of a
+  vector and a discard against the last message of a vector or a load, but
+  not a load committed against a vector's later messages.
+  `doc/verification.rst` (Misses and known weaknesses) lists the rest.
 - The die-area goals and the release run (`signoff run --release`) wait for
   the lock.
 
