@@ -138,5 +138,6 @@ fell with the SRAM clock taps (record ``top_repair_buffers``).
 Left as estimates or not run: the SRAMs have a typical-only timing view
 (10% derate at the other corners), and 52.0 mW of their 91.65 mW is the
 specification's figure for IR analysis. Hold at FF keeps 6.9 ps at the top
-and 6.6 ps flat. ``signoff run --release`` was not run: the lock has no
-die-area goal yet.
+and 6.6 ps flat. ``signoff run --release`` was not run: the lock had no
+die-area goal yet. It ran once the goals were locked (record
+``release_1_0``).

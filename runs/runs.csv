@@ -38,3 +38,7 @@ release_five_stale_sources,f7f4c51,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,c
 release_five_stale_sources,f7f4c51,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff; SIGNOFF PASS with 30 checks; own checks and acceptance check passed; IR read the four-lane bump feed points and is set aside; 51 min 55 s
 release_five_signoff,996a8a1,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,clean checkout through make signoff; SIGNOFF PASS with 27 checks; IR 0.154% VDD; record release_five_signoff
 release_five_signoff,996a8a1,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,clean checkout through make signoff with the five-lane bump feed points; SIGNOFF PASS with 30 checks; own checks and acceptance check passed; IR 0.996% VSS at the top and 1.138% in all; 47 min 0 s on eight threads
+release_1_0_trial,f9530aa,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,fresh clone in a scratch folder through make signoff then signoff run --release; SIGNOFF PASS both times with 27 checks; lock not applicable there; die area 5555.3 of at most 5556; record release_1_0
+release_1_0_trial,f9530aa,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,fresh clone in a scratch folder through make signoff then signoff run --release; SIGNOFF PASS both times with 29 checks; lock not applicable there; all four goals met; 52 min 43 s then 42 min 28 s
+release_1_0,30f5108,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 28 checks; die area 5555.3 of at most 5556; record release_1_0
+release_1_0,30f5108,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 30 checks; goals die area 97261.9 of 97262 and compute drain pass cycles 256 160 409; own checks and acceptance passed; 59 min 43 s then 14 min 54 s and 31 min 22 s on eight threads
