@@ -17,7 +17,11 @@ Each figure names the run that gave it. ``release_five_signoff`` is
 ``make signoff`` on a clean checkout of ``996a8a1``; the same command on
 ``00e6f23`` and ``f7f4c51`` gave the same figures but the top's IR drop,
 which there read stale bump feed points (run record
-``release_five_signoff``).
+``release_five_signoff``). The release run ``release_1_0`` (``make
+signoff`` on a clean checkout of ``30f5108``, then the sign-off command's
+release bars on each level) gave every sign-off figure again unchanged, and
+its hand-off views (LEF, Liberty, netlists, SPEF and SDC) are byte for byte
+those of ``release_five_signoff`` (run record ``release_1_0``).
 
 Views
 -----

@@ -15,45 +15,47 @@ fourteen SRAM macros.
 
 ## Status
 
-Both levels are signed off at five lanes a tile. A clean checkout of
-996a8a1, built by `make signoff` (both levels from RTL to GDS, the
-sign-off command on each, then the own checks and the acceptance check of
-the top's hand-off views), gave `SIGNOFF PASS stu_tile: 27 passed` and
-`SIGNOFF PASS stu_top: 30 passed`, and every own check and the acceptance
-check passed (run `release_five_signoff`, record
-`runs/release_five_signoff.rst`). `signoff/pending` is empty. CI
-(`bash .ci/run` on a fresh clone with an empty HOME) passed all 15 steps on
-996a8a1 in 16 minutes.
+Release 1.0. Both levels are signed off at five lanes a tile, with the
+release bars. The release run `release_1_0` built a clean checkout of
+30f5108 with `make signoff` (both levels from RTL to GDS, the sign-off
+command on each, then the own checks and the acceptance check of the top's
+hand-off views) and then ran `signoff run --release` on each level:
+`SIGNOFF PASS stu_tile` and `SIGNOFF PASS stu_top` in both, every goal met,
+every own check and the acceptance check passed (record
+`runs/release_1_0.rst`). `signoff/pending` is empty. The figures below are
+from that run; they equal those of the earlier sign-off `release_five_signoff`
+(996a8a1) to the last digit, and the hand-off views are byte for byte the
+same. Commits after 30f5108 change documents and run records only.
 
 The RTL is frozen at 7b95c07, the last change that the five-lane sizing and
-the fanout margin called for (`doc/plan.rst`, RTL freeze). This is not yet
-release 1.0: the die-area goals of both levels are not yet among the
-locked limits, and the release run waits for them.
+the fanout margin called for (`doc/plan.rst`, RTL freeze). Closed: both
+levels signed off with the release bars, the die-area goals met at the
+outlines of that freeze, the top's abstract accepted for core integration.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_five_signoff`, 996a8a1 |
-| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +128.6 ps (TT +268.7, FF +345.2), hold +6.9 ps (SS +24.3, TT +13.6); TNS 0 | `release_five_signoff`, 996a8a1 |
-| Flat timing, both levels | | setup +37.6 ps at SS, hold +6.6 ps at FF | `make checks`, `release_five_signoff` |
-| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +828 ps top) | `release_five_signoff` |
-| Dense pass compute cycles | 256 | 256 | bench `workload`, `release_five_signoff` |
-| Drain cycles | 160 | 160 | bench `workload`, `release_five_signoff` |
-| Pass period | 416 | 409 | bench `workload`, `release_five_signoff` |
-| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, `release_five_signoff` |
-| Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_five_signoff` |
-| Register fanout | 24 sinks | tile 22, top 22 | `make checks`, `release_five_signoff` |
-| SLVT share | 25% | tile 1.6%, top 1.7% | `make checks`, `release_five_signoff` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.996%; in all VDD 1.015%, VSS 1.138% | `release_five_signoff` |
-| DRC, LVS | clean | 0 violations, LVS clean at both levels | `release_five_signoff` |
-| Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_five_signoff` |
-| Tile outline | | 69.984 x 79.380 um, 5,555.3 um2 | `release_five_signoff` |
-| Top outline | aspect 1.3 | 355.536 x 273.564 um, 97,262 um2 | `release_five_signoff` |
-| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass | `release_five_signoff` |
-| Scan | chains of 700 flops at most | tile 5 of 602 or 603; top 45 chains, all shift | `make checks`, `release_five_signoff` |
-| Placed cells | about 206,000 | tile 21,407, top 17,933; 8 x 21,407 + 17,933 = 189,189 | `release_five_signoff` |
-| SRAM macros | one weight macro per 128 row bits, two activation | 12 + 2 = 14 | `release_five_signoff` |
-| Power at TT, workload | (plan estimate) | 116.46 mW: tiles 19.52, SRAMs 91.65, clock tree 2.24, top logic 3.05 | `release_five_signoff` |
-| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | passes at SS and FF in a stand-in parent | `make accept-top`, `release_five_signoff` |
+| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_1_0`, 30f5108 |
+| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +128.6 ps (TT +268.7, FF +345.2), hold +6.9 ps (SS +24.3, TT +13.6); TNS 0 | `release_1_0`, 30f5108 |
+| Flat timing, both levels | | setup +37.6 ps at SS, hold +6.6 ps at FF | `make checks`, `release_1_0` |
+| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +828 ps top) | `release_1_0` |
+| Dense pass compute cycles | 256 | 256 | bench `workload`, `release_1_0` |
+| Drain cycles | 160 | 160 | bench `workload`, `release_1_0` |
+| Pass period | 416 | 409 | bench `workload`, `release_1_0` |
+| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, `release_1_0` |
+| Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_1_0` |
+| Register fanout | 24 sinks | tile 22, top 22 | `make checks`, `release_1_0` |
+| SLVT share | 25% | tile 1.6%, top 1.7% | `make checks`, `release_1_0` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.996%; in all VDD 1.015%, VSS 1.138% | `release_1_0` |
+| DRC, LVS | clean | 0 violations, LVS clean at both levels | `release_1_0` |
+| Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_1_0` |
+| Tile outline | die-area goal at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | `release_1_0` |
+| Top outline | die-area goal at most 97,262 um2; aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2 | `release_1_0` |
+| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass | `release_1_0` |
+| Scan | chains of 700 flops at most | tile 5 of 602 or 603; top 45 chains, all shift | `make checks`, `release_1_0` |
+| Placed cells | about 206,000 | tile 21,407, top 17,933; 8 x 21,407 + 17,933 = 189,189 | `release_1_0` |
+| SRAM macros | one weight macro per 128 row bits, two activation | 12 + 2 = 14 | `release_1_0` |
+| Power at TT, workload | (plan estimate) | 116.46 mW: tiles 19.52, SRAMs 91.65, clock tree 2.24, top logic 3.05 | `release_1_0` |
+| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | passes at SS and FF in a stand-in parent | `make accept-top`, `release_1_0` |
 
 The placed total is 8% under the specification's 206,000 cells. Five lanes
 a tile is the largest count that the specification allows (3 to 5), and
@@ -74,8 +76,12 @@ Open or estimated:
   vector and a discard against the last message of a vector or a load, but
   not a load committed against a vector's later messages.
   `doc/verification.rst` (Misses and known weaknesses) lists the rest.
-- The die-area goals and the release run (`signoff run --release`) wait for
-  the lock.
+- The gate-level simulation runs one level as gates and the other as RTL,
+  without delays; no run has both levels' netlists together
+  (`doc/verification.rst`, Gate-level simulation).
+- Mutant survivors: four in the tile and two at the top, within the bars.
+  `doc/verification.rst` (Mutants and coverage) gives for each the reasoning
+  why no run can catch it; that reasoning was not proved by a tool.
 
 ## Building and testing
 
@@ -115,6 +121,7 @@ checkout. Every result is rebuilt from committed files.
 - `doc/design_review.rst` and `runs/release_five_signoff.rst` answer the
   five-lane revision's review findings and give the four-lane against
   five-lane figures.
+- `runs/release_1_0.rst`: the release run, its verdict lines and goals.
 - `runs/`: the run table (`runs/runs.csv`) and records of deciding runs.
 
 ## Layout of the repository
