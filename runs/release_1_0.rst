@@ -116,5 +116,7 @@ Not run
   weaknesses listed in ``doc/verification.rst`` (Misses and known
   weaknesses). The SRAM paths and power remain estimates on their
   typical-only view.
-- CI ran on the commit that carries this record, not on 30f5108 itself;
-  the two differ in documents and run records only.
+- CI ran on b449f82, which carries this record, and not on 30f5108
+  itself; the two differ in documents and run records only. It passed all
+  15 steps in 17 min 8 s (``bash .ci/run`` on a fresh clone with an empty
+  HOME).

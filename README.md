@@ -25,7 +25,9 @@ every own check and the acceptance check passed (record
 `runs/release_1_0.rst`). `signoff/pending` is empty. The figures below are
 from that run; they equal those of the earlier sign-off `release_five_signoff`
 (996a8a1) to the last digit, and the hand-off views are byte for byte the
-same. Commits after 30f5108 change documents and run records only.
+same. Commits after 30f5108 change documents and run records only. CI
+(`bash .ci/run` on a fresh clone with an empty HOME) passed all 15 steps on
+b449f82 in 17 minutes.
 
 The RTL is frozen at 7b95c07, the last change that the five-lane sizing and
 the fanout margin called for (`doc/plan.rst`, RTL freeze). Closed: both
