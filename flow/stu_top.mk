@@ -156,3 +156,12 @@ $(TOP_VIEWS_DIR)/stu_top.lef $(TOP_HANDOFF_LIBS) &: $(TOP)/final.odb $(TILE_LIBS
 
 top-views: $(TOP_VIEWS_DIR)/stu_top.lef $(TOP_HANDOFF_LIBS)
 .PHONY: top-views
+
+# BUFFER CAUSES
+# The buffers that the flow added to the top, counted by the pins that each
+# buffer tree joins and by the repair that named them.
+CAUSE_STAGE ?= global_route
+buffer-causes-top: $(TOP)/$(CAUSE_STAGE).odb
+	@$(call pnr_check,buffer_causes,$(top_env) CAUSE_DESIGN=$< CAUSE_NETLIST=$(TOP)/synth.v \
+		CAUSE_REPORT=$(TOP)/$(CAUSE_STAGE)_causes.txt) && cat $(TOP)/$(CAUSE_STAGE)_causes.txt
+.PHONY: buffer-causes-top
