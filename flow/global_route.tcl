@@ -15,7 +15,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $build/global_route_report.txt
 report_worst_slack -min >> $build/global_route_report.txt
 global_route -start_incremental
-repair_design
+if {$route_repair_design eq "always" || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+    || [sta::max_fanout_violation_count]} {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 
 # THRESHOLD RECOVERY

@@ -70,6 +70,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 20.0         ;# ps, well inside the port registers' 30 ps band
 set clock_cluster_size 20
 
+# REPAIR ON ROUTES
+set route_repair_design always
+
 # REPAIR AFTER THE TREE
 set setup_margin 10.0
 set hold_margin 10.0            ;# flat timing at the top reads hold 4 to 6 ps worse

@@ -93,6 +93,13 @@ set clock_cluster_size 20
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set buffer_cells {^(BUF|HB)[0-9x]}
 
+# REPAIR ON ROUTES
+# The routes' estimate leaves no slew, capacitance or fanout miss here, yet
+# the repair buffered some 3,300 nets into or over the tiles and SRAMs for
+# edges sharper than any limit asks (3,789 buffers), so it runs only when
+# the estimate shows a miss. The routed database still gets its own repair.
+set route_repair_design violations
+
 # REPAIR AFTER THE TREE
 set setup_margin 10.0
 set hold_margin 10.0
