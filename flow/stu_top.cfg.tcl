@@ -2,6 +2,7 @@
 set tile_master stu_tile
 set weight_master fakeram_256x128
 set act_master fakeram_256x64
+set read_pins rd_out*
 set tile_rows {north south}     ;# logical tile t sits in row t mod 2, column t / 2
 
 # FLOORPLAN

@@ -129,23 +129,60 @@ set pair_channel [down_to [expr {$spare / $pairs}] $x_grid]
 if {$pair_channel < [dbu $min_pin_channel]} {
     error "pair channels of [um $pair_channel] um, under [um [dbu $min_pin_channel]] um"
 }
+# A macro's read pins fill the lower part of its pin edge. A macro whose read
+# data go mostly to the north row is turned upside down (MX, or R180 for the
+# mirrored one of a pair), so that those pins stand at the top of the band.
+proc reads_north {macro} {
+    global tiles
+    set north 0
+    set south 0
+    foreach iterm [$macro getITerms] {
+        if {![string match $::read_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set index [lsearch $tiles [$load getInst]]
+            if {$index < 0} continue
+            if {$index % 2 == 0} { incr north } else { incr south }
+        }
+    }
+    expr {$north > $south}
+}
+
 set x [expr {$act_x + $act_width}]
 foreach inst $weight_macros {
     set index [lsearch $weight_macros $inst]
+    set turned [reads_north $inst]
     if {$index % 2 == 0} {
-        lappend placements $inst $x $macro_y MY
+        lappend placements $inst $x $macro_y [expr {$turned ? "R180" : "MY"}]
         set x [expr {$x + $macro_width + $pair_channel}]
     } else {
-        lappend placements $inst $x $macro_y R0
+        lappend placements $inst $x $macro_y [expr {$turned ? "MX" : "R0"}]
         set x [expr {$x + $macro_width}]
     }
 }
 set end_width [expr {$east_x - ($x - ($count % 2 ? $pair_channel : 0))}]
 
+# A turned macro's pins fall between the M4 tracks, since the macro's height
+# is a whole number of pitches and its pins sit off the middle of one; it
+# moves up to the next track.
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+set placed {}
 foreach {inst x y orientation} $placements {
     place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orientation -exact
+    if {[[$inst getMaster] getName] eq $weight_master && $orientation in {MX R180}} {
+        set box [[lindex [$inst getITerms] 0] getBBox]
+        foreach iterm [$inst getITerms] {
+            if {[string match $read_pins [[$iterm getMTerm] getName]]} { set box [$iterm getBBox]; break }
+        }
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set shift [expr {(($track_origin - $centre) % $track_step + $track_step) % $track_step}]
+        set y [expr {$y + $shift}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orientation -exact
+    }
     $inst setPlacementStatus FIRM
+    lappend placed $inst $x $y $orientation
 }
+set placements $placed
 
 # KEEP-OUT
 # The north-east corner holds no cell, wire or grid: a hard placement
