@@ -25,6 +25,7 @@ proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     if {[llength [info procs flow_constraints]]} { flow_constraints }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::signal_wire_rc]} { set_wire_rc -signal {*}$::signal_wire_rc }
     set_dont_use $::env(DONT_USE)
 }
 

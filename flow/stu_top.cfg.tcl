@@ -73,6 +73,13 @@ set scan_map {{^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} {SDFHx\1_\2}}
 
 # PLACEMENT
 set place_density 0.60
+
+# The platform's signal wire (32 ohm and 0.173 fF a micron) fits blocks routed
+# on the lower layers. The top's global routes put two fifths of their wire on
+# M6 and M7, and their mix of layers gives 21.6 ohm and 0.171 fF a micron, so
+# placement's estimates take that mix. With the platform's value the repairs at
+# placement buffered the band's long nets for slew that no route showed.
+set signal_wire_rc {-resistance 0.0216 -capacitance 0.171}
 set max_fanout 24
 set threshold_suffix {_ASAP7_75t_([A-Z]+)$}
 
