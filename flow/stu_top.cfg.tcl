@@ -55,13 +55,29 @@ set bump_feed_step 2.0          ;# feed points along each M9 strap under a pad
 
 # SCAN
 # The scan inputs that reach no tile carry the top's own chains: all but the
-# last on clk, the last on pclk. The tile chains pass straight through.
+# last on clk, the last on pclk. The tile chains pass straight through. A
+# port is followed through buffers only, so that the answer is the same
+# before and after the top's chains are stitched.
+proc reaches_tile {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { return 1 }
+        set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+        if {[llength $inputs] != 1 || [[$inst getMaster] isSequential]} continue
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [reaches_tile [$term getNet]]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc scan_chains {} {
     set block [ord::get_db_block]
     set own {}
     foreach port [lsort -dictionary [port_names [get_ports scan_in*]]] {
-        set net [[$block findBTerm $port] getNet]
-        if {$net eq "NULL" || ![llength [$net getITerms]]} { lappend own $port }
+        if {![reaches_tile [[$block findBTerm $port] getNet]]} { lappend own $port }
     }
     list clk [lrange $own 0 end-1] pclk [lrange $own end end]
 }

@@ -168,6 +168,244 @@ close $record
 global_connect
 detailed_placement
 
+# SCAN CHAINS BY LEAF
+# The chains were stitched by location before the tree existed, and a stitch
+# between two leaves of the tree needs hold buffers for the skew between
+# them. The top's own chains are stitched again here, so that a chain takes
+# the flops of each leaf in one run and the leaves of one branch one after
+# another, since sibling leaves have almost no skew. The rules of the first
+# stitch still hold.
+proc loads {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+proc centroid {flops} {
+    global location
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+        set x [expr {$x + [lindex $location($flop) 0]}]
+        set y [expr {$y + [lindex $location($flop) 1]}]
+    }
+    list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+
+proc nearest {flops spot} {
+    global location
+    set best ""
+    foreach flop $flops {
+        set gap [distance $location($flop) $spot]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $flop
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# The net above a leaf's buffer or clock gate.
+proc branch_of {leaf} {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} { return $leaf }
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} { set input [[$driver getInst] getFirstInput] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $leaf }
+    $input getNet
+}
+
+# Groups are {net x y count}. A share is walked up its west half and down
+# its east half, so that both ends of the chain lie at the south edge.
+proc serpentine {groups} {
+    set total [tcl::mathop::+ {*}[lmap group $groups { lindex $group 3 }]]
+    set west {}
+    set east {}
+    set passed 0
+    foreach group [lsort -real -index 1 $groups] {
+        if {2 * $passed + [lindex $group 3] < $total} { lappend west $group } else { lappend east $group }
+        incr passed [lindex $group 3]
+    }
+    concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]
+}
+
+proc leaf_path {flops first last} {
+    global location
+    set path [list $first]
+    set left [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $flops $first] $last]
+    while {[llength $left]} {
+        set next [nearest $left $location([lindex $path end])]
+        lappend path $next
+        set left [lsearch -all -inline -not -exact $left $next]
+    }
+    if {$last ne $first} { lappend path $last }
+    return $path
+}
+
+set record [open $build/scan_chains.txt w]
+set loose {}
+set crossings 0
+set branch_crossings 0
+foreach {clock inputs} [scan_chains] {
+    set leaf_flops [dict create]
+    foreach cell [all_registers -clock $clock -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[$inst findITerm SI] eq "NULL"} continue
+        set location($inst) [center $inst]
+        dict lappend leaf_flops [[$inst findITerm CLK] getNet] $inst
+    }
+    set branch_leaves [dict create]
+    dict for {leaf flops} $leaf_flops { dict lappend branch_leaves [branch_of $leaf] $leaf }
+
+    # chain heads and scan output buffers
+    set heads {}
+    set buffers {}
+    foreach scan_in $inputs {
+        set net [[$block findBTerm $scan_in] getNet]
+        while {[llength [loads $net]] == 1 && [[[lindex [loads $net] 0] getMTerm] getName] ne "SI"} {
+            set net [[[[lindex [loads $net] 0] getInst] findITerm Y] getNet]
+        }
+        lappend heads $net
+        set scan_out [string map {scan_in scan_out} $scan_in]
+        set buffer [$block findInst "scan_out_buffer_[string map {\[ _ \] {}} $scan_out]"]
+        if {$buffer eq "NULL"} { error "no scan output buffer for $scan_out" }
+        lappend buffers $buffer
+        lappend loose [[[$buffer findITerm A] getNet] getName]
+        [$buffer findITerm A] disconnect
+    }
+    foreach inst [concat {*}[dict values $leaf_flops]] {
+        set si [$inst findITerm SI]
+        lappend loose [[$si getNet] getName]
+        $si disconnect
+    }
+
+    # shares of about equal count across the die, whole branches each
+    set branches {}
+    dict for {branch leaves} $branch_leaves {
+        set flops [concat {*}[lmap leaf $leaves { dict get $leaf_flops $leaf }]]
+        lappend branches [list $branch {*}[centroid $flops] [llength $flops]]
+    }
+    set total [tcl::mathop::+ {*}[lmap branch $branches { lindex $branch 3 }]]
+    set chains [llength $inputs]
+    set shares [lrepeat $chains {}]
+    set passed 0
+    foreach branch [lsort -real -index 1 $branches] {
+        set share [expr {min($chains - 1, (2 * $passed + [lindex $branch 3]) * $chains / (2 * $total))}]
+        lset shares $share end+1 $branch
+        incr passed [lindex $branch 3]
+    }
+
+    set chain 0
+    foreach scan_in $inputs head $heads buffer $buffers share $shares {
+        set scan_out [string map {scan_in scan_out} $scan_in]
+        if {![llength $share]} { error "$scan_in: no flops left for the chain" }
+
+        # the leaves of each branch, nearest first
+        set start [center [$block findBTerm $scan_in]]
+        set spot $start
+        set leaves {}
+        foreach branch [serpentine $share] {
+            set left [dict get $branch_leaves [lindex $branch 0]]
+            while {[llength $left]} {
+                set best ""
+                foreach leaf $left {
+                    set gap [distance [centroid [dict get $leaf_flops $leaf]] $spot]
+                    if {$best eq "" || $gap < $best_gap} {
+                        set best $leaf
+                        set best_gap $gap
+                    }
+                }
+                lappend leaves $best
+                set left [lsearch -all -inline -not -exact $left $best]
+                set spot [centroid [dict get $leaf_flops $best]]
+            }
+        }
+
+        # Each leaf runs from the flop nearest the leaf before it to the flop
+        # nearest the next leaf, or at the ends of the chain, its scan ports.
+        set order {}
+        set first [nearest [dict get $leaf_flops [lindex $leaves 0]] $start]
+        foreach leaf $leaves next [lrange $leaves 1 end] {
+            set flops [dict get $leaf_flops $leaf]
+            set exits [lsearch -all -inline -not -exact $flops $first]
+            if {![llength $exits]} { set exits [list $first] }
+            set entry ""
+            if {$next eq ""} {
+                set last [nearest $exits [center [$block findBTerm $scan_out]]]
+            } else {
+                set best_gap ""
+                foreach from $exits {
+                    foreach to [dict get $leaf_flops $next] {
+                        set gap [distance $location($from) $location($to)]
+                        if {$best_gap eq "" || $gap < $best_gap} {
+                            set best_gap $gap
+                            set last $from
+                            set entry $to
+                        }
+                    }
+                }
+            }
+            lappend order {*}[leaf_path $flops $first $last]
+            set first $entry
+        }
+        if {[llength $order] > $chain_max_flops} {
+            error "$scan_in: [llength $order] flops, more than $chain_max_flops"
+        }
+
+        # A synchronizer's first stage must not end the chain, so it trades
+        # places with the flop before it.
+        set tail [lindex $order end]
+        foreach pattern $sync_first_stage {
+            if {[string match $pattern [$tail getName]]} {
+                set order [linsert [lrange $order 0 end-1] end-1 $tail]
+            }
+        }
+
+        # wiring
+        set source $head
+        set previous ""
+        foreach inst $order {
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+            set leaf [[$inst findITerm CLK] getNet]
+            if {$previous ne "" && $leaf ne $previous} {
+                incr crossings
+                if {[branch_of $leaf] ne [branch_of $previous]} { incr branch_crossings }
+            }
+            set previous $leaf
+        }
+        set tail [lindex $order end]
+        [$buffer findITerm A] connect $source
+        $buffer setLocation {*}$location($tail)
+        $buffer setPlacementStatus PLACED
+
+        puts $record "chain $chain $clock $scan_in $scan_out [llength $order]"
+        foreach inst $order { puts $record "  [$inst getName]" }
+        incr chain
+    }
+}
+close $record
+
+# Buffers that placement repair put on the old stitches now drive nothing.
+set removed 0
+foreach name $loose {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![llength [loads $net]] && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} break
+        set inst [$driver getInst]
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+        incr removed
+    }
+}
+puts "scan chains: $crossings stitches between leaves, $branch_crossings of them between branches;\
+    $removed buffers of the old stitches removed"
+detailed_placement
+
 # PORT BUFFERS
 # Setup repair at placement can take out the buffer of a critical input
 # (tx_ready). Each input that reaches logic gets one back, and every input's
