@@ -135,6 +135,11 @@ set hold_margin 10.0
 # times at 1 ns.
 proc flow_constraints {} {
     set_max_delay 10000.0 -from [get_ports scan_en]
+
+    # The chains are stitched again behind the tree, between each scan input
+    # and the buffer at its scan output, so repair must leave that buffer.
+    set outputs [get_cells -quiet scan_out_buffer_*]
+    if {[llength $outputs]} { set_dont_touch $outputs }
 }
 
 # THRESHOLD RECOVERY

@@ -267,6 +267,7 @@ foreach {clock inputs} [scan_chains] {
         set scan_out [string map {scan_in scan_out} $scan_in]
         set buffer [$block findInst "scan_out_buffer_[string map {\[ _ \] {}} $scan_out]"]
         if {$buffer eq "NULL"} { error "no scan output buffer for $scan_out" }
+        $buffer setDoNotTouch 0
         lappend buffers $buffer
         lappend loose [[[$buffer findITerm A] getNet] getName]
         [$buffer findITerm A] disconnect
