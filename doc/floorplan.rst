@@ -443,11 +443,27 @@ Scan
 ----
 
 The top's flops form chains by clock on the scan inputs that reach no tile:
-all but the last on ``clk`` and the last on ``pclk``. Each is stitched by
-location in stripes across the die. The tiles' chains pass from their scan
-inputs straight to their own scan outputs. On the frozen RTL the top's four
-``clk`` chains hold 585 flops each and its ``pclk`` chain 247 (run
-``fanout_margin``).
+all but the last on ``clk`` and the last on ``pclk``. Each is first stitched
+by location in stripes across the die, after global placement. The clock
+tree stage stitches them again once the tree is built:
+
+- Flops are grouped by their leaf net, and leaves by the branch net above
+  their buffer.
+- Whole branches are shared out between the chains of one clock, in
+  stripes of about equal count from west to east.
+- Each share is walked up its west half and down its east half. The leaves
+  of a branch follow one another, and each leaf's flops run in one short
+  path, joined to the next leaf where the two are nearest.
+
+On the frozen RTL the top's ``clk`` chains then hold 566, 589, 611 and 574
+flops and its ``pclk`` chain 247. 167 stitches change leaf, the least that
+172 leaves in five chains allow, and 36 of them change branch (run
+``top_scan_leaf``).
+
+The tiles' chains pass from the top's scan inputs straight to the tiles' scan
+pins and back. The ports stand directly below the pins, so each of these 80
+nets runs straight from the south edge: 189.2 um to a north tile and 84.4 um
+to a south tile. No stitching can shorten them.
 
 Checks
 ------
@@ -460,4 +476,6 @@ and the chains. Every flop must be chained, with at most 700 a chain, one
 clock a chain, none ending on a synchronizer's first stage, and
 ``ceil(flops / 700)`` chains on each clock, which is four on ``clk`` and one
 on ``pclk`` at five lanes. A bad case in the test cases is seen to fail
-every rule.
+every rule. Note that the placed design holds the first stitch. The chains
+of the routed top are traced by the scan shift check, and the floorplan
+check's script passes on the routed database too (run ``top_scan_leaf``).

@@ -310,10 +310,19 @@ clocks, hold at most 700 flops, and never end on a synchronizer's first
 stage. Each clock of each level has ``ceil(flops / 700)`` chains. On the
 frozen RTL a tile has 3,014 flops on ``clk``, so it has five chains of 602
 or 603. The top has 2,340 flops on ``clk`` and 247 on ``pclk``, so it has
-four chains of 585 on ``clk`` and one on ``pclk`` (run ``fanout_margin``).
+four chains on ``clk`` and one on ``pclk`` (run ``fanout_margin``).
 ``scan_in`` and ``scan_out`` are therefore 8 x 5 + 4 + 1 = 45 bits wide.
 Clock gates are the kit's integrated gate with its test enable on
 ``scan_en``, and ``scan_en`` is buffered as a tree at both levels.
+
+At the top, two neighbours in a chain stitched before the tree exists often
+hang on different leaves, and a stitch between two branches of the tree
+usually needs hold buffers for the skew between them. Once the tree
+is built, the top's own chains are stitched again, leaf by leaf and branch
+by branch, with whole branches shared out between the chains of one clock.
+Its ``clk`` chains then hold 566, 589, 611 and 574 flops, and the hold
+buffers on its stitches fall from 815 to 40 (run ``top_scan_leaf``). The
+tile's chains keep their first stitch.
 
 Flow
 ----
@@ -344,7 +353,8 @@ the tile by its routed abstract and Liberty views.
    * - register copies
      - the tile only: copies of registers over 24 sinks, by placed timing
    * - clock tree
-     - tree, the top's SRAM clock taps, port buffers, setup and hold repair
+     - tree, the top's SRAM clock taps and its chains by clock leaf, port
+       buffers, setup and hold repair
    * - global route
      - repair on the routes, threshold recovery
    * - detailed route

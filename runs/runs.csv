@@ -42,3 +42,6 @@ release_1_0_trial,f9530aa,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,fresh clon
 release_1_0_trial,f9530aa,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,fresh clone in a scratch folder through make signoff then signoff run --release; SIGNOFF PASS both times with 29 checks; lock not applicable there; all four goals met; 52 min 43 s then 42 min 28 s
 release_1_0,30f5108,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 28 checks; die area 5555.3 of at most 5556; record release_1_0
 release_1_0,30f5108,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 30 checks; goals die area 97261.9 of 97262 and compute drain pass cycles 256 160 409; own checks and acceptance passed; 59 min 43 s then 14 min 54 s and 31 min 22 s on eight threads
+top_before_scan_leaf,d6c9cfc,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,release layout rebuilt before the scan restitch; 875 buffers on the top's scan stitches of which 815 hold; sign-off timing checks only; record top_scan_leaf
+top_scan_leaf_trial,bb36f2d,stu_top,final,,,,,,17196,,trial with leaves ordered by their own centroids and not by branch; 177 scan stitch buffers of which 113 hold; flow setup 127.8 ps and hold 10.6 ps at final; not kept and not timed by sign-off
+top_scan_leaf,bb36f2d,stu_top,final,106.4,0.0,10.5,,0,17171,2252.1,top's chains stitched again by clock leaf after the tree; 89 scan stitch buffers of which 40 hold; 167 stitches between leaves and 36 between branches; setup loss on the write word into macro 11; sign-off timing checks only; record top_scan_leaf
