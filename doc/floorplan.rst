@@ -85,7 +85,14 @@ channels ``p``. Every macro has all its signal pins on its west edge in M4:
 the read outputs in the lower 37 um, the write data, address and strobes
 above them. The weight macros go in pairs that face one shared channel. The
 first of each pair is mirrored (MY) so that its pins face east, and the
-second stands as drawn, so the backs of neighbouring pairs abut. With twelve
+second stands as drawn, so the backs of neighbouring pairs abut. A macro
+whose read data go mostly to the north row is also turned upside down (MX,
+or R180 for the first of a pair), so that its read pins stand at the top of
+the band, beside the tiles that read them. Which macros turn is found from
+the netlist. The macro is a whole number of M4 pitches tall with its pins
+off the middle of a pitch, so a turned macro stands 0.024 um higher to keep
+its pins on the tracks. Turning 0, 3, 6, 8 and 9 took the read-data buffers
+at global route from 992 to 347 (run ``top_area_turned``). With twelve
 macros every macro has a partner, and the east end needs no channel of its
 own. The two activation macros stand one above the other, backs to the first
 weight macro, with their pins facing the west logic.
@@ -108,8 +115,8 @@ SRAM inputs of the whole top (run ``top_repair_buffers``, 0036f8a). The
 routed top ends its global route with an overflow of one track on one gcell
 edge, and its detailed route with no violation (run ``fanout_margin``).
 
-.. list-table:: Macro map, west to east (all at y 94.704 um but the upper
-   activation macro)
+.. list-table:: Macro map, west to east (at y 94.704 um, turned macros at
+   94.728 um, the upper activation macro at 136.896 um)
    :header-rows: 1
 
    * - Macro
@@ -124,7 +131,7 @@ edge, and its detailed route with no violation (run ``fanout_margin``).
      - (feeder)
    * - weight 0
      - 59.920
-     - MY
+     - R180
      - channel 1
      - 0
    * - weight 1
@@ -139,7 +146,7 @@ edge, and its detailed route with no violation (run ``fanout_margin``).
      - 1, 2
    * - weight 3
      - 139.456
-     - R0
+     - MX
      - channel 2
      - 2
    * - weight 4
@@ -154,7 +161,7 @@ edge, and its detailed route with no violation (run ``fanout_margin``).
      - 3, 4
    * - weight 6
      - 204.304
-     - MY
+     - R180
      - channel 4
      - 4
    * - weight 7
@@ -164,12 +171,12 @@ edge, and its detailed route with no violation (run ``fanout_margin``).
      - 4, 5
    * - weight 8
      - 252.432
-     - MY
+     - R180
      - channel 5
      - 5, 6
    * - weight 9
      - 283.840
-     - R0
+     - MX
      - channel 5
      - 6, 7
    * - weight 10
@@ -455,10 +462,11 @@ tree stage stitches them again once the tree is built:
   of a branch follow one another, and each leaf's flops run in one short
   path, joined to the next leaf where the two are nearest.
 
-On the frozen RTL the top's ``clk`` chains then hold 566, 589, 611 and 574
-flops and its ``pclk`` chain 247. 167 stitches change leaf, the least that
-172 leaves in five chains allow, and 36 of them change branch (run
-``top_scan_leaf``).
+On the layout of release 1.0 this left 167 stitches that change leaf, the
+least that 172 leaves in five chains allow, and 36 of them change branch
+(run ``top_scan_leaf``). On the layout of release 1.1 the top's ``clk``
+chains hold 481, 658, 626 and 575 flops and its ``pclk`` chain 247 (run
+``top_area_scan_leaf``).
 
 The tiles' chains pass from the top's scan inputs straight to the tiles' scan
 pins and back. The ports stand directly below the pins, so each of these 80

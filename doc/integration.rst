@@ -218,10 +218,10 @@ stage. ``scan_in`` and ``scan_out`` are 45 bits wide:
      - 602 or 603 (``release_five_signoff``)
    * - 40 to 43
      - the top's own flops on ``clk``
-     - 566, 589, 611 and 574 (2,340 flops, ``top_scan_leaf``)
+     - 481, 658, 626 and 575 (2,340 flops, ``top_area_scan_leaf``)
    * - 44
      - the top's own flops on ``pclk``
-     - 247 (``top_scan_leaf``)
+     - 247 (``top_area_scan_leaf``)
 
 Chain lengths are counted again on the routed netlists by the scan shift
 check (``make checks``). Clock gates are transparent while ``scan_en`` is 1.

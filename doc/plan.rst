@@ -320,8 +320,9 @@ hang on different leaves, and a stitch between two branches of the tree
 usually needs hold buffers for the skew between them. Once the tree
 is built, the top's own chains are stitched again, leaf by leaf and branch
 by branch, with whole branches shared out between the chains of one clock.
-Its ``clk`` chains then hold 566, 589, 611 and 574 flops, and the hold
-buffers on its stitches fall from 815 to 40 (run ``top_scan_leaf``). The
+On the layout of release 1.0 the hold buffers on its stitches fell from 815
+to 40 (run ``top_scan_leaf``). On the layout of release 1.1 its ``clk``
+chains hold 481, 658, 626 and 575 flops (run ``top_area_scan_leaf``). The
 tile's chains keep their first stitch.
 
 Flow
@@ -345,7 +346,8 @@ the tile by its routed abstract and Liberty views.
    * - scan swap
      - every flop to its scan twin
    * - global placement
-     - cells at the level's placement density
+     - cells at the level's placement density, the top's wires estimated
+       with the mix of layers that its global routes use
    * - scan stitch
      - chains by location and clock
    * - detailed placement
@@ -356,7 +358,8 @@ the tile by its routed abstract and Liberty views.
      - tree, the top's SRAM clock taps and its chains by clock leaf, port
        buffers, setup and hold repair
    * - global route
-     - repair on the routes, threshold recovery
+     - repair on the routes (at the top only where the estimate shows a
+       slew, capacitance or fanout miss), threshold recovery
    * - detailed route
      - signals to M5 in the tile and M7 at the top
    * - ECO
@@ -422,3 +425,8 @@ The RTL is frozen at five lanes at commit 7b95c07, the last of the changes
 that the five-lane sizing and the fanout margin called for. A later RTL change
 names the report, review or failing test that calls for it in its commit
 message.
+
+The top's area recovery for release 1.1 left the RTL as frozen. Copies of
+the load word for each group of weight macros were tried, with their reason
+from the record of the top's repair buffers, and not kept, since they added
+more cells than they removed (run record ``top_area_recovery``).

@@ -45,3 +45,10 @@ release_1_0,30f5108,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,release run: fre
 top_before_scan_leaf,d6c9cfc,stu_top,final,128.6,0.0,6.9,,0,17933,2340.1,release layout rebuilt before the scan restitch; 875 buffers on the top's scan stitches of which 815 hold; sign-off timing checks only; record top_scan_leaf
 top_scan_leaf_trial,bb36f2d,stu_top,final,,,,,,17196,,trial with leaves ordered by their own centroids and not by branch; 177 scan stitch buffers of which 113 hold; flow setup 127.8 ps and hold 10.6 ps at final; not kept and not timed by sign-off
 top_scan_leaf,bb36f2d,stu_top,final,106.4,0.0,10.5,,0,17171,2252.1,top's chains stitched again by clock leaf after the tree; 89 scan stitch buffers of which 40 hold; 167 stitches between leaves and 36 between branches; setup loss on the write word into macro 11; sign-off timing checks only; record top_scan_leaf
+top_area_baseline,d6c9cfc,stu_top,final,120.5,0.0,7.4,0,0,17933,2340.1,released layout counted by cause at global route: 9833 added buffers and inverters; write word 1794 read data 1538 broadcast 1623 drain 869 scan stitches 875
+top_area_route_repair,164b5d8,stu_top,final,138.6,0.0,10.1,0,0,14182,,repair on routes only for a miss (none shown): 14157 placed at global route and 6057 added buffers; signoff --only slack electrical clocks setup +147.8 ps hold +9.8 ps
+top_area_word_copies,164b5d8,stu_top,final,,,,,,15805,,tried and not kept: load word copies for each two macro pairs fenced beside their channels on an unmerged branch; 15757 placed at global route; write word 920 to 943 and scan stitches 834 to 1460
+top_area_turned,892aa9d,stu_top,final,129.5,0.0,9.5,0,0,14058,,macros 0 3 6 8 9 turned to face the north row and moved onto the M4 tracks; read data 992 to 347 and write word 920 to 1337 at global route; 14021 placed there
+top_area_wire_model,a8cc171,stu_top,final,126.8,0.0,9.0,0,0,13734,,placement estimates with the top's own layer mix (21.6 ohm and 0.171 fF a micron); 13705 placed at global route
+top_area_word_copies_late,a8cc171,stu_top,final,91.0,0.0,9.6,0,0,14730,,tried and not kept: the load word copies again on the wire model layout; 14651 placed at global route; write word 1092 to 1087
+top_area_scan_leaf,ae1238c,stu_top,final,128.1,0.0,10.4,0,0,12897,,chains stitched again by clock leaf on the wire model layout with the scan output buffers kept; scan stitch buffers 1006 to 47; 12881 placed at global route and 4782 added buffers

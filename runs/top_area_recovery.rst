@@ -1,0 +1,268 @@
+Top area recovery
+=================
+
+The routed top of release 1.0 held 17,933 placed cells, tiles and SRAMs
+aside, over 8,208 synthesized ones: 9,833 of them were buffers and inverters
+that the flow had added. The specification estimates about 14,000 of the
+top's own cells. We counted the added buffers by the pins that each buffer
+tree joins and by the repair that named them (``flow/buffer_causes.tcl``,
+``make buffer-causes-top``), read the repair's own reports beside each
+cause, and took the causes one at a time. Every step was judged at global
+route of the top on the committed tile, whose routed DEF stayed byte for
+byte the same through the whole job.
+
+Which repair added what
+-----------------------
+
+On the released layout (run ``top_area_baseline``, d6c9cfc) the buffers
+came from four places:
+
+- Timing-driven global placement kept the buffers of its own slew and
+  length repair (``rebuffer``, about 4,100), 40% more cell area than it was
+  given:
+
+  .. code-block:: text
+
+     [INFO GPL-1013] Total timing-driven delta area: 584.07 (+40.17%)
+
+- The repair at detailed placement added 1,041, for 508 wires that it took
+  as too long, 28 fanout misses and 2 slew misses.
+- The repair on global routes added 3,789 (``load_slew``, ``max_length``)
+  although the routes' estimate showed no miss at all before it:
+
+  .. code-block:: text
+
+     slew violations 0 cap 0 fanout 0            (estimate on the global routes)
+     [INFO RSZ-9914] 215 nets meet their limits too narrowly for what routing may add.
+     [INFO RSZ-0037] Found 657 long wires.
+     [INFO RSZ-9972] Found 3333 net(s) into or over blocks that need sharper edges.
+     [INFO RSZ-0038] Inserted 3789 buffers in 3472 nets.
+
+- Hold repair after the tree and on the routes added about 1,100, 815 of them
+  on the top's own scan stitches.
+
+Sign-off checks Liberty's slew, capacitance and fanout limits on extracted
+wires. None of the three classes that the repair on routes named is such a
+limit. The repair's wire-length bound is not set in the flow, and giving it
+2,000 um changed nothing (687 long wires), so the count of long wires comes
+from the repair's own wire model, which at placement is the platform's
+signal wire.
+
+Steps
+-----
+
+Each row gives the figures at global route unless it says otherwise. The
+final figures are those of the routed database after the ECO stage, whose
+repair runs on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Repair on routes
+     - Turned macros
+     - Wire model
+     - Scan by leaf
+   * - Run, commit
+     - ``top_area_baseline``, d6c9cfc
+     - ``top_area_route_repair``, 164b5d8
+     - ``top_area_turned``, 892aa9d
+     - ``top_area_wire_model``, a8cc171
+     - ``top_area_scan_leaf``, ae1238c
+   * - Write word
+     - 1,794
+     - 920
+     - 1,337
+     - 1,092
+     - 1,112
+   * - Read data to the tiles
+     - 1,538
+     - 992
+     - 347
+     - 253
+     - 256
+   * - Scan stitches
+     - 875
+     - 834
+     - 914
+     - 1,006
+     - 47
+   * - Activation group broadcast
+     - 1,623
+     - 787
+     - 664
+     - 584
+     - 585
+   * - Drain data
+     - 869
+     - 532
+     - 513
+     - 459
+     - 460
+   * - Tile chain ends and scan ports
+     - 290
+     - 257
+     - 272
+     - 253
+     - 244
+   * - ``scan_en``
+     - 347
+     - 176
+     - 194
+     - 257
+     - 248
+   * - Other top logic
+     - 1,876
+     - 1,015
+     - 1,144
+     - 1,224
+     - 1,322
+   * - Rest (SRAM controls, ports, clock tree)
+     - 621
+     - 544
+     - 554
+     - 477
+     - 508
+   * - Added buffers and inverters
+     - 9,833
+     - 6,057
+     - 5,939
+     - 5,605
+     - 4,782
+   * - Placed cells at global route
+     - 17,933
+     - 14,157
+     - 14,021
+     - 13,705
+     - 12,881
+   * - Placed cells, routed
+     - 17,933
+     - 14,182
+     - 14,058
+     - 13,734
+     - 12,897
+   * - Setup at SS, global route
+     - +98.4 ps
+     - +113.9 ps
+     - +117.0 ps
+     - +124.2 ps
+     - +121.7 ps
+   * - Hold at FF, global route
+     - +10.0 ps
+     - +10.0 ps
+     - +10.0 ps
+     - +10.1 ps
+     - +10.4 ps
+   * - Setup at SS and hold at FF, routed
+     - +120.5, +7.4 ps
+     - +138.6, +10.1 ps
+     - +129.5, +9.5 ps
+     - +126.8, +9.0 ps
+     - +128.1, +10.4 ps
+
+The ECO stage found no slew, capacitance or fanout miss on extracted wires
+in any of these runs. The tile's routed DEF was the same file in all of them.
+
+Repair on routes
+~~~~~~~~~~~~~~~~
+
+The repair on global routes now runs only when the routes' estimate shows a
+slew, capacitance or fanout miss (``route_repair_design`` in the top's
+settings). On the released layout there is none, so the top's placed cells
+fell by 3,776. Timing at sign-off moved the right way on the routed layout
+of 164b5d8 (``signoff run --only slack,electrical,clocks``, run
+``top_area_route_repair``): setup at SS +147.8 ps and hold at FF +9.8 ps,
+every electrical item passed. The tile keeps the repair, since its figures
+are signed off and its nets are short.
+
+Turned macros
+~~~~~~~~~~~~~
+
+A weight macro's read pins fill the lower 37 um of its pin edge. The
+floorplan now turns a macro upside down when most of its read data go to the
+north row, found from the netlist: macros 0, 3, 6, 8 and 9 (``MX``, or
+``R180`` for the mirrored one of a pair). The macro is 84.0 um, a whole
+number of M4 pitches, and its pins sit off the middle of a pitch, so a
+turned macro's pins fell between the tracks and the router found no access
+to 1,335 of them (DRT-0073). A turned macro now moves up onto the tracks.
+Read-data buffers fell from 992 to 347, and the write word, which now meets
+pins at two heights in most pair channels, took 417 more, as the earlier
+record found. The step gained 136 cells at global route.
+
+Wire model at placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's signal wire (32.3 ohm and 0.173 fF a micron) is a fit for
+blocks routed on the lower layers. The top's first global route (164b5d8)
+put its wire on M2 to M7 in the shares 9, 16, 17, 18, 27 and 13%, and that
+mix weighs 21.6 ohm and 0.171 fF a micron. Placement's estimates now take
+that mix (``signal_wire_rc``), and the top has 316 fewer cells at global
+route. The routed top reads +126.8 ps of setup and +9.0 ps of hold at FF,
+with no electrical miss, so the lighter estimate hides nothing that the
+extracted wires show.
+
+Scan by leaf
+~~~~~~~~~~~~
+
+``runs/top_scan_leaf.rst`` gives the cause and the fix, measured alone on
+the released layout (875 stitch buffers to 89). Here the clock tree stage
+stitches the top's chains again on the layout of a8cc171. Repair at
+placement had taken out the buffer at ``scan_out[44]``, at which the second
+stitch ends, so the top's settings now keep those buffers (``set_dont_touch``
+in ``flow_constraints``). The stitches then carry 47 buffers, 41 of them
+for hold. The ``clk`` chains hold 481, 658, 626 and 575 flops.
+
+The tile chain ends cannot be shortened by stitching. Each tile's ten scan
+pins face the middle band and the top's scan ports stand directly below
+them on the south edge, so each of the 80 nets runs straight, 189.2 um to a
+north tile and 84.4 um to a south tile (``runs/top_scan_leaf.rst``).
+
+Tried and not kept
+------------------
+
+Word copies. Each group of two macro pairs got its own copy of the load
+word in the weight store, filled part by part from the message register,
+with the macro writing in the same cycle as before. The bench passed every
+run of the released list on it. Two groups of two pairs are the most that
+the scan chains allow: one copy a pair adds 672 flops, and the top's 2,340
+``clk`` flops would then need a fifth chain of 700, which changes the scan
+ports. We fenced each copy into the pin channels of its group at the height
+of the write pins. The scan swap first dropped the flops from their fence,
+so on that branch it was made to keep them in it.
+
+==========================  =================  =================  =================  =================
+Figure (global route)       164b5d8            with copies        a8cc171            with copies
+==========================  =================  =================  =================  =================
+Write word                  920                943                1,092              1,087
+Scan stitches               834                1,460              1,006              970
+Placed cells                14,157             15,757             13,705             14,651
+Placed cells, routed        14,182             15,805             13,734             14,730
+==========================  =================  =================  =================  =================
+
+Every bit of a copy drives four macros in two pair channels 48 um apart,
+and placement still buffered the branch to the far channel, so the write
+word kept its buffers while the top gained 288 flops, their clock gates and
+their stitches. The RTL therefore stays as released, and the RTL freeze
+stands without a change.
+
+Keeping no buffers from timing-driven placement
+(``-keep_resize_below_overflow 0``) moved them to the repair at detailed
+placement, which then found 669 slew and 111 capacitance misses on the
+platform's wire model. The routed top came to 14,193 placed cells against
+14,182, so the setting was not kept. Giving the band's nets M6 and M7 from
+placement on (``set_net_routing``) raised the released layout's routed top
+from 17,933 to 18,964 placed cells, and was not kept either.
+
+Not run
+-------
+
+- A register stage beside each tile row on the activation broadcast and the
+  drain data. The area target was met without it, and it would move
+  latencies inside the pipeline and add flops that the four ``clk`` chains
+  can hardly hold (460 places left). The 585 broadcast and 460 drain
+  buffers that remain are its measure.
+- The steps were not taken in another order. The turned macros and the wire
+  model were each judged on the layout of the step before.
+- Every figure that touches an SRAM rests on its typical-only view with a
+  10% derate and is an estimate.
