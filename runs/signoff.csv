@@ -15,22 +15,22 @@ stu_tile,power_mw,2.44003
 stu_tile,setup_slack_ns,0.044007
 stu_tile,synth_cells,19370
 stu_tile,timed_endpoints,12228
-stu_tile,wire_length_um,90870.0
+stu_tile,wire_length_um,90870
 stu_top,bench_compute_cycles,256
 stu_top,bench_drain_cycles,160
 stu_top,bench_pass_cycles,409
 stu_top,bench_workload_end_ns,18027
 stu_top,bench_workload_start_ns,13785
-stu_top,cell_area_um2,2340.1
+stu_top,cell_area_um2,2036.64
 stu_top,core_area_um2,96623.3
 stu_top,die_area_um2,97261.9
 stu_top,excepted_endpoints,624
 stu_top,exceptions,8
-stu_top,hold_slack_ns,0.006874
+stu_top,hold_slack_ns,0.010113
 stu_top,max_delays_ns,1
 stu_top,period_ns,1
-stu_top,power_mw,116.462
-stu_top,setup_slack_ns,0.128575
+stu_top,power_mw,116.441
+stu_top,setup_slack_ns,0.135946
 stu_top,synth_cells,8208
 stu_top,timed_endpoints,18410
-stu_top,wire_length_um,323371.5
+stu_top,wire_length_um,319260

@@ -48,6 +48,12 @@ limit. The repair's wire-length bound is not set in the flow, and giving it
 from the repair's own wire model, which at placement is the platform's
 signal wire.
 
+The margins stay. Setup repair after the tree and on the routes found no
+setup miss in any run of this job, so its 10 ps margin added nothing. The
+hold margin of 10 ps is the one that flat timing asks for, since it reads
+hold at FF up to 6 ps worse than the top alone, and sign-off's hold at FF
+(+6.9 ps at release 1.0) was the tightest figure of the top.
+
 Steps
 -----
 
@@ -257,11 +263,18 @@ from 17,933 to 18,964 placed cells, and was not kept either.
 Not run
 -------
 
-- A register stage beside each tile row on the activation broadcast and the
-  drain data. The area target was met without it, and it would move
-  latencies inside the pipeline and add flops that the four ``clk`` chains
-  can hardly hold (460 places left). The 585 broadcast and 460 drain
-  buffers that remain are its measure.
+- A register stage beside each tile row, or each pair of tiles, on the
+  activation broadcast and the drain data. On the layout of ae1238c the
+  worst setup slack at SS into the tiles' ``act_group`` pins is +240.7 ps
+  and from their ``drain_data`` pins +267.9 ps (the flow's extraction of
+  ``final.spef``), so the 585 broadcast and 460 drain buffers that remain
+  were added for the length and slew of those wires, not for their timing.
+  A register beside a tile row leaves the wire from the feeder to the row
+  and along the row as long as it is, so it would remove few of them, and
+  it would add about 210 flops (69 broadcast and 38 drain bits a row) to
+  the four ``clk`` chains, which have 460 places left. It would also move
+  latencies inside the pipeline, which calls for a revised plan and its
+  review. With the area target met, the change was not made.
 - The steps were not taken in another order. The turned macros and the wire
   model were each judged on the layout of the step before.
 - Every figure that touches an SRAM rests on its typical-only view with a
