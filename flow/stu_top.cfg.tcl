@@ -136,6 +136,15 @@ set hold_margin 10.0
 proc flow_constraints {} {
     set_max_delay 10000.0 -from [get_ports scan_en]
 
+    # Core integration clocks the router at the middle of the unit's clock
+    # insertion range, which at FF lies about 16 ps before the mean arrival at
+    # the port registers that the budgets count from. The router's inputs
+    # therefore keep 20 ps more hold in the flow, once the tree is built and
+    # hold is repaired.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_input_delay {*}[at_mean_arrival clk] -min -20.0 [get_ports {rx_valid rx_data[*] tx_ready}]
+    }
+
     # The chains are stitched again behind the tree, between each scan input
     # and the buffer at its scan output, so repair must leave that buffer.
     set outputs [get_cells -quiet scan_out_buffer_*]
