@@ -86,18 +86,18 @@ edge, so its pins face the unit's at the heights given below.
 ==================================================================================  =========  =====  ======  =======  =====  ===================================
 Pins                                                                                Direction  Edge   Layers  From um  To um  Run
 ==================================================================================  =========  =====  ======  =======  =====  ===================================
-``rx_valid``, ``rx_data[*]``                                                        input      west   M4      140.8    144.1  ``release_five_signoff``
-``rx_ready``                                                                        output     west   M4      140.8    144.1  ``release_five_signoff``
-``tx_ready``                                                                        input      west   M4      94.6     97.9   ``release_five_signoff``
-``tx_valid``, ``tx_data[*]``                                                        output     west   M4      94.6     97.9   ``release_five_signoff``
-``clk``                                                                             input      west   M6      101.7    101.8  ``release_five_signoff``
-``rst_n``                                                                           input      west   M6      94.7     94.8   ``release_five_signoff``
-``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[*]``, ``apb_pwdata[*]``  input      south  M5      27.5     35.3   ``release_five_signoff``
-``apb_prdata[*]``, ``apb_pready``, ``apb_pslverr``                                  output     south  M5      27.5     35.3   ``release_five_signoff``
-``pclk``, ``presetn``                                                               input      south  M5 M7   26.0     30.7   ``release_five_signoff``
-``scan_en``                                                                         input      south  M7      48.2     48.3   ``release_five_signoff``
-``scan_in[*]``                                                                      input      south  M5 M7   35.4     327.2  ``release_five_signoff``
-``scan_out[*]``                                                                     output     south  M5 M7   35.4     327.2  ``release_five_signoff``
+``rx_valid``, ``rx_data[*]``                                                        input      west   M4      156.6    159.9  ``release_1_1``
+``rx_ready``                                                                        output     west   M4      156.6    159.9  ``release_1_1``
+``tx_ready``                                                                        input      west   M4      94.6     97.9   ``release_1_1``
+``tx_valid``, ``tx_data[*]``                                                        output     west   M4      94.6     97.9   ``release_1_1``
+``clk``                                                                             input      west   M4      99.8     99.9   ``release_1_1``
+``rst_n``                                                                           input      west   M6      94.7     94.8   ``release_1_1``
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[*]``, ``apb_pwdata[*]``  input      south  M5      27.6     35.4   ``release_1_1``
+``apb_prdata[*]``, ``apb_pready``, ``apb_pslverr``                                  output     south  M5      27.6     35.4   ``release_1_1``
+``pclk``, ``presetn``                                                               input      south  M7      30.7     33.0   ``release_1_1``
+``scan_en``                                                                         input      south  M7      60.5     60.6   ``release_1_1``
+``scan_in[*]``                                                                      input      south  M5 M7   35.4     327.2  ``release_1_1``
+``scan_out[*]``                                                                     output     south  M5 M7   35.4     327.2  ``release_1_1``
 ==================================================================================  =========  =====  ======  =======  =====  ===================================
 
 The unit ignores the address bits below the word and the write-data bits
@@ -179,12 +179,12 @@ range below, at an ideal edge on the pin.
 ========  ======  ===========  =========  ===================================
 Clock     Corner  Earliest ps  Latest ps  Run
 ========  ======  ===========  =========  ===================================
-``clk``   SS      288.4        447.0      ``release_five_signoff``
-``clk``   TT      227.5        340.4      ``release_five_signoff``
-``clk``   FF      192.0        280.7      ``release_five_signoff``
-``pclk``  SS      91.4         99.9       ``release_five_signoff``
-``pclk``  TT      69.7         76.8       ``release_five_signoff``
-``pclk``  FF      57.7         64.1       ``release_five_signoff``
+``clk``   SS      320.1        465.2      ``release_1_1``
+``clk``   TT      249.3        351.7      ``release_1_1``
+``clk``   FF      208.8        290.4      ``release_1_1``
+``pclk``  SS      96.9         105.4      ``release_1_1``
+``pclk``  TT      73.9         80.7       ``release_1_1``
+``pclk``  FF      61.1         67.8       ``release_1_1``
 ========  ======  ===========  =========  ===================================
 
 Sign-off reads the mean arrival at the port registers, with the port's
