@@ -224,6 +224,30 @@ pins face the middle band and the top's scan ports stand directly below
 them on the south edge, so each of the 80 nets runs straight, 189.2 um to a
 north tile and 84.4 um to a south tile (``runs/top_scan_leaf.rst``).
 
+Hold at the router inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The acceptance check of the top's views (``make accept-top``) then failed
+on the layout of ae1238c: ``router in`` hold at FF read -6.0 ps at
+``tx_ready``, against +11.7 ps at release 1.0. Its stand-in parent clocks
+the router at the middle of the unit's insertion range (208.8 to 290.4 ps at
+FF), about 16 ps before the mean arrival at the port registers that the
+sign-off budgets count from, and the drain's ``reserved`` and ``stored``
+registers that take ``tx_ready`` sit on late leaves (302 ps at FF) of the new
+tree. Sign-off itself read the path at +23.1 ps.
+
+The top's flow now asks 20 ps more hold of ``rx_valid``, ``rx_data`` and
+``tx_ready`` once the tree is built (``flow_constraints``), so that hold
+repair meets the acceptance reference too. Placement is unchanged by it.
+The check then reads +11.1 ps at FF, and the hold repair added 156 buffers
+(run ``top_area_router_hold``, 1419f92: 13,035 placed cells at global
+route, 13,056 routed). Those buffers lie on the paths from ``tx_ready`` into
+the drain, so the top's worst setup at SS is now ``tx_ready`` into
+``u_drain.stored[3]`` through three hold buffers, +101.8 ps after the routed
+repair against +128.1 ps before. We accept that, because the acceptance
+check asks for the hold and the path keeps over 100 ps; its port budget in
+the stand-in parent reads +229.3 ps at SS.
+
 Tried and not kept
 ------------------
 
