@@ -234,7 +234,8 @@ the router at the middle of the unit's insertion range (208.8 to 290.4 ps at
 FF), about 16 ps before the mean arrival at the port registers that the
 sign-off budgets count from, and the drain's ``reserved`` and ``stored``
 registers that take ``tx_ready`` sit on late leaves (302 ps at FF) of the new
-tree. Sign-off itself read the path at +23.1 ps.
+tree. Timed from the mean arrival on the extracted wires, the path read
++23.1 ps.
 
 The top's flow now asks 20 ps more hold of ``rx_valid``, ``rx_data`` and
 ``tx_ready`` once the tree is built (``flow_constraints``), so that hold
