@@ -21,16 +21,16 @@ stu_top,bench_drain_cycles,160
 stu_top,bench_pass_cycles,409
 stu_top,bench_workload_end_ns,18027
 stu_top,bench_workload_start_ns,13785
-stu_top,cell_area_um2,2036.64
+stu_top,cell_area_um2,2045.05
 stu_top,core_area_um2,96623.3
 stu_top,die_area_um2,97261.9
 stu_top,excepted_endpoints,624
 stu_top,exceptions,8
-stu_top,hold_slack_ns,0.010113
+stu_top,hold_slack_ns,0.010115
 stu_top,max_delays_ns,1
 stu_top,period_ns,1
-stu_top,power_mw,116.441
-stu_top,setup_slack_ns,0.135946
+stu_top,power_mw,116.462
+stu_top,setup_slack_ns,0.108629
 stu_top,synth_cells,8208
 stu_top,timed_endpoints,18410
-stu_top,wire_length_um,319260
+stu_top,wire_length_um,319474
