@@ -285,6 +285,24 @@ platform's wire model. The routed top came to 14,193 placed cells against
 placement on (``set_net_routing``) raised the released layout's routed top
 from 17,933 to 18,964 placed cells, and was not kept either.
 
+A register of its own for the first half of an activation group. The
+power of the layout of 1419f92 read 116.462 mW against the 116.46 mW of
+release 1.0, and part 0 of the load word, which also holds each group's
+first half in compute mode, drives the write pins of all twelve weight
+macros through 276 buffers that then switch with the activations (0.13 mW
+in the instance table). On a branch, a register of its own took the first
+half, and part 0 loaded only in load mode. Every bench run of the released
+list passed. Synthesis then gave 8,775 cells against 8,230, the estimate on
+the global routes showed a slew miss, so the repair on routes ran in full,
+and the routed top came to 15,691 placed cells with setup at +60.7 ps. Its
+power, 96.936 mW with the tiles left out, would make 116.456 mW with them.
+The RTL stays as frozen.
+
+The run above shows a weakness of the repair setting: one miss on the
+global routes starts the whole repair, with its buffers for sharper edges
+and long wires on every net into a block. The released layout shows no
+miss there, and the routed repair still guards the limits.
+
 Not run
 -------
 
