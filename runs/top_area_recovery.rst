@@ -18,35 +18,23 @@ On the released layout (run ``top_area_baseline``, d6c9cfc) the buffers
 came from four places:
 
 - Timing-driven global placement kept the buffers of its own slew and
-  length repair (``rebuffer``, about 4,100), 40% more cell area than it was
-  given:
-
-  .. code-block:: text
-
-     [INFO GPL-1013] Total timing-driven delta area: 584.07 (+40.17%)
-
+  length repair (``rebuffer``, about 4,100), 584 um2 or 40% more cell area
+  than it was given.
 - The repair at detailed placement added 1,041, for 508 wires that it took
   as too long, 28 fanout misses and 2 slew misses.
 - The repair on global routes added 3,789 (``load_slew``, ``max_length``)
-  although the routes' estimate showed no miss at all before it:
-
-  .. code-block:: text
-
-     slew violations 0 cap 0 fanout 0            (estimate on the global routes)
-     [INFO RSZ-9914] 215 nets meet their limits too narrowly for what routing may add.
-     [INFO RSZ-0037] Found 657 long wires.
-     [INFO RSZ-9972] Found 3333 net(s) into or over blocks that need sharper edges.
-     [INFO RSZ-0038] Inserted 3789 buffers in 3472 nets.
-
+  in 3,472 nets, although the routes' estimate showed no slew, capacitance
+  or fanout miss at all before it. It counted 657 of them as long wires and
+  3,333 as nets into or over the tiles and SRAMs that want sharper edges
+  than their limits ask. ``tools/README.rst`` holds the repair's own lines.
 - Hold repair after the tree and on the routes added about 1,100, 815 of them
   on the top's own scan stitches.
 
 Sign-off checks Liberty's slew, capacitance and fanout limits on extracted
-wires. None of the three classes that the repair on routes named is such a
-limit. The repair's wire-length bound is not set in the flow, and giving it
-2,000 um changed nothing (687 long wires), so the count of long wires comes
-from the repair's own wire model, which at placement is the platform's
-signal wire.
+wires. Neither class that the repair on routes named is such a limit. The
+repair's wire-length bound is not set in the flow, and giving it 2,000 um
+changed nothing (687 long wires), so the count of long wires comes from the
+repair's own wire model, which at placement is the platform's signal wire.
 
 The margins stay. Setup repair after the tree and on the routes found no
 setup miss in any run of this job, so its 10 ps margin added nothing. The
@@ -282,7 +270,7 @@ Keeping no buffers from timing-driven placement
 placement, which then found 669 slew and 111 capacitance misses on the
 platform's wire model. The routed top came to 14,193 placed cells against
 14,182, so the setting was not kept. Giving the band's nets M6 and M7 from
-placement on (``set_net_routing``) raised the released layout's routed top
+placement on raised the released layout's routed top
 from 17,933 to 18,964 placed cells, and was not kept either.
 
 A register of its own for the first half of an activation group. The
