@@ -218,9 +218,10 @@ Hold at the router inputs
 The acceptance check of the top's views (``make accept-top``) then failed
 on the layout of ae1238c: ``router in`` hold at FF read -6.0 ps at
 ``tx_ready``, against +11.7 ps at release 1.0. Its stand-in parent clocks
-the router at the middle of the unit's insertion range (208.8 to 290.4 ps at
-FF), about 16 ps before the mean arrival at the port registers that the
-sign-off budgets count from, and the drain's ``reserved`` and ``stored``
+the router at the middle of the unit's insertion range in the views (208.8
+to 290.4 ps at FF), which lies before the mean arrival at the port
+registers that the budgets count from (266.4 ps at FF as the flow times it,
+284.0 ps as sign-off does), and the drain's ``reserved`` and ``stored``
 registers that take ``tx_ready`` sit on late leaves (302 ps at FF) of the new
 tree. Timed from the mean arrival on the extracted wires, the path read
 +23.1 ps.
