@@ -52,5 +52,5 @@ top_area_turned,892aa9d,stu_top,final,129.5,0.0,9.5,0,0,14058,,macros 0 3 6 8 9 
 top_area_wire_model,a8cc171,stu_top,final,126.8,0.0,9.0,0,0,13734,,placement estimates with the top's own layer mix (21.6 ohm and 0.171 fF a micron); 13705 placed at global route
 top_area_word_copies_late,a8cc171,stu_top,final,91.0,0.0,9.6,0,0,14730,,tried and not kept: the load word copies again on the wire model layout; 14651 placed at global route; write word 1092 to 1087
 top_area_scan_leaf,ae1238c,stu_top,final,128.1,0.0,10.4,0,0,12897,,chains stitched again by clock leaf on the wire model layout with the scan output buffers kept; scan stitch buffers 1006 to 47; 12881 placed at global route and 4782 added buffers
-top_area_router_hold,1419f92,stu_top,final,101.8,0.0,10.4,0,0,13056,,router inputs keep 20 ps more hold behind the tree for the acceptance check's stand-in parent; tx_ready hold at FF there -6.0 to +11.1 ps; 156 more hold buffers; 13035 placed at global route
+top_area_router_hold,1419f92,stu_top,final,101.8,0.0,10.4,0,0,13056,,router inputs keep 20 ps more hold behind the tree; 156 more hold buffers; acceptance hold at FF against the new tables +7.2 ps on ae1238c and +24.3 ps with the margin; 13035 placed at global route
 top_area_first_half,1f49e19,stu_top,final,60.7,0.0,10.5,0,0,15691,,tried and not kept: a register of its own for a group's first half on an unmerged branch; a slew miss at global route started the whole repair; power 96.936 mW without the tiles' 19.52

@@ -216,27 +216,34 @@ Hold at the router inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The acceptance check of the top's views (``make accept-top``) then failed
-on the layout of ae1238c: ``router in`` hold at FF read -6.0 ps at
-``tx_ready``, against +11.7 ps at release 1.0. Its stand-in parent clocks
-the router at the middle of the unit's insertion range in the views (208.8
-to 290.4 ps at FF), which lies before the mean arrival at the port
-registers that the budgets count from (266.4 ps at FF as the flow times it,
-284.0 ps as sign-off does), and the drain's ``reserved`` and ``stored``
-registers that take ``tx_ready`` sit on late leaves (302 ps at FF) of the new
-tree. Timed from the mean arrival on the extracted wires, the path read
-+23.1 ps.
+on the layout of ae1238c. Its pin and clock tables still held release 1.0's
+figures, and its stand-in parent clocks the router at the middle of the
+insertion range that the tables give, 236.4 ps at FF against the 250.5 ps of
+the new views. ``router in`` hold at FF read -6.0 ps at ``tx_ready``,
+against +11.7 ps at release 1.0. The drain's ``reserved`` and ``stored``
+registers that take ``tx_ready`` sit on late leaves (302 ps at FF) of the
+new tree, and the middle of the range lies before the mean arrival at the
+port registers that the budgets count from (266.4 ps at FF as the flow
+times it, 284.0 ps as sign-off does).
 
 The top's flow now asks 20 ps more hold of ``rx_valid``, ``rx_data`` and
 ``tx_ready`` once the tree is built (``flow_constraints``), so that hold
-repair meets the acceptance reference too. Placement is unchanged by it.
-The check then reads +11.1 ps at FF, and the hold repair added 156 buffers
-(run ``top_area_router_hold``, 1419f92: 13,035 placed cells at global
-route, 13,056 routed). Those buffers lie on the paths from ``tx_ready`` into
-the drain, so the top's worst setup at SS is now ``tx_ready`` into
-``u_drain.stored[3]`` through three hold buffers, +101.8 ps after the routed
-repair against +128.1 ps before. We accept that, because the acceptance
-check asks for the hold and the path keeps over 100 ps; its port budget in
-the stand-in parent reads +229.3 ps at SS.
+repair meets a parent clocked at the middle of the range too. Placement is
+unchanged by it. The hold repair added 156 buffers (run
+``top_area_router_hold``, 1419f92: 13,035 placed cells at global route,
+13,056 routed). Those buffers lie on the paths from ``tx_ready`` into the
+drain, so the top's worst setup at SS is now ``tx_ready`` into
+``u_drain.stored[3]`` through three hold buffers, +101.8 ps after the
+routed repair against +128.1 ps before, and +108.6 ps at sign-off.
+
+We wrote the tables of the integration notes anew from the views only after
+this change. With those tables, the check reads the layout of ae1238c at
++7.2 ps of router input hold at FF, which would pass but lies below release
+1.0's +11.7 ps, and the layout with the extra hold at +24.3 ps (release run
+``release_1_1``). We kept the extra hold, since the parent's clock at the
+router is the core's choice and the router's hold is the margin that the
+integration notes ask the core to keep; the port budget at SS still reads
++204.4 ps for setup.
 
 Tried and not kept
 ------------------
