@@ -13,15 +13,14 @@ the commit. ``make accept-top`` reads only the top's views from there and
 holds them to the tables in these notes, so the tables keep the layout that
 the check reads (one row a line, the header words as shown).
 
-Each figure names the run that gave it. ``release_five_signoff`` is
-``make signoff`` on a clean checkout of ``996a8a1``; the same command on
-``00e6f23`` and ``f7f4c51`` gave the same figures but the top's IR drop,
-which there read stale bump feed points (run record
-``release_five_signoff``). The release run ``release_1_0`` (``make
-signoff`` on a clean checkout of ``30f5108``, then the sign-off command's
-release bars on each level) gave every sign-off figure again unchanged, and
-its hand-off views (LEF, Liberty, netlists, SPEF and SDC) are byte for byte
-those of ``release_five_signoff`` (run record ``release_1_0``).
+Each figure names the run that gave it. ``release_1_1`` is ``make signoff``
+on a clean checkout of ``9bd7a7b``, then the sign-off command's release bars
+on each level (run record ``release_1_1``). Its tile is that of
+``release_five_signoff`` (``996a8a1``) and ``release_1_0`` (``30f5108``),
+unchanged, so the tile's figures keep those runs' names. The top's layout is
+new: its own cells fell from 17,933 to 13,056, five weight macros are turned
+upside down, and its pins and clock insertion moved (run record
+``top_area_recovery``).
 
 Views
 -----
@@ -133,7 +132,7 @@ VDD         power   M9     62     40.0      12.0    ``release_five_signoff``
 VSS         ground  M9     62     40.0      12.0    ``release_five_signoff``
 ==========  ======  =====  =====  ========  ======  ======================================
 
-The unit draws 116.46 mW at TT in the workload run (``release_five_signoff``).
+The unit draws 116.46 mW at TT in the workload run (``release_1_1``).
 The sign-off power report gives it in groups, and its instance table
 (``power/instances.tsv``) gives each macro, so the breakdown is taken as
 follows:
@@ -149,22 +148,22 @@ follows:
   the top);
 - top logic: the rest of the total.
 
-The tiles and the SRAMs together are the report's macro group (111.17 mW).
+The tiles and the SRAMs together are the report's macro group (111.20 mW).
 
 =============  ========  ==============================================================
 Part           mW        Model
 =============  ========  ==============================================================
 Tiles          19.52     8 x 2.44, the tile's own run (TT Liberty, extracted wires)
-SRAMs          91.65     39.65 from the kit's typical view, plus 12 x 4.0 + 2 x 2.0 = 52.0
-Clock tree     2.24      TT Liberty, extracted wires
-Top logic      3.05      TT Liberty, extracted wires
-Total          116.46    ``release_five_signoff``
+SRAMs          91.68     39.68 from the kit's typical view, plus 12 x 4.0 + 2 x 2.0 = 52.0
+Clock tree     2.34      TT Liberty, extracted wires
+Top logic      2.92      TT Liberty, extracted wires
+Total          116.46    ``release_1_1``
 =============  ========  ==============================================================
 
 The SRAM figure rests on a typical-only model and on the specification's
 figures, so it and the total are estimates. At that power the static drop
 is 1.00% at the top and 0.14% inside a tile, 1.14% in all on VSS against the
-specification's 3% (own check ``ir-split``, ``release_five_signoff``).
+specification's 3% (own check ``ir-split``, ``release_1_1``).
 
 Clocks
 ------
@@ -188,9 +187,9 @@ Clock     Corner  Earliest ps  Latest ps  Run
 ========  ======  ===========  =========  ===================================
 
 Sign-off reads the mean arrival at the port registers, with the port's
-driver, as 425.5 ps (SS), 324.7 ps (TT) and 267.9 ps (FF) on ``clk``, and
-108.9, 82.2 and 67.6 ps on ``pclk``, with 19.6 ps of skew on ``clk`` at SS
-(``release_five_signoff``).
+driver, as 454.9 ps (SS), 345.5 ps (TT) and 284.0 ps (FF) on ``clk``, and
+114.6, 86.8 and 71.6 ps on ``pclk``, with 20.5 ps of skew on ``clk`` at SS
+(``release_1_1``).
 
 Resets
 ------
@@ -271,34 +270,37 @@ Margins
 =========================================  ===========  ==========================================
 Figure                                     Margin       Run
 =========================================  ===========  ==========================================
-Top setup at SS, extracted, 5% OCV         +128.6 ps    ``release_five_signoff``
-Top hold at FF                             +6.9 ps      ``release_five_signoff``
+Top setup at SS, extracted, 5% OCV         +108.6 ps    ``release_1_1``
+Top hold at FF                             +10.1 ps     ``release_1_1``
 Tile setup at SS                           +44.0 ps     ``release_five_signoff``
 Tile hold at FF                            +9.5 ps      ``release_five_signoff``
-Flat timing of both levels, setup at SS    +37.6 ps     own check ``flat-timing``, ``release_five_signoff``
-Flat timing of both levels, hold at FF     +6.6 ps      own check ``flat-timing``, ``release_five_signoff``
-Static IR drop, both levels                1.86 points  own check ``ir-split``, ``release_five_signoff``
+Flat timing of both levels, setup at SS    +37.6 ps     own check ``flat-timing``, ``release_1_1``
+Flat timing of both levels, hold at FF     +9.5 ps      own check ``flat-timing``, ``release_1_1``
+Static IR drop, both levels                1.86 points  own check ``ir-split``, ``release_1_1``
 =========================================  ===========  ==========================================
 
-The acceptance check on the five-lane hand-off views (``make accept-top``
-on the build of ``release_five_signoff``) gives these worst slacks against
-the port budgets in the stand-in parent:
+The acceptance check on the hand-off views (``make accept-top`` on the
+build of ``release_1_1``) gives these worst slacks against the port budgets
+in the stand-in parent:
 
 =================  ===========  ==========  ===========  ==========
 Pins               Setup SS ps  Hold SS ps  Setup FF ps  Hold FF ps
 =================  ===========  ==========  ===========  ==========
-router inputs      +218.6       +41.3       +393.7       +11.7
-router outputs     +172.5       +244.8      +401.9       +119.6
-APB inputs         +3599.4      +50.6       +4175.6      +22.9
-APB outputs        +4515.5      +105.5      +4611.9      +48.8
+router inputs      +204.4       +62.6       +389.3       +24.3
+router outputs     +232.8       +210.6      +424.5       +107.2
+APB inputs         +3599.6      +52.2       +4169.4      +24.6
+APB outputs        +4534.2      +92.9       +4618.1      +45.6
 =================  ===========  ==========  ===========  ==========
 
 The worst router input is ``tx_ready`` and the worst router output a bit
-of ``tx_data``. The top's smallest hold margin is on an SRAM input: +6.9 ps
-at FF from ``u_weight_store.macro_address[63]`` into ``addr_in[7]`` of
-weight macro 7 (``release_five_signoff``). The hold margins of each SRAM
-pin group at FF and SS, 8.2 to 18.3 ps on the weight macros' inputs before
-the fanout copies of the frozen RTL, are in the run record
+of ``tx_data``. The router's inputs keep 20 ps more hold in the top's flow,
+so that a parent clocked at the middle of the insertion range above, earlier
+than the mean arrival, still meets hold (run record ``top_area_recovery``).
+The top's smallest hold margin is +10.1 ps at FF, on a scan stitch from
+``u_cdc.status_hold[28]`` into ``u_cdc.status_hold[30]`` (``release_1_1``).
+At release 1.0 it was +6.9 ps at FF on an SRAM input. The hold margins of
+each SRAM pin group at FF and SS, 8.2 to 18.3 ps on the weight macros'
+inputs before the fanout copies of the frozen RTL, are in the run record
 ``top_repair_buffers``.
 
 Hold at the fast corner is the smallest margin, and the SRAMs are timed by

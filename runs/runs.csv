@@ -54,3 +54,5 @@ top_area_word_copies_late,a8cc171,stu_top,final,91.0,0.0,9.6,0,0,14730,,tried an
 top_area_scan_leaf,ae1238c,stu_top,final,128.1,0.0,10.4,0,0,12897,,chains stitched again by clock leaf on the wire model layout with the scan output buffers kept; scan stitch buffers 1006 to 47; 12881 placed at global route and 4782 added buffers
 top_area_router_hold,1419f92,stu_top,final,101.8,0.0,10.4,0,0,13056,,router inputs keep 20 ps more hold behind the tree; 156 more hold buffers; acceptance hold at FF against the new tables +7.2 ps on ae1238c and +24.3 ps with the margin; 13035 placed at global route
 top_area_first_half,1f49e19,stu_top,final,60.7,0.0,10.5,0,0,15691,,tried and not kept: a register of its own for a group's first half on an unmerged branch; a slew miss at global route started the whole repair; power 96.936 mW without the tiles' 19.52
+release_1_1,9bd7a7b,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 28 checks; tile unchanged from release 1.0; record release_1_1
+release_1_1,9bd7a7b,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 30 checks; goals met; own checks and acceptance passed; power 116.4622 mW; 56 min 30 s for make signoff on eight threads

@@ -15,51 +15,60 @@ fourteen SRAM macros.
 
 ## Status
 
-Release 1.0. Both levels are signed off at five lanes a tile, with the
-release bars. The release run `release_1_0` built a clean checkout of
-30f5108 with `make signoff` (both levels from RTL to GDS, the sign-off
-command on each, then the own checks and the acceptance check of the top's
-hand-off views) and then ran `signoff run --release` on each level:
-`SIGNOFF PASS stu_tile` and `SIGNOFF PASS stu_top` in both, every goal met,
-every own check and the acceptance check passed (record
-`runs/release_1_0.rst`). `signoff/pending` is empty. The figures below are
-from that run; they equal those of the earlier sign-off `release_five_signoff`
-(996a8a1) to the last digit, and the hand-off views are byte for byte the
-same. Commits after 30f5108 change documents and run records only. CI
-(`bash .ci/run` on a fresh clone with an empty HOME) passed all 15 steps on
-b449f82 in 17 minutes.
+Release 1.1. Both levels are signed off at five lanes a tile, with the
+release bars, and the top's own placed cells are down from 17,933 to 13,056
+against the specification's estimate of about 14,000. The release run
+`release_1_1` built a clean checkout of 9bd7a7b with `make signoff` (both
+levels from RTL to GDS, the sign-off command on each, then the own checks
+and the acceptance check of the top's hand-off views) and then ran
+`signoff run --release` on each level: `SIGNOFF PASS stu_tile` and
+`SIGNOFF PASS stu_top` in both, every goal met, every own check and the
+acceptance check passed (record `runs/release_1_1.rst`). `signoff/pending`
+is empty. The figures below are from that run; commits after 9bd7a7b change
+documents and run records only. CI (`bash .ci/run` on a fresh clone with an
+empty HOME) passed all 15 steps on 9bd7a7b in 22 minutes.
+
+The top's area recovery (`runs/top_area_recovery.rst`) changed the flow and
+the floorplan, not the RTL: the repair on global routes runs only where the
+routes show a miss, five weight macros are turned to face the north tiles,
+placement estimates the top's wires with the layers that its routes use, the
+top's chains are stitched again by clock leaf, and the router's inputs keep
+more hold. The tile is unchanged. Release 1.0 is 30f5108; `make signoff`
+built it from a clean checkout in run `release_1_0`, and it needs nothing
+that has changed since.
 
 The RTL is frozen at 7b95c07, the last change that the five-lane sizing and
 the fanout margin called for (`doc/plan.rst`, RTL freeze). Closed: both
 levels signed off with the release bars, the die-area goals met at the
-outlines of that freeze, the top's abstract accepted for core integration.
+outlines of that freeze, the top's abstract accepted for core integration,
+the top's own cells under the specification's estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_1_0`, 30f5108 |
-| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +128.6 ps (TT +268.7, FF +345.2), hold +6.9 ps (SS +24.3, TT +13.6); TNS 0 | `release_1_0`, 30f5108 |
-| Flat timing, both levels | | setup +37.6 ps at SS, hold +6.6 ps at FF | `make checks`, `release_1_0` |
-| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +828 ps top) | `release_1_0` |
-| Dense pass compute cycles | 256 | 256 | bench `workload`, `release_1_0` |
-| Drain cycles | 160 | 160 | bench `workload`, `release_1_0` |
-| Pass period | 416 | 409 | bench `workload`, `release_1_0` |
-| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, `release_1_0` |
-| Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_1_0` |
-| Register fanout | 24 sinks | tile 22, top 22 | `make checks`, `release_1_0` |
-| SLVT share | 25% | tile 1.6%, top 1.7% | `make checks`, `release_1_0` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.996%; in all VDD 1.015%, VSS 1.138% | `release_1_0` |
-| DRC, LVS | clean | 0 violations, LVS clean at both levels | `release_1_0` |
-| Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_1_0` |
-| Tile outline | die-area goal at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | `release_1_0` |
-| Top outline | die-area goal at most 97,262 um2; aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2 | `release_1_0` |
-| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass | `release_1_0` |
-| Scan | chains of 700 flops at most | tile 5 of 602 or 603; top 45 chains, all shift | `make checks`, `release_1_0` |
-| Placed cells | about 206,000 | tile 21,407, top 17,933; 8 x 21,407 + 17,933 = 189,189 | `release_1_0` |
-| SRAM macros | one weight macro per 128 row bits, two activation | 12 + 2 = 14 | `release_1_0` |
-| Power at TT, workload | (plan estimate) | 116.46 mW: tiles 19.52, SRAMs 91.65, clock tree 2.24, top logic 3.05 | `release_1_0` |
-| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | passes at SS and FF in a stand-in parent | `make accept-top`, `release_1_0` |
+| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_1_1`, 9bd7a7b |
+| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +108.6 ps (TT +261.4, FF +339.4), hold +10.1 ps (SS +26.4, TT +17.2); TNS 0 | `release_1_1`, 9bd7a7b |
+| Flat timing, both levels | | setup +37.6 ps at SS, hold +9.5 ps at FF | `make checks`, `release_1_1` |
+| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +824 ps top) | `release_1_1` |
+| Dense pass compute cycles | 256 | 256 | bench `workload`, `release_1_1` |
+| Drain cycles | 160 | 160 | bench `workload`, `release_1_1` |
+| Pass period | 416 | 409 | bench `workload`, `release_1_1` |
+| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, `release_1_1` |
+| Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_1_1` |
+| Register fanout | 24 sinks | tile 22, top 22 | `make checks`, `release_1_1` |
+| SLVT share | 25% | tile 1.6%, top 0.3% | `make checks`, `release_1_1` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.997%; in all VDD 1.017%, VSS 1.139% | `release_1_1` |
+| DRC, LVS | clean | 0 violations, LVS clean at both levels | `release_1_1` |
+| Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_1_1` |
+| Tile outline | die-area goal at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | `release_1_1` |
+| Top outline | die-area goal at most 97,262 um2; aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2 | `release_1_1` |
+| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass | `release_1_1` |
+| Scan | chains of 700 flops at most | tile 5 of 602 or 603; top 45 chains (its own 481, 658, 626, 575 and 247), all shift | `make checks`, `release_1_1` |
+| Placed cells | about 206,000; top about 14,000 of its own | tile 21,407, top 13,056; 8 x 21,407 + 13,056 = 184,312 | `release_1_1` |
+| SRAM macros | one weight macro per 128 row bits, two activation | 12 + 2 = 14 | `release_1_1` |
+| Power at TT, workload | at most 116.46 mW, top logic and clock tree under 5.29 mW (release 1.0) | 116.46 mW (116.4622 in the report): tiles 19.52, SRAMs 91.68, clock tree 2.34, top logic 2.92 | `release_1_1` |
+| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | passes at SS and FF in a stand-in parent; router inputs hold +24.3 ps at FF | `make accept-top`, `release_1_1` |
 
-The placed total is 8% under the specification's 206,000 cells. Five lanes
+The placed total is about 11% under the specification's 206,000 cells. Five lanes
 a tile is the largest count that the specification allows (3 to 5), and
 the design is neither padded nor cut to reach a size (`runs/lanes_five.rst`).
 Against the four-lane unit (155,934 cells, `runs/release_signoff.rst`) it
@@ -69,10 +78,17 @@ Open or estimated:
 
 - The SRAMs have a typical-only timing view, derated by 10% at the other
   corners, so every path through them is an estimate; of the SRAM power,
-  39.65 mW comes from their view and 52.0 mW from the specification's
+  39.68 mW comes from their view and 52.0 mW from the specification's
   figures for IR analysis (`doc/integration.rst`).
-- Hold at FF has 6.9 ps of margin at the top and 9.5 ps in the tile; flat
-  timing reads 6.6 ps.
+- Hold at FF has 10.1 ps of margin at the top and 9.5 ps in the tile; flat
+  timing reads 9.5 ps.
+- Power equals release 1.0's to the third decimal (116.4622 mW in the
+  report, 116.462 at 1.0), so its bound has no margin left. The top's own
+  logic and clock tree fell from 5.29 to 5.26 mW, and the SRAMs' view gave
+  0.03 mW more.
+- The top's repair on global routes runs only where the routes show a miss;
+  one miss there starts the whole repair and its buffers for nets into
+  blocks (`runs/top_area_recovery.rst`).
 - Not run: no late synchronizer resolution or metastability is modelled,
   and the race sweeps cover a compute commit against any message of a
   vector and a discard against the last message of a vector or a load, but
@@ -123,7 +139,10 @@ checkout. Every result is rebuilt from committed files.
 - `doc/design_review.rst` and `runs/release_five_signoff.rst` answer the
   five-lane revision's review findings and give the four-lane against
   five-lane figures.
-- `runs/release_1_0.rst`: the release run, its verdict lines and goals.
+- `runs/release_1_1.rst` and `runs/release_1_0.rst`: the release runs,
+  their verdict lines and goals.
+- `runs/top_area_recovery.rst`: the top's added buffers by cause and the
+  steps that removed them.
 - `runs/`: the run table (`runs/runs.csv`) and records of deciding runs.
 
 ## Layout of the repository
