@@ -429,4 +429,6 @@ message.
 The top's area recovery for release 1.1 left the RTL as frozen. Copies of
 the load word for each group of weight macros were tried, with their reason
 from the record of the top's repair buffers, and not kept, since they added
-more cells than they removed (run record ``top_area_recovery``).
+more cells than they removed. A register of its own for the first half of
+an activation group, tried for power, was not kept either (run record
+``top_area_recovery``).

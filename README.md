@@ -86,6 +86,9 @@ Open or estimated:
   report, 116.462 at 1.0), so its bound has no margin left. The top's own
   logic and clock tree fell from 5.29 to 5.26 mW, and the SRAMs' view gave
   0.03 mW more.
+- A register stage on the activation broadcast and the drain data was not
+  run: the buffers left on those wires are for length and slew, not timing
+  (`runs/top_area_recovery.rst`).
 - The top's repair on global routes runs only where the routes show a miss;
   one miss there starts the whole repair and its buffers for nets into
   blocks (`runs/top_area_recovery.rst`).
