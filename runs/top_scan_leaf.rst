@@ -6,7 +6,8 @@ The routed top held 875 buffers on its own scan stitches, where a flop's
 were hold buffers. We traced them to the order of the chains and now stitch
 the top's own chains again, by clock leaf, in the clock tree stage. The
 figures come from ``make route-top`` at d6c9cfc (before) and bb36f2d
-(after), from ``make buffer-causes-top CAUSE_STAGE=global_route``, and from
+(after, on a branch from d6c9cfc whose change is 64cfa9b on the main
+line), from ``make buffer-causes-top CAUSE_STAGE=global_route``, and from
 ``signoff run signoff/stu_top.toml --only timing -j 4`` on each routed DEF.
 The layout before is the release layout: same cells and the same sign-off
 setup and hold as ``release_1_0``.
