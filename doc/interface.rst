@@ -255,7 +255,8 @@ Registers
 ---------
 
 All registers are 32 bits wide and sit at word addresses. Reserved bits read
-0 and ignore writes.
+0 and ignore writes. The table is that of release 1.1; release 1.2 changes
+``ID`` and adds ``DRAIN_STALLS`` (`Release 1.2`_).
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +605,107 @@ when the core is already out of reset. A reset of ``presetn`` alone does not
 set it, since the core leaves that reset long before the APB side does. A commit written before the APB side sees the core reset is
 lost with the reset: after any reset, ``CONFIGURED`` and ``COMMIT_PENDING``
 read 0 and software must commit again and reload the weights.
+
+Release 1.2
+-----------
+
+Release 1.2 adds an egress stall counter and a new identification value.
+Software uses the counter to find units whose results the router holds
+back, which shows congested parts of the fabric, and the identification to
+tell release 1.2 from release 1.1. Everything else given in this note holds
+unchanged: the ports, the other registers and their timing, every latency
+and the throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53545502
+     - Identification (release 1.1: 0x53545501)
+   * - 0x03C
+     - ``DRAIN_STALLS``
+     - RO
+     - 0
+     - egress stalls since the core's reset, wraps at 32 bits (release 1.1:
+       not in the map, so a read or write ends with ``apb_pslverr``)
+
+A write to either register ends with ``apb_pslverr`` and has no effect, as
+for the other read-only registers.
+
+Counting
+~~~~~~~~
+
+A stall is a rising edge of ``clk`` at which ``tx_valid`` is high and
+``tx_ready`` is low, that is an edge at which the unit offers a result and
+the router does not take it. ``DRAIN_STALLS`` counts every stall since the
+core left its last reset, modulo 2\ :sup:`32`. An edge with ``tx_valid``
+low is never counted, whatever ``tx_ready`` does, so a drain that waits
+for the next pass, an idle unit and a router that is not ready while no
+result is offered add nothing. A result held for ``n`` edges before the
+router takes it adds ``n``, the first edge at which it is offered and the
+last before the transfer included.
+
+The unit registers ``tx_valid`` and ``tx_ready`` before it counts, so that
+the counter adds no load to the path from ``tx_ready`` into the egress
+FIFO. The count therefore lags the port by one cycle more than the other
+counters lag their events:
+
+- a stall at edge ``e`` is in the core's count from edge ``e + 2`` on;
+- an event of ``SKIP_COUNT``, ``PASS_COUNT`` or ``PASS_CYCLES`` at edge
+  ``e`` is in its count from edge ``e + 1`` on.
+
+``DRAIN_STALLS`` is sampled in ``clk`` together with ``STATUS`` and the
+other three counters, in one sample, and reaches the APB side within
+8 ``pclk`` cycles, as they do. A read returns the number of stalls at
+the edges up to some edge ``e``, where ``e`` lies at most 8 ``pclk`` cycles
+before the ``pclk`` edge that ends the read's setup phase. Successive reads without a reset between them never
+decrease, except where the count wraps.
+
+Resets
+~~~~~~
+
+The counter is core state: both ``rst_n`` and ``presetn`` clear it at
+core edge 4, with the rest of the core, and it takes no value from before
+the reset afterwards. Its sampled copy on the APB side is cleared like the
+other counters'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Reset
+     - What a read of ``DRAIN_STALLS`` returns
+   * - ``rst_n`` alone, in any cycle of a count
+     - The count from before the reset until ``STATUS.CORE_RESET`` reads 1
+       (up to 4 ``pclk`` cycles after ``rst_n`` falls), then 0 while it
+       reads 1. Once it reads 0 again, 0 until the first stall after the
+       reset, then the stalls since the core left reset.
+   * - ``presetn`` alone, in any cycle of a count
+     - No transfer completes while the APB side is in reset. The core is
+       reset too, so the first read after the APB side leaves reset
+       returns 0, and later reads the stalls since the core left reset.
+   * - Both together, in either order or at once
+     - As for ``presetn`` alone.
+
+After any reset no result is offered until software commits a
+configuration again and a pass has run, so a read in the first cycle after
+the reset returns 0.
+
+Scan
+~~~~
+
+The new registers are full scan and join existing chains: the core's
+registers the chains of ``clk``, the APB side's the chain of ``pclk``.
+``scan_in`` and ``scan_out`` keep their width, and no chain holds more
+than 700 flip-flops.
 
 Test mode
 ---------
