@@ -518,6 +518,51 @@ class Unit:
         return self.egress[start:]
 
 
+# RELEASES AND REGISTERS
+
+IDENTIFICATION = {"1.1": 0x53545501, "1.2": 0x53545502}
+REGISTER_MAP = {
+    "1.1": {0x000: "ID", 0x004: "CTRL", 0x008: "STATUS", 0x010: "MODE", 0x014: "VEC_GROUPS",
+            0x018: "PASS_GROUPS", 0x01C: "ACT_BASE", 0x020: "WGT_BASE", 0x024: "LOAD_ROWS",
+            0x030: "SKIP_COUNT", 0x034: "PASS_COUNT", 0x038: "PASS_CYCLES"},
+}
+REGISTER_MAP["1.2"] = {**REGISTER_MAP["1.1"], 0x03C: "DRAIN_STALLS"}
+
+
+# EGRESS STALLS
+# Release 1.2 counts the clk edges at which tx_valid is high and tx_ready
+# low. The count is taken from registered copies of both, so a stall at
+# edge e is in the core's count from edge e + 2 on.
+
+COUNTER_MASK = (1 << 32) - 1
+STALL_LAG = 2
+
+
+class StallCounter:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.edge = 0
+        self.stall_edges = []
+        self.base = 0  # count carried in ahead of the first edge, for tests of the wrap
+
+    def clock(self, tx_valid, tx_ready):
+        """Take one clk edge of the egress port; return True for a transfer."""
+        self.edge += 1
+        if tx_valid and not tx_ready:
+            self.stall_edges.append(self.edge)
+        return bool(tx_valid and tx_ready)
+
+    def count_at(self, edge):
+        """The core's count just after `edge`."""
+        stalls = sum(1 for stall in self.stall_edges if stall + STALL_LAG <= edge)
+        return (self.base + stalls) & COUNTER_MASK
+
+    def count(self):
+        return self.count_at(self.edge)
+
+
 # RACES
 # A commit can meet any message of a vector, and a discard the last message
 # of a vector or of a load, in the cycles in which the core first sees the

@@ -652,3 +652,69 @@ def test_generator_reports_a_wrong_hand_value(monkeypatch):
     _, mismatches = gen_cases.render()
     assert len(mismatches) == 1
     assert "tie rounds down" in mismatches[0]
+
+
+# RELEASE 1.2
+
+def test_identification_by_release():
+    assert model.IDENTIFICATION["1.1"] == 0x53545501
+    assert model.IDENTIFICATION["1.2"] == 0x53545502
+
+
+def test_drain_stalls_address_only_in_release_1_2():
+    assert 0x03C not in model.REGISTER_MAP["1.1"]
+    assert model.REGISTER_MAP["1.2"][0x03C] == "DRAIN_STALLS"
+    assert {address: name for address, name in model.REGISTER_MAP["1.2"].items() if address != 0x03C} \
+        == model.REGISTER_MAP["1.1"]
+
+
+def test_stall_needs_an_offered_result():
+    counter = model.StallCounter()
+    for valid, ready in [(0, 0), (0, 1), (0, 0), (1, 1), (0, 0)]:
+        counter.clock(valid, ready)
+    counter.clock(0, 0)
+    counter.clock(0, 0)
+    assert counter.count() == 0
+
+
+def test_held_result_counts_each_edge_before_the_transfer():
+    counter = model.StallCounter()
+    transfers = [counter.clock(1, ready) for ready in (0, 0, 0, 1)]
+    assert transfers == [False, False, False, True]
+    counter.clock(0, 0)
+    counter.clock(0, 0)
+    assert counter.count() == 3
+
+
+def test_stall_lags_two_edges():
+    counter = model.StallCounter()
+    counter.clock(1, 0)  # edge 1
+    assert counter.count() == 0
+    counter.clock(1, 1)  # edge 2
+    assert counter.count() == 0
+    counter.clock(0, 0)  # edge 3
+    assert counter.count() == 1
+    assert counter.count_at(2) == 0
+
+
+def test_stall_count_wraps_at_32_bits():
+    counter = model.StallCounter()
+    counter.base = model.COUNTER_MASK - 1
+    for _ in range(3):
+        counter.clock(1, 0)
+    counter.clock(0, 0)
+    counter.clock(0, 0)
+    assert counter.count() == 1
+
+
+def test_reset_clears_the_stall_count():
+    counter = model.StallCounter()
+    for _ in range(5):
+        counter.clock(1, 0)
+    counter.clock(0, 0)
+    counter.clock(0, 0)
+    assert counter.count() == 5
+    counter.reset()
+    counter.clock(0, 0)
+    counter.clock(0, 0)
+    assert counter.count() == 0
