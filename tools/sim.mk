@@ -23,14 +23,17 @@ layout_script = { $(2) $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(1
 # TESTBENCH
 # make bench TEST=workload runs one run of the top-level testbench in the
 # simulator, with the RTL, the bench and the SRAM models of design.json and
-# signoff/stu_top.toml; BENCH_ARGS adds plusargs (+seed=2).
+# signoff/stu_top.toml; BENCH_ARGS adds plusargs (+seed=2). BENCH_DESIGN
+# names another design description, such as the ECO's, and BENCH_DIR its logs.
 TEST ?= workload
 BENCH_ARGS ?=
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+BENCH_DESIGN ?= design.json
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(BENCH_DESIGN)) \
 	tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 .PHONY: bench
 bench:
-	@mkdir -p $(BUILD)/bench
+	@mkdir -p $(BENCH_DIR)
 	@$(SIM_TOOL) sim --top stu_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(TOOL_THREADS) -nospecify \
-		$(BENCH_FILES) +test=$(TEST) $(BENCH_ARGS) +period_ns=1.0 > $(BUILD)/bench/$(TEST).log 2>&1; \
-	status=$$?; tail -n 3 $(BUILD)/bench/$(TEST).log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/bench/$(TEST).log
+		$(BENCH_FILES) +test=$(TEST) $(BENCH_ARGS) +period_ns=1.0 > $(BENCH_DIR)/$(TEST).log 2>&1; \
+	status=$$?; tail -n 3 $(BENCH_DIR)/$(TEST).log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$(TEST).log
