@@ -158,6 +158,7 @@ FORCE:
 # TOP LEVEL
 # The top has its own floorplan and grid stages, which override the rules above.
 -include flow/stu_top.mk
+-include flow/stu_top_eco.mk
 -include tools/equiv.mk
 -include checks/checks.mk
 
