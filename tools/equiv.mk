@@ -79,3 +79,23 @@ equiv-top: $(BUILD)/stu_top/$(EQUIV_STAGE).odb | platform
 	$(call equiv_inputs,stu_top,$(EQUIV_TOP),$(LIB_SLOW) $(EQUIV_RAM_LIBS),stu_tile)
 	@$(call equiv_job,stu_top,$(EQUIV_TOP),in/$(EQUIV_STAGE)_scanless.v,$(LIB_SLOW) $(EQUIV_RAM_LIBS))
 	@$(call equiv_run,$(EQUIV_TOP),0)
+
+# ECO CHANGES
+# The released and the patched synthesized top compared register by register.
+# They must differ (exit 1), and every register whose next state differs under
+# its own name is listed; registers that the patch adds have no partner and
+# are found by the cone script itself.
+ECO_CHANGES := $(ECO)/changes
+$(ECO)/changed.txt: $(TOP)/synth.v $(ECO)/synth.v tools/equiv/eco_changes.yaml | platform
+	@echo "equivalence: released against patched synthesis"
+	@rm -rf $(ECO_CHANGES) && mkdir -p $(ECO_CHANGES)/in
+	@cp $(TOP)/synth.v $(ECO_CHANGES)/in/released.v && cp $(ECO)/synth.v $(ECO_CHANGES)/in/patched.v
+	@sed -e "s|@LIBERTY@|$(call equiv_list,$(realpath $(ECO_LIBERTY)))|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+		-e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv/eco_changes.yaml > $(ECO_CHANGES)/job.yaml
+	@$(call equiv_run,$(ECO_CHANGES),1)
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); diagnosis = report["diagnosis"]; \
+		failing = diagnosis["failing"]; \
+		assert diagnosis["failing_found"] == len(failing) and not diagnosis.get("undecided"), "incomplete list of differences"; \
+		names = sorted({item["candidate"].rsplit(":", 1)[0] for item in failing if item["golden"] == item["candidate"]}); \
+		print("\n".join(names))' $(ECO_CHANGES)/report.json > $@
+	@echo "  $$(wc -l < $@) registers changed"
