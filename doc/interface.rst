@@ -653,10 +653,12 @@ result is offered add nothing. A result held for ``n`` edges before the
 router takes it adds ``n``, the first edge at which it is offered and the
 last before the transfer included.
 
-The unit registers ``tx_valid`` and ``tx_ready`` before it counts, so that
-the counter adds no load to the path from ``tx_ready`` into the egress
-FIFO. The count therefore lags the port by one cycle more than the other
-counters lag their events:
+The unit finds each stall a cycle late from its own registers, so that the
+counter puts no load on ``tx_ready`` and adds no logic to its path into the
+egress FIFO: a result that is offered at an edge and still offered after
+it, with the FIFO's head unmoved, was not taken at that edge. The count
+therefore lags the port by one cycle more than the other counters lag their
+events:
 
 - a stall at edge ``e`` is in the core's count from edge ``e + 2`` on;
 - an event of ``SKIP_COUNT``, ``PASS_COUNT`` or ``PASS_CYCLES`` at edge

@@ -117,19 +117,19 @@
    assign busy = drain_active | drain_pending | (reserved != '0);
  
 +  // STALL COUNT
-+  // tx_ready is registered before it is counted, so the counter adds only
-+  // one flop to tx_ready's load and none to its path into the FIFO. A stall
-+  // is therefore counted one cycle later than it is seen at the port.
-+  logic reset_stalls_low;
-+  logic reset_stalls_high;
-+  logic egress_valid_seen;
-+  logic egress_ready_seen;
++  // A stall is found a cycle late from registers alone, so that the counter
++  // puts no load on tx_ready: a result offered at one edge and still offered
++  // after it, with the FIFO's head unmoved, was not taken at that edge.
++  logic       reset_stalls_low;
++  logic       reset_stalls_high;
++  logic       offered_seen;
++  logic [3:0] head_seen;
 +
 +  always_ff @(posedge clk) begin
 +    reset_stalls_low <= reset_root;
 +    reset_stalls_high <= reset_root;
-+    egress_valid_seen <= tx_valid;
-+    egress_ready_seen <= tx_ready;
++    offered_seen <= tx_valid;
++    head_seen <= read_pointer;
 +  end
 +
 +  logic        stall_seen;
@@ -138,7 +138,7 @@
 +  logic        stalls_low_clock;
 +  logic        stalls_high_clock;
 +
-+  assign stall_seen = egress_valid_seen & ~egress_ready_seen;
++  assign stall_seen = offered_seen & tx_valid & (head_seen == read_pointer);
 +  assign stall_carry = stall_seen & (stall_count[15:0] == 16'hFFFF);
 +  assign next_stall_count = stall_count + 32'd1;
 +

@@ -32,3 +32,77 @@ eco-sources: $(ECO_DESIGN)
 # make eco-bench TEST=NAME runs one run of the ECO's bench on its RTL.
 eco-bench: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory bench BENCH_DESIGN=$(ECO_DESIGN) BENCH_DIR=$(ECO_SRC)/bench TEST=$(TEST) BENCH_ARGS="$(BENCH_ARGS)"
+
+# ECO SYNTHESIS
+# The patched RTL through the released synthesis script and settings, with
+# the tile as a cell of its view, as for the released top.
+ECO := $(BUILD)/stu_top_eco
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_stu_top))
+
+$(ECO)/synth.md5: $(ECO_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(ECO_RTL) tools/synth.tcl constraints/stu_top.sdc constraints/stu_top.func.sdc $(TOP_VIEWS),$(DONT_USE))
+
+$(ECO)/synth.v: $(ECO)/synth.md5 | platform
+	@echo "synthesis: stu_top_eco"
+	@SYNTH_TOP=stu_top SYNTH_RTL="$(ECO_RTL)" SYNTH_NETLIST=$@ \
+	SYNTH_SDC=constraints/stu_top.func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBERTY="$(LIB_SLOW) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib" SYNTH_LEF="$(TECH_LEF) $(CELL_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(call synthesize,stu_top_eco)
+
+synth-eco: $(ECO)/synth.v
+.PHONY: synth-eco
+
+# CHANGED CONES
+# The registers whose next state differs between the released and the
+# patched synthesis come from the equivalence check (tools/), and their cones
+# are copied from the patched netlist onto the released routed netlist.
+ECO_LIBERTY := $(LIB_SLOW) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib
+ECO_START := $(TOP)/final.odb
+
+$(ECO)/eco_edits.tcl: $(ECO)/changed.txt $(TOP)/synth.v $(ECO)/synth.v $(TOP)/final.v flow/eco_cones.py
+	@echo "eco cones: stu_top_eco"
+	@python3 flow/eco_cones.py --liberty $(ECO_LIBERTY) --released $(TOP)/synth.v --patched $(ECO)/synth.v \
+		--layout $(TOP)/final.v --changed $(ECO)/changed.txt --edits $@ --report $(ECO)/eco_cones.txt > /dev/null
+
+# ECO STAGES
+# The released routed top is read, never written. The patch stage copies the
+# cones, sweeps the old ones, places and stitches the new cells and repairs
+# the changed paths; the route stage routes what changed; fill and the final
+# reports are the flow's own stages.
+eco_env = $(top_env) BUILD_DIR=$(ECO) $(TOP_LATE_ENV)
+
+$(ECO)/eco_patch.md5: $(ECO_START) $(ECO)/eco_edits.tcl $(TOP_VIEWS) FORCE
+	@$(call stamp,$(ECO_START) $(TOP)/final.spef $(ECO)/eco_edits.tcl flow/eco_patch.tcl flow/stu_top_eco.cfg.tcl $(FLOW_COMMON) flow/stu_top.cfg.tcl constraints/stu_top.sdc $(TOP_VIEWS),$(FLOW_DONT_USE))
+
+$(ECO)/eco_patch.odb: $(ECO)/eco_patch.md5 | platform
+	@echo "eco_patch: stu_top_eco"
+	@$(eco_env) ECO_START=$(ECO_START) ECO_SPEF=$(TOP)/final.spef ECO_EDITS=$(ECO)/eco_edits.tcl $(call pnr_stage,stu_top_eco,eco_patch)
+
+define eco_stage
+$$(ECO)/$(1).md5: $$(ECO)/$(2) $$(TOP_VIEWS) FORCE
+	@$$(call stamp,$$(ECO)/$(2) flow/$(3).tcl flow/stu_top_eco.cfg.tcl $$(FLOW_COMMON) flow/stu_top.cfg.tcl constraints/stu_top.sdc $$(TOP_VIEWS),$$(FLOW_DONT_USE))
+
+$$(ECO)/$(1).odb: $$(ECO)/$(1).md5 | platform
+	@echo "$(1): stu_top_eco"
+	@$$(eco_env) $$(call pnr_stage,stu_top_eco,$(3))
+endef
+$(eval $(call eco_stage,eco,eco_patch.odb,eco_route))
+$(eval $(call eco_stage,fill,eco.odb,fill))
+$(eval $(call eco_stage,final,fill.odb,final))
+
+eco-patch: $(ECO)/eco_patch.odb
+route-eco: $(ECO)/final.odb
+.PHONY: eco-patch route-eco
+
+# ECO GDS
+$(ECO)/final.gds: $(ECO)/final.odb $(TILE_GDS) flow/gds.py
+	@echo "gds: stu_top_eco"
+	@klayout -zz -r flow/gds.py -rd design=$(ECO)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" -rd cells="$(CELL_GDS) $(TILE_GDS)" \
+		-rd empty="$(RAM_MASTERS)" > $(ECO)/gds.log 2>&1 || { tail -n 20 $(ECO)/gds.log; exit 1; }
+
+gds-eco: $(ECO)/final.gds
+.PHONY: gds-eco
