@@ -647,37 +647,65 @@ A stall is a rising edge of ``clk`` at which ``tx_valid`` is high and
 ``tx_ready`` is low, that is an edge at which the unit offers a result and
 the router does not take it. ``DRAIN_STALLS`` counts every stall since the
 core left its last reset, modulo 2\ :sup:`32`. An edge with ``tx_valid``
-low is never counted, whatever ``tx_ready`` does, so a drain that waits
-for the next pass, an idle unit and a router that is not ready while no
-result is offered add nothing. A result held for ``n`` edges before the
-router takes it adds ``n``, the first edge at which it is offered and the
-last before the transfer included.
+low is never counted, whatever ``tx_ready`` does, so an idle unit, a pass
+that waits for the drain and a router that is not ready while no result is
+offered add nothing. A result held for ``n`` edges before the router takes
+it adds ``n``, the first edge at which it is offered and the last before
+the transfer included.
 
 The unit finds each stall a cycle late from its own registers, so that the
 counter puts no load on ``tx_ready`` and adds no logic to its path into the
 egress FIFO: a result that is offered at an edge and still offered after
 it, with the FIFO's head unmoved, was not taken at that edge. The count
 therefore lags the port by one cycle more than the other counters lag their
-events:
+events. ``STATUS``, the three released counters and ``DRAIN_STALLS`` are
+sampled together at one ``clk`` edge ``s``, and that sample holds:
 
-- a stall at edge ``e`` is in the core's count from edge ``e + 2`` on;
-- an event of ``SKIP_COUNT``, ``PASS_COUNT`` or ``PASS_CYCLES`` at edge
-  ``e`` is in its count from edge ``e + 1`` on.
+- the stalls at edges up to ``s - 2``;
+- the events of ``SKIP_COUNT``, ``PASS_COUNT`` and ``PASS_CYCLES`` at edges
+  up to ``s - 1``, and ``STATUS`` as it stood after edge ``s - 1``.
 
-``DRAIN_STALLS`` is sampled in ``clk`` together with ``STATUS`` and the
-other three counters, in one sample, and reaches the APB side within
-8 ``pclk`` cycles, as they do. A read returns the number of stalls at
-the edges up to some edge ``e``, where ``e`` lies at most 8 ``pclk`` cycles
-before the ``pclk`` edge that ends the read's setup phase. Successive reads without a reset between them never
-decrease, except where the count wraps.
+Reads of any of these registers return the newest sample that has reached
+the APB side, and samples reach it in order. Successive reads without a
+reset between them therefore never decrease, except where the count wraps,
+and a read of ``DRAIN_STALLS`` that follows a read of ``STATUS`` finding
+``BUSY`` clear includes every stall of the passes before it, since ``BUSY``
+stays set until a drain's last result has been taken.
+
+A sample reaches the APB side, and a stall a read, within 8 ``pclk``
+cycles, as for the other counters. In edges, with every synchronizer
+resolving in its first cycle:
+
+- the sample at edge ``s`` toggles the request, which the second ``pclk``
+  edge after ``s`` has passed through its synchronizer, so the APB copy is
+  loaded at the third, at most 30 ns after ``s``;
+- the acknowledge comes back through a ``clk`` synchronizer, and the next
+  sample is taken at most 3 ``clk`` cycles after the APB copy is loaded, so
+  samples follow each other at most 33 ns apart;
+- a stall at edge ``e`` is in every sample from edge ``e + 2`` on, so in
+  one taken by ``e + 34`` ns, and a read whose setup phase ends at a
+  ``pclk`` edge ``P`` returns the copy loaded before ``P``.
+
+A read therefore returns the number of stalls at the edges up to some edge
+``e``, where ``e`` lies at most 74 ns, under 8 ``pclk`` cycles, before
+``P``. The released counters' bound comes from the same steps with one
+cycle less, 73 ns. A synchronizer that resolves a cycle late adds a cycle
+of its own clock to each step that it is in, up to 21 ns on each counter's
+bound, so the 8 ``pclk`` cycles hold for both releases only where every
+synchronizer resolves in its first cycle.
 
 Resets
 ~~~~~~
 
 The counter is core state: both ``rst_n`` and ``presetn`` clear it at
-core edge 4, with the rest of the core, and it takes no value from before
-the reset afterwards. Its sampled copy on the APB side is cleared like the
-other counters'.
+core edge 4, with the rest of the core. Its sampled copy on the APB side is
+cleared like the other counters', when the APB side's handshakes enter
+reset, and the unit takes no new sample until both sides have left reset.
+Between a reset pin's fall and that clear, a read may still return the
+last count sampled before the core's reset, however old it is, and the
+8 ``pclk`` bound above holds only for reads whose window lies wholly after
+the core left its last reset and after the copy was last cleared. No read
+returns a count from before a reset once a read has returned 0 after it.
 
 .. list-table::
    :header-rows: 1
@@ -686,16 +714,21 @@ other counters'.
    * - Reset
      - What a read of ``DRAIN_STALLS`` returns
    * - ``rst_n`` alone, in any cycle of a count
-     - The count from before the reset until ``STATUS.CORE_RESET`` reads 1
-       (up to 4 ``pclk`` cycles after ``rst_n`` falls), then 0 while it
-       reads 1. Once it reads 0 again, 0 until the first stall after the
-       reset, then the stalls since the core left reset.
+     - The last count sampled before the reset, until ``STATUS.CORE_RESET``
+       reads 1 (up to 4 ``pclk`` cycles after ``rst_n`` falls), then 0
+       while it reads 1. Once it reads 0 again, 0 until the first stall
+       after the reset, then the stalls since the core left reset.
    * - ``presetn`` alone, in any cycle of a count
-     - No transfer completes while the APB side is in reset. The core is
-       reset too, so the first read after the APB side leaves reset
-       returns 0, and later reads the stalls since the core left reset.
-   * - Both together, in either order or at once
-     - As for ``presetn`` alone.
+     - The last count sampled before the reset, until the APB side takes
+       its reset at ``pclk`` edge 4. No transfer completes while the APB
+       side is in reset. The core is reset too, so the first read after
+       the APB side leaves reset returns 0, and later reads the stalls
+       since the core left reset.
+   * - Both, at once or overlapping in either order
+     - From the first pin's fall, that pin's row, and 0 from the first
+       clear of the APB copy until the first stall after the core leaves
+       its last reset. The first read after the later pin's reset has
+       ended returns 0.
 
 After any reset no result is offered until software commits a
 configuration again and a pass has run, so a read in the first cycle after
