@@ -1,0 +1,848 @@
+--- a/tb/stu_bench_pkg.sv
++++ b/tb/stu_bench_pkg.sv
+@@ -19,7 +19,8 @@
+   localparam logic [11:0] ADDRESS_SKIP_COUNT = 12'h030;
+   localparam logic [11:0] ADDRESS_PASS_COUNT = 12'h034;
+   localparam logic [11:0] ADDRESS_PASS_CYCLES = 12'h038;
+-  localparam logic [31:0] ID_VALUE = 32'h5354_5501;
++  localparam logic [11:0] ADDRESS_DRAIN_STALLS = 12'h03C;
++  localparam logic [31:0] ID_VALUE = 32'h5354_5502;
+ 
+   // STATUS FIELDS
+   localparam int CONFIGURED = 0;
+@@ -39,6 +40,7 @@
+       this.ports = ports;
+       model = new();
+       staged = new();
++      stall_monitor = new();
+       rst_n_pin = 1'b0;
+       presetn_pin = 1'b0;
+     endfunction
+@@ -122,11 +124,13 @@
+     bit reset_active;             // the bench has a reset asserted or just released
+     bit outputs_judged;           // the power-on reset has acted
+     realtime reset_release_time;
++    realtime last_edge_time;
+ 
+     task count_edges();
+       forever begin
+         @(posedge ports.clk);
+         cycle++;
++        last_edge_time = $realtime;
+         if (!ports.rst_n)
+           core_reset_edge = core_reset_edge + 1;
+         else
+@@ -135,9 +139,17 @@
+           apb_reset_edge = apb_reset_edge + 1;
+         else
+           apb_reset_edge = -1;
++        if (core_reset_edge == 4 || apb_reset_edge == 4)
++          clear_stalls();
+       end
+     endtask
+ 
++    // The last clk edge at or before a moment, which may lie ahead. The clk
++    // period is fixed for the run.
++    function longint edge_at(realtime moment);
++      return cycle - longint'($ceil((last_edge_time - moment) / ports.clk_period - 1.0e-6));
++    endfunction
++
+     // Once the core is in reset no port may move a message. With either reset
+     // the port registers take reset at edge 4, so they are low in the cycle after it.
+     function bit core_quiet();
+@@ -201,7 +213,29 @@
+     longint pass_last_cycle [int];
+     int pass_dense [int];
+ 
++    // Planned stalls
++    bit tx_low_edges [longint];
++    int tx_plan_output;
++    int tx_plan_left;
++    bit tx_low_while_idle;
++
++    function int offered_output();
++      return (OUTPUTS - model.expected.size() % OUTPUTS) % OUTPUTS;
++    endfunction
++
++    // Called a quarter period after edge `cycle`, for edge cycle + 1. The
++    // unit's tx_valid for that edge is already on the pin.
+     function logic egress_ready();
++      if (tx_low_edges.exists(cycle + 1)) begin
++        tx_low_edges.delete(cycle + 1);
++        return 1'b0;
++      end
++      if (tx_low_while_idle && ports.tx_valid !== 1'b1)
++        return 1'b0;
++      if (tx_plan_left > 0 && ports.tx_valid === 1'b1 && offered_output() == tx_plan_output) begin
++        tx_plan_left--;
++        return 1'b0;
++      end
+       if (tx_hold_low)
+         return 1'b0;
+       if (tx_stall_left > 0) begin
+@@ -219,6 +253,7 @@
+       int pass_serial;
+       logic [31:0] expected;
+       check_quiet(valid, "tx_valid");
++      stall_monitor.clock(cycle + 1, valid, ready);
+       if (!outputs_judged)
+         return;
+       if (valid === 1'b1 && ready) begin
+@@ -321,6 +356,8 @@
+         fail($sformatf("APB transfer at %03h took %0d wait states", address, apb_waits));
+       read_data = apb_read_result;
+       error = apb_error_result;
++      if (!write && !error && address[11:2] == ADDRESS_STATUS[11:2])
++        observe_status(read_data, apb_complete_time - pclk_period);
+     endtask
+ 
+     task apb_write(input logic [11:0] address, input logic [31:0] data);
+@@ -356,6 +393,143 @@
+         fail($sformatf("%s: erroneous read gave %08h, expected 0", what, read_data));
+     endtask
+ 
++    // DRAIN_STALLS
++    // A read decided at a pclk edge returns the stalls through some clk edge
++    // no more than 8 pclk periods before it, and no more than the core had
++    // counted by then.
++    stu_stall_monitor stall_monitor;
++    stu_stall_monitor stall_previous;  // the count that the last reset cleared
++    int stall_epoch;                   // core resets since the start
++    longint stall_clear_edge;
++    realtime stall_clear_time;
++    bit stall_reset_open;              // cleared, and the reset pins not yet both high
++    bit stall_core_alone;
++    realtime stall_release_time;
++    realtime core_reset_seen_time;     // first STATUS read in the reset with CORE_RESET set
++    realtime stall_zero_time;          // first read of 0 in the reset where the old count was not 0
++    logic [31:0] stall_last_value;
++    int stall_last_epoch = -1;
++
++    // The core takes either reset at edge 4. A second reset before the first
++    // is released keeps the count from before both.
++    function void clear_stalls();
++      if (!stall_reset_open) begin
++        stall_previous = stall_monitor;
++        stall_clear_edge = cycle;
++        stall_clear_time = $realtime;
++        stall_core_alone = 1'b1;
++        core_reset_seen_time = -1.0;
++        stall_zero_time = -1.0;
++        stall_epoch++;
++      end
++      if (ports.presetn !== 1'b1)
++        stall_core_alone = 1'b0;
++      stall_monitor = new();
++      stall_reset_open = 1'b1;
++    endfunction
++
++    function void release_stalls();
++      stall_reset_open = 1'b0;
++      stall_release_time = $realtime;
++    endfunction
++
++    function bit inside_reset(realtime decided);
++      return stall_previous != null && decided >= stall_clear_time
++             && (stall_reset_open || decided < stall_release_time);
++    endfunction
++
++    function void judge_bounds(logic [31:0] value, int unsigned low, int unsigned high, int epoch, string what);
++      if (value < low || value > high)
++        fail($sformatf("%s: DRAIN_STALLS %0d, expected %0d to %0d", what, value, low, high));
++      if (stall_last_epoch == epoch && value < stall_last_value)
++        fail($sformatf("%s: DRAIN_STALLS %0d after %0d, with no reset between", what, value, stall_last_value));
++      stall_last_value = value;
++      stall_last_epoch = epoch;
++    endfunction
++
++    function void judge_window(stu_stall_monitor counted, logic [31:0] value, longint first_edge, longint last_edge,
++                               int epoch, string what);
++      judge_bounds(value, counted.stalls_through(first_edge), counted.count_at(last_edge), epoch, what);
++    endfunction
++
++    function void judge_drain_stalls(logic [31:0] value, realtime decided, string what);
++      longint first_edge;
++      longint last_edge;
++      longint counted_edge;
++      int unsigned before_reset;
++      int unsigned low;
++      if ($isunknown(value)) begin
++        fail($sformatf("%s: DRAIN_STALLS read %h", what, value));
++        return;
++      end
++      first_edge = edge_at(decided - 8.0 * pclk_period) + 1;
++      last_edge = edge_at(decided);
++
++      // Decided before the clear
++      if (stall_previous != null && decided < stall_clear_time) begin
++        judge_window(stall_previous, value, first_edge, last_edge, stall_epoch - 1, what);
++        return;
++      end
++
++      // Inside a reset, after the core's clear: the count from before the
++      // reset until STATUS.CORE_RESET reads 1, then 0. A read cannot be decided
++      // at the same edge as a STATUS read, so 0 is allowed here, and a later
++      // STATUS read with CORE_RESET still clear shows that it came too soon.
++      if (inside_reset(decided) && !(core_reset_seen_time >= 0.0 && decided > core_reset_seen_time)) begin
++        before_reset = stall_previous.count_at(stall_clear_edge - 1);
++        if (value == 0) begin
++          if (stall_zero_time < 0.0 && (before_reset > 0 || (stall_last_epoch == stall_epoch - 1 && stall_last_value > 0)))
++            stall_zero_time = decided;
++          stall_last_value = 0;
++          stall_last_epoch = stall_epoch;
++          return;
++        end
++        if (stall_zero_time >= 0.0 || stall_last_epoch == stall_epoch) begin
++          fail($sformatf("%s: DRAIN_STALLS %0d in a reset, after it had read 0", what, value));
++          return;
++        end
++        counted_edge = last_edge < stall_clear_edge - 1 ? last_edge : stall_clear_edge - 1;
++        low = stall_previous.stalls_through(first_edge);
++        if (low > before_reset)
++          low = before_reset;
++        judge_bounds(value, low, stall_previous.count_at(counted_edge), stall_epoch - 1, what);
++        return;
++      end
++
++      // Since the core's last reset
++      judge_window(stall_monitor, value, first_edge, last_edge, stall_epoch, what);
++    endfunction
++
++    function void observe_status(logic [31:0] status, realtime decided);
++      if (!inside_reset(decided))
++        return;
++      if (status[CORE_RESET] === 1'b1) begin
++        if (core_reset_seen_time < 0.0)
++          core_reset_seen_time = decided;
++      end else if (stall_core_alone && stall_zero_time >= 0.0 && decided > stall_zero_time && core_reset_seen_time < 0.0)
++        fail($sformatf("DRAIN_STALLS read 0 at %0.3f ns in a core reset, but STATUS.CORE_RESET still read 0 at %0.3f ns",
++                       stall_zero_time, decided));
++    endfunction
++
++    // A waited transfer is decided when the APB side leaves its reset, one
++    // cycle before it completes.
++    task read_drain_stalls(output logic [31:0] value, input string what);
++      apb_read(ADDRESS_DRAIN_STALLS, value);
++      judge_drain_stalls(value, apb_complete_time - pclk_period, what);
++    endtask
++
++    task expect_drain_stalls(input logic [31:0] expected, input string what);
++      logic [31:0] value;
++      read_drain_stalls(value, what);
++      if (value !== expected)
++        fail($sformatf("%s: DRAIN_STALLS %0d, expected %0d", what, value, expected));
++    endtask
++
++    // Quiet unit, sampled registers caught up
++    task check_drain_stalls(input string what);
++      expect_drain_stalls(stall_monitor.total(), what);
++    endtask
++
+     // STAGING REGISTERS
+     function logic [31:0] staged_value(logic [11:0] address);
+       case (address)
+@@ -823,11 +997,18 @@
+       if (exact_cycles ? value !== 32'(model.last_pass_slots) : value < 32'(model.last_pass_slots))
+         fail($sformatf("PASS_CYCLES %0d, expected %s%0d", value, exact_cycles ? "" : "at least ",
+                        model.last_pass_slots));
++      check_drain_stalls("DRAIN_STALLS at a quiet point");
+     endtask
+ 
+     // RESETS
+     // Assert one or both resets off the clock edges, hold them, then release.
+     task pulse_reset(input bit core, input bit apb, input real length_ns);
++      begin_reset(core, apb);
++      #(length_ns);
++      end_reset(apb);
++    endtask
++
++    task begin_reset(input bit core, input bit apb);
+       reset_active = 1'b1;
+       apb_wait_allowed = apb;
+       set_reset_pins(core ? 1'b0 : ports.rst_n, apb ? 1'b0 : ports.presetn);
+@@ -837,10 +1018,13 @@
+       rx_queue.delete();
+       for (int message = 0; message < 400; message++)
+         rx_queue.push_back(random_word());
+-      #(length_ns);
++    endtask
++
++    task end_reset(input bit apb);
+       set_reset_pins(1'b1, 1'b1);
+       #0;
+       reset_release_time = $realtime;
++      release_stalls();
+       model.reset_core();
+       alternate = null;
+       race_armed = 1'b0;
+@@ -860,6 +1044,7 @@
+     task check_after_reset(input bit core, input bit apb);
+       logic [31:0] status;
+       apb_read(ADDRESS_STATUS, status);
++      expect_drain_stalls(32'h0, "DRAIN_STALLS just after reset");
+       apb_wait_allowed = 1'b0;
+       if ((status & ~(32'h1 << CORE_RESET)) !== 0)
+         fail($sformatf("first STATUS after reset %03h, expected 0 apart from CORE_RESET", status));
+@@ -872,6 +1057,7 @@
+       expect_read(ADDRESS_SKIP_COUNT, 32'h0, "SKIP_COUNT after reset");
+       expect_read(ADDRESS_PASS_COUNT, 32'h0, "PASS_COUNT after reset");
+       expect_read(ADDRESS_PASS_CYCLES, 32'h0, "PASS_CYCLES after reset");
++      expect_drain_stalls(32'h0, "DRAIN_STALLS after reset");
+       check_staging(apb ? "staging registers after the APB reset" : "staging registers kept through the core reset");
+     endtask
+ 
+@@ -1312,6 +1498,7 @@
+           stage_compute(4, 4, 0, 0, 1'b0);
+           commit(1'b1);
+           expect_read(ADDRESS_STATUS, 32'h004, "STATUS during the core reset");
++          expect_drain_stalls(32'h0, "DRAIN_STALLS during the core reset");
+         end
+       join
+       check_after_reset(1'b1, 1'b0);
+@@ -1457,6 +1644,7 @@
+             if (status[CONFIGURED] || status[COMMIT_PENDING])
+               fail($sformatf("STATUS %03h after the reset: a configuration or commit survived", status));
+           end
++          expect_drain_stalls(32'h0, "DRAIN_STALLS after the reset");
+           if (apb)
+             check_staging("staging registers after the APB reset");
+           if (offset % 4 == 1)
+@@ -1893,9 +2081,9 @@
+ 
+     // APB RUN
+     task run_apb();
+-      logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+-      logic [11:0] read_only [5] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_SKIP_COUNT, ADDRESS_PASS_COUNT,
+-                                     ADDRESS_PASS_CYCLES};
++      logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
++      logic [11:0] read_only [6] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_SKIP_COUNT, ADDRESS_PASS_COUNT,
++                                     ADDRESS_PASS_CYCLES, ADDRESS_DRAIN_STALLS};
+       logic [31:0] unused;
+ 
+       phase = "reset values";
+@@ -1906,6 +2094,7 @@
+       check_staging("reset values");
+       expect_read(ADDRESS_VEC_GROUPS, 32'd64, "VEC_GROUPS reset value");
+       expect_read(ADDRESS_LOAD_ROWS, 32'd256, "LOAD_ROWS reset value");
++      expect_drain_stalls(32'h0, "DRAIN_STALLS reset value");
+ 
+       phase = "field widths";
+       write_staging(ADDRESS_MODE, 32'hFFFF_FFFF);
+@@ -1929,6 +2118,9 @@
+       check_staging("after refused writes");
+       expect_read(ADDRESS_ID, ID_VALUE, "ID after a refused write");
+       expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused writes");
++      expect_refused(1'b1, ADDRESS_DRAIN_STALLS, 32'hFFFF_FFFF, "read-only register");
++      expect_drain_stalls(32'h0, "DRAIN_STALLS after refused writes");
++      expect_read(ADDRESS_DRAIN_STALLS | 12'h3, 32'h0, "DRAIN_STALLS with address bits 1:0 set");
+ 
+       phase = "CTRL";
+       expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD");
+@@ -2014,6 +2206,7 @@
+           stage_compute(4, 4, 0, 0, 1'b0);
+           commit(1'b1);
+           expect_read(ADDRESS_STATUS, 32'h004, "STATUS after a commit in core reset");
++          expect_drain_stalls(32'h0, "DRAIN_STALLS in core reset");
+         end
+       join
+       check_after_reset(1'b1, 1'b0);
+@@ -2563,6 +2756,419 @@
+       end
+     endtask
+ 
++    // STALL READER
++    // No other transfer may run while the reader is on.
++    bit stall_reader_on;
++    bit stall_reader_busy;
++    bit stall_reader_status;
++    realtime stall_reader_end;         // no read starts that could end after this
++    realtime stall_read_decided;       // the reader's last DRAIN_STALLS read
++    realtime stall_read_spacing;
++    realtime stall_trace_start = -1.0;
++    string stall_trace;
++
++    // Each read after the first is posted at the pclk edge that ends the one
++    // before, and so ends two periods later.
++    task stall_reader();
++      logic [31:0] value;
++      bit status_turn;
++      realtime decided;
++      status_turn = 1'b0;
++      while (stall_reader_on && $realtime + 2.0 * pclk_period + 1.0 < stall_reader_end) begin
++        if (stall_reader_status && status_turn) begin
++          apb_read(ADDRESS_STATUS, value);
++          decided = apb_complete_time - pclk_period;
++          if (stall_trace_start >= 0.0 && decided >= stall_trace_start)
++            stall_trace = {stall_trace, stall_trace == "" ? "" : ",",
++                           $sformatf(" CORE_RESET %0d at %0.1f", value[CORE_RESET], decided - stall_trace_start)};
++        end else begin
++          read_drain_stalls(value, "reader");
++          decided = apb_complete_time - pclk_period;
++          stall_read_decided = decided;
++          note_stall_read(value, decided);
++          if (stall_trace_start >= 0.0 && decided >= stall_trace_start)
++            stall_trace = {stall_trace, stall_trace == "" ? "" : ",",
++                           $sformatf(" DRAIN_STALLS %0d at %0.1f", value, decided - stall_trace_start)};
++        end
++        status_turn = !status_turn;
++      end
++      stall_reader_busy = 1'b0;
++    endtask
++
++    task start_stall_reader(input bit with_status = 1'b0);
++      stall_reader_on = 1'b1;
++      stall_reader_busy = 1'b1;
++      stall_reader_status = with_status;
++      stall_reader_end = 1.0e12;
++      stall_read_spacing = (with_status ? 4.0 : 2.0) * pclk_period;
++      stall_read_decided = -1.0;
++      fork
++        stall_reader();
++      join_none
++      while (stall_read_decided < 0.0)
++        @(posedge ports.pclk);
++    endtask
++
++    task stop_stall_reader();
++      stall_reader_on = 1'b0;
++      while (stall_reader_busy)
++        @(posedge ports.pclk);
++    endtask
++
++    // Next reader read of DRAIN_STALLS after a moment
++    function realtime next_stall_read(realtime after);
++      realtime decided;
++      decided = stall_read_decided;
++      while (decided <= after)
++        decided += stall_read_spacing;
++      return decided;
++    endfunction
++
++    // SINGLE STALL SWEEP
++    // One stall at a time, placed 1 to 21 clk edges after the last clk edge
++    // before a read (reads come every 20.46 clk periods), with that read's
++    // pclk edge in each quarter of the clk period. The offset of a read is its
++    // last clk edge before the pclk edge that decides it, less the stall's edge.
++    localparam real SWEEP_PCLK_PERIOD = 10.23;
++    localparam int SWEEP_SHIFTS = 21;
++    localparam int SWEEP_FIRST_OFFSET = -20;
++    localparam int SWEEP_LAST_OFFSET = 100;
++
++    longint single_stall_edge = -1;
++    int unsigned single_stall_base;
++    bit single_offset_read [int];
++    int single_first_seen;
++    int single_last_missed;
++    int single_quarter_count [4];
++
++    function void note_stall_read(logic [31:0] value, realtime decided);
++      int offset;
++      if (single_stall_edge < 0)
++        return;
++      offset = int'(edge_at(decided) - single_stall_edge);
++      if (offset < SWEEP_FIRST_OFFSET || offset > SWEEP_LAST_OFFSET)
++        return;
++      single_offset_read[offset] = 1'b1;
++      if (value > single_stall_base && offset < single_first_seen)
++        single_first_seen = offset;
++      if (value == single_stall_base && offset > single_last_missed)
++        single_last_missed = offset;
++    endfunction
++
++    function int clk_quarter(realtime moment);
++      int quarter;
++      quarter = int'($floor(clk_phase(moment) * 4.0));
++      return quarter > 3 ? 3 : quarter;
++    endfunction
++
++    task run_single_stall_sweep();
++      realtime decided;
++      longint taken;
++      pclk_period = SWEEP_PCLK_PERIOD;
++      single_first_seen = SWEEP_LAST_OFFSET + 1;
++      single_last_missed = SWEEP_FIRST_OFFSET - 1;
++      start_stall_reader();
++      for (int target = 0; target < 4; target++)
++        for (int shift = 1; shift <= SWEEP_SHIFTS; shift++) begin
++          phase = $sformatf("single stall %0d edges after a read, quarter %0d", shift, target);
++          single_stall_base = stall_monitor.total();
++          taken = tx_count;
++          push_vector(2, 0, 0);
++          while (tx_count == taken)
++            @(posedge ports.clk);
++
++          // The drain is running. Take the first read ahead whose pclk edge
++          // falls in the wanted quarter of the clk period, if one comes soon.
++          decided = next_stall_read($realtime + 4.0);
++          for (int step = 0; step < 4 && clk_quarter(decided) != target; step++)
++            decided += stall_read_spacing;
++          single_quarter_count[clk_quarter(decided)]++;
++          single_stall_edge = edge_at(decided) + shift;
++          tx_low_edges[single_stall_edge] = 1'b1;
++
++          wait_drained();
++          while (cycle < single_stall_edge + SWEEP_LAST_OFFSET + 25)
++            @(posedge ports.clk);
++          if (stall_monitor.total() != single_stall_base + 1
++              || stall_monitor.stall_edges[stall_monitor.stall_edges.size() - 1] != single_stall_edge)
++            fail($sformatf("bench fault: the planned stall at edge %0d did not meet an offered result",
++                           single_stall_edge));
++          single_stall_edge = -1;
++        end
++      stop_stall_reader();
++      pclk_period = PCLK_PERIOD;
++
++      $display("single stall sweep: %0d stalls, the read ahead of each in quarters %0d %0d %0d %0d of the clk period",
++               4 * SWEEP_SHIFTS, single_quarter_count[0], single_quarter_count[1], single_quarter_count[2],
++               single_quarter_count[3]);
++      $display("single stall sweep: reads at offsets %0d to %0d, first that held the stall at %0d, last that did not at %0d",
++               SWEEP_FIRST_OFFSET, SWEEP_LAST_OFFSET, single_first_seen, single_last_missed);
++      for (int offset = SWEEP_FIRST_OFFSET; offset <= SWEEP_LAST_OFFSET; offset++)
++        if (!single_offset_read.exists(offset))
++          fail($sformatf("single stall sweep: no read at offset %0d", offset));
++      foreach (single_quarter_count[index])
++        if (single_quarter_count[index] == 0)
++          fail($sformatf("single stall sweep: no read in quarter %0d of the clk period", index));
++    endtask
++
++    // DRAIN_STALLS RUN
++    localparam int EDGE_STALL_LENGTHS [2] = '{1, 4};
++
++    task expect_new_stalls(input int unsigned base, input int unsigned added, input string what);
++      if (stall_monitor.total() != base + added)
++        fail($sformatf("bench fault: %s gave %0d stalls, planned %0d", what, stall_monitor.total() - base, added));
++    endtask
++
++    task run_drain_stalls();
++      int unsigned base;
++      phase = "load";
++      load_random(0, 64);
++      stage_compute(2, 2, 0, 0, 1'b0);
++      commit_and_apply();
++      check_idle();
++
++      run_single_stall_sweep();
++
++      phase = "tx_ready low with nothing offered";
++      start_stall_reader();
++      tx_low_while_idle = 1'b1;
++      base = stall_monitor.total();
++      repeat (600) @(posedge ports.clk);
++      expect_new_stalls(base, 0, "an idle egress");
++
++      // tx_ready stays low while nothing is offered, so the first result of
++      // the drain meets it, and the edges after the last result are not counted.
++      foreach (EDGE_STALL_LENGTHS[index]) begin
++        phase = $sformatf("%0d stalls at the first result", EDGE_STALL_LENGTHS[index]);
++        base = stall_monitor.total();
++        tx_plan_output = 0;
++        tx_plan_left = EDGE_STALL_LENGTHS[index];
++        push_vector(2, 0, 0);
++        wait_drained();
++        repeat (100) @(posedge ports.clk);
++        expect_new_stalls(base, EDGE_STALL_LENGTHS[index], phase);
++
++        phase = $sformatf("%0d stalls at the last result", EDGE_STALL_LENGTHS[index]);
++        base = stall_monitor.total();
++        tx_plan_output = OUTPUTS - 1;
++        tx_plan_left = EDGE_STALL_LENGTHS[index];
++        push_vector(2, 0, 0);
++        wait_drained();
++        repeat (100) @(posedge ports.clk);
++        expect_new_stalls(base, EDGE_STALL_LENGTHS[index], phase);
++      end
++      tx_low_while_idle = 1'b0;
++      stop_stall_reader();
++      check_idle();
++
++      // Passes of 64 rows, so that the next pass is ready while the drain
++      // before it waits on tx_ready.
++      phase = "stall against a waiting pass";
++      stage_compute(16, 16, 0, 0, 1'b0);
++      commit_and_apply();
++      start_stall_reader();
++      base = stall_monitor.total();
++      tx_plan_output = 3;
++      tx_plan_left = 300;
++      for (int vector = 0; vector < 3; vector++)
++        push_vector(16, 0, 0);
++      while (tx_plan_left > 0)
++        @(posedge ports.clk);
++      tx_plan_output = 150;
++      tx_plan_left = 40;
++      wait_drained();
++      repeat (100) @(posedge ports.clk);
++      expect_new_stalls(base, 340, phase);
++      stop_stall_reader();
++      check_idle(1'b0);
++
++      phase = "random stalls";
++      start_stall_reader();
++      tx_stall_percent = 30;
++      tx_long_stall_percent = 2;
++      tx_long_stall_max = 120;
++      for (int vector = 0; vector < 6; vector++)
++        push_vector(16, 10, 0);
++      wait_drained();
++      tx_stall_percent = 0;
++      tx_long_stall_percent = 0;
++      repeat (100) @(posedge ports.clk);
++      stop_stall_reader();
++      check_idle(1'b0);
++    endtask
++
++    // DRAIN_STALLS_CARRY RUN
++    // One result is held until the count is past 2^16, so that the upper half
++    // of the count is used and the reads around the carry into bit 16 are judged.
++    task run_drain_stalls_carry();
++      phase = "load";
++      load_random(0, 4);
++      stage_compute(1, 1, 0, 0, 1'b0);
++      commit_and_apply();
++
++      phase = "count past 16 bits";
++      start_stall_reader();
++      tx_hold_low = 1'b1;
++      push_vector(1, 0, 0);
++      while (stall_monitor.total() < 32'h0001_0000 + 1000)
++        @(posedge ports.clk);
++      tx_hold_low = 1'b0;
++      wait_drained();
++      repeat (100) @(posedge ports.clk);
++      stop_stall_reader();
++      check_idle();
++    endtask
++
++    // DRAIN_STALLS_RESET RUN
++    // Each reset comes while the count rises by one an edge. A core reset alone
++    // is read through, with STATUS between the reads of DRAIN_STALLS, and one
++    // of those reads is decided 0.3 to 3.8 pclk periods after rst_n falls. The
++    // second round holds rst_n 8 pclk periods past the minimum, so that STATUS
++    // shows CORE_RESET. The reader stops before presetn falls, since no
++    // transfer completes in the APB reset.
++    localparam int CORE_RESET_OFFSETS = 8;
++    localparam int PIN_RESET_ROUNDS = 3;
++    localparam int AFTER_RESET_CYCLES = 20;
++
++    string reset_kind_names [5] = '{"rst_n alone", "presetn alone", "presetn then rst_n", "rst_n then presetn",
++                                    "both at once"};
++
++    task run_drain_stalls_reset();
++      // Core reset alone
++      for (int round = 0; round < 2; round++)
++        for (int offset = 0; offset < CORE_RESET_OFFSETS; offset++) begin
++          phase = $sformatf("rst_n alone in a count, read at %0.1f pclk, round %0d", 0.3 + 0.5 * offset, round);
++          core_reset_trial(0.3 + 0.5 * offset, reset_minimum() + round * 8.0 * pclk_period);
++        end
++
++      // APB reset, alone and with the core's, longer in the last round
++      for (int round = 0; round < PIN_RESET_ROUNDS; round++)
++        for (int kind = 1; kind < 5; kind++) begin
++          phase = $sformatf("%s in a count, round %0d", reset_kind_names[kind], round);
++          pin_reset_trial(kind, reset_minimum() + (round == 2 ? random_range(1, 30) * 1.3 : 0.0));
++        end
++
++      phase = "count after the last reset";
++      load_random(0, 4);
++      stage_compute(1, 1, 0, 0, 1'b0);
++      commit_and_apply();
++      tx_stall_percent = 30;
++      for (int vector = 0; vector < 3; vector++)
++        push_vector(1, 0, 0);
++      wait_drained();
++      tx_stall_percent = 0;
++      check_idle(1'b0);
++    endtask
++
++    // Checked count, then one result held back
++    task start_count();
++      load_random(0, 4);
++      stage_compute(1, 1, 0, 0, 1'b0);
++      commit_and_apply();
++      tx_stall_percent = 30;
++      push_vector(1, 0, 0);
++      wait_drained();
++      tx_stall_percent = 0;
++      check_idle();
++
++      tx_hold_low = 1'b1;
++      push_vector(1, 0, 0);
++      while (ports.tx_valid !== 1'b1)
++        @(posedge ports.clk);
++      repeat (random_range(20, 300)) @(posedge ports.clk);
++    endtask
++
++    // Reads through the end of CORE_RESET, then the released checks
++    task follow_reset_end(input bit core, input bit apb);
++      tx_hold_low = 1'b0;
++      start_stall_reader(1'b1);
++      repeat (AFTER_RESET_CYCLES) @(posedge ports.pclk);
++      stop_stall_reader();
++      check_after_reset(core, apb);
++    endtask
++
++    task core_reset_trial(input real read_offset, input real length);
++      realtime start;
++      start_count();
++      start_stall_reader(1'b1);
++      start = next_stall_read($realtime + 60.0) - read_offset * pclk_period;
++      stall_reader_end = start + length;
++      stall_trace_start = start;
++      stall_trace = "";
++      #(start - $realtime);
++
++      fork
++        pulse_reset(1'b1, 1'b0, length);
++        reads_after_releases(start + length, start + length);
++      join
++      stop_stall_reader();
++      stall_trace_start = -1.0;
++      $display("%s: %0d stalls counted before the reset, reads from rst_n falling (ns):%s", phase,
++               stall_previous.count_at(stall_clear_edge - 1), stall_trace);
++      follow_reset_end(1'b1, 1'b0);
++    endtask
++
++    task pin_reset_trial(input int kind, input real length);
++      realtime start;
++      real lead;
++      start_count();
++      start_stall_reader(1'b0);
++      start = $realtime + random_range(40, 120) + random_range(1, 9) / 10.0;
++      lead = kind == 2 || kind == 3 ? random_range(5, 30) + 0.3 : 0.0;
++      stall_reader_end = start + (kind == 3 ? lead : 0.0);
++      #(start - $realtime);
++      fork
++        begin
++          if (kind == 1)
++            pulse_reset(1'b0, 1'b1, length);
++          else if (kind == 4)
++            pulse_reset(1'b1, 1'b1, length);
++          else
++            staggered_resets(kind == 3, lead, length);
++        end
++        reads_after_releases(start + length, start + lead + length);
++      join
++      stop_stall_reader();
++      follow_reset_end(kind != 1, 1'b1);
++    endtask
++
++    // One pin falls, the other lead_ns later, each is held for length_ns, and
++    // they rise in the same order.
++    task staggered_resets(input bit core_first, input real lead_ns, input real length_ns);
++      begin_reset(core_first, !core_first);
++      #(lead_ns);
++      apb_wait_allowed = 1'b1;
++      set_reset_pins(1'b0, 1'b0);
++      #(length_ns - lead_ns);
++      set_reset_pins(!core_first, core_first);
++      #(lead_ns);
++      end_reset(1'b1);
++    endtask
++
++    // Reads posted as each reset pin rises, so that the setup phase starts at
++    // the next pclk edge. Where the APB side is still in reset a read waits,
++    // and the second then follows it.
++    task reads_after_releases(input realtime first_release, input realtime second_release);
++      #(first_release - $realtime);
++      #0;
++      read_after_release("first read after a reset pin rises");
++      if (second_release <= first_release)
++        return;
++      if (second_release > $realtime)
++        #(second_release - $realtime);
++      #0;
++      read_after_release("first read after the second reset pin rises");
++    endtask
++
++    task read_after_release(input string what);
++      realtime posted;
++      posted = $realtime;
++      expect_drain_stalls(32'h0, what);
++      if (apb_access_time - 1.25 * pclk_period - posted > pclk_period)
++        fail($sformatf("bench fault: %s began its setup phase %0.1f ns after it was posted", what,
++                       apb_access_time - 1.25 * pclk_period - posted));
++    endtask
++
+     // RUN CONTROL
+     task finish_run();
+       collect_model_faults();
+@@ -2598,6 +3204,7 @@
+       #13.1;
+       set_reset_pins(1'b1, 1'b1);
+       #0;
++      release_stalls();
+       reset_active = 1'b0;
+       expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
+       apb_wait_allowed = 1'b0;
+@@ -2615,6 +3222,9 @@
+         "apb": run_apb();
+         "fp": run_fp();
+         "random": run_random();
++        "drain_stalls": run_drain_stalls();
++        "drain_stalls_reset": run_drain_stalls_reset();
++        "drain_stalls_carry": run_drain_stalls_carry();
+         default: fail($sformatf("no run named %s", test_name));
+       endcase
+ 
+@@ -2622,8 +3232,11 @@
+       wait_drained();
+       if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
+         fail("egress still offering a message at the end");
+-      $display("run %s seed %0d: %0d messages in, %0d results out, %0d passes", test_name, seed, rx_taken, tx_count,
+-               model.pass_serial);
++      repeat (40) @(posedge ports.clk);
++      settle_status();
++      check_drain_stalls("DRAIN_STALLS at the end of the run");
++      $display("run %s seed %0d: %0d messages in, %0d results out, %0d passes, %0d egress stalls", test_name, seed,
++               rx_taken, tx_count, model.pass_serial, stall_monitor.total());
+       finish_run();
+     endtask
+ 
+--- a/tb/stu_model_pkg.sv
++++ b/tb/stu_model_pkg.sv
+@@ -412,4 +412,45 @@
+ 
+   endclass
+ 
++  // EGRESS STALLS
++  // Clk edges with tx_valid high and tx_ready low, since the core's last
++  // reset. The unit counts from registered copies of both, so a stall at edge
++  // e is in the core's count from edge e + 2 on.
++  localparam int STALL_LAG = 2;
++
++  class stu_stall_monitor;
++    longint stall_edges [$];
++
++    function void clock(longint edge_index, logic valid, logic ready);
++      if (valid === 1'b1 && ready === 1'b0)
++        stall_edges.push_back(edge_index);
++    endfunction
++
++    // Stalls at the edges up to and including edge_index
++    function int unsigned stalls_through(longint edge_index);
++      int low;
++      int high;
++      int middle;
++      low = 0;
++      high = stall_edges.size();
++      while (low < high) begin
++        middle = (low + high) / 2;
++        if (stall_edges[middle] <= edge_index)
++          low = middle + 1;
++        else
++          high = middle;
++      end
++      return 32'(low);
++    endfunction
++
++    // The core's count just after edge_index
++    function int unsigned count_at(longint edge_index);
++      return stalls_through(edge_index - STALL_LAG);
++    endfunction
++
++    function int unsigned total();
++      return 32'(stall_edges.size());
++    endfunction
++  endclass
++
+ endpackage
