@@ -3,13 +3,18 @@ include tools/sim.mk
 OWN_CHECKS := vt-mix stage-balance fanout flat-timing scan-shift reset-x ir-split
 .PHONY: checks test-checks $(addprefix check-,$(OWN_CHECKS)) $(addprefix test-check-,$(OWN_CHECKS)) accept-top test-check-accept-top
 
-CHECKS := $(BUILD)/checks
+# CHECK_TOP names the top's build folder, CHECK_DESCRIPTION its design
+# description and CHECKS the folder of results, so that the same checks run
+# on the released top and on the ECO's (make checks-eco).
+CHECK_TOP ?= stu_top
+CHECK_DESCRIPTION ?= design.json
+CHECKS ?= $(BUILD)/checks
 REPORTS := $(CHECKS)/reports
-CHECK_LEVELS := stu_tile stu_top
+CHECK_LEVELS := stu_tile $(CHECK_TOP)
 CHECK_RAM_LIBS := $(foreach ram,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 CHECK_RAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESCRIPTION) 2>/dev/null)
 
 # VIEWS
 # A level's routed netlist, or else its placed database written as Verilog.
@@ -18,7 +23,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 view = $(or $(wildcard $(BUILD)/$(1)/final.v),$(if $(wildcard $(BUILD)/$(1)/detail_place.odb),$(CHECKS)/$(1)/placed.v),$(BUILD)/$(1)/final.v)
 spef = $(wildcard $(BUILD)/$(1)/final.spef)
 views = $(filter $(CHECKS)/%,$(foreach level,$(1),$(call view,$(level))))
-top_netlists = $(call view,stu_top) $(call view,stu_tile)
+top_netlists = $(call view,$(CHECK_TOP)) $(call view,stu_tile)
 
 $(CHECKS)/%/placed.v: $(BUILD)/%/detail_place.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -72,8 +77,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 flat_session = $(call layout_script,checks/flat_timing.tcl,FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_SDC=constraints/stu_top.$(1).sdc LIBERTY="$(LIB_$(2)_ALL) $(CHECK_RAM_LIBS)" \
-	TOP_NETLIST=$(call view,stu_top) TILE_NETLIST=$(call view,stu_tile) \
-	TOP_SPEF=$(call spef,stu_top) TILE_SPEF=$(call spef,stu_tile))
+	TOP_NETLIST=$(call view,$(CHECK_TOP)) TILE_NETLIST=$(call view,stu_tile) \
+	TOP_SPEF=$(call spef,$(CHECK_TOP)) TILE_SPEF=$(call spef,stu_tile))
 LIB_SS_ALL = $(LIB_SLOW)
 LIB_FF_ALL = $(LIB_FAST)
 
@@ -128,7 +133,7 @@ test-check-reset-x:
 # IR SPLIT
 # The reports of the levels' whole runs, in their default folders unless named.
 TILE_REPORT ?= $(BUILD)/signoff/stu_tile/report.json
-TOP_REPORT ?= $(BUILD)/signoff/stu_top/report.json
+TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
 check-ir-split:
 	@python3 checks/ir_split.py --tile $(TILE_REPORT) --top $(TOP_REPORT)
 
@@ -178,7 +183,8 @@ test-check-accept-top:
 # ALL
 # Every check runs, and the summary names those that failed.
 checks:
-	@failed=""; $(foreach check,$(OWN_CHECKS),echo "== $(check)"; $(MAKE) --no-print-directory check-$(check) || failed="$$failed $(check)";) \
+	@failed=""; $(foreach check,$(OWN_CHECKS),echo "== $(check)"; $(MAKE) --no-print-directory check-$(check) \
+		CHECK_TOP=$(CHECK_TOP) CHECK_DESCRIPTION=$(CHECK_DESCRIPTION) CHECKS=$(CHECKS) || failed="$$failed $(check)";) \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 test-checks: $(addprefix test-check-,$(OWN_CHECKS)) test-check-accept-top

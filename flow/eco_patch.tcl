@@ -550,6 +550,11 @@ close $report
 set held_file [open $build/eco_held.txt w]
 puts $held_file [join [lsort [lmap name [dict keys $released] { if {[$block findInst $name] eq "NULL"} continue; set name }]] \n]
 close $held_file
+set registers_file [open $build/eco_registers.txt w]
+foreach {name master kind} $eco_cells {
+    if {$kind eq "register"} { puts $registers_file $name }
+}
+close $registers_file
 set swept_file [open $build/eco_swept.txt w]
 puts $swept_file [join [lsort $swept] \n]
 close $swept_file

@@ -106,3 +106,54 @@ $(ECO)/final.gds: $(ECO)/final.odb $(TILE_GDS) flow/gds.py
 
 gds-eco: $(ECO)/final.gds
 .PHONY: gds-eco
+
+# ECO VIEWS
+# The changed top's abstract and timing views, written as the released top's
+# are, one corner a session.
+ECO_VIEWS_DIR := $(ECO)/views
+ECO_HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/stu_top_$(corner).lib)
+eco_view = echo "top views: stu_top_eco $(1)" && $(eco_env) LIBERTY="$(LIB_$(1)) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_$(1).lib" \
+	VIEW_CORNER=$(1) VIEW_DIR=$(ECO_VIEWS_DIR) VIEW_STAGE=final VIEW_SDC=$(ECO_VIEWS_DIR)/stu_top.sdc \
+	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,stu_top_eco,tile_views)
+
+$(ECO_VIEWS_DIR)/stu_top.lef $(ECO_HANDOFF_LIBS) &: $(ECO)/final.odb $(TILE_LIBS) flow/tile_views.tcl | platform
+	@mkdir -p $(ECO_VIEWS_DIR)
+	@sed -e '/set_driving_cell/d' constraints/stu_top.sdc > $(ECO_VIEWS_DIR)/stu_top.sdc
+	@$(foreach corner,$(VIEW_CORNERS),$(call eco_view,$(corner)) && ) true
+
+eco-views: $(ECO_VIEWS_DIR)/stu_top.lef $(ECO_HANDOFF_LIBS)
+.PHONY: eco-views
+
+# ECO CHECKS
+# The own checks on the changed top, with the tile as released.
+checks-eco: route-eco
+	@$(MAKE) --no-print-directory checks CHECK_TOP=stu_top_eco CHECK_DESCRIPTION=$(ECO_DESIGN) CHECKS=$(BUILD)/checks_eco
+.PHONY: checks-eco
+
+# FROZEN EXCEPTIONS
+# The ECO's sign-off configuration includes the [frozen] table that the patch
+# stage's lists give: the gates swept from the changed cones, which are the
+# only released cells removed, and the new registers and clock gates, which
+# are the only sinks added to the clock tree. check-eco-frozen fails when the
+# committed copy is stale.
+ECO_FROZEN := signoff/stu_top_eco.frozen.toml
+$(ECO)/frozen.committed: $(ECO)/eco_patch.odb
+	@python3 -c 'import re, sys; \
+		swept = sorted(line.strip() for line in open(sys.argv[1]) if line.strip()); \
+		registers = sorted({re.split(r"[\[$$]", line.strip())[0] + "*" for line in open(sys.argv[2]) if line.strip()}); \
+		quoted = lambda names: ",\n".join("    \"%s\"" % name for name in names); \
+		print("# Generated from the ECO patch stage'"'"'s lists: make eco-frozen"); \
+		print("[frozen]"); \
+		print("start = \"build/stu_top/final.def\""); \
+		print("keep = [\"ports\", \"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"]"); \
+		print("except = [\n" + quoted(registers) + ",\n" + quoted(swept) + ",\n]"); \
+		print("reason = \"release 1.2 is an ECO on the routed top of release 1.1: the new registers and clock gates are the only sinks added to the clock tree, on its leaves, and the gates of the changed cones that nothing reads any more are the only cells removed\"")' \
+		$(ECO)/eco_swept.txt $(ECO)/eco_registers.txt > $@
+
+eco-frozen: $(ECO)/frozen.committed
+	cp $< $(ECO_FROZEN)
+
+check-eco-frozen: $(ECO)/frozen.committed
+	@cmp -s $< $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from the ECO's lists"; exit 1; }
+	@echo "frozen exceptions match the ECO"
+.PHONY: eco-frozen check-eco-frozen
