@@ -343,3 +343,101 @@ takes the 5 um margin, and the pair channels are 14.688 um (run
 overflow of one track and its detailed route with no violation (run
 ``fanout_margin``). The clock tree's spread over the macros is handled by
 the SRAM clock taps (run ``top_repair_buffers``, 0036f8a).
+
+Release 1.2 reading
+-------------------
+
+Release 1.2's change, the ``DRAIN_STALLS`` register and the new ``ID``, was
+read once more by a reader who had no part in it and had only the
+requirements, the plan and the interface note with its release 1.2
+section. The reader worked through reads in each cycle around a stall,
+each reset alone in mid-count and both together, a stall at a drain's
+first and last result, and a ``tx_ready`` stall that meets the next pass.
+Runs below are the ECO's bench on the patched RTL (``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The 8-``pclk`` bound was stated, not derived. A stall at edge 1000
+       that the sample at 1001 misses can, with a synchronizer that
+       resolves a cycle late in each direction, reach the APB side after
+       the last read that the bound allows.
+     - medium
+     - The interface note derives the bound in edges: 74 ns for
+       ``DRAIN_STALLS`` and 73 ns for the released counters, with every
+       synchronizer resolving in its first cycle, and it states that a
+       late synchronizer adds up to 21 ns to either.
+     - ``drain_stalls``: 84 single stalls with reads from 20 edges before
+       to 100 after, in each quarter of the ``clk`` period; the first read
+       that holds the stall came at 40 edges and the last that missed it
+       at 60. Late resolution is not simulated.
+   * - E-2
+     - Reads between a reset pin's fall and the clear of the APB copy
+       return the count from before the reset, which the window rule
+       forbade, and the ``presetn`` row did not say what they return.
+     - medium
+     - The note gives those reads the last count sampled before the reset,
+       scopes the window rule to reads after both resets, and states that
+       no count from before a reset follows a read of 0.
+     - ``drain_stalls_reset``: 16 ``rst_n`` trials with a read 0.3 to 3.8
+       ``pclk`` cycles after the fall and ``STATUS`` reads between, 12
+       ``presetn`` trials
+   * - E-3
+     - With ``rst_n`` and ``presetn`` falling 200 ns apart, reads follow
+       the ``rst_n`` row first, which "as for ``presetn`` alone" did not
+       allow.
+     - low
+     - One row for both resets at once or overlapping in either order:
+       the first pin's row from its fall, 0 from the first clear.
+     - ``drain_stalls_reset``, each order of the two pins and both at
+       once
+   * - E-4
+     - The note did not say when a drain's count is final. If ``BUSY``
+       cleared before the last result was taken, software would read a
+       partial count.
+     - low
+     - ``BUSY`` stays set until a drain's last result has been taken, so a
+       read of ``DRAIN_STALLS`` after a read of ``STATUS`` that finds it
+       clear holds every stall of that drain; the note says so.
+     - every run: an exact comparison with the bench's own count at each
+       quiet point and at the end, with the unit idle
+   * - E-5
+     - The 32-bit wrap cannot be reached from the ports (2\ :sup:`32` stalls
+       take 4.3 s at 1 GHz).
+     - low
+     - None to the note. The carry into bit 16 is driven.
+     - ``drain_stalls_carry`` (a count past 2\ :sup:`16`); the wrap itself
+       is not run
+   * - E-6
+     - Wording: the lags were not marked as internal, the new flop was
+       said to add no load to ``tx_ready`` while it did, and "a drain that
+       waits for the next pass" inverted the interlock.
+     - low
+     - The stall is now found from the FIFO's registers, so nothing is
+       added to ``tx_ready``; the note gives the lags through the sample's
+       contents and fixes the interlock's wording.
+     - every ``drain_stalls`` run, on the register-based count
+   * - E-7
+     - Released text: ``presetn`` pulsed while ``rst_n`` is held low would
+       reset ``STATUS`` to 0, so ``CORE_RESET`` would read 0 and a commit
+       be taken while the core is in reset.
+     - low
+     - None. ``CORE_RESET`` follows ``rst_n`` through a ``pclk``
+       synchronizer and register tree that ``presetn`` does not reset, as
+       the register table says, so it reads 1 throughout.
+     - not run: no bench run pulses ``presetn`` while ``rst_n`` is held
+       low (:doc:`verification`)
+
+The reader also worked these cases and found them sound: a single stall
+and the reads around it, the first read after each reset, stalls in a
+reset's first edges, a stall at a drain's first result and at its last,
+a stall while the next pass waits, ``tx_ready`` low with nothing offered,
+the APB error rules for 0x03C in both releases, the counters sampled
+together, and scan at an unchanged port width.
