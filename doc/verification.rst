@@ -773,6 +773,102 @@ The tile's four survivors are of the same kinds as at four lanes:
   16-bit product whose upper bits cancel at bit 27 or above cannot leave a
   leading one below bit 12.
 
+Release 1.2
+-----------
+
+Release 1.2's bench is the released one with ``eco/tb.patch`` applied, run
+on the patched RTL (``make eco-bench TEST=NAME``, and the sign-off bench
+check of ``signoff/stu_top_eco.toml``). It was written from the interface
+note's release 1.2 section, not from the RTL patch. It expects ``ID``
+0x53545502, takes 0x03C as a read-only register and 0x044 as the unmapped
+address of the APB run, and keeps its own count of egress stalls: the
+stall monitor in ``stu_model_pkg`` takes the egress pins at every ``clk``
+edge, applies the two-edge lag of the sample and is cleared at edge 4 of
+either reset.
+
+Every read of ``DRAIN_STALLS`` is judged. It must lie between the monitor's
+count at the first edge of the read's 8-``pclk`` window and its count at the
+last edge before the read was decided, it must not fall below the read
+before it without a reset between, and inside a core reset it must be the
+count from before the reset until ``STATUS.CORE_RESET`` reads 1 and 0 after
+it. Every released run also compares ``DRAIN_STALLS`` exactly with the
+monitor at each quiet point and at its end, with the unit idle and 10
+``pclk`` cycles passed, and expects 0 after every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives
+   * - ``drain_stalls``
+     - 84 single stalls with reads from 20 edges before to 100 after, in
+       each quarter of the ``clk`` period; 600 edges of ``tx_ready`` low
+       with nothing offered; stalls of 1 and 4 edges at a drain's first
+       result and at its last; a 300-edge and a 40-edge stall while the
+       next pass waits; random stalls with reads back to back
+   * - ``drain_stalls_reset``
+     - 16 ``rst_n`` trials in mid-count with a read 0.3 to 3.8 ``pclk``
+       cycles after the fall and ``STATUS`` reads between, at the minimum
+       length and 8 ``pclk`` cycles longer; 12 ``presetn`` trials; each
+       order of the two pins and both at once; a read in the first
+       ``pclk`` cycle after each release
+   * - ``drain_stalls_carry``
+     - one result held until the count passes 2\ :sup:`16`, with every
+       read around the carry into bit 16 judged
+
+In ``drain_stalls`` the first read that held a stall came 40 edges after
+it and the last that missed it 60 edges after, inside the window. Each new
+check was seen to fail once on a scratch copy of the patched RTL that was
+never committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Fault in the scratch RTL
+     - Run
+     - First error
+   * - counts edges with ``tx_valid`` low
+     - ``drain_stalls``
+     - ``DRAIN_STALLS 104, expected 84 to 84``
+   * - counts two per stall
+     - ``drain_stalls``
+     - ``DRAIN_STALLS 2, expected 0 to 1``
+   * - counter not cleared by ``rst_n``
+     - ``reset_core``
+     - ``DRAIN_STALLS after reset: DRAIN_STALLS 167, expected 0 to 0``
+   * - sample 48 ``clk`` cycles late
+     - ``drain_stalls``
+     - ``DRAIN_STALLS 0, expected 1 to 1``
+   * - old count kept through a core reset
+     - ``reset_core``
+     - ``DRAIN_STALLS just after reset: DRAIN_STALLS 158, expected 0 to 0``
+   * - ``CORE_RESET`` mask removed
+     - ``drain_stalls_reset``
+     - ``first read after a reset pin rises: DRAIN_STALLS 326, expected 0 to 0``
+   * - reads 0 one ``pclk`` cycle after ``rst_n`` falls
+     - ``drain_stalls_reset``
+     - ``DRAIN_STALLS read 0 ... in a core reset, but STATUS.CORE_RESET still read 0``
+   * - 16-bit counter
+     - ``drain_stalls_carry``
+     - ``DRAIN_STALLS 12, expected 65518 to 65595``
+   * - upper half of the sample one sample late
+     - ``drain_stalls_carry``
+     - ``DRAIN_STALLS 12 after 65518, with no reset between``
+   * - release 1.1's ``ID``
+     - ``apb``
+     - ``ID after power-on reset: read 53545501 from 000, expected 53545502``
+   * - 0x03C writable
+     - ``apb``
+     - ``read-only register: write of 03c completed without pslverr``
+
+All fifteen runs passed on the patched RTL in the simulator, and the three
+new ones also from a random start state in Verilator. The released bench
+still passes on the released RTL. The added reads move the shared random
+stream, so some released runs take other stimulus under the patch
+(``sparse`` takes 8,752 messages instead of 9,388).
+
 Misses and known weaknesses
 ---------------------------
 
@@ -800,7 +896,19 @@ No run fails at present.
 - The bench does not measure the 8-cycle bound on sampled status. It waits
   10 pclk cycles before comparing.
 - No counter is driven past 16 bits, so the wrap of the 32-bit counters is
-  not tested.
+  not tested. ``DRAIN_STALLS`` is driven past 2\ :sup:`16` in
+  ``drain_stalls_carry`` but not to its wrap.
+- The lag of ``DRAIN_STALLS`` is not visible at the ports: a count taken
+  from the pins a cycle earlier, or through one more register, passes
+  every run, because the crossing to ``pclk`` adds at least 40 ``clk``
+  edges and a reset clears the counter either way. Only the window rule
+  bounds it.
+- A ``DRAIN_STALLS`` read decided at the same ``pclk`` edge as a
+  ``STATUS`` read cannot be ordered against it, so the bench accepts 0 in
+  that gap and fails the run only if a later ``STATUS`` read in the same
+  reset still shows ``CORE_RESET`` clear.
+- No run pulses ``presetn`` while ``rst_n`` is held low (review finding
+  E-7).
 - The random mix keeps passes to 24 groups and vectors to 40 groups.
   ``VEC_GROUPS`` above 64 is run only in ``slices``.
 - The scan inputs are held at 0. Scan shift has its own simulation.
