@@ -774,7 +774,29 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2615,6 +3222,9 @@
+@@ -2607,14 +3214,29 @@
+         "workload": run_workload();
+         "sparse": run_sparse();
+         "slices": run_slices();
+-        "stalls": run_stalls();
+-        "reset_core": run_reset_core();
++        // The bench has twelve runs at most, so the stall counter's own runs
++        // follow the egress stall and core reset runs.
++        "stalls": begin
++          run_stalls();
++          wait_drained();
++          run_drain_stalls();
++          wait_drained();
++          run_drain_stalls_carry();
++        end
++        "reset_core": begin
++          run_reset_core();
++          wait_drained();
++          run_drain_stalls_reset();
++        end
+         "reset_apb": run_reset_apb();
+         "reset_cdc": run_reset_cdc();
+         "modes": run_modes();
          "apb": run_apb();
          "fp": run_fp();
          "random": run_random();
@@ -784,7 +806,7 @@
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2622,8 +3232,11 @@
+@@ -2622,8 +3244,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");

@@ -1,3 +1,0 @@
-+test=drain_stalls
-+test=drain_stalls_reset
-+test=drain_stalls_carry
