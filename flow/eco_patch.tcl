@@ -59,9 +59,16 @@ global_route -start_incremental
 
 # NEW NETS AND CELLS
 # Registers become scan flops here, as the flow's scan swap makes them.
+# Brackets in a name are escaped, as the database holds the released names,
+# so that the layout's readers take them as part of the name and not as a
+# bus bit.
+proc odb_name {name} {
+    string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 foreach name $eco_nets {
-    if {[$block findNet $name] ne "NULL"} { error "net $name is already in the released top" }
-    odb::dbNet_create $block $name
+    if {[$block findNet [odb_name $name]] ne "NULL"} { error "net $name is already in the released top" }
+    odb::dbNet_create $block [odb_name $name]
 }
 set new_cells {}
 set new_flops {}
@@ -71,7 +78,7 @@ foreach {name master kind} $eco_cells {
     if {[$found isSequential] && ![string match $clock_gate_cells $master]} {
         set found [scan_twin $found]
     }
-    if {[$block findInst $name] ne "NULL"} { error "cell $name is already in the released top" }
+    if {[$block findInst [odb_name $name]] ne "NULL"} { error "cell $name is already in the released top" }
     # A new clock gate drives its flops with no tree below it, so it takes a
     # stronger cell of the same threshold.
     if {[string match $clock_gate_cells $master]} {
@@ -79,7 +86,7 @@ foreach {name master kind} $eco_cells {
         set found [$block_db findMaster $stronger]
         if {$found eq "NULL"} { error "no clock gate $stronger" }
     }
-    set inst [odb::dbInst_create $block $found $name]
+    set inst [odb::dbInst_create $block $found [odb_name $name]]
     lappend new_cells $inst
     if {[$found isSequential] && ![string match $clock_gate_cells $master]} { lappend new_flops $inst }
 }
@@ -92,7 +99,7 @@ set sweep_nets {}
 set tree_pins {}
 set rewired 0
 foreach {name pin kind target} $eco_pins {
-    set inst [$block findInst $name]
+    set inst [$block findInst [odb_name $name]]
     if {$inst eq "NULL"} { error "no cell $name" }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "no pin $name/$pin" }
@@ -106,7 +113,7 @@ foreach {name pin kind target} $eco_pins {
     }
     switch $kind {
         new - old {
-            set net [$block findNet $target]
+            set net [$block findNet [odb_name $target]]
             if {$net eq "NULL"} { error "no net $target for $name/$pin" }
             $iterm connect $net
         }
