@@ -795,11 +795,16 @@ it. Every released run also compares ``DRAIN_STALLS`` exactly with the
 monitor at each quiet point and at its end, with the unit idle and 10
 ``pclk`` cycles passed, and expects 0 after every reset.
 
+Sign-off allows twelve runs, so the counter's scenarios follow the released
+ones inside two runs: ``stalls`` goes on with ``drain_stalls`` and
+``drain_stalls_carry``, and ``reset_core`` with ``drain_stalls_reset``.
+Each scenario can also be run alone under its own name.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Run
+   * - Scenario
      - What it drives
    * - ``drain_stalls``
      - 84 single stalls with reads from 20 edges before to 100 after, in
@@ -863,8 +868,8 @@ never committed:
      - ``apb``
      - ``read-only register: write of 03c completed without pslverr``
 
-All fifteen runs passed on the patched RTL in the simulator, and the three
-new ones also from a random start state in Verilator. The released bench
+All twelve runs passed on the patched RTL in the simulator, and the three
+scenarios, run alone, also from a random start state in Verilator. The released bench
 still passes on the released RTL. The added reads move the shared random
 stream, so some released runs take other stimulus under the patch
 (``sparse`` takes 8,752 messages instead of 9,388).
