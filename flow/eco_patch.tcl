@@ -230,6 +230,7 @@ proc gated_by {inst} {
 
 proc anchors {inst} {
     global new_cells clock_gate_cells
+    if {[info exists ::gate_tap($inst)]} { return [list $::gate_tap($inst)] }
     set gate [gated_by $inst]
     if {$gate ne ""} {
         return [expr {[info exists ::placed($gate)] ? [list [center $gate]] : {}}]
@@ -255,26 +256,29 @@ proc anchors {inst} {
     }
     return $points
 }
-for {set round 0} {$round < 20} {incr round} {
-    set progress 0
-    foreach inst $new_cells {
-        set points [anchors $inst]
-        if {![llength $points]} continue
-        set x 0
-        set y 0
-        foreach point $points {
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
+proc place_new_cells {} {
+    for {set round 0} {$round < 20} {incr round} {
+        set progress 0
+        foreach inst $::new_cells {
+            set points [anchors $inst]
+            if {![llength $points]} continue
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            set x [expr {round($x / [llength $points])}]
+            set y [expr {round($y / [llength $points])}]
+            if {![info exists ::placed($inst)] || $::placed($inst) ne [list $x $y]} { incr progress }
+            set ::placed($inst) [list $x $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
         }
-        set x [expr {round($x / [llength $points])}]
-        set y [expr {round($y / [llength $points])}]
-        if {![info exists ::placed($inst)] || $::placed($inst) ne [list $x $y]} { incr progress }
-        set ::placed($inst) [list $x $y]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        if {!$progress} break
     }
-    if {!$progress} break
 }
+place_new_cells
 foreach inst $new_cells {
     if {![info exists ::placed($inst)]} { error "[$inst getName] connects to no placed cell" }
 }
@@ -317,23 +321,110 @@ proc leaf_is_quiet {net} {
     return 1
 }
 
+# A flop takes a leaf that clocks only cells: the top drives the tiles' and
+# the SRAMs' clock pins early, and a flop on such a net would sit far
+# outside the insertion range of the top's registers. Of those leaves it
+# takes one whose arrival lies inside the released range of leaf arrivals,
+# so that the range that the timing views give stays as released.
+proc clocks_cells_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    }
+    return 1
+}
+
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        }
+    }
+    return 0.0
+}
+
+# Leaves below a net of the tree, or "" where a tile or an SRAM hangs below.
+proc leaves_below {net} {
+    set found {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { return "" }
+        if {[is_buffer $inst]} {
+            incr buffers
+            set below [leaves_below [[$inst findITerm Y] getNet]]
+            if {$below eq ""} { return "" }
+            lappend found {*}$below
+        }
+    }
+    if {!$buffers} { return [list $net] }
+    return $found
+}
+
+proc with_room {nets limit} {
+    lmap net $nets {
+        if {[dict exists $::leaf_sinks [$net getName]] && [dict get $::leaf_sinks [$net getName]] >= $limit} continue
+        set net
+    }
+}
+
+# A new clock gate adds more delay than a leaf buffer, so it taps the tree
+# above quiet leaves where the arrival lies that much under the latest
+# leaf's, and sits beside the tap, so that the flops behind it stay inside
+# the released range.
 set leaves [dict create]
+set taps [dict create]
 set leaf_sinks [dict create]
 foreach {iterm port} $clock_pins {
     if {![dict exists $leaves $port]} {
-        set nets [tree_nets $port 1]
-        set quiet [lmap net $nets { if {![leaf_is_quiet $net]} continue; set net }]
-        dict set leaves $port [expr {[llength $quiet] ? $quiet : $nets}]
+        set all [lmap net [tree_nets $port 1] { if {![clocks_cells_only $net]} continue; set net }]
+        set arrivals [lmap net $all { net_arrival $net }]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set inside [lmap net $all {
+            set arrival [net_arrival $net]
+            set edge [dict get $eco_leaf_edge $port]
+            if {$arrival < $earliest + $edge || $arrival > $latest - $edge} continue
+            set net
+        }]
+        set calm_leaves [lmap net $all { if {![leaf_is_quiet $net]} continue; set net }]
+        set quiet [lmap net $inside { if {[lsearch -exact $calm_leaves $net] < 0} continue; set net }]
+        dict set leaves $port [list $quiet $inside]
+        set found {}
+        foreach net [tree_nets $port 0] {
+            set below [leaves_below $net]
+            if {$below eq ""} continue
+            set calm 1
+            foreach leaf $below { if {[lsearch -exact $calm_leaves $leaf] < 0} { set calm 0 } }
+            set arrival [net_arrival $net]
+            if {$calm && $arrival <= $latest - $eco_gate_delay && $arrival >= $latest - $eco_gate_delay - $eco_gate_window} {
+                lappend found $net
+            }
+        }
+        dict set taps $port $found
     }
-    set open [lmap net [dict get $leaves $port] {
-        if {[dict exists $leaf_sinks [$net getName]] && [dict get $leaf_sinks [$net getName]] >= [dict get $eco_leaf_new_sinks $port]} continue
-        set net
-    }]
-    set net [nearest_net $open [center [$iterm getInst]]]
-    if {$net eq ""} { error "no leaf of $port's tree near [[$iterm getInst] getName]" }
+    set inst [$iterm getInst]
+    if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+        set open [with_room [dict get $taps $port] 1]
+    } else {
+        lassign [dict get $leaves $port] quiet inside
+        set open [with_room $quiet [dict get $eco_leaf_new_sinks $port]]
+        if {![llength $open]} { set open [with_room $inside [dict get $eco_leaf_new_sinks $port]] }
+    }
+    set net [nearest_net $open [center $inst]]
+    if {$net eq ""} { error "no net of $port's tree with room near [$inst getName]" }
     $iterm connect $net
     dict incr leaf_sinks [$net getName]
+    if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set ::gate_tap($inst) [center [$other getInst]] }
+        }
+    }
 }
+
+# The gates move beside their taps, so that the gated clocks are short, and
+# their flops and the rest follow.
+place_new_cells
 
 # SCAN ENABLE
 # New flops take the nearest net of the scan enable's tree.

@@ -111,7 +111,7 @@ gds-eco: $(ECO)/final.gds
 # are, one corner a session.
 ECO_VIEWS_DIR := $(ECO)/views
 ECO_HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/stu_top_$(corner).lib)
-eco_view = echo "top views: stu_top_eco $(1)" && $(eco_env) LIBERTY="$(LIB_$(1)) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_$(1).lib" \
+eco_view = echo "top views: stu_top_eco $(1)" && $(top_env) BUILD_DIR=$(ECO) LIBERTY="$(LIB_$(1)) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_$(1).lib" \
 	VIEW_CORNER=$(1) VIEW_DIR=$(ECO_VIEWS_DIR) VIEW_STAGE=final VIEW_SDC=$(ECO_VIEWS_DIR)/stu_top.sdc \
 	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,stu_top_eco,tile_views)
 
