@@ -370,10 +370,11 @@ Runs below are the ECO's bench on the patched RTL (``make eco-bench``).
        resolves a cycle late in each direction, reach the APB side after
        the last read that the bound allows.
      - medium
-     - The interface note derives the bound in edges: 74 ns for
-       ``DRAIN_STALLS`` and 73 ns for the released counters, with every
-       synchronizer resolving in its first cycle, and it states that a
-       late synchronizer adds up to 21 ns to either.
+     - The interface note derives the bound from the status loop's
+       bounds in :doc:`crossings`, which already allow each synchronizer
+       an edge more for a change in its first edge's aperture: 78 ns for
+       ``DRAIN_STALLS`` and 77 ns for the released counters, under 80.
+       The reader's case took that extra edge twice for one change.
      - ``drain_stalls``: 84 single stalls with reads from 20 edges before
        to 100 after, in each quarter of the ``clk`` period; the first read
        that holds the stall came at 40 edges and the last that missed it

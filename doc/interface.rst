@@ -673,26 +673,22 @@ and a read of ``DRAIN_STALLS`` that follows a read of ``STATUS`` finding
 stays set until a drain's last result has been taken.
 
 A sample reaches the APB side, and a stall a read, within 8 ``pclk``
-cycles, as for the other counters. In edges, with every synchronizer
-resolving in its first cycle:
+cycles, as for the other counters. The steps are those of the status loop
+in :doc:`crossings` ("Latency"), whose bounds allow each synchronizer one
+more edge where a change falls in its first edge's aperture:
 
-- the sample at edge ``s`` toggles the request, which the second ``pclk``
-  edge after ``s`` has passed through its synchronizer, so the APB copy is
-  loaded at the third, at most 30 ns after ``s``;
-- the acknowledge comes back through a ``clk`` synchronizer, and the next
-  sample is taken at most 3 ``clk`` cycles after the APB copy is loaded, so
-  samples follow each other at most 33 ns apart;
-- a stall at edge ``e`` is in every sample from edge ``e + 2`` on, so in
-  one taken by ``e + 34`` ns, and a read whose setup phase ends at a
-  ``pclk`` edge ``P`` returns the copy loaded before ``P``.
+- the sample at edge ``s`` reaches the APB copy at most 31 ns after ``s``,
+  and samples follow each other at most 36 ns apart, so any change in the
+  core reaches the APB copy within 67 ns;
+- a stall is counted one cycle later than the change it makes to the other
+  counters, so it reaches the APB copy within 68 ns of its edge;
+- a read whose setup phase ends at a ``pclk`` edge ``P`` returns the copy
+  loaded before ``P``, at most 10 ns before it.
 
 A read therefore returns the number of stalls at the edges up to some edge
-``e``, where ``e`` lies at most 74 ns, under 8 ``pclk`` cycles, before
+``e``, where ``e`` lies at most 78 ns, under 8 ``pclk`` cycles, before
 ``P``. The released counters' bound comes from the same steps with one
-cycle less, 73 ns. A synchronizer that resolves a cycle late adds a cycle
-of its own clock to each step that it is in, up to 21 ns on each counter's
-bound, so the 8 ``pclk`` cycles hold for both releases only where every
-synchronizer resolves in its first cycle.
+cycle less, 77 ns.
 
 Resets
 ~~~~~~
