@@ -86,6 +86,13 @@ Instance names are those of ``stu_top`` (``u_apb_regs``, ``u_cdc``).
      - qualified
      - Loaded only when crossing 8 shows a new toggle. The source does not
        change again until crossing 3 returns the acknowledge
+   * - 10
+     - ``u_cdc.stall_hold[31:0]``
+     - ``u_cdc.apb_stall_word[31:0]``
+     - clk to pclk
+     - qualified
+     - Release 1.2 only. Loaded with crossing 9, on the same toggle, from
+       the stall count's own hold register
 
 The reset pins are asynchronous inputs and belong to ``stu_top``. ``rst_n``
 and ``presetn`` enter ``clk`` through ``u_core_reset_sync``, and enter
@@ -161,7 +168,10 @@ The status loop runs all the time:
 
 ``STATUS`` bits ``COMMIT_PENDING``, ``CORE_RESET`` and ``DISCARD_PENDING``
 come from ``pclk`` registers and are current. All other fields come from
-``apb_status_word``.
+``apb_status_word``. In release 1.2 the stall count rides the same loop: the
+``clk`` side loads it into ``stall_hold`` with each sample, on two clear
+copies of its own, and the ``pclk`` side loads ``apb_stall_word`` from it
+with ``apb_status_word``, so both copies always hold one sample.
 
 Resets
 ------
