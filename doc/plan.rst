@@ -432,3 +432,9 @@ from the record of the top's repair buffers, and not kept, since they added
 more cells than they removed. A register of its own for the first half of
 an activation group, tried for power, was not kept either (run record
 ``top_area_recovery``).
+
+Release 1.2 keeps the frozen RTL and the released flow as they are. Its
+egress stall counter and revision ID (:doc:`interface`, "Release 1.2") are
+``eco/rtl.patch`` and ``eco/tb.patch`` on a copy of the RTL and the bench,
+and its layout is an ECO on release 1.1's routed top, signed off with a
+configuration of its own (run record ``eco_drain_stalls``).
