@@ -120,8 +120,9 @@ reason = "registers sit at word addresses and no field is wider than 9 bits, so 
 
 # ECO SIZE
 # The bounds come from the patched RTL's synthesis, as the run record derives
-# them: the cells that the changed cones hold there, times the release's
-# growth from synthesized to placed cells (13,056 over 8,208).
+# them: the cells and nets that the changed cones hold there, with a clock,
+# a scan enable and a chain net for each new register and clock gate, times
+# the release's growth from synthesized to placed cells (13,056 over 8,208).
 [[goal]]
 figure = "cells_added"
 max = 968
@@ -136,4 +137,32 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1370
+max = 1879
+
+# FAULTS
+# Each patch plants a fault in the ECO's RTL patch; the ECO's bench must
+# catch every one of them.
+[[fault]]
+patch = "eco/faults/stall_without_valid.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_count_not_reset.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_count_16_bits.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_count_unmasked.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/old_identification.patch"
+build = "make eco-sources"
+fails = "bench"
