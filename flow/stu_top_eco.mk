@@ -3,24 +3,26 @@
 # ECO SOURCES
 # Release 1.2 is an ECO on the released top. The released RTL and bench stay
 # as they are, and the ECO's copies are theirs with the patches in eco/
-# applied. The ECO's design description is design.json with the copies'
-# paths; the bench keeps its twelve runs, and the patch adds the stall
-# counter's scenarios to two of them.
+# applied. The ECO's design description is design.json with the patched
+# copies' paths in place of the files that the patches change, so that the
+# tile keeps its own sources; the bench keeps its twelve runs, and the patch
+# adds the stall counter's scenarios to two of them.
 ECO_SRC := $(BUILD)/eco
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_DESIGN := $(ECO_SRC)/design.json
 
 $(ECO_SRC)/sources.md5: FORCE
 	@mkdir -p $(@D)
-	@$(call stamp,$(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) design.json $(ECO_PATCHES),$(ECO_SRC))
+	@$(call stamp,$(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) design.json $(ECO_PATCHES) flow/stu_top_eco.mk,$(ECO_SRC))
 
 $(ECO_DESIGN): $(ECO_SRC)/sources.md5
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	@cp -r rtl tb $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
-	@python3 -c 'import json, sys; \
+	@python3 -c 'import filecmp, json, sys; \
 		design = json.load(open("design.json")); \
-		moved = lambda path: sys.argv[1] + "/" + path if path.startswith(("rtl/", "tb/stu_")) else path; \
+		patched = lambda path: path.startswith(("rtl/", "tb/")) and not filecmp.cmp(path, sys.argv[1] + "/" + path, shallow=False); \
+		moved = lambda path: sys.argv[1] + "/" + path if patched(path) else path; \
 		design["files"] = [moved(path) for path in design["files"]]; \
 		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
