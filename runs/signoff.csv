@@ -34,3 +34,21 @@ stu_top,setup_slack_ns,0.108629
 stu_top,synth_cells,8208
 stu_top,timed_endpoints,18410
 stu_top,wire_length_um,319474
+stu_top_eco,bench_compute_cycles,256
+stu_top_eco,bench_drain_cycles,160
+stu_top_eco,bench_pass_cycles,409
+stu_top_eco,bench_workload_end_ns,18027
+stu_top_eco,bench_workload_start_ns,13785
+stu_top_eco,cell_area_um2,2128.18
+stu_top_eco,core_area_um2,96623.3
+stu_top_eco,die_area_um2,97261.9
+stu_top_eco,excepted_endpoints,752
+stu_top_eco,exceptions,8
+stu_top_eco,hold_slack_ns,0.010311
+stu_top_eco,max_delays_ns,1
+stu_top_eco,period_ns,1
+stu_top_eco,power_mw,116.545
+stu_top_eco,setup_slack_ns,0.108319
+stu_top_eco,synth_cells,8480
+stu_top_eco,timed_endpoints,18834
+stu_top_eco,wire_length_um,331908
