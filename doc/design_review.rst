@@ -353,7 +353,9 @@ requirements, the plan and the interface note with its release 1.2
 section. The reader worked through reads in each cycle around a stall,
 each reset alone in mid-count and both together, a stall at a drain's
 first and last result, and a ``tx_ready`` stall that meets the next pass.
-Runs below are the ECO's bench on the patched RTL (``make eco-bench``).
+Runs below are scenarios of the ECO's bench on the patched RTL, which the
+``stalls`` and ``reset_core`` runs include (:doc:`verification`, Release
+1.2).
 
 .. list-table::
    :header-rows: 1
