@@ -13,13 +13,23 @@ the commit. ``make accept-top`` reads only the top's views from there and
 holds them to the tables in these notes, so the tables keep the layout that
 the check reads (one row a line, the header words as shown).
 
-Each figure names the run that gave it. ``release_1_1`` is ``make signoff``
-on a clean checkout of ``9bd7a7b``, then the sign-off command's release bars
-on each level (run record ``release_1_1``). Its tile is that of
+The views are release 1.2's. Release 1.2 is release 1.1 with the egress
+stall counter ``DRAIN_STALLS`` at 0x03C and ``ID`` 0x53545502
+(:doc:`interface`, "Release 1.2"), made as an ECO on release 1.1's routed
+top: the pins, the outline, the abstract (the same LEF, byte for byte) and
+every released cell's place are those of release 1.1, the top gained 796 cells and lost 189, and its
+clock insertion moved by at most 1.2 ps on ``clk`` and 1.1 ps on ``pclk``
+(run record ``eco_drain_stalls``). ``make handoff HANDOFF_TOP=stu_top``
+gives release 1.1's views, which ``make signoff`` still builds.
+
+Each figure names the run that gave it. ``release_1_2`` is ``make signoff``
+on a clean checkout, then the sign-off command's release bars on the ECO's
+configuration (run record ``release_1_2``). ``release_1_1`` is the same for
+release 1.1 on ``9bd7a7b`` (run record ``release_1_1``). The tile is that of
 ``release_five_signoff`` (``996a8a1``) and ``release_1_0`` (``30f5108``),
-unchanged, so the tile's figures keep those runs' names. The top's layout is
-new: its own cells fell from 17,933 to 13,056, five weight macros are turned
-upside down, and its pins and clock insertion moved (run record
+unchanged, so the tile's figures keep those runs' names. Release 1.1's top
+was new: its own cells fell from 17,933 to 13,056, five weight macros are
+turned upside down, and its pins and clock insertion moved (run record
 ``top_area_recovery``).
 
 Views
@@ -132,7 +142,8 @@ VDD         power   M9     62     40.0      12.0    ``release_five_signoff``
 VSS         ground  M9     62     40.0      12.0    ``release_five_signoff``
 ==========  ======  =====  =====  ========  ======  ======================================
 
-The unit draws 116.46 mW at TT in the workload run (``release_1_1``).
+The unit draws 116.54 mW at TT in the workload run (``release_1_2``;
+116.46 mW in ``release_1_1``).
 The sign-off power report gives it in groups, and its instance table
 (``power/instances.tsv``) gives each macro, so the breakdown is taken as
 follows:
@@ -149,15 +160,17 @@ follows:
 - top logic: the rest of the total.
 
 The tiles and the SRAMs together are the report's macro group (111.20 mW).
+Release 1.2's clock tree and logic draw 0.09 mW more than release 1.1's,
+for the stall counter's registers and the new sinks of the tree.
 
 =============  ========  ==============================================================
 Part           mW        Model
 =============  ========  ==============================================================
 Tiles          19.52     8 x 2.44, the tile's own run (TT Liberty, extracted wires)
 SRAMs          91.68     39.68 from the kit's typical view, plus 12 x 4.0 + 2 x 2.0 = 52.0
-Clock tree     2.34      TT Liberty, extracted wires
-Top logic      2.92      TT Liberty, extracted wires
-Total          116.46    ``release_1_1``
+Clock tree     2.37      TT Liberty, extracted wires
+Top logic      2.98      TT Liberty, extracted wires
+Total          116.54    ``release_1_2``
 =============  ========  ==============================================================
 
 The SRAM figure rests on a typical-only model and on the specification's
@@ -178,18 +191,19 @@ range below, at an ideal edge on the pin.
 ========  ======  ===========  =========  ===================================
 Clock     Corner  Earliest ps  Latest ps  Run
 ========  ======  ===========  =========  ===================================
-``clk``   SS      320.1        465.2      ``release_1_1``
-``clk``   TT      249.3        351.7      ``release_1_1``
-``clk``   FF      208.8        290.4      ``release_1_1``
-``pclk``  SS      96.9         105.4      ``release_1_1``
-``pclk``  TT      73.9         80.7       ``release_1_1``
-``pclk``  FF      61.1         67.8       ``release_1_1``
+``clk``   SS      320.5        466.4      ``release_1_2``
+``clk``   TT      249.7        352.6      ``release_1_2``
+``clk``   FF      209.2        291.0      ``release_1_2``
+``pclk``  SS      96.3         106.5      ``release_1_2``
+``pclk``  TT      74.1         81.4       ``release_1_2``
+``pclk``  FF      61.2         67.6       ``release_1_2``
 ========  ======  ===========  =========  ===================================
 
-Sign-off reads the mean arrival at the port registers, with the port's
-driver, as 454.9 ps (SS), 345.5 ps (TT) and 284.0 ps (FF) on ``clk``, and
-114.6, 86.8 and 71.6 ps on ``pclk``, with 20.5 ps of skew on ``clk`` at SS
-(``release_1_1``).
+Release 1.1's range was 320.1 to 465.2 ps on ``clk`` and 96.9 to 105.4 ps
+on ``pclk`` at SS. Sign-off reads the mean arrival at the port registers,
+with the port's driver, as 456.8 ps (SS), 346.9 ps (TT) and 285.0 ps (FF) on
+``clk``, and 113.8, 85.9 and 70.6 ps on ``pclk`` (``release_1_2``; release
+1.1: 454.9, 345.5 and 284.0 ps, and 114.6, 86.8 and 71.6 ps).
 
 Resets
 ------
@@ -280,24 +294,25 @@ Static IR drop, both levels                1.86 points  own check ``ir-split``, 
 =========================================  ===========  ==========================================
 
 The acceptance check on the hand-off views (``make accept-top`` on the
-build of ``release_1_1``) gives these worst slacks against the port budgets
+build of ``release_1_2``) gives these worst slacks against the port budgets
 in the stand-in parent:
 
 =================  ===========  ==========  ===========  ==========
 Pins               Setup SS ps  Hold SS ps  Setup FF ps  Hold FF ps
 =================  ===========  ==========  ===========  ==========
-router inputs      +204.4       +62.6       +389.3       +24.3
-router outputs     +232.8       +210.6      +424.5       +107.2
-APB inputs         +3599.6      +52.2       +4169.4      +24.6
-APB outputs        +4534.2      +92.9       +4618.1      +45.6
+router inputs      +204.7       +62.1       +389.5       +23.9
+router outputs     +231.1       +211.8      +423.6       +108.0
+APB inputs         +3782.5      +56.5       +4227.3      +27.9
+APB outputs        +4534.4      +92.3       +4618.4      +45.1
 =================  ===========  ==========  ===========  ==========
 
 The worst router input is ``tx_ready`` and the worst router output a bit
 of ``tx_data``. The router's inputs keep 20 ps more hold in the top's flow,
 so that a parent clocked at the middle of the insertion range above, earlier
 than the mean arrival, still meets hold (run record ``top_area_recovery``).
-The top's smallest hold margin is +10.1 ps at FF, on a scan stitch from
-``u_cdc.status_hold[28]`` into ``u_cdc.status_hold[30]`` (``release_1_1``).
+The top's smallest hold margin is +10.3 ps at FF, on a scan stitch from
+``u_cdc.status_hold[28]`` into ``u_cdc.status_hold[30]`` (``release_1_2``;
++10.1 ps on the same stitch in ``release_1_1``).
 At release 1.0 it was +6.9 ps at FF on an SRAM input. The hold margins of
 each SRAM pin group at FF and SS, 8.2 to 18.3 ps on the weight macros'
 inputs before the fanout copies of the frozen RTL, are in the run record
