@@ -22,6 +22,7 @@ pixels = np.frombuffer(fields[4][: width * height * 3], np.uint8).reshape(height
 OUTLINE = (255, 255, 255)
 PIN_EDGE = (255, 128, 0)
 KEEPOUT = (255, 255, 255)
+NEW_CELL = (255, 0, 255)
 
 
 def line(x0, y0, x1, y1, colour, thickness):
@@ -44,6 +45,9 @@ if os.path.exists(marks):
 
     for kind, *values in entries[1:]:
         x0, y0 = to_pixels(*map(float, values[:2]))
+        if kind == "dot":
+            line(x0 - 1, y0, x0 + 1, y0, NEW_CELL, 3)
+            continue
         x1, y1 = to_pixels(*map(float, values[2:]))
         if kind == "box":
             for a, b, c, d in ((x0, y0, x1, y0), (x1, y0, x1, y1), (x1, y1, x0, y1), (x0, y1, x0, y0)):
@@ -54,6 +58,8 @@ if os.path.exists(marks):
             for a, b, c, d in ((x0, y0, x1, y0), (x1, y0, x1, y1), (x1, y1, x0, y1), (x0, y1, x0, y0),
                                (x0, y0, x1, y1), (x0, y1, x1, y0)):
                 line(a, b, c, d, KEEPOUT, 2)
+        else:
+            sys.exit(f"{marks}: unknown mark {kind}")
 
 # PALETTE
 # Each channel is cut to a few levels, so the routing's blended colours

@@ -53,6 +53,22 @@ foreach obstruction [$block getObstructions] {
 dict for {box count} $obstructions {
     if {$count >= $layers} { lappend marks "cross $box" }
 }
+# NEW CELLS
+# An ECO's picture marks the cells that it added, listed one name a line, so
+# that the change shows against the released layout. A name that the
+# database lacks stops the picture.
+if {[info exists ::env(PICTURE_NEW_CELLS)] && $::env(PICTURE_NEW_CELLS) ne ""} {
+    set channel [open $::env(PICTURE_NEW_CELLS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "picture: no cell $name in the database" }
+        lassign [um [$inst getBBox]] x0 y0 x1 y1
+        lappend marks "dot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]"
+    }
+    puts "picture: [llength $names] new cells marked"
+}
 set file [open $::env(PICTURE).marks w]
 puts $file "area $area"
 puts $file [join $marks "\n"]

@@ -108,6 +108,26 @@ $(ECO)/final.gds: $(ECO)/final.odb $(TILE_GDS) flow/gds.py
 gds-eco: $(ECO)/final.gds
 .PHONY: gds-eco
 
+# ECO PICTURE
+# The changed top drawn as the released one, with the cells that the ECO
+# added marked: those in its routed DEF and not in the released one, fill
+# aside.
+def_cells = awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && /^ *- / { print $$2 }' $(1) | sort
+
+$(ECO)/new_cells.txt: $(ECO)/final.odb $(TOP)/final.odb
+	@$(call def_cells,$(TOP)/final.def) > $(ECO)/released_cells.txt
+	@$(call def_cells,$(ECO)/final.def) | comm -13 $(ECO)/released_cells.txt - | grep -v '^FILLER_' > $@
+	@echo "eco picture: $$(wc -l < $@) cells added"
+
+$(ECO)/picture.ppm: $(ECO)/final.odb $(ECO)/new_cells.txt flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/final.def PICTURE=$@ PICTURE_WIDTH=700 \
+		PICTURE_NEW_CELLS=$(ECO)/new_cells.txt CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" \
+		openroad -no_splash -exit flow/picture.tcl > $(ECO)/picture.log 2>&1 \
+		|| { tail -n 20 $(ECO)/picture.log; exit 1; }
+
+picture-eco: doc/stu_top_eco.png
+.PHONY: picture-eco
+
 # ECO VIEWS
 # The changed top's abstract and timing views, written as the released top's
 # are, one corner a session.
