@@ -300,10 +300,10 @@ in the stand-in parent:
 =================  ===========  ==========  ===========  ==========
 Pins               Setup SS ps  Hold SS ps  Setup FF ps  Hold FF ps
 =================  ===========  ==========  ===========  ==========
-router inputs      +204.7       +62.1       +389.5       +23.9
-router outputs     +231.1       +211.8      +423.6       +108.0
-APB inputs         +3782.5      +56.5       +4227.3      +27.9
-APB outputs        +4534.4      +92.3       +4618.4      +45.1
+router inputs      +203.9       +62.9       +389.0       +24.4
+router outputs     +231.9       +211.0      +424.1       +107.5
+APB inputs         +3782.2      +56.7       +4227.4      +27.9
+APB outputs        +4534.7      +92.0       +4618.4      +45.2
 =================  ===========  ==========  ===========  ==========
 
 The worst router input is ``tx_ready`` and the worst router output a bit

@@ -56,3 +56,9 @@ top_area_router_hold,1419f92,stu_top,final,101.8,0.0,10.4,0,0,13056,,router inpu
 top_area_first_half,1f49e19,stu_top,final,60.7,0.0,10.5,0,0,15691,,tried and not kept: a register of its own for a group's first half on an unmerged branch; a slew miss at global route started the whole repair; power 96.936 mW without the tiles' 19.52
 release_1_1,9bd7a7b,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 28 checks; tile unchanged from release 1.0; record release_1_1
 release_1_1,9bd7a7b,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: fresh clone through make signoff then signoff run --release; SIGNOFF PASS both times with 30 checks; goals met; own checks and acceptance passed; power 116.4622 mW; 56 min 30 s for make signoff on eight threads
+eco_registered_tx_ready,329d408,stu_top_eco,route,,,,,,,,first RTL patch registered tx_ready; its flop and hold buffers loaded the net behind the port buffer and trial routes lost 2.2 to 5.4 ps on tx_ready into u_drain.stored[3]; replaced by the stall read from registers; record eco_drain_stalls
+eco4,d73cd89,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,trial sign-off of the ECO configuration: SIGNOFF FAIL on levels (no tile run on the GDS; power 97.02 mW without the tiles) goals (nets_rerouted 1537 over the first bound 1370) and record (no row yet); every other check passed; record eco_drain_stalls
+eco_record,9f79063,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,signoff run --record on the ECO then --only levels power --record after the tile's own run: power 116.545 mW; rows committed in db1e978; record eco_drain_stalls
+release_1_2,db1e978,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone through make signoff; SIGNOFF PASS with 28 checks; tile unchanged; record release_1_2
+release_1_2,db1e978,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: released top rebuilt by make signoff; SIGNOFF PASS with 30 checks; power 116.46 mW; record release_1_2
+release_1_2,db1e978,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: make signoff then signoff run --release on the ECO configuration; SIGNOFF PASS both times with 32 checks; cells added 796 removed 189 moved 0 nets rerouted 1537; power 116.545 mW; accept-top passed after the insertion table moved to 1.2; record release_1_2

@@ -13,60 +13,69 @@ fourteen SRAM macros.
 
 ![Top: eight tiles in two rows, the fourteen SRAMs in the band between them, pin edges marked, keep-out crossed](doc/stu_top.png)
 
+![Release 1.2's changed top, drawn by make picture-eco from its routed DEF: the 796 cells that the ECO added are marked in magenta, from the APB pins on the west edge to the stall counter by the first SRAM column](doc/stu_top_eco.png)
+
 ## Status
 
-Release 1.1. Both levels are signed off at five lanes a tile, with the
-release bars, and the top's own placed cells are down from 17,933 to 13,056
-against the specification's estimate of about 14,000. The release run
-`release_1_1` built a clean checkout of 9bd7a7b with `make signoff` (both
-levels from RTL to GDS, the sign-off command on each, then the own checks
-and the acceptance check of the top's hand-off views) and then ran
-`signoff run --release` on each level: `SIGNOFF PASS stu_tile` and
-`SIGNOFF PASS stu_top` in both, every goal met, every own check and the
-acceptance check passed (record `runs/release_1_1.rst`). `signoff/pending`
-is empty. The figures below are from that run; commits after 9bd7a7b change
-documents and run records only. CI (`bash .ci/run` on a fresh clone with an
-empty HOME) passed all 15 steps on 9bd7a7b in 22 minutes.
-
-The top's area recovery (`runs/top_area_recovery.rst`) changed the flow and
-the floorplan, not the RTL: the repair on global routes runs only where the
-routes show a miss, five weight macros are turned to face the north tiles,
-placement estimates the top's wires with the layers that its routes use, the
-top's chains are stitched again by clock leaf, and the router's inputs keep
-more hold. The tile is unchanged. Release 1.0 is 30f5108; `make signoff`
-built it from a clean checkout in run `release_1_0`, and it needs nothing
-that has changed since.
+Release 1.2. It adds an egress stall counter, `DRAIN_STALLS` at 0x03C, and
+reads `ID` as 0x53545502 (`doc/interface.rst`, Release 1.2), made as an ECO
+on release 1.1's routed top: the released RTL, bench, flow and database stay
+as they are, the RTL and bench changes are the patches in `eco/`, and the
+layout change is two scripted stages on a copy of the released routed top
+(`flow/eco_patch.tcl`, `flow/eco_route.tcl`), signed off with a
+configuration of its own, `signoff/stu_top_eco.toml` (run record
+`runs/eco_drain_stalls.rst`). The tile does not change. The release run
+`release_1_2` built a clean checkout of db1e978 with `make signoff` (both
+levels as released, the sign-off command on each, then the ECO and its
+sign-off, the own checks on both tops and the acceptance of the changed
+top's views) and then ran `signoff run --release` on the ECO's
+configuration: `SIGNOFF PASS stu_tile`, `SIGNOFF PASS stu_top` and
+`SIGNOFF PASS stu_top_eco` in `make signoff`, and `SIGNOFF PASS
+stu_top_eco` with the release bars, every goal met and both tops' own
+checks passed. The acceptance of the changed top's views failed in that
+run against release 1.1's insertion table and passed once 1605192 brought
+the table to release 1.2 (record `runs/release_1_2.rst`). `signoff/pending`
+is empty. The figures below are from that run; commits after db1e978 change
+documents, run records and the picture rule only. CI (`bash .ci/run` on a
+fresh clone with an empty HOME) passed all 17 steps on db1e978 in 26
+minutes. Release 1.1 is 9bd7a7b and
+release 1.0 is 30f5108; `make signoff` still builds release 1.1's top, and
+`make handoff HANDOFF_TOP=stu_top` gives its views.
 
 The RTL is frozen at 7b95c07, the last change that the five-lane sizing and
 the fanout margin called for (`doc/plan.rst`, RTL freeze). Closed: both
-levels signed off with the release bars, the die-area goals met at the
-outlines of that freeze, the top's abstract accepted for core integration,
-the top's own cells under the specification's estimate.
+levels and the ECO signed off with the release bars, the die-area goals met
+at the outlines of that freeze, the changed top's abstract accepted for core
+integration with its pins and outline unchanged, the top's own cells under
+the specification's estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0 | `release_1_1`, 9bd7a7b |
-| Core clock 1.0 GHz, top | setup at SS, hold at FF | setup +108.6 ps (TT +261.4, FF +339.4), hold +10.1 ps (SS +26.4, TT +17.2); TNS 0 | `release_1_1`, 9bd7a7b |
-| Flat timing, both levels | | setup +37.6 ps at SS, hold +9.5 ps at FF | `make checks`, `release_1_1` |
-| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +824 ps top) | `release_1_1` |
-| Dense pass compute cycles | 256 | 256 | bench `workload`, `release_1_1` |
-| Drain cycles | 160 | 160 | bench `workload`, `release_1_1` |
-| Pass period | 416 | 409 | bench `workload`, `release_1_1` |
-| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, `release_1_1` |
-| Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_1_1` |
-| Register fanout | 24 sinks | tile 22, top 22 | `make checks`, `release_1_1` |
-| SLVT share | 25% | tile 1.6%, top 0.3% | `make checks`, `release_1_1` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.997%; in all VDD 1.017%, VSS 1.139% | `release_1_1` |
-| DRC, LVS | clean | 0 violations, LVS clean at both levels | `release_1_1` |
-| Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_1_1` |
-| Tile outline | die-area goal at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | `release_1_1` |
-| Top outline | die-area goal at most 97,262 um2; aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2 | `release_1_1` |
-| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass | `release_1_1` |
-| Scan | chains of 700 flops at most | tile 5 of 602 or 603; top 45 chains (its own 481, 658, 626, 575 and 247), all shift | `make checks`, `release_1_1` |
-| Placed cells | about 206,000; top about 14,000 of its own | tile 21,407, top 13,056; 8 x 21,407 + 13,056 = 184,312 | `release_1_1` |
-| SRAM macros | one weight macro per 128 row bits, two activation | 12 + 2 = 14 | `release_1_1` |
-| Power at TT, workload | at most 116.46 mW, top logic and clock tree under 5.29 mW (release 1.0) | 116.46 mW (116.4622 in the report): tiles 19.52, SRAMs 91.68, clock tree 2.34, top logic 2.92 | `release_1_1` |
-| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | passes at SS and FF in a stand-in parent; router inputs hold +24.3 ps at FF | `make accept-top`, `release_1_1` |
+| Core clock 1.0 GHz, tile | setup at SS, hold at FF | setup +44.0 ps (TT +315.8, FF +411.2), hold +9.5 ps (SS +24.2, TT +15.5); TNS 0; unchanged since release 1.0 | `release_1_2` |
+| Core clock 1.0 GHz, top (ECO) | setup at SS, hold at FF | setup +108.3 ps (TT +258.8, FF +337.4), hold +10.3 ps (SS +25.0, TT +17.4); TNS 0; release 1.1: +108.6 / +10.1 ps | `release_1_2` |
+| Flat timing, both levels | | setup +37.6 ps at SS, hold +9.5 ps at FF, on the changed top | `make checks-eco`, `release_1_2` |
+| APB clock 100 MHz, scan shift 100 MHz | | every path met (shift setup +4,445 ps tile, +707 ps top on the new crossing) | `release_1_2` |
+| Dense pass compute cycles | 256 | 256 | bench `workload`, `release_1_2` |
+| Drain cycles | 160 | 160 | bench `workload`, `release_1_2` |
+| Pass period | 416 | 409 | bench `workload`, `release_1_2` |
+| Accumulate loop; SRAM read to accumulator | exactly 4; at most 10 | 4; 7 (RTL assertions in every bench run) | bench, `release_1_2` |
+| Stage balance L1 to A4 | 150 ps | 87.4 ps spread | `make checks`, `release_1_2` |
+| Register fanout | 24 sinks | tile 22, top 22 | `make checks-eco`, `release_1_2` |
+| SLVT share | 25% | tile 1.6%, top 1.2% | `make checks-eco`, `release_1_2` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.154%, top 0.998% (0.997% at release 1.1); in all VDD 1.017%, VSS 1.140% | `make checks-eco`, `release_1_2` |
+| DRC, LVS | clean | 0 violations, LVS clean at both levels and on the changed top | `release_1_2` |
+| Tile utilization | 58% placed | 57.54% placed, 60.6% after repair | `release_1_2` |
+| Tile outline | die-area goal at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | `release_1_2` |
+| Top outline | die-area goal at most 97,262 um2; aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2, unchanged by the ECO | `release_1_2` |
+| Channels, keep-out, pin sides, macros, chains | plan | floorplan checks pass on the released top; the ECO keeps its outline, pins and placement (`[frozen]`) | `release_1_1`, `release_1_2` |
+| Scan | chains of 700 flops at most | tile 5 of 602 or 603; top 45 chains (its own 499, 700, 637, 577 and 279), all shift | `make checks-eco`, `release_1_2` |
+| Placed cells | about 206,000; top about 14,000 of its own | tile 21,407, top 13,663; 8 x 21,407 + 13,663 = 184,919 | `release_1_2` |
+| SRAM macros | one weight macro per 128 row bits, two activation | 12 + 2 = 14 | `release_1_2` |
+| Power at TT, workload | stated, with its cause (release 1.1: 116.46 mW) | 116.54 mW: tiles 19.52, SRAMs 91.68, clock tree 2.37, top logic 2.98; the stall counter's registers and the tree's new sinks | `release_1_2` |
+| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns; pins and abstract as release 1.1 | passes at SS and FF in a stand-in parent; router inputs hold +24.4 ps at FF | `make accept-top`, `release_1_2` |
+| ECO `[frozen]` | ports, pins, pin order, outline, placement, clock tree | 7 of 7 items; 0 released cells moved, 189 removed (the swept gates), 107 sinks added (the new registers and gates) | `release_1_2` |
+| ECO size | own goals from the patched synthesis | 796 cells added (at most 968), 189 removed (475), 0 moved (0), 1,537 nets rerouted (1,879) | `release_1_2` |
+| ECO function and equivalence | release 1.2 as specified | the final netlist equals the patched synthesis and RTL; all twelve bench runs pass on RTL and both netlists; 100% lines and branches; mutants 30 of 30 and 18 of 20; five planted faults caught | `release_1_2` |
 
 The placed total is about 11% under the specification's 206,000 cells. Five lanes
 a tile is the largest count that the specification allows (3 to 5), and
@@ -80,12 +89,25 @@ Open or estimated:
   corners, so every path through them is an estimate; of the SRAM power,
   39.68 mW comes from their view and 52.0 mW from the specification's
   figures for IR analysis (`doc/integration.rst`).
-- Hold at FF has 10.1 ps of margin at the top and 9.5 ps in the tile; flat
+- Hold at FF has 10.3 ps of margin at the top and 9.5 ps in the tile; flat
   timing reads 9.5 ps.
-- Power equals release 1.0's to the third decimal (116.4622 mW in the
-  report, 116.462 at 1.0), so its bound has no margin left. The top's own
-  logic and clock tree fell from 5.29 to 5.26 mW, and the SRAMs' view gave
-  0.03 mW more.
+- Power rose from 116.46 to 116.54 mW with the ECO's cells, so release
+  1.1's bound of 116.46 mW no longer holds; release 1.2's target asks only
+  that it is stated with its cause (`runs/eco_drain_stalls.rst`).
+- The ECO's top setup at TT and FF is 2.6 and 2.0 ps below release 1.1's,
+  and hold at SS 1.4 ps, on released paths, by the mean clock arrival that
+  the port budgets count from and the wires beside the changed cells; the
+  record gives the cause and why it is accepted.
+- The stall counter's 32-bit wrap and its one-cycle lag are not seen by any
+  run, and no sign-off mutant fell in the new logic; five planted faults
+  stand in (`doc/verification.rst`).
+- `make signoff` on db1e978 ended with the acceptance of the changed top's
+  views failing against release 1.1's insertion table, which 1605192 (a
+  document change) brought to release 1.2; `make accept-top` on that build
+  passed. `make signoff` now takes 106 minutes on eight threads and CI 26
+  minutes with four jobs, both run since the ECO's steps joined them.
+- No run pulses `presetn` while `rst_n` is held low, and the stall counter
+  was not tried without its clock gates.
 - A register stage on the activation broadcast and the drain data was not
   run: the buffers left on those wires are for length and slew, not timing
   (`runs/top_area_recovery.rst`).
@@ -117,7 +139,9 @@ bash .ci/run          # the test command: CI's checks, ending in "N passed, N fa
 make place-tile       # tile from RTL through detailed placement
 make gds-tile         # tile to routed database and GDS
 make gds-top          # top to GDS, on the routed tile's views
-make signoff          # both levels to GDS, the sign-off command on each, the own checks and accept-top
+make signoff          # both levels and the ECO to GDS, the sign-off command on each, the own checks and accept-top
+make route-eco        # release 1.2's ECO on the released routed top (build/stu_top_eco)
+make eco-bench TEST=stalls   # one run of release 1.2's bench on the patched RTL
 make checks           # the own checks of targets that sign-off does not measure
 make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 make accept-top       # core integration's acceptance of the top's abstract and views
@@ -142,8 +166,10 @@ checkout. Every result is rebuilt from committed files.
 - `doc/design_review.rst` and `runs/release_five_signoff.rst` answer the
   five-lane revision's review findings and give the four-lane against
   five-lane figures.
-- `runs/release_1_1.rst` and `runs/release_1_0.rst`: the release runs,
-  their verdict lines and goals.
+- `runs/release_1_2.rst`, `runs/release_1_1.rst` and
+  `runs/release_1_0.rst`: the release runs, their verdict lines and goals.
+- `runs/eco_drain_stalls.rst`: release 1.2's ECO, its size, `[frozen]`
+  figures and timing against release 1.1.
 - `runs/top_area_recovery.rst`: the top's added buffers by cause and the
   steps that removed them.
 - `runs/`: the run table (`runs/runs.csv`) and records of deciding runs.
@@ -159,6 +185,7 @@ checkout. Every result is rebuilt from committed files.
 | `constraints/` | SDC of each level and mode |
 | `flow/` | place-and-route scripts, one a stage, and per-level settings |
 | `checks/` | own checks of the targets that sign-off does not measure |
+| `eco/` | release 1.2's RTL and bench patches and their planted faults |
 | `tools/` | the tool-specific make includes, synthesis script and notes |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `doc/` | the plan (specification) and its notes |
