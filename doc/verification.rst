@@ -373,7 +373,8 @@ These results are for five lanes, from Verilator 5.046 on a shared machine,
 at ``1629184``. The sign-off command's bench check (``signoff run
 signoff/stu_top.toml --only lock,design,bench -j 6``, folder
 ``build/h1/fn``) passes in 343 s with its build. The twelve runs take 17.1 s
-together, against the 40 s that the sign-off allows. On a quieter machine,
+together, under the 40 s above which the sign-off notes that gatesim and
+mutants run slowly (a note, not a failure). On a quieter machine,
 at ``0014406`` (before the carry set), they took 10.5 s. The tile's
 configuration runs the same bench through the top, and it passes there too
 (folder ``build/h1/tile_mc``).
@@ -502,8 +503,8 @@ build of ``f9530aa`` (before the sweeps), so both figures carry the same
 load. In Verilator, ``modes`` took 7.4 to 9.5 s in three runs before and
 14.9 to 19.2 s in four runs after. The twelve runs together took 48.9 s
 before, and 48.5 s and 56.5 s in two passes after, so the load moved them
-as much as the sweeps did. That machine was over the 40 s of the sign-off
-before the change too. Scaled by simulated time from the table above,
+as much as the sweeps did. That machine was over the 40 s of the sign-off's
+note before the change too. Scaled by simulated time from the table above,
 ``modes`` would take about 6.5 s on the machine of ``1629184`` and the
 twelve runs about 20.5 s, but we have not measured that. In the project
 simulator, ``modes`` took 6.8 s before and 11.0 to 14.5 s in three runs

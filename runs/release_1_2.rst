@@ -64,6 +64,48 @@ Lines from ``release_1_2``
 The own checks ran twice, on the released top and on the changed one
 (``make checks`` and ``make checks-eco``).
 
+Confirming run on the last built commit
+---------------------------------------
+
+``release_1_2_final`` repeated the release run on a fresh clone of ed71ad2,
+the last commit that changes more than documents and run records (it adds
+the ECO's picture rule), so that one commit passes every step, acceptance
+included. Threads were pinned as above.
+
+- The first attempt passed every check but one in both runs: sign-off's
+  ``faults`` check could not copy the project for its five planted faults
+  (``No space left on device``), since the machine's disk was nearly full
+  of older build folders and both runs reached that check together. It
+  reported ERROR, so both verdicts were SIGNOFF FAIL. The older build
+  folders were deleted, a ``--only faults`` run then passed 5 of 5, and the
+  whole run was made again from an empty build folder.
+- The second attempt: ``make signoff`` took 107 min 13 s from an empty build folder
+  and ended::
+
+     power sources match the grid
+     frozen exceptions match the ECO
+     SIGNOFF PASS stu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     SIGNOFF PASS stu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     SIGNOFF PASS stu_top_eco: 32 passed; not applicable: antenna, rebuilt
+     own checks passed
+     own checks passed
+     budgets at SS: passed
+     budgets at FF: passed
+     accept top: PASS
+
+- ``signoff run signoff/stu_top_eco.toml --release -j 7 --out
+  build/release/stu_top_eco``, started once the tile had passed, took
+  50 min 17 s::
+
+     SIGNOFF PASS stu_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+  Every figure equalled ``release_1_2``'s (setup +108.32 ps at SS, hold
+  +10.31 ps at FF, power 116.545 mW, 796 cells added, 189 removed, 0
+  moved, 1,537 nets rerouted). The bench took 40.1 s, and sign-off noted
+  that it was over 40 s.
+- CI (``bash .ci/run`` on a fresh clone of ed71ad2 with an empty HOME,
+  four jobs, beside the first attempt) passed all 17 steps in 27 min 33 s.
+
 Goals
 -----
 
@@ -107,4 +149,5 @@ Bench time in sign-off (s)              24.4 (at 1.0)       38.3, beside
 
 The bench's time in sign-off was 22.4 s in the trial run on an idle
 machine and 38.3 s in the release run, which shared the machine with
-``make signoff``, against the 40 s that sign-off allows.
+``make signoff``. Sign-off's bench check does not fail on the bench's
+time; over 40 s it notes that gatesim and mutants run slowly.

@@ -62,3 +62,7 @@ eco_record,9f79063,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,signoff run 
 release_1_2,db1e978,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone through make signoff; SIGNOFF PASS with 28 checks; tile unchanged; record release_1_2
 release_1_2,db1e978,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: released top rebuilt by make signoff; SIGNOFF PASS with 30 checks; power 116.46 mW; record release_1_2
 release_1_2,db1e978,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: make signoff then signoff run --release on the ECO configuration; SIGNOFF PASS both times with 32 checks; cells added 796 removed 189 moved 0 nets rerouted 1537; power 116.545 mW; accept-top passed after the insertion table moved to 1.2; record release_1_2
+release_1_2_final_first,ed71ad2,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,confirming release run: SIGNOFF FAIL in make signoff and in signoff run --release only because the faults check could not copy the project (no space left on device); every other check passed and accept-top passed; record release_1_2
+release_1_2_final,ed71ad2,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,confirming release run from an empty build folder: SIGNOFF PASS with 28 checks; record release_1_2
+release_1_2_final,ed71ad2,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,confirming release run: released top SIGNOFF PASS with 30 checks; record release_1_2
+release_1_2_final,ed71ad2,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,confirming release run: make signoff passed whole in 107 min 13 s (accept top PASS) and signoff run --release SIGNOFF PASS with 32 checks in 50 min 17 s; figures equal release_1_2; record release_1_2

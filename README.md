@@ -34,11 +34,18 @@ configuration: `SIGNOFF PASS stu_tile`, `SIGNOFF PASS stu_top` and
 stu_top_eco` with the release bars, every goal met and both tops' own
 checks passed. The acceptance of the changed top's views failed in that
 run against release 1.1's insertion table and passed once 1605192 brought
-the table to release 1.2 (record `runs/release_1_2.rst`). `signoff/pending`
-is empty. The figures below are from that run; commits after db1e978 change
-documents, run records and the picture rule only. CI (`bash .ci/run` on a
+the table to release 1.2. The confirming run `release_1_2_final` on ed71ad2,
+the last commit that changes more than documents (it adds the ECO's picture
+rule), passed every step from an empty build folder: the three sign-offs,
+the own checks, the budgets and `accept top: PASS` in `make signoff`
+(107 minutes), and `SIGNOFF PASS stu_top_eco` with the release bars, with
+release 1.2's figures (record `runs/release_1_2.rst`). `signoff/pending`
+is empty. The figures below are from `release_1_2` (db1e978), and the
+confirming run gave the same; commits after db1e978 change documents, run
+records and the picture rule only, and those after ed71ad2 documents and
+run records only. CI (`bash .ci/run` on a
 fresh clone with an empty HOME) passed all 17 steps on db1e978 in 26
-minutes. Release 1.1 is 9bd7a7b and
+minutes and on ed71ad2 in 28. Release 1.1 is 9bd7a7b and
 release 1.0 is 30f5108; `make signoff` still builds release 1.1's top, and
 `make handoff HANDOFF_TOP=stu_top` gives its views.
 
@@ -103,9 +110,12 @@ Open or estimated:
   stand in (`doc/verification.rst`).
 - `make signoff` on db1e978 ended with the acceptance of the changed top's
   views failing against release 1.1's insertion table, which 1605192 (a
-  document change) brought to release 1.2; `make accept-top` on that build
-  passed. `make signoff` now takes 106 minutes on eight threads and CI 26
-  minutes with four jobs, both run since the ECO's steps joined them.
+  document change) brought to release 1.2; on ed71ad2 it passed whole.
+  `make signoff` now takes 106 to 107 minutes on eight threads and CI 26 to
+  28 minutes with four jobs, since the ECO's steps joined them.
+- Sign-off's faults check copies the project for each planted fault; with
+  the disk nearly full it could not, and reported ERROR
+  (`runs/release_1_2.rst`). Keep some 10 GB free for it.
 - No run pulses `presetn` while `rst_n` is held low, and the stall counter
   was not tried without its clock gates.
 - A register stage on the activation broadcast and the drain data was not
@@ -141,6 +151,7 @@ make gds-tile         # tile to routed database and GDS
 make gds-top          # top to GDS, on the routed tile's views
 make signoff          # both levels and the ECO to GDS, the sign-off command on each, the own checks and accept-top
 make route-eco        # release 1.2's ECO on the released routed top (build/stu_top_eco)
+make picture-eco      # doc/stu_top_eco.png, the changed top with the ECO's cells marked
 make eco-bench TEST=stalls   # one run of release 1.2's bench on the patched RTL
 make checks           # the own checks of targets that sign-off does not measure
 make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
