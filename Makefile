@@ -161,6 +161,9 @@ FORCE:
 -include flow/stu_top_eco.mk
 -include tools/equiv.mk
 -include checks/checks.mk
+-include flow/sdf_views.mk
+-include checks/gls_timed.mk
+-include checks/gls_scan.mk
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the released top and then
