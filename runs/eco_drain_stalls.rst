@@ -114,14 +114,27 @@ Goal             Figure  Derivation of the bound                              Bo
 cells_added      796     609 cells of the copied cones x 1.59                 968
 cells_removed    189     299 gates of the released cones x 1.59               475
 cells_moved      0       no released cell moves                               0
-nets_rerouted    1,537   (861 nets of the cones + 3 x 107 new registers and   1,879
-                         gates for clock, scan enable and chain) x 1.59
+nets_rerouted    1,537   (861 nets of the cones + 105 new registers x 3      1,876
+                         + 2 new clock gates x 2) x 1.59
 ===============  ======  ===================================================  =====
 
-The first bound on ``nets_rerouted`` (1,370) counted the cones' 861 nets
-alone and left out the clock, scan-enable and chain nets that layout joins
-each new register to; sign-off counted 1,537 against it. The bound was
-derived again as above before the release run.
+Each new register joins a clock, a scan-enable and a chain net. The two new
+clock gates (``u_drain.u_stalls_low_gate`` and ``u_stalls_high_gate``) join
+a clock net and a scan-enable net, since every clock gate's test enable is
+on ``scan_en``, and no chain net. The routed netlist gives these counts:
+of the 107 new cells in ``eco_registers.txt``, 105 are scan flops and 2 are
+``ICGx4`` cells, whose ``SE`` pins are on a leaf of the ``scan_en`` tree.
+Counted as distinct nets, the new cells touch 56 clock nets (54 released
+leaves and the two gated clocks), 48 scan-enable leaves and 105 chain
+nets, so the count by pins above is the larger.
+
+The bound was first set below the figure. The first bound (1,370) counted
+the cones' 861 nets alone and left out the nets that layout joins each new
+register to, and sign-off counted 1,537 against it. It was derived again
+before the release 1.2 run as 3 nets for each of the 107 new registers and
+gates (1,879), which counted a chain net for the two clock gates, which
+have none. Release 1.3 corrects the count to 319 nets and the bound to
+1,876.
 
 Cells added by kind: 477 copied gates, 107 registers and clock gates, 74
 hold buffers, 80 buffers from the setup repair (``rebuffer*``) and 58 cells

@@ -121,8 +121,9 @@ reason = "registers sit at word addresses and no field is wider than 9 bits, so 
 # ECO SIZE
 # The bounds come from the patched RTL's synthesis, as the run record derives
 # them: the cells and nets that the changed cones hold there, with a clock,
-# a scan enable and a chain net for each new register and clock gate, times
-# the release's growth from synthesized to placed cells (13,056 over 8,208).
+# a scan enable and a chain net for each new register and a clock and a scan
+# enable net for each new clock gate, times the release's growth from
+# synthesized to placed cells (13,056 over 8,208).
 [[goal]]
 figure = "cells_added"
 max = 968
@@ -137,7 +138,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1879
+max = 1876
 
 # FAULTS
 # Each patch plants a fault in the ECO's RTL patch; the ECO's bench must
