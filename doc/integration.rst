@@ -52,10 +52,14 @@ Views
      - routed netlist, with ``stu_tile`` as a cell
    * - ``stu_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the routed top
+   * - ``stu_top_SS.sdf``, ``_TT.sdf``, ``_FF.sdf``
+     - delays and timing checks of the routed top for timed simulation, one
+       corner each, without the tiles' own cells
    * - ``stu_top.func.sdc``, ``stu_top.shift.sdc``
      - constraints of each mode, each in one file
    * - ``stu_tile.*``
-     - the same views of the tile, for flat timing
+     - the same views of the tile, for flat timing, and its SDF for timed
+       simulation inside each tile
    * - ``stu_tile.stage_balance.txt``, ``stu_tile.fanout.txt``,
        ``stu_top.fanout.txt``
      - the stage-balance and fanout reports of the routed levels
@@ -65,6 +69,64 @@ same extraction of the routed database, written in the session that wrote
 that corner's timing view, and the corners differ only in their Liberty.
 Sign-off extracts the routed database again for each corner with the same
 rules.
+
+Timed simulation
+----------------
+
+Each SDF file holds the delays and timing checks of one routed level at
+one corner. The timer writes it from the routed database with the clock
+trees as built and the hand-off's SPEF of the same corner, one corner a
+session. The files are SDF 3.0 with a time scale of 1 ps, the divider
+``/`` and a minimum and a maximum value in every triple. Instances are
+named as in the routed netlists, with their brackets and dots escaped.
+
+A parent annotates them as follows:
+
+- the top's file at the scope of the unit's instance, and the tile's file
+  at the scope of each of the eight tile instances, ``u_tile_0`` to
+  ``u_tile_7``;
+- minimum delays from the FF files and maximum delays from the SS files
+  (the TT files serve a typical run);
+- some hold limits are negative, so the simulator must accept negative
+  timing checks.
+
+The top's file carries no CELL entry for the tile instances. Their arcs
+there would come from the tile's timing view and would count the tile's
+cells a second time, since inside each tile the tile's own file annotates
+the real cells and wires. Every INTERCONNECT entry of the top is kept,
+including those that start or end on a tile's pins. The SRAMs keep their
+CELL entries and are timed at their pins from the kit's typical-only view
+at every corner (218 ps from clock to read data), so every delay through
+an SRAM is an estimate.
+
+The files hold the timer's delays alone. The 5% OCV derates of the
+constraints and the 10% on the SRAMs are margins of static timing and are
+not in them. The timer leaves out arcs that start at an output pin (the
+full adder's ``CON`` to ``SN``), because a Verilog specify path cannot
+start there: 9,219 in the tile and 371 in the top. The kit's cell models
+have no such path, so nothing that a simulation can take is lost.
+
+The SDF comes from the flow's extraction, the same as the hand-off's SPEF
+(OpenROAD's ``extract_parasitics`` with the kit's ``rcx_patterns.rules``),
+and not from sign-off's own. ``make sdf-extraction`` times each level in
+its function mode, one corner a session, with either SPEF. The table gives
+the worst slack in ps with the flow's SPEF, with sign-off's SPEF in the
+same timer, and in sign-off's report of the same layout, with the
+differences that the extraction and the timer make (run ``sdf_views`` on
+``6128fb2``, sign-off's figures from ``release_1_2_final``):
+
+==================  =========  =============  ========  ==========  =====
+Level, check        Flow SPEF  Sign-off SPEF  Sign-off  Extraction  Timer
+==================  =========  =============  ========  ==========  =====
+tile, setup at SS   +37.59     +43.02         +44.01    -5.43       -0.99
+tile, hold at FF    +9.51      +9.53          +9.53     -0.02       0.00
+top, setup at SS    +99.18     +104.67        +108.32   -5.49       -3.65
+top, hold at FF     +10.61     +10.31         +10.31    +0.30       0.00
+==================  =========  =============  ========  ==========  =====
+
+The SS files are therefore about 5.5 ps pessimistic on the worst setup
+path of either level. The FF file of the top is 0.30 ps optimistic on its
+worst hold path, and the tile's agrees with sign-off within 0.02 ps.
 
 Outline and keep-out
 --------------------
