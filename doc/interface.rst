@@ -466,8 +466,8 @@ closes the port, so in its request-first order the message is refused, not
 taken. A last load message that the unit has not taken within the window is
 therefore never taken in that load.
 
-Four cases meet on one resource. In three of them the order changes what the
-unit does. In the fourth the order is free, and both orders give the same
+Five cases meet on one resource. In three of them the order changes what the
+unit does. In the last two the order is free, and both orders give the same
 outcome:
 
 .. list-table::
@@ -508,6 +508,15 @@ outcome:
      - The same outcome. A pending commit closes the port only between
        vectors, so the message is taken and the vector ends as in the other
        order.
+   * - ``COMMIT`` of a load configuration against a later message of a
+       vector
+     - The message is taken into the vector, which is received under the
+       configuration applied before. The load is applied at the next clean
+       boundary after the vector: once the vector's pass has read its last
+       weight row where the weights are ready, and as the vector completes
+       where they are not, in which case the vector waits in its buffer for
+       a compute configuration after the load.
+     - The same outcome, for the same reason as a compute commit.
 
 In no case is a vector split between two configurations, or a message lost
 or taken twice. Software that needs a known order waits until
@@ -550,10 +559,11 @@ Cases where requests meet
      - ``rx_ready`` low, nothing starts.
    * - A load of more rows than remain below row 256
      - Refused at the commit with ``apb_pslverr``.
-   * - Compute commit against any message of a vector, or discard against
-       the last message of a vector or of a load
+   * - Compute commit against any message of a vector, load commit against
+       a later message of a vector, or discard against the last message of
+       a vector or of a load
      - Either order, with the outcomes given in `Requests that meet a
-       message`_. Against a later message of a vector both orders of the
+       message`_. Against a later message of a vector both orders of a
        commit give the same outcome.
 
 Clocks and resets
@@ -576,11 +586,12 @@ and a tree of registers.
    * - ``presetn``
      - Everything: the APB side, and the whole core as for ``rst_n``.
 
-Each reset must be held low for at least 4 ``pclk`` cycles (40 ns), which
+Each reset must be held low for at least 5 ``pclk`` cycles (50 ns), which
 covers both synchronizers, both register trees and the clearing of every
-handshake between the clocks. Weight and activation memories keep their
-contents, but nothing in them is used again without a new load or a new
-vector.
+handshake between the clocks. The fifth cycle is needed because a two-stage
+synchronizer can resolve a change one cycle late. Weight and activation
+memories keep their contents, but nothing in them is used again without a new
+load or a new vector.
 
 Counting core edges from the first rising edge of ``clk`` at which the
 synchronizer samples the reset low as edge 0, the ingress and egress
@@ -599,8 +610,8 @@ reset values. A transfer whose setup phase fell in the reset completes one
 cycle after the reset ends.
 
 On the APB side, ``STATUS.CORE_RESET`` is ``rst_n`` seen through a ``pclk``
-synchronizer and register tree, so it is set within 4 ``pclk`` cycles of
-``rst_n`` falling and clears up to 4 ``pclk`` cycles after ``rst_n`` rises,
+synchronizer and register tree, so it is set within 5 ``pclk`` cycles of
+``rst_n`` falling and clears up to 5 ``pclk`` cycles after ``rst_n`` rises,
 when the core is already out of reset. A reset of ``presetn`` alone does not
 set it, since the core leaves that reset long before the APB side does. A commit written before the APB side sees the core reset is
 lost with the reset: after any reset, ``CONFIGURED`` and ``COMMIT_PENDING``
@@ -711,7 +722,7 @@ returns a count from before a reset once a read has returned 0 after it.
      - What a read of ``DRAIN_STALLS`` returns
    * - ``rst_n`` alone, in any cycle of a count
      - The last count sampled before the reset, until ``STATUS.CORE_RESET``
-       reads 1 (up to 4 ``pclk`` cycles after ``rst_n`` falls), then 0
+       reads 1 (up to 5 ``pclk`` cycles after ``rst_n`` falls), then 0
        while it reads 1. Once it reads 0 again, 0 until the first stall
        after the reset, then the stalls since the core left reset.
    * - ``presetn`` alone, in any cycle of a count
