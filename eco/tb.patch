@@ -18,23 +18,37 @@
        rst_n_pin = 1'b0;
        presetn_pin = 1'b0;
      endfunction
-@@ -122,11 +124,13 @@
+@@ -110,7 +112,11 @@
+     event reset_pins_changed;
+     real pclk_period = PCLK_PERIOD;
+ 
++    realtime reset_fall_time = -1.0;  // the first pin's fall in the last reset
++
+     function void set_reset_pins(logic core_value, logic apb_value);
++      if (rst_n_pin === 1'b1 && presetn_pin === 1'b1 && !(core_value && apb_value))
++        reset_fall_time = $realtime;
+       rst_n_pin = core_value;
+       presetn_pin = apb_value;
+       -> reset_pins_changed;
+@@ -122,6 +128,7 @@
      bit reset_active;             // the bench has a reset asserted or just released
      bit outputs_judged;           // the power-on reset has acted
      realtime reset_release_time;
 +    realtime last_edge_time;
  
-     task count_edges();
+     // Edge 0 is the first edge at which the core's reset synchronizer samples
+     // the pin low. Where its model resolves that edge late, edge 0 is the next.
+@@ -131,6 +138,7 @@
        forever begin
          @(posedge ports.clk);
          cycle++;
 +        last_edge_time = $realtime;
-         if (!ports.rst_n)
-           core_reset_edge = core_reset_edge + 1;
-         else
-@@ -135,9 +139,17 @@
+         if (core_reset_sync == -2)
+           core_reset_sync = find_sync("dut.u_core_reset_sync.");
+         if (!ports.rst_n && (core_reset_edge >= 0 || !sync_late_next(core_reset_sync, 0)))
+@@ -141,9 +149,17 @@
            apb_reset_edge = apb_reset_edge + 1;
-         else
+         else if (ports.presetn)
            apb_reset_edge = -1;
 +        if (core_reset_edge == 4 || apb_reset_edge == 4)
 +          clear_stalls();
@@ -50,7 +64,7 @@
      // Once the core is in reset no port may move a message. With either reset
      // the port registers take reset at edge 4, so they are low in the cycle after it.
      function bit core_quiet();
-@@ -201,7 +213,29 @@
+@@ -207,7 +223,29 @@
      longint pass_last_cycle [int];
      int pass_dense [int];
  
@@ -80,7 +94,7 @@
        if (tx_hold_low)
          return 1'b0;
        if (tx_stall_left > 0) begin
-@@ -219,6 +253,7 @@
+@@ -225,6 +263,7 @@
        int pass_serial;
        logic [31:0] expected;
        check_quiet(valid, "tx_valid");
@@ -88,7 +102,7 @@
        if (!outputs_judged)
          return;
        if (valid === 1'b1 && ready) begin
-@@ -321,6 +356,8 @@
+@@ -327,6 +366,8 @@
          fail($sformatf("APB transfer at %03h took %0d wait states", address, apb_waits));
        read_data = apb_read_result;
        error = apb_error_result;
@@ -97,7 +111,7 @@
      endtask
  
      task apb_write(input logic [11:0] address, input logic [31:0] data);
-@@ -356,6 +393,143 @@
+@@ -362,6 +403,159 @@
          fail($sformatf("%s: erroneous read gave %08h, expected 0", what, read_data));
      endtask
  
@@ -110,6 +124,7 @@
 +    int stall_epoch;                   // core resets since the start
 +    longint stall_clear_edge;
 +    realtime stall_clear_time;
++    realtime stall_fall_time = -1.0;   // the pin's fall before that clear
 +    bit stall_reset_open;              // cleared, and the reset pins not yet both high
 +    bit stall_core_alone;
 +    realtime stall_release_time;
@@ -125,6 +140,7 @@
 +        stall_previous = stall_monitor;
 +        stall_clear_edge = cycle;
 +        stall_clear_time = $realtime;
++        stall_fall_time = reset_fall_time;
 +        stall_core_alone = 1'b1;
 +        core_reset_seen_time = -1.0;
 +        stall_zero_time = -1.0;
@@ -146,10 +162,16 @@
 +             && (stall_reset_open || decided < stall_release_time);
 +    endfunction
 +
++    // A window that holds the wrap runs from low up to 2^32 - 1 and on from 0
++    // to high, and a read may fall below the one before only across the wrap.
 +    function void judge_bounds(logic [31:0] value, int unsigned low, int unsigned high, int epoch, string what);
-+      if (value < low || value > high)
++      bit wrapped_window;
++      bit wrapped_since;
++      wrapped_window = stall_monitor.wrapped() && low > high && low >= 32'h8000_0000 && high < 32'h8000_0000;
++      wrapped_since = stall_monitor.wrapped() && stall_last_value >= 32'h8000_0000 && value < 32'h8000_0000;
++      if (wrapped_window ? value < low && value > high : value < low || value > high)
 +        fail($sformatf("%s: DRAIN_STALLS %0d, expected %0d to %0d", what, value, low, high));
-+      if (stall_last_epoch == epoch && value < stall_last_value)
++      if (stall_last_epoch == epoch && value < stall_last_value && !wrapped_since)
 +        fail($sformatf("%s: DRAIN_STALLS %0d after %0d, with no reset between", what, value, stall_last_value));
 +      stall_last_value = value;
 +      stall_last_epoch = epoch;
@@ -165,7 +187,7 @@
 +      longint last_edge;
 +      longint counted_edge;
 +      int unsigned before_reset;
-+      int unsigned low;
++      int unsigned last_read;
 +      if ($isunknown(value)) begin
 +        fail($sformatf("%s: DRAIN_STALLS read %h", what, value));
 +        return;
@@ -173,9 +195,20 @@
 +      first_edge = edge_at(decided - 8.0 * pclk_period) + 1;
 +      last_edge = edge_at(decided);
 +
++      // Between the pin's fall and the clear of the APB copy the read returns
++      // the last count sampled before the core's reset, however old it is.
++      // The 8 pclk window does not hold there: a sample in flight when the
++      // core's reset came may never reach pclk. The read must not fall below
++      // the last read before it nor exceed the count at the core's clear.
++      if (stall_previous != null && decided >= stall_fall_time)
++        last_read = stall_last_epoch == stall_epoch - 1 ? stall_last_value : 0;
++
 +      // Decided before the clear
 +      if (stall_previous != null && decided < stall_clear_time) begin
-+        judge_window(stall_previous, value, first_edge, last_edge, stall_epoch - 1, what);
++        if (decided >= stall_fall_time)
++          judge_bounds(value, last_read, stall_previous.count_at(last_edge), stall_epoch - 1, what);
++        else
++          judge_window(stall_previous, value, first_edge, last_edge, stall_epoch - 1, what);
 +        return;
 +      end
 +
@@ -197,10 +230,7 @@
 +          return;
 +        end
 +        counted_edge = last_edge < stall_clear_edge - 1 ? last_edge : stall_clear_edge - 1;
-+        low = stall_previous.stalls_through(first_edge);
-+        if (low > before_reset)
-+          low = before_reset;
-+        judge_bounds(value, low, stall_previous.count_at(counted_edge), stall_epoch - 1, what);
++        judge_bounds(value, last_read, stall_previous.count_at(counted_edge), stall_epoch - 1, what);
 +        return;
 +      end
 +
@@ -241,7 +271,7 @@
      // STAGING REGISTERS
      function logic [31:0] staged_value(logic [11:0] address);
        case (address)
-@@ -823,11 +997,18 @@
+@@ -829,6 +1023,7 @@
        if (exact_cycles ? value !== 32'(model.last_pass_slots) : value < 32'(model.last_pass_slots))
          fail($sformatf("PASS_CYCLES %0d, expected %s%0d", value, exact_cycles ? "" : "at least ",
                         model.last_pass_slots));
@@ -249,25 +279,7 @@
      endtask
  
      // RESETS
-     // Assert one or both resets off the clock edges, hold them, then release.
-     task pulse_reset(input bit core, input bit apb, input real length_ns);
-+      begin_reset(core, apb);
-+      #(length_ns);
-+      end_reset(apb);
-+    endtask
-+
-+    task begin_reset(input bit core, input bit apb);
-       reset_active = 1'b1;
-       apb_wait_allowed = apb;
-       set_reset_pins(core ? 1'b0 : ports.rst_n, apb ? 1'b0 : ports.presetn);
-@@ -837,10 +1018,13 @@
-       rx_queue.delete();
-       for (int message = 0; message < 400; message++)
-         rx_queue.push_back(random_word());
--      #(length_ns);
-+    endtask
-+
-+    task end_reset(input bit apb);
+@@ -855,6 +1050,7 @@
        set_reset_pins(1'b1, 1'b1);
        #0;
        reset_release_time = $realtime;
@@ -275,7 +287,7 @@
        model.reset_core();
        alternate = null;
        race_armed = 1'b0;
-@@ -860,6 +1044,7 @@
+@@ -874,6 +1070,7 @@
      task check_after_reset(input bit core, input bit apb);
        logic [31:0] status;
        apb_read(ADDRESS_STATUS, status);
@@ -283,7 +295,7 @@
        apb_wait_allowed = 1'b0;
        if ((status & ~(32'h1 << CORE_RESET)) !== 0)
          fail($sformatf("first STATUS after reset %03h, expected 0 apart from CORE_RESET", status));
-@@ -872,6 +1057,7 @@
+@@ -886,6 +1083,7 @@
        expect_read(ADDRESS_SKIP_COUNT, 32'h0, "SKIP_COUNT after reset");
        expect_read(ADDRESS_PASS_COUNT, 32'h0, "PASS_COUNT after reset");
        expect_read(ADDRESS_PASS_CYCLES, 32'h0, "PASS_CYCLES after reset");
@@ -291,7 +303,7 @@
        check_staging(apb ? "staging registers after the APB reset" : "staging registers kept through the core reset");
      endtask
  
-@@ -1312,6 +1498,7 @@
+@@ -1326,6 +1524,7 @@
            stage_compute(4, 4, 0, 0, 1'b0);
            commit(1'b1);
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS during the core reset");
@@ -299,7 +311,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -1457,6 +1644,7 @@
+@@ -1471,6 +1670,7 @@
              if (status[CONFIGURED] || status[COMMIT_PENDING])
                fail($sformatf("STATUS %03h after the reset: a configuration or commit survived", status));
            end
@@ -307,7 +319,15 @@
            if (apb)
              check_staging("staging registers after the APB reset");
            if (offset % 4 == 1)
-@@ -1893,9 +2081,9 @@
+@@ -1518,6 +1718,7 @@
+         apb_wait_allowed = 1'b0;
+         for (int read = 0; read < 6; read++)
+           expect_read(ADDRESS_STATUS, 32'h004, "STATUS after the APB reset, rst_n held");
++        expect_drain_stalls(32'h0, "DRAIN_STALLS after the APB reset, rst_n held");
+         check_staging("staging registers after the APB reset, rst_n held");
+         expect_read(ADDRESS_ID, ID_VALUE, "ID after the APB reset, rst_n held");
+         stage_compute(4, 4, 0, 0, 1'b0);
+@@ -2035,9 +2236,9 @@
  
      // APB RUN
      task run_apb();
@@ -320,7 +340,7 @@
        logic [31:0] unused;
  
        phase = "reset values";
-@@ -1906,6 +2094,7 @@
+@@ -2048,6 +2249,7 @@
        check_staging("reset values");
        expect_read(ADDRESS_VEC_GROUPS, 32'd64, "VEC_GROUPS reset value");
        expect_read(ADDRESS_LOAD_ROWS, 32'd256, "LOAD_ROWS reset value");
@@ -328,7 +348,7 @@
  
        phase = "field widths";
        write_staging(ADDRESS_MODE, 32'hFFFF_FFFF);
-@@ -1929,6 +2118,9 @@
+@@ -2071,6 +2273,9 @@
        check_staging("after refused writes");
        expect_read(ADDRESS_ID, ID_VALUE, "ID after a refused write");
        expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused writes");
@@ -338,7 +358,7 @@
  
        phase = "CTRL";
        expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD");
-@@ -2014,6 +2206,7 @@
+@@ -2156,6 +2361,7 @@
            stage_compute(4, 4, 0, 0, 1'b0);
            commit(1'b1);
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS after a commit in core reset");
@@ -346,9 +366,9 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -2563,6 +2756,419 @@
-       end
-     endtask
+@@ -2714,6 +2920,479 @@
+                  sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
+     endfunction
  
 +    // STALL READER
 +    // No other transfer may run while the reader is on.
@@ -378,6 +398,12 @@
 +        end else begin
 +          read_drain_stalls(value, "reader");
 +          decided = apb_complete_time - pclk_period;
++          if (stall_monitor.preload != 0) begin
++            if (value >= 32'h8000_0000)
++              wrap_last_before = value;
++            else if (wrap_first_after == 0 && value != 0)
++              wrap_first_after = value;
++          end
 +          stall_read_decided = decided;
 +          note_stall_read(value, decided);
 +          if (stall_trace_start >= 0.0 && decided >= stall_trace_start)
@@ -613,6 +639,60 @@
 +      check_idle();
 +    endtask
 +
++    // DRAIN_STALLS_WRAP RUN
++    // The count is forced to WRAP_PRELOAD in the counter's register while the
++    // unit is idle, and one result is then held until the count has wrapped
++    // and run on 1000 past 0. The reader's reads on both sides of the wrap are
++    // judged as every other read.
++    localparam logic [31:0] WRAP_PRELOAD = 32'hFFFF_FD44;
++
++    logic [31:0] wrap_last_before;
++    logic [31:0] wrap_first_after;
++
++    task run_drain_stalls_wrap();
++      logic [31:0] value;
++      phase = "load";
++      load_random(0, 4);
++      stage_compute(1, 1, 0, 0, 1'b0);
++      commit_and_apply();
++      check_idle();
++      if (stall_preload_instances != 1) begin
++        $display("drain stalls wrap: no stall counter to force in this build (%0d found), wrap not checked",
++                 stall_preload_instances);
++        return;
++      end
++
++      phase = "count forced near 2^32";
++      stall_preload_value = WRAP_PRELOAD;
++      stall_preload_done = 1'b0;
++      stall_preload_requested = 1'b1;
++      while (!stall_preload_done)
++        @(posedge ports.clk);
++      stall_monitor.preload += WRAP_PRELOAD - stall_monitor.total();
++      $display("drain stalls wrap: DRAIN_STALLS forced to %0d (%08h) by the bench, not counted at the ports",
++               WRAP_PRELOAD, WRAP_PRELOAD);
++      settle_status();
++      check_drain_stalls("DRAIN_STALLS after the forced count");
++
++      phase = "count through the wrap";
++      start_stall_reader();
++      tx_hold_low = 1'b1;
++      push_vector(1, 0, 0);
++      wrap_last_before = 0;
++      wrap_first_after = 0;
++      while (!stall_monitor.wrapped() || stall_monitor.total() < 1000)
++        @(posedge ports.clk);
++      tx_hold_low = 1'b0;
++      wait_drained();
++      repeat (100) @(posedge ports.clk);
++      stop_stall_reader();
++      check_idle();
++      $display("drain stalls wrap: last read before the wrap %0d (%08h), first after it %0d (%08h)",
++               wrap_last_before, wrap_last_before, wrap_first_after, wrap_first_after);
++      if (wrap_last_before < 32'h8000_0000 || wrap_first_after == 0 || wrap_first_after >= 32'h8000_0000)
++        fail("drain stalls wrap: no read on each side of the wrap");
++    endtask
++
 +    // DRAIN_STALLS_RESET RUN
 +    // Each reset comes while the count rises by one an edge. A core reset alone
 +    // is read through, with STATUS between the reads of DRAIN_STALLS, and one
@@ -766,7 +846,7 @@
      // RUN CONTROL
      task finish_run();
        collect_model_faults();
-@@ -2598,6 +3204,7 @@
+@@ -2749,6 +3428,7 @@
        #13.1;
        set_reset_pins(1'b1, 1'b1);
        #0;
@@ -774,7 +854,7 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2607,14 +3214,29 @@
+@@ -2758,8 +3438,22 @@
          "workload": run_workload();
          "sparse": run_sparse();
          "slices": run_slices();
@@ -788,6 +868,8 @@
 +          run_drain_stalls();
 +          wait_drained();
 +          run_drain_stalls_carry();
++          wait_drained();
++          run_drain_stalls_wrap();
 +        end
 +        "reset_core": begin
 +          run_reset_core();
@@ -797,16 +879,18 @@
          "reset_apb": run_reset_apb();
          "reset_cdc": run_reset_cdc();
          "modes": run_modes();
-         "apb": run_apb();
+@@ -2768,6 +3462,10 @@
+         "reset_nested": run_nested_resets();
          "fp": run_fp();
          "random": run_random();
 +        "drain_stalls": run_drain_stalls();
 +        "drain_stalls_reset": run_drain_stalls_reset();
 +        "drain_stalls_carry": run_drain_stalls_carry();
++        "drain_stalls_wrap": run_drain_stalls_wrap();
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2622,8 +3244,11 @@
+@@ -2775,8 +3473,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");
@@ -817,15 +901,21 @@
 +      check_drain_stalls("DRAIN_STALLS at the end of the run");
 +      $display("run %s seed %0d: %0d messages in, %0d results out, %0d passes, %0d egress stalls", test_name, seed,
 +               rx_taken, tx_count, model.pass_serial, stall_monitor.total());
+       report_late_syncs();
        finish_run();
      endtask
- 
 --- a/tb/stu_model_pkg.sv
 +++ b/tb/stu_model_pkg.sv
-@@ -412,4 +412,45 @@
+@@ -451,4 +451,94 @@
+     return index >= 0 && sync_late_armed[index][bit_index] === 1'b1;
+   endfunction
  
-   endclass
- 
++  // Requests to the preload model bound into the counter's block
++  int stall_preload_instances = 0;
++  bit stall_preload_requested = 1'b0;
++  bit stall_preload_done = 1'b0;
++  logic [31:0] stall_preload_value;
++
 +  // EGRESS STALLS
 +  // Clk edges with tx_valid high and tx_ready low, since the core's last
 +  // reset. The unit counts from registered copies of both, so a stall at edge
@@ -834,6 +924,7 @@
 +
 +  class stu_stall_monitor;
 +    longint stall_edges [$];
++    int unsigned preload;   // a count forced into the unit's counter, not seen at the ports
 +
 +    function void clock(longint edge_index, logic valid, logic ready);
 +      if (valid === 1'b1 && ready === 1'b0)
@@ -854,7 +945,7 @@
 +        else
 +          high = middle;
 +      end
-+      return 32'(low);
++      return preload + 32'(low);
 +    endfunction
 +
 +    // The core's count just after edge_index
@@ -863,8 +954,50 @@
 +    endfunction
 +
 +    function int unsigned total();
-+      return 32'(stall_edges.size());
++      return preload + 32'(stall_edges.size());
++    endfunction
++
++    // The count has passed 2^32 since the monitor was cleared.
++    function bit wrapped();
++      return 64'(preload) + 64'(stall_edges.size()) >= 64'h1_0000_0000;
 +    endfunction
 +  endclass
 +
  endpackage
++
++// DRAIN_STALLS PRELOAD
++// 2^32 stalls take 4.3 s at the ports, so the wrap run forces a count near
++// 2^32 into the counter's register and releases it before the next edge. The
++// register keeps the value until the next stall, and the count then runs on
++// from it. A netlist has no stu_drain, so the force is bound to nothing there
++// and the run says that the wrap was not checked.
++module stu_stall_preload (
++  input logic clk
++);
++
++  timeunit 1ns;
++  timeprecision 1ps;
++
++  import stu_model_pkg::*;
++
++  logic [31:0] forced_count;
++
++  initial stall_preload_instances++;
++
++  always @(posedge clk) begin
++    if (stall_preload_requested) begin
++      stall_preload_requested = 1'b0;
++      forced_count = stall_preload_value;
++      #0.25;
++      force stu_drain.stall_count = forced_count;
++      #0.25;
++      release stu_drain.stall_count;
++      stall_preload_done = 1'b1;
++    end
++  end
++
++endmodule
++
++bind stu_drain stu_stall_preload u_stall_preload (
++  .clk (clk)
++);

@@ -54,9 +54,9 @@ package stu_bench_pkg;
     longint cycle;
     realtime deadline = 2_000_000.0;
 
-    // The shortest reset that the specification allows, 4 pclk cycles
+    // The shortest reset that the specification allows, 5 pclk cycles
     function real reset_minimum();
-      return 4.0 * pclk_period;
+      return 5.0 * pclk_period;
     endfunction
 
     // RANDOM NUMBERS
@@ -123,17 +123,23 @@ package stu_bench_pkg;
     bit outputs_judged;           // the power-on reset has acted
     realtime reset_release_time;
 
+    // Edge 0 is the first edge at which the core's reset synchronizer samples
+    // the pin low. Where its model resolves that edge late, edge 0 is the next.
+    int core_reset_sync = -2;     // the synchronizer's model, -1 in a netlist
+
     task count_edges();
       forever begin
         @(posedge ports.clk);
         cycle++;
-        if (!ports.rst_n)
+        if (core_reset_sync == -2)
+          core_reset_sync = find_sync("dut.u_core_reset_sync.");
+        if (!ports.rst_n && (core_reset_edge >= 0 || !sync_late_next(core_reset_sync, 0)))
           core_reset_edge = core_reset_edge + 1;
-        else
+        else if (ports.rst_n)
           core_reset_edge = -1;
-        if (!ports.presetn)
+        if (!ports.presetn && (apb_reset_edge >= 0 || !sync_late_next(core_reset_sync, 1)))
           apb_reset_edge = apb_reset_edge + 1;
-        else
+        else if (ports.presetn)
           apb_reset_edge = -1;
       end
     endtask
@@ -828,6 +834,12 @@ package stu_bench_pkg;
     // RESETS
     // Assert one or both resets off the clock edges, hold them, then release.
     task pulse_reset(input bit core, input bit apb, input real length_ns);
+      begin_reset(core, apb);
+      #(length_ns);
+      end_reset(apb);
+    endtask
+
+    task begin_reset(input bit core, input bit apb);
       reset_active = 1'b1;
       apb_wait_allowed = apb;
       set_reset_pins(core ? 1'b0 : ports.rst_n, apb ? 1'b0 : ports.presetn);
@@ -837,7 +849,9 @@ package stu_bench_pkg;
       rx_queue.delete();
       for (int message = 0; message < 400; message++)
         rx_queue.push_back(random_word());
-      #(length_ns);
+    endtask
+
+    task end_reset(input bit apb);
       set_reset_pins(1'b1, 1'b1);
       #0;
       reset_release_time = $realtime;
@@ -1472,6 +1486,65 @@ package stu_bench_pkg;
       if (sweep_lost == 0 || sweep_refused == 0)
         fail("the reset sweep did not meet both a lost and a refused commit");
       recover(8);
+      run_nested_resets();
+    endtask
+
+    // NESTED RESETS
+    // presetn pulsed while rst_n is held low: the APB side takes its reset
+    // and leaves it while the core is still in reset, so CORE_RESET reads 1
+    // in the first transfer after the APB reset and throughout, a commit is
+    // refused and a discard does nothing. Then the other order: rst_n pulsed
+    // while presetn is held low, and released 8 pclk cycles before presetn,
+    // so the first transfer after the APB reset finds CORE_RESET clear.
+    task run_nested_resets();
+      logic [31:0] unused;
+      bit error;
+      for (int trial = 0; trial < 2; trial++) begin
+        phase = $sformatf("presetn pulsed while rst_n is held, trial %0d", trial);
+        load_random(0, 8);
+        stage_compute(2, 2, 0, 0, 1'b0);
+        commit_and_apply();
+        push_vector(2, 0, 0);
+        repeat (random_range(5, 60)) @(posedge ports.clk);
+        begin_reset(1'b1, 1'b0);
+        wait_status(32'h004, 32'h004, 300.0, "CORE_RESET set before the APB reset");
+        apb_wait_allowed = 1'b1;
+        set_reset_pins(1'b0, 1'b0);
+        #(reset_minimum() + random_range(0, 20) * 1.3);
+        set_reset_pins(1'b0, 1'b1);
+        #0;
+        reset_staging();
+        expect_read(ADDRESS_STATUS, 32'h004, "first STATUS after the APB reset, rst_n held");
+        apb_wait_allowed = 1'b0;
+        for (int read = 0; read < 6; read++)
+          expect_read(ADDRESS_STATUS, 32'h004, "STATUS after the APB reset, rst_n held");
+        check_staging("staging registers after the APB reset, rst_n held");
+        expect_read(ADDRESS_ID, ID_VALUE, "ID after the APB reset, rst_n held");
+        stage_compute(4, 4, 0, 0, 1'b0);
+        commit(1'b1);
+        apb_access(1'b1, ADDRESS_CTRL, 32'h2, unused, error);
+        if (error)
+          fail("DISCARD with rst_n held ended with pslverr");
+        expect_read(ADDRESS_STATUS, 32'h004, "STATUS after a commit and a discard, rst_n held");
+        repeat (random_range(2, 6)) @(posedge ports.pclk);
+        end_reset(1'b0);
+        check_after_reset(1'b1, 1'b1);
+        recover(2);
+
+        phase = $sformatf("rst_n pulsed while presetn is held, trial %0d", trial);
+        push_vector(2, 0, 0);
+        repeat (random_range(5, 60)) @(posedge ports.clk);
+        begin_reset(1'b0, 1'b1);
+        #(random_range(5, 30) + 0.3);
+        set_reset_pins(1'b0, 1'b0);
+        #(reset_minimum() + random_range(0, 20) * 1.3);
+        set_reset_pins(1'b1, 1'b0);
+        #(8.0 * pclk_period);
+        end_reset(1'b1);
+        expect_read(ADDRESS_STATUS, 32'h000, "first STATUS after presetn, rst_n released before it");
+        check_after_reset(1'b1, 1'b1);
+        recover(2);
+      end
     endtask
 
     // The sweep's commit meets the reset at any point, so its transfer may end
@@ -1846,6 +1919,74 @@ package stu_bench_pkg;
       race_one_outcome = 1'b0;
     endtask
 
+    // A load committed against the second, a middle or the last message of a
+    // vector. A pending commit closes the port only between vectors, so the
+    // message is taken in both orders and the load is applied at the vector's
+    // boundary, after the pass that its ready weights start. Every other race
+    // runs without ready weights, because the load before it was discarded
+    // before its row, so that the load is applied as the vector completes and
+    // the vector then waits for the compute commit after the load. The load
+    // writes one row that the next pass reads, and the windows alternate
+    // between rows 0 to 31 and rows 32 to 63.
+    task run_load_commit_race(input int racing, input string name);
+      group_t group;
+      int iteration;
+      int window_base;
+      phase = name;
+      race_one_outcome = 1'b1;
+      iteration = 0;
+      for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+        foreach (RACE_PHASES[phase_index]) begin
+          phase = $sformatf("%s race at offset %0d, phase %0.2f", name, offset, RACE_PHASES[phase_index]);
+          iteration++;
+          window_base = iteration % 2 == 1 ? 32 : 0;
+          write_staging(ADDRESS_MODE, 32'h0);
+          write_staging(ADDRESS_WGT_BASE, 32'(window_base));
+          commit_and_apply(5_000.0);
+
+          race_messages.delete();
+          for (int group_index = 0; group_index < LATER_GROUPS; group_index++) begin
+            group = random_group(0, 0);
+            for (int half = 0; half < 2; half++)
+              if (2 * group_index + half < racing)
+                rx_queue.push_back(group[32 * half +: 32]);
+              else
+                race_messages.push_back(group[32 * half +: 32]);
+          end
+          wait_rx_idle(5_000.0);
+          write_staging(ADDRESS_MODE, 32'h1);
+          write_staging(ADDRESS_WGT_BASE, 32'(32 - window_base + (iteration / 2) % LATER_GROUPS));
+          race_request(RACE_COMMIT, offset, RACE_PHASES[phase_index]);
+          wait_drained();
+          weigh_registers();
+          record_order(offset);
+          wait_status(32'h002, 32'h000, 5_000.0, "race load commit applied");
+          check_idle();
+
+          if (iteration % 4 == 1)
+            discard();
+          else begin
+            push_row(random_row());
+            wait_rx_idle(5_000.0);
+            wait_status(32'h010, 32'h010, 5_000.0, "weights ready after the race load");
+          end
+        end
+      report_races(name);
+      race_one_outcome = 1'b0;
+    endtask
+
+    task run_load_commit_races();
+      phase = "load commit races";
+      load_random(0, 64);
+      stage_compute(LATER_GROUPS, LATER_GROUPS, 0, 0, 1'b0);
+      write_staging(ADDRESS_LOAD_ROWS, 32'd1);
+      pclk_period = RACE_PCLK_PERIOD;
+      run_load_commit_race(1, "second message load commit");
+      run_load_commit_race(LATER_GROUPS, "middle message load commit");
+      run_load_commit_race(2 * LATER_GROUPS - 1, "last message load commit");
+      pclk_period = PCLK_PERIOD;
+    endtask
+
     // A discard against the last message of a load. Discard first ends the
     // load without ready weights and refuses the message, which stays offered
     // until the bench withdraws it.
@@ -1889,6 +2030,7 @@ package stu_bench_pkg;
       run_later_commit_race(1'b1);
       run_load_discard_race();
       pclk_period = PCLK_PERIOD;
+      run_load_commit_races();
     endtask
 
     // APB RUN
@@ -2563,6 +2705,15 @@ package stu_bench_pkg;
       end
     endtask
 
+    // A netlist has no synchronizer instances, so the model is idle there.
+    function void report_late_syncs();
+      if (sync_paths.size() == 0)
+        $display("late synchronizer model: no synchronizer in this build, idle");
+      else
+        $display("late synchronizer model: %0d synchronizers, %0d of %0d transitions resolved late (share %0d%%)",
+                 sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
+    endfunction
+
     // RUN CONTROL
     task finish_run();
       collect_model_faults();
@@ -2613,6 +2764,8 @@ package stu_bench_pkg;
         "reset_cdc": run_reset_cdc();
         "modes": run_modes();
         "apb": run_apb();
+        "load_commit_race": run_load_commit_races();
+        "reset_nested": run_nested_resets();
         "fp": run_fp();
         "random": run_random();
         default: fail($sformatf("no run named %s", test_name));
@@ -2624,6 +2777,7 @@ package stu_bench_pkg;
         fail("egress still offering a message at the end");
       $display("run %s seed %0d: %0d messages in, %0d results out, %0d passes", test_name, seed, rx_taken, tx_count,
                model.pass_serial);
+      report_late_syncs();
       finish_run();
     endtask
 

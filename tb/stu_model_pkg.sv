@@ -412,4 +412,43 @@ package stu_model_pkg;
 
   endclass
 
+  // LATE SYNCHRONIZER RESOLUTION
+  // Every stu_sync carries a bench model (stu_sync_late) that lets its first
+  // stage resolve to the old value on a share of the transitions, so that the
+  // destination sees the change one cycle late. The share is +late_sync=PERCENT
+  // (50 by default, 0 turns the model off), and the seed picks the transitions.
+  int sync_late_percent = -1;
+  string sync_paths [$];
+  logic [7:0] sync_late_armed [$];   // the next transition of each bit resolves late
+  longint sync_transitions = 0;
+  longint sync_late_transitions = 0;
+
+  function automatic int late_share();
+    if (sync_late_percent < 0) begin
+      sync_late_percent = 50;
+      void'($value$plusargs("late_sync=%d", sync_late_percent));
+    end
+    return sync_late_percent;
+  endfunction
+
+  function automatic int register_sync(string path);
+    sync_paths.push_back(path);
+    sync_late_armed.push_back('0);
+    return sync_paths.size() - 1;
+  endfunction
+
+  // The synchronizer whose path holds the given instance name, or -1 where
+  // the build has none (a netlist)
+  function automatic int find_sync(string instance_name);
+    foreach (sync_paths[index])
+      for (int start = 0; start + instance_name.len() <= sync_paths[index].len(); start++)
+        if (sync_paths[index].substr(start, start + instance_name.len() - 1) == instance_name)
+          return index;
+    return -1;
+  endfunction
+
+  function automatic bit sync_late_next(int index, int bit_index);
+    return index >= 0 && sync_late_armed[index][bit_index] === 1'b1;
+  endfunction
+
 endpackage
