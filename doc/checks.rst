@@ -173,7 +173,8 @@ Reset from unknown
 The bench ``tb/reset_x_tb.sv`` runs the top's RTL in four states from an
 all-unknown start, with the kit's clock gate and the SRAM models. Every input
 is known and idle, and ``rst_n`` and ``presetn`` are low together for 4
-``pclk`` cycles, their shortest length in :doc:`interface`. From edge 4 of
+``pclk`` cycles, one cycle under their shortest length in :doc:`interface`
+(5 cycles from release 1.3, 4 before). From edge 4 of
 each clock, counted from the first edge that samples its reset low, the
 control outputs must be known at every falling edge until 400 core cycles
 after the reset:

@@ -212,8 +212,9 @@ The APB side's reset has to be seen by the core side
 
 ``core_rst`` takes effect about 5 ns after a reset pin falls, but the
 ``pclk`` side takes its reset 4 ``pclk`` edges after its synchronizer sees
-the pin, which can be 50 ns. With the minimum pulse of 40 ns, ``core_rst``
-can end before the ``pclk`` side has entered reset. At that moment the old
+the pin, which can be 50 ns, and 60 ns when its synchronizer resolves the
+fall a cycle late. With the minimum pulse of 50 ns, ``core_rst`` can end
+before the ``pclk`` side has entered reset. At that moment the old
 commit toggle is still set, and a ``clk`` side that simply left reset would
 load the old configuration into a core that has just been reset.
 

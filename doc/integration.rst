@@ -272,7 +272,10 @@ Resets
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pins, and
 each is synchronized in both clock domains inside the unit. Each must be held
-low for at least 4 ``pclk`` cycles (40 ns). The counts of edges from a reset
+low for at least 5 ``pclk`` cycles (50 ns), which allows either
+synchronizer to resolve a change one cycle late. Release 1.2 and earlier
+gave 4 cycles (40 ns), which a late resolution does not cover
+(``bench_misses``). The counts of edges from a reset
 to the ports' handshakes are given in :doc:`interface`.
 
 Scan and test mode
@@ -293,10 +296,11 @@ stage. ``scan_in`` and ``scan_out`` are 45 bits wide:
      - 602 or 603 (``release_five_signoff``)
    * - 40 to 43
      - the top's own flops on ``clk``
-     - 481, 658, 626 and 575 (2,340 flops, ``top_area_scan_leaf``)
+     - 499, 700, 637 and 577 (2,413 flops, ``release_1_2``; release 1.1:
+       481, 658, 626 and 575)
    * - 44
      - the top's own flops on ``pclk``
-     - 247 (``top_area_scan_leaf``)
+     - 279 (``release_1_2``; release 1.1: 247)
 
 Chain lengths are counted again on the routed netlists by the scan shift
 check (``make checks``). Clock gates are transparent while ``scan_en`` is 1.
