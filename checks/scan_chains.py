@@ -103,34 +103,44 @@ def write_bench(chains, top, folder):
     for key, value in (("INPUT", "input"), ("OUTPUT", "output"), ("LENGTH", "length"), ("INVERTED", "inverted")):
         values = [index(chain[value]) if value in ("input", "output") else chain[value] for chain in chains]
         lines.append(f"  localparam int {key} [CHAINS] = '{{{', '.join(str(number) for number in values)}}};")
+    # Each chain's clock as an index into CLOCKS, -1 where it has none or several
+    clocks = []
+    for chain in chains:
+        names = sorted(map(str, chain["clocks"]))
+        clocks.append(CLOCKS.index(names[0]) if len(names) == 1 and names[0] in CLOCKS else -1)
+    lines.append(f"  localparam int CLOCK [CHAINS] = '{{{', '.join(str(number) for number in clocks)}}};")
     lines.append("endpackage")
     (folder / "scan_chains.sv").write_text("\n".join(lines) + "\n")
 
     # The design under test with every clock on the bench's clock, scan
-    # enabled, resets inactive and the other inputs low.
-    connections = []
-    for name, direction, bits in top.ports:
-        if name in CLOCKS:
-            connections.append(f".{name}(clk)")
-        elif name == "scan_en":
-            connections.append(f".{name}(1'b1)")
-        elif name == "scan_in":
-            connections.append(f".{name}(scan_in)")
-        elif name == "scan_out":
-            connections.append(f".{name}(scan_out)")
-        elif direction == "input":
-            value = 1 if name.endswith("_n") or name == "presetn" else 0
-            connections.append(f".{name}({len(bits)}'b{str(value) * len(bits) if value else '0'})")
-    lines = ["module scan_dut (",
-             "  input  logic clk,",
-             "  input  logic [scan_chains::PORTS-1:0] scan_in,",
-             "  output logic [scan_chains::PORTS-1:0] scan_out",
-             ");",
-             f"  {top.name} u_design (",
-             "    " + ",\n    ".join(connections),
-             "  );",
-             "endmodule"]
-    (folder / "scan_dut.sv").write_text("\n".join(lines) + "\n")
+    # enabled, resets inactive and the other inputs low; the timed bench's
+    # wrapper has each clock and scan_en on a port of its own.
+    for module, timed in (("scan_dut", False), ("scan_timed_dut", True)):
+        connections = []
+        for name, direction, bits in top.ports:
+            if name in CLOCKS:
+                connections.append(f".{name}({name if timed else 'clk'})")
+            elif name == "scan_en":
+                connections.append(f".{name}(scan_en)" if timed else f".{name}(1'b1)")
+            elif name == "scan_in":
+                connections.append(f".{name}(scan_in)")
+            elif name == "scan_out":
+                connections.append(f".{name}(scan_out)")
+            elif direction == "input":
+                value = 1 if name.endswith("_n") or name == "presetn" else 0
+                connections.append(f".{name}({len(bits)}'b{str(value) * len(bits) if value else '0'})")
+        ports = ["  input  logic clk,"]
+        if timed:
+            ports += ["  input  logic pclk,", "  input  logic scan_en,"]
+        lines = [f"module {module} ("] + ports + [
+                 "  input  logic [scan_chains::PORTS-1:0] scan_in,",
+                 "  output logic [scan_chains::PORTS-1:0] scan_out",
+                 ");",
+                 f"  {top.name} u_design (",
+                 "    " + ",\n    ".join(connections),
+                 "  );",
+                 "endmodule"]
+        (folder / f"{module}.sv").write_text("\n".join(lines) + "\n")
 
 
 def main():
