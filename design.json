@@ -47,7 +47,6 @@
     "files": [
       "tb/stu_fp_pkg.sv",
       "tb/stu_model_pkg.sv",
-      "tb/stu_sync_late.sv",
       "tb/stu_bench_if.sv",
       "tb/stu_bench_pkg.sv",
       "tb/stu_tb.sv"

@@ -366,7 +366,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -2714,6 +2920,479 @@
+@@ -2715,6 +2921,478 @@
                   sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
      endfunction
  
@@ -657,8 +657,7 @@
 +      commit_and_apply();
 +      check_idle();
 +      if (stall_preload_instances != 1) begin
-+        $display("drain stalls wrap: no stall counter to force in this build (%0d found), wrap not checked",
-+                 stall_preload_instances);
++        $display("drain stalls wrap: no preload bound to the stall counter in this build, wrap not checked");
 +        return;
 +      end
 +
@@ -846,7 +845,7 @@
      // RUN CONTROL
      task finish_run();
        collect_model_faults();
-@@ -2749,6 +3428,7 @@
+@@ -2750,6 +3428,7 @@
        #13.1;
        set_reset_pins(1'b1, 1'b1);
        #0;
@@ -854,7 +853,7 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2758,8 +3438,22 @@
+@@ -2759,8 +3438,22 @@
          "workload": run_workload();
          "sparse": run_sparse();
          "slices": run_slices();
@@ -879,7 +878,7 @@
          "reset_apb": run_reset_apb();
          "reset_cdc": run_reset_cdc();
          "modes": run_modes();
-@@ -2768,6 +3462,10 @@
+@@ -2769,6 +3462,10 @@
          "reset_nested": run_nested_resets();
          "fp": run_fp();
          "random": run_random();
@@ -890,7 +889,7 @@
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2775,8 +3473,11 @@
+@@ -2776,8 +3473,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");
@@ -906,7 +905,7 @@
      endtask
 --- a/tb/stu_model_pkg.sv
 +++ b/tb/stu_model_pkg.sv
-@@ -451,4 +451,94 @@
+@@ -453,4 +453,57 @@
      return index >= 0 && sync_late_armed[index][bit_index] === 1'b1;
    endfunction
  
@@ -964,13 +963,9 @@
 +  endclass
 +
  endpackage
-+
-+// DRAIN_STALLS PRELOAD
-+// 2^32 stalls take 4.3 s at the ports, so the wrap run forces a count near
-+// 2^32 into the counter's register and releases it before the next edge. The
-+// register keeps the value until the next stall, and the count then runs on
-+// from it. A netlist has no stu_drain, so the force is bound to nothing there
-+// and the run says that the wrap was not checked.
+--- /dev/null
++++ b/tb/stu_stall_preload.sv
+@@ -0,0 +1,35 @@
 +module stu_stall_preload (
 +  input logic clk
 +);
@@ -984,6 +979,11 @@
 +
 +  initial stall_preload_instances++;
 +
++  // PRELOAD
++  // 2^32 stalls take 4.3 s at the ports, so the wrap run has a count near
++  // 2^32 forced into the counter's register, while the unit is idle, and
++  // released before the next edge. The register keeps the value until the
++  // next stall, and the count then runs on from it.
 +  always @(posedge clk) begin
 +    if (stall_preload_requested) begin
 +      stall_preload_requested = 1'b0;

@@ -2705,10 +2705,11 @@ package stu_bench_pkg;
       end
     endtask
 
-    // A netlist has no synchronizer instances, so the model is idle there.
+    // The model is added to focused runs by hand, and a netlist has no
+    // synchronizer to bind it to.
     function void report_late_syncs();
       if (sync_paths.size() == 0)
-        $display("late synchronizer model: no synchronizer in this build, idle");
+        $display("late synchronizer model: not in this build");
       else
         $display("late synchronizer model: %0d synchronizers, %0d of %0d transitions resolved late (share %0d%%)",
                  sync_paths.size(), sync_late_transitions, sync_transitions, late_share());

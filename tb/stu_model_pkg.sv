@@ -413,10 +413,12 @@ package stu_model_pkg;
   endclass
 
   // LATE SYNCHRONIZER RESOLUTION
-  // Every stu_sync carries a bench model (stu_sync_late) that lets its first
-  // stage resolve to the old value on a share of the transitions, so that the
+  // The model stu_sync_late, bound to every stu_sync, lets the first stage
+  // resolve to the old value on a share of the transitions, so that the
   // destination sees the change one cycle late. The share is +late_sync=PERCENT
   // (50 by default, 0 turns the model off), and the seed picks the transitions.
+  // Sign-off's bench may not reach inside the design, so the model is added to
+  // the simulator's runs by hand and these stay empty without it.
   int sync_late_percent = -1;
   string sync_paths [$];
   logic [7:0] sync_late_armed [$];   // the next transition of each bit resolves late
