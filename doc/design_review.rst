@@ -251,7 +251,10 @@ says so.
      - ``modes``: race sweeps of a commit against a vector's first message
        and of a discard against its last, at ``clk`` edges -2 to 9 and four
        phases, 48 races each (0014406), passing in the sign-off bench check
-       at 1629184 (:doc:`verification`)
+       at 1629184 (:doc:`verification`). Since 40e1078 also a load commit
+       against the second, a middle and the last message of a vector, 48
+       races each, and in the simulator every sweep also with
+       synchronizers that resolve late (run record ``bench_misses``)
    * - R3-3
      - The routed four-lane top held 18,334 cells against 8,312
        synthesized: 2,078 hold buffers at the clock tree stage, most on
@@ -380,7 +383,10 @@ Runs below are scenarios of the ECO's bench on the patched RTL, which the
      - ``drain_stalls``: 84 single stalls with reads from 20 edges before
        to 100 after, in each quarter of the ``clk`` period; the first read
        that holds the stall came at 40 edges and the last that missed it
-       at 60. Late resolution is not simulated.
+       at 60. Since 40e1078 the same sweep also runs with synchronizers that
+       resolve late, in the simulator and not in sign-off's bench: at seeds
+       1 to 8 the last read that missed the stall came 66 to 80 edges after
+       it, inside the 8-``pclk`` window (run record ``bench_misses``).
    * - E-2
      - Reads between a reset pin's fall and the clear of the APB copy
        return the count from before the reset, which the window rule
@@ -416,8 +422,11 @@ Runs below are scenarios of the ECO's bench on the patched RTL, which the
        take 4.3 s at 1 GHz).
      - low
      - None to the note. The carry into bit 16 is driven.
-     - ``drain_stalls_carry`` (a count past 2\ :sup:`16`); the wrap itself
-       is not run
+     - ``drain_stalls_carry`` (a count past 2\ :sup:`16`), and since
+       40e1078 ``drain_stalls_wrap``: a count forced near 2\ :sup:`32` in
+       the counter's register and read through the wrap, in focused runs
+       of the simulator; sign-off's bench cannot force it (run record
+       ``bench_misses``)
    * - E-6
      - Wording: the lags were not marked as internal, the new flop was
        said to add no load to ``tx_ready`` while it did, and "a drain that
@@ -435,8 +444,10 @@ Runs below are scenarios of the ECO's bench on the patched RTL, which the
      - None. ``CORE_RESET`` follows ``rst_n`` through a ``pclk``
        synchronizer and register tree that ``presetn`` does not reset, as
        the register table says, so it reads 1 throughout.
-     - not run: no bench run pulses ``presetn`` while ``rst_n`` is held
-       low (:doc:`verification`)
+     - ``reset_nested`` inside ``reset_cdc`` (40e1078): ``presetn`` pulsed
+       while ``rst_n`` is held low reads ``STATUS`` 0x004 from the first
+       transfer after the APB reset on and refuses a commit, and the other
+       order reads 0x000 after ``presetn`` (run record ``bench_misses``)
 
 The reader also worked these cases and found them sound: a single stall
 and the reads around it, the first read after each reset, stalls in a
@@ -444,3 +455,46 @@ reset's first edges, a stall at a drain's first result and at its last,
 a stall while the next pass waits, ``tx_ready`` low with nothing offered,
 the APB error rules for 0x03C in both releases, the counters sampled
 together, and scan at an unchanged port width.
+
+Release 1.3 bench
+-----------------
+
+The scenarios that release 1.3 adds to the bench found two cases in which
+the interface note, the unit and the bench disagreed. Both are fixed in the
+note or in the bench's reading of it, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - A ``rst_n`` pulse of 40 ns, the stated minimum, whose fall the
+       ``pclk`` synchronizer resolves a cycle late. The APB side takes the
+       reset 40 to 50 ns after the fall, after the pin has risen, so the
+       first ``STATUS`` read after the pulse shows the configuration from
+       before it (0x009) and a commit decided then is lost.
+     - medium
+     - The specification's minimum reset is 5 ``pclk`` cycles (50 ns), and
+       ``CORE_RESET`` follows ``rst_n`` within 5 cycles, since a two-stage
+       synchronizer can resolve a change one cycle late (cf25c80).
+     - ``reset_core``, ``reset_apb`` and ``reset_cdc`` at the 5-cycle
+       minimum, in the simulator with the late synchronizer model
+       (40e1078)
+   * - B-2
+     - A ``DRAIN_STALLS`` read decided between ``rst_n`` falling and the
+       clear of the APB copy returns a count 9 to 19 edges older than its
+       8 ``pclk`` window when the sample in flight at the core's reset
+       never reaches ``pclk``. The note allows that, and release 1.2's
+       bench failed it.
+     - low
+     - The bench judges such reads by the note's rule: not below the read
+       before, never falling, not above the count at the core's clear.
+     - ``drain_stalls_reset`` inside ``reset_core`` with the late model,
+       seeds 1 to 8, in the simulator and in Verilator (run record
+       ``bench_misses``)
+

@@ -21,6 +21,10 @@ The bench is one top module, an interface and three packages:
   master, the port checks and the runs.
 - ``stu_model_pkg`` holds the model of the unit (``stu_unit_model``).
 - ``stu_fp_pkg`` holds the arithmetic.
+- ``stu_sync_late`` is the late synchronizer model, bound to every
+  ``stu_sync``. Sign-off's bench may not reach inside the design, so the
+  model is not in the bench's file list and is added to focused runs by
+  hand (see `Late synchronizer resolution`_).
 
 Inputs change a quarter period after each rising edge and outputs are sampled
 at the falling edge. A transfer is counted when valid and ready are both high
@@ -111,6 +115,18 @@ Two kinds of race differ from this:
   must stay refused, ``STATUS`` reads ``0x009``, and the bench then
   withdraws the message. Each race commits the load afresh.
 
+- Load commit races: a one-row load is committed against the second, a
+  middle (the first half of group 4) or the last message of an 8-group
+  vector. The vector's first messages are taken before the write and the
+  rest race it. In both orders the message is taken and the load is
+  applied at the vector's boundary, so the orders have one outcome.
+  Every other race runs with ready weights, and the vector's pass then
+  runs under the compute configuration before the load. The others run
+  without, because the load before them was discarded before its row, and
+  their vector waits for the compute commit after the load. The load
+  writes a row that the next race's pass reads, and the windows alternate
+  between rows 0 to 31 and 32 to 63.
+
 Each race runs its message at ``clk`` edges -2 to 9 after the write's
 completion (edge 1 is the first edge after it), and each edge at four
 phases of that ``pclk`` edge within the ``clk`` period (0.125, 0.375,
@@ -124,6 +140,40 @@ arithmetic against every line of ``tests/cases/arith_cases.txt``, and its
 predictions against the results in ``tests/cases/fp_corners.hex``. A run that
 cannot read either file fails.
 
+Late synchronizer resolution
+----------------------------
+
+A two-stage synchronizer can resolve a change one cycle late, which a
+simulation without delays never does. ``stu_sync_late`` models it. It is
+bound to every instance of ``stu_sync``, draws each transition of each bit
+when it reaches ``d``, and for a drawn transition forces the first stage
+back to the old value just after the edge that took the new one, until the
+falling edge. The first stage then takes the change at the next edge, so
+the destination sees it one cycle late. ``+late_sync=PERCENT`` sets the
+share of transitions drawn late (50 by default, 0 for none), and the seed
+chooses them, each instance from its own stream so that the draw does not
+depend on the order of events. The run prints how many transitions were
+late. The model reads nothing of the RTL but the synchronizer's ports and
+first stage, and it covers the nine instances: the commit, discard and
+status toggles, the acknowledges, the APB side's handshake reset and both
+reset pin synchronizers.
+
+The model is late at any phase of a change, while a real synchronizer can
+be late only for a change that falls in its first edge's aperture, so it is
+harsher than the crossing notes' bounds assume. The bench counts reset
+edges from the synchronizer's real sample, which it asks of the model, so
+the edge-4 checks stay exact.
+
+Sign-off's design check fails a bench that reaches inside the design, and
+a ``bind`` does. So the model is not in the bench's file list, and
+sign-off's bench, gate-level, coverage and mutant checks run without it.
+It is added by its path to a run in the simulator:
+
+.. code-block:: text
+
+   make bench TEST=modes BENCH_ARGS=tb/stu_sync_late.sv
+   make eco-bench TEST=stalls BENCH_ARGS="tb/stu_sync_late.sv build/eco/tb/stu_stall_preload.sv"
+
 Checks in every run
 -------------------
 
@@ -136,8 +186,9 @@ Checks in every run
   configuration, both buffers full, a finished or discarded load, a vector
   begun while a commit waits).
 - ``rx_ready`` and ``tx_valid`` are low in every cycle after edge 4 of
-  either reset, counted in ``clk`` from the first edge with the reset pin
-  low.
+  either reset, counted in ``clk`` from the first edge at which the core's
+  reset synchronizer samples the pin low. That is the first edge with the
+  pin low, or the next where the late synchronizer model resolves it late.
 - Every run begins with both resets held for the minimum length and 13.1 ns
   more. The unit may start in any state, so a transfer on either router port
   counts only from the end of the minimum length on. The edge-4 check
@@ -210,20 +261,27 @@ Runs
    * - ``reset_cdc``
      - both resets together; then ``rst_n``, ``presetn`` and both, asserted
        at every pclk cycle of one commit's handshake, 50 points at walking
-       ``clk`` phases
+       ``clk`` phases; then, twice each, ``presetn`` pulsed while ``rst_n``
+       is held low and ``rst_n`` pulsed while ``presetn`` is held low
+       (``reset_nested`` alone)
      - a commit decided before the reset ends is refused or lost
        (``CONFIGURED`` and ``COMMIT_PENDING`` read 0), one decided after it
-       applies; a fresh commit works; the sweep must meet both outcomes
-     - DR-5; each cycle of a transfer between clocks
+       applies; a fresh commit works; the sweep must meet both outcomes;
+       with ``rst_n`` held, ``STATUS`` reads 0x004 from the first transfer
+       after the APB reset on, the staging registers their reset values, a
+       commit ends with ``apb_pslverr`` and a discard without; in the other
+       order the first transfer after ``presetn`` reads 0x000
+     - DR-5, E-7; each cycle of a transfer between clocks
    * - ``modes``
      - no configuration; compute without weights; messages past
        ``LOAD_ROWS x 45``; a load committed behind waiting passes; commits in
        mid-load and with half a group; ``DISCARD`` of part of a vector, in
        mid-load, after a load and when idle; vectors after a discard while
-       no weights are ready; five race sweeps (see `Races`_) of 48 races
-       each, 240 in all: a commit against the first, a middle and the last
-       message of a vector, and a discard against the last message of a
-       vector and of a load
+       no weights are ready; eight race sweeps (see `Races`_) of 48 races
+       each, 384 in all: a commit against the first, a middle and the last
+       message of a vector, a discard against the last message of a vector
+       and of a load, and a load commit against the second, a middle and the
+       last message of a vector (``load_commit_race`` alone)
      - refused messages stay offered; commits wait for their boundary;
        staging writes while pending are seen only by the next commit; short
        vectors read as zero past their end; ``BUSY`` with half a group; the
@@ -364,7 +422,8 @@ The sign-off command builds the bench in Verilator from the files and
 The bench declares its own time unit (1 ns, precision 1 ps), so it does not
 depend on a ``--timescale`` option. It reads its data files relative to the
 project's root. The same files also run in the project simulator, which
-``tools/README.rst`` names, in four states.
+``tools/README.rst`` names, in four states. To run with late synchronizers
+in Verilator, ``tb/stu_sync_late.sv`` goes after ``tb/stu_model_pkg.sv``.
 
 Results
 -------
@@ -511,6 +570,21 @@ simulator, ``modes`` took 6.8 s before and 11.0 to 14.5 s in three runs
 after. At ``4523bab`` the other eleven runs pass once each in both
 simulators. The sign-off command's bench, mutants and coverage checks have
 not been run with these sweeps.
+
+The three load commit sweeps (40e1078) give the table of the compute
+commit against a later message at all four phases, in the simulator and in
+Verilator: message first at edges -2 to 0, either at edges 1 to 5 with the
+two copies agreeing at the quiet point, and request first from edge 6 on,
+12, 20 and 16 of 48 races. With the late synchronizer model added, the
+first message commit race moved from 28 message first and 20 request first
+to 30 and 18, because some requests then reach the core a cycle later,
+still inside the window. The sweeps take ``modes`` from 189 us to 318 us
+of simulated time, and the nested resets take ``reset_cdc`` from 49 us to
+62 us. In the sign-off command's bench check at ``68436e9`` the twelve runs
+took 35.7 s on the released RTL (run ``so_c_bench``) and 43.8 s on the
+patched RTL (run ``so_c_ecobench``), where sign-off notes that a bench over
+40 s makes gatesim and mutants slow. Release 1.2's release run took 40.1 s
+for the same check, on a machine as busy.
 
 Every run also passes from a random start state of the unit, with
 ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N = 2 to 6, and from
@@ -668,6 +742,13 @@ The start states are random ones and zeros, with the SRAM contents and the
 bench's own variables filled the same way. Unknown values at power-on are
 run only on the RTL, in ``make bench`` and ``check-reset-x``.
 
+At ``40e1078``, with the late synchronizer model and the ECO's preload
+still in the bench's file lists, the gate-level check passed on both
+configurations (runs ``so_c_gate`` and ``so_c_ecogate``, 24 of 24 items
+each). On the netlists the model found no synchronizer to bind to and the
+wrap run printed that it was not checked, so neither does anything there.
+The check was not run again after ``68436e9`` took both out of the lists.
+
 No simulation covers the following:
 
 - The two levels' netlists together. Every run has one level as gates and
@@ -789,16 +870,21 @@ either reset.
 
 Every read of ``DRAIN_STALLS`` is judged. It must lie between the monitor's
 count at the first edge of the read's 8-``pclk`` window and its count at the
-last edge before the read was decided, it must not fall below the read
-before it without a reset between, and inside a core reset it must be the
-count from before the reset until ``STATUS.CORE_RESET`` reads 1 and 0 after
-it. Every released run also compares ``DRAIN_STALLS`` exactly with the
-monitor at each quiet point and at its end, with the unit idle and 10
-``pclk`` cycles passed, and expects 0 after every reset.
+last edge before the read was decided, and it must not fall below the read
+before it without a reset between, except across the wrap. A read decided
+between a reset pin's fall and the clear of the APB copy may return the last
+count sampled before the core's reset, however old, as the interface note
+allows. It is judged by that rule instead of the window: not below the read
+before it and not above the count at the core's clear, then 0 once
+``STATUS.CORE_RESET`` has read 1. Every released run also compares
+``DRAIN_STALLS`` exactly with the monitor at each quiet point and at its
+end, with the unit idle and 10 ``pclk`` cycles passed, and expects 0 after
+every reset.
 
 Sign-off allows twelve runs, so the counter's scenarios follow the released
-ones inside two runs: ``stalls`` goes on with ``drain_stalls`` and
-``drain_stalls_carry``, and ``reset_core`` with ``drain_stalls_reset``.
+ones inside two runs: ``stalls`` goes on with ``drain_stalls``,
+``drain_stalls_carry`` and ``drain_stalls_wrap``, and ``reset_core`` with
+``drain_stalls_reset``.
 Each scenario can also be run alone under its own name.
 
 .. list-table::
@@ -822,6 +908,10 @@ Each scenario can also be run alone under its own name.
    * - ``drain_stalls_carry``
      - one result held until the count passes 2\ :sup:`16`, with every
        read around the carry into bit 16 judged
+   * - ``drain_stalls_wrap``
+     - the count forced to 0xFFFFFD44 in the counter's register while the
+       unit is idle, then one result held until the count has wrapped and
+       run on 1000 past 0, with every read on both sides judged
 
 In ``drain_stalls`` the first read that held a stall came 40 edges after
 it and the last that missed it 60 edges after, inside the window. Each new
@@ -869,6 +959,21 @@ never committed:
      - ``apb``
      - ``read-only register: write of 03c completed without pslverr``
 
+The wrap cannot be reached from the ports in a run (2\ :sup:`32` stalls
+take 4.3 s), so ``drain_stalls_wrap`` has the count forced into the
+counter's register by ``stu_stall_preload``, a bench module that
+``eco/tb.patch`` adds and binds to ``stu_drain``. The run says so when it
+forces the value, and the monitor starts from the same value. Like the late
+synchronizer model it reaches inside the design, so it is not in the ECO
+bench's file list and is added to focused runs by hand. Without it, as in
+sign-off's bench and on a netlist, the run prints that the wrap was not
+checked. With the count held at 0xFFFF in its upper half (a scratch change),
+the run fails at the wrap:
+
+.. code-block:: text
+
+   ERROR 2055.370 ns cycle 2055 [drain_stalls_wrap count through the wrap]: reader: DRAIN_STALLS 4294901778, expected 4294967294 to 75
+
 All twelve runs passed on the patched RTL in the simulator, and the three
 scenarios, run alone, also from a random start state in Verilator. The released bench
 still passes on the released RTL. The added reads move the shared random
@@ -880,15 +985,22 @@ Misses and known weaknesses
 
 No run fails at present.
 
-- The race window's last edge (5) is reached only by the request-first
-  order in simulation, because no synchronizer resolves late without
-  delays. The bench accepts either order there, as the specification does.
+- Late synchronizer resolution runs only where ``tb/stu_sync_late.sv`` is
+  added by hand, since sign-off's design check fails a bench with a
+  ``bind``. Sign-off's bench, gate-level, coverage and mutant checks run
+  without it, so in them the race window's last edge (5) is reached only by
+  the request-first order. All twelve runs of both benches pass with it in
+  the simulator (run record ``bench_misses``).
+- The model is late at any phase of a change, so it does not reproduce the
+  crossing notes' bounds, which allow the extra cycle only where a change
+  falls in an aperture. With it, the last read that missed a single stall
+  came up to 80 ``clk`` edges after the stall, against the note's derived
+  78 ns, inside the 8 ``pclk`` window that the bench checks.
 - A commit against a later message of a vector has one outcome, so the
   bench cannot tell which order the unit took inside the window. Those
   sweeps check the outcome only.
-- The later-message commit sweeps run with ready weights only, and only a
-  compute configuration is committed. A load committed against a later
-  message, and a discard against a load message other than the last, are
+- The compute commit sweeps against a later message run with ready
+  weights only. A discard against a load message other than the last is
   not swept.
 - We believe that the load discard sweep would pass a port that closes one
   cycle late after the discard, since the message would then be taken at
@@ -896,14 +1008,15 @@ No run fails at present.
   This was reasoned and not run.
 - ``BUSY`` with half a group is compared at the two commits that wait on one
   (``modes`` and ``apb``) and after each discard race that the discard won.
-- The bench counts reset edges from the first ``clk`` edge with the pin low,
-  which is where the synchronizer first samples it in a simulation without
-  delays. Metastability at the synchronizer is not modelled.
+- The bench counts reset edges from the edge at which the core's reset
+  synchronizer samples the pin, which the late model reports. A
+  synchronizer output that settles to neither value, or a change that is
+  lost, is not modelled.
 - The bench does not measure the 8-cycle bound on sampled status. It waits
   10 pclk cycles before comparing.
-- No counter is driven past 16 bits, so the wrap of the 32-bit counters is
-  not tested. ``DRAIN_STALLS`` is driven past 2\ :sup:`16` in
-  ``drain_stalls_carry`` but not to its wrap.
+- The released counters are not driven past 16 bits, so their wrap is not
+  tested. ``DRAIN_STALLS`` wraps only from a forced count, in focused runs
+  with ``stu_stall_preload``, and sign-off's ECO bench does not check it.
 - The lag of ``DRAIN_STALLS`` is not visible at the ports: a count taken
   from the pins a cycle earlier, or through one more register, passes
   every run, because the crossing to ``pclk`` adds at least 40 ``clk``
@@ -913,8 +1026,10 @@ No run fails at present.
   ``STATUS`` read cannot be ordered against it, so the bench accepts 0 in
   that gap and fails the run only if a later ``STATUS`` read in the same
   reset still shows ``CORE_RESET`` clear.
-- No run pulses ``presetn`` while ``rst_n`` is held low (review finding
-  E-7).
+- A read of ``DRAIN_STALLS`` between a reset pin's fall and the clear of
+  the APB copy is bounded below only by the read before it, as the note
+  allows, so a count from several samples back passes there. No fault was
+  found that only this bound catches.
 - The random mix keeps passes to 24 groups and vectors to 40 groups.
   ``VEC_GROUPS`` above 64 is run only in ``slices``.
 - The scan inputs are held at 0. Scan shift has its own simulation.
