@@ -66,3 +66,7 @@ release_1_2_final_first,ed71ad2,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2
 release_1_2_final,ed71ad2,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,confirming release run from an empty build folder: SIGNOFF PASS with 28 checks; record release_1_2
 release_1_2_final,ed71ad2,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,confirming release run: released top SIGNOFF PASS with 30 checks; record release_1_2
 release_1_2_final,ed71ad2,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,confirming release run: make signoff passed whole in 107 min 13 s (accept top PASS) and signoff run --release SIGNOFF PASS with 32 checks in 50 min 17 s; figures equal release_1_2; record release_1_2
+gls_timed_ss,2e39365,stu_top_eco,final,,,,,,,,timed gate-level simulation at SS (max delays) with the routed tile in all eight instances: make gls-timed passed; 800 results equal to the model; 0 timing-check rows; 8 min 4 s and 2.00 GB; the timed scan shift after it passed; record gls_timed
+gls_timed_ff,2e39365,stu_top_eco,final,,,,,,,,timed gate-level simulation at FF (min delays): make gls-timed passed; 800 results equal to the model; 0 timing-check rows; 7 min 22 s and 2.02 GB; the timed scan shift after it passed; record gls_timed
+gls_timed_ss_seed2,2e39365,stu_top_eco,final,,,,,,,,make gls-timed-run GLS_SEED=2 at SS (pclk 4695 ps after clk): passed; 800 results; 0 timing-check rows; 7 min 32 s; record gls_timed
+gls_timed_ff_seed2,2e39365,stu_top_eco,final,,,,,,,,make gls-timed-run GLS_SEED=2 at FF: passed; 800 results; 0 timing-check rows; 5 min 49 s; record gls_timed
