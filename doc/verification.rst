@@ -747,7 +747,8 @@ still in the bench's file lists, the gate-level check passed on both
 configurations (runs ``so_c_gate`` and ``so_c_ecogate``, 24 of 24 items
 each). On the netlists the model found no synchronizer to bind to and the
 wrap run printed that it was not checked, so neither does anything there.
-The check was not run again after ``68436e9`` took both out of the lists.
+At ``68436e9``, without them, it passed again on both configurations (runs
+``so_c_gate2`` and ``so_c_ecogate2``, 24 of 24 items each).
 
 No simulation covers the following:
 
@@ -854,6 +855,16 @@ The tile's four survivors are of the same kinds as at four lanes:
   27 or above, so the bits below come from the small product alone, and a
   16-bit product whose upper bits cancel at bit 27 or above cannot leave a
   leading one below bit 12.
+
+With the bench of release 1.3 (``68436e9``, runs ``so_c_cm`` and
+``so_c_ecocm``, four threads), the top keeps 870 of 870 lines, 343 of 343
+branches, 30 of 30 mutants over all modules (2 set aside) and 18 of 20 in
+control logic. The ECO's configuration covers 898 of 898 lines and 353 of
+353 branches and catches 18 of 20 in control logic, but 29 of 30 over all
+modules: the ``activation_inf`` mutant above stayed a survivor there, where
+the top's run of the same commit set it aside by rule. The model and the
+preload of release 1.3 are not in these runs (see `Late synchronizer
+resolution`_).
 
 Release 1.2
 -----------
