@@ -169,10 +169,13 @@ FORCE:
 # Every level from its committed sources to GDS, the released top and then
 # release 1.2's ECO on it, and the sign-off command on each, the tile first
 # since the tops' level checks read its report. Then the own checks on both
-# tops and the acceptance of the hand-off views, which are release 1.2's.
-# The top's committed bump feed points and the ECO's frozen exceptions are
-# compared with what the flow gives first, since the configurations include
-# them. Every step runs; the target fails if any of them fails.
+# tops, the acceptance of the hand-off views, which are release 1.2's, both
+# benches with late synchronizer resolution, and the timed gate-level
+# simulations of the unit at SS and FF side by side, which take their port
+# timing from the ECO's sign-off report. The top's committed bump feed
+# points and the ECO's frozen exceptions are compared with what the flow
+# gives first, since the configurations include them. Every step runs; the
+# target fails if any of them fails.
 .PHONY: signoff
 signoff: gds-tile gds-top gds-eco
 	@status=0; \
@@ -184,7 +187,58 @@ signoff: gds-tile gds-top gds-eco
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory accept-top || status=1; \
+	$(MAKE) --no-print-directory bench-late || status=1; \
+	$(MAKE) --no-print-directory eco-bench-late || status=1; \
+	mkdir -p $(BUILD)/gls_timed; \
+	$(MAKE) --no-print-directory gls-timed CORNER=ss > $(BUILD)/gls_timed/ss.txt 2>&1 & ss=$$!; \
+	$(MAKE) --no-print-directory gls-timed CORNER=ff > $(BUILD)/gls_timed/ff.txt 2>&1 & ff=$$!; \
+	wait $$ss || status=1; cat $(BUILD)/gls_timed/ss.txt; \
+	wait $$ff || status=1; cat $(BUILD)/gls_timed/ff.txt; \
 	exit $$status
+
+# LATE RESOLUTION RUNS
+# Every run of the released bench and of the ECO's, with the model that lets
+# each synchronizer pass a share of its changes one cycle late, and in the
+# ECO's bench the DRAIN_STALLS preload for its wrap. Both bind inside the
+# design, which sign-off's bench may not do, so they run in the simulator
+# alone, four at a time, each with its own log.
+LATE_MODEL := tb/stu_sync_late.sv
+LATE_DIR := $(BUILD)/bench_late
+LATE_JOBS ?= 4
+comma := ,
+LATE_RUNS := $(shell python3 -c 'import json, sys; \
+	print(" ".join(",".join(run.split()) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
+LATE_NUMBERS := $(shell seq $(words $(LATE_RUNS)))
+late_args = $(subst $(comma), ,$(word $(1),$(LATE_RUNS)))
+late_test = $(patsubst +test=%,%,$(filter +test=%,$(call late_args,$(1))))
+
+# $(call late_run,BENCH,DESIGN,NUMBER,EXTRA FILES)
+define late_run
+@mkdir -p $(LATE_DIR)/$(1)
+@$(MAKE) --no-print-directory bench BENCH_DESIGN=$(2) BENCH_DIR=$(LATE_DIR)/$(1)/$(3) TOOL_THREADS=1 \
+	TEST=$(call late_test,$(3)) BENCH_ARGS="$(filter-out +test=%,$(call late_args,$(3))) $(4)" \
+	> $(LATE_DIR)/$(1)/$(3).txt 2>&1; status=$$?; \
+	printf '%-9s %-26s %s\n' $(1) "$(call late_args,$(3))" \
+		"$$(grep -h -E '^(late synchronizer|BENCH)' $(LATE_DIR)/$(1)/$(3)/*.log | tr '\n' ' ')"; \
+	exit $$status
+endef
+
+late-released-%:
+	$(call late_run,released,design.json,$*,$(LATE_MODEL))
+
+late-eco-%: $(ECO_DESIGN)
+	$(call late_run,eco,$(ECO_DESIGN),$*,$(LATE_MODEL) $(ECO_SRC)/tb/stu_stall_preload.sv)
+
+.PHONY: bench-late eco-bench-late
+bench-late:
+	@$(MAKE) --no-print-directory -j $(LATE_JOBS) $(addprefix late-released-,$(LATE_NUMBERS)) \
+		&& echo "late resolution runs: released bench passed" \
+		|| { echo "late resolution runs: released bench FAILED"; exit 1; }
+
+eco-bench-late: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory -j $(LATE_JOBS) $(addprefix late-eco-,$(LATE_NUMBERS)) \
+		&& echo "late resolution runs: ECO bench passed" \
+		|| { echo "late resolution runs: ECO bench FAILED"; exit 1; }
 
 # HAND-OFF
 # The views that chip integration takes, from the routed databases of both
