@@ -6,14 +6,15 @@ SIM_SEED ?= 1
 simulate = $(SIM_TOOL) sim --top $(2) --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
 	-nospecify $(3) > $(1) 2>&1
 
-# $(call simulate_timed,LOG,TOP,FILES,ANNOTATIONS,REPORT,THREADS,LIMIT): the
-# same with delays and timing checks for the timed gate-level simulation.
-# ANNOTATIONS lists DELAYS:SCOPE=SDF in the order given. The SRAM models are
+# $(call simulate_timed,LOG,TOP,FILES,ANNOTATIONS,REPORT,THREADS,LIMIT,DELAYS):
+# the same with delays and timing checks for the timed gate-level simulation.
+# ANNOTATIONS lists SCOPE=SDF in the order given, each read with the DELAYS
+# of its triples (max or min). The SRAM models are
 # timed at their pins, wires to a scope's own ports act, negative limits act,
 # and every violation goes to REPORT without disturbing the flops. With LIMIT
 # the run stops at the time step of the report's LIMIT-th row.
 simulate_timed = $(SIM_TOOL) sim --top $(2) --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(6) --build-threads $(6) \
-	$(addprefix -sdf ,$(4)) -sdf_macro fakeram_256x128,fakeram_256x64 -sdf_port_wires +neg_tchk \
+	$(foreach item,$(4),-sdf $(8):$(item)) -sdf_macro fakeram_256x128,fakeram_256x64 -sdf_port_wires +neg_tchk \
 	-tchk_report $(5) $(if $(7),-tchk_report_limit $(7)) $(3) > $(1) 2>&1
 
 # $(call sim_verdict,LOG): the bench's own lines and the run's errors, then
