@@ -27,7 +27,7 @@ GLS_SCAN_SCOPE := scan_timed_tb.u_dut.u_design
 GLS_SCAN_TILES = $(shell awk '$$1 == "stu_tile" { print $$2 }' $(BUILD)/$(GLS_SCAN_LEVEL)/final.v)
 GLS_SCAN_ANNOTATED = $(GLS_SCAN_SCOPE)=stu_top.sdf $(foreach tile,$(GLS_SCAN_TILES),$(GLS_SCAN_SCOPE).$(tile)=stu_tile.sdf) \
 	$(GLS_SCAN_SCOPE)=stu_top_wires.sdf
-GLS_SCAN_ANNOTATIONS = $(foreach item,$(GLS_SCAN_ANNOTATED),$(GLS_SCAN_DELAYS):$(subst =,=$(GLS_SCAN_SDF)/,$(item)))
+GLS_SCAN_ANNOTATIONS = $(foreach item,$(GLS_SCAN_ANNOTATED),$(subst =,=$(GLS_SCAN_SDF)/,$(item)))
 
 # PORT TIMING
 # The shift mode's period and scan port delays come from its SDC. The delays
@@ -83,7 +83,7 @@ gls-timed-scan: | platform
 	@rm -f $(GLS_SCAN)/timing_checks.txt; status=0; \
 	/usr/bin/time -v -o $(GLS_SCAN)/time.txt $(call simulate_timed,$(GLS_SCAN)/sim.log,scan_timed_tb,\
 		$(GLS_SCAN)/cells.v $(GLS_SCAN_NETLISTS) $(GLS_SCAN)/scan_chains.sv $(GLS_SCAN)/scan_timed_dut.sv tb/scan_timed_tb.sv \
-		$(GLS_SCAN_TIMING),$(GLS_SCAN_ANNOTATIONS),$(GLS_SCAN)/timing_checks.txt,$(GLS_SCAN_THREADS)) || status=1; \
+		$(GLS_SCAN_TIMING),$(GLS_SCAN_ANNOTATIONS),$(GLS_SCAN)/timing_checks.txt,$(GLS_SCAN_THREADS),,$(GLS_SCAN_DELAYS)) || status=1; \
 	grep -E '^(ERROR|FATAL|chain|scan shift)' $(GLS_SCAN)/sim.log | head -n 60; \
 	grep -q '^scan shift timed: passed' $(GLS_SCAN)/sim.log || { echo "timed scan shift: the bench did not pass"; status=1; }; \
 	$(scan_timing_checks) annotation $(GLS_SCAN)/sim.log $(addprefix --annotated ,$(GLS_SCAN_ANNOTATED)) || status=1; \

@@ -32,7 +32,7 @@ GLS_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 GLS_SDF = $(GLS)/sdf
 GLS_ANNOTATED = $(GLS_SCOPE)=stu_top.sdf $(foreach tile,$(filter-out $(GLS_DROP),$(GLS_TILES)),$(GLS_SCOPE).$(tile)=stu_tile.sdf) \
 	$(GLS_SCOPE)=stu_top_wires.sdf
-GLS_ANNOTATIONS = $(foreach item,$(GLS_ANNOTATED),$(GLS_DELAYS):$(subst =,=$(GLS_SDF)/,$(item)))
+GLS_ANNOTATIONS = $(foreach item,$(GLS_ANNOTATED),$(subst =,=$(GLS_SDF)/,$(item)))
 GLS_EXPECTED = $(GLS_SCOPE)=stu_top.sdf $(foreach tile,$(GLS_TILES),$(GLS_SCOPE).$(tile)=stu_tile.sdf) \
 	$(GLS_SCOPE)=stu_top_wires.sdf
 
@@ -93,7 +93,7 @@ gls-timed-run: $(ECO_DESIGN) | platform
 	@echo "gls-timed $(GLS_CORNER): $(GLS_DELAYS) delays, seed $(GLS_SEED), $(GLS_TIMING)"
 	@rm -f $(GLS)/timing_checks.txt; status=0; \
 	/usr/bin/time -v -o $(GLS)/time.txt $(call simulate_timed,$(GLS)/sim.log,timed_tb,$(GLS)/cells.v $(GLS_NETLISTS) \
-		$(GLS_BENCH_FILES) +seed=$(GLS_SEED) $(GLS_TIMING),$(GLS_ANNOTATIONS),$(GLS)/timing_checks.txt,$(GLS_THREADS),$(GLS_LIMIT)) \
+		$(GLS_BENCH_FILES) +seed=$(GLS_SEED) $(GLS_TIMING),$(GLS_ANNOTATIONS),$(GLS)/timing_checks.txt,$(GLS_THREADS),$(GLS_LIMIT),$(GLS_DELAYS)) \
 		|| status=1; \
 	grep -E '^(ERROR|FATAL|BENCH|run |port times|scan_out|[a-z ]+: [0-9]+ results)' $(GLS)/sim.log | head -n 60; \
 	grep -q '^BENCH PASS' $(GLS)/sim.log || { echo "gls-timed: the bench did not pass"; status=1; }; \

@@ -5,13 +5,10 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
-ANNOTATION = re.compile(
-    r"^\[sdf\] (?P<file>\S+) \((?P<corner>\w+), scope (?P<scope>[^)]+)\): "
-    r"cells (?P<matched>\d+)/(?P<cells>\d+) matched \((?P<missing>\d+) not found, (?P<mismatch>\d+) CELLTYPE mismatch\); "
-    r"IOPATH (?P<iopaths>\d+) \((?P<iopaths_applied>\d+) applied\); "
-    r"INTERCONNECT/PORT (?P<wires>\d+) \((?P<wires_applied>\d+) applied, (?P<unresolved>\d+) unresolved\); "
-    r"TIMINGCHECK (?P<checks>\d+) \((?P<checks_applied>\d+) applied\);.*parse errors (?P<errors>\d+)")
+# The simulator's report and log formats stand in tools/.
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
+from sim_logs import ANNOTATION, VIOLATION_HEADER as HEADER  # noqa: E402
+
 SHOWN = 20
 
 
