@@ -45,9 +45,10 @@ RTL_stu_top ?= $(call design_files,stu_top)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the md5 of its inputs changes, so a stage is
-# redone for a changed input and never for a newer date alone.
-stamp = { md5sum $(1); echo '$(2)'; } > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# redone for a changed input and never for a newer date alone. The scratch
+# copy is the shell's own, since runs side by side stamp the same sources.
+stamp = { md5sum $(1); echo '$(2)'; } > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # SYNTHESIS
 $(BUILD)/%/synth.md5: FORCE
