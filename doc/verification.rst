@@ -860,9 +860,11 @@ With the bench of release 1.3 (``68436e9``, runs ``so_c_cm`` and
 ``so_c_ecocm``, four threads), the top keeps 870 of 870 lines, 343 of 343
 branches, 30 of 30 mutants over all modules (2 set aside) and 18 of 20 in
 control logic. The ECO's configuration covers 898 of 898 lines and 353 of
-353 branches and catches 18 of 20 in control logic, but 29 of 30 over all
-modules: the ``activation_inf`` mutant above stayed a survivor there, where
-the top's run of the same commit set it aside by rule. The model and the
+353 branches and catches 18 of 20 in control logic. Over all modules it
+caught 29 of 30 in one run, where the ``activation_inf`` mutant above
+stayed a survivor, and 30 of 30 in a second run of the same commit
+(``so_c_ecomut2``), which set that mutant aside by rule as the top's run
+did. The model and the
 preload of release 1.3 are not in these runs (see `Late synchronizer
 resolution`_).
 

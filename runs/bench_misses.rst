@@ -265,7 +265,8 @@ On 68436e9, one run at a time with four threads:
    PASS  gatesim      24 of 24 items passed, 468 s
 
 Coverage and mutants on 68436e9, against release 1.2 (runs ``so_c_cm``
-and ``so_c_ecocm``, ``--only coverage,mutants -j 4``):
+and ``so_c_ecocm``, ``--only coverage,mutants -j 4``, and a second mutant
+run of the ECO, ``so_c_ecomut2``):
 
 .. list-table::
    :header-rows: 1
@@ -289,14 +290,16 @@ and ``so_c_ecocm``, ``--only coverage,mutants -j 4``):
      - 90%
    * - ``stu_top_eco``: mutants, all and control
      - 30 of 30, 18 of 20
-     - 29 of 30 (1 set aside), 18 of 20
+     - 29 of 30 (1 set aside), 18 of 20; again: 30 of 30 (2 set aside),
+       18 of 20
      - 26, 14
 
 The control survivors are those of release 1.2 (tile 6's drain clear of
 accumulator 0, and a weight macro's address register with its write select
-inverted), which the verification notes show no run can catch. The ECO's
-survivor over all modules is mutant 24, ``activation_inf`` of operand 1 in
-tile 4, lane 2 stuck at its fraction test:
+inverted), which the verification notes show no run can catch. In the
+ECO's first run the survivor over all modules was mutant 24,
+``activation_inf`` of operand 1 in tile 4, lane 2 stuck at its fraction
+test:
 
 .. code-block:: text
 
@@ -307,10 +310,10 @@ The ``stu_top`` run of the same commit set the same mutant aside by rule
 1629184 did. Release 1.2's record of the ECO does not say which mutants
 its run set aside. A NaN activation already makes the product a NaN, which
 gives 0x7FC00000 whatever the infinity flags say, so we believe no input
-can show it. The bench's files in the ECO's list changed only in the
-DRAIN_STALLS judge and the wrap run, which do not reach that logic, so the
-change of verdict lies in sign-off's analysis, not in the bench. The ECO's
-figure is one below release 1.2's and stays an open item.
+can show it. The second run of the same commit, on a less busy machine
+(845 s against 1,107 s), set it aside by rule and caught 30 of 30, so the
+verdict depends on whether sign-off's analysis of the mutant finishes in
+its time, not on the bench.
 
 Bench time
 ----------
