@@ -174,6 +174,9 @@ It is added by its path to a run in the simulator:
    make bench TEST=modes BENCH_ARGS=tb/stu_sync_late.sv
    make eco-bench TEST=stalls BENCH_ARGS="tb/stu_sync_late.sv build/eco/tb/stu_stall_preload.sv"
 
+``make bench-late`` and ``make eco-bench-late`` run all twelve runs of
+each bench that way, the ECO's with the preload, and CI runs both.
+
 Checks in every run
 -------------------
 
