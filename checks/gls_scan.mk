@@ -86,7 +86,7 @@ gls-timed-scan: | platform
 		$(GLS_SCAN_TIMING),$(GLS_SCAN_ANNOTATIONS),$(GLS_SCAN)/timing_checks.txt,$(GLS_SCAN_THREADS),,$(GLS_SCAN_DELAYS)) || status=1; \
 	grep -E '^(ERROR|FATAL|chain|scan shift)' $(GLS_SCAN)/sim.log | head -n 60; \
 	grep -q '^scan shift timed: passed' $(GLS_SCAN)/sim.log || { echo "timed scan shift: the bench did not pass"; status=1; }; \
-	$(scan_timing_checks) annotation $(GLS_SCAN)/sim.log $(addprefix --annotated ,$(GLS_SCAN_ANNOTATED)) || status=1; \
+	$(scan_timing_checks) annotation --neither $(GLS_OUTPUT_WIRES) $(GLS_SCAN)/sim.log $(addprefix --annotated ,$(GLS_SCAN_ANNOTATED)) || status=1; \
 	$(scan_timing_checks) report $(GLS_SCAN)/timing_checks.txt --scope $(GLS_SCAN_SCOPE) || status=1; \
 	grep -E 'Elapsed|Maximum resident' $(GLS_SCAN)/time.txt; \
 	if [ $$status -eq 0 ]; then echo "timed scan shift $(GLS_SCAN_CORNER): PASS"; \

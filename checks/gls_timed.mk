@@ -66,6 +66,11 @@ GLS_TIMING = +clk_period_ps=$(call gls_setting,clk_period) +pclk_period_ps=$(cal
 	+apb_output_ps=$(call gls_delay,set_output_delay,apb_out,max)
 GLS_OUTPUT_HOLD = $(call gls_delay,set_output_delay,router_out,min) $(call gls_delay,set_output_delay,apb_out,min)
 
+# The simulator neither applies nor reports the top's wires into its own
+# output ports rx_ready, tx_valid and tx_data (34 wires, each under 0.6 ps at
+# SS), so that many are allowed and no more.
+GLS_OUTPUT_WIRES := 34
+
 # TIMING CHECKS
 # The first stages of the synchronizers lose their checks in the run's copy of
 # the top's file, and the report is judged against the same list. A faulted
@@ -97,7 +102,7 @@ gls-timed-run: $(ECO_DESIGN) | platform
 		|| status=1; \
 	grep -E '^(ERROR|FATAL|BENCH|run |port times|scan_out|[a-z ]+: [0-9]+ results)' $(GLS)/sim.log | head -n 60; \
 	grep -q '^BENCH PASS' $(GLS)/sim.log || { echo "gls-timed: the bench did not pass"; status=1; }; \
-	$(timing_checks_list) annotation $(GLS)/sim.log $(addprefix --annotated ,$(GLS_EXPECTED)) || status=1; \
+	$(timing_checks_list) annotation --neither $(GLS_OUTPUT_WIRES) $(GLS)/sim.log $(addprefix --annotated ,$(GLS_EXPECTED)) || status=1; \
 	$(timing_checks_list) report $(GLS)/timing_checks.txt --scope $(GLS_SCOPE) || status=1; \
 	grep -E 'Elapsed|Maximum resident' $(GLS)/time.txt; \
 	if [ $$status -eq 0 ]; then echo "gls-timed $(GLS_CORNER): PASS"; else echo "gls-timed $(GLS_CORNER): FAIL"; fi; \

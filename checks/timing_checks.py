@@ -139,6 +139,8 @@ def check_annotation(args):
             problems.append(f"TIMINGCHECK {counts['checks_applied']} of {counts['checks']} applied")
         if counts["errors"]:
             problems.append(f"{counts['errors']} parse errors")
+        if left > args.neither:
+            problems.append(f"{left} INTERCONNECT neither applied nor unresolved, at most {args.neither} allowed")
         if counts["unresolved"] > args.unresolved:
             problems.append(f"{counts['unresolved']} INTERCONNECT unresolved, at most {args.unresolved} allowed")
         if problems:
@@ -227,6 +229,8 @@ def main():
     annotation.add_argument("sim_log")
     annotation.add_argument("--annotated", action="append", required=True, help="SCOPE=SDF, one for each scope")
     annotation.add_argument("--unresolved", type=int, default=0, help="INTERCONNECT entries into child ports")
+    annotation.add_argument("--neither", type=int, default=0,
+                            help="INTERCONNECT entries into the unit's own output ports, which the simulator neither applies nor reports")
     listing = commands.add_parser("list", help="hold the list to the netlist and the RTL")
     listing.add_argument("--netlist", required=True)
     listing.add_argument("--rtl", nargs="+", required=True)
