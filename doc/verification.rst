@@ -753,19 +753,177 @@ wrap run printed that it was not checked, so neither does anything there.
 At ``68436e9``, without them, it passed again on both configurations (runs
 ``so_c_gate2`` and ``so_c_ecogate2``, 24 of 24 items each).
 
-No simulation covers the following:
+The timed simulations below run both levels' routed netlists together with
+delays, and shift every chain of the unit with delays. No simulation covers
+the following:
 
-- The two levels' netlists together. Every run has one level as gates and
-  the other as RTL. In the same run, the sign-off checks ``equiv`` and
-  ``rtl`` proved each level's final netlist against its synthesized netlist
-  and against its RTL, every output and register, with ``scan_en`` at 0 and
-  the scan outputs left out.
-- Delays. Timing rests on static analysis alone, including the
-  synchronizers, the SRAM pins and the clock tree.
-- Scan shift at gate level inside the bench. The chains are flushed by
-  ``check-scan-shift`` on each level's stitched netlist, alone.
 - The SRAMs' own netlists. Their models are the project's, written to the
-  kit macros' pin lists.
+  kit macros' pin lists, and they are timed at their pins from their
+  typical-only view.
+- Unknown values at power-on in the sign-off command's gate-level check,
+  which starts from random states. The timed simulations start from every
+  node unknown.
+
+Timed gate-level simulation
+---------------------------
+
+The timed run puts both levels' routed netlists together: the changed top
+with the tile's netlist in all eight ``u_tile_*`` instances and the SRAM
+models, each level annotated with its own SDF view at its own scope, and
+every timing check of the kit's cell models on. ``make gls-timed
+CORNER=ss|ff`` runs it, then the timed scan shift of the same corner. SS
+takes the views' maximum delays and FF their minimum.
+
+The bench is ``timed_tb`` with the class ``stu_timed_bench``, which extends
+``stu_bench`` and builds its one sequence from the parent's tasks, so the
+model, the port checks and the register checks are those of every other
+run. It runs from power-up with every node unknown:
+
+- both resets at the minimum length, with both clocks held for the first
+  10 ns so that the netlist settles from its inputs before the first edge;
+- a load of all 256 rows;
+- a dense 64-group pass, whose 160 results are compared bit for bit;
+- a sparse pass with zero groups skipped;
+- a dense pass with ``tx_ready`` held low for 60 edges in mid-drain;
+- a dense pass cut by ``rst_n``, then the bench's recovery after a reset.
+
+After each pass every register of the map is read against the model.
+
+Port timing
+~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the unit's port
+registers, which sign-off reports for each clock and corner. The bench's
+clocks are therefore the pin clocks delayed by that arrival, and inputs and
+output checks are placed from those edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - FF
+   * - Router inputs
+     - change 360 ps after the edge
+     - change at the edge
+   * - APB inputs
+     - change 5.0 ns after the edge
+     - change at the edge
+   * - Router outputs
+     - stable from 360 ps before the edge up to the edge
+     - the same
+   * - APB outputs
+     - stable from 5.0 ns before the edge up to the edge
+     - the same
+
+The make rule reads the delays from the constraints and the arrivals from
+sign-off's report, and a run without either fails. Outputs must be known
+from the power-on reset's release on, and ``tx_data`` whenever ``tx_valid``
+is high, since its register has no reset.
+
+Timing checks
+~~~~~~~~~~~~~
+
+Every violation is written to a report, which ``checks/timing_checks.py``
+judges. Only the first stages of the two-stage synchronizers may meet an
+asynchronous input inside their window, so their checks are taken out of the
+run's copy of the top's view, and the report is judged against the same list
+(``checks/synchronizers.txt``, one line a first stage with its crossing). The
+list is held on every run to the routed netlist and to the ``stu_sync``
+instances of the RTL. Any other row fails the run, even where every result
+matches, and so does a line that the script cannot read or a scope that did
+not take its view whole.
+
+The simulator applies a wire only up to the ports of the scope that it
+annotates. The run's copy therefore moves each of the top's wires into a
+tile pin onto the tile's own wire from that pin to its load, as an
+increment. The simulator neither applies nor reports the top's 34 wires
+into its own router output ports (``rx_ready``, ``tx_valid`` and
+``tx_data``, each under 0.6 ps at SS), and the judge allows that many and no
+more.
+
+``make test-gls-timed`` plants three faults from ``eco/timed_faults``, each
+on a run-time copy: a clock-to-output arc raised past the period at SS, one
+cut to 0 at FF, and a tile instance left without its view. Each run must
+fail with its own line. ``make test-check-timing-checks`` shows the report
+judge failing on a report with rows outside the list and a line cut short.
+
+Results
+~~~~~~~
+
+Run record ``gls_timed`` (runs ``gls_timed_ss`` and ``gls_timed_ff`` at
+``2e39365``): both corners pass, with 800 results equal to the model's and no
+timing-check row. Each corner takes 6 to 8 minutes and 2.0 GB, and the timed
+scan shift after it about 10 minutes more. A second seed passed at both
+corners too.
+
+What this run does not cover:
+
+- ``make gls-timed`` runs one seed a corner, so one phase of ``pclk``
+  against ``clk``, and no late synchronizer resolution is modelled.
+- The views carry no OCV derate or clock uncertainty, the SRAMs keep their
+  typical-only view without its derate, and arcs that start at an output pin
+  (a full adder's ``CON`` to ``SN``) are left out of the views.
+- Scan shift runs in its own timed simulation.
+
+Timed scan shift
+----------------
+
+``make gls-timed-scan CORNER=ss|ff`` shifts every chain of the unit with
+delays. The changed top's routed netlist runs with the tile's routed netlist
+in all eight instances and the SRAM models. The top's SDF is annotated at
+the unit's scope and the tile's SDF at each ``u_tile_*`` scope, with the
+cells' timing checks on. SS takes the maximum delays and FF the minimum.
+The SRAM models are timed at their pins from their typical-only view. The
+top's wires into tile pins are moved onto the tile's own wires from those
+pins in the run's copies of the files, because the simulator applies a wire
+only up to the ports of the scope that it annotates. The
+bench is ``tb/scan_timed_tb.sv``, and ``checks/scan_chains.py`` writes its
+chain table and wrapper from the netlists.
+
+Both clocks run at 100 MHz with their pin edges together. The port timing
+comes from the shift mode's constraints, counted from the mean clock
+arrival that sign-off reports for the unit's registers:
+
+=======================================  ===================  ==================
+Scan port timing                         SS                   FF
+=======================================  ===================  ==================
+Mean arrival, ``clk`` and ``pclk``       456.8 and 113.8 ps   285.0 and 70.6 ps
+``scan_in`` changes after the arrival    5,000 ps (maximum)   0 ps (minimum)
+``scan_out`` settled before the next     5,000 ps             5,000 ps
+arrival
+``scan_out`` held after the arrival      0 ps                 0 ps
+=======================================  ===================  ==================
+
+Chains 0 to 43 count from ``clk`` and chain 44 from ``pclk``. A scan output
+that changes outside its window fails the run, as does a wrong or unknown
+bit once its chain is loaded.
+
+``scan_en`` is held at 1 by case analysis in the shift mode and at 0 in the
+functional mode, so sign-off never times a change of it. The bench
+therefore changes it only with both clocks stopped, 20 ns or more from any
+edge. The run shifts 764 bits (the longest chain, 700, and 64 more) into
+every chain from an unknown start, stops the clocks, lowers ``scan_en``,
+gives one capture edge on each clock, raises ``scan_en`` and shifts 764
+bits again. In the first burst each output must stay unknown until exactly
+its chain's length of shifts has passed. The captured state is functional
+data with no model, so it is not compared. Only bits shifted in after the
+last change of ``scan_en`` are compared in the second burst.
+
+Timing-check violations are written to a report, which
+``checks/timing_checks.py`` judges with the synchronizer list
+``checks/synchronizers.txt``. A violation at any flop outside that list
+fails the run, even if every bit matches. ``make test-gls-timed-scan``
+cuts the clock-to-output arc of one tile chain flop (``act_hold[14]``) to
+2 ps in a copy of the FF SDF. The run must then fail on hold at the next
+flop, ``act_hold[10]``, although every bit still shifts.
+
+Both corners pass with no timing-check violation, 15,242 bits compared and
+about 10 minutes and 2.0 GB a corner (run record ``gls_scan``). Not run: the
+TT corner, a capture cycle that the bench compares, other phases of
+``pclk`` against ``clk`` in the recorded runs, and metastability. The SDF
+carries no on-chip variation and the SRAMs take their typical delays at
+both corners, so the run is less pessimistic than sign-off.
 
 Mutants and coverage
 --------------------
@@ -1001,10 +1159,11 @@ Misses and known weaknesses
 
 No run fails at present.
 
-- Late synchronizer resolution runs only where ``tb/stu_sync_late.sv`` is
-  added by hand, since sign-off's design check fails a bench with a
-  ``bind``. Sign-off's bench, gate-level, coverage and mutant checks run
-  without it, so in them the race window's last edge (5) is reached only by
+- Late synchronizer resolution runs in ``make bench-late`` and ``make
+  eco-bench-late`` (in CI and in ``make signoff``) and where
+  ``tb/stu_sync_late.sv`` is added by hand, since sign-off's design check
+  fails a bench with a ``bind``. Sign-off's bench, gate-level, coverage and
+  mutant checks run without it, so in them the race window's last edge (5) is reached only by
   the request-first order. All twelve runs of both benches pass with it in
   the simulator (run record ``bench_misses``).
 - The model is late at any phase of a change, so it does not reproduce the
@@ -1052,8 +1211,14 @@ No run fails at present.
 - The bench's arithmetic and the reference model were written from the same
   rules. They agree on every line of the case files and on 100,000 random
   operand sets with cancellation, but a rule misread in both would pass.
-- No run simulates the top's netlist and the tiles' netlists together, and
-  no gate-level run has delays (see `Gate-level simulation`_).
+- The timed simulations run one seed a corner at SS and FF, with no OCV
+  derate, no clock uncertainty and the SRAMs' typical delays, so they are
+  less pessimistic than sign-off's timing. Arcs that start at an output pin
+  (a full adder's ``CON`` to ``SN``) are not in the SDF, and the top's 34
+  wires into its own router output ports (each under 0.6 ps at SS) are
+  neither applied nor reported by the simulator. The TT corner is not run.
+- The timed scan shift changes ``scan_en`` only with the clocks stopped and
+  compares no captured state (see `Timed scan shift`_).
 - Transfers in the first 40 ns of the power-on reset are not judged, apart
   from the quiet ports from edge 4 on.
 - The directed cases of ``fp`` run in one lane each, and only the 96
