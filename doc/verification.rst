@@ -1217,6 +1217,9 @@ No run fails at present.
   (a full adder's ``CON`` to ``SN``) are not in the SDF, and the top's 34
   wires into its own router output ports (each under 0.6 ps at SS) are
   neither applied nor reported by the simulator. The TT corner is not run.
+  Where a cell's checks with negative limits share a delayed input, the
+  simulator makes some of them looser than their own limit (14,990 of the
+  top's checks and 16,633 of each tile's at SS, ``tools/README.rst``).
 - The timed scan shift changes ``scan_en`` only with the clocks stopped and
   compares no captured state (see `Timed scan shift`_).
 - Transfers in the first 40 ns of the power-on reset are not judged, apart
