@@ -17,6 +17,40 @@ fourteen SRAM macros.
 
 ## Status
 
+Release 1.3, in progress. It changes no RTL, constraint or layout: every
+database, netlist and sign-off figure is release 1.2's, and `make signoff`
+still rebuilds them. It adds verification and hand-off views:
+
+- SDF of the tile and the changed top at SS, TT and FF in the hand-off
+  (`make sdf-views`, part of `make handoff`), written by the router's timer
+  from each routed database and the hand-off's own SPEF, with the
+  difference between that extraction and sign-off's stated for each level
+  (`doc/integration.rst`, Timed simulation; record `runs/sdf_views.rst`).
+- A timed gate-level simulation of the whole unit, the changed top's routed
+  netlist with the routed tile in all eight instances and the SRAM models,
+  each level annotated with its own SDF, timing checks on, at SS with
+  maximum delays and FF with minimum delays (`make gls-timed CORNER=ss|ff`),
+  and a timed scan shift through all 45 chains of both levels at 100 MHz
+  that follows it (records `runs/gls_timed.rst`, `runs/gls_scan.rst`). Both
+  run in `make signoff`.
+- The bench's open misses run: a model that lets every synchronizer
+  resolve a change one cycle late (`make bench-late`, `make
+  eco-bench-late`, in CI and in `make signoff`), a load committed against a
+  vector's later messages, `presetn` pulsed while `rst_n` is held low and
+  the other order, and `DRAIN_STALLS` through its 32-bit wrap from a forced
+  count (record `runs/bench_misses.rst`). The late model showed that a 40 ns
+  reset is too short when the APB side's reset synchronizer resolves late,
+  so each reset's minimum length is now 5 `pclk` cycles (50 ns) in
+  `doc/interface.rst` and `doc/integration.rst`.
+- The ECO's `nets_rerouted` bound is derived again from the nets that its
+  105 new registers and 2 new clock gates join (1,876; it was 1,879), and
+  sign-off's goals check passes it (`runs/eco_drain_stalls.rst`).
+
+Release 1.3's release run (`make signoff` from an empty build folder, then
+`signoff run --release` on all three configurations) has not been made
+yet; the figures for 1.3's additions below come from the runs that each
+row names. The rest of this section is release 1.2's.
+
 Release 1.2. It adds an egress stall counter, `DRAIN_STALLS` at 0x03C, and
 reads `ID` as 0x53545502 (`doc/interface.rst`, Release 1.2), made as an ECO
 on release 1.1's routed top: the released RTL, bench, flow and database stay
@@ -81,7 +115,11 @@ the specification's estimate.
 | Power at TT, workload | stated, with its cause (release 1.1: 116.46 mW) | 116.54 mW: tiles 19.52, SRAMs 91.68, clock tree 2.37, top logic 2.98; the stall counter's registers and the tree's new sinks | `release_1_2` |
 | Acceptance of the top abstract | port budgets 360 ps and 5.0 ns; pins and abstract as release 1.1 | passes at SS and FF in a stand-in parent; router inputs hold +24.4 ps at FF | `make accept-top`, `release_1_2` |
 | ECO `[frozen]` | ports, pins, pin order, outline, placement, clock tree | 7 of 7 items; 0 released cells moved, 189 removed (the swept gates), 107 sinks added (the new registers and gates) | `release_1_2` |
-| ECO size | own goals from the patched synthesis | 796 cells added (at most 968), 189 removed (475), 0 moved (0), 1,537 nets rerouted (1,879) | `release_1_2` |
+| ECO size | own goals from the patched synthesis | 796 cells added (at most 968), 189 removed (475), 0 moved (0), 1,537 nets rerouted (1,876 from release 1.3; 1,879 at release 1.2) | `release_1_2`; bound: sign-off `--only frozen,goals` on bc10e96 |
+| Timed simulation of the unit, SS and FF (1.3) | every result and read equal to the model's; no X; no timing-check violation outside the synchronizer first stages | 800 results and every register equal at both corners, 0 timing-check rows, 0 outputs out of their windows; 5 to 8 min and 2.0 GB a corner | `gls_timed_ss`, `gls_timed_ff` (2e39365); the same on 96f7174 (5 min 17 s and 5 min 27 s) |
+| Timed scan shift, SS and FF (1.3) | every chain of both levels at 100 MHz | 45 chains of 26,804 flops, 15,242 bits compared, 0 timing-check rows; about 10 min a corner | `gls_scan` (2e39365) |
+| Late synchronizer resolution (1.3) | every run passes with it | all twelve runs of both benches pass at 50% of transitions late | `make bench-late`, `make eco-bench-late` on e8fbf0e |
+| Bench under sign-off (1.3) | coverage and mutants at release 1.2's figures or above | top: lines 870 of 870, branches 343 of 343, mutants 30 of 30 and 18 of 20; ECO: 898 of 898, 353 of 353, mutants 30 of 30 (29 of 30 in a first run) and 18 of 20 | `so_c_cm`, `so_c_ecocm`, `so_c_ecomut2` on 68436e9 |
 | ECO function and equivalence | release 1.2 as specified | the final netlist equals the patched synthesis and RTL; all twelve bench runs pass on RTL and both netlists; 100% lines and branches; mutants 30 of 30 and 18 of 20; five planted faults caught | `release_1_2` |
 
 The placed total is about 11% under the specification's 206,000 cells. Five lanes
@@ -91,6 +129,27 @@ Against the four-lane unit (155,934 cells, `runs/release_signoff.rst`) it
 carries 25% more lanes, outputs and weight macros.
 
 Open or estimated:
+
+- Release 1.3's release run is not made. The timed simulations, the late
+  synchronizer runs and the bench's sign-off checks above were run on the
+  release 1.2 build folder, one at a time.
+- CI runs no timed simulation: it builds the tile only through placement,
+  and the timed run needs both routed levels and their SDF. CI runs the
+  late synchronizer runs and the planted faults of the new judges.
+- The timed simulations have no OCV derate or clock uncertainty, take the
+  SRAMs' typical delays, run one seed a corner and not TT, leave out the
+  full adders' arcs from an output pin, and cannot apply 34 wires into the
+  unit's router outputs (each under 0.6 ps); the simulator also makes some
+  checks with negative limits looser than their own limit
+  (`doc/verification.rst`). `scan_en` changes only with the clocks stopped,
+  since no mode times it.
+- Sign-off's bench runs without the late synchronizer model and the
+  `DRAIN_STALLS` preload, because its design check refuses a bench that
+  binds inside the design; the simulator runs them.
+- The ECO's bench takes 43.8 s in sign-off, over its 40 s note, with the
+  new load commit sweeps. Whether sign-off sets a mutant aside can change
+  from run to run: the ECO's mutant 24 survived one run and was set aside
+  in the next.
 
 - The SRAMs have a typical-only timing view, derated by 10% at the other
   corners, so every path through them is an estimate; of the SRAM power,
@@ -105,9 +164,10 @@ Open or estimated:
   and hold at SS 1.4 ps, on released paths, by the mean clock arrival that
   the port budgets count from and the wires beside the changed cells; the
   record gives the cause and why it is accepted.
-- The stall counter's 32-bit wrap and its one-cycle lag are not seen by any
-  run, and no sign-off mutant fell in the new logic; five planted faults
-  stand in (`doc/verification.rst`).
+- The stall counter's one-cycle lag is not seen by any run, and no
+  sign-off mutant fell in the new logic; five planted faults stand in
+  (`doc/verification.rst`). Its wrap runs from a forced count outside
+  sign-off's bench.
 - `make signoff` on db1e978 ended with the acceptance of the changed top's
   views failing against release 1.1's insertion table, which 1605192 (a
   document change) brought to release 1.2; on ed71ad2 it passed whole.
@@ -116,22 +176,16 @@ Open or estimated:
 - Sign-off's faults check copies the project for each planted fault; with
   the disk nearly full it could not, and reported ERROR
   (`runs/release_1_2.rst`). Keep some 10 GB free for it.
-- No run pulses `presetn` while `rst_n` is held low, and the stall counter
-  was not tried without its clock gates.
+- The stall counter was not tried without its clock gates.
 - A register stage on the activation broadcast and the drain data was not
   run: the buffers left on those wires are for length and slew, not timing
   (`runs/top_area_recovery.rst`).
 - The top's repair on global routes runs only where the routes show a miss;
   one miss there starts the whole repair and its buffers for nets into
   blocks (`runs/top_area_recovery.rst`).
-- Not run: no late synchronizer resolution or metastability is modelled,
-  and the race sweeps cover a compute commit against any message of a
-  vector and a discard against the last message of a vector or a load, but
-  not a load committed against a vector's later messages.
+- Not run: a synchronizer output that settles to neither value, and a
+  discard against a load message other than the last.
   `doc/verification.rst` (Misses and known weaknesses) lists the rest.
-- The gate-level simulation runs one level as gates and the other as RTL,
-  without delays; no run has both levels' netlists together
-  (`doc/verification.rst`, Gate-level simulation).
 - Mutant survivors: four in the tile and two at the top, within the bars.
   `doc/verification.rst` (Mutants and coverage) gives for each the reasoning
   why no run can catch it; that reasoning was not proved by a tool.
@@ -149,14 +203,18 @@ bash .ci/run          # the test command: CI's checks, ending in "N passed, N fa
 make place-tile       # tile from RTL through detailed placement
 make gds-tile         # tile to routed database and GDS
 make gds-top          # top to GDS, on the routed tile's views
-make signoff          # both levels and the ECO to GDS, the sign-off command on each, the own checks and accept-top
+make signoff          # both levels and the ECO to GDS, the sign-off command on each, the own checks, accept-top, late synchronizer runs and timed simulations
 make route-eco        # release 1.2's ECO on the released routed top (build/stu_top_eco)
 make picture-eco      # doc/stu_top_eco.png, the changed top with the ECO's cells marked
 make eco-bench TEST=stalls   # one run of release 1.2's bench on the patched RTL
 make checks           # the own checks of targets that sign-off does not measure
-make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+make handoff          # GDS, LEF, Liberty, netlist, SPEF, SDF and SDC of both levels in build/handoff
 make accept-top       # core integration's acceptance of the top's abstract and views
 make bench TEST=fp    # one testbench run in the simulator (runs are listed in design.json)
+make bench-late       # every run of the bench with late synchronizer resolution (eco-bench-late: the ECO's)
+make sdf-views        # SDF of the tile and the hand-off top at SS, TT and FF
+make gls-timed CORNER=ss   # timed gate-level simulation of the unit, then the timed scan shift (ss or ff)
+make test-gls-timed   # the timed simulation's three planted faults, each must fail the run
 ```
 
 `build/` is the working folder; it may be a link to a folder outside the
@@ -181,6 +239,9 @@ checkout. Every result is rebuilt from committed files.
   `runs/release_1_0.rst`: the release runs, their verdict lines and goals.
 - `runs/eco_drain_stalls.rst`: release 1.2's ECO, its size, `[frozen]`
   figures and timing against release 1.1.
+- `runs/gls_timed.rst`, `runs/gls_scan.rst`, `runs/bench_misses.rst` and
+  `runs/sdf_views.rst`: release 1.3's timed simulations, bench runs and SDF
+  views.
 - `runs/top_area_recovery.rst`: the top's added buffers by cause and the
   steps that removed them.
 - `runs/`: the run table (`runs/runs.csv`) and records of deciding runs.
@@ -196,7 +257,7 @@ checkout. Every result is rebuilt from committed files.
 | `constraints/` | SDC of each level and mode |
 | `flow/` | place-and-route scripts, one a stage, and per-level settings |
 | `checks/` | own checks of the targets that sign-off does not measure |
-| `eco/` | release 1.2's RTL and bench patches and their planted faults |
+| `eco/` | release 1.2's RTL and bench patches and their planted faults, and the timed simulation's planted faults |
 | `tools/` | the tool-specific make includes, synthesis script and notes |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `doc/` | the plan (specification) and its notes |
