@@ -243,10 +243,25 @@ What was not run
 - No OCV derate, no clock uncertainty and no SRAM derate, and the SRAMs run
   on a typical-only view. The port times have no margin beyond the budgets.
 - 34 wires of the top's file are counted by the simulator neither applied
-  nor unresolved, and which they are was not found. The router outputs and
-  the APB outputs have 34 wires each, all under 0.6 ps at SS. The wires to
-  ``scan_out[40]`` to ``[44]`` reach 14.2 to 29.8 ps.
+  nor unresolved. The timed scan shift's runs, which leave the router
+  outputs open, found them by leaving groups out of scratch copies: they
+  are the wires into ``rx_ready``, ``tx_valid`` and ``tx_data``, each under
+  0.6 ps at SS (``runs/gls_scan.rst``). The annotation judge allows 34 of
+  them and no more (8cd1068).
 - ``tx_data`` has no reset, so it is judged only while ``tx_valid`` is high.
   The scan outputs are counted (none unknown at the end) but not judged.
 - Functional mode only. Scan shift has its own timed run
   (``make gls-timed-scan``).
+
+Runs after the changes to the judge and the macro
+-------------------------------------------------
+
+After the simulator's report and log forms moved to ``tools/`` (71382ea,
+ea73813) the functional part ran again on 96f7174 with the same figures:
+800 results equal, 0 timing-check rows, 5 min 17 s and 2.0 GB at SS, 5 min
+27 s at FF. The timed scan shift that followed failed at both corners on
+the annotation judge, which that run took from before 8cd1068 and which
+then allowed no wire that is neither applied nor reported. The same judge
+with the bound of 34 passes both scan logs. With a bound of 33 it fails the
+SS run's log with ``34 INTERCONNECT neither applied nor unresolved, at most
+33 allowed``.
