@@ -1,0 +1,55 @@
+Release 1.3
+===========
+
+Release 1.3 adds verification and hand-off views to release 1.2 and
+changes no RTL, constraint or layout: SDF of both levels in the hand-off
+(``runs/sdf_views.rst``), a timed gate-level simulation of the whole unit
+and a timed scan shift at SS and FF (``runs/gls_timed.rst``,
+``runs/gls_scan.rst``), the bench's open misses with a model of late
+synchronizer resolution (``runs/bench_misses.rst``), and the ECO's
+``nets_rerouted`` bound derived again (``runs/eco_drain_stalls.rst``). The
+late model led to one change of the specification: each reset's minimum
+length is now 5 ``pclk`` cycles (50 ns).
+
+The release run is ``make signoff`` from a clean checkout with an empty
+build folder, then ``signoff run --release`` on the three configurations.
+Only the first part has been made, and the run below is not the release
+run.
+
+Runs
+----
+
+``release_1_3_signoff``, 8e8d9b3: ``make signoff TOOL_THREADS=6`` on a fresh
+clone in ``/var/cache/stu/release13`` with an empty build folder, started
+beside CI, two sign-off runs of the development build and the development
+timed simulations. The clone stood outside the folder that holds the lock,
+so sign-off's ``lock`` check had nothing to compare and reported it as not
+applicable on every configuration. ``signoff lock`` in the working checkout
+gave LOCK PASS at a784558, and no locked file changed after it. Commits
+after 8e8d9b3 change documents and run records only.
+
+Lines from ``release_1_3_signoff`` so far (the run goes on through the
+ECO's sign-off, the own checks, the acceptance of the views, the late
+synchronizer runs and the timed simulations)::
+
+   SIGNOFF PASS stu_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS stu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Development runs on the release 1.2 build folder, each with the 1.3 bench:
+
+- ``signoff run signoff/stu_top.toml --release -j 6`` on 8e8d9b3's sources
+  (run ``pre13_top``): ``SIGNOFF PASS stu_top: 30 passed; not applicable:
+  frozen, antenna, rebuilt, faults``, ``record`` 20 of 20.
+- The same on the ECO's configuration was stopped after 20 minutes to give
+  ``make signoff`` the machine; it had failed nothing by then.
+- CI (``bash .ci/run`` on a fresh clone of 26f1e23 with an empty HOME, four
+  jobs, beside the runs above): 21 passed, 0 failed, in about 30 minutes of
+  steps.
+
+Not run
+-------
+
+- ``signoff run --release`` on the three configurations after
+  ``make signoff``, and a run with the checkout beside the lock.
+- The TT corner of the timed simulations, and more than one seed a corner
+  in ``make signoff``.
