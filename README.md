@@ -48,8 +48,18 @@ still rebuilds them. It adds verification and hand-off views:
 
 Release 1.3's release run (`make signoff` from an empty build folder, then
 `signoff run --release` on all three configurations) has not been made
-yet; the figures for 1.3's additions below come from the runs that each
-row names. The rest of this section is release 1.2's.
+yet. `make signoff` on a clean clone of 8e8d9b3 (`release_1_3_signoff`,
+`runs/release_1_3.rst`) gave `SIGNOFF PASS stu_tile`, `SIGNOFF PASS
+stu_top`, the own checks, the budgets, `accept top: PASS` and both late
+synchronizer runs passing, and `SIGNOFF FAIL stu_top_eco` on one check:
+sign-off's bench no longer fails on the planted fault
+`stall_count_unmasked` (faults 4 of 5), which the 1.3 bench catches only
+with the late synchronizer model that sign-off's bench cannot bind. That
+item stands in `signoff/pending`, and the ECO is not signed off at 1.3
+until the bench catches it again. CI (`bash .ci/run`, fresh clone of
+26f1e23, empty HOME, four jobs) passed all 21 steps in about 30 minutes.
+The figures for 1.3's additions below come from the runs that each row
+names. The rest of this section is release 1.2's.
 
 Release 1.2. It adds an egress stall counter, `DRAIN_STALLS` at 0x03C, and
 reads `ID` as 0x53545502 (`doc/interface.rst`, Release 1.2), made as an ECO
@@ -74,7 +84,7 @@ rule), passed every step from an empty build folder: the three sign-offs,
 the own checks, the budgets and `accept top: PASS` in `make signoff`
 (107 minutes), and `SIGNOFF PASS stu_top_eco` with the release bars, with
 release 1.2's figures (record `runs/release_1_2.rst`). `signoff/pending`
-is empty. The figures below are from `release_1_2` (db1e978), and the
+was empty at release 1.2. The figures below are from `release_1_2` (db1e978), and the
 confirming run gave the same; commits after db1e978 change documents, run
 records and the picture rule only, and those after ed71ad2 documents and
 run records only. CI (`bash .ci/run` on a
@@ -130,9 +140,11 @@ carries 25% more lanes, outputs and weight macros.
 
 Open or estimated:
 
-- Release 1.3's release run is not made. The timed simulations, the late
-  synchronizer runs and the bench's sign-off checks above were run on the
-  release 1.2 build folder, one at a time.
+- Release 1.3's release run is not made, and the ECO's planted fault
+  `stall_count_unmasked` passes sign-off's bench (`signoff/pending`). The
+  clean `make signoff` ran in a checkout outside the folder that holds the
+  lock, so its `lock` check was not applicable; `signoff lock` in the
+  working checkout passes.
 - CI runs no timed simulation: it builds the tile only through placement,
   and the timed run needs both routed levels and their SDF. CI runs the
   late synchronizer runs and the planted faults of the new judges.
