@@ -70,3 +70,4 @@ gls_timed_ss,2e39365,stu_top_eco,final,,,,,,,,timed gate-level simulation at SS 
 gls_timed_ff,2e39365,stu_top_eco,final,,,,,,,,timed gate-level simulation at FF (min delays): make gls-timed passed; 800 results equal to the model; 0 timing-check rows; 7 min 22 s and 2.02 GB; the timed scan shift after it passed; record gls_timed
 gls_timed_ss_seed2,2e39365,stu_top_eco,final,,,,,,,,make gls-timed-run GLS_SEED=2 at SS (pclk 4695 ps after clk): passed; 800 results; 0 timing-check rows; 7 min 32 s; record gls_timed
 gls_timed_ff_seed2,2e39365,stu_top_eco,final,,,,,,,,make gls-timed-run GLS_SEED=2 at FF: passed; 800 results; 0 timing-check rows; 5 min 49 s; record gls_timed
+release_1_3_signoff,8e8d9b3,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,make signoff on a clean clone outside the lock's folder (lock not applicable): stu_tile and stu_top SIGNOFF PASS; stu_top_eco SIGNOFF FAIL on faults 4 of 5 (stall_count_unmasked not caught by sign-off's bench); own checks, budgets, accept top, late synchronizer runs and timed simulations at SS and FF passed; 8915 s; record release_1_3
