@@ -366,7 +366,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -2715,6 +2921,478 @@
+@@ -2715,6 +2921,558 @@
                   sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
      endfunction
  
@@ -381,6 +381,79 @@
 +    realtime stall_trace_start = -1.0;
 +    string stall_trace;
 +
++    // CORE_RESET AND DRAIN_STALLS AT ONE EDGE
++    // The interface note has DRAIN_STALLS read 0 at every edge at which
++    // STATUS.CORE_RESET reads 1, and no single read returns both. The core
++    // reset sweep lets rst_n fall at the same place between pclk edges in
++    // several trials, and its reader takes STATUS in some and DRAIN_STALLS in
++    // others at each edge after the fall. Without the late synchronizer model
++    // the pin reaches CORE_RESET at the same edge in each of them, so reads
++    // decided at the same time after the fall see the same edge: wherever a
++    // STATUS read showed CORE_RESET set, every DRAIN_STALLS read at that time
++    // must be 0. The pairing rests on that repeatability, which is judged too:
++    // STATUS reads at one time that disagree fail. With the model bound the
++    // edge moves between trials by design, and the pairs are counted and not
++    // judged; those runs judge the first read after the pin rises instead.
++    bit reset_pair_set [string];
++    bit reset_pair_clear [string];
++    string reset_pair_keys [$];
++    logic [31:0] reset_pair_values [$];
++    string reset_pair_phases [$];
++
++    function string reset_pair_key(realtime decided);
++      return $sformatf("%0.3f ns after rst_n fell, pclk %0.3f ns", decided - stall_trace_start, pclk_period);
++    endfunction
++
++    function void note_pair_status(logic core_reset, realtime decided);
++      if (core_reset === 1'b1)
++        reset_pair_set[reset_pair_key(decided)] = 1'b1;
++      else
++        reset_pair_clear[reset_pair_key(decided)] = 1'b1;
++    endfunction
++
++    function void note_pair_stalls(logic [31:0] value, realtime decided);
++      reset_pair_keys.push_back(reset_pair_key(decided));
++      reset_pair_values.push_back(value);
++      reset_pair_phases.push_back(phase);
++    endfunction
++
++    function void clear_reset_pairs();
++      reset_pair_set.delete();
++      reset_pair_clear.delete();
++      reset_pair_keys.delete();
++      reset_pair_values.delete();
++      reset_pair_phases.delete();
++    endfunction
++
++    function void judge_reset_pairs();
++      int judged_set;
++      int judged_clear;
++      string key;
++      judged_set = 0;
++      judged_clear = 0;
++      foreach (reset_pair_keys[index])
++        if (reset_pair_set.exists(reset_pair_keys[index]))
++          judged_set++;
++        else if (reset_pair_clear.exists(reset_pair_keys[index]))
++          judged_clear++;
++      if (sync_paths.size() > 0) begin
++        $display("CORE_RESET pairing: not judged with the late synchronizer model bound; %0d DRAIN_STALLS reads at a time where a STATUS read showed CORE_RESET set",
++                 judged_set);
++        return;
++      end
++      foreach (reset_pair_set[key])
++        if (reset_pair_clear.exists(key))
++          fail($sformatf("CORE_RESET pairing: STATUS.CORE_RESET read both 1 and 0 at %s in repeated core resets", key));
++      foreach (reset_pair_keys[index])
++        if (reset_pair_set.exists(reset_pair_keys[index]) && reset_pair_values[index] !== 32'h0)
++          fail($sformatf("CORE_RESET pairing: [%s] DRAIN_STALLS %0d at %s, where STATUS.CORE_RESET read 1 in another trial",
++                         reset_pair_phases[index], reset_pair_values[index], reset_pair_keys[index]));
++      $display("CORE_RESET pairing: %0d DRAIN_STALLS reads at a time where STATUS showed CORE_RESET set, %0d where it showed it clear, %0d times with CORE_RESET set",
++               judged_set, judged_clear, reset_pair_set.size());
++      if (judged_set == 0)
++        fail("CORE_RESET pairing: no DRAIN_STALLS read fell at a time where a STATUS read showed CORE_RESET set, so nothing was judged");
++    endfunction
++
 +    // Each read after the first is posted at the pclk edge that ends the one
 +    // before, and so ends two periods later.
 +    task stall_reader();
@@ -392,9 +465,11 @@
 +        if (stall_reader_status && status_turn) begin
 +          apb_read(ADDRESS_STATUS, value);
 +          decided = apb_complete_time - pclk_period;
-+          if (stall_trace_start >= 0.0 && decided >= stall_trace_start)
++          if (stall_trace_start >= 0.0 && decided >= stall_trace_start) begin
 +            stall_trace = {stall_trace, stall_trace == "" ? "" : ",",
 +                           $sformatf(" CORE_RESET %0d at %0.1f", value[CORE_RESET], decided - stall_trace_start)};
++            note_pair_status(value[CORE_RESET], decided);
++          end
 +        end else begin
 +          read_drain_stalls(value, "reader");
 +          decided = apb_complete_time - pclk_period;
@@ -406,9 +481,11 @@
 +          end
 +          stall_read_decided = decided;
 +          note_stall_read(value, decided);
-+          if (stall_trace_start >= 0.0 && decided >= stall_trace_start)
++          if (stall_trace_start >= 0.0 && decided >= stall_trace_start) begin
 +            stall_trace = {stall_trace, stall_trace == "" ? "" : ",",
 +                           $sformatf(" DRAIN_STALLS %0d at %0.1f", value, decided - stall_trace_start)};
++            note_pair_stalls(value, decided);
++          end
 +        end
 +        status_turn = !status_turn;
 +      end
@@ -708,11 +785,14 @@
 +
 +    task run_drain_stalls_reset();
 +      // Core reset alone
++      clear_reset_pairs();
 +      for (int round = 0; round < 2; round++)
 +        for (int offset = 0; offset < CORE_RESET_OFFSETS; offset++) begin
 +          phase = $sformatf("rst_n alone in a count, read at %0.1f pclk, round %0d", 0.3 + 0.5 * offset, round);
 +          core_reset_trial(0.3 + 0.5 * offset, reset_minimum() + round * 8.0 * pclk_period);
 +        end
++      phase = "core resets, CORE_RESET and DRAIN_STALLS at one edge";
++      judge_reset_pairs();
 +
 +      // APB reset, alone and with the core's, longer in the last round
 +      for (int round = 0; round < PIN_RESET_ROUNDS; round++)
@@ -845,7 +925,7 @@
      // RUN CONTROL
      task finish_run();
        collect_model_faults();
-@@ -2750,6 +3428,7 @@
+@@ -2750,6 +3508,7 @@
        #13.1;
        set_reset_pins(1'b1, 1'b1);
        #0;
@@ -853,7 +933,7 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2759,8 +3438,22 @@
+@@ -2759,8 +3518,22 @@
          "workload": run_workload();
          "sparse": run_sparse();
          "slices": run_slices();
@@ -878,7 +958,7 @@
          "reset_apb": run_reset_apb();
          "reset_cdc": run_reset_cdc();
          "modes": run_modes();
-@@ -2769,6 +3462,10 @@
+@@ -2769,6 +3542,10 @@
          "reset_nested": run_nested_resets();
          "fp": run_fp();
          "random": run_random();
@@ -889,7 +969,7 @@
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2776,8 +3473,11 @@
+@@ -2776,8 +3553,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");
