@@ -1050,7 +1050,19 @@ between a reset pin's fall and the clear of the APB copy may return the last
 count sampled before the core's reset, however old, as the interface note
 allows. It is judged by that rule instead of the window: not below the read
 before it and not above the count at the core's clear, then 0 once
-``STATUS.CORE_RESET`` has read 1. Every released run also compares
+``STATUS.CORE_RESET`` has read 1. A single read returns one register, so
+no read can show ``CORE_RESET`` set and a count at one edge. The core reset
+sweep therefore repeats the fall of ``rst_n`` at the same place between
+``pclk`` edges, and its reader takes ``STATUS`` in some trials and
+``DRAIN_STALLS`` in others at each time after the fall. Wherever a
+``STATUS`` read showed ``CORE_RESET`` set, every ``DRAIN_STALLS`` read
+decided at that time after the fall must be 0. The pairing rests on the
+pin reaching ``CORE_RESET`` at the same edge in each trial with the fall at
+the same place, which the RTL gives without the late synchronizer model;
+the bench judges it as far as its reads reach: for each place, every
+``STATUS`` read that showed ``CORE_RESET`` clear must come before every one
+that showed it set. With the model bound the edge moves between trials, so
+those runs count the pairs and do not judge them. Every released run also compares
 ``DRAIN_STALLS`` exactly with the monitor at each quiet point and at its
 end, with the unit idle and 10 ``pclk`` cycles passed, and expects 0 after
 every reset.
@@ -1076,9 +1088,10 @@ Each scenario can also be run alone under its own name.
    * - ``drain_stalls_reset``
      - 16 ``rst_n`` trials in mid-count with a read 0.3 to 3.8 ``pclk``
        cycles after the fall and ``STATUS`` reads between, at the minimum
-       length and 8 ``pclk`` cycles longer; 12 ``presetn`` trials; each
-       order of the two pins and both at once; a read in the first
-       ``pclk`` cycle after each release
+       length and 8 ``pclk`` cycles longer, with ``CORE_RESET`` and
+       ``DRAIN_STALLS`` judged together at each time after the fall across
+       the trials; 12 ``presetn`` trials; each order of the two pins and
+       both at once; a read in the first ``pclk`` cycle after each release
    * - ``drain_stalls_carry``
      - one result held until the count passes 2\ :sup:`16`, with every
        read around the carry into bit 16 judged
@@ -1116,7 +1129,11 @@ never committed:
      - ``DRAIN_STALLS just after reset: DRAIN_STALLS 158, expected 0 to 0``
    * - ``CORE_RESET`` mask removed
      - ``drain_stalls_reset``
-     - ``first read after a reset pin rises: DRAIN_STALLS 326, expected 0 to 0``
+     - release 1.2, 4-``pclk`` resets: ``first read after a reset pin
+       rises: DRAIN_STALLS 326, expected 0 to 0``; release 1.3, 5-``pclk``
+       resets: ``CORE_RESET pairing: [rst_n alone in a count, read at 0.3
+       pclk, round 1] DRAIN_STALLS 328 at 43.000 ns after rst_n fell, pclk
+       10.000 ns, where STATUS.CORE_RESET read 1 in another trial``
    * - reads 0 one ``pclk`` cycle after ``rst_n`` falls
      - ``drain_stalls_reset``
      - ``DRAIN_STALLS read 0 ... in a core reset, but STATUS.CORE_RESET still read 0``
@@ -1198,9 +1215,20 @@ No run fails at present.
   edges and a reset clears the counter either way. Only the window rule
   bounds it.
 - A ``DRAIN_STALLS`` read decided at the same ``pclk`` edge as a
-  ``STATUS`` read cannot be ordered against it, so the bench accepts 0 in
-  that gap and fails the run only if a later ``STATUS`` read in the same
-  reset still shows ``CORE_RESET`` clear.
+  ``STATUS`` read cannot be ordered against it in one trial, so the bench
+  accepts 0 in that gap and fails the run only if a later ``STATUS`` read in
+  the same reset still shows ``CORE_RESET`` clear. A count at an edge where
+  ``CORE_RESET`` reads 1 is caught only by pairing repeated trials, which
+  holds without the late synchronizer model alone: with the model bound
+  (``make eco-bench-late``) the pairs are not judged, and the first read
+  after a reset pin rises is the only read that the note fixes at 0 there.
+  The pairing covers the two places of the fall that the sweep uses (3 and
+  8 ns before a ``pclk`` edge) and ``rst_n`` alone, and in each only one
+  trial reads ``STATUS`` at the first edge with ``CORE_RESET`` set, so the
+  repeatability that it rests on is judged at few edges: a design whose
+  edge moved between trials, as the note's 5-cycle bound would allow, could
+  fail the pairing on the mask or pass it, depending on which trials
+  moved.
 - A read of ``DRAIN_STALLS`` between a reset pin's fall and the clear of
   the APB copy is bounded below only by the read before it, as the note
   allows, so a count from several samples back passes there. No fault was

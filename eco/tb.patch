@@ -366,7 +366,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -2715,6 +2921,558 @@
+@@ -2715,6 +2921,586 @@
                   sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
      endfunction
  
@@ -391,11 +391,15 @@
 +    // decided at the same time after the fall see the same edge: wherever a
 +    // STATUS read showed CORE_RESET set, every DRAIN_STALLS read at that time
 +    // must be 0. The pairing rests on that repeatability, which is judged too:
-+    // STATUS reads at one time that disagree fail. With the model bound the
-+    // edge moves between trials by design, and the pairs are counted and not
-+    // judged; those runs judge the first read after the pin rises instead.
++    // for each place of the fall between pclk edges, every STATUS read that
++    // showed CORE_RESET clear must come before every one that showed it set.
++    // With the model bound the edge moves between trials by design, and the
++    // pairs are counted and not judged; those runs judge the first read after
++    // the pin rises instead.
 +    bit reset_pair_set [string];
 +    bit reset_pair_clear [string];
++    real reset_place_set_first [string];   // earliest time with CORE_RESET set, by place of the fall
++    real reset_place_clear_last [string];  // latest time with it clear
 +    string reset_pair_keys [$];
 +    logic [31:0] reset_pair_values [$];
 +    string reset_pair_phases [$];
@@ -404,11 +408,29 @@
 +      return $sformatf("%0.3f ns after rst_n fell, pclk %0.3f ns", decided - stall_trace_start, pclk_period);
 +    endfunction
 +
++    // The place of the fall: pclk's period and the time from the fall to the
++    // next pclk edge
++    function string reset_place(realtime decided);
++      real after;
++      after = decided - stall_trace_start;
++      return $sformatf("pclk %0.3f ns, fall %0.3f ns before an edge", pclk_period,
++                       after - pclk_period * $floor((after + 0.0005) / pclk_period));
++    endfunction
++
 +    function void note_pair_status(logic core_reset, realtime decided);
-+      if (core_reset === 1'b1)
++      string place;
++      real after;
++      place = reset_place(decided);
++      after = decided - stall_trace_start;
++      if (core_reset === 1'b1) begin
 +        reset_pair_set[reset_pair_key(decided)] = 1'b1;
-+      else
++        if (!reset_place_set_first.exists(place) || after < reset_place_set_first[place])
++          reset_place_set_first[place] = after;
++      end else begin
 +        reset_pair_clear[reset_pair_key(decided)] = 1'b1;
++        if (!reset_place_clear_last.exists(place) || after > reset_place_clear_last[place])
++          reset_place_clear_last[place] = after;
++      end
 +    endfunction
 +
 +    function void note_pair_stalls(logic [31:0] value, realtime decided);
@@ -420,6 +442,8 @@
 +    function void clear_reset_pairs();
 +      reset_pair_set.delete();
 +      reset_pair_clear.delete();
++      reset_place_set_first.delete();
++      reset_place_clear_last.delete();
 +      reset_pair_keys.delete();
 +      reset_pair_values.delete();
 +      reset_pair_phases.delete();
@@ -441,15 +465,19 @@
 +                 judged_set);
 +        return;
 +      end
-+      foreach (reset_pair_set[key])
-+        if (reset_pair_clear.exists(key))
-+          fail($sformatf("CORE_RESET pairing: STATUS.CORE_RESET read both 1 and 0 at %s in repeated core resets", key));
++      foreach (reset_place_set_first[key])
++        if (reset_place_clear_last.exists(key) && reset_place_clear_last[key] >= reset_place_set_first[key])
++          fail($sformatf("CORE_RESET pairing: with %s, STATUS.CORE_RESET read 1 at %0.3f ns after rst_n fell and 0 at %0.3f ns, so repeated core resets do not set it at one edge",
++                         key, reset_place_set_first[key], reset_place_clear_last[key]));
 +      foreach (reset_pair_keys[index])
 +        if (reset_pair_set.exists(reset_pair_keys[index]) && reset_pair_values[index] !== 32'h0)
 +          fail($sformatf("CORE_RESET pairing: [%s] DRAIN_STALLS %0d at %s, where STATUS.CORE_RESET read 1 in another trial",
 +                         reset_pair_phases[index], reset_pair_values[index], reset_pair_keys[index]));
-+      $display("CORE_RESET pairing: %0d DRAIN_STALLS reads at a time where STATUS showed CORE_RESET set, %0d where it showed it clear, %0d times with CORE_RESET set",
-+               judged_set, judged_clear, reset_pair_set.size());
++      $display("CORE_RESET pairing: %0d DRAIN_STALLS reads at a time where STATUS showed CORE_RESET set, %0d where it showed it clear, %0d times with CORE_RESET set, %0d places of the fall",
++               judged_set, judged_clear, reset_pair_set.size(), reset_place_set_first.size());
++      foreach (reset_place_set_first[key])
++        $display("CORE_RESET pairing: with %s, CORE_RESET first read 1 at %0.3f ns after rst_n fell, last read 0 at %0.3f ns",
++                 key, reset_place_set_first[key], reset_place_clear_last.exists(key) ? reset_place_clear_last[key] : -1.0);
 +      if (judged_set == 0)
 +        fail("CORE_RESET pairing: no DRAIN_STALLS read fell at a time where a STATUS read showed CORE_RESET set, so nothing was judged");
 +    endfunction
@@ -925,7 +953,7 @@
      // RUN CONTROL
      task finish_run();
        collect_model_faults();
-@@ -2750,6 +3508,7 @@
+@@ -2750,6 +3536,7 @@
        #13.1;
        set_reset_pins(1'b1, 1'b1);
        #0;
@@ -933,7 +961,7 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2759,8 +3518,22 @@
+@@ -2759,8 +3546,22 @@
          "workload": run_workload();
          "sparse": run_sparse();
          "slices": run_slices();
@@ -958,7 +986,7 @@
          "reset_apb": run_reset_apb();
          "reset_cdc": run_reset_cdc();
          "modes": run_modes();
-@@ -2769,6 +3542,10 @@
+@@ -2769,6 +3570,10 @@
          "reset_nested": run_nested_resets();
          "fp": run_fp();
          "random": run_random();
@@ -969,7 +997,7 @@
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2776,8 +3553,11 @@
+@@ -2776,8 +3581,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");
