@@ -348,6 +348,104 @@ release run. Most of the added time is the three load commit sweeps, 144
 races each with a pass, a drain, a load and the quiet-point check. The
 patched bench now draws sign-off's note, which is not a failure.
 
+Sign-off's bench and the ``CORE_RESET`` mask
+---------------------------------------------
+
+``release_1_3_signoff`` (8e8d9b3) failed the ECO's ``faults`` check on
+one planted fault, ``stall_count_unmasked`` (``DRAIN_STALLS`` not masked
+while ``CORE_RESET`` reads 1): ``no item of bench went from pass to fail``.
+The hand-made faults above were run with the late model on, and sign-off's
+bench runs without it. In the patched RTL the mask matters at one edge of
+each core reset: the APB copy of the count is cleared one ``pclk`` edge
+after ``CORE_RESET`` is set, so only a read decided at that first edge
+returns the old count without the mask. With the 5-cycle minimum reset,
+the first read after the pin rises comes after that edge, and no
+single read can return both registers, so the bench had accepted the one
+read that landed there.
+
+1b7e420 and 9d1c200 (``eco/tb.patch``) judge the core reset sweep's trials
+together. The sweep lets ``rst_n`` fall at two places between ``pclk``
+edges, 3 and 8 ns before one, in eight trials each, and its reader
+alternates ``STATUS`` and ``DRAIN_STALLS`` reads two edges apart, so that
+across the trials each register is read at each edge after the fall.
+Where any ``STATUS`` read showed ``CORE_RESET`` set, every ``DRAIN_STALLS``
+read decided at the same time after a fall at the same place must be 0.
+For each place, every ``STATUS`` read that showed ``CORE_RESET`` clear
+must also come before every one that showed it set, since the pairing
+rests on the pin reaching ``CORE_RESET`` at the same edge each time. With
+the late model bound that edge moves between trials by design, so those
+runs print the count of pairs and do not judge them.
+
+``drain_stalls_reset`` in the simulator, seed 1, on 9d1c200's bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - RTL or bench
+     - Verdict
+     - Pairing line or first error
+   * - patched RTL
+     - pass
+     - ``CORE_RESET pairing: 16 DRAIN_STALLS reads at a time where STATUS
+       showed CORE_RESET set, 16 where it showed it clear``; ``CORE_RESET``
+       first read 1 at 43 and 48 ns after the fall, last read 0 at 33 and
+       38 ns
+   * - scratch RTL: the mask removed (the planted fault)
+     - fail
+     - ``CORE_RESET pairing: [rst_n alone in a count, read at 0.3 pclk,
+       round 1] DRAIN_STALLS 328 at 43.000 ns after rst_n fell, pclk
+       10.000 ns, where STATUS.CORE_RESET read 1 in another trial``, and
+       the same at 48 ns
+   * - patched RTL with the late model, 50%, seeds 1 to 5, scratch copy of
+       1b7e420's bench with the skip removed
+     - pass
+     - 15 or 16 ``DRAIN_STALLS`` reads judged at a set ``CORE_RESET`` in
+       each; the model moved no judged edge in these seeds
+   * - scratch RTL: every third fall of ``rst_n`` reaches ``CORE_RESET``
+       one or two ``pclk`` edges later (six variants), every other fall
+       one edge later, two falls in four one edge later
+     - 4 fail, 4 pass
+     - each failure is the pairing on the mask (``DRAIN_STALLS 305 at
+       48.000 ns ... where STATUS.CORE_RESET read 1 in another trial``),
+       not the order of ``STATUS`` reads; the four passes were not traced
+       trial by trial
+   * - scratch bench: one ``STATUS`` read 83 ns after a fall recorded as
+       clear
+     - fail
+     - ``CORE_RESET pairing: with pclk 10.000 ns, fall 3.000 ns before an
+       edge, STATUS.CORE_RESET read 1 at 43.000 ns after rst_n fell and 0
+       at 83.000 ns, so repeated core resets do not set it at one edge``
+
+So the order rule is seen to fail only on a bench-side input. By our
+reading of the sweep, it has one ``STATUS`` read at each edge after the
+first set one for each place, so a trial whose edge moved by one can never
+put a clear read after a set one; the pairing then fails on the mask
+instead, with a message that names the wrong cause, or passes.
+A design whose ``CORE_RESET`` edge varied between identical resets, as the
+note's 5-cycle bound would allow, is listed among the weaknesses in the
+verification notes.
+
+Sign-off on 1b7e420, whose pairing is 9d1c200's without the order rule
+(``--only faults -j 4``, run ``so_faults``; ``--only
+design,bench,gatesim,coverage,mutants -j 8``, run ``so_ecobench``):
+
+.. code-block:: text
+
+   FAIL  faults       5 of 6 items passed, 766 s
+           fail pending/stall_count_unmasked: nothing fails under the pending row stu_top_eco:faults:stall_count_unmasked: remove the row
+   PASS  design       14 of 14 items passed, 34 s
+   PASS  bench        16 of 16 items passed, 432 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 486 s
+   PASS  gatesim      24 of 24 items passed, 507 s
+   PASS  mutants      2 of 2 items passed, 1107 s
+
+All five planted faults now fail sign-off's bench; the one failed item is
+the pending row, which 9d1c200 removes. Coverage 898 of 898 lines and 353
+of 353 branches; mutants 30 of 30 (4 and 24 set aside by rule) and 18 of
+20 control, with the two control survivors of release 1.2.
+
 Not run
 -------
 
@@ -363,6 +461,8 @@ Not run
 - The released counters' own wrap (``SKIP_COUNT``, ``PASS_COUNT``).
 - A fault that only the reset-window lower bound of the changed judge
   catches.
-- Sign-off's ``faults`` check of the ECO; its five planted faults were run
-  by hand against the new bench instead (above).
+- Sign-off's ``faults`` check of the ECO on the bench of 68436e9, before
+  the release run: its five planted faults were run by hand with the late
+  model on instead, which hid that sign-off's bench, without the model,
+  passed one of them (see above).
 
