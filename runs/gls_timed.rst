@@ -177,7 +177,14 @@ copy and passes only when the run fails with the fault's own line. A faulted
 run stops at the time step of its first violation. At 2e39365 the three took
 4 min 35 s together, and ``make test-check-timing-checks`` rejected its two
 bad cases (a report with rows outside the list and a line cut short, and a
-list whose first stages a netlist lacks).
+list whose first stages a netlist lacks). At 9d1c200, on the development
+build with the port timing of ``release_1_3``'s ECO report
+(``GLS_REPORT``, since that build's own sign-off report was gone), each of
+the three was rejected again, 3 min 26 s together on four threads. A first
+try without a report stopped at once with ``gls-timed: no value for
++clk_arrival_ps=``, and ``hold_cut``'s check then failed (``the report
+lacks 'VIOLATION hold at u_drain.read_count'``), as a run without its port
+timing must; make stopped there.
 
 =====================  =======  ======================================================  ======
 Fault                  Corner   First line of the report judge                          Wall

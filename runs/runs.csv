@@ -71,3 +71,7 @@ gls_timed_ff,2e39365,stu_top_eco,final,,,,,,,,timed gate-level simulation at FF 
 gls_timed_ss_seed2,2e39365,stu_top_eco,final,,,,,,,,make gls-timed-run GLS_SEED=2 at SS (pclk 4695 ps after clk): passed; 800 results; 0 timing-check rows; 7 min 32 s; record gls_timed
 gls_timed_ff_seed2,2e39365,stu_top_eco,final,,,,,,,,make gls-timed-run GLS_SEED=2 at FF: passed; 800 results; 0 timing-check rows; 5 min 49 s; record gls_timed
 release_1_3_signoff,8e8d9b3,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,make signoff on a clean clone outside the lock's folder (lock not applicable): stu_tile and stu_top SIGNOFF PASS; stu_top_eco SIGNOFF FAIL on faults 4 of 5 (stall_count_unmasked not caught by sign-off's bench); own checks, budgets, accept top, late synchronizer runs and timed simulations at SS and FF passed; 8915 s; record release_1_3
+test_gls_timed_13,9d1c200,stu_top_eco,final,,,,,,,,make test-gls-timed on the development build with release_1_3's ECO report for port timing: setup_arc hold_cut and tile_unannotated each rejected; 206 s on four threads; record gls_timed
+release_1_3,9d1c200,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone beside the lock from an empty build folder; make signoff SIGNOFF PASS with 28 checks; signoff run --release SIGNOFF PASS with 28 checks (lock and record passed); record release_1_3
+release_1_3,9d1c200,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: make signoff and signoff run --release SIGNOFF PASS with 30 checks each; power 116.51 mW; record release_1_3
+release_1_3,9d1c200,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: make signoff passed whole in 6600 s (own checks; budgets; accept top; late synchronizer runs; timed simulations and scan shifts at SS and FF) and signoff run --release SIGNOFF PASS with 32 checks; faults 5 of 5; nets rerouted 1537 (at most 1876); power 116.59 mW; record release_1_3

@@ -17,9 +17,10 @@ fourteen SRAM macros.
 
 ## Status
 
-Release 1.3, in progress. It changes no RTL, constraint or layout: every
-database, netlist and sign-off figure is release 1.2's, and `make signoff`
-still rebuilds them. It adds verification and hand-off views:
+Release 1.3 (release run `release_1_3` on 9d1c200). It changes no RTL,
+constraint or layout: every database, netlist and sign-off figure is
+release 1.2's, and `make signoff` still rebuilds them. It adds
+verification and hand-off views:
 
 - SDF of the tile and the changed top at SS, TT and FF in the hand-off
   (`make sdf-views`, part of `make handoff`), written by the router's timer
@@ -46,20 +47,30 @@ still rebuilds them. It adds verification and hand-off views:
   105 new registers and 2 new clock gates join (1,876; it was 1,879), and
   sign-off's goals check passes it (`runs/eco_drain_stalls.rst`).
 
-Release 1.3's release run (`make signoff` from an empty build folder, then
-`signoff run --release` on all three configurations) has not been made
-yet. `make signoff` on a clean clone of 8e8d9b3 (`release_1_3_signoff`,
-`runs/release_1_3.rst`) gave `SIGNOFF PASS stu_tile`, `SIGNOFF PASS
-stu_top`, the own checks, the budgets, `accept top: PASS` and both late
-synchronizer runs passing, and `SIGNOFF FAIL stu_top_eco` on one check:
-sign-off's bench no longer fails on the planted fault
-`stall_count_unmasked` (faults 4 of 5), which the 1.3 bench catches only
-with the late synchronizer model that sign-off's bench cannot bind. That
-item stands in `signoff/pending`, and the ECO is not signed off at 1.3
-until the bench catches it again. CI (`bash .ci/run`, fresh clone of
-26f1e23, empty HOME, four jobs) passed all 21 steps in about 30 minutes.
+- Sign-off's bench pairs `STATUS` and `DRAIN_STALLS` reads across
+  repeated core resets, so that it fails on a count left unmasked while
+  `CORE_RESET` reads 1 without the late model (1b7e420, 9d1c200; record
+  `runs/bench_misses.rst`). An earlier `make signoff` on 8e8d9b3
+  (`release_1_3_signoff`) had failed the ECO's planted fault
+  `stall_count_unmasked` there.
+
+The release run `release_1_3` (`runs/release_1_3.rst`) built a clean
+checkout of 9d1c200, placed beside the lock, from an empty build folder
+with `make signoff` (exit 0, 1 h 50 min): `SIGNOFF PASS stu_tile` (28
+passed), `SIGNOFF PASS stu_top` (30), `SIGNOFF PASS stu_top_eco` (32, all
+five planted faults caught), both tops' own checks, the budgets at SS and
+FF, `accept top: PASS`, both late synchronizer runs, and the timed
+simulations and timed scan shifts at SS and FF, each PASS. Then
+`signoff run --release` in the same checkout gave `SIGNOFF PASS
+stu_tile` (28 passed), `SIGNOFF PASS stu_top` (30) and `SIGNOFF PASS
+stu_top_eco` (32), each with `lock` and `record` passed.
+Every sign-off figure equals release 1.2's. `signoff/pending` is empty.
+CI (`bash .ci/run`, fresh clone of d820657, empty HOME, four jobs) passed
+all 21 steps in 27 minutes. Commits after 9d1c200 change documents and
+run records only.
 The figures for 1.3's additions below come from the runs that each row
-names. The rest of this section is release 1.2's.
+names, and the rest from `release_1_2`, which `release_1_3` repeated. The
+rest of this section is release 1.2's.
 
 Release 1.2. It adds an egress stall counter, `DRAIN_STALLS` at 0x03C, and
 reads `ID` as 0x53545502 (`doc/interface.rst`, Release 1.2), made as an ECO
@@ -125,11 +136,11 @@ the specification's estimate.
 | Power at TT, workload | stated, with its cause (release 1.1: 116.46 mW) | 116.54 mW: tiles 19.52, SRAMs 91.68, clock tree 2.37, top logic 2.98; the stall counter's registers and the tree's new sinks | `release_1_2` |
 | Acceptance of the top abstract | port budgets 360 ps and 5.0 ns; pins and abstract as release 1.1 | passes at SS and FF in a stand-in parent; router inputs hold +24.4 ps at FF | `make accept-top`, `release_1_2` |
 | ECO `[frozen]` | ports, pins, pin order, outline, placement, clock tree | 7 of 7 items; 0 released cells moved, 189 removed (the swept gates), 107 sinks added (the new registers and gates) | `release_1_2` |
-| ECO size | own goals from the patched synthesis | 796 cells added (at most 968), 189 removed (475), 0 moved (0), 1,537 nets rerouted (1,876 from release 1.3; 1,879 at release 1.2) | `release_1_2`; bound: sign-off `--only frozen,goals` on bc10e96 |
-| Timed simulation of the unit, SS and FF (1.3) | every result and read equal to the model's; no X; no timing-check violation outside the synchronizer first stages | 800 results and every register equal at both corners, 0 timing-check rows, 0 outputs out of their windows; 5 to 8 min and 2.0 GB a corner | `gls_timed_ss`, `gls_timed_ff` (2e39365); the same on 96f7174 (5 min 17 s and 5 min 27 s) |
-| Timed scan shift, SS and FF (1.3) | every chain of both levels at 100 MHz | 45 chains of 26,804 flops, 15,242 bits compared, 0 timing-check rows; about 10 min a corner | `gls_scan` (2e39365) |
-| Late synchronizer resolution (1.3) | every run passes with it | all twelve runs of both benches pass at 50% of transitions late | `make bench-late`, `make eco-bench-late` on e8fbf0e |
-| Bench under sign-off (1.3) | coverage and mutants at release 1.2's figures or above | top: lines 870 of 870, branches 343 of 343, mutants 30 of 30 and 18 of 20; ECO: 898 of 898, 353 of 353, mutants 30 of 30 (29 of 30 in a first run) and 18 of 20 | `so_c_cm`, `so_c_ecocm`, `so_c_ecomut2` on 68436e9 |
+| ECO size | own goals from the patched synthesis | 796 cells added (at most 968), 189 removed (475), 0 moved (0), 1,537 nets rerouted (1,876 from release 1.3; 1,879 at release 1.2) | `release_1_2`; the 1.3 bound: `release_1_3` |
+| Timed simulation of the unit, SS and FF (1.3) | every result and read equal to the model's; no X; no timing-check violation outside the synchronizer first stages | 800 results and every register equal at both corners, 0 timing-check rows, 0 outputs out of their windows; 4 min 41 s (SS) and 4 min 32 s (FF), 2.0 GB a corner | `release_1_3` (9d1c200); first `gls_timed_ss`, `gls_timed_ff` (2e39365) |
+| Timed scan shift, SS and FF (1.3) | every chain of both levels at 100 MHz | 45 chains of 26,804 flops, 15,242 bits compared, 0 timing-check rows; 7 min 47 s a corner | `release_1_3`; first `gls_scan` (2e39365) |
+| Late synchronizer resolution (1.3) | every run passes with it | all twelve runs of both benches pass at 50% of transitions late | `make bench-late`, `make eco-bench-late` in `release_1_3` |
+| Bench under sign-off (1.3) | coverage and mutants at release 1.2's figures or above | top: lines 870 of 870, branches 343 of 343, mutants 30 of 30 and 18 of 20; ECO: 898 of 898, 353 of 353, mutants 30 of 30 and 18 of 20; ECO planted faults 5 of 5 | `release_1_3` |
 | ECO function and equivalence | release 1.2 as specified | the final netlist equals the patched synthesis and RTL; all twelve bench runs pass on RTL and both netlists; 100% lines and branches; mutants 30 of 30 and 18 of 20; five planted faults caught | `release_1_2` |
 
 The placed total is about 11% under the specification's 206,000 cells. Five lanes
@@ -140,11 +151,6 @@ carries 25% more lanes, outputs and weight macros.
 
 Open or estimated:
 
-- Release 1.3's release run is not made, and the ECO's planted fault
-  `stall_count_unmasked` passes sign-off's bench (`signoff/pending`). The
-  clean `make signoff` ran in a checkout outside the folder that holds the
-  lock, so its `lock` check was not applicable; `signoff lock` in the
-  working checkout passes.
 - CI runs no timed simulation: it builds the tile only through placement,
   and the timed run needs both routed levels and their SDF. CI runs the
   late synchronizer runs and the planted faults of the new judges.
@@ -158,7 +164,12 @@ Open or estimated:
 - Sign-off's bench runs without the late synchronizer model and the
   `DRAIN_STALLS` preload, because its design check refuses a bench that
   binds inside the design; the simulator runs them.
-- The ECO's bench takes 43.8 s in sign-off, over its 40 s note, with the
+- Sign-off's bench catches a `DRAIN_STALLS` count at an edge where
+  `CORE_RESET` reads 1 only by pairing reads from repeated core resets,
+  which rests on the pin reaching `CORE_RESET` at the same edge each time;
+  that repeatability is judged at few edges, and not at all with the late
+  model bound (`runs/bench_misses.rst`).
+- The ECO's bench takes 43 to 44 s in sign-off, over its 40 s note, with the
   new load commit sweeps. Whether sign-off sets a mutant aside can change
   from run to run: the ECO's mutant 24 survived one run and was set aside
   in the next.
@@ -183,8 +194,9 @@ Open or estimated:
 - `make signoff` on db1e978 ended with the acceptance of the changed top's
   views failing against release 1.1's insertion table, which 1605192 (a
   document change) brought to release 1.2; on ed71ad2 it passed whole.
-  `make signoff` now takes 106 to 107 minutes on eight threads and CI 26 to
-  28 minutes with four jobs, since the ECO's steps joined them.
+  `make signoff` took 106 to 107 minutes on eight threads at release 1.2
+  and 110 at 1.3 (with the timed runs), and CI 26 to 28 minutes with four
+  jobs.
 - Sign-off's faults check copies the project for each planted fault; with
   the disk nearly full it could not, and reported ERROR
   (`runs/release_1_2.rst`). Keep some 10 GB free for it.
@@ -247,8 +259,8 @@ checkout. Every result is rebuilt from committed files.
 - `doc/design_review.rst` and `runs/release_five_signoff.rst` answer the
   five-lane revision's review findings and give the four-lane against
   five-lane figures.
-- `runs/release_1_2.rst`, `runs/release_1_1.rst` and
-  `runs/release_1_0.rst`: the release runs, their verdict lines and goals.
+- `runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`
+  and `runs/release_1_0.rst`: the release runs, their verdict lines and goals.
 - `runs/eco_drain_stalls.rst`: release 1.2's ECO, its size, `[frozen]`
   figures and timing against release 1.1.
 - `runs/gls_timed.rst`, `runs/gls_scan.rst`, `runs/bench_misses.rst` and
