@@ -80,8 +80,12 @@ signoff``, and the two tops' runs overlapped each other, so their times
 are not those of an idle machine. No figure moved past the record's
 tolerance, so no run took ``--record``.
 
-Figures, all equal to release 1.2's (``record`` passed on each
-configuration):
+Figures (``record`` passed on each configuration). All equal release
+1.2's but power at TT, which rose by 0.04 mW at both tops (released top
+116.46 to 116.51 mW, ECO 116.545 to 116.59 mW) and stays well inside the
+record's tolerance. Sign-off takes the switching activity from a run of
+the bench, which changed in this release; the cause was not traced
+further.
 
 .. list-table::
    :header-rows: 1

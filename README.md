@@ -64,7 +64,9 @@ simulations and timed scan shifts at SS and FF, each PASS. Then
 `signoff run --release` in the same checkout gave `SIGNOFF PASS
 stu_tile` (28 passed), `SIGNOFF PASS stu_top` (30) and `SIGNOFF PASS
 stu_top_eco` (32), each with `lock` and `record` passed.
-Every sign-off figure equals release 1.2's. `signoff/pending` is empty.
+Every sign-off figure equals release 1.2's but power at TT, 0.04 mW
+higher at both tops (116.51 and 116.59 mW), which sign-off computes from a
+bench run's activity; its cause was not traced. `signoff/pending` is empty.
 CI (`bash .ci/run`, fresh clone of d820657, empty HOME, four jobs) passed
 all 21 steps in 27 minutes. Commits after 9d1c200 change documents and
 run records only.
