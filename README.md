@@ -18,8 +18,8 @@ fourteen SRAM macros.
 ## Status
 
 Release 1.3 (release run `release_1_3` on 9d1c200). It changes no RTL,
-constraint or layout: every database, netlist and sign-off figure is
-release 1.2's, and `make signoff` still rebuilds them. It adds
+constraint or layout: every database and netlist is release 1.2's, and
+`make signoff` still rebuilds them. It adds
 verification and hand-off views:
 
 - SDF of the tile and the changed top at SS, TT and FF in the hand-off
@@ -46,7 +46,6 @@ verification and hand-off views:
 - The ECO's `nets_rerouted` bound is derived again from the nets that its
   105 new registers and 2 new clock gates join (1,876; it was 1,879), and
   sign-off's goals check passes it (`runs/eco_drain_stalls.rst`).
-
 - Sign-off's bench pairs `STATUS` and `DRAIN_STALLS` reads across
   repeated core resets, so that it fails on a count left unmasked while
   `CORE_RESET` reads 1 without the late model (1b7e420, 9d1c200; record
