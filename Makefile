@@ -5,6 +5,42 @@ PLATFORM := $(BUILD)/platform
 
 include tools/tools.mk
 
+# SPEED GRADES
+# GRADE=1000 (the default) names the 1.0 GHz grade's levels, GRADE=1100 the
+# 1.1 GHz grade's: a tile from the released RTL and a top from the RTL with
+# release 1.2's patch, laid out by the same flow scripts at a 909 ps core
+# period on the 1.0 GHz grade's floorplan. Each level reads its own settings
+# (flow/LEVEL.cfg.tcl) and constraints (constraints/LEVEL.*.sdc), and a
+# grade's level also those of the level that it is a grade of.
+# UNIT_TOP is the top that carries release 1.2's function in the grade, which
+# the hand-off, the timed simulations and the acceptance take, and
+# GRADE_SUFFIX names the grade's folders of results.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+TILE_LEVEL := stu_tile
+TOP_LEVEL := stu_top
+UNIT_TOP := stu_top_eco
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1100)
+TILE_LEVEL := stu_tile_1100
+TOP_LEVEL := stu_top_1100
+UNIT_TOP := stu_top_1100
+GRADE_SUFFIX := _1100
+else
+$(error GRADE is 1000 or 1100, not $(GRADE))
+endif
+GRADE_BASE_stu_tile_1100 := flow/stu_tile.cfg.tcl constraints/stu_tile.sdc
+GRADE_BASE_stu_top_1100 := flow/stu_top.cfg.tcl constraints/stu_top.sdc flow/stu_top.pins.tcl
+TOP_stu_tile_1100 := stu_tile
+TOP_stu_top_1100 := stu_top
+
+# $(call flat_sdc,FILE): the SDC with each constraints file that it sources
+# written in its place.
+flat_sdc = python3 -c 'import re, sys; \
+	flat = lambda path: "".join(flat(m.group(1)) if (m := re.match(r"\s*source\s+(constraints/\S+)", line)) else line \
+		for line in open(path)); \
+	sys.stdout.write(flat(sys.argv[1]))' $(1)
+
 .PHONY: platform synth-tile floorplan-tile place-tile route-tile gds-tile picture-tile synth-top floorplan-top place-top clean FORCE
 .PHONY: check-floorplan-tile test-floorplan-check
 .SECONDARY:
@@ -42,6 +78,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 RTL_stu_tile ?= $(call design_files,stu_tile)
 RTL_stu_top ?= $(call design_files,stu_top)
+RTL_stu_tile_1100 ?= $(call design_files,stu_tile_1100)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the md5 of its inputs changes, so a stage is
@@ -53,12 +90,12 @@ stamp = { md5sum $(1); echo '$(2)'; } > $@.$$$$ && \
 # SYNTHESIS
 $(BUILD)/%/synth.md5: FORCE
 	@mkdir -p $(@D)
-	@$(call stamp,$(RTL_$*) tools/synth.tcl constraints/$*.sdc constraints/$*.func.sdc,$(DONT_USE))
+	@$(call stamp,$(RTL_$*) tools/synth.tcl constraints/$*.sdc constraints/$*.func.sdc $(GRADE_BASE_$*),$(DONT_USE))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5 | platform
 	$(if $(RTL_$*),,$(error no RTL files for $*))
 	@echo "synthesis: $*"
-	@SYNTH_TOP=$* SYNTH_RTL="$(RTL_$*)" SYNTH_NETLIST=$@ \
+	@SYNTH_TOP=$(or $(TOP_$*),$*) SYNTH_RTL="$(RTL_$*)" SYNTH_NETLIST=$@ \
 	SYNTH_SDC=constraints/$*.func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBERTY="$(LIB_SLOW)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
@@ -74,7 +111,7 @@ pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
 
 define stage_rule
 $$(BUILD)/%/$(1).md5: $$(BUILD)/%/$(2) FORCE
-	@$$(call stamp,$$(BUILD)/$$*/$(2) flow/$(1).tcl $(FLOW_COMMON) flow/$$*.cfg.tcl constraints/$$*.sdc,$$(FLOW_DONT_USE))
+	@$$(call stamp,$$(BUILD)/$$*/$(2) flow/$(1).tcl $(FLOW_COMMON) flow/$$*.cfg.tcl constraints/$$*.sdc $$(GRADE_BASE_$$*),$$(FLOW_DONT_USE))
 
 $$(BUILD)/%/$(1).odb: $$(BUILD)/%/$(1).md5 | platform
 	@echo "$(1): $$*"
@@ -122,8 +159,8 @@ doc/%.png: $(BUILD)/%/picture.ppm flow/picture.py
 	python3 flow/picture.py $< $@ 5
 
 # CHECKS
-check-floorplan-tile: $(BUILD)/stu_tile/detail_place.odb
-	@$(call pnr_check,check_floorplan,LEVEL=stu_tile CHECK_DESIGN=$<)
+check-floorplan-tile: $(BUILD)/$(TILE_LEVEL)/detail_place.odb
+	@$(call pnr_check,check_floorplan,LEVEL=$(TILE_LEVEL) CHECK_DESIGN=$<)
 
 # The check must reject a small tile with its pins on the west edge, a plain
 # flop, a chain of two clocks, a chain that ends on a synchronizer's first
@@ -141,15 +178,15 @@ test-floorplan-check:
 	@echo "floorplan check rejects tests/cases/floorplan_bad.def"
 
 # TARGETS
-synth-tile: $(BUILD)/stu_tile/synth.v
-floorplan-tile: $(BUILD)/stu_tile/scan_swap.odb
-place-tile: $(BUILD)/stu_tile/detail_place.odb
-route-tile: $(BUILD)/stu_tile/final.odb
-gds-tile: $(BUILD)/stu_tile/final.gds
+synth-tile: $(BUILD)/$(TILE_LEVEL)/synth.v
+floorplan-tile: $(BUILD)/$(TILE_LEVEL)/scan_swap.odb
+place-tile: $(BUILD)/$(TILE_LEVEL)/detail_place.odb
+route-tile: $(BUILD)/$(TILE_LEVEL)/final.odb
+gds-tile: $(BUILD)/$(TILE_LEVEL)/final.gds
 picture-tile: doc/stu_tile.png
-synth-top: $(BUILD)/stu_top/synth.v
-floorplan-top: $(BUILD)/stu_top/scan_swap.odb
-place-top: $(BUILD)/stu_top/detail_place.odb
+synth-top: $(BUILD)/$(TOP_LEVEL)/synth.v
+floorplan-top: $(BUILD)/$(TOP_LEVEL)/scan_swap.odb
+place-top: $(BUILD)/$(TOP_LEVEL)/detail_place.odb
 
 clean:
 	rm -rf $(BUILD)/stu_tile $(BUILD)/stu_top $(PLATFORM)
@@ -167,34 +204,49 @@ FORCE:
 -include checks/gls_scan.mk
 
 # SIGN-OFF
-# Every level from its committed sources to GDS, the released top and then
-# release 1.2's ECO on it, and the sign-off command on each, the tile first
-# since the tops' level checks read its report. Then the own checks on both
-# tops, the acceptance of the hand-off views, which are release 1.2's, both
-# benches with late synchronizer resolution, and the timed gate-level
-# simulations of the unit at SS and FF side by side, which take their port
-# timing from the ECO's sign-off report. The top's committed bump feed
-# points and the ECO's frozen exceptions are compared with what the flow
-# gives first, since the configurations include them. Every step runs; the
-# target fails if any of them fails.
-.PHONY: signoff
-signoff: gds-tile gds-top gds-eco
+# Both speed grades side by side, each in a make of its own with its output
+# in a file, once the sources that they share are made. In each grade, every
+# level from its committed sources to GDS and the sign-off command on each,
+# the tile first since the tops' level checks read its report. Then the own
+# checks on the tops, the acceptance of the grade's hand-off views, and the
+# timed gate-level simulations of the unit at SS and FF side by side, which
+# take their port timing from the grade's sign-off report. The 1.0 GHz grade
+# holds the released top and release 1.2's ECO on it, and runs both benches
+# with late synchronizer resolution, which test the RTL of both grades. The
+# top's committed bump feed points and the ECO's frozen exceptions are
+# compared with what the flow gives first, since the configurations include
+# them. Every step runs; the target fails if any of them fails.
+SIGNOFF_LEVELS_1000 := stu_tile stu_top stu_top_eco
+SIGNOFF_LEVELS_1100 := stu_tile_1100 stu_top_1100
+SIGNOFF_BUILDS_1000 := gds-tile gds-top gds-eco
+SIGNOFF_BUILDS_1100 := gds-tile gds-top
+SIGNOFF_FIRST_1000 := check-power-sources check-eco-frozen check-top-pins
+SIGNOFF_FIRST_1100 := check-power-sources
+SIGNOFF_CHECKS_1000 := checks checks-eco accept-top bench-late eco-bench-late
+SIGNOFF_CHECKS_1100 := checks accept-top
+GLS_OUT = $(BUILD)/gls_timed$(GRADE_SUFFIX)
+
+.PHONY: signoff signoff-grade
+signoff: platform eco-sources
+	@status=0; start=$$(date +%s); \
+	for grade in 1000 1100; do \
+		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade > $(BUILD)/signoff_$$grade.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in 1000 1100; do echo "== grade $$grade"; cat $(BUILD)/signoff_$$grade.txt; done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+signoff-grade: $(SIGNOFF_BUILDS_$(GRADE))
 	@status=0; \
-	$(MAKE) --no-print-directory check-power-sources || status=1; \
-	$(MAKE) --no-print-directory check-eco-frozen || status=1; \
-	signoff run signoff/stu_tile.toml -j $(TOOL_THREADS) || status=1; \
-	signoff run signoff/stu_top.toml -j $(TOOL_THREADS) || status=1; \
-	signoff run signoff/stu_top_eco.toml -j $(TOOL_THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
-	$(MAKE) --no-print-directory accept-top || status=1; \
-	$(MAKE) --no-print-directory bench-late || status=1; \
-	$(MAKE) --no-print-directory eco-bench-late || status=1; \
-	mkdir -p $(BUILD)/gls_timed; \
-	$(MAKE) --no-print-directory gls-timed CORNER=ss > $(BUILD)/gls_timed/ss.txt 2>&1 & ss=$$!; \
-	$(MAKE) --no-print-directory gls-timed CORNER=ff > $(BUILD)/gls_timed/ff.txt 2>&1 & ff=$$!; \
-	wait $$ss || status=1; cat $(BUILD)/gls_timed/ss.txt; \
-	wait $$ff || status=1; cat $(BUILD)/gls_timed/ff.txt; \
+	$(foreach target,$(SIGNOFF_FIRST_$(GRADE)),$(MAKE) --no-print-directory $(target) || status=1;) \
+	$(foreach level,$(SIGNOFF_LEVELS_$(GRADE)),signoff run signoff/$(level).toml -j $(TOOL_THREADS) || status=1;) \
+	$(foreach target,$(SIGNOFF_CHECKS_$(GRADE)),$(MAKE) --no-print-directory $(target) || status=1;) \
+	mkdir -p $(GLS_OUT); \
+	$(MAKE) --no-print-directory gls-timed CORNER=ss > $(GLS_OUT)/ss.txt 2>&1 & ss=$$!; \
+	$(MAKE) --no-print-directory gls-timed CORNER=ff > $(GLS_OUT)/ff.txt 2>&1 & ff=$$!; \
+	wait $$ss || status=1; cat $(GLS_OUT)/ss.txt; \
+	wait $$ff || status=1; cat $(GLS_OUT)/ff.txt; \
 	exit $$status
 
 # LATE RESOLUTION RUNS
@@ -247,15 +299,17 @@ eco-bench-late: $(ECO_DESIGN)
 # netlist and one SDC a mode, with the stage-balance and fanout reports. The
 # manifest names each file's source and the commit. The own checks write the
 # reports, and a failed verdict stays in its report. The top is release
-# 1.2's, the ECO on the released top; HANDOFF_TOP=stu_top gives release 1.1's.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP ?= stu_top_eco
+# 1.2's function: in the 1.0 GHz grade the ECO on the released top
+# (HANDOFF_TOP=stu_top gives release 1.1's), in the 1.1 GHz grade
+# (GRADE=1100) that grade's top.
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_TOP ?= $(UNIT_TOP)
 HANDOFF_MODES := func shift
 handoff_views = $(1).gds:$(BUILD)/$(2)/final.gds $(1).v:$(BUILD)/$(2)/final.v \
 	$(1).lef:$(BUILD)/$(2)/views/$(1).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:$(BUILD)/$(2)/views/$(1)_$(corner).lib \
 		$(1)_$(corner).spef:$(BUILD)/$(2)/views/$(1)_$(corner).spef $(1)_$(corner).sdf:$(BUILD)/$(2)/views/$(1)_$(corner).sdf)
-HANDOFF_FILES = $(call handoff_views,stu_tile,stu_tile) $(call handoff_views,stu_top,$(HANDOFF_TOP)) \
+HANDOFF_FILES = $(call handoff_views,stu_tile,$(TILE_LEVEL)) $(call handoff_views,stu_top,$(HANDOFF_TOP)) \
 	stu_tile.stage_balance.txt:$(REPORTS)/stu_tile.stage_balance.txt \
 	stu_tile.fanout.txt:$(REPORTS)/stu_tile.fanout.txt stu_top.fanout.txt:$(REPORTS)/stu_top.fanout.txt
 HANDOFF_BUILDS := $(if $(filter stu_top_eco,$(HANDOFF_TOP)),gds-eco eco-views,gds-top top-views)
@@ -277,11 +331,10 @@ handoff: gds-tile tile-views $(HANDOFF_BUILDS) sdf-views
 		"the SPEF above of that corner, which is the flow's extraction (extract_parasitics, the kit's rcx_patterns.rules)" \
 		"and not sign-off's; flow/sdf_cells.py removed the tile instances' CELL entries from stu_top_*.sdf" \
 		>> $(HANDOFF)/manifest.txt
-	@for level in stu_tile stu_top; do for mode in $(HANDOFF_MODES); do \
-		sed -e "/^source constraints\/$$level.sdc/{r constraints/$$level.sdc" -e 'd}' constraints/$$level.$$mode.sdc \
-			> $(HANDOFF)/$$level.$$mode.sdc || exit 1; \
-		printf '%-28s %s\n' $$level.$$mode.sdc "constraints/$$level.$$mode.sdc with constraints/$$level.sdc" \
-			>> $(HANDOFF)/manifest.txt; \
+	@for pair in stu_tile:$(TILE_LEVEL) stu_top:$(TOP_LEVEL); do for mode in $(HANDOFF_MODES); do \
+		name=$${pair%%:*}.$$mode.sdc; source=constraints/$${pair#*:}.$$mode.sdc; \
+		$(call flat_sdc,$$source) > $(HANDOFF)/$$name || exit 1; \
+		printf '%-28s %s\n' $$name "$$source with the constraints files that it sources" >> $(HANDOFF)/manifest.txt; \
 	done; done
 	@for report in stu_tile.stage_balance stu_tile.fanout stu_top.fanout; do \
 		verdict=$$(grep -E '^(stage balance|fanout): ' $(HANDOFF)/$$report.txt | tail -n 1); \
@@ -289,3 +342,17 @@ handoff: gds-tile tile-views $(HANDOFF_BUILDS) sdf-views
 		printf '%-28s %s\n' "$$report" "$$verdict" >> $(HANDOFF)/manifest.txt; \
 	done
 	@cat $(HANDOFF)/manifest.txt
+
+# GRADE MEASUREMENT
+# The routed tile of the 1.0 GHz grade timed at the 1.1 GHz grade's period,
+# with sign-off's SS parasitics of that tile: each stage's shortfall, and what
+# a threshold swap and a size step give on its worst paths.
+MEASURE_SPEF ?= $(BUILD)/signoff/stu_tile/parasitics/SS.spef
+.PHONY: grade-measure
+grade-measure: $(BUILD)/stu_tile/final.odb | platform
+	@mkdir -p $(BUILD)/grade
+	@measure="LIBERTY=\"$(LIB_SLOW)\" MEASURE_DESIGN=$< MEASURE_SPEF=$(MEASURE_SPEF) MEASURE_SDC=constraints/stu_tile_1100.func.sdc"; \
+	$(call pnr_check,grade_measure,eval $$measure MEASURE_REPORT=$(BUILD)/grade/survey.txt) && \
+	$(call pnr_check,grade_measure,eval $$measure MEASURE_REPAIR=size MEASURE_REPORT=$(BUILD)/grade/size.txt) && \
+	$(call pnr_check,grade_measure,eval $$measure MEASURE_REPAIR=vt_swap MEASURE_REPORT=$(BUILD)/grade/vt_swap.txt) && \
+	cat $(BUILD)/grade/survey.txt $(BUILD)/grade/size.txt $(BUILD)/grade/vt_swap.txt > $(BUILD)/grade/stu_tile_909.txt

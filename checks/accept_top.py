@@ -15,7 +15,13 @@ GRID = 0.001                    # um, the abstract's resolution
 
 # PLAN
 # The integration notes hold the outline, pins, bumps, clocks and budgets in
-# simple tables, each known by its header row.
+# simple tables, each known by its header row. A speed grade's notes come
+# first and give the tables in which that grade differs, the clocks and
+# budgets, so a table is taken from the first file that has it.
+def read_plan(paths):
+    return [table for path in paths for table in read_tables(path)]
+
+
 def read_tables(path):
     lines = Path(path).read_text().splitlines()
     tables = []
@@ -189,7 +195,7 @@ def region(boxes, dbu):
 def check_abstract(args):
     failures = []
     notes = []
-    tables = read_tables(args.plan)
+    tables = read_plan(args.plan)
 
     lef = read_lef(args.lef)
     if lef["name"] != args.top or not lef["size"]:
@@ -478,7 +484,7 @@ def write_parent(args):
     netlist = read_netlist(args.netlist, args.top)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    tables = read_tables(args.plan)
+    tables = read_plan(args.plan)
     failures = []
     budgets = {}
     for row in find_table(tables, "Ports", failures):
@@ -612,7 +618,7 @@ def main():
     parser.add_argument("--top", default="stu_top")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--plan", required=True)
+    parser.add_argument("--plan", nargs="+", required=True)
     parser.add_argument("--gds")
     parser.add_argument("--layers")
     parser.add_argument("--liberty", nargs="*", default=[])
@@ -623,7 +629,7 @@ def main():
     parser.add_argument("--apb-load", type=float, default=5.0)
     args = parser.parse_args()
 
-    for path in [args.lef, args.netlist, args.plan, args.gds, args.layers, args.limits, *args.liberty]:
+    for path in [args.lef, args.netlist, *args.plan, args.gds, args.layers, args.limits, *args.liberty]:
         if path is not None and not Path(path).is_file():
             print(f"FAIL no file {path}")
             print(f"{args.step}: failed")

@@ -5,12 +5,14 @@ OWN_CHECKS := vt-mix stage-balance fanout flat-timing scan-shift reset-x ir-spli
 
 # CHECK_TOP names the top's build folder, CHECK_DESCRIPTION its design
 # description and CHECKS the folder of results, so that the same checks run
-# on the released top and on the ECO's (make checks-eco).
-CHECK_TOP ?= stu_top
-CHECK_DESCRIPTION ?= design.json
-CHECKS ?= $(BUILD)/checks
+# on the released top, on the ECO's (make checks-eco) and on each grade's.
+# The tile and the constraints are the grade's.
+CHECK_DESCRIPTION_stu_top_1100 = $(ECO_DESIGN_1100)
+CHECK_TOP ?= $(TOP_LEVEL)
+CHECK_DESCRIPTION ?= $(or $(CHECK_DESCRIPTION_$(TOP_LEVEL)),design.json)
+CHECKS ?= $(BUILD)/checks$(GRADE_SUFFIX)
 REPORTS := $(CHECKS)/reports
-CHECK_LEVELS := stu_tile $(CHECK_TOP)
+CHECK_LEVELS := $(TILE_LEVEL) $(CHECK_TOP)
 CHECK_RAM_LIBS := $(foreach ram,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 CHECK_RAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
@@ -23,7 +25,7 @@ TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 view = $(or $(wildcard $(BUILD)/$(1)/final.v),$(if $(wildcard $(BUILD)/$(1)/detail_place.odb),$(CHECKS)/$(1)/placed.v),$(BUILD)/$(1)/final.v)
 spef = $(wildcard $(BUILD)/$(1)/final.spef)
 views = $(filter $(CHECKS)/%,$(foreach level,$(1),$(call view,$(level))))
-top_netlists = $(call view,$(CHECK_TOP)) $(call view,stu_tile)
+top_netlists = $(call view,$(CHECK_TOP)) $(call view,$(TILE_LEVEL))
 
 $(CHECKS)/%/placed.v: $(BUILD)/%/detail_place.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -40,14 +42,14 @@ test-check-vt-mix:
 # STAGE BALANCE
 # The routed tile with its extracted parasitics, or the placed one with
 # placement estimates until it is routed.
-STAGE_ROUTED = $(and $(wildcard $(BUILD)/stu_tile/final.odb),$(call spef,stu_tile))
-STAGE_DESIGN = $(if $(STAGE_ROUTED),$(BUILD)/stu_tile/final.odb,$(BUILD)/stu_tile/detail_place.odb)
+STAGE_ROUTED = $(and $(wildcard $(BUILD)/$(TILE_LEVEL)/final.odb),$(call spef,$(TILE_LEVEL)))
+STAGE_DESIGN = $(if $(STAGE_ROUTED),$(BUILD)/$(TILE_LEVEL)/final.odb,$(BUILD)/$(TILE_LEVEL)/detail_place.odb)
 
 # The report is also kept for the hand-off.
 check-stage-balance: | platform
 	@mkdir -p $(REPORTS)
-	@set -o pipefail; $(call layout_script,checks/stage_balance.tcl,CHECK_DESIGN=$(STAGE_DESIGN) CHECK_SPEF=$(call spef,stu_tile) \
-		CHECK_SDC=constraints/stu_tile.func.sdc LIBERTY="$(LIB_SLOW)") | tee $(REPORTS)/stu_tile.stage_balance.txt
+	@set -o pipefail; $(call layout_script,checks/stage_balance.tcl,CHECK_DESIGN=$(STAGE_DESIGN) CHECK_SPEF=$(call spef,$(TILE_LEVEL)) \
+		CHECK_SDC=constraints/$(TILE_LEVEL).func.sdc LIBERTY="$(LIB_SLOW)") | tee $(REPORTS)/stu_tile.stage_balance.txt
 
 test-check-stage-balance: | platform
 	$(call reject,stage-balance,$(call layout_script,checks/stage_balance.tcl,\
@@ -60,7 +62,7 @@ test-check-stage-balance: | platform
 check-fanout: $(call views,$(CHECK_LEVELS)) | platform
 	@mkdir -p $(REPORTS)
 	@status=0; set -o pipefail; \
-	python3 checks/fanout.py --liberty $(LIB_SLOW) --top stu_tile $(call view,stu_tile) \
+	python3 checks/fanout.py --liberty $(LIB_SLOW) --top stu_tile $(call view,$(TILE_LEVEL)) \
 		| tee $(REPORTS)/stu_tile.fanout.txt || status=1; \
 	python3 checks/fanout.py --liberty $(LIB_SLOW) $(CHECK_RAM_LIBS) --top stu_top $(top_netlists) \
 		| tee $(REPORTS)/stu_top.fanout.txt || status=1; \
@@ -76,9 +78,9 @@ test-check-fanout: | platform
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 flat_session = $(call layout_script,checks/flat_timing.tcl,FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-	FLAT_SDC=constraints/stu_top.$(1).sdc LIBERTY="$(LIB_$(2)_ALL) $(CHECK_RAM_LIBS)" \
-	TOP_NETLIST=$(call view,$(CHECK_TOP)) TILE_NETLIST=$(call view,stu_tile) \
-	TOP_SPEF=$(call spef,$(CHECK_TOP)) TILE_SPEF=$(call spef,stu_tile))
+	FLAT_SDC=constraints/$(TOP_LEVEL).$(1).sdc LIBERTY="$(LIB_$(2)_ALL) $(CHECK_RAM_LIBS)" \
+	TOP_NETLIST=$(call view,$(CHECK_TOP)) TILE_NETLIST=$(call view,$(TILE_LEVEL)) \
+	TOP_SPEF=$(call spef,$(CHECK_TOP)) TILE_SPEF=$(call spef,$(TILE_LEVEL)))
 LIB_SS_ALL = $(LIB_SLOW)
 LIB_FF_ALL = $(LIB_FAST)
 
@@ -106,7 +108,7 @@ scan_shift = mkdir -p $(CHECKS)/scan/$(1) && \
 
 check-scan-shift: $(call views,$(CHECK_LEVELS)) | platform
 	@status=0; \
-	{ $(call scan_shift,stu_tile,stu_tile,$(call view,stu_tile)); } || status=1; \
+	{ $(call scan_shift,stu_tile,stu_tile,$(call view,$(TILE_LEVEL))); } || status=1; \
 	{ $(call scan_shift,stu_top,stu_top,$(top_netlists)); } || status=1; \
 	exit $$status
 
@@ -132,7 +134,7 @@ test-check-reset-x:
 
 # IR SPLIT
 # The reports of the levels' whole runs, in their default folders unless named.
-TILE_REPORT ?= $(BUILD)/signoff/stu_tile/report.json
+TILE_REPORT ?= $(BUILD)/signoff/$(TILE_LEVEL)/report.json
 TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
 check-ir-split:
 	@python3 checks/ir_split.py --tile $(TILE_REPORT) --top $(TOP_REPORT)
@@ -153,15 +155,19 @@ ACCEPT_CORNERS := SS FF
 accept_top = mkdir -p $(3) && status=0; \
 	python3 checks/accept_top.py abstract --lef $(1)/stu_top.lef --gds $(1)/stu_top.gds --netlist $(1)/stu_top.v \
 		--liberty $(foreach corner,$(VIEW_CORNERS),$(1)/stu_top_$(corner).lib) --plan $(2) \
-		--layers $(KLAYOUT_LAYERS) --limits signoff/stu_top.limits.toml || status=1; \
+		--layers $(KLAYOUT_LAYERS) --limits signoff/$(TOP_LEVEL).limits.toml || status=1; \
 	if python3 checks/accept_top.py parent --lef $(1)/stu_top.lef --netlist $(1)/stu_top.v --plan $(2) --out $(3); then \
 		$(foreach corner,$(ACCEPT_CORNERS),$(call layout_script,checks/accept_top.tcl,ACCEPT_DIR=$(3) ACCEPT_CORNER=$(corner) \
 			UNIT_LEF=$(1)/stu_top.lef UNIT_LIB=$(1)/stu_top_$(corner).lib) || status=1;) \
 	else status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "accept top: PASS"; else echo "accept top: FAIL"; fi; test $$status -eq 0
 
+# The 1.1 GHz grade's notes give its clock insertion and port budgets, and
+# the rest is the 1.0 GHz grade's floorplan.
+ACCEPT_PLAN_1000 := doc/integration.rst
+ACCEPT_PLAN_1100 := doc/integration_1100.rst doc/integration.rst
 accept-top: handoff
-	@$(call accept_top,$(HANDOFF),doc/integration.rst,$(CHECKS)/accept_top)
+	@$(call accept_top,$(HANDOFF),$(ACCEPT_PLAN_$(GRADE)),$(CHECKS)/accept_top)
 
 # A small unit whose views are written by the case's generator, first as
 # they should be and then with one fault each.

@@ -9,7 +9,7 @@
 CORNER ?= ss
 GLS_SCAN_CORNER = $(if $(filter ss SS,$(CORNER)),SS,$(if $(filter ff FF,$(CORNER)),FF,$(error CORNER must be ss or ff)))
 GLS_SCAN_DELAYS = $(if $(filter SS,$(GLS_SCAN_CORNER)),max,min)
-GLS_SCAN = $(BUILD)/gls_scan/$(GLS_SCAN_CORNER)$(GLS_SCAN_SUFFIX)
+GLS_SCAN = $(BUILD)/gls_scan$(GRADE_SUFFIX)/$(GLS_SCAN_CORNER)$(GLS_SCAN_SUFFIX)
 GLS_SCAN_THREADS ?= 3
 
 # NETLISTS AND SDF
@@ -18,10 +18,10 @@ GLS_SCAN_THREADS ?= 3
 # onto the tile's own wires from those pins, which the simulator would leave
 # unresolved, and the tile's, which a planted fault may change. The top's file
 # goes first, then the tiles', then the moved wires as increments.
-GLS_SCAN_LEVEL := stu_top_eco
-GLS_SCAN_NETLISTS = $(BUILD)/$(GLS_SCAN_LEVEL)/final.v $(BUILD)/stu_tile/final.v
+GLS_SCAN_LEVEL := $(UNIT_TOP)
+GLS_SCAN_NETLISTS = $(BUILD)/$(GLS_SCAN_LEVEL)/final.v $(BUILD)/$(TILE_LEVEL)/final.v
 GLS_SCAN_TOP_SDF = $(BUILD)/$(GLS_SCAN_LEVEL)/views/stu_top_$(GLS_SCAN_CORNER).sdf
-GLS_SCAN_TILE_SDF = $(BUILD)/stu_tile/views/stu_tile_$(GLS_SCAN_CORNER).sdf
+GLS_SCAN_TILE_SDF = $(BUILD)/$(TILE_LEVEL)/views/stu_tile_$(GLS_SCAN_CORNER).sdf
 GLS_SCAN_SDF = $(GLS_SCAN)/sdf
 GLS_SCAN_SCOPE := scan_timed_tb.u_dut.u_design
 GLS_SCAN_TILES = $(shell awk '$$1 == "stu_tile" { print $$2 }' $(BUILD)/$(GLS_SCAN_LEVEL)/final.v)
@@ -33,7 +33,7 @@ GLS_SCAN_ANNOTATIONS = $(foreach item,$(GLS_SCAN_ANNOTATED),$(subst =,=$(GLS_SCA
 # The shift mode's period and scan port delays come from its SDC. The delays
 # count from the mean clock arrival at the unit's registers, which sign-off
 # reports for each clock, mode and corner; a run without that report fails.
-GLS_SCAN_SDC := constraints/stu_top.shift.sdc
+GLS_SCAN_SDC := constraints/$(TOP_LEVEL).shift.sdc
 GLS_SCAN_REPORT ?= $(BUILD)/signoff/$(GLS_SCAN_LEVEL)/report.json
 sdc_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' $(GLS_SCAN_SDC))
 sdc_min_delay = $(shell awk '/$(1)/ && / -min / { for (i = 1; i < NF; i++) if ($$i == "-min") print $$(i + 1) }' \

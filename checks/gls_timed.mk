@@ -11,15 +11,16 @@
 CORNER ?= ss
 GLS_CORNER = $(if $(filter ss SS,$(CORNER)),SS,$(if $(filter ff FF,$(CORNER)),FF,$(error CORNER must be ss or ff)))
 GLS_DELAYS = $(if $(filter SS,$(GLS_CORNER)),max,min)
-GLS = $(BUILD)/gls_timed/$(GLS_CORNER)$(GLS_SUFFIX)
+GLS = $(BUILD)/gls_timed$(GRADE_SUFFIX)/$(GLS_CORNER)$(GLS_SUFFIX)
 GLS_THREADS ?= 6
 GLS_SEED ?= 1
 
 # NETLISTS AND SDF
-GLS_LEVEL := stu_top_eco
-GLS_NETLISTS = $(BUILD)/$(GLS_LEVEL)/final.v $(BUILD)/stu_tile/final.v
+# The grade's top with release 1.2's function and the grade's tile.
+GLS_LEVEL := $(UNIT_TOP)
+GLS_NETLISTS = $(BUILD)/$(GLS_LEVEL)/final.v $(BUILD)/$(TILE_LEVEL)/final.v
 GLS_TOP_SDF = $(BUILD)/$(GLS_LEVEL)/views/stu_top_$(GLS_CORNER).sdf
-GLS_TILE_SDF = $(BUILD)/stu_tile/views/stu_tile_$(GLS_CORNER).sdf
+GLS_TILE_SDF = $(BUILD)/$(TILE_LEVEL)/views/stu_tile_$(GLS_CORNER).sdf
 GLS_SCOPE := timed_tb.dut
 GLS_TILES = $(shell awk '$$1 == "stu_tile" { print $$2 }' $(BUILD)/$(GLS_LEVEL)/final.v)
 GLS_RAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
@@ -49,7 +50,7 @@ GLS_BENCH_FILES = $(addprefix $(GLS)/tb/,$(GLS_BENCH)) tb/stu_timed_pkg.sv tb/ti
 # clock and corner, so the bench's clocks are the pin clocks delayed by that
 # arrival. A run without the report or a delay fails.
 GLS_SDC := constraints/stu_top.sdc
-GLS_MODE_SDC := constraints/stu_top.func.sdc
+GLS_MODE_SDC := constraints/$(TOP_LEVEL).func.sdc
 GLS_REPORT ?= $(BUILD)/signoff/$(GLS_LEVEL)/report.json
 gls_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' $(GLS_MODE_SDC))
 gls_delay = $(shell awk '$$1 == "$(1)" && $$NF == "$$$(2)" { for (i = 1; i < NF; i++) if ($$i == "-$(3)") print $$(i + 1) }' \

@@ -3,6 +3,7 @@
 if {![info exists clk_period]} { set clk_period 1000.0 }
 if {![info exists pclk_period]} { set pclk_period 10000.0 }
 if {![info exists scan_delay]} { set scan_delay 360.0 }
+if {![info exists crossing_bound]} { set crossing_bound 1000.0 }
 
 # CORE CLOCK
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -78,14 +79,15 @@ set_output_delay {*}$apb -min 0.0 $apb_scan_out
 # in their own domains. The bound keeps their wires short, and hold is
 # meaningless for a signal with no clock.
 set resets [get_ports {rst_n presetn}]
-set_max_delay 1000.0 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Every path between them ends on a two-flop
 # synchronizer or on data that a synchronized handshake holds stable, so it is
-# bounded to one core period, and its hold check has no meaning.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# bounded to one core period of the functional mode, and its hold check has
+# no meaning.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

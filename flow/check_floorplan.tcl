@@ -12,6 +12,9 @@ set targets(stu_top) {
     utilization {} tolerance {} pin_edges {left bottom} pin_layers {M4 M5 M6 M7} top_layer M7
     max_chain 700 async_inputs {rst_n presetn}
 }
+# The 1.1 GHz grade keeps the 1.0 GHz grade's targets.
+set targets(stu_tile_1100) $targets(stu_tile)
+set targets(stu_top_1100) $targets(stu_top)
 set target $targets($level)
 
 # DESIGN

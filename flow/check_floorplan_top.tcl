@@ -1,5 +1,5 @@
 set design $::env(CHECK_DESIGN)
-source flow/stu_top.cfg.tcl
+source flow/[expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "stu_top"}].cfg.tcl
 
 # TARGETS
 # From the specification and the plan, not from the settings, which are held

@@ -1,6 +1,8 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level.cfg.tcl
+# A speed grade's level builds the module of the level that it is a grade of.
+if {![info exists design_top]} { set design_top $level }
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_verilog $build/synth.v
-link_design $level
+link_design $design_top
 read_constraints
 set block [ord::get_db_block]
 
@@ -41,6 +41,12 @@ for {set round 0} {$round < 4} {incr round} {
     set sites [expr {int(round($width / $site_width))}]
     set taps_per_row [expr {2 + int($sites * $site_width / $tap_distance)}]
     set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+}
+# A grade that shares another grade's floorplan gives its core in rows and
+# sites, and the cells then fill it as they come.
+if {[info exists core_rows]} {
+    set rows $core_rows
+    set sites $core_sites
 }
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]

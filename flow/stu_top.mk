@@ -3,8 +3,9 @@
 # TILE VIEWS
 # The tile's abstract and one Liberty view a corner, each corner in a session
 # of its own, from the tile's SDC without its driving cell, which would
-# otherwise be counted into every arc of the view.
-TILE_VIEWS := $(BUILD)/stu_tile/views
+# otherwise be counted into every arc of the view. The grade's tile level
+# (TILE_LEVEL) writes them under its own build folder, named for the module.
+TILE_VIEWS := $(BUILD)/$(TILE_LEVEL)/views
 TILE_VIEW_STAGE ?= final
 VIEW_CORNERS := SS TT FF
 LIB_SS := $(LIB_SLOW)
@@ -13,16 +14,16 @@ LIB_FF := $(LIB_FAST)
 TILE_LEF := $(TILE_VIEWS)/stu_tile.lef
 TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/stu_tile_$(corner).lib)
 
-$(TILE_VIEWS)/views.md5: $(BUILD)/stu_tile/$(TILE_VIEW_STAGE).odb FORCE
+$(TILE_VIEWS)/views.md5: $(BUILD)/$(TILE_LEVEL)/$(TILE_VIEW_STAGE).odb FORCE
 	@mkdir -p $(@D)
-	@$(call stamp,$< flow/tile_views.tcl $(FLOW_COMMON) flow/stu_tile.cfg.tcl constraints/stu_tile.sdc,$(TILE_VIEW_STAGE))
+	@$(call stamp,$< flow/tile_views.tcl $(FLOW_COMMON) flow/$(TILE_LEVEL).cfg.tcl constraints/$(TILE_LEVEL).sdc $(GRADE_BASE_$(TILE_LEVEL)),$(TILE_VIEW_STAGE))
 
-tile_view = echo "tile views: $(1)" && $(call pnr_env,stu_tile) LIBERTY="$(LIB_$(1))" VIEW_CORNER=$(1) \
+tile_view = echo "tile views: $(1)" && $(call pnr_env,$(TILE_LEVEL)) LIBERTY="$(LIB_$(1))" VIEW_CORNER=$(1) \
 	VIEW_DIR=$(TILE_VIEWS) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_VIEWS)/stu_tile.sdc \
-	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,stu_tile,tile_views)
+	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,$(TILE_LEVEL),tile_views)
 
 $(TILE_LEF) $(TILE_LIBS) &: $(TILE_VIEWS)/views.md5 | platform
-	@sed -e '/set_driving_cell/d' constraints/stu_tile.sdc > $(TILE_VIEWS)/stu_tile.sdc
+	@$(call flat_sdc,constraints/$(TILE_LEVEL).sdc) | sed -e '/set_driving_cell/d' > $(TILE_VIEWS)/stu_tile.sdc
 	@$(foreach corner,$(VIEW_CORNERS),$(call tile_view,$(corner)) && ) true
 
 tile-views: $(TILE_LEF) $(TILE_LIBS)
@@ -30,22 +31,26 @@ tile-views: $(TILE_LEF) $(TILE_LIBS)
 # TOP LIBRARIES
 # The top reads the tile by its views and the SRAMs by the kit's, which have a
 # typical view only.
-TOP := $(BUILD)/stu_top
+TOP := $(BUILD)/$(TOP_LEVEL)
 RAM_MASTERS := fakeram_256x128 fakeram_256x64
 RAM_LEFS := $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lef/$(ram).lef)
 RAM_LIBS := $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 TOP_VIEWS := $(RAM_LEFS) $(RAM_LIBS) $(TILE_LEF) $(TILE_VIEWS)/stu_tile_SS.lib $(TILE_VIEWS)/stu_tile_FF.lib
-top_env = $(call pnr_env,stu_top) CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" \
+top_env = $(call pnr_env,$(TOP_LEVEL)) CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" \
 	LIBERTY="$(LIB_SLOW) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib"
 
 # TOP SYNTHESIS
-# The tile is a cell of its own view here, so its RTL stays out.
+# The tile is a cell of its own view here, so its RTL stays out. The 1.1 GHz
+# grade's top is release 1.2's function: the ECO's patched copies of the
+# same files (flow/stu_top_eco.mk).
 RTL_stu_top := $(filter-out rtl/stu_tile.sv rtl/stu_lane.sv,\
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+RTL_stu_top_1100 = $(addprefix $(ECO_SRC)/,$(RTL_stu_top))
+TOP_SOURCES_stu_top_1100 = $(ECO_DESIGN) $(ECO_DESIGN_1100)
 
-$(TOP)/synth.md5: FORCE
+$(TOP)/synth.md5: $(TOP_SOURCES_$(TOP_LEVEL)) $(TOP_VIEWS) FORCE
 	@mkdir -p $(@D)
-	@$(call stamp,$(RTL_stu_top) tools/synth.tcl constraints/stu_top.sdc constraints/stu_top.func.sdc $(TOP_VIEWS),$(DONT_USE))
+	@$(call stamp,$(RTL_$(TOP_LEVEL)) tools/synth.tcl constraints/$(TOP_LEVEL).sdc constraints/$(TOP_LEVEL).func.sdc $(GRADE_BASE_$(TOP_LEVEL)) $(TOP_VIEWS),$(DONT_USE))
 
 $(TOP)/synth.v: private LIB_SLOW += $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_SS.lib
 $(TOP)/synth.v: $(TILE_VIEWS)/stu_tile_SS.lib
@@ -55,11 +60,11 @@ $(TOP)/synth.v: $(TILE_VIEWS)/stu_tile_SS.lib
 # grid scripts, and the shared ones for the rest, with the top's libraries.
 define top_stage
 $$(TOP)/$(1).md5: $$(TOP)/$(2) $$(TOP_VIEWS) FORCE
-	@$$(call stamp,$$(TOP)/$(2) flow/$(3).tcl $$(FLOW_COMMON) flow/stu_top.cfg.tcl constraints/stu_top.sdc $$(TOP_VIEWS),$$(FLOW_DONT_USE))
+	@$$(call stamp,$$(TOP)/$(2) flow/$(3).tcl $$(FLOW_COMMON) flow/$$(TOP_LEVEL).cfg.tcl constraints/$$(TOP_LEVEL).sdc $$(GRADE_BASE_$$(TOP_LEVEL)) $$(TOP_VIEWS),$$(FLOW_DONT_USE))
 
 $$(TOP)/$(1).odb: $$(TOP)/$(1).md5 | platform
-	@echo "$(1): stu_top"
-	@$$(top_env) $(4) $$(call pnr_stage,stu_top,$(3))
+	@echo "$(1): $$(TOP_LEVEL)"
+	@$$(top_env) $(4) $$(call pnr_stage,$$(TOP_LEVEL),$(3))
 endef
 $(eval $(call top_stage,floorplan,synth.v,top_floorplan))
 $(eval $(call top_stage,power_grid,floorplan.odb,top_power_grid))
@@ -106,6 +111,22 @@ check-power-sources: $(TOP)/power_sources.committed
 	@echo "power sources match the grid"
 .PHONY: power-sources check-power-sources
 
+# PINS OF THE 1.1 GHZ GRADE
+# The 1.1 GHz grade's top places each pin where the 1.0 GHz grade's released
+# floorplan has it, from a committed copy; check-top-pins fails when that copy
+# is stale. Both rules stand in the 1.0 GHz grade.
+TOP_PINS := flow/stu_top.pins.tcl
+$(BUILD)/stu_top/pins.committed: $(BUILD)/stu_top/floorplan.odb flow/write_pins.tcl
+	@$(call pnr_check,write_pins,PINS_DESIGN=$< PINS_FILE=$@)
+
+top-pins: $(BUILD)/stu_top/pins.committed
+	$(if $(filter 1000,$(GRADE)),cp $< $(TOP_PINS),$(error top-pins stands in GRADE=1000))
+
+check-top-pins: $(BUILD)/stu_top/pins.committed
+	@cmp -s $< $(TOP_PINS) || { echo "$(TOP_PINS) differs from the 1.0 GHz grade's floorplan"; exit 1; }
+	@echo "top pins match the 1.0 GHz grade's floorplan"
+.PHONY: top-pins check-top-pins
+
 # TOP LATE STAGES
 # From the clock tree on, the fast corner is read beside the slow one, with
 # the tile's fast view and the SRAMs' typical one.
@@ -120,9 +141,9 @@ $(eval $(call top_stage,final,fill.odb,final,$(TOP_LATE_ENV)))
 # TOP GDS
 # The tile's own GDS fills its cell. The SRAMs have no layout in the kit and
 # stay empty cells, which sign-off takes as black boxes.
-TILE_GDS := $(BUILD)/stu_tile/final.gds
+TILE_GDS := $(BUILD)/$(TILE_LEVEL)/final.gds
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE_GDS) flow/gds.py
-	@echo "gds: stu_top"
+	@echo "gds: $(TOP_LEVEL)"
 	@klayout -zz -r flow/gds.py -rd design=$(TOP)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)" -rd cells="$(CELL_GDS) $(TILE_GDS)" \
 		-rd empty="$(RAM_MASTERS)" > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
@@ -145,13 +166,13 @@ picture-top: doc/stu_top.png
 # tile's, each corner with the tile's and the SRAMs' views of that corner.
 TOP_VIEWS_DIR := $(TOP)/views
 TOP_HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/stu_top_$(corner).lib)
-top_view = echo "top views: $(1)" && $(top_env) LIBERTY="$(LIB_$(1)) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_$(1).lib" \
+top_view = echo "top views: $(TOP_LEVEL) $(1)" && $(top_env) LIBERTY="$(LIB_$(1)) $(RAM_LIBS) $(TILE_VIEWS)/stu_tile_$(1).lib" \
 	VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_STAGE=final VIEW_SDC=$(TOP_VIEWS_DIR)/stu_top.sdc \
-	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,stu_top,tile_views)
+	VIEW_ABSTRACT=$(if $(filter SS,$(1)),1,0) $(call pnr_stage,$(TOP_LEVEL),tile_views)
 
 $(TOP_VIEWS_DIR)/stu_top.lef $(TOP_HANDOFF_LIBS) &: $(TOP)/final.odb $(TILE_LIBS) flow/tile_views.tcl | platform
 	@mkdir -p $(TOP_VIEWS_DIR)
-	@sed -e '/set_driving_cell/d' constraints/stu_top.sdc > $(TOP_VIEWS_DIR)/stu_top.sdc
+	@$(call flat_sdc,constraints/$(TOP_LEVEL).sdc) | sed -e '/set_driving_cell/d' > $(TOP_VIEWS_DIR)/stu_top.sdc
 	@$(foreach corner,$(VIEW_CORNERS),$(call top_view,$(corner)) && ) true
 
 top-views: $(TOP_VIEWS_DIR)/stu_top.lef $(TOP_HANDOFF_LIBS)

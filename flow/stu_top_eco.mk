@@ -28,11 +28,25 @@ $(ECO_DESIGN): $(ECO_SRC)/sources.md5
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 	@echo "eco sources: $(ECO_PATCHES) applied in $(ECO_SRC)"
 
-eco-sources: $(ECO_DESIGN)
+# The 1.1 GHz grade's top is built from the same patched sources by the full
+# flow; its description is the ECO's with the grade's core period.
+ECO_DESIGN_1100 := $(ECO_SRC)/design_1100.json
+$(ECO_DESIGN_1100): $(ECO_DESIGN)
+	@python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); \
+		clock = next(clock for clock in design["clocks"] if clock["port"] == "clk"); \
+		clock["period_ns"] = clock["target_ns"] = 0.909; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+eco-sources: $(ECO_DESIGN) $(ECO_DESIGN_1100)
 
 # make eco-bench TEST=NAME runs one run of the ECO's bench on its RTL.
 eco-bench: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory bench BENCH_DESIGN=$(ECO_DESIGN) BENCH_DIR=$(ECO_SRC)/bench TEST=$(TEST) BENCH_ARGS="$(BENCH_ARGS)"
+
+# The ECO is release 1.2's change to the 1.0 GHz grade's released top, so
+# its layout rules stand in that grade alone.
+ifeq ($(GRADE),1000)
 
 # ECO SYNTHESIS
 # The patched RTL through the released synthesis script and settings, with
@@ -178,3 +192,5 @@ check-eco-frozen: $(ECO)/frozen.committed
 	@cmp -s $< $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from the ECO's lists"; exit 1; }
 	@echo "frozen exceptions match the ECO"
 .PHONY: eco-frozen check-eco-frozen
+
+endif

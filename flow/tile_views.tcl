@@ -10,20 +10,20 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/${level}_$corner.spef
-read_spef $views/${level}_$corner.spef
+write_spef $views/${design_top}_$corner.spef
+read_spef $views/${design_top}_$corner.spef
 
 # TIMING VIEW
 # One corner per session, because with several corners loaded every view
 # takes the slow clock-to-output.
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
 
 # ABSTRACT
 # The layers up to the level's top layer are closed over the whole outline,
 # so the tile leaves the top M6 and M7, and the top leaves its user M8 and M9
 # for power alone.
 if {$::env(VIEW_ABSTRACT)} {
-    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
 }
 
 # KEEP-OUT IN THE ABSTRACT
@@ -32,7 +32,7 @@ if {$::env(VIEW_ABSTRACT)} {
 # obstruction over the whole outline becomes two: the part below the
 # keep-out and the part west of it.
 if {$::env(VIEW_ABSTRACT) && [info exists keepout_size]} {
-    set lef_file $views/$level.lef
+    set lef_file $views/$design_top.lef
     set channel [open $lef_file]
     set lines [split [read $channel] \n]
     close $channel

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_verilog $build/synth.v
-link_design $level
+link_design $design_top
 read_constraints
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -244,7 +244,17 @@ foreach {inst x y orientation} $placements {
 set own_scan [lmap port [port_names [get_ports $scan_ports]] { if {$port in $tile_scan} continue; set port }]
 set scan_end [expr {$apb_end + $tile_width / 2}]
 set_io_pin_constraint -pin_names [get_ports $own_scan] -region [format "bottom:%.3f-%.3f" [um $apb_end] [um $scan_end]]
-place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) -exclude top:* -exclude right:*
+proc fixed_pin {name layer x1 y1 x2 y2} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+}
+if {[info exists pin_file]} {
+    source $pin_file
+} else {
+    place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) -exclude top:* -exclude right:*
+}
 
 # REPORT
 set report [open $build/floorplan_report.txt w]
