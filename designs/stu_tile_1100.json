@@ -66,9 +66,9 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/stu_tile.cfg.tcl",
+    "config": "flow/stu_tile_1100.cfg.tcl",
     "sdc": [
-      "constraints/stu_tile.func.sdc"
+      "constraints/stu_tile_1100.func.sdc"
     ]
   },
   "goal": {

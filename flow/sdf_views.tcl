@@ -8,7 +8,7 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $views/${level}_$corner.spef
+read_spef $views/${design_top}_$corner.spef
 
 # DELAYS
 # One corner per session, as for the timing views, so that every delay is

@@ -36,6 +36,7 @@ $(ECO_DESIGN_1100): $(ECO_DESIGN)
 		design = json.load(open(sys.argv[1])); \
 		clock = next(clock for clock in design["clocks"] if clock["port"] == "clk"); \
 		clock["period_ns"] = clock["target_ns"] = 0.909; \
+		design["flow"] = {"config": "flow/stu_top_1100.cfg.tcl", "sdc": ["constraints/stu_top_1100.func.sdc"]}; \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
 eco-sources: $(ECO_DESIGN) $(ECO_DESIGN_1100)
