@@ -16,6 +16,23 @@ stu_tile,setup_slack_ns,0.044007
 stu_tile,synth_cells,19370
 stu_tile,timed_endpoints,12228
 stu_tile,wire_length_um,90870
+stu_tile_1100,bench_compute_cycles,256
+stu_tile_1100,bench_drain_cycles,160
+stu_tile_1100,bench_pass_cycles,409
+stu_tile_1100,bench_workload_end_ns,16515
+stu_tile_1100,bench_workload_start_ns,12655
+stu_tile_1100,cell_area_um2,3182.51
+stu_tile_1100,core_area_um2,5237.37
+stu_tile_1100,die_area_um2,5555.33
+stu_tile_1100,excepted_endpoints,0
+stu_tile_1100,exceptions,2
+stu_tile_1100,hold_slack_ns,0.00984
+stu_tile_1100,period_ns,0.909
+stu_tile_1100,power_mw,2.53573
+stu_tile_1100,setup_slack_ns,0.031405
+stu_tile_1100,synth_cells,20154
+stu_tile_1100,timed_endpoints,12228
+stu_tile_1100,wire_length_um,93907.3
 stu_top,bench_compute_cycles,256
 stu_top,bench_drain_cycles,160
 stu_top,bench_pass_cycles,409
