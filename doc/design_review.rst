@@ -498,3 +498,59 @@ note or in the bench's reading of it, and the RTL is unchanged.
        seeds 1 to 8, in the simulator and in Verilator (run record
        ``bench_misses``)
 
+
+1.1 GHz grade reading
+---------------------
+
+The plan's section on the 1.1 GHz grade was read against the requirements
+before any layout of the grade. The reader found four items, each fixed in
+the plan before the grade's first build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The loop budget took A1 to A4 together as 4 x 909 ps. Each loop
+       register pays its own uncertainty, setup and OCV, which skew cannot
+       share, so a loop that passes that test by 236 ps fails at 909 ps.
+     - medium
+     - The loop closes only if the four loop stages' setup slacks at
+       909 ps add up to zero or more. The shortfall comes from thresholds
+       and sizing, and skew only balances it.
+     - ``grade_measure_909`` (the released tile at 909 ps: -101.6 ps);
+       the grade's tile, +215.6 ps by the stage-balance check and
+       sign-off's setup +31.4 ps (``tile_1100_first``)
+   * - DR-17
+     - The IR budget was derived again for the SRAMs only. The logic's
+       current rises with the rate and with SLVT leakage.
+     - medium
+     - The drop is judged at the grade's own power, on the 1.0 GHz grid,
+       which is refined for both grades together if the drop nears its
+       share.
+     - sign-off ``ir`` of both levels at the grade's power (tile 0.169%,
+       top 1.078%, ``top_1100_first``) and the IR split check
+   * - DR-18
+     - The timed scan shift was planned at 909 ps, but the shift mode
+       times both clocks at 10 ns with 5.0 ns scan budgets, so every chain
+       would fail at 909 ps.
+     - medium
+     - The timed scan shift runs at the shift mode's 100 MHz and budgets,
+       and the functional timed simulation at 909 ps.
+     - ``make gls-timed GRADE=1100`` at SS and FF, which runs both
+       (record ``grade_1100``)
+   * - DR-19
+     - The router inputs were quoted at about +113 ps at 909 ps, but
+       ``tx_ready`` carries the top's worst path (+108 ps at 1.0 GHz,
+       about +17 ps at 909 ps) through hold buffers.
+     - low
+     - The plan quotes ``tx_ready`` and ``rx_*`` apart and plans the
+       top's hold repair on ``tx_ready`` against its setup margin.
+     - sign-off of the grade's top: ``tx_ready`` into
+       ``u_drain.stored[4]`` at +81.4 ps, hold +10.6 ps at FF
+       (``top_1100_first``)

@@ -438,3 +438,82 @@ egress stall counter and revision ID (:doc:`interface`, "Release 1.2") are
 ``eco/rtl.patch`` and ``eco/tb.patch`` on a copy of the RTL and the bench,
 and its layout is an ECO on release 1.1's routed top, signed off with a
 configuration of its own (run record ``eco_drain_stalls``).
+
+Speed grade at 1.1 GHz
+----------------------
+
+A second grade closes release 1.2's function at 1.1 GHz (``clk`` 909 ps)
+at SS, on the 1.0 GHz grade's outlines, pins and macro placement, so that
+core integration can take either grade on one floorplan. Its levels are
+``stu_tile_1100`` and ``stu_top_1100``. The tile is built from the frozen
+RTL and the top from the RTL with ``eco/rtl.patch``, both by the full flow
+(``make ... GRADE=1100``). The 1.0 GHz grade stays as released.
+
+Shortfall
+~~~~~~~~~
+
+We timed the released tile's routed database at 909 ps at SS with
+sign-off's parasitics (``make grade-measure``, run ``grade_measure_909``).
+A cell is counted when it lies on the worst path to a failing endpoint.
+
+=========  ===========  =========  =======  ======
+Stage      Worst ps     Endpoints  Failing  Cells
+=========  ===========  =========  =======  ======
+Input      +273.3       498        0        0
+L1         -42.7        790        57       453
+L2         -28.3        620        14       79
+A1         -45.4        1,410      42       338
+A2         -48.0        710        260      1,541
+A3         -47.2        590        36       326
+A4         +38.9        1,340      0        0
+Drain      +85.2        64         0        0
+=========  ===========  =========  =======  ======
+
+The accumulate loop closes only if the four loop stages' slacks add up to
+zero or more, since each loop register pays its own uncertainty, setup and
+OCV and skew only moves slack between them. At 909 ps they add up to
+-101.6 ps, so the loop needs about 100 ps from thresholds and sizing, and
+skew can then only balance it. L1 and L2 may borrow from the input stage,
+which has 273 ps to spare.
+
+The same run measured the levers on the routed cells, which stay where they
+are:
+
+- the 1,650 cells on the worst 200 endpoints' paths, all SLVT: -48.0 to
+  -32.3 ps;
+- every cell with a negative slack (5,573) SLVT: the whole tile meets
+  909 ps with +9.7 ps;
+- the router's setup repair with threshold swaps alone: -1.9 ps with 608
+  cells changed;
+- the same repair with sizing alone: -38.4 ps with 212 cells changed, and
+  every cell of the worst paths one drive step up: -130.7 ps, because each
+  loads the cell ahead of it.
+
+Thresholds therefore pay most, chosen by slack and not by stage, and
+sizing little on the routed tile. The SLVT budget at 25% is about 5,350 of
+the tile's 21,400 cells. Placing each lane's stages in their own region and
+useful skew were held back for a second attempt, since the first needed
+neither.
+
+Hold and budgets
+~~~~~~~~~~~~~~~~
+
+SLVT cells shorten the hold paths as well as the setup paths. The flow
+repairs hold at FF with 10 ps of margin after the tree and keeps 7 ps in
+the routed repair, as in the 1.0 GHz grade, so that flat timing at the
+top, which reads hold inside a tile a few ps worse, stays positive. Hold
+repair may not take setup from the loop stages.
+
+The tile's port budgets count the top's wires and registers, which do not
+shrink with the period (:doc:`budgets`). They stay 150 to 400 ps on
+``wgt_row``, 0 to 400 ps on ``act_group``, ``ctl_*`` and the drain
+controls, and 0 to 450 ps on ``drain_data``. The tile's own side of each
+port then has 909 - 400 - 30 = 479 ps on inputs and 429 ps on
+``drain_data``, against the 150 ps that a registered port needs.
+
+At the top, the router keeps 360 ps at each port, which leaves the unit
+519 ps of the period. Its worst path at 1.0 GHz, ``tx_ready`` into the
+drain through hold buffers, had +108 ps, so about +17 ps is left at
+909 ps, and its hold repair must not lengthen it. The ``rx_*`` inputs keep
+about +113 ps. The crossing and reset bounds are one core period,
+909 ps (:doc:`crossings`).

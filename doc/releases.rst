@@ -123,7 +123,20 @@ Timed scan shift time                     7 min 47 s                  7 min 47 s
 Power at TT
 ~~~~~~~~~~~
 
-.. power-trace: to be written
+Power at TT on the workload rose by 0.043 mW at both tops in
+``release_1_3`` (``stu_top`` 116.462 to 116.505 mW, ``stu_top_eco``
+116.545 to 116.588 mW), on unchanged databases. The rise is in the tiles.
+The tile's own run went from 2.4400 to 2.4456 mW, and all eight copies
+count with that figure. The cause is the bench's power-on reset, which now
+lasts 5 ``pclk`` cycles instead of 4. The bench draws the filler on
+``rx_data`` and ``apb_pwdata`` from the same generator as the workload's
+data, so the 11 extra draws during the reset give every weight and
+activation a new random value. Message counts, control timing and cycle
+figures did not change. With the reset set back to 4 cycles in a scratch
+copy, the release 1.3 bench gives release 1.2's toggle count on every net
+of the tile and the top and 2.4400 mW in the tile (run ``power_trace_13``,
+``signoff run --only power`` on copies of the release 1.3 databases with the
+benches of ed71ad2 and 9d1c200).
 
 Left open
 ~~~~~~~~~

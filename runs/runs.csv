@@ -75,3 +75,4 @@ test_gls_timed_13,9d1c200,stu_top_eco,final,,,,,,,,make test-gls-timed on the de
 release_1_3,9d1c200,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fresh clone beside the lock from an empty build folder; make signoff SIGNOFF PASS with 28 checks; signoff run --release SIGNOFF PASS with 28 checks (lock and record passed); record release_1_3
 release_1_3,9d1c200,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: make signoff and signoff run --release SIGNOFF PASS with 30 checks each; power 116.51 mW; record release_1_3
 release_1_3,9d1c200,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: make signoff passed whole in 6600 s (own checks; budgets; accept top; late synchronizer runs; timed simulations and scan shifts at SS and FF) and signoff run --release SIGNOFF PASS with 32 checks; faults 5 of 5; nets rerouted 1537 (at most 1876); power 116.59 mW; record release_1_3
+power_trace_13,9d1c200,stu_top,final,,,,,,,,signoff run --only power on copies of release_1_3's databases with the benches of ed71ad2 and 9d1c200: tile 2.44003 to 2.44559 mW and tops +0.043 mW from the 11 extra random draws of the 5-cycle power-on reset; record power_trace_13

@@ -1,0 +1,43 @@
+Integration notes, 1.1 GHz grade
+================================
+
+The 1.1 GHz grade of the unit (``stu_top_1100`` with eight ``stu_tile_1100``)
+has release 1.2's function and runs ``clk`` at 909 ps. Its outline, pins,
+keep-out, bumps, supplies, macro placement, scan chains and test mode are
+those of the 1.0 GHz grade in :doc:`integration`, so core integration takes
+either grade on one floorplan. The hand-off is ``make handoff GRADE=1100``,
+in ``build/handoff_1100``. This note gives only what differs.
+
+Clocks
+------
+
+The grade's clock trees are its own, so the insertion from the clock pin to
+the unit's registers differs from the 1.0 GHz grade's. The core balances the
+router's registers to ``clk`` and the APB master's to ``pclk`` at the middle
+of the range below, as in the 1.0 GHz grade.
+
+========  ======  ===========  =========  ===================================
+Clock     Corner  Earliest ps  Latest ps  Run
+========  ======  ===========  =========  ===================================
+``clk``   SS      300.4        430.9      ``grade_1100_first``
+``clk``   TT      235.5        327.1      ``grade_1100_first``
+``clk``   FF      194.1        269.9      ``grade_1100_first``
+``pclk``  SS      142.9        155.7      ``grade_1100_first``
+``pclk``  TT      110.2        119.8      ``grade_1100_first``
+``pclk``  FF      91.8         100.2      ``grade_1100_first``
+========  ======  ===========  =========  ===================================
+
+Port budgets
+------------
+
+The router keeps 360 ps either way, since its own share does not shrink
+with this unit's grade, so the unit has 519 ps of the 909 ps period at its
+router ports. APB and scan keep their 1.0 GHz budgets. Clock-domain
+crossings and the resets are bounded to 909 ps, one core period.
+
+==================  ========  =========  ========  ========  =======
+Ports               Clock     Period ps  Delay ps  Setup ps  Hold ps
+==================  ========  =========  ========  ========  =======
+``rx_*``, ``tx_*``  ``clk``   909        360       30        8
+``apb_*``           ``pclk``  10000      5000      300       8
+==================  ========  =========  ========  ========  =======
