@@ -20,33 +20,35 @@ release 1.2's databases and netlists unchanged, so rows that name
 `release_1_2` (db1e978) give figures that `release_1_3` did not print
 again. The 1.1 GHz grade (`stu_tile_1100`, `stu_top_1100`) is held to the
 same locked limits, but with `clk` and the crossing bounds at 0.909 ns and
-the SRAMs at 4.4 and 2.2 mW for IR analysis.
+the SRAMs at 4.4 and 2.2 mW for IR analysis. Its figures come from runs
+`tile_1100_first` and `top_1100_first` on the development build at 2e2a48d
+(`runs/grade_1100.rst`); `make ... GRADE=1100` builds it.
 
 | Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Run of the 1.0 GHz figure |
 |---|---|---|---|---|
-| Setup and hold, tile | setup at SS, hold at SS and FF, 5% OCV | setup +44.0 ps, hold +9.5 ps at FF, TNS 0 | open | `release_1_3` |
-| Setup and hold, top | as for the tile | setup +108.3 ps, hold +10.3 ps at FF, TNS 0 | open | `release_1_3` |
-| Flat timing across both levels | as for the tile | setup +37.6 ps at SS, hold +9.5 ps at FF | open | `release_1_2` |
-| APB and scan shift at 100 MHz | every path met | met, shift setup +4,445 ps tile, +707 ps top | open | `release_1_2` |
-| Compute, drain, pass cycles | 256, 160, at most 416 | 256, 160, 409 | open | bench `workload`, `release_1_2` |
-| Accumulate loop, SRAM read to accumulator | exactly 4, at most 10 | 4, 7 | open | RTL assertions, `release_1_2` |
-| Stage balance L1 to A4 | 150 ps | 87.4 ps | open | `release_1_2` |
-| Register fanout | 24 sinks | 22 at both levels | open | `release_1_2` |
-| SLVT share | 25% of cells | tile 1.6%, top 1.2% | open | `release_1_2` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.154%, top 0.998% | open | `release_1_3` |
-| Static IR drop in all | 3% | VDD 1.017%, VSS 1.140% | open | `release_1_2` |
-| DRC, LVS | clean | 0 violations, LVS clean | open | `release_1_2` |
-| Tile utilization | 58% placed | 57.54% placed | open | `release_1_2` |
-| Tile outline | at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | open | `release_1_2` |
-| Top outline | at most 97,262 um2, aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2 | open | `release_1_2` |
-| Placed cells | about 206,000, top about 14,000 of its own | 8 x 21,407 + 13,663 = 184,919 | open | `release_1_3` |
-| Scan chains | at most 700 flops | tile 5 of 602 or 603, top 45 chains | open | `release_1_2` |
-| Power at TT, workload | stated with its cause | 116.59 mW | open | `release_1_3` |
-| ECO `[frozen]` and size | `[frozen]` table, goals from the patched synthesis | 7 of 7, cells added 796 (968), removed 189 (475), moved 0 (0), nets rerouted 1,537 (1,876) | open | `release_1_3` |
-| Bench coverage and mutants | at release 1.2's figures | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | open | `release_1_3` |
-| Timed simulation, SS and FF | results equal the model, no timing-check row | 800 results equal, 0 rows | open | `release_1_3` |
+| Setup and hold, tile | setup at SS, hold at SS and FF, 5% OCV | setup +44.0 ps, hold +9.5 ps at FF, TNS 0 | setup +31.4 ps, hold +9.8 ps at FF, TNS 0 | `release_1_3` |
+| Setup and hold, top | as for the tile | setup +108.3 ps, hold +10.3 ps at FF, TNS 0 | setup +81.4 ps, hold +10.6 ps at FF, TNS 0 | `release_1_3` |
+| Flat timing across both levels | as for the tile | setup +37.6 ps at SS, hold +9.5 ps at FF | setup +26.1 ps at SS, hold +10.0 ps at FF | `release_1_2` |
+| APB and scan shift at 100 MHz | every path met | met, shift setup +4,445 ps tile, +707 ps top | met, shift setup +4,455 ps tile, +720 ps top | `release_1_2` |
+| Compute, drain, pass cycles | 256, 160, at most 416 | 256, 160, 409 | 256, 160, 409 | bench `workload`, `release_1_2` |
+| Accumulate loop, SRAM read to accumulator | exactly 4, at most 10 | 4, 7 | 4, 7 (same RTL) | RTL assertions, `release_1_2` |
+| Stage balance L1 to A4 | 150 ps | 87.4 ps | 95.1 ps | `release_1_2` |
+| Register fanout | 24 sinks | 22 at both levels | 22 at both levels | `release_1_2` |
+| SLVT share | 25% of cells | tile 1.6%, top 1.2% | tile 14.5%, top 1.2%, unit 13.6% | `release_1_2` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.154%, top 0.998% | tile 0.169%, top 1.078% | `release_1_3` |
+| Static IR drop in all | 3% | VDD 1.017%, VSS 1.140% | VDD 1.112%, VSS 1.247% | `release_1_2` |
+| DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | `release_1_2` |
+| Tile utilization | 58% placed | 57.54% placed | 58.53% placed | `release_1_2` |
+| Tile outline | at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | the 1.0 GHz grade's | `release_1_2` |
+| Top outline | at most 97,262 um2, aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2 | the 1.0 GHz grade's, same pins and macro placement | `release_1_2` |
+| Placed cells | about 206,000, top about 14,000 of its own | 8 x 21,407 + 13,663 = 184,919 | 8 x 22,293 + 13,267 = 191,611 | `release_1_3` |
+| Scan chains | at most 700 flops | tile 5 of 602 or 603, top 45 chains | tile 5 of 602 or 603, top 45 chains, at most 700 | `release_1_2` |
+| Power at TT, workload | stated with its cause | 116.59 mW | 126.73 mW (leakage 1.82 mW top, 0.053 mW a tile) | `release_1_3` |
+| ECO `[frozen]` and size | `[frozen]` table, goals from the patched synthesis | 7 of 7, cells added 796 (968), removed 189 (475), moved 0 (0), nets rerouted 1,537 (1,876) | not an ECO: full flow | `release_1_3` |
+| Bench coverage and mutants | at release 1.2's figures | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | open: the bench's `stalls` sweep fails at 909 ps | `release_1_3` |
+| Timed simulation, SS and FF | results equal the model, no timing-check row | 800 results equal, 0 rows | 800 results equal, 0 rows | `release_1_3` |
 | Timed scan shift, SS and FF | every chain at 100 MHz | 45 chains of 26,804 flops, 0 rows | open | `release_1_3` |
-| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | `accept top: PASS` | open | `release_1_3` |
+| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | `accept top: PASS` | `accept top: PASS` | `release_1_3` |
 
 The SRAMs have a typical-only timing view, derated by 10% at the other
 corners, so every figure on a path through them is an estimate.
@@ -59,17 +61,31 @@ Closed at 1.0 GHz:
   signoff` and again with the release bars, in `release_1_3` on 9d1c200.
   The own checks, the budgets, the acceptance of the top abstract, the late
   synchronizer runs and the timed runs passed in the same run.
-- `signoff/pending` is empty, and the RTL is frozen at 7b95c07.
+- The 0.043 mW rise of power at TT in `release_1_3` is traced to the
+  bench's longer power-on reset (`runs/power_trace_13.rst`).
+
+The 1.1 GHz grade, on the development build at 2e2a48d (runs
+`tile_1100_first` and `top_1100_first`, record `runs/grade_1100.rst`):
+
+- `SIGNOFF PASS stu_tile_1100: 27 passed`, on the first attempt, with
+  threshold swaps by slack and no other lever.
+- `stu_top_1100` passes every sign-off check but the bench's. The locked
+  bench's single-stall sweep of release 1.2 is laid out for a 1 ns clock
+  and leaves eight read offsets untried at 909 ps, so `bench`, `gatesim`
+  (that run), `mutants` and `coverage` stand in `signoff/pending` and the
+  top's sign-off is open. The same RTL and bench pass them at 1.0 GHz.
+- The own checks, the acceptance of the grade's top abstract and the timed
+  simulation at SS and FF pass. The timed scan shift is still to run.
 
 Open:
 
-- The 1.1 GHz grade. Its limits are locked, and it has no figures yet.
-- The cause of the 0.04 mW rise in power at TT in `release_1_3`.
+- The grade's release run from a clean checkout (`make signoff`, then
+  `signoff run --release` on all five configurations).
 - The timed simulations take no OCV derate or clock uncertainty, run one
   seed a corner and leave out TT, and CI runs none of them.
 - Sign-off's bench runs without the late synchronizer model and the
   `DRAIN_STALLS` preload, which the simulator runs instead.
-- Hold at FF has 10.3 ps of margin at the top and 9.5 ps in the tile.
+- Hold at FF has about 10 ps of margin at both levels in both grades.
 - The misses and mutant survivors in `doc/verification.rst` (Misses and
   known weaknesses, Mutants and coverage).
 
@@ -90,9 +106,10 @@ make place-tile              # tile from RTL through detailed placement
 make gds-tile                # tile to routed database and GDS
 make gds-top                 # top to GDS, on the routed tile's views
 make route-eco               # release 1.2's ECO on the released routed top
-make signoff                 # every level and the ECO to GDS, sign-off on each, own checks, accept-top, late synchronizer and timed runs
+make signoff                 # both speed grades side by side: every level to GDS, sign-off on each, own checks, accept-top, timed runs
+make gds-top GRADE=1100      # the 1.1 GHz grade's top; the layout, check and hand-off targets take GRADE=1100
 make checks                  # own checks of targets that sign-off does not measure (checks-eco on the changed top)
-make handoff                 # GDS, LEF, Liberty, netlist, SPEF, SDF and SDC of both levels in build/handoff
+make handoff                 # GDS, LEF, Liberty, netlist, SPEF, SDF and SDC of both levels in build/handoff (build/handoff_1100)
 make accept-top              # core integration's acceptance of the top abstract
 make bench TEST=fp           # one bench run in the simulator (runs are listed in design.json)
 make eco-bench TEST=stalls   # one run of release 1.2's bench on the patched RTL
