@@ -76,3 +76,6 @@ release_1_3,9d1c200,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: fre
 release_1_3,9d1c200,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: make signoff and signoff run --release SIGNOFF PASS with 30 checks each; power 116.51 mW; record release_1_3
 release_1_3,9d1c200,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: make signoff passed whole in 6600 s (own checks; budgets; accept top; late synchronizer runs; timed simulations and scan shifts at SS and FF) and signoff run --release SIGNOFF PASS with 32 checks; faults 5 of 5; nets rerouted 1537 (at most 1876); power 116.59 mW; record release_1_3
 power_trace_13,9d1c200,stu_top,final,,,,,,,,signoff run --only power on copies of release_1_3's databases with the benches of ed71ad2 and 9d1c200: tile 2.44003 to 2.44559 mW and tops +0.043 mW from the 11 extra random draws of the 5-cycle power-on reset; record power_trace_13
+grade_measure_909,b483a9c,stu_tile,final,-48.0,,,,,21407,,the released tile timed at 909 ps at SS with sign-off's parasitics: loop stages sum -101.6 ps; every failing cell SLVT +9.7 ps; in-place threshold repair -1.9 ps; record grade_1100
+tile_1100_first,b483a9c,stu_tile_1100,final,31.4,0.0,9.8,0,0,22293,3182.5,first attempt at 909 ps: synthesis at 909 ps and the flow's threshold swaps by slack; SLVT 14.5%; utilization 58.53% placed; SIGNOFF PASS with 27 checks (--record); record grade_1100
+top_1100_first,b483a9c,stu_top_1100,final,81.4,0.0,10.6,0,0,13267,,full flow at 909 ps on release 1.2's pins (committed copy) and macro placement; every check passes but bench (stalls sweep at 909 ps) and what needs it (gatesim run, mutants, coverage), listed in signoff/pending; record grade_1100
