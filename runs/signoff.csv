@@ -51,6 +51,24 @@ stu_top,setup_slack_ns,0.108629
 stu_top,synth_cells,8208
 stu_top,timed_endpoints,18410
 stu_top,wire_length_um,319474
+stu_top_1100,bench_compute_cycles,256
+stu_top_1100,bench_drain_cycles,160
+stu_top_1100,bench_pass_cycles,409
+stu_top_1100,bench_workload_end_ns,16515
+stu_top_1100,bench_workload_start_ns,12655
+stu_top_1100,cell_area_um2,2109.11
+stu_top_1100,core_area_um2,96623.3
+stu_top_1100,die_area_um2,97261.9
+stu_top_1100,excepted_endpoints,752
+stu_top_1100,exceptions,8
+stu_top_1100,hold_slack_ns,0.01063
+stu_top_1100,max_delays_ns,0.909
+stu_top_1100,period_ns,0.909
+stu_top_1100,power_mw,126.73
+stu_top_1100,setup_slack_ns,0.081408
+stu_top_1100,synth_cells,8554
+stu_top_1100,timed_endpoints,18834
+stu_top_1100,wire_length_um,327916
 stu_top_eco,bench_compute_cycles,256
 stu_top_eco,bench_drain_cycles,160
 stu_top_eco,bench_pass_cycles,409
