@@ -13,6 +13,11 @@ the commit. ``make accept-top`` reads only the top's views from there and
 holds them to the tables in these notes, so the tables keep the layout that
 the check reads (one row a line, the header words as shown).
 
+The 1.1 GHz grade of the unit has the same outline, pins, bumps, macro
+placement and scan chains, so these notes hold for it too, apart from its
+clock insertion and port budgets, which :doc:`integration_1100` gives.
+``make accept-top GRADE=1100`` reads that note's tables first.
+
 The views are release 1.2's. Release 1.2 is release 1.1 with the egress
 stall counter ``DRAIN_STALLS`` at 0x03C and ``ID`` 0x53545502
 (:doc:`interface`, "Release 1.2"), made as an ECO on release 1.1's routed

@@ -1174,7 +1174,19 @@ stream, so some released runs take other stimulus under the patch
 Misses and known weaknesses
 ---------------------------
 
-No run fails at present.
+At 1.0 GHz no run fails. At the 1.1 GHz grade's 909 ps one run fails and
+stays a listed miss:
+
+- ``stalls`` of release 1.2's bench fails at 909 ps on the RTL and on both
+  netlists with ``single stall sweep: no read at offset 0`` and seven more
+  offsets (1, 23, 45, 46, 68, 90, 91). The sweep places each stall 1 to 21
+  clk edges after a read and reads every 20.46 ns, which it lays out for a
+  1 ns clock. At 909 ps the reads are 22.5 edges apart, so those offsets
+  get no read and the sweep's coverage rule fails. Every read that was
+  taken matched the stall monitor. The bench is locked for the grade, so
+  the grade's sign-off lists the run, and the mutants and coverage that
+  need it, as open (run record ``grade_1100``). At 909 ps the stall count
+  is therefore judged only at the offsets that the sweep reached.
 
 - Late synchronizer resolution runs in ``make bench-late`` and ``make
   eco-bench-late`` (in CI and in ``make signoff``) and where
@@ -1244,7 +1256,8 @@ No run fails at present.
   less pessimistic than sign-off's timing. Arcs that start at an output pin
   (a full adder's ``CON`` to ``SN``) are not in the SDF, and the top's 34
   wires into its own router output ports (each under 0.6 ps at SS) are
-  neither applied nor reported by the simulator. The TT corner is not run.
+  neither applied nor reported by the simulator, 36 in the 1.1 GHz grade's
+  top, which adds ``apb_pready`` and ``apb_pslverr`` (each under 0.5 ps). The TT corner is not run.
   Where a cell's checks with negative limits share a delayed input, the
   simulator makes some of them looser than their own limit (14,990 of the
   top's checks and 16,633 of each tile's at SS, ``tools/README.rst``).
