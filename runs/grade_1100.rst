@@ -64,7 +64,8 @@ stage-balance check on the routed tile gave::
    spread 95.1 ps between A2 and A4, at most 150 ps, over 2720 lane registers
 
 The loop stages add up to +215.6 ps there (A1 +39.0, A2 +26.1, A3 +29.3,
-A4 +121.2), so the loop closes with room.
+A4 +121.2), so the loop closes with room. The routed tile is drawn in
+``doc/stu_tile_1100.png`` (``make doc/stu_tile_1100.png GRADE=1100``).
 
 Top
 ---
@@ -78,7 +79,9 @@ which ``make top-pins`` writes from the 1.0 GHz grade's floorplan and
 ``make check-top-pins`` holds to it. In run ``top_1100_first`` (b483a9c
 with the committed pins) the PINS section of the routed DEF equals release
 1.2's pin for pin, shape for shape, and so do the outline and the macro
-placements.
+placements. Its picture (``make doc/stu_top_1100.png GRADE=1100``) is
+byte-identical to ``doc/stu_top.png`` at the committed size, so it is not
+committed.
 
 ===========================  =========  =========  ========
 Stage                        Setup ps   Hold ps    Cells
