@@ -126,6 +126,38 @@ the five items stand in ``signoff/pending`` and the top's sign-off is
 open. The same RTL and bench pass all four checks at 1.0 GHz in
 ``stu_top_eco``.
 
+Timed simulations
+-----------------
+
+``make gls-timed GRADE=1100`` ran the grade's top with its tile in all
+eight instances, each level with its own SDF, ``clk`` at 909 ps, with the
+port timing of the trial sign-off report (``top_1100_first``) and four
+simulator threads. The first runs passed the bench at both corners (800
+results equal to the model, 0 timing-check rows) and failed the annotation
+judge, which allowed the 1.0 GHz top's 34 unapplied port wires::
+
+   FAIL timed_tb.dut with stu_top.sdf: 36 INTERCONNECT neither applied nor unresolved, at most 34 allowed
+
+Short runs on scratch copies of the SDF, each without one group of wires
+into the top's output ports, named the 36: ``rx_ready``, ``tx_valid``,
+``tx_data``, and in this top also ``apb_pready`` and ``apb_pslverr``, each
+under 0.5 ps at SS. The bound is now the grade's own (2e2a48d), and the
+judge fails the SS log with a bound of 35.
+
+==================================  ===========  ===========
+Figure                              SS           FF
+==================================  ===========  ===========
+Results equal to the model          800          800
+Timing-check rows                   0            0
+Run time, memory                    4 min 48 s   4 min 53 s
+Timed scan shift, 45 chains         PASS, 0 rows PASS, 0 rows
+Scan run time                       7 min 1 s    7 min 35 s
+==================================  ===========  ===========
+
+The timed scan shift runs at the shift mode's 100 MHz with its 5.0 ns
+budgets, as the plan asks, and shifted 26,804 flops in 45 chains, with the
+clock arrivals of the grade's sign-off report.
+
 Not run here
 ------------
 

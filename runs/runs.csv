@@ -79,3 +79,4 @@ power_trace_13,9d1c200,stu_top,final,,,,,,,,signoff run --only power on copies o
 grade_measure_909,b483a9c,stu_tile,final,-48.0,,,,,21407,,the released tile timed at 909 ps at SS with sign-off's parasitics: loop stages sum -101.6 ps; every failing cell SLVT +9.7 ps; in-place threshold repair -1.9 ps; record grade_1100
 tile_1100_first,b483a9c,stu_tile_1100,final,31.4,0.0,9.8,0,0,22293,3182.5,first attempt at 909 ps: synthesis at 909 ps and the flow's threshold swaps by slack; SLVT 14.5%; utilization 58.53% placed; SIGNOFF PASS with 27 checks (--record); record grade_1100
 top_1100_first,b483a9c,stu_top_1100,final,81.4,0.0,10.6,0,0,13267,,full flow at 909 ps on release 1.2's pins (committed copy) and macro placement; every check passes but bench (stalls sweep at 909 ps) and what needs it (gatesim run, mutants, coverage), listed in signoff/pending; record grade_1100
+gls_timed_1100,2e2a48d,stu_top_1100,final,,,,,,,,make gls-timed GRADE=1100 at SS and FF with clk at 909 ps: 800 results equal, 0 timing-check rows, 36 unapplied port wires (rx_ready tx_valid tx_data apb_pready apb_pslverr); timed scan shift at 100 MHz PASS at SS and FF; record grade_1100

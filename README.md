@@ -47,7 +47,7 @@ the SRAMs at 4.4 and 2.2 mW for IR analysis. Its figures come from runs
 | ECO `[frozen]` and size | `[frozen]` table, goals from the patched synthesis | 7 of 7, cells added 796 (968), removed 189 (475), moved 0 (0), nets rerouted 1,537 (1,876) | not an ECO: full flow | `release_1_3` |
 | Bench coverage and mutants | at release 1.2's figures | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | open: the bench's `stalls` sweep fails at 909 ps | `release_1_3` |
 | Timed simulation, SS and FF | results equal the model, no timing-check row | 800 results equal, 0 rows | 800 results equal, 0 rows | `release_1_3` |
-| Timed scan shift, SS and FF | every chain at 100 MHz | 45 chains of 26,804 flops, 0 rows | open | `release_1_3` |
+| Timed scan shift, SS and FF | every chain at 100 MHz | 45 chains of 26,804 flops, 0 rows | 45 chains of 26,804 flops, 0 rows | `release_1_3` |
 | Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | `accept top: PASS` | `accept top: PASS` | `release_1_3` |
 
 The SRAMs have a typical-only timing view, derated by 10% at the other
@@ -75,7 +75,7 @@ The 1.1 GHz grade, on the development build at 2e2a48d (runs
   (that run), `mutants` and `coverage` stand in `signoff/pending` and the
   top's sign-off is open. The same RTL and bench pass them at 1.0 GHz.
 - The own checks, the acceptance of the grade's top abstract and the timed
-  simulation at SS and FF pass. The timed scan shift is still to run.
+  simulation at SS and FF and the timed scan shift at 100 MHz pass.
 
 Open:
 
