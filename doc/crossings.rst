@@ -358,6 +358,15 @@ arrive. That leaves 1 ns for setup and for the skew between the two clock
 trees. Crossing 9 has at least 19 ns, because its load follows two ``pclk``
 edges.
 
+In the 1.1 GHz grade every bound is 909 ps, one core period of that grade
+(``constraints/stu_top_1100.sdc``). Crossing 5's copy then has at least
+1,818 ps to arrive, which leaves 909 ps for setup and skew, and crossing 9
+still has 19 ns. The ``clk`` terms of the figures above shrink with the
+period, so every latency stays within the bounds derived here. The
+grade's top meets the bounds with +720 ps at SS on its closest path, the
+stall count's held copy (``u_cdc.stall_hold[31]`` into
+``u_cdc.apb_stall_word[31]``, run ``top_1100_first``).
+
 Checks
 ------
 
