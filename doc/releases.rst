@@ -13,7 +13,28 @@ Release 1.4
 -----------
 
 Release 1.4 adds a 1.1 GHz speed grade of both levels (``stu_tile_1100``,
-``stu_top_1100``), and its record is ``runs/release_1_4.rst``.
+``stu_top_1100``): release 1.2's function with ``clk`` at 909 ps, on the
+1.0 GHz grade's outlines, pins and macro placement. The 1.0 GHz grade keeps
+its tile, released top and ECO, and ``make signoff`` builds both grades
+side by side. The record is ``runs/release_1_4.rst`` and the grade's own
+runs are in ``runs/grade_1100.rst``.
+
+What changed:
+
+- The flow scripts take a grade (``GRADE=1100``). Each level of the grade
+  has its own settings, constraints at 909 ps, sign-off configuration and
+  build folder, and the top places its pins from a committed copy of the
+  1.0 GHz floorplan's pins.
+- The released tile timed at 909 ps missed by up to 48 ps, and its loop
+  stages added up to -101.6 ps (run ``grade_measure_909``). The grade's
+  tile, synthesized at 909 ps with the flow's threshold swaps by slack,
+  signed off at +31.4 ps with 14.5% SLVT on the first attempt.
+- The grade's top signed off at +81.4 ps on every check but its bench:
+  release 1.2's stall sweep is laid out for a 1 ns clock and leaves eight
+  read offsets untried at 909 ps, so the bench's ``stalls`` run and the
+  checks that need it stand open.
+- Integration notes of the grade (clock insertion and budgets), the plan's
+  section on the grade, and review rows DR-16 to DR-19.
 
 Release 1.3
 -----------
