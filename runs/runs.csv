@@ -80,3 +80,8 @@ grade_measure_909,b483a9c,stu_tile,final,-48.0,,,,,21407,,the released tile time
 tile_1100_first,b483a9c,stu_tile_1100,final,31.4,0.0,9.8,0,0,22293,3182.5,first attempt at 909 ps: synthesis at 909 ps and the flow's threshold swaps by slack; SLVT 14.5%; utilization 58.53% placed; SIGNOFF PASS with 27 checks (--record); record grade_1100
 top_1100_first,b483a9c,stu_top_1100,final,81.4,0.0,10.6,0,0,13267,,full flow at 909 ps on release 1.2's pins (committed copy) and macro placement; every check passes but bench (stalls sweep at 909 ps) and what needs it (gatesim run, mutants, coverage), listed in signoff/pending; record grade_1100
 gls_timed_1100,2e2a48d,stu_top_1100,final,,,,,,,,make gls-timed GRADE=1100 at SS and FF with clk at 909 ps: 800 results equal, 0 timing-check rows, 36 unapplied port wires (rx_ready tx_valid tx_data apb_pready apb_pslverr); timed scan shift at 100 MHz PASS at SS and FF; record grade_1100
+release_1_4,92c2f02,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: make signoff (both grades side by side; 7301 s; exit 0) and signoff run --release SIGNOFF PASS with 28 checks; figures equal release_1_3; record release_1_4
+release_1_4,92c2f02,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: SIGNOFF PASS with 30 checks in make signoff and with the release bars; record release_1_4
+release_1_4,92c2f02,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: SIGNOFF PASS with 32 checks in make signoff and with the release bars (faults 5 of 5); own checks; accept top; late runs; timed runs at SS and FF; record release_1_4
+release_1_4,92c2f02,stu_tile_1100,final,31.4,0.0,9.8,,0,22293,3182.5,release run: SIGNOFF PASS with 28 checks in make signoff and with the release bars; record release_1_4
+release_1_4,92c2f02,stu_top_1100,final,81.4,0.0,10.6,,0,13267,2109.1,release run: SIGNOFF OPEN with 26 checks passed in make signoff and SIGNOFF FAIL with the release bars on the pending bench items (stalls sweep at 909 ps); own checks; accept top; timed runs at SS and FF pass; power 126.73 mW; record release_1_4

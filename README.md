@@ -20,9 +20,12 @@ release 1.2's databases and netlists unchanged, so rows that name
 `release_1_2` (db1e978) give figures that `release_1_3` did not print
 again. The 1.1 GHz grade (`stu_tile_1100`, `stu_top_1100`) is held to the
 same locked limits, but with `clk` and the crossing bounds at 0.909 ns and
-the SRAMs at 4.4 and 2.2 mW for IR analysis. Its figures come from runs
-`tile_1100_first` and `top_1100_first` on the development build at 2e2a48d
-(`runs/grade_1100.rst`); `make ... GRADE=1100` builds it.
+the SRAMs at 4.4 and 2.2 mW for IR analysis. Its figures come from the release
+run `release_1_4` on 92c2f02 (`runs/release_1_4.rst`), whose databases
+equal those of the development runs `tile_1100_first` and `top_1100_first`
+(`runs/grade_1100.rst`); `make ... GRADE=1100` builds it. The same run
+rebuilt the 1.0 GHz grade and gave every figure of its reports as
+`release_1_3` did.
 
 | Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Run of the 1.0 GHz figure |
 |---|---|---|---|---|
@@ -58,29 +61,34 @@ corners, so every figure on a path through them is an estimate.
 Closed at 1.0 GHz:
 
 - `SIGNOFF PASS` for `stu_tile`, `stu_top` and `stu_top_eco` in `make
-  signoff` and again with the release bars, in `release_1_3` on 9d1c200.
+  signoff` and again with the release bars, in `release_1_3` on 9d1c200
+  and again in `release_1_4` on 92c2f02.
   The own checks, the budgets, the acceptance of the top abstract, the late
   synchronizer runs and the timed runs passed in the same run.
 - The 0.043 mW rise of power at TT in `release_1_3` is traced to the
   bench's longer power-on reset (`runs/power_trace_13.rst`).
 
-The 1.1 GHz grade, on the development build at 2e2a48d (runs
-`tile_1100_first` and `top_1100_first`, record `runs/grade_1100.rst`):
+The 1.1 GHz grade, in `release_1_4` on 92c2f02:
 
-- `SIGNOFF PASS stu_tile_1100: 27 passed`, on the first attempt, with
-  threshold swaps by slack and no other lever.
-- `stu_top_1100` passes every sign-off check but the bench's. The locked
-  bench's single-stall sweep of release 1.2 is laid out for a 1 ns clock
-  and leaves eight read offsets untried at 909 ps, so `bench`, `gatesim`
-  (that run), `mutants` and `coverage` stand in `signoff/pending` and the
-  top's sign-off is open. The same RTL and bench pass them at 1.0 GHz.
-- The own checks, the acceptance of the grade's top abstract and the timed
+- `SIGNOFF PASS stu_tile_1100: 28 passed`, in `make signoff` and with the
+  release bars. It closed on the first attempt, with threshold swaps by
+  slack and no other lever.
+- `stu_top_1100` passes every sign-off check but the bench's
+  (`SIGNOFF OPEN ... 26 passed` in `make signoff`, and so `SIGNOFF FAIL`
+  with the release bars). The locked bench's single-stall sweep of release
+  1.2 is laid out for a 1 ns clock and leaves eight read offsets untried at
+  909 ps, so `bench`, `gatesim` (that run), `mutants` and `coverage` stand
+  in `signoff/pending`. The same RTL and bench pass them at 1.0 GHz.
+- The own checks, the acceptance of the grade's top abstract, the timed
   simulation at SS and FF and the timed scan shift at 100 MHz pass.
+- `make signoff` builds and signs off both grades side by side in 2 h 2 min
+  from an empty build folder. CI also places the grade's tile and runs its
+  floorplan and early checks (25 steps, 0 failed, on 2e2a48d).
 
 Open:
 
-- The grade's release run from a clean checkout (`make signoff`, then
-  `signoff run --release` on all five configurations).
+- The 1.1 GHz grade's top is not signed off: its bench's `stalls` sweep
+  at 909 ps (above).
 - The timed simulations take no OCV derate or clock uncertainty, run one
   seed a corner and leave out TT, and CI runs none of them.
 - Sign-off's bench runs without the late synchronizer model and the
