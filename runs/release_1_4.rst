@@ -107,13 +107,13 @@ Power
 -----
 
 Sign-off's power averages the ``workload`` run, which takes the same
-cycles in 8% less time at 909 ps. The top's figure is its own cells and the
+cycles in 9% less time at 909 ps. The top's figure is its own cells and the
 SRAMs' Liberty power, the specification's SRAM figure, and eight times the
 tile's own run. The 10.14 mW rise splits as follows:
 
 - SRAM figure: +5.20 mW, since the limits take 4.4 and 2.2 mW a macro at
   the grade's access rate against 4.0 and 2.0.
-- The top's own cells and the SRAMs' Liberty power: +4.23 mW, nearly all
+- The top's own cells and the SRAMs' Liberty power: +4.22 mW, nearly all
   internal power of the SRAMs, which rises with the access rate.
 - Tiles: +0.72 mW, 0.090 mW a tile. Of that, leakage is 0.027 mW, doubled
   by the SLVT cells (14.5% against 1.6%), and the rest is switching, which
