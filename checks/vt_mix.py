@@ -41,6 +41,7 @@ def main():
     classes = lef_classes(args.lef)
 
     failed = False
+    levels = {}
     for entry in args.netlists:
         level, _, path = entry.partition("=")
         if not Path(path).is_file():
@@ -68,6 +69,8 @@ def main():
             failed = True
             continue
 
+        module = re.search(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M)
+        levels[level] = (module.group(1) if module else level, counts, [master for _, master in instances(path)])
         shares = {flavour: 100.0 * count / total for flavour, count in counts.items()}
         print(f"{level}: {path}")
         for flavour in ("L", "R", "SL"):
@@ -75,6 +78,23 @@ def main():
         verdict = "ok  " if shares["SL"] <= args.limit else "FAIL"
         print(f"{verdict} {level}: SLVT {shares['SL']:.1f}% of {total} cells, at most {args.limit:.0f}%")
         failed |= shares["SL"] > args.limit
+
+    # UNIT
+    # A level that instantiates another level's module counts that level's
+    # cells once for each instance. The unit's share lies between the
+    # levels' shares, so it is reported and not judged again.
+    for level, (_, counts, masters) in levels.items():
+        unit = dict(counts)
+        blocks = []
+        for other, (module, other_counts, _) in levels.items():
+            copies = masters.count(module) if other != level else 0
+            if copies:
+                blocks.append(f"{copies} x {other}")
+                for flavour in unit:
+                    unit[flavour] += copies * other_counts[flavour]
+        if blocks:
+            total = sum(unit.values())
+            print(f"unit {level} with {', '.join(blocks)}: SLVT {100.0 * unit['SL'] / total:.1f}% of {total} cells")
 
     print("vt mix: " + ("failed" if failed else "passed"))
     return 1 if failed else 0
