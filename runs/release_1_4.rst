@@ -5,7 +5,9 @@ Release 1.4 adds the 1.1 GHz speed grade of both levels, ``stu_tile_1100``
 and ``stu_top_1100``, beside the released 1.0 GHz grade, which keeps its
 tile, released top and ECO. Run ``release_1_4`` is a fresh clone of
 **92c2f02** beside the lock, with an empty build folder and eight threads.
-Commits after 92c2f02 change documents and run records, and add the unit's line to the Vt mix check, which judges nothing new (13.6% SLVT over the grade's unit, 1.5% over the 1.0 GHz released unit).
+Commits after 92c2f02 change documents and run records, and add the unit's
+line to the Vt mix check, which judges nothing new (13.6% SLVT over the
+grade's unit, 1.5% over the 1.0 GHz released unit).
 
 make signoff
 ------------
