@@ -19,12 +19,12 @@ of the range below, as in the 1.0 GHz grade.
 ========  ======  ===========  =========  ===================================
 Clock     Corner  Earliest ps  Latest ps  Run
 ========  ======  ===========  =========  ===================================
-``clk``   SS      300.4        430.9      ``grade_1100_first``
-``clk``   TT      235.5        327.1      ``grade_1100_first``
-``clk``   FF      194.1        269.9      ``grade_1100_first``
-``pclk``  SS      142.9        155.7      ``grade_1100_first``
-``pclk``  TT      110.2        119.8      ``grade_1100_first``
-``pclk``  FF      91.8         100.2      ``grade_1100_first``
+``clk``   SS      300.4        430.9      ``release_1_4``
+``clk``   TT      235.5        327.1      ``release_1_4``
+``clk``   FF      194.1        269.9      ``release_1_4``
+``pclk``  SS      142.9        155.7      ``release_1_4``
+``pclk``  TT      110.2        119.8      ``release_1_4``
+``pclk``  FF      91.8         100.2      ``release_1_4``
 ========  ======  ===========  =========  ===================================
 
 Port budgets
@@ -41,3 +41,17 @@ Ports               Clock     Period ps  Delay ps  Setup ps  Hold ps
 ``rx_*``, ``tx_*``  ``clk``   909        360       30        8
 ``apb_*``           ``pclk``  10000      5000      300       8
 ==================  ========  =========  ========  ========  =======
+
+Margins and power
+-----------------
+
+In the stand-in parent of ``make accept-top GRADE=1100`` the router inputs
+keep +151.6 ps of setup at SS and +30.9 ps of hold at FF, and the APB
+inputs +23.4 ps of hold at FF. Inside the unit the worst setup path is
+``tx_ready`` into the drain (+81.4 ps at SS), and the worst hold path at
+FF has +10.6 ps at the top and +9.8 ps inside a tile.
+
+The unit draws 126.73 mW at TT on the workload, with the SRAMs at the
+specification's 4.4 and 2.2 mW, against 116.59 mW in the 1.0 GHz grade.
+The static drop is 1.078% at the top and 0.169% in a tile, 1.247% on VSS
+in all against 3%. All figures are from ``release_1_4``.
