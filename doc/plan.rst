@@ -517,3 +517,15 @@ drain through hold buffers, had +108 ps, so about +17 ps is left at
 909 ps, and its hold repair must not lengthen it. The ``rx_*`` inputs keep
 about +113 ps. The crossing and reset bounds are one core period,
 909 ps (:doc:`crossings`).
+
+Result
+~~~~~~
+
+The first attempt closed: synthesis at 909 ps and the flow's threshold
+swaps by slack, on the 1.0 GHz outline. The grade's tile signs off at
++31.4 ps of setup at SS and +9.8 ps of hold at FF, with 14.5% SLVT and a
+stage spread of 95.1 ps, and the loop stages add up to +215.6 ps. The
+grade's top reads +81.4 ps and +10.6 ps, with ``tx_ready`` still its worst
+path. Both come from ``release_1_4`` (``runs/release_1_4.rst``). The top's
+sign-off stays open on release 1.2's stall sweep, which the bench lays out
+for a 1 ns clock (:doc:`verification`, Misses and known weaknesses).
