@@ -83,7 +83,8 @@ The 1.1 GHz grade, in `release_1_4` on 92c2f02:
   simulation at SS and FF and the timed scan shift at 100 MHz pass.
 - `make signoff` builds and signs off both grades side by side in 2 h 2 min
   from an empty build folder. CI also places the grade's tile and runs its
-  floorplan and early checks (25 steps, 0 failed, on 2e2a48d).
+  floorplan and early checks: 25 steps passed, 0 failed, in 1,975 s on
+  a49c23b (fresh clone, empty HOME, four jobs).
 
 Open:
 
