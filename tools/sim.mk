@@ -36,6 +36,7 @@ layout_script = { $(2) $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(1
 # simulator, with the RTL, the bench and the SRAM models of design.json and
 # signoff/stu_top.toml; BENCH_ARGS adds plusargs (+seed=2). BENCH_DESIGN
 # names another design description, such as the ECO's, and BENCH_DIR its logs.
+# The core clock runs at the grade's period (CLK_PERIOD_NS).
 TEST ?= workload
 BENCH_ARGS ?=
 BENCH_DESIGN ?= design.json
@@ -46,5 +47,5 @@ BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@$(SIM_TOOL) sim --top stu_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(TOOL_THREADS) -nospecify \
-		$(BENCH_FILES) +test=$(TEST) $(BENCH_ARGS) +period_ns=1.0 > $(BENCH_DIR)/$(TEST).log 2>&1; \
+		$(BENCH_FILES) +test=$(TEST) $(BENCH_ARGS) +period_ns=$(CLK_PERIOD_NS) > $(BENCH_DIR)/$(TEST).log 2>&1; \
 	status=$$?; tail -n 3 $(BENCH_DIR)/$(TEST).log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$(TEST).log
