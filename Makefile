@@ -13,19 +13,22 @@ include tools/tools.mk
 # (flow/LEVEL.cfg.tcl) and constraints (constraints/LEVEL.*.sdc), and a
 # grade's level also those of the level that it is a grade of.
 # UNIT_TOP is the top that carries release 1.2's function in the grade, which
-# the hand-off, the timed simulations and the acceptance take, and
-# GRADE_SUFFIX names the grade's folders of results.
+# the hand-off, the timed simulations and the acceptance take,
+# GRADE_SUFFIX names the grade's folders of results, and CLK_PERIOD_NS is
+# the core period at which the testbench runs.
 GRADE ?= 1000
 ifeq ($(GRADE),1000)
 TILE_LEVEL := stu_tile
 TOP_LEVEL := stu_top
 UNIT_TOP := stu_top_eco
 GRADE_SUFFIX :=
+CLK_PERIOD_NS := 1.0
 else ifeq ($(GRADE),1100)
 TILE_LEVEL := stu_tile_1100
 TOP_LEVEL := stu_top_1100
 UNIT_TOP := stu_top_1100
 GRADE_SUFFIX := _1100
+CLK_PERIOD_NS := 0.909
 else
 $(error GRADE is 1000 or 1100, not $(GRADE))
 endif
@@ -223,7 +226,7 @@ SIGNOFF_BUILDS_1100 := gds-tile gds-top
 SIGNOFF_FIRST_1000 := check-power-sources check-eco-frozen check-top-pins
 SIGNOFF_FIRST_1100 := check-power-sources
 SIGNOFF_CHECKS_1000 := checks checks-eco accept-top bench-late eco-bench-late
-SIGNOFF_CHECKS_1100 := checks accept-top
+SIGNOFF_CHECKS_1100 := checks accept-top eco-bench-late
 GLS_OUT = $(BUILD)/gls_timed$(GRADE_SUFFIX)
 
 .PHONY: signoff signoff-grade
@@ -254,9 +257,10 @@ signoff-grade: $(SIGNOFF_BUILDS_$(GRADE))
 # each synchronizer pass a share of its changes one cycle late, and in the
 # ECO's bench the DRAIN_STALLS preload for its wrap. Both bind inside the
 # design, which sign-off's bench may not do, so they run in the simulator
-# alone, four at a time, each with its own log.
+# alone, four at a time, each with its own log. The ECO's runs take the
+# grade's core period.
 LATE_MODEL := tb/stu_sync_late.sv
-LATE_DIR := $(BUILD)/bench_late
+LATE_DIR := $(BUILD)/bench_late$(GRADE_SUFFIX)
 LATE_JOBS ?= 4
 comma := ,
 LATE_RUNS := $(shell python3 -c 'import json, sys; \

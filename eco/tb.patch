@@ -10,15 +10,16 @@
  
    // STATUS FIELDS
    localparam int CONFIGURED = 0;
-@@ -39,6 +40,7 @@
+@@ -39,6 +40,8 @@
        this.ports = ports;
        model = new();
        staged = new();
 +      stall_monitor = new();
++      clk_period_seen = ports.clk_period;
        rst_n_pin = 1'b0;
        presetn_pin = 1'b0;
      endfunction
-@@ -110,7 +112,11 @@
+@@ -110,7 +113,11 @@
      event reset_pins_changed;
      real pclk_period = PCLK_PERIOD;
  
@@ -30,23 +31,30 @@
        rst_n_pin = core_value;
        presetn_pin = apb_value;
        -> reset_pins_changed;
-@@ -122,6 +128,7 @@
+@@ -122,6 +129,11 @@
      bit reset_active;             // the bench has a reset asserted or just released
      bit outputs_judged;           // the power-on reset has acted
      realtime reset_release_time;
 +    realtime last_edge_time;
++    // The simulator rounds each half period to its time precision, so at
++    // 909 ps the clock runs at 910 ps. Edge and phase arithmetic uses the
++    // period measured between the last two edges.
++    real clk_period_seen;
  
      // Edge 0 is the first edge at which the core's reset synchronizer samples
      // the pin low. Where its model resolves that edge late, edge 0 is the next.
-@@ -131,6 +138,7 @@
+@@ -130,7 +142,10 @@
+     task count_edges();
        forever begin
          @(posedge ports.clk);
++        if (cycle > 0)
++          clk_period_seen = $realtime - last_edge_time;
          cycle++;
 +        last_edge_time = $realtime;
          if (core_reset_sync == -2)
            core_reset_sync = find_sync("dut.u_core_reset_sync.");
          if (!ports.rst_n && (core_reset_edge >= 0 || !sync_late_next(core_reset_sync, 0)))
-@@ -141,9 +149,17 @@
+@@ -141,9 +156,17 @@
            apb_reset_edge = apb_reset_edge + 1;
          else if (ports.presetn)
            apb_reset_edge = -1;
@@ -58,13 +66,13 @@
 +    // The last clk edge at or before a moment, which may lie ahead. The clk
 +    // period is fixed for the run.
 +    function longint edge_at(realtime moment);
-+      return cycle - longint'($ceil((last_edge_time - moment) / ports.clk_period - 1.0e-6));
++      return cycle - longint'($ceil((last_edge_time - moment) / clk_period_seen - 1.0e-6));
 +    endfunction
 +
      // Once the core is in reset no port may move a message. With either reset
      // the port registers take reset at edge 4, so they are low in the cycle after it.
      function bit core_quiet();
-@@ -207,7 +223,29 @@
+@@ -207,7 +230,29 @@
      longint pass_last_cycle [int];
      int pass_dense [int];
  
@@ -94,7 +102,7 @@
        if (tx_hold_low)
          return 1'b0;
        if (tx_stall_left > 0) begin
-@@ -225,6 +263,7 @@
+@@ -225,6 +270,7 @@
        int pass_serial;
        logic [31:0] expected;
        check_quiet(valid, "tx_valid");
@@ -102,7 +110,7 @@
        if (!outputs_judged)
          return;
        if (valid === 1'b1 && ready) begin
-@@ -327,6 +366,8 @@
+@@ -327,6 +373,8 @@
          fail($sformatf("APB transfer at %03h took %0d wait states", address, apb_waits));
        read_data = apb_read_result;
        error = apb_error_result;
@@ -111,7 +119,7 @@
      endtask
  
      task apb_write(input logic [11:0] address, input logic [31:0] data);
-@@ -362,6 +403,159 @@
+@@ -362,6 +410,159 @@
          fail($sformatf("%s: erroneous read gave %08h, expected 0", what, read_data));
      endtask
  
@@ -271,7 +279,39 @@
      // STAGING REGISTERS
      function logic [31:0] staged_value(logic [11:0] address);
        case (address)
-@@ -829,6 +1023,7 @@
+@@ -559,8 +760,8 @@
+     // Called at the falling edge before the rising edge that takes the message.
+     function void take_racing_message(logic [31:0] data);
+       realtime taken;
+-      taken = $realtime + ports.clk_period / 2.0;
+-      race_offset = (taken - race_completion) / ports.clk_period;
++      taken = $realtime + clk_period_seen / 2.0;
++      race_offset = (taken - race_completion) / clk_period_seen;
+       race_armed = 1'b0;
+       if (race_offset < 0.0) begin
+         race_order = ORDER_MESSAGE_FIRST;
+@@ -654,7 +855,7 @@
+ 
+     function real clk_phase(realtime moment);
+       real cycles;
+-      cycles = (moment - ports.clk_period / 2.0) / ports.clk_period;
++      cycles = (moment - last_edge_time) / clk_period_seen;
+       return cycles - $floor(cycles);
+     endfunction
+ 
+@@ -680,9 +881,8 @@
+       race_completion = $realtime + 2.0 * pclk_period;
+       race_order = ORDER_OPEN;
+       race_armed = 1'b1;
+-      first_edge = ports.clk_period / 2.0 + ($floor((race_completion - ports.clk_period / 2.0) / ports.clk_period) + 1.0)
+-                   * ports.clk_period;
+-      offer_time = first_edge + (offset - 2) * ports.clk_period + ports.clk_period / 8.0;
++      first_edge = last_edge_time + ($floor((race_completion - last_edge_time) / clk_period_seen) + 1.0) * clk_period_seen;
++      offer_time = first_edge + (offset - 2) * clk_period_seen + clk_period_seen / 8.0;
+       fork
+         apb_access(1'b1, ADDRESS_CTRL, kind == RACE_COMMIT ? 32'h1 : 32'h2, unused, error);
+         begin
+@@ -829,6 +1029,7 @@
        if (exact_cycles ? value !== 32'(model.last_pass_slots) : value < 32'(model.last_pass_slots))
          fail($sformatf("PASS_CYCLES %0d, expected %s%0d", value, exact_cycles ? "" : "at least ",
                         model.last_pass_slots));
@@ -279,7 +319,7 @@
      endtask
  
      // RESETS
-@@ -855,6 +1050,7 @@
+@@ -855,6 +1056,7 @@
        set_reset_pins(1'b1, 1'b1);
        #0;
        reset_release_time = $realtime;
@@ -287,7 +327,7 @@
        model.reset_core();
        alternate = null;
        race_armed = 1'b0;
-@@ -874,6 +1070,7 @@
+@@ -874,6 +1076,7 @@
      task check_after_reset(input bit core, input bit apb);
        logic [31:0] status;
        apb_read(ADDRESS_STATUS, status);
@@ -295,7 +335,7 @@
        apb_wait_allowed = 1'b0;
        if ((status & ~(32'h1 << CORE_RESET)) !== 0)
          fail($sformatf("first STATUS after reset %03h, expected 0 apart from CORE_RESET", status));
-@@ -886,6 +1083,7 @@
+@@ -886,6 +1089,7 @@
        expect_read(ADDRESS_SKIP_COUNT, 32'h0, "SKIP_COUNT after reset");
        expect_read(ADDRESS_PASS_COUNT, 32'h0, "PASS_COUNT after reset");
        expect_read(ADDRESS_PASS_CYCLES, 32'h0, "PASS_CYCLES after reset");
@@ -303,7 +343,7 @@
        check_staging(apb ? "staging registers after the APB reset" : "staging registers kept through the core reset");
      endtask
  
-@@ -1326,6 +1524,7 @@
+@@ -1326,6 +1530,7 @@
            stage_compute(4, 4, 0, 0, 1'b0);
            commit(1'b1);
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS during the core reset");
@@ -311,7 +351,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -1471,6 +1670,7 @@
+@@ -1471,6 +1676,7 @@
              if (status[CONFIGURED] || status[COMMIT_PENDING])
                fail($sformatf("STATUS %03h after the reset: a configuration or commit survived", status));
            end
@@ -319,7 +359,7 @@
            if (apb)
              check_staging("staging registers after the APB reset");
            if (offset % 4 == 1)
-@@ -1518,6 +1718,7 @@
+@@ -1518,6 +1724,7 @@
          apb_wait_allowed = 1'b0;
          for (int read = 0; read < 6; read++)
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS after the APB reset, rst_n held");
@@ -327,7 +367,7 @@
          check_staging("staging registers after the APB reset, rst_n held");
          expect_read(ADDRESS_ID, ID_VALUE, "ID after the APB reset, rst_n held");
          stage_compute(4, 4, 0, 0, 1'b0);
-@@ -2035,9 +2236,9 @@
+@@ -2035,9 +2242,9 @@
  
      // APB RUN
      task run_apb();
@@ -340,7 +380,7 @@
        logic [31:0] unused;
  
        phase = "reset values";
-@@ -2048,6 +2249,7 @@
+@@ -2048,6 +2255,7 @@
        check_staging("reset values");
        expect_read(ADDRESS_VEC_GROUPS, 32'd64, "VEC_GROUPS reset value");
        expect_read(ADDRESS_LOAD_ROWS, 32'd256, "LOAD_ROWS reset value");
@@ -348,7 +388,7 @@
  
        phase = "field widths";
        write_staging(ADDRESS_MODE, 32'hFFFF_FFFF);
-@@ -2071,6 +2273,9 @@
+@@ -2071,6 +2279,9 @@
        check_staging("after refused writes");
        expect_read(ADDRESS_ID, ID_VALUE, "ID after a refused write");
        expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused writes");
@@ -358,7 +398,7 @@
  
        phase = "CTRL";
        expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD");
-@@ -2156,6 +2361,7 @@
+@@ -2156,6 +2367,7 @@
            stage_compute(4, 4, 0, 0, 1'b0);
            commit(1'b1);
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS after a commit in core reset");
@@ -366,7 +406,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -2715,6 +2921,586 @@
+@@ -2715,6 +2927,609 @@
                   sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
      endfunction
  
@@ -550,12 +590,21 @@
 +    endfunction
 +
 +    // SINGLE STALL SWEEP
-+    // One stall at a time, placed 1 to 21 clk edges after the last clk edge
-+    // before a read (reads come every 20.46 clk periods), with that read's
-+    // pclk edge in each quarter of the clk period. The offset of a read is its
-+    // last clk edge before the pclk edge that decides it, less the stall's edge.
-+    localparam real SWEEP_PCLK_PERIOD = 10.23;
-+    localparam int SWEEP_SHIFTS = 21;
++    // One stall at a time, placed 1 to N clk edges after the last clk edge
++    // before a read, with that read's pclk edge in each quarter of the clk
++    // period. The offset of a read is its last clk edge before the pclk edge
++    // that decides it, less the stall's edge.
++    //
++    // Both follow from the clk period of the run. Reads come every two pclk
++    // periods, and the sweep's pclk period makes that spacing a whole number
++    // of clk periods and about 0.46 more, so that the deciding pclk edge moves
++    // through the clk period from read to read. It is the shortest such
++    // period not under 10.23 ns, on the 2 ps grid that keeps its half period
++    // exact. N is the spacing rounded up, so that the shifts reach every clk
++    // edge between two reads. At 1 ns this is 10.23 ns and N = 21, and at
++    // 910 ps (909 ps as the simulator runs it) 10.674 ns and N = 24.
++    localparam real SWEEP_PCLK_FLOOR = 10.23;
++    localparam real SWEEP_STEP = 0.46;
 +    localparam int SWEEP_FIRST_OFFSET = -20;
 +    localparam int SWEEP_LAST_OFFSET = 100;
 +
@@ -565,6 +614,17 @@
 +    int single_first_seen;
 +    int single_last_missed;
 +    int single_quarter_count [4];
++    real sweep_pclk_period;
++    real sweep_spacing;                // clk periods from one read to the next
++    int sweep_shifts;
++
++    function void plan_single_stall_sweep();
++      real whole;
++      whole = $ceil(2.0 * SWEEP_PCLK_FLOOR / clk_period_seen - SWEEP_STEP - 1.0e-6);
++      sweep_pclk_period = 0.002 * $floor((whole + SWEEP_STEP) * clk_period_seen / 0.004 + 0.5);
++      sweep_spacing = 2.0 * sweep_pclk_period / clk_period_seen;
++      sweep_shifts = int'($ceil(sweep_spacing - 1.0e-6));
++    endfunction
 +
 +    function void note_stall_read(logic [31:0] value, realtime decided);
 +      int offset;
@@ -589,12 +649,13 @@
 +    task run_single_stall_sweep();
 +      realtime decided;
 +      longint taken;
-+      pclk_period = SWEEP_PCLK_PERIOD;
++      plan_single_stall_sweep();
++      pclk_period = sweep_pclk_period;
 +      single_first_seen = SWEEP_LAST_OFFSET + 1;
 +      single_last_missed = SWEEP_FIRST_OFFSET - 1;
 +      start_stall_reader();
 +      for (int target = 0; target < 4; target++)
-+        for (int shift = 1; shift <= SWEEP_SHIFTS; shift++) begin
++        for (int shift = 1; shift <= sweep_shifts; shift++) begin
 +          phase = $sformatf("single stall %0d edges after a read, quarter %0d", shift, target);
 +          single_stall_base = stall_monitor.total();
 +          taken = tx_count;
@@ -623,8 +684,10 @@
 +      stop_stall_reader();
 +      pclk_period = PCLK_PERIOD;
 +
++      $display("single stall sweep: clk %0.3f ns, pclk %0.3f ns, reads every %0.3f clk periods, shifts 1 to %0d",
++               clk_period_seen, sweep_pclk_period, sweep_spacing, sweep_shifts);
 +      $display("single stall sweep: %0d stalls, the read ahead of each in quarters %0d %0d %0d %0d of the clk period",
-+               4 * SWEEP_SHIFTS, single_quarter_count[0], single_quarter_count[1], single_quarter_count[2],
++               4 * sweep_shifts, single_quarter_count[0], single_quarter_count[1], single_quarter_count[2],
 +               single_quarter_count[3]);
 +      $display("single stall sweep: reads at offsets %0d to %0d, first that held the stall at %0d, last that did not at %0d",
 +               SWEEP_FIRST_OFFSET, SWEEP_LAST_OFFSET, single_first_seen, single_last_missed);
@@ -953,7 +1016,7 @@
      // RUN CONTROL
      task finish_run();
        collect_model_faults();
-@@ -2750,6 +3536,7 @@
+@@ -2750,6 +3565,7 @@
        #13.1;
        set_reset_pins(1'b1, 1'b1);
        #0;
@@ -961,7 +1024,7 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2759,8 +3546,22 @@
+@@ -2759,8 +3575,22 @@
          "workload": run_workload();
          "sparse": run_sparse();
          "slices": run_slices();
@@ -986,7 +1049,7 @@
          "reset_apb": run_reset_apb();
          "reset_cdc": run_reset_cdc();
          "modes": run_modes();
-@@ -2769,6 +3570,10 @@
+@@ -2769,6 +3599,10 @@
          "reset_nested": run_nested_resets();
          "fp": run_fp();
          "random": run_random();
@@ -997,7 +1060,7 @@
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2776,8 +3581,11 @@
+@@ -2776,8 +3610,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");
@@ -1071,7 +1134,7 @@
 +  endclass
 +
  endpackage
---- /dev/null
+--- a/tb/stu_stall_preload.sv
 +++ b/tb/stu_stall_preload.sv
 @@ -0,0 +1,35 @@
 +module stu_stall_preload (
