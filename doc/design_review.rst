@@ -383,7 +383,9 @@ Runs below are scenarios of the ECO's bench on the patched RTL, which the
      - ``drain_stalls``: 84 single stalls with reads from 20 edges before
        to 100 after, in each quarter of the ``clk`` period; the first read
        that holds the stall came at 40 edges and the last that missed it
-       at 60. Since 40e1078 the same sweep also runs with synchronizers that
+       at 60. At 909 ps the sweep takes 96 stalls, and the first and last
+       came at 46 and 69 edges (41.9 and 62.8 ns, run
+       ``stall_sweep_grades``). Since 40e1078 the same sweep also runs with synchronizers that
        resolve late, in the simulator and not in sign-off's bench: at seeds
        1 to 8 the last read that missed the stall came 66 to 80 edges after
        it, inside the 8-``pclk`` window (run record ``bench_misses``).

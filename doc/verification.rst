@@ -1034,7 +1034,8 @@ Release 1.2
 
 Release 1.2's bench is the released one with ``eco/tb.patch`` applied, run
 on the patched RTL (``make eco-bench TEST=NAME``, and the sign-off bench
-check of ``signoff/stu_top_eco.toml``). It was written from the interface
+check of ``signoff/stu_top_eco.toml``, and at 909 ps that of
+``signoff/stu_top_1100.toml``). It was written from the interface
 note's release 1.2 section, not from the RTL patch. It expects ``ID``
 0x53545502, takes 0x03C as a read-only register and 0x044 as the unmapped
 address of the APB run, and keeps its own count of egress stalls: the
@@ -1080,7 +1081,8 @@ Each scenario can also be run alone under its own name.
    * - Scenario
      - What it drives
    * - ``drain_stalls``
-     - 84 single stalls with reads from 20 edges before to 100 after, in
+     - single stalls at every shift up to the reads' spacing (84 at 1 ns,
+       96 at 909 ps) with reads from 20 edges before to 100 after, in
        each quarter of the ``clk`` period; 600 edges of ``tx_ready`` low
        with nothing offered; stalls of 1 and 4 edges at a drain's first
        result and at its last; a 300-edge and a 40-edge stall while the
@@ -1100,9 +1102,55 @@ Each scenario can also be run alone under its own name.
        unit is idle, then one result held until the count has wrapped and
        run on 1000 past 0, with every read on both sides judged
 
-In ``drain_stalls`` the first read that held a stall came 40 edges after
-it and the last that missed it 60 edges after, inside the window. Each new
-check was seen to fail once on a scratch copy of the patched RTL that was
+The single-stall sweep is laid out from the ``clk`` period of the run.
+Reads of ``DRAIN_STALLS`` come every two ``pclk`` periods, and the sweep
+sets ``pclk`` so that this spacing is a whole number of ``clk`` periods
+and about 0.46 more. The deciding ``pclk`` edge then moves through the
+``clk`` period from read to read, and each stall takes the first read of
+the next five that falls in the wanted quarter. The period is the shortest
+such period not under 10.23 ns, on a 2 ps grid so that its half period is
+exact. Each stall is placed 1 to N ``clk`` edges after the last edge
+before that read, with N the spacing rounded up, so that the shifts reach
+every edge between two reads. The bench measures the ``clk`` period
+between edges, because the simulator rounds each half period to 1 ps and
+runs the grade's 909 ps as 910 ps. The sweep fails unless every offset
+from -20 to 100 is read, each quarter gets a read, every planned stall
+meets an offered result and every read agrees with the stall monitor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``drain_stalls`` sweep
+     - 1.0 GHz
+     - 1.1 GHz grade
+   * - ``clk`` as run, sweep's ``pclk``
+     - 1.000 ns, 10.230 ns
+     - 0.910 ns, 10.674 ns
+   * - Reads apart, shifts
+     - 20.460 ``clk`` periods, 1 to 21
+     - 23.459 ``clk`` periods, 1 to 24
+   * - Stalls, reads ahead of them by quarter
+     - 84, 22 24 18 20
+     - 96, 23 26 24 23
+   * - Offsets read
+     - every one from -20 to 100
+     - every one from -20 to 100
+   * - First read that held the stall, last that missed it
+     - 40 and 60 edges after it
+     - 46 and 69 edges after it (41.9 and 62.8 ns)
+
+Both columns come from sign-off's bench on the patched RTL at 7d34dc7
+(run ``stall_sweep_grades``, ``runs/release_1_4_1.rst``). At 1.0 GHz the
+sweep is release 1.2's, and every run's log equals ``release_1_4``'s.
+Release 1.4's sweep, with 21 shifts and ``pclk`` at 10.23 ns, missed
+eight offsets at 909 ps (run record ``grade_1100``). The mended sweep cut
+back to 21 shifts in a scratch copy fails the same rule at 909 ps with
+``single stall sweep: no read at offset 0`` and eight more offsets. With
+the measured period, the race sweeps in ``modes`` meet at 909 ps the same
+orders at every offset and phase as at 1.0 GHz.
+
+Each new check was seen to fail once on a scratch copy of the patched RTL that was
 never committed:
 
 .. list-table::
@@ -1174,19 +1222,10 @@ stream, so some released runs take other stimulus under the patch
 Misses and known weaknesses
 ---------------------------
 
-At 1.0 GHz no run fails. At the 1.1 GHz grade's 909 ps one run fails and
-stays a listed miss:
-
-- ``stalls`` of release 1.2's bench fails at 909 ps on the RTL and on both
-  netlists with ``single stall sweep: no read at offset 0`` and seven more
-  offsets (1, 23, 45, 46, 68, 90, 91). The sweep places each stall 1 to 21
-  clk edges after a read and reads every 20.46 ns, which it lays out for a
-  1 ns clock. At 909 ps the reads are 22.5 edges apart, so those offsets
-  get no read and the sweep's coverage rule fails. Every read that was
-  taken matched the stall monitor. The bench is locked for the grade, so
-  the grade's sign-off lists the run, and the mutants and coverage that
-  need it, as open (run record ``grade_1100``). At 909 ps the stall count
-  is therefore judged only at the offsets that the sweep reached.
+No run fails at either grade's period. Release 1.4 listed ``stalls`` at
+909 ps as a miss, since its single-stall sweep was laid out for a 1 ns
+clock. The sweep now follows the run's period (see `Release 1.2`_), and
+run ``stall_sweep_grades`` closed the miss.
 
 - Late synchronizer resolution runs in ``make bench-late`` and ``make
   eco-bench-late`` (in CI and in ``make signoff``) and where

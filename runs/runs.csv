@@ -85,3 +85,7 @@ release_1_4,92c2f02,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: SI
 release_1_4,92c2f02,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: SIGNOFF PASS with 32 checks in make signoff and with the release bars (faults 5 of 5); own checks; accept top; late runs; timed runs at SS and FF; record release_1_4
 release_1_4,92c2f02,stu_tile_1100,final,31.4,0.0,9.8,,0,22293,3182.5,release run: SIGNOFF PASS with 28 checks in make signoff and with the release bars; record release_1_4
 release_1_4,92c2f02,stu_top_1100,final,81.4,0.0,10.6,,0,13267,2109.1,release run: SIGNOFF OPEN with 26 checks passed in make signoff and SIGNOFF FAIL with the release bars on the pending bench items (stalls sweep at 909 ps); own checks; accept top; timed runs at SS and FF pass; power 126.73 mW; record release_1_4
+stall_sweep_grades,7d34dc7,stu_top_eco,bench,,,,,,,,sign-off bench on the patched RTL at 1.0 GHz: 16 of 16; single-stall sweep 84 stalls at pclk 10.230 ns and shifts 1 to 21 as in release 1.2; every run log equal to release_1_4's; record release_1_4_1
+stall_sweep_grades,7d34dc7,stu_top_1100,bench,,,,,,,,sign-off bench at 909 ps: 16 of 16; sweep 96 stalls at pclk 10.674 ns and shifts 1 to 24; offsets -20 to 100 all read; fails only on the five pending rows; scratch with 21 shifts fails (no read at offset 0 and 8 more); record release_1_4_1
+top_1100_function,7d34dc7,stu_top_1100,function,,,,,,,,pending rows removed: bench 16/16; gatesim 24/24; lines 898/898; branches 353/353; mutants 30/30 and 18/20; record release_1_4_1
+eco_function_141,7d34dc7,stu_top_eco,function,,,,,,,,bench 16/16; gatesim 24/24; lines 898/898; branches 353/353; mutants 30/30 and 18/20; faults 5 of 5; record release_1_4_1
