@@ -9,6 +9,38 @@ then runs the sign-off command with its release bars (``signoff run
 --release``). Only SIGNOFF PASS counts as signed off. Each figure below
 names the run and commit that gave it.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 signs off the 1.1 GHz grade's top. It changes the ECO bench
+(``eco/tb.patch``) and the make and CI steps that run it, and no RTL,
+constraint, flow script or limit, so every database of release 1.4 is
+rebuilt unchanged. The record is ``runs/release_1_4_1.rst``.
+
+What changed:
+
+- Release 1.2's single-stall sweep follows the ``clk`` period of the run.
+  Its ``pclk`` period and stall shifts were fixed for 1 ns and left eight
+  read offsets untried at 909 ps. At 1.0 GHz the sweep is unchanged (84
+  stalls, ``pclk`` at 10.23 ns), and at 909 ps it takes 96 stalls with
+  ``pclk`` at 10.674 ns and reads every offset from -20 to 100.
+- The bench measures the ``clk`` period between edges, because the
+  simulator runs 909 ps as 910 ps. The race sweeps in ``modes`` then meet
+  the same orders at 909 ps as at 1.0 GHz.
+- ``make bench`` and the late synchronizer runs take the grade's period,
+  and the 1.1 GHz grade's ``make signoff`` runs the ECO bench's late runs.
+- CI runs the grade's top bench, and runs release 1.1's function step with
+  its mutants beside the other steps.
+
+Release run ``release_1_4_1`` on 5a1bf0f: ``make signoff`` passed in
+8,190 s, and ``signoff run --release`` gave SIGNOFF PASS for all five
+configurations, ``stu_top_1100`` with 30 checks. Every database was
+rebuilt unchanged, and every figure of release 1.4 came out again. In the
+release draw at 909 ps, mutant 24 (``activation_inf``, which cannot change
+an output) survived, so the grade's top caught 29 of 30 over all modules.
+Open: the timed simulations' gaps of release 1.3, the late synchronizer
+model outside sign-off's bench, and about 10 ps of hold margin at FF.
+
 Release 1.4
 -----------
 

@@ -1029,6 +1029,14 @@ did. The model and the
 preload of release 1.3 are not in these runs (see `Late synchronizer
 resolution`_).
 
+At 909 ps the 1.1 GHz grade's top (release 1.4.1, bench of 7d34dc7) covers
+898 of 898 lines and 353 of 353 branches and catches 18 of 20 in control
+logic, with survivors 92 and 100 as above. Over all modules the
+development run ``top_1100_function`` caught 30 of 30 (4 and 24 set
+aside), and the release run ``release_1_4_1`` set aside only mutant 4 and
+left mutant 24, the ``activation_inf`` mutant above, a survivor (29 of
+30).
+
 Release 1.2
 -----------
 

@@ -124,7 +124,8 @@ netlists (``gatesim``). Mutants and coverage do not run, since they need
 every run to pass on the clean RTL. The bench is locked for this grade, so
 the five items stand in ``signoff/pending`` and the top's sign-off is
 open. The same RTL and bench pass all four checks at 1.0 GHz in
-``stu_top_eco``.
+``stu_top_eco``. Release 1.4.1 lays the sweep out from the run's ``clk``
+period and closes the five items (``runs/release_1_4_1.rst``).
 
 Timed simulations
 -----------------

@@ -104,3 +104,104 @@ Both runs set aside mutants 4 and 24 by rule, and left survivors 92 and 100
 in control logic, the two that ``doc/verification.rst`` shows cannot change
 an output. These equal release 1.3's figures. The five rows then left
 ``signoff/pending``, which is empty again.
+
+Release run
+-----------
+
+Run ``release_1_4_1`` is a fresh clone of **5a1bf0f** beside the lock,
+with an empty build folder and eight threads. ``make signoff
+TOOL_THREADS=8`` built and signed off both grades side by side:
+
+.. code-block:: text
+
+   == grade 1000
+   power sources match the grid
+   frozen exceptions match the ECO
+   top pins match the 1.0 GHz grade's floorplan
+   SIGNOFF PASS stu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS stu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS stu_top_eco: 32 passed; not applicable: antenna, rebuilt
+   own checks passed
+   own checks passed
+   budgets at SS: passed
+   budgets at FF: passed
+   accept top: PASS
+   late resolution runs: released bench passed
+   late resolution runs: ECO bench passed
+   gls-timed SS: PASS
+   timed scan shift SS: PASS
+   gls-timed FF: PASS
+   timed scan shift FF: PASS
+   == grade 1100
+   power sources match the grid
+   SIGNOFF PASS stu_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS stu_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks passed
+   budgets at SS: passed
+   budgets at FF: passed
+   accept top: PASS
+   late resolution runs: ECO bench passed
+   gls-timed SS: PASS
+   timed scan shift SS: PASS
+   gls-timed FF: PASS
+   timed scan shift FF: PASS
+   make signoff: 8190 s, exit 0
+
+The ``--release`` runs began once ``make signoff`` had built each level, and
+ran two or three at a time beside its later steps on four threads each, so
+their times are not those of a quiet machine.
+
+=================  ====================================  ================  ========
+Configuration      Verdict with ``--release``            Lock, record      Time
+=================  ====================================  ================  ========
+``stu_tile``       SIGNOFF PASS, 28 passed               pass, 19 of 19    2,573 s
+``stu_top``        SIGNOFF PASS, 30 passed               pass, 20 of 20    4,099 s
+``stu_top_eco``    SIGNOFF PASS, 32 passed               pass, 20 of 20    4,784 s
+``stu_tile_1100``  SIGNOFF PASS, 28 passed               pass, 19 of 19    2,531 s
+``stu_top_1100``   SIGNOFF PASS, 30 passed               pass, 20 of 20    4,099 s
+=================  ====================================  ================  ========
+
+``stu_top_eco`` caught faults 5 of 5 and met goals 8 of 8 (nets rerouted
+1,537, at most 1,876). It covered 898 of 898 lines and 353 of 353
+branches and caught 30 of 30 mutants over all modules (4 and 24 set
+aside) and 18 of 20 in control logic, as in release 1.3.
+``stu_top_1100`` covered 898 of 898 lines and 353 of 353 branches, and
+caught 18 of 20 mutants in control logic. Over all modules its draw set
+aside only mutant 4 and left mutant 24 a survivor, 29 of 30::
+
+   survivor 24 (all): rtl/stu_lane.sv:104: 'activation[6:0] == 7'h00' stuck at 1, in the logic of u_tile_4.lane[2].u_lane.operand[1].activation_inf
+
+This is the ``activation_inf`` mutant that ``doc/verification.rst``
+(Mutants and coverage) shows cannot change an output: it marks a NaN
+activation as an infinity too, and that activation already makes the
+product a NaN. The same mutant survived one of two ECO runs at 1.0 GHz in
+release 1.3. The development run ``top_1100_function`` set it aside by rule
+and caught 30 of 30.
+
+Unchanged: the five levels rebuilt with ``final.def``, ``final.v`` and
+``synth.v`` byte-identical to release 1.4's, and their GDS equal record
+for record apart from the library and structure time stamps. Every figure
+of the five ``make signoff`` reports and of the ``--release`` reports
+equals ``release_1_4``'s, run times aside, except the coverage and mutant
+figures that ``stu_top_1100`` now has. Power at TT is therefore still
+116.59 mW at 1.0 GHz and 126.73 mW at 1.1 GHz, since the ``workload``
+run's log is unchanged at both periods.
+
+The late synchronizer runs of the ECO bench passed at both periods. At
+1.0 GHz the last read that missed a single stall came 79 edges after it,
+and at 909 ps 91 edges (82.8 ns), inside the 8-``pclk`` windows of 81.8
+and 85.4 ns.
+
+CI on 5a1bf0f (fresh clone, empty HOME, four jobs, beside the release
+run): 26 passed, 0 failed, in 1,654 s. The function step ran 1,646 s on
+two jobs in the background, and the other 25 steps 953 s on the other two.
+
+Not run or open
+---------------
+
+- No timed simulation runs in CI, and the timed runs keep release 1.3's
+  gaps: no TT corner, one seed a corner, no OCV or clock uncertainty, SRAM
+  typical delays.
+- Sign-off's bench still runs without the late synchronizer model and the
+  preload.
+- Hold at FF keeps about 10 ps of margin at both levels in both grades.

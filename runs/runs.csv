@@ -89,3 +89,8 @@ stall_sweep_grades,7d34dc7,stu_top_eco,bench,,,,,,,,sign-off bench on the patche
 stall_sweep_grades,7d34dc7,stu_top_1100,bench,,,,,,,,sign-off bench at 909 ps: 16 of 16; sweep 96 stalls at pclk 10.674 ns and shifts 1 to 24; offsets -20 to 100 all read; fails only on the five pending rows; scratch with 21 shifts fails (no read at offset 0 and 8 more); record release_1_4_1
 top_1100_function,7d34dc7,stu_top_1100,function,,,,,,,,pending rows removed: bench 16/16; gatesim 24/24; lines 898/898; branches 353/353; mutants 30/30 and 18/20; record release_1_4_1
 eco_function_141,7d34dc7,stu_top_eco,function,,,,,,,,bench 16/16; gatesim 24/24; lines 898/898; branches 353/353; mutants 30/30 and 18/20; faults 5 of 5; record release_1_4_1
+release_1_4_1,5a1bf0f,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: make signoff (both grades; 8190 s; exit 0) and signoff run --release SIGNOFF PASS with 28 checks; databases and figures equal release_1_4; record release_1_4_1
+release_1_4_1,5a1bf0f,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: SIGNOFF PASS with 30 checks in make signoff and with the release bars; figures equal release_1_4; record release_1_4_1
+release_1_4_1,5a1bf0f,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: SIGNOFF PASS with 32 checks in make signoff and with the release bars (faults 5 of 5; mutants 30/30 and 18/20); own checks; accept top; late runs; timed runs at SS and FF; record release_1_4_1
+release_1_4_1,5a1bf0f,stu_tile_1100,final,31.4,0.0,9.8,,0,22293,3182.5,release run: SIGNOFF PASS with 28 checks in make signoff and with the release bars; figures equal release_1_4; record release_1_4_1
+release_1_4_1,5a1bf0f,stu_top_1100,final,81.4,0.0,10.6,,0,13267,2109.1,release run: SIGNOFF PASS with 30 checks in make signoff and with the release bars (bench at 909 ps; lines 898/898; branches 353/353; mutants 29/30 with survivor 24 and 18/20); own checks; accept top; late runs; timed runs at SS and FF; record release_1_4_1

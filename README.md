@@ -14,18 +14,18 @@ macros.
 
 ## Targets and results
 
-The 1.0 GHz grade is release 1.3, release run `release_1_3` on 9d1c200, and
-its top is release 1.2's changed top (`stu_top_eco`). Release 1.3 keeps
-release 1.2's databases and netlists unchanged, so rows that name
-`release_1_2` (db1e978) give figures that `release_1_3` did not print
-again. The 1.1 GHz grade (`stu_tile_1100`, `stu_top_1100`) is held to the
-same locked limits, but with `clk` and the crossing bounds at 0.909 ns and
-the SRAMs at 4.4 and 2.2 mW for IR analysis. Its figures come from the release
-run `release_1_4` on 92c2f02 (`runs/release_1_4.rst`), whose databases
-equal those of the development runs `tile_1100_first` and `top_1100_first`
-(`runs/grade_1100.rst`); `make ... GRADE=1100` builds it. The same run
-rebuilt the 1.0 GHz grade and gave every figure of its reports as
-`release_1_3` did.
+The current release is 1.4.1, release run `release_1_4_1` on 5a1bf0f
+(`runs/release_1_4_1.rst`). It changes only the testbench of release 1.2's
+function, and it rebuilt every database of both grades unchanged, so the
+layout figures below still name the run that first printed them.
+The 1.0 GHz grade's top is release 1.2's changed top (`stu_top_eco`), and
+rows that name `release_1_2` (db1e978) or `release_1_3` (9d1c200) give
+figures that later release runs printed again unchanged. The 1.1 GHz grade
+(`stu_tile_1100`, `stu_top_1100`) is held to the same locked limits, but
+with `clk` and the crossing bounds at 0.909 ns and the SRAMs at 4.4 and
+2.2 mW for IR analysis. Its layout figures come from the release run
+`release_1_4` on 92c2f02 (`runs/release_1_4.rst`), and `make ...
+GRADE=1100` builds it.
 
 | Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Run of the 1.0 GHz figure |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ rebuilt the 1.0 GHz grade and gave every figure of its reports as
 | Scan chains | at most 700 flops | tile 5 of 602 or 603, top 45 chains | tile 5 of 602 or 603, top 45 chains, at most 700 | `release_1_2` |
 | Power at TT, workload | stated with its cause | 116.59 mW | 126.73 mW (leakage 1.82 mW top, 0.053 mW a tile) | `release_1_3` |
 | ECO `[frozen]` and size | `[frozen]` table, goals from the patched synthesis | 7 of 7, cells added 796 (968), removed 189 (475), moved 0 (0), nets rerouted 1,537 (1,876) | not an ECO: full flow | `release_1_3` |
-| Bench coverage and mutants | at release 1.2's figures | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | open: the bench's `stalls` sweep fails at 909 ps | `release_1_3` |
+| Bench coverage and mutants | at release 1.2's figures | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | lines 898 of 898, branches 353 of 353, mutants 29 of 30 and 18 of 20 (`release_1_4_1`) | `release_1_3` |
 | Timed simulation, SS and FF | results equal the model, no timing-check row | 800 results equal, 0 rows | 800 results equal, 0 rows | `release_1_3` |
 | Timed scan shift, SS and FF | every chain at 100 MHz | 45 chains of 26,804 flops, 0 rows | 45 chains of 26,804 flops, 0 rows | `release_1_3` |
 | Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | `accept top: PASS` | `accept top: PASS` | `release_1_3` |
@@ -58,45 +58,36 @@ corners, so every figure on a path through them is an estimate.
 
 ## Status
 
-Closed at 1.0 GHz:
+Both grades are signed off in release 1.4.1, release run `release_1_4_1`
+on 5a1bf0f: `make signoff` from an empty build folder, then `signoff run
+--release` on each configuration.
 
-- `SIGNOFF PASS` for `stu_tile`, `stu_top` and `stu_top_eco` in `make
-  signoff` and again with the release bars, in `release_1_3` on 9d1c200
-  and again in `release_1_4` on 92c2f02.
-  The own checks, the budgets, the acceptance of the top abstract, the late
-  synchronizer runs and the timed runs passed in the same run.
-- The 0.043 mW rise of power at TT in `release_1_3` is traced to the
-  bench's longer power-on reset (`runs/power_trace_13.rst`).
-
-The 1.1 GHz grade, in `release_1_4` on 92c2f02:
-
-- `SIGNOFF PASS stu_tile_1100: 28 passed`, in `make signoff` and with the
-  release bars. It closed on the first attempt, with threshold swaps by
-  slack and no other lever.
-- `stu_top_1100` passes every sign-off check but the bench's
-  (`SIGNOFF OPEN ... 26 passed` in `make signoff`, and so `SIGNOFF FAIL`
-  with the release bars). The locked bench's single-stall sweep of release
-  1.2 is laid out for a 1 ns clock and leaves eight read offsets untried at
-  909 ps, so `bench`, `gatesim` (that run), `mutants` and `coverage` stand
-  in `signoff/pending`. The same RTL and bench pass them at 1.0 GHz.
-- The own checks, the acceptance of the grade's top abstract, the timed
-  simulation at SS and FF and the timed scan shift at 100 MHz pass.
-- `make signoff` builds and signs off both grades side by side in 2 h 2 min
-  from an empty build folder. CI also places the grade's tile and runs its
-  floorplan and early checks: 25 steps passed, 0 failed, in 1,975 s on
-  a49c23b (fresh clone, empty HOME, four jobs).
+- 1.0 GHz: `SIGNOFF PASS` for `stu_tile` (28 passed), `stu_top` (30) and
+  `stu_top_eco` (32, faults 5 of 5).
+- 1.1 GHz: `SIGNOFF PASS` for `stu_tile_1100` (28) and `stu_top_1100` (30).
+  Release 1.4 had left the grade's top open on the bench's single-stall
+  sweep, which was laid out for a 1 ns clock. The sweep now follows the
+  run's `clk` period (`doc/verification.rst`, Release 1.2).
+- In both grades the own checks, the budgets, the acceptance of the top
+  abstract, the late synchronizer runs, and the timed simulation and
+  timed scan shift at SS and FF passed in the same run.
+- Every database of release 1.4 was rebuilt unchanged, with every figure
+  of its reports.
+- CI: 26 steps passed, 0 failed, in 1,654 s on 5a1bf0f (fresh clone,
+  empty HOME, four jobs). Release 1.1's function step took 1,646 s on two
+  jobs in the background, and the other steps 953 s on the other two, of
+  which 192 s and 173 s were the two grades' top benches.
 
 Open:
 
-- The 1.1 GHz grade's top is not signed off: its bench's `stalls` sweep
-  at 909 ps (above).
 - The timed simulations take no OCV derate or clock uncertainty, run one
   seed a corner and leave out TT, and CI runs none of them.
 - Sign-off's bench runs without the late synchronizer model and the
   `DRAIN_STALLS` preload, which the simulator runs instead.
 - Hold at FF has about 10 ps of margin at both levels in both grades.
 - The misses and mutant survivors in `doc/verification.rst` (Misses and
-  known weaknesses, Mutants and coverage).
+  known weaknesses, Mutants and coverage). At 909 ps the release draw left
+  mutant 24, which cannot change an output, a survivor.
 
 `doc/releases.rst` gives each release, its runs and what it left open.
 
@@ -121,7 +112,7 @@ make checks                  # own checks of targets that sign-off does not meas
 make handoff                 # GDS, LEF, Liberty, netlist, SPEF, SDF and SDC of both levels in build/handoff (build/handoff_1100)
 make accept-top              # core integration's acceptance of the top abstract
 make bench TEST=fp           # one bench run in the simulator (runs are listed in design.json)
-make eco-bench TEST=stalls   # one run of release 1.2's bench on the patched RTL
+make eco-bench TEST=stalls   # one run of release 1.2's bench on the patched RTL (GRADE=1100: at 909 ps)
 make bench-late              # every bench run with late synchronizer resolution (eco-bench-late for the ECO)
 make gls-timed CORNER=ss     # timed gate-level simulation of the unit, then the timed scan shift (ss or ff)
 ```
@@ -142,9 +133,10 @@ checkout. Every result is rebuilt from committed files.
   core integration.
 - `doc/verification.rst` and `doc/checks.rst`: the testbench and the own
   checks.
-- `doc/releases.rst`: the history of releases 1.0 to 1.3.
-- `runs/release_1_0.rst` to `runs/release_1_3.rst`: the release runs, their
-  verdict lines and goals.
+- `doc/releases.rst`: the history of releases 1.0 to 1.4.1.
+- `runs/release_1_0.rst` to `runs/release_1_4_1.rst`: the release runs,
+  their verdict lines and goals.
+- `runs/grade_1100.rst`: the 1.1 GHz grade's development runs.
 - `runs/eco_drain_stalls.rst`: release 1.2's ECO.
 - `runs/`: the run table (`runs/runs.csv`) and records of deciding runs.
 
