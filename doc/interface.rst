@@ -434,7 +434,9 @@ The core applies a committed configuration only at a clean boundary:
 
 Once a commit is pending in compute mode, the ingress finishes the vector
 that it is receiving and then holds ``rx_ready`` low, so the boundary is
-reached. A drain may still be in progress when the new configuration is
+reached. In load mode a pending commit holds ``rx_ready`` low until it is
+applied if the load has not taken its first message, and otherwise the load
+goes on to its end. A drain may still be in progress when the new configuration is
 applied. A vector that is waiting in a buffer when a compute configuration
 is applied is run under the new configuration.
 

@@ -153,14 +153,22 @@ module stu_ingress #(
 
   // HANDSHAKE REGISTER
   // Computed from the state after this cycle, so that a commit, a full buffer
-  // or the last message of a load closes the port in the next cycle.
+  // or the last message of a load closes the port in the next cycle. A commit
+  // that waits before a load's first message closes it too, as one does
+  // between vectors, so that no commit is applied in a cycle that takes a
+  // message.
+  logic load_started;
+  logic next_load_started;
   logic next_rx_ready;
+
+  assign load_started = row_message != '0 || rows_done != '0;
+  assign next_load_started = ~apply & (load_started | (accept & mode_load));
 
   always_comb begin
     if (!next_configured) begin
       next_rx_ready = 1'b0;
     end else if (next_mode_load) begin
-      next_rx_ready = ~next_load_done & ~next_load_closed;
+      next_rx_ready = ~next_load_done & ~next_load_closed & ~(next_commit_waiting & ~next_load_started);
     end else begin
       next_rx_ready = next_vector_open | (~buffer_full[next_fill_target] & ~next_commit_waiting);
     end
@@ -286,8 +294,7 @@ module stu_ingress #(
   assign load_complete = message_valid & mode_load & message_load_end;
 
   // CLEAN BOUNDARY
-  assign boundary = ~message_valid & (mode_load ? load_done | load_closed | (row_message == '0 && rows_done == '0)
-                                                : ~vector_open);
+  assign boundary = ~message_valid & (mode_load ? load_done | load_closed | ~load_started : ~vector_open);
 
 `ifndef SYNTHESIS
   // Checks wait for the first reset, so that a random start state is not judged.
@@ -302,6 +309,11 @@ module stu_ingress #(
   ready_only_when_open : assert property (
     @(posedge clk) disable iff (reset_port !== 1'b0 || !reset_port_seen)
     rx_ready |-> configured
+  );
+
+  apply_takes_no_message : assert property (
+    @(posedge clk) disable iff (reset_port !== 1'b0 || !reset_port_seen)
+    apply |-> !accept
   );
 `endif
 
