@@ -390,9 +390,11 @@ module stu_top #(
   );
 
   // STATUS
+  // The completing message keeps BUSY up for the cycle before its buffer
+  // reads full.
   logic busy;
 
-  assign busy = vector_open | (|buffer_full) | feeder_busy | drain_busy;
+  assign busy = vector_open | vector_complete | (|buffer_full) | feeder_busy | drain_busy;
   assign core_status_word = {kept, buffer_full, busy, weights_ready, configured & mode_load, configured,
                              pass_cycles, pass_count, skip_count};
 
