@@ -316,7 +316,8 @@ All registers are 32 bits wide and sit at word addresses. Reserved bits read
      - ``SKIP_COUNT``
      - RO
      - 0
-     - zero groups dropped since reset, wraps
+     - zero groups dropped at the ingress since reset, wraps. Groups that a
+       vector never received are not counted.
    * - 0x034
      - ``PASS_COUNT``
      - RO
