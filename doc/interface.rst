@@ -332,10 +332,12 @@ All registers are 32 bits wide and sit at word addresses. Reserved bits read
 
 No register field depends on the number of lanes, so every field keeps its
 width at 160 outputs and twelve weight macros. The fields count groups
-(``VEC_GROUPS``, ``PASS_GROUPS``, ``ACT_BASE``), weight rows (``WGT_BASE``,
-``LOAD_ROWS``) and cycles, which the 256-word depth of the activation
-buffers and of the weight macros bounds, and ``PASS_CYCLES`` reaches 256 at
-most. No register holds an output index or a macro number.
+(``VEC_GROUPS``, ``PASS_GROUPS``, ``ACT_BASE``) and weight rows
+(``WGT_BASE``, ``LOAD_ROWS``), which the 256-word depth of the activation
+buffers and of the weight macros bounds, and cycles. ``PASS_CYCLES`` is four
+times the pass's nonzero groups, at most 256, plus the cycles in which its
+later slots wait for a drain that ``tx_ready`` holds back. No register holds
+an output index or a macro number.
 
 ``STATUS`` fields:
 
