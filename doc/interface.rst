@@ -368,7 +368,8 @@ an output index or a macro number.
        or a pass is running or draining
    * - 7:6
      - ``BUFFER_FULL``
-     - one bit for each activation buffer
+     - one bit for each activation buffer. Bit 6 is the buffer that the
+       first vector after a reset fills, bit 7 the other.
    * - 8
      - ``KEPT``
      - the accumulators hold kept sums
