@@ -472,7 +472,7 @@ closes the port, so in its request-first order the message is refused, not
 taken. A last load message that the unit has not taken within the window is
 therefore never taken in that load.
 
-Five cases meet on one resource. In three of them the order changes what the
+Six cases meet on one resource. In four of them the order changes what the
 unit does. In the last two the order is free, and both orders give the same
 outcome:
 
@@ -505,6 +505,12 @@ outcome:
        and ``rx_ready`` stays low until the next configuration is applied.
        The message stays in the router, so the next configuration that
        opens the port takes it first, unless the router withdraws it.
+   * - ``COMMIT`` of a load or a compute configuration against the first
+       message of an applied load that has taken none
+     - The load takes the message. The commit waits until the load
+       completes or a ``DISCARD`` ends it.
+     - The commit is applied, and the message goes to the new
+       configuration.
    * - ``COMMIT`` of a compute configuration against a later message of a
        vector (any message but the first, the last included)
      - The message is taken into the vector, which is received under the
@@ -566,8 +572,8 @@ Cases where requests meet
    * - A load of more rows than remain below row 256
      - Refused at the commit with ``apb_pslverr``.
    * - Compute commit against any message of a vector, load commit against
-       a later message of a vector, or discard against the last message of
-       a vector or of a load
+       a later message of a vector, commit against the first message of a
+       load, or discard against the last message of a vector or of a load
      - Either order, with the outcomes given in `Requests that meet a
        message`_. Against a later message of a vector both orders of a
        commit give the same outcome.
