@@ -585,6 +585,10 @@ Clocks and resets
 pins and act synchronously inside the unit, after a two-stage synchronizer
 and a tree of registers.
 
+Outside a reset, ``pclk`` may stop between transfers. For 8 ``pclk`` cycles
+after it restarts, a read of the sampled ``STATUS`` fields or the counters
+may return the sample taken when it stopped.
+
 .. list-table::
    :header-rows: 1
 
