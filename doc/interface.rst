@@ -629,7 +629,9 @@ On the APB side, ``STATUS.CORE_RESET`` is ``rst_n`` seen through a ``pclk``
 synchronizer and register tree, so it is set within 5 ``pclk`` cycles of
 ``rst_n`` falling and clears up to 5 ``pclk`` cycles after ``rst_n`` rises,
 when the core is already out of reset. A reset of ``presetn`` alone does not
-set it, since the core leaves that reset long before the APB side does. A commit written before the APB side sees the core reset is
+set it, since the core leaves that reset long before the APB side does.
+While ``CORE_RESET`` reads 1, the sampled ``STATUS`` fields and the counters
+read 0. A commit written before the APB side sees the core reset is
 lost with the reset: after any reset, ``CONFIGURED`` and ``COMMIT_PENDING``
 read 0 and software must commit again and reload the weights.
 
