@@ -349,8 +349,8 @@ Counts run from the cycle of the first event to the cycle of the second.
    * - From, to
      - Cycles
    * - last message of a vector taken, to the first slot's F0 of its pass
-       (feeder idle)
-     - 8
+       (feeder idle), where ``g`` is the pass's first nonzero group
+     - 8 + floor(``g`` / 32) - floor(``ACT_BASE`` / 32)
    * - macro read, to accumulator write
      - 7
    * - last slot's F0, to the drain's first read
