@@ -32,6 +32,7 @@ CLK_PERIOD_NS := 0.909
 else
 $(error GRADE is 1000 or 1100, not $(GRADE))
 endif
+GRADE_BASE_stu_top := flow/stu_top.pins.tcl
 GRADE_BASE_stu_tile_1100 := flow/stu_tile.cfg.tcl constraints/stu_tile.sdc
 GRADE_BASE_stu_top_1100 := flow/stu_top.cfg.tcl constraints/stu_top.sdc flow/stu_top.pins.tcl
 TOP_stu_tile_1100 := stu_tile

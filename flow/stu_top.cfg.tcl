@@ -23,6 +23,11 @@ set router_ports {rx_* tx_* clk rst_n}
 set apb_ports {apb_* pclk presetn}
 set scan_ports {scan_*}
 
+# Every pin stands where the released floorplan placed it, which core
+# integration has taken, so that a change of the netlist moves none. Without
+# pin_file the floorplan places the pins afresh within the regions above.
+set pin_file flow/stu_top.pins.tcl
+
 # ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers M2-M7

@@ -111,10 +111,12 @@ check-power-sources: $(TOP)/power_sources.committed
 	@echo "power sources match the grid"
 .PHONY: power-sources check-power-sources
 
-# PINS OF THE 1.1 GHZ GRADE
-# The 1.1 GHz grade's top places each pin where the 1.0 GHz grade's released
-# floorplan has it, from a committed copy; check-top-pins fails when that copy
-# is stale. Both rules stand in the 1.0 GHz grade.
+# PIN PLAN
+# The tops of both grades place each pin from a committed plan, so that core
+# integration takes either grade, and any later netlist, on one floorplan.
+# make top-pins writes the plan from the 1.0 GHz grade's floorplan, placed
+# afresh with pin_file unset in its settings; check-top-pins fails when that
+# floorplan's pins differ from the plan. Both rules stand in the 1.0 GHz grade.
 TOP_PINS := flow/stu_top.pins.tcl
 $(BUILD)/stu_top/pins.committed: $(BUILD)/stu_top/floorplan.odb flow/write_pins.tcl
 	@$(call pnr_check,write_pins,PINS_DESIGN=$< PINS_FILE=$@)
