@@ -13,50 +13,61 @@ except = [
     "u_drain.stall_count*",
     "u_drain.u_stalls_high_gate.u_icg*",
     "u_drain.u_stalls_low_gate.u_icg*",
-    "_12283_",
-    "_12460_",
-    "_12461_",
-    "_12462_",
-    "_12464_",
-    "_12465_",
-    "_12466_",
-    "_12467_",
-    "_12468_",
-    "_12469_",
-    "_12470_",
-    "_12471_",
-    "_12479_",
-    "_12480_",
-    "_12481_",
-    "_12483_",
-    "_12485_",
+    "_12434_",
+    "_12435_",
+    "_12436_",
+    "_12437_",
+    "_12439_",
+    "_12440_",
+    "_12441_",
+    "_12442_",
+    "_12443_",
+    "_12444_",
+    "_12445_",
+    "_12446_",
+    "_12447_",
+    "_12448_",
+    "_12451_",
     "_12486_",
     "_12487_",
     "_12488_",
+    "_12489_",
     "_12490_",
-    "_12491_",
     "_12492_",
     "_12493_",
     "_12494_",
+    "_12495_",
     "_12496_",
+    "_12497_",
+    "_12498_",
     "_12499_",
-    "_12508_",
+    "_12500_",
+    "_12501_",
+    "_12502_",
+    "_12503_",
+    "_12504_",
+    "_12505_",
+    "_12506_",
+    "_12507_",
     "_12509_",
+    "_12510_",
     "_12511_",
+    "_12512_",
     "_12513_",
     "_12514_",
     "_12515_",
     "_12516_",
     "_12517_",
-    "_12518_",
     "_12519_",
-    "_12520_",
     "_12521_",
+    "_12522_",
     "_12523_",
     "_12524_",
+    "_12525_",
     "_12526_",
     "_12527_",
     "_12528_",
+    "_12529_",
     "_12530_",
     "_12531_",
     "_12532_",
@@ -66,33 +77,16 @@ except = [
     "_12536_",
     "_12537_",
     "_12538_",
-    "_12539_",
-    "_12540_",
-    "_12541_",
     "_12542_",
     "_12543_",
     "_12544_",
     "_12545_",
-    "_12546_",
-    "_12548_",
-    "_12549_",
-    "_12550_",
-    "_12551_",
-    "_12552_",
-    "_12553_",
-    "_12554_",
     "_12555_",
     "_12556_",
     "_12557_",
-    "_12558_",
-    "_12559_",
     "_12560_",
-    "_12561_",
     "_12562_",
-    "_12563_",
     "_12564_",
-    "_12565_",
-    "_12566_",
     "_12567_",
     "_12568_",
     "_12569_",
@@ -121,10 +115,8 @@ except = [
     "_12592_",
     "_12593_",
     "_12594_",
-    "_12595_",
     "_12596_",
     "_12597_",
-    "_12598_",
     "_12599_",
     "_12600_",
     "_12601_",
@@ -134,73 +126,135 @@ except = [
     "_12605_",
     "_12606_",
     "_12607_",
-    "_12608_",
-    "_12609_",
     "_12610_",
     "_12611_",
-    "_12614_",
-    "_12615_",
+    "_12612_",
+    "_12613_",
     "_12616_",
     "_12617_",
     "_12618_",
-    "_12619_",
-    "_12620_",
     "_12621_",
     "_12622_",
-    "_12623_",
-    "_12624_",
     "_12625_",
     "_12626_",
     "_12627_",
-    "_12628_",
-    "_12629_",
     "_12630_",
     "_12631_",
-    "_12632_",
-    "_12633_",
     "_12634_",
     "_12635_",
-    "_12636_",
-    "_12637_",
+    "_12638_",
+    "_12639_",
     "_12641_",
-    "_12645_",
+    "_12643_",
+    "_12646_",
+    "_12647_",
+    "_12648_",
     "_12649_",
-    "_12650_",
-    "_12651_",
+    "_12652_",
     "_12655_",
-    "_12659_",
+    "_12656_",
     "_12660_",
-    "_12664_",
-    "_12668_",
-    "_12669_",
-    "_12673_",
-    "_12677_",
-    "_12678_",
-    "_12682_",
-    "_12683_",
-    "_12687_",
+    "_12661_",
+    "_12662_",
+    "_12666_",
+    "_12667_",
+    "_12671_",
+    "_12675_",
+    "_12676_",
+    "_12680_",
+    "_12684_",
+    "_12685_",
+    "_12689_",
+    "_12690_",
     "_12691_",
+    "_12693_",
     "_12695_",
-    "_12696_",
-    "_12700_",
-    "_12704_",
+    "_12697_",
+    "_12701_",
     "_12705_",
-    "_12709_",
-    "_13460_",
-    "_15630_",
-    "hold6859",
-    "hold7117",
-    "rebuffer4207",
-    "rebuffer4584",
-    "rebuffer4585",
-    "rebuffer4588",
-    "rebuffer5251",
-    "rebuffer5384",
-    "rebuffer5385",
+    "_12706_",
+    "_12707_",
+    "_12711_",
+    "_12715_",
+    "_12716_",
+    "_12720_",
+    "_12724_",
+    "_12725_",
+    "_12729_",
+    "_12733_",
+    "_12734_",
+    "_12738_",
+    "_12739_",
+    "_12743_",
+    "_12747_",
+    "_12751_",
+    "_12752_",
+    "_12756_",
+    "_12760_",
+    "_12761_",
+    "_12765_",
+    "_15635_",
+    "hold7487",
+    "hold7488",
+    "rebuffer1338",
+    "rebuffer1914",
+    "rebuffer46",
+    "rebuffer4777",
+    "rebuffer4778",
+    "rebuffer4781",
+    "rebuffer4786",
+    "rebuffer4787",
+    "rebuffer4788",
+    "rebuffer4789",
+    "rebuffer4790",
+    "rebuffer4791",
+    "rebuffer4794",
+    "rebuffer48",
+    "rebuffer4800",
+    "rebuffer4801",
+    "rebuffer4802",
+    "rebuffer4803",
+    "rebuffer4804",
+    "rebuffer4805",
+    "rebuffer4806",
+    "rebuffer4807",
+    "rebuffer4809",
+    "rebuffer4810",
+    "rebuffer4811",
+    "rebuffer4812",
+    "rebuffer4813",
+    "rebuffer4814",
+    "rebuffer4816",
+    "rebuffer4817",
+    "rebuffer4818",
+    "rebuffer4819",
+    "rebuffer4820",
+    "rebuffer4821",
+    "rebuffer4822",
+    "rebuffer4823",
+    "rebuffer4824",
+    "rebuffer4825",
+    "rebuffer4826",
+    "rebuffer4827",
+    "rebuffer4828",
+    "rebuffer4829",
+    "rebuffer4830",
+    "rebuffer4831",
     "rebuffer5388",
-    "rebuffer5391",
-    "rebuffer5392",
-    "rebuffer5422",
-    "rebuffer6267",
+    "rebuffer6073",
+    "rebuffer6120",
+    "rebuffer6123",
+    "rebuffer6124",
+    "rebuffer6125",
+    "rebuffer6126",
+    "rebuffer6127",
+    "rebuffer6128",
+    "rebuffer6129",
+    "rebuffer6130",
+    "rebuffer6131",
+    "rebuffer6132",
+    "rebuffer6133",
+    "rebuffer6975",
+    "remap7014",
 ]
 reason = "release 1.2 is an ECO on the routed top of release 1.1: the new registers and clock gates are the only sinks added to the clock tree, on its leaves, and the gates of the changed cones that nothing reads any more are the only cells removed"
