@@ -87,7 +87,11 @@ proc scan_chains {} {
     list clk [lrange $own 0 end-1] pclk [lrange $own end end]
 }
 set chain_max_flops 700
-set scan_out_buffer BUFx2_ASAP7_75t_L
+# The top's own chains are striped across the die, so a chain's last flop
+# can stand some 260 um from its pin at the APB corner, and the buffer at the
+# scan output drives that wire. A BUFx2 reached 320.4 ps of slew at SS there,
+# over the 320 ps limit.
+set scan_out_buffer BUFx4_ASAP7_75t_L
 set sync_first_stage {*first_stage*}
 set clock_gate_cells ICG*
 set scan_map {{^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} {SDFHx\1_\2}}
