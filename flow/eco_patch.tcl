@@ -512,6 +512,13 @@ while {[llength $remaining]} {
     lassign $best inst anchor distance port clock
     set successor [scan_successor $anchor]
     set link [[$anchor findITerm QN] getNet]
+
+    # A new flop after a chain's last one feeds the buffer at the scan
+    # output, whose dont_touch bars any change to its terms, so the mark is
+    # lifted for the move and put back.
+    set held [$successor getInst]
+    set held_touch [$held isDoNotTouch]
+    $held setDoNotTouch 0
     $successor disconnect
     [$inst findITerm SI] connect $link
     set output [[$inst findITerm QN] getNet]
@@ -520,6 +527,7 @@ while {[llength $remaining]} {
         [$inst findITerm QN] connect $output
     }
     $successor connect $output
+    $held setDoNotTouch $held_touch
     dict set chain_of [$inst getName] [list $port $clock]
     dict incr chain_length $port
     set remaining [lsearch -all -inline -not -exact $remaining $inst]

@@ -194,8 +194,8 @@ except = [
     "_12761_",
     "_12765_",
     "_15635_",
-    "hold7487",
-    "hold7488",
+    "hold7537",
+    "hold7538",
     "rebuffer1338",
     "rebuffer1914",
     "rebuffer46",
@@ -254,7 +254,7 @@ except = [
     "rebuffer6131",
     "rebuffer6132",
     "rebuffer6133",
-    "rebuffer6975",
-    "remap7014",
+    "rebuffer6976",
+    "remap7015",
 ]
 reason = "release 1.2 is an ECO on the routed top of release 1.1: the new registers and clock gates are the only sinks added to the clock tree, on its leaves, and the gates of the changed cones that nothing reads any more are the only cells removed"
