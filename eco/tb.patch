@@ -10,16 +10,15 @@
  
    // STATUS FIELDS
    localparam int CONFIGURED = 0;
-@@ -39,6 +40,8 @@
+@@ -39,6 +40,7 @@
        this.ports = ports;
        model = new();
        staged = new();
 +      stall_monitor = new();
-+      clk_period_seen = ports.clk_period;
+       clk_period_seen = ports.clk_period;
        rst_n_pin = 1'b0;
        presetn_pin = 1'b0;
-     endfunction
-@@ -110,7 +113,11 @@
+@@ -111,7 +113,11 @@
      event reset_pins_changed;
      real pclk_period = PCLK_PERIOD;
  
@@ -31,30 +30,7 @@
        rst_n_pin = core_value;
        presetn_pin = apb_value;
        -> reset_pins_changed;
-@@ -122,6 +129,11 @@
-     bit reset_active;             // the bench has a reset asserted or just released
-     bit outputs_judged;           // the power-on reset has acted
-     realtime reset_release_time;
-+    realtime last_edge_time;
-+    // The simulator rounds each half period to its time precision, so at
-+    // 909 ps the clock runs at 910 ps. Edge and phase arithmetic uses the
-+    // period measured between the last two edges.
-+    real clk_period_seen;
- 
-     // Edge 0 is the first edge at which the core's reset synchronizer samples
-     // the pin low. Where its model resolves that edge late, edge 0 is the next.
-@@ -130,7 +142,10 @@
-     task count_edges();
-       forever begin
-         @(posedge ports.clk);
-+        if (cycle > 0)
-+          clk_period_seen = $realtime - last_edge_time;
-         cycle++;
-+        last_edge_time = $realtime;
-         if (core_reset_sync == -2)
-           core_reset_sync = find_sync("dut.u_core_reset_sync.");
-         if (!ports.rst_n && (core_reset_edge >= 0 || !sync_late_next(core_reset_sync, 0)))
-@@ -141,9 +156,17 @@
+@@ -150,9 +156,17 @@
            apb_reset_edge = apb_reset_edge + 1;
          else if (ports.presetn)
            apb_reset_edge = -1;
@@ -72,7 +48,7 @@
      // Once the core is in reset no port may move a message. With either reset
      // the port registers take reset at edge 4, so they are low in the cycle after it.
      function bit core_quiet();
-@@ -207,7 +230,29 @@
+@@ -216,7 +230,29 @@
      longint pass_last_cycle [int];
      int pass_dense [int];
  
@@ -102,7 +78,7 @@
        if (tx_hold_low)
          return 1'b0;
        if (tx_stall_left > 0) begin
-@@ -225,6 +270,7 @@
+@@ -234,6 +270,7 @@
        int pass_serial;
        logic [31:0] expected;
        check_quiet(valid, "tx_valid");
@@ -110,7 +86,7 @@
        if (!outputs_judged)
          return;
        if (valid === 1'b1 && ready) begin
-@@ -327,6 +373,8 @@
+@@ -336,6 +373,8 @@
          fail($sformatf("APB transfer at %03h took %0d wait states", address, apb_waits));
        read_data = apb_read_result;
        error = apb_error_result;
@@ -119,7 +95,7 @@
      endtask
  
      task apb_write(input logic [11:0] address, input logic [31:0] data);
-@@ -362,6 +410,159 @@
+@@ -371,6 +410,159 @@
          fail($sformatf("%s: erroneous read gave %08h, expected 0", what, read_data));
      endtask
  
@@ -279,39 +255,7 @@
      // STAGING REGISTERS
      function logic [31:0] staged_value(logic [11:0] address);
        case (address)
-@@ -559,8 +760,8 @@
-     // Called at the falling edge before the rising edge that takes the message.
-     function void take_racing_message(logic [31:0] data);
-       realtime taken;
--      taken = $realtime + ports.clk_period / 2.0;
--      race_offset = (taken - race_completion) / ports.clk_period;
-+      taken = $realtime + clk_period_seen / 2.0;
-+      race_offset = (taken - race_completion) / clk_period_seen;
-       race_armed = 1'b0;
-       if (race_offset < 0.0) begin
-         race_order = ORDER_MESSAGE_FIRST;
-@@ -654,7 +855,7 @@
- 
-     function real clk_phase(realtime moment);
-       real cycles;
--      cycles = (moment - ports.clk_period / 2.0) / ports.clk_period;
-+      cycles = (moment - last_edge_time) / clk_period_seen;
-       return cycles - $floor(cycles);
-     endfunction
- 
-@@ -680,9 +881,8 @@
-       race_completion = $realtime + 2.0 * pclk_period;
-       race_order = ORDER_OPEN;
-       race_armed = 1'b1;
--      first_edge = ports.clk_period / 2.0 + ($floor((race_completion - ports.clk_period / 2.0) / ports.clk_period) + 1.0)
--                   * ports.clk_period;
--      offer_time = first_edge + (offset - 2) * ports.clk_period + ports.clk_period / 8.0;
-+      first_edge = last_edge_time + ($floor((race_completion - last_edge_time) / clk_period_seen) + 1.0) * clk_period_seen;
-+      offer_time = first_edge + (offset - 2) * clk_period_seen + clk_period_seen / 8.0;
-       fork
-         apb_access(1'b1, ADDRESS_CTRL, kind == RACE_COMMIT ? 32'h1 : 32'h2, unused, error);
-         begin
-@@ -829,6 +1029,7 @@
+@@ -837,6 +1029,7 @@
        if (exact_cycles ? value !== 32'(model.last_pass_slots) : value < 32'(model.last_pass_slots))
          fail($sformatf("PASS_CYCLES %0d, expected %s%0d", value, exact_cycles ? "" : "at least ",
                         model.last_pass_slots));
@@ -319,7 +263,7 @@
      endtask
  
      // RESETS
-@@ -855,6 +1056,7 @@
+@@ -863,6 +1056,7 @@
        set_reset_pins(1'b1, 1'b1);
        #0;
        reset_release_time = $realtime;
@@ -327,7 +271,7 @@
        model.reset_core();
        alternate = null;
        race_armed = 1'b0;
-@@ -874,6 +1076,7 @@
+@@ -882,6 +1076,7 @@
      task check_after_reset(input bit core, input bit apb);
        logic [31:0] status;
        apb_read(ADDRESS_STATUS, status);
@@ -335,7 +279,7 @@
        apb_wait_allowed = 1'b0;
        if ((status & ~(32'h1 << CORE_RESET)) !== 0)
          fail($sformatf("first STATUS after reset %03h, expected 0 apart from CORE_RESET", status));
-@@ -886,6 +1089,7 @@
+@@ -894,6 +1089,7 @@
        expect_read(ADDRESS_SKIP_COUNT, 32'h0, "SKIP_COUNT after reset");
        expect_read(ADDRESS_PASS_COUNT, 32'h0, "PASS_COUNT after reset");
        expect_read(ADDRESS_PASS_CYCLES, 32'h0, "PASS_CYCLES after reset");
@@ -343,7 +287,7 @@
        check_staging(apb ? "staging registers after the APB reset" : "staging registers kept through the core reset");
      endtask
  
-@@ -1326,6 +1530,7 @@
+@@ -1334,6 +1530,7 @@
            stage_compute(4, 4, 0, 0, 1'b0);
            commit(1'b1);
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS during the core reset");
@@ -351,7 +295,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -1471,6 +1676,7 @@
+@@ -1479,6 +1676,7 @@
              if (status[CONFIGURED] || status[COMMIT_PENDING])
                fail($sformatf("STATUS %03h after the reset: a configuration or commit survived", status));
            end
@@ -359,7 +303,7 @@
            if (apb)
              check_staging("staging registers after the APB reset");
            if (offset % 4 == 1)
-@@ -1518,6 +1724,7 @@
+@@ -1526,6 +1724,7 @@
          apb_wait_allowed = 1'b0;
          for (int read = 0; read < 6; read++)
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS after the APB reset, rst_n held");
@@ -367,7 +311,7 @@
          check_staging("staging registers after the APB reset, rst_n held");
          expect_read(ADDRESS_ID, ID_VALUE, "ID after the APB reset, rst_n held");
          stage_compute(4, 4, 0, 0, 1'b0);
-@@ -2035,9 +2242,9 @@
+@@ -2043,9 +2242,9 @@
  
      // APB RUN
      task run_apb();
@@ -380,7 +324,7 @@
        logic [31:0] unused;
  
        phase = "reset values";
-@@ -2048,6 +2255,7 @@
+@@ -2056,6 +2255,7 @@
        check_staging("reset values");
        expect_read(ADDRESS_VEC_GROUPS, 32'd64, "VEC_GROUPS reset value");
        expect_read(ADDRESS_LOAD_ROWS, 32'd256, "LOAD_ROWS reset value");
@@ -388,7 +332,7 @@
  
        phase = "field widths";
        write_staging(ADDRESS_MODE, 32'hFFFF_FFFF);
-@@ -2071,6 +2279,9 @@
+@@ -2079,6 +2279,9 @@
        check_staging("after refused writes");
        expect_read(ADDRESS_ID, ID_VALUE, "ID after a refused write");
        expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused writes");
@@ -398,7 +342,7 @@
  
        phase = "CTRL";
        expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD");
-@@ -2156,6 +2367,7 @@
+@@ -2164,6 +2367,7 @@
            stage_compute(4, 4, 0, 0, 1'b0);
            commit(1'b1);
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS after a commit in core reset");
@@ -406,7 +350,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -2715,6 +2927,609 @@
+@@ -2723,6 +2927,609 @@
                   sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
      endfunction
  
@@ -1016,7 +960,7 @@
      // RUN CONTROL
      task finish_run();
        collect_model_faults();
-@@ -2750,6 +3565,7 @@
+@@ -2758,6 +3565,7 @@
        #13.1;
        set_reset_pins(1'b1, 1'b1);
        #0;
@@ -1024,7 +968,7 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2759,8 +3575,22 @@
+@@ -2767,8 +3575,22 @@
          "workload": run_workload();
          "sparse": run_sparse();
          "slices": run_slices();
@@ -1049,7 +993,7 @@
          "reset_apb": run_reset_apb();
          "reset_cdc": run_reset_cdc();
          "modes": run_modes();
-@@ -2769,6 +3599,10 @@
+@@ -2777,6 +3599,10 @@
          "reset_nested": run_nested_resets();
          "fp": run_fp();
          "random": run_random();
@@ -1060,7 +1004,7 @@
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2776,8 +3610,11 @@
+@@ -2784,8 +3610,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");

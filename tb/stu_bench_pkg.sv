@@ -39,6 +39,7 @@ package stu_bench_pkg;
       this.ports = ports;
       model = new();
       staged = new();
+      clk_period_seen = ports.clk_period;
       rst_n_pin = 1'b0;
       presetn_pin = 1'b0;
     endfunction
@@ -122,6 +123,11 @@ package stu_bench_pkg;
     bit reset_active;             // the bench has a reset asserted or just released
     bit outputs_judged;           // the power-on reset has acted
     realtime reset_release_time;
+    realtime last_edge_time;
+    // The simulator rounds each half period to its time precision, so at
+    // 909 ps the clock runs at 910 ps. Edge and phase arithmetic uses the
+    // period measured between the last two edges.
+    real clk_period_seen;
 
     // Edge 0 is the first edge at which the core's reset synchronizer samples
     // the pin low. Where its model resolves that edge late, edge 0 is the next.
@@ -130,7 +136,10 @@ package stu_bench_pkg;
     task count_edges();
       forever begin
         @(posedge ports.clk);
+        if (cycle > 0)
+          clk_period_seen = $realtime - last_edge_time;
         cycle++;
+        last_edge_time = $realtime;
         if (core_reset_sync == -2)
           core_reset_sync = find_sync("dut.u_core_reset_sync.");
         if (!ports.rst_n && (core_reset_edge >= 0 || !sync_late_next(core_reset_sync, 0)))
@@ -559,8 +568,8 @@ package stu_bench_pkg;
     // Called at the falling edge before the rising edge that takes the message.
     function void take_racing_message(logic [31:0] data);
       realtime taken;
-      taken = $realtime + ports.clk_period / 2.0;
-      race_offset = (taken - race_completion) / ports.clk_period;
+      taken = $realtime + clk_period_seen / 2.0;
+      race_offset = (taken - race_completion) / clk_period_seen;
       race_armed = 1'b0;
       if (race_offset < 0.0) begin
         race_order = ORDER_MESSAGE_FIRST;
@@ -654,7 +663,7 @@ package stu_bench_pkg;
 
     function real clk_phase(realtime moment);
       real cycles;
-      cycles = (moment - ports.clk_period / 2.0) / ports.clk_period;
+      cycles = (moment - last_edge_time) / clk_period_seen;
       return cycles - $floor(cycles);
     endfunction
 
@@ -680,9 +689,8 @@ package stu_bench_pkg;
       race_completion = $realtime + 2.0 * pclk_period;
       race_order = ORDER_OPEN;
       race_armed = 1'b1;
-      first_edge = ports.clk_period / 2.0 + ($floor((race_completion - ports.clk_period / 2.0) / ports.clk_period) + 1.0)
-                   * ports.clk_period;
-      offer_time = first_edge + (offset - 2) * ports.clk_period + ports.clk_period / 8.0;
+      first_edge = last_edge_time + ($floor((race_completion - last_edge_time) / clk_period_seen) + 1.0) * clk_period_seen;
+      offer_time = first_edge + (offset - 2) * clk_period_seen + clk_period_seen / 8.0;
       fork
         apb_access(1'b1, ADDRESS_CTRL, kind == RACE_COMMIT ? 32'h1 : 32'h2, unused, error);
         begin
