@@ -2030,6 +2030,130 @@ package stu_bench_pkg;
       race_closes_port = 1'b0;
     endtask
 
+    // A load or compute commit against the first message of a one-row load
+    // that has taken none. Message first, the load takes the row and the
+    // commit is applied after it. Request first, the commit is applied before
+    // the row and takes it. A load commit is followed by a second row, which
+    // only the message-first order takes, and a compute commit by one
+    // activation message. A one-group pass over rows 0 to 3 then shows where
+    // each row went. Its drain runs on into the next race, to keep the sweep
+    // short.
+    localparam int STARTED_VEC_GROUPS = 23;
+
+    // Outside the window the registers are held to the one model.
+    task check_race_registers();
+      logic [31:0] status;
+      logic [31:0] skips;
+      logic [31:0] passes;
+      if (alternate != null) begin
+        weigh_registers();
+        return;
+      end
+      settle_status();
+      apb_read(ADDRESS_STATUS, status);
+      apb_read(ADDRESS_SKIP_COUNT, skips);
+      apb_read(ADDRESS_PASS_COUNT, passes);
+      if (!registers_fit(model, status, skips, passes))
+        fail($sformatf("STATUS %03h, SKIP_COUNT %0d, PASS_COUNT %0d after the race, expected %03h, %0d, %0d", status,
+                       skips, passes, model.idle_status(), model.skip_count, model.pass_count));
+    endtask
+
+    // Rows 0 to 7 loaded, and the staging registers that no race changes
+    task prepare_started_load_race();
+      load_random(0, 8);
+      write_staging(ADDRESS_LOAD_ROWS, 32'd1);
+      write_staging(ADDRESS_VEC_GROUPS, 32'd1);
+      write_staging(ADDRESS_PASS_GROUPS, 32'd1);
+      write_staging(ADDRESS_ACT_BASE, 32'd0);
+    endtask
+
+    task run_started_load_race(input bit compute, input string name);
+      row_t row;
+      group_t group;
+      int iteration;
+      int first_row;
+      int second_row;
+      int left;
+      int expected_left;
+      int errors;
+      phase = name;
+      prepare_started_load_race();
+      iteration = 0;
+      for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+        foreach (RACE_PHASES[phase_index]) begin
+          phase = $sformatf("%s race at offset %0d, phase %0.2f", name, offset, RACE_PHASES[phase_index]);
+          iteration++;
+          errors = error_count;
+          first_row = iteration % 4;
+          second_row = (first_row + 1 + (iteration / 4) % 3) % 4;
+          write_staging(ADDRESS_MODE, 32'h1);
+          write_staging(ADDRESS_WGT_BASE, 32'(first_row));
+          commit_and_apply(5_000.0);
+
+          race_messages.delete();
+          row = random_row();
+          for (int message = 0; message < ROW_MESSAGES; message++)
+            race_messages.push_back(row[32 * message +: 32]);
+          if (compute) begin
+            write_staging(ADDRESS_MODE, 32'h0);
+            write_staging(ADDRESS_VEC_GROUPS, 32'(STARTED_VEC_GROUPS));
+            group = random_group(0, 0);
+            race_messages.push_back(group[31:0]);
+          end else
+            write_staging(ADDRESS_WGT_BASE, 32'(second_row));
+          race_request(RACE_COMMIT, offset, RACE_PHASES[phase_index]);
+          wait_rx_idle(5_000.0);
+          wait_status(32'h002, 32'h000, 5_000.0, "race commit applied");
+
+          if (!compute) begin
+            push_row(random_row());
+            for (int wait_cycle = 0; rx_queue.size() > 0 && wait_cycle < 100; wait_cycle++)
+              @(posedge ports.clk);
+            left = rx_queue.size();
+            stop_offering();
+          end
+          check_race_registers();
+          record_order(offset);
+          if (!compute) begin
+            expected_left = race_order == ORDER_MESSAGE_FIRST ? 0 : ROW_MESSAGES;
+            if (left != expected_left)
+              fail($sformatf("%0d of the second row's %0d messages left untaken, %0d expected with the %s first",
+                             left, ROW_MESSAGES, expected_left,
+                             race_order == ORDER_MESSAGE_FIRST ? "message" : "commit"));
+          end
+
+          // After a failure the next race starts from a reset, so that each
+          // offset is judged on its own.
+          if (error_count > errors) begin
+            reset_off_edge(1'b1, 1'b0, reset_minimum());
+            check_after_reset(1'b1, 1'b0);
+            prepare_started_load_race();
+            continue;
+          end
+
+          // Message first, the half group is dropped. Request first, the
+          // vector waits for a load and then runs in the pass.
+          if (compute) begin
+            if (model.full_buffer_count() == 0)
+              discard();
+            else begin
+              write_staging(ADDRESS_MODE, 32'h1);
+              write_staging(ADDRESS_WGT_BASE, 32'((first_row + 2) % 4));
+              commit_and_apply(5_000.0);
+              push_row(random_row());
+            end
+            write_staging(ADDRESS_VEC_GROUPS, 32'd1);
+          end
+          write_staging(ADDRESS_MODE, 32'h0);
+          write_staging(ADDRESS_WGT_BASE, 32'd0);
+          commit_and_apply(5_000.0);
+          if (model.full_buffer_count() == 0)
+            push_group(random_group(0, 0));
+        end
+      check_idle();
+      report_races(name);
+    endtask
+
     task run_races();
       pclk_period = RACE_PCLK_PERIOD;
       run_commit_race();
@@ -2037,6 +2161,8 @@ package stu_bench_pkg;
       run_later_commit_race(1'b0);
       run_later_commit_race(1'b1);
       run_load_discard_race();
+      run_started_load_race(1'b0, "first load message load commit");
+      run_started_load_race(1'b1, "first load message compute commit");
       pclk_period = PCLK_PERIOD;
       run_load_commit_races();
     endtask
@@ -2742,7 +2868,7 @@ package stu_bench_pkg;
         watchdog();
       join_none
       case (test_name)
-        "workload", "sparse", "stalls", "modes", "apb": deadline = 400_000.0;
+        "workload", "sparse", "stalls", "apb": deadline = 400_000.0;
         default: deadline = 1_000_000.0;
       endcase
 
