@@ -311,7 +311,7 @@
          check_staging("staging registers after the APB reset, rst_n held");
          expect_read(ADDRESS_ID, ID_VALUE, "ID after the APB reset, rst_n held");
          stage_compute(4, 4, 0, 0, 1'b0);
-@@ -2169,9 +2368,9 @@
+@@ -2290,9 +2489,9 @@
  
      // APB RUN
      task run_apb();
@@ -324,7 +324,7 @@
        logic [31:0] unused;
  
        phase = "reset values";
-@@ -2182,6 +2381,7 @@
+@@ -2303,6 +2502,7 @@
        check_staging("reset values");
        expect_read(ADDRESS_VEC_GROUPS, 32'd64, "VEC_GROUPS reset value");
        expect_read(ADDRESS_LOAD_ROWS, 32'd256, "LOAD_ROWS reset value");
@@ -332,7 +332,7 @@
  
        phase = "field widths";
        write_staging(ADDRESS_MODE, 32'hFFFF_FFFF);
-@@ -2205,6 +2405,9 @@
+@@ -2326,6 +2526,9 @@
        check_staging("after refused writes");
        expect_read(ADDRESS_ID, ID_VALUE, "ID after a refused write");
        expect_read(ADDRESS_STATUS, 32'h0, "STATUS after refused writes");
@@ -342,7 +342,7 @@
  
        phase = "CTRL";
        expect_refused(1'b1, ADDRESS_CTRL, 32'h3, "COMMIT with DISCARD");
-@@ -2290,6 +2493,7 @@
+@@ -2413,6 +2616,7 @@
            stage_compute(4, 4, 0, 0, 1'b0);
            commit(1'b1);
            expect_read(ADDRESS_STATUS, 32'h004, "STATUS after a commit in core reset");
@@ -350,7 +350,7 @@
          end
        join
        check_after_reset(1'b1, 1'b0);
-@@ -2849,6 +3053,609 @@
+@@ -2972,6 +3176,609 @@
                   sync_paths.size(), sync_late_transitions, sync_transitions, late_share());
      endfunction
  
@@ -960,7 +960,7 @@
      // RUN CONTROL
      task finish_run();
        collect_model_faults();
-@@ -2884,6 +3691,7 @@
+@@ -3007,6 +3814,7 @@
        #13.1;
        set_reset_pins(1'b1, 1'b1);
        #0;
@@ -968,7 +968,7 @@
        reset_active = 1'b0;
        expect_read(ADDRESS_ID, ID_VALUE, "ID after power-on reset");
        apb_wait_allowed = 1'b0;
-@@ -2893,8 +3701,22 @@
+@@ -3016,8 +3824,22 @@
          "workload": run_workload();
          "sparse": run_sparse();
          "slices": run_slices();
@@ -993,7 +993,7 @@
          "reset_apb": run_reset_apb();
          "reset_cdc": run_reset_cdc();
          "modes": run_modes();
-@@ -2903,6 +3725,10 @@
+@@ -3026,6 +3848,10 @@
          "reset_nested": run_nested_resets();
          "fp": run_fp();
          "random": run_random();
@@ -1004,7 +1004,7 @@
          default: fail($sformatf("no run named %s", test_name));
        endcase
  
-@@ -2910,8 +3736,11 @@
+@@ -3033,8 +3859,11 @@
        wait_drained();
        if (model.expected.size() == 0 && ports.tx_valid === 1'b1)
          fail("egress still offering a message at the end");

@@ -2167,6 +2167,127 @@ package stu_bench_pkg;
       run_load_commit_races();
     endtask
 
+    // BUSY POLL
+    // STATUS is read back to back while two-group vectors arrive one at a
+    // time, each with a pause before its last message. A read decided at pclk
+    // edge P shows STATUS as it stood after some clk edge in the 8 pclk
+    // periods before P, so BUSY must be set in every read whose 8 periods lie
+    // between the edge that takes the vector's first message and the edge
+    // that takes its last result.
+    //
+    // The status loop runs on pclk edges, with a sample every three pclk
+    // periods in steady state. Each vector's last message is taken a set
+    // number of clk edges after a reference pclk edge, a multiple of 12 pclk
+    // periods after the first read, so the samples fall at the same places
+    // after the reference for every vector. The numbers run over 4 pclk
+    // periods of clk edges, longer than the loop, so some vector ends in the
+    // edge before a sample.
+    localparam int BUSY_POLL_REFERENCE = 12;   // pclk periods between reference edges
+    localparam int BUSY_POLL_SPAN = 4;         // pclk periods of last-message offsets
+
+    bit status_poll_on;
+    bit status_poll_busy;
+    realtime status_poll_decided [$];
+    logic [31:0] status_poll_values [$];
+
+    task status_poller();
+      logic [31:0] value;
+      while (status_poll_on) begin
+        apb_read(ADDRESS_STATUS, value);
+        status_poll_decided.push_back(apb_complete_time - pclk_period);
+        status_poll_values.push_back(value);
+      end
+      status_poll_busy = 1'b0;
+    endtask
+
+    task run_busy_poll();
+      group_t group;
+      longint taken;
+      realtime first_read;
+      realtime reference;
+      realtime planned;
+      realtime first_taken;
+      realtime last_taken;
+      realtime last_result;
+      realtime decided;
+      realtime previous;
+      logic [31:0] value;
+      int offsets;
+      int judged;
+      int busy_clear;
+      phase = "BUSY poll";
+      stage_compute(2, 2, 0, 0, 1'b0);
+      commit_and_apply();
+      check_idle();
+
+      status_poll_decided.delete();
+      status_poll_values.delete();
+      status_poll_on = 1'b1;
+      status_poll_busy = 1'b1;
+      fork
+        status_poller();
+      join_none
+      while (status_poll_decided.size() == 0)
+        @(posedge ports.pclk);
+      first_read = status_poll_decided[0];
+      previous = first_read;
+
+      offsets = int'($ceil(BUSY_POLL_SPAN * pclk_period / clk_period_seen - 1.0e-6));
+      judged = 0;
+      busy_clear = 0;
+      for (int offset = 0; offset < offsets; offset++) begin
+        phase = $sformatf("BUSY poll, last message %0d clk edges after the reference", offset);
+        group = random_group(0, 0);
+        taken = rx_taken;
+        push_group(random_group(0, 0));
+        rx_queue.push_back(group[31:0]);
+        while (rx_taken == taken)
+          @(posedge ports.clk);
+        first_taken = $realtime;
+        wait_rx_idle(1_000.0);
+
+        // The pause lets the reads around the last message be judged.
+        reference = first_read + BUSY_POLL_REFERENCE * pclk_period
+                    * $ceil((first_taken + 9.0 * pclk_period - first_read) / (BUSY_POLL_REFERENCE * pclk_period));
+        planned = last_edge_time + ($floor((reference - last_edge_time) / clk_period_seen) + 1.0 + offset)
+                  * clk_period_seen;
+        #(planned - clk_period_seen * 7.0 / 8.0 - $realtime);
+        taken = rx_taken;
+        rx_queue.push_back(group[63:32]);
+        while (rx_taken == taken)
+          @(posedge ports.clk);
+        last_taken = $realtime;
+        if (last_taken - planned > 0.01 || planned - last_taken > 0.01)
+          fail($sformatf("bench fault: last message taken at %0.3f ns, planned at %0.3f ns", last_taken, planned));
+        wait_drained(5_000.0);
+        last_result = $realtime;
+        if (last_result - last_taken < 8.0 * pclk_period)
+          fail("bench fault: the last result came too soon for the reads after the last message to be judged");
+
+        while (status_poll_decided.size() > 0 && status_poll_decided[0] < last_result) begin
+          decided = status_poll_decided.pop_front();
+          value = status_poll_values.pop_front();
+          if (decided - previous > 2.0 * pclk_period + 0.01)
+            fail($sformatf("bench fault: no STATUS read between %0.3f and %0.3f ns", previous, decided));
+          previous = decided;
+          if (decided - 8.0 * pclk_period < first_taken)
+            continue;
+          judged++;
+          if (value[5] !== 1'b1) begin
+            busy_clear++;
+            fail($sformatf("STATUS %03h read at %0.3f ns, %0.1f ns after the vector's last message: BUSY clear",
+                           value, decided, decided - last_taken));
+          end
+        end
+      end
+      status_poll_on = 1'b0;
+      while (status_poll_busy)
+        @(posedge ports.pclk);
+      $display("BUSY poll: %0d vectors, last messages 0 to %0d clk edges after a reference pclk edge, %0d reads judged, %0d with BUSY clear",
+               offsets, offsets - 1, judged, busy_clear);
+      check_idle();
+    endtask
+
     // APB RUN
     task run_apb();
       logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
@@ -2281,6 +2402,8 @@ package stu_bench_pkg;
       wait_rx_idle(5_000.0);
       wait_status(32'h010, 32'h010, 5_000.0, "one-row load done");
       check_idle();
+
+      run_busy_poll();
 
       phase = "commit in core reset";
       fork
