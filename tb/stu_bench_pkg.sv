@@ -2032,12 +2032,12 @@ package stu_bench_pkg;
 
     // A load or compute commit against the first message of a one-row load
     // that has taken none. Message first, the load takes the row and the
-    // commit is applied after it. Request first, the commit is applied before
-    // the row and takes it. A load commit is followed by a second row, which
-    // only the message-first order takes, and a compute commit by one
-    // activation message. A one-group pass over rows 0 to 3 then shows where
-    // each row went. Its drain runs on into the next race, to keep the sweep
-    // short.
+    // commit is applied after it. Request first, the commit is applied first
+    // and the row goes to the new configuration. A load commit is followed by
+    // a second row, which only the message-first order takes, and a compute
+    // commit by one activation message. A one-group pass over rows 0 to 3
+    // then shows where each row went. Its drain runs on into the next race,
+    // to keep the sweep short.
     localparam int STARTED_VEC_GROUPS = 23;
 
     // Outside the window the registers are held to the one model.
