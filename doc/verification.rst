@@ -126,6 +126,17 @@ Two kinds of race differ from this:
   their vector waits for the compute commit after the load. The load
   writes a row that the next race's pass reads, and the windows alternate
   between rows 0 to 31 and 32 to 63.
+- First load message races: a one-row load that has taken no message is
+  applied, and a load commit to another row or a compute commit
+  (``VEC_GROUPS`` = 23) races the row's first message, with the other 44
+  behind it. After a load commit a second row is offered. Message first,
+  the load takes it whole, and request first the port refuses it, so the
+  bench withdraws it after 100 cycles. After a compute commit one
+  activation message follows. Message first, the load completes and that
+  message is half a group, and request first the 46 messages fill one
+  vector. A one-group pass over rows 0 to 3 then shows where each row
+  went. A race that fails is followed by a core reset, so that each offset
+  is judged on its own.
 
 Each race runs its message at ``clk`` edges -2 to 9 after the write's
 completion (edge 1 is the first edge after it), and each edge at four
@@ -280,11 +291,13 @@ Runs
        ``LOAD_ROWS x 45``; a load committed behind waiting passes; commits in
        mid-load and with half a group; ``DISCARD`` of part of a vector, in
        mid-load, after a load and when idle; vectors after a discard while
-       no weights are ready; eight race sweeps (see `Races`_) of 48 races
-       each, 384 in all: a commit against the first, a middle and the last
+       no weights are ready; ten race sweeps (see `Races`_) of 48 races
+       each, 480 in all: a commit against the first, a middle and the last
        message of a vector, a discard against the last message of a vector
-       and of a load, and a load commit against the second, a middle and the
-       last message of a vector (``load_commit_race`` alone)
+       and of a load, a load or a compute commit against the first message
+       of a load that has taken none, and a load commit against the second,
+       a middle and the last message of a vector (``load_commit_race``
+       alone)
      - refused messages stay offered; commits wait for their boundary;
        staging writes while pending are seen only by the next commit; short
        vectors read as zero past their end; ``BUSY`` with half a group; the
@@ -297,9 +310,12 @@ Runs
      - reset values, field widths, unmapped addresses, writes to read-only
        registers, ``CTRL`` with both bits, every range bound of a commit
        just outside and just inside, a second commit while one waits, a
-       commit in core reset
+       commit in core reset; ``STATUS`` read back to back while two-group
+       vectors end, the last message of each one more ``clk`` edge after a
+       reference ``pclk`` edge, over four ``pclk`` periods
      - ``apb_pslverr`` and read data 0 exactly where specified; refused
-       transfers change nothing
+       transfers change nothing; ``BUSY`` set in every read from 8 ``pclk``
+       periods after a vector's first message until its last result
      - DR-7, DR-9, R2-3
    * - ``fp``
      - the arithmetic cases and the corner passes from ``tests/cases``;
@@ -1259,6 +1275,15 @@ run ``stall_sweep_grades`` closed the miss.
   This was reasoned and not run.
 - ``BUSY`` with half a group is compared at the two commits that wait on one
   (``modes`` and ``apb``) and after each discard race that the discard won.
+- The ``BUSY`` poll meets the cycle after a vector's last message only
+  because the status loop repeats every three ``pclk`` periods and its
+  offsets span four. With the late synchronizer model the loop's phase
+  moves, and a hit is left to chance. The poll reads only ``BUSY``, and
+  only from 8 ``pclk`` periods after a vector's first message, so a
+  ``BUSY`` that rose late inside those periods would pass.
+- The first load message races keep the sweep short, so the drain of each
+  race's check pass runs on into the next race, and the bench takes a
+  second row that is still offered after 100 cycles as refused.
 - The bench counts reset edges from the edge at which the core's reset
   synchronizer samples the pin, which the late model reports. A
   synchronizer output that settles to neither value, or a change that is
