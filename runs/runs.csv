@@ -94,3 +94,7 @@ release_1_4_1,5a1bf0f,stu_top,final,108.6,0.0,10.1,,0,13056,2045.0,release run: 
 release_1_4_1,5a1bf0f,stu_top_eco,final,108.3,0.0,10.3,,0,13663,2128.2,release run: SIGNOFF PASS with 32 checks in make signoff and with the release bars (faults 5 of 5; mutants 30/30 and 18/20); own checks; accept top; late runs; timed runs at SS and FF; record release_1_4_1
 release_1_4_1,5a1bf0f,stu_tile_1100,final,31.4,0.0,9.8,,0,22293,3182.5,release run: SIGNOFF PASS with 28 checks in make signoff and with the release bars; figures equal release_1_4; record release_1_4_1
 release_1_4_1,5a1bf0f,stu_top_1100,final,81.4,0.0,10.6,,0,13267,2109.1,release run: SIGNOFF PASS with 30 checks in make signoff and with the release bars (bench at 909 ps; lines 898/898; branches 353/353; mutants 29/30 with survivor 24 and 18/20); own checks; accept top; late runs; timed runs at SS and FF; record release_1_4_1
+first_load_slew,1654648,stu_top_1100,final,,,,,,,,electrical failed: scan_out_buffer_scan_out_43/Y slew 0.3204 ns over 0.32 at SS; BUFx4 at the top's scan outputs followed; record first_load_message
+first_load_layout,1c96c6c,stu_top,final,149.4,0.0,9.9,,0,13254,2060.4,mended RTL with the pin plan and BUFx4 scan outputs; every layout and logic check passed; record first_load_message
+first_load_layout,1c96c6c,stu_top_eco,final,138.4,0.0,10.3,,0,13778,2132.7,ECO on the rebuilt top: cells added 767 removed 243 moved 0 nets rerouted 1627; every layout and logic check passed; record first_load_message
+first_load_layout,1c96c6c,stu_top_1100,final,37.7,0.0,9.4,,0,13398,2095.6,worst setup rx_valid to rx_ready; every layout and logic check passed; record first_load_message
