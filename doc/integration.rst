@@ -18,14 +18,16 @@ placement and scan chains, so these notes hold for it too, apart from its
 clock insertion and port budgets, which :doc:`integration_1100` gives.
 ``make accept-top GRADE=1100`` reads that note's tables first.
 
-The views are release 1.2's. Release 1.2 is release 1.1 with the egress
+The views are release 1.5's. Release 1.2 is release 1.1 with the egress
 stall counter ``DRAIN_STALLS`` at 0x03C and ``ID`` 0x53545502
 (:doc:`interface`, "Release 1.2"), made as an ECO on release 1.1's routed
-top: the pins, the outline, the abstract (the same LEF, byte for byte) and
-every released cell's place are those of release 1.1, the top gained 796 cells and lost 189, and its
-clock insertion moved by at most 1.2 ps on ``clk`` and 1.1 ps on ``pclk``
-(run record ``eco_drain_stalls``). ``make handoff HANDOFF_TOP=stu_top``
-gives release 1.1's views, which ``make signoff`` still builds.
+top. Release 1.5 mends the control RTL that both share and lays release
+1.1's top out again from it, with every pin, the outline and the macro
+placement as before, and release 1.2's ECO then runs on that top: the top
+gained 767 cells and lost 243 (run record ``first_load_message``). The
+clock insertion moved with the new clock tree (see `Clocks`_). ``make
+handoff HANDOFF_TOP=stu_top`` gives release 1.1's function, which ``make
+signoff`` still builds.
 
 Each figure names the run that gave it. ``release_1_2`` is ``make signoff``
 on a clean checkout, then the sign-off command's release bars on the ECO's
@@ -258,16 +260,17 @@ range below, at an ideal edge on the pin.
 ========  ======  ===========  =========  ===================================
 Clock     Corner  Earliest ps  Latest ps  Run
 ========  ======  ===========  =========  ===================================
-``clk``   SS      320.5        466.4      ``release_1_2``
-``clk``   TT      249.7        352.6      ``release_1_2``
-``clk``   FF      209.2        291.0      ``release_1_2``
-``pclk``  SS      96.3         106.5      ``release_1_2``
-``pclk``  TT      74.1         81.4       ``release_1_2``
-``pclk``  FF      61.2         67.6       ``release_1_2``
+``clk``   SS      297.8        456.4      ``release_1_5``
+``clk``   TT      235.4        348.5      ``release_1_5``
+``clk``   FF      199.6        290.8      ``release_1_5``
+``pclk``  SS      125.4        137.1      ``release_1_5``
+``pclk``  TT      97.3         106.3      ``release_1_5``
+``pclk``  FF      81.4         89.1       ``release_1_5``
 ========  ======  ===========  =========  ===================================
 
-Release 1.1's range was 320.1 to 465.2 ps on ``clk`` and 96.9 to 105.4 ps
-on ``pclk`` at SS. Sign-off reads the mean arrival at the port registers,
+Release 1.5 laid the top out again, so its range moved from release 1.2's
+320.5 to 466.4 ps on ``clk`` and 96.3 to 106.5 ps on ``pclk`` at SS. For
+release 1.2, sign-off read the mean arrival at the port registers,
 with the port's driver, as 456.8 ps (SS), 346.9 ps (TT) and 285.0 ps (FF) on
 ``clk``, and 113.8, 85.9 and 70.6 ps on ``pclk`` (``release_1_2``; release
 1.1: 454.9, 345.5 and 284.0 ps, and 114.6, 86.8 and 71.6 ps).

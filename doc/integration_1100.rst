@@ -19,12 +19,12 @@ of the range below, as in the 1.0 GHz grade.
 ========  ======  ===========  =========  ===================================
 Clock     Corner  Earliest ps  Latest ps  Run
 ========  ======  ===========  =========  ===================================
-``clk``   SS      300.4        430.9      ``release_1_4``
-``clk``   TT      235.5        327.1      ``release_1_4``
-``clk``   FF      194.1        269.9      ``release_1_4``
-``pclk``  SS      142.9        155.7      ``release_1_4``
-``pclk``  TT      110.2        119.8      ``release_1_4``
-``pclk``  FF      91.8         100.2      ``release_1_4``
+``clk``   SS      290.4        437.0      ``release_1_5``
+``clk``   TT      225.4        331.4      ``release_1_5``
+``clk``   FF      187.9        274.1      ``release_1_5``
+``pclk``  SS      97.8         106.8      ``release_1_5``
+``pclk``  TT      74.2         81.4       ``release_1_5``
+``pclk``  FF      61.0         68.1       ``release_1_5``
 ========  ======  ===========  =========  ===================================
 
 Port budgets
