@@ -9,6 +9,48 @@ then runs the sign-off command with its release bars (``signoff run
 --release``). Only SIGNOFF PASS counts as signed off. Each figure below
 names the run and commit that gave it.
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of the top's control RTL, which both
+functions' tops share, and lays every top out again. The tiles, their
+databases and every limit are release 1.4.1's. The record is
+``runs/release_1_5.rst``, and ``runs/first_load_message.rst`` gives the
+faults, the failing and passing bench runs and the development runs.
+
+What changed:
+
+- A commit that waits before a load's first message closes the port, so no
+  commit is applied in a cycle that takes a message (8ccf6e0). Before, a
+  commit applied in that cycle lost the message.
+- ``STATUS.BUSY`` counts a vector's completing message, so it no longer
+  reads 0 for the sample after a vector's last message (628972e).
+- The released bench races a load or compute commit against a load's first
+  message in ``modes``, and polls ``STATUS`` back to back in ``apb``. Its
+  race arithmetic takes the measured ``clk`` period, as the ECO bench's did.
+- Both grades' tops place their pins from the committed plan, so the new
+  netlist moved no pin (1654648). The top's own scan outputs have a BUFx4,
+  since a BUFx2 left 320.4 ps of slew on one at 909 ps (7a92dce), and the
+  ECO's patch stage may join a new flop to a chain's last one (1c96c6c).
+- The structure check's waiver names ``apb_pwdata[9]`` to
+  ``apb_pwdata[31]`` bit by bit, so ``apb_pwdata[1]`` and ``apb_pwdata[2]``
+  are checked again (dcc7fe9).
+- The specification gained seven corrections: the latency to a pass's
+  first slot, the ``PASS_CYCLES`` bound, a stopped ``pclk``, the
+  ``BUFFER_FULL`` bits, ``SKIP_COUNT``, what reads show during
+  ``CORE_RESET``, and the case of a commit against a load's first message.
+
+Release run ``release_1_5`` on 9215302: every configuration gave SIGNOFF
+PASS with the release bars, both tiles in ``make signoff`` as well. That
+run stopped with its shell after the tiles, and its later steps ran by
+hand in the same build folder. The acceptance of the top abstract failed
+on the integration notes' clock tables, which the new clock trees had
+made stale, and passed once they were updated (27cf859). The tops' setup
+at SS reads +149.4 ps (``stu_top``), +138.4 ps (``stu_top_eco``) and
++37.7 ps (``stu_top_1100``, on ``rx_valid`` into the widened port
+decision), hold at FF +9.9, +10.3 and +9.4 ps. Power at TT is 116.59 and
+126.74 mW, as before. CI was not run on these commits before they landed.
+
 Release 1.4.1
 -------------
 

@@ -14,69 +14,71 @@ macros.
 
 ## Targets and results
 
-The current release is 1.4.1, release run `release_1_4_1` on 5a1bf0f
-(`runs/release_1_4_1.rst`). It changes only the testbench of release 1.2's
-function, and it rebuilt every database of both grades unchanged, so the
-layout figures below still name the run that first printed them.
-The 1.0 GHz grade's top is release 1.2's changed top (`stu_top_eco`), and
-rows that name `release_1_2` (db1e978) or `release_1_3` (9d1c200) give
-figures that later release runs printed again unchanged. The 1.1 GHz grade
-(`stu_tile_1100`, `stu_top_1100`) is held to the same locked limits, but
-with `clk` and the crossing bounds at 0.909 ns and the SRAMs at 4.4 and
-2.2 mW for IR analysis. Its layout figures come from the release run
-`release_1_4` on 92c2f02 (`runs/release_1_4.rst`), and `make ...
-GRADE=1100` builds it.
+The current release is 1.5, release run `release_1_5` on 9215302
+(`runs/release_1_5.rst`). It mends the top's control RTL, which both
+functions' tops share, and lays out every top again; the tiles are
+rebuilt unchanged, so their figures still name the run that first printed
+them. The 1.0 GHz grade's top is release 1.2's changed top (`stu_top_eco`),
+an ECO on the released top `stu_top`. The 1.1 GHz grade (`stu_tile_1100`,
+`stu_top_1100`) is held to the same locked limits, but with `clk` and the
+crossing bounds at 0.909 ns and the SRAMs at 4.4 and 2.2 mW for IR
+analysis, and `make ... GRADE=1100` builds it. Rows that name
+`release_1_2` (db1e978), `release_1_3` (9d1c200) or `release_1_4`
+(92c2f02) give tile figures that later release runs printed again
+unchanged.
 
 | Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Run of the 1.0 GHz figure |
 |---|---|---|---|---|
 | Setup and hold, tile | setup at SS, hold at SS and FF, 5% OCV | setup +44.0 ps, hold +9.5 ps at FF, TNS 0 | setup +31.4 ps, hold +9.8 ps at FF, TNS 0 | `release_1_3` |
-| Setup and hold, top | as for the tile | setup +108.3 ps, hold +10.3 ps at FF, TNS 0 | setup +81.4 ps, hold +10.6 ps at FF, TNS 0 | `release_1_3` |
-| Flat timing across both levels | as for the tile | setup +37.6 ps at SS, hold +9.5 ps at FF | setup +26.1 ps at SS, hold +10.0 ps at FF | `release_1_2` |
-| APB and scan shift at 100 MHz | every path met | met, shift setup +4,445 ps tile, +707 ps top | met, shift setup +4,455 ps tile, +720 ps top | `release_1_2` |
+| Setup and hold, top | as for the tile | setup +138.4 ps, hold +10.3 ps at FF, TNS 0 | setup +37.7 ps (`rx_valid` to `rx_ready`), hold +9.4 ps at FF, TNS 0 | `release_1_5` |
+| Flat timing across both levels | as for the tile | setup +37.6 ps at SS, hold +9.5 ps at FF | setup +26.1 ps at SS, hold +8.8 ps at FF | `release_1_5` |
+| APB and scan shift at 100 MHz | every path met | met, shift setup +4,459 ps tile, +714 ps top | met, shift setup +4,455 ps tile, +738 ps top | `release_1_5` |
 | Compute, drain, pass cycles | 256, 160, at most 416 | 256, 160, 409 | 256, 160, 409 | bench `workload`, `release_1_2` |
 | Accumulate loop, SRAM read to accumulator | exactly 4, at most 10 | 4, 7 | 4, 7 (same RTL) | RTL assertions, `release_1_2` |
 | Stage balance L1 to A4 | 150 ps | 87.4 ps | 95.1 ps | `release_1_2` |
-| Register fanout | 24 sinks | 22 at both levels | 22 at both levels | `release_1_2` |
-| SLVT share | 25% of cells | tile 1.6%, top 1.2% | tile 14.5%, top 1.2%, unit 13.6% | `release_1_2` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.154%, top 0.998% | tile 0.169%, top 1.078% | `release_1_3` |
-| Static IR drop in all | 3% | VDD 1.017%, VSS 1.140% | VDD 1.112%, VSS 1.247% | `release_1_2` |
-| DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | `release_1_2` |
+| Register fanout | 24 sinks | 22 at both levels | 22 at both levels | `release_1_5` |
+| SLVT share | 25% of cells | tile 1.6%, top 0.7%, unit 1.6% | tile 14.5%, top 0.0%, unit 13.5% | `release_1_5` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.154%, top 0.981% | tile 0.169%, top 1.383% | `release_1_5` |
+| Static IR drop in all | 3% | VDD 1.016%, VSS 1.124% | VDD 1.552%, VSS 1.260% | `release_1_5` |
+| DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | `release_1_5` |
 | Tile utilization | 58% placed | 57.54% placed | 58.53% placed | `release_1_2` |
 | Tile outline | at most 5,556 um2 | 69.984 x 79.380 um, 5,555.3 um2 | the 1.0 GHz grade's | `release_1_2` |
 | Top outline | at most 97,262 um2, aspect 1.3 | 355.536 x 273.564 um, 97,261.9 um2 | the 1.0 GHz grade's, same pins and macro placement | `release_1_2` |
-| Placed cells | about 206,000, top about 14,000 of its own | 8 x 21,407 + 13,663 = 184,919 | 8 x 22,293 + 13,267 = 191,611 | `release_1_3` |
+| Placed cells | about 206,000, top about 14,000 of its own | 8 x 21,407 + 13,778 = 185,034 | 8 x 22,293 + 13,398 = 191,742 | `release_1_5` |
 | Scan chains | at most 700 flops | tile 5 of 602 or 603, top 45 chains | tile 5 of 602 or 603, top 45 chains, at most 700 | `release_1_2` |
-| Power at TT, workload | stated with its cause | 116.59 mW | 126.73 mW (leakage 1.82 mW top, 0.053 mW a tile) | `release_1_3` |
-| ECO `[frozen]` and size | `[frozen]` table, goals from the patched synthesis | 7 of 7, cells added 796 (968), removed 189 (475), moved 0 (0), nets rerouted 1,537 (1,876) | not an ECO: full flow | `release_1_3` |
-| Bench coverage and mutants | at release 1.2's figures | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | lines 898 of 898, branches 353 of 353, mutants 29 of 30 and 18 of 20 (`release_1_4_1`) | `release_1_3` |
-| Timed simulation, SS and FF | results equal the model, no timing-check row | 800 results equal, 0 rows | 800 results equal, 0 rows | `release_1_3` |
-| Timed scan shift, SS and FF | every chain at 100 MHz | 45 chains of 26,804 flops, 0 rows | 45 chains of 26,804 flops, 0 rows | `release_1_3` |
-| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | `accept top: PASS` | `accept top: PASS` | `release_1_3` |
+| Power at TT, workload | stated with its cause | 116.59 mW | 126.74 mW (leakage 1.82 mW top, 0.053 mW a tile) | `release_1_5` |
+| ECO `[frozen]` and size | `[frozen]` table, goals from the patched synthesis | 7 of 7, cells added 767 (968), removed 243 (475), moved 0 (0), nets rerouted 1,627 (1,876) | not an ECO: full flow | `release_1_5` |
+| Bench coverage and mutants | at release 1.2's figures | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | lines 898 of 898, branches 353 of 353, mutants 30 of 30 and 18 of 20 | `release_1_5` |
+| Timed simulation, SS and FF | results equal the model, no timing-check row | 800 results equal, 0 rows | 800 results equal, 0 rows | `release_1_5` |
+| Timed scan shift, SS and FF | every chain at 100 MHz | 45 chains of 26,804 flops, 0 rows | 45 chains of 26,804 flops, 0 rows | `release_1_5` |
+| Acceptance of the top abstract | port budgets 360 ps and 5.0 ns | `accept top: PASS` | `accept top: PASS` | `release_1_5` |
 
 The SRAMs have a typical-only timing view, derated by 10% at the other
 corners, so every figure on a path through them is an estimate.
 
 ## Status
 
-Both grades are signed off in release 1.4.1, release run `release_1_4_1`
-on 5a1bf0f: `make signoff` from an empty build folder, then `signoff run
---release` on each configuration.
+Both grades are signed off in release 1.5, release run `release_1_5` on
+9215302: `make signoff` from an empty build folder, then `signoff run
+--release` on each configuration. The session that ran it stopped after
+both tiles had passed; the tops' sign-off and the steps after it were run
+again in the same build folder, and the acceptance of the top abstract
+passed only with the integration notes' clock tables of 27cf859
+(`runs/release_1_5.rst`).
 
-- 1.0 GHz: `SIGNOFF PASS` for `stu_tile` (28 passed), `stu_top` (30) and
-  `stu_top_eco` (32, faults 5 of 5).
-- 1.1 GHz: `SIGNOFF PASS` for `stu_tile_1100` (28) and `stu_top_1100` (30).
-  Release 1.4 had left the grade's top open on the bench's single-stall
-  sweep, which was laid out for a 1 ns clock. The sweep now follows the
-  run's `clk` period (`doc/verification.rst`, Release 1.2).
+- 1.0 GHz: `SIGNOFF PASS` with the release bars for `stu_tile` (28
+  passed), `stu_top` (30) and `stu_top_eco` (32, faults 5 of 5).
+- 1.1 GHz: `SIGNOFF PASS` with the release bars for `stu_tile_1100` (28)
+  and `stu_top_1100` (30).
 - In both grades the own checks, the budgets, the acceptance of the top
   abstract, the late synchronizer runs, and the timed simulation and
-  timed scan shift at SS and FF passed in the same run.
-- Every database of release 1.4 was rebuilt unchanged, with every figure
-  of its reports.
-- CI: 26 steps passed, 0 failed, in 1,654 s on 5a1bf0f (fresh clone,
-  empty HOME, four jobs). Release 1.1's function step took 1,646 s on two
-  jobs in the background, and the other steps 953 s on the other two, of
-  which 192 s and 173 s were the two grades' top benches.
+  timed scan shift at SS and FF passed.
+- Release 1.5 mends a commit that met a load's first message and lost it,
+  and a `BUSY` that read 0 in the cycle after a vector's last message.
+  Every top was laid out again; the tiles were rebuilt unchanged.
+- CI was not run on this release's commits before they landed; the last
+  local CI run is release 1.4.1's (26 passed, 0 failed, in 1,654 s on
+  5a1bf0f).
 
 Open:
 
@@ -84,10 +86,14 @@ Open:
   seed a corner and leave out TT, and CI runs none of them.
 - Sign-off's bench runs without the late synchronizer model and the
   `DRAIN_STALLS` preload, which the simulator runs instead.
-- Hold at FF has about 10 ps of margin at both levels in both grades.
+- Hold at FF has about 10 ps of margin at both levels in both grades
+  (9.4 ps at the 1.1 GHz top).
+- The 1.1 GHz top's setup margin fell from +81.4 to +37.7 ps, on the
+  router input `rx_valid` into the load-mode port decision that release
+  1.5 widened.
 - The misses and mutant survivors in `doc/verification.rst` (Misses and
-  known weaknesses, Mutants and coverage). At 909 ps the release draw left
-  mutant 24, which cannot change an output, a survivor.
+  known weaknesses, Mutants and coverage), the new tests' limits among
+  them.
 
 `doc/releases.rst` gives each release, its runs and what it left open.
 
@@ -133,8 +139,8 @@ checkout. Every result is rebuilt from committed files.
   core integration.
 - `doc/verification.rst` and `doc/checks.rst`: the testbench and the own
   checks.
-- `doc/releases.rst`: the history of releases 1.0 to 1.4.1.
-- `runs/release_1_0.rst` to `runs/release_1_4_1.rst`: the release runs,
+- `doc/releases.rst`: the history of releases 1.0 to 1.5.
+- `runs/release_1_0.rst` to `runs/release_1_5.rst`: the release runs,
   their verdict lines and goals.
 - `runs/grade_1100.rst`: the 1.1 GHz grade's development runs.
 - `runs/eco_drain_stalls.rst`: release 1.2's ECO.
