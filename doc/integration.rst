@@ -32,7 +32,7 @@ signoff`` still builds.
 Each figure names the run that gave it. ``release_1_2`` is ``make signoff``
 on a clean checkout, then the sign-off command's release bars on the ECO's
 configuration (run record ``release_1_2``). ``release_1_1`` is the same for
-release 1.1 on ``9bd7a7b`` (run record ``release_1_1``). The tile is that of
+release 1.1 on ``9bd7a7b`` (run record ``release_1_1``), and ``release_1_5`` for release 1.5 on ``9215302`` (run record ``release_1_5``). The tile is that of
 ``release_five_signoff`` (``996a8a1``) and ``release_1_0`` (``30f5108``),
 unchanged, so the tile's figures keep those runs' names. Release 1.1's top
 was new: its own cells fell from 17,933 to 13,056, five weight macros are
@@ -244,8 +244,8 @@ Total          116.54    ``release_1_2``
 
 The SRAM figure rests on a typical-only model and on the specification's
 figures, so it and the total are estimates. At that power the static drop
-is 1.00% at the top and 0.14% inside a tile, 1.14% in all on VSS against the
-specification's 3% (own check ``ir-split``, ``release_1_1``).
+is 0.98% at the top and 0.14% inside a tile, 1.12% in all on VSS against the
+specification's 3% (own check ``ir-split``, ``release_1_5``).
 
 Clocks
 ------
@@ -358,13 +358,13 @@ Margins
 =========================================  ===========  ==========================================
 Figure                                     Margin       Run
 =========================================  ===========  ==========================================
-Top setup at SS, extracted, 5% OCV         +108.6 ps    ``release_1_1``
-Top hold at FF                             +10.1 ps     ``release_1_1``
+Top setup at SS, extracted, 5% OCV         +138.4 ps    ``release_1_5``
+Top hold at FF                             +10.3 ps     ``release_1_5``
 Tile setup at SS                           +44.0 ps     ``release_five_signoff``
 Tile hold at FF                            +9.5 ps      ``release_five_signoff``
-Flat timing of both levels, setup at SS    +37.6 ps     own check ``flat-timing``, ``release_1_1``
-Flat timing of both levels, hold at FF     +9.5 ps      own check ``flat-timing``, ``release_1_1``
-Static IR drop, both levels                1.86 points  own check ``ir-split``, ``release_1_1``
+Flat timing of both levels, setup at SS    +37.6 ps     own check ``flat-timing``, ``release_1_5``
+Flat timing of both levels, hold at FF     +9.5 ps      own check ``flat-timing``, ``release_1_5``
+Static IR drop, both levels                1.88 points  own check ``ir-split``, ``release_1_5``
 =========================================  ===========  ==========================================
 
 The acceptance check on the hand-off views (``make accept-top`` on the

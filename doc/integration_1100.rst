@@ -46,12 +46,12 @@ Margins and power
 -----------------
 
 In the stand-in parent of ``make accept-top GRADE=1100`` the router inputs
-keep +151.6 ps of setup at SS and +30.9 ps of hold at FF, and the APB
-inputs +23.4 ps of hold at FF. Inside the unit the worst setup path is
-``tx_ready`` into the drain (+81.4 ps at SS), and the worst hold path at
-FF has +10.6 ps at the top and +9.8 ps inside a tile.
+keep +112.3 ps of setup at SS and +31.6 ps of hold at FF, and the APB
+inputs +55.5 ps of hold at FF. Inside the unit the worst setup path is
+``rx_valid`` into the ingress's ``rx_ready`` register (+37.7 ps at SS), and
+the worst hold path at FF has +9.4 ps at the top and +9.8 ps inside a tile.
 
-The unit draws 126.73 mW at TT on the workload, with the SRAMs at the
+The unit draws 126.74 mW at TT on the workload, with the SRAMs at the
 specification's 4.4 and 2.2 mW, against 116.59 mW in the 1.0 GHz grade.
-The static drop is 1.078% at the top and 0.169% in a tile, 1.247% on VSS
-in all against 3%. All figures are from ``release_1_4``.
+The static drop is 1.383% at the top and 0.169% in a tile, 1.552% on VDD
+in all against 3%. All figures are from ``release_1_5``.

@@ -526,7 +526,7 @@ swaps by slack, on the 1.0 GHz outline. The grade's tile signs off at
 +31.4 ps of setup at SS and +9.8 ps of hold at FF, with 14.5% SLVT and a
 stage spread of 95.1 ps, and the loop stages add up to +215.6 ps. The
 grade's top reads +81.4 ps and +10.6 ps, with ``tx_ready`` still its worst
-path. Both come from ``release_1_4`` (``runs/release_1_4.rst``). Release
+path. Both come from ``release_1_4`` (``runs/release_1_4.rst``). Release 1.5 widened the ingress's load-mode port decision, and the grade's top now reads +37.7 ps on ``rx_valid`` into ``rx_ready`` and +9.4 ps of hold (``release_1_5``). Release
 1.4 left the top's sign-off open on release 1.2's stall sweep, which the
 bench laid out for a 1 ns clock. From release 1.4.1 the sweep follows the
 run's ``clk`` period, and the grade's top passes its bench, mutants and

@@ -98,3 +98,8 @@ first_load_slew,1654648,stu_top_1100,final,,,,,,,,electrical failed: scan_out_bu
 first_load_layout,1c96c6c,stu_top,final,149.4,0.0,9.9,,0,13254,2060.4,mended RTL with the pin plan and BUFx4 scan outputs; every layout and logic check passed; record first_load_message
 first_load_layout,1c96c6c,stu_top_eco,final,138.4,0.0,10.3,,0,13778,2132.7,ECO on the rebuilt top: cells added 767 removed 243 moved 0 nets rerouted 1627; every layout and logic check passed; record first_load_message
 first_load_layout,1c96c6c,stu_top_1100,final,37.7,0.0,9.4,,0,13398,2095.6,worst setup rx_valid to rx_ready; every layout and logic check passed; record first_load_message
+release_1_5,9215302,stu_tile,final,44.0,0.0,9.5,,0,21407,3135.5,release run: SIGNOFF PASS with 28 checks in make signoff and with the release bars; database equal to release_1_4_1; record release_1_5
+release_1_5,9215302,stu_top,final,149.4,0.0,9.9,,0,13254,2060.4,release run: SIGNOFF PASS with 30 checks with the release bars; rebuilt from the mended RTL; record release_1_5
+release_1_5,9215302,stu_top_eco,final,138.4,0.0,10.3,,0,13778,2132.7,release run: SIGNOFF PASS with 32 checks with the release bars (faults 5 of 5; mutants 30/30 and 18/20); own checks; accept top with the notes of 27cf859; late runs; record release_1_5
+release_1_5,9215302,stu_tile_1100,final,31.4,0.0,9.8,,0,22293,3182.5,release run: SIGNOFF PASS with 28 checks in make signoff and with the release bars; database equal to release_1_4_1; record release_1_5
+release_1_5,9215302,stu_top_1100,final,37.7,0.0,9.4,,0,13398,2095.6,release run: SIGNOFF PASS with 30 checks with the release bars (mutants 30/30 and 18/20); own checks; accept top with the notes of 27cf859; late runs; record release_1_5
