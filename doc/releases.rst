@@ -45,7 +45,10 @@ PASS with the release bars, both tiles in ``make signoff`` as well. That
 run stopped with its shell after the tiles, and its later steps ran by
 hand in the same build folder. The acceptance of the top abstract failed
 on the integration notes' clock tables, which the new clock trees had
-made stale, and passed once they were updated (27cf859). The tops' setup
+made stale, and passed once they were updated (27cf859). The 1.0 GHz
+timed simulations passed their bench but failed the count of port wires
+that the simulator leaves unapplied, which the rebuilt top raised from 34
+to 36 as in the 1.1 GHz top, and passed with that allowance (64724c8). The tops' setup
 at SS reads +149.4 ps (``stu_top``), +138.4 ps (``stu_top_eco``) and
 +37.7 ps (``stu_top_1100``, on ``rx_valid`` into the widened port
 decision), hold at FF +9.9, +10.3 and +9.4 ps. Power at TT is 116.59 and

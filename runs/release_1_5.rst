@@ -66,7 +66,22 @@ not those of a quiet machine. ``lock`` and ``record`` passed in each.
    late resolution runs: released bench passed                          42 s
    late resolution runs: ECO bench passed (1.0 GHz, 909 ps)             51 s, 67 s
    gls-timed SS, 1.1 GHz                                     PASS, 0 timing-check rows
-@GLS@
+   gls-timed FF, 1.1 GHz                                     PASS, 0 timing-check rows
+   timed scan shift SS and FF, 1.1 GHz                       PASS, 45 chains of 26,804 flops
+   gls-timed SS and FF, 1.0 GHz, first                       FAIL on the port wire count
+   gls-timed and timed scan shift SS and FF, 1.0 GHz, 64724c8   PASS, 800 results equal, 0 rows, 45 chains
+
+At 1.0 GHz the timed simulations passed their bench (800 results equal the
+model) with no timing-check row, but failed the annotation count::
+
+   FAIL timed_tb.dut with stu_top.sdf: 36 INTERCONNECT neither applied nor unresolved, at most 34 allowed
+
+The rebuilt top drives ``apb_pready`` and ``apb_pslverr`` as the 1.1 GHz
+top does, whose two port wires the simulator leaves unapplied there too. A
+scratch copy of the top's SS file without those two wires gave 34 left
+and the same 36,471 applied (run ``gls_port_wires``), so they are the two
+new ones. The allowance is 36 in both grades now (64724c8), and both
+corners ran again in the same build.
 
 Figures
 -------
@@ -96,8 +111,10 @@ Not run or open
 
 - ``make signoff`` did not run in one piece. Its steps after the tiles'
   sign-off ran by hand in the same build folder, as listed above.
-- The acceptance passed on notes newer than the release commit. The
-  notes changed in their clock tables and prose only.
+- The acceptance passed on notes newer than the release commit, and the
+  1.0 GHz timed simulations on a check newer than it (64724c8). The notes
+  changed in their clock tables and prose only, and the check in its
+  allowed count of unapplied port wires.
 - CI was not run on the release commits before they landed.
 - The 1.1 GHz top's setup margin is +37.7 ps, down from +81.4 ps, on
   ``rx_valid`` into the load-mode port decision.

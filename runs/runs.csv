@@ -103,3 +103,4 @@ release_1_5,9215302,stu_top,final,149.4,0.0,9.9,,0,13254,2060.4,release run: SIG
 release_1_5,9215302,stu_top_eco,final,138.4,0.0,10.3,,0,13778,2132.7,release run: SIGNOFF PASS with 32 checks with the release bars (faults 5 of 5; mutants 30/30 and 18/20); own checks; accept top with the notes of 27cf859; late runs; record release_1_5
 release_1_5,9215302,stu_tile_1100,final,31.4,0.0,9.8,,0,22293,3182.5,release run: SIGNOFF PASS with 28 checks in make signoff and with the release bars; database equal to release_1_4_1; record release_1_5
 release_1_5,9215302,stu_top_1100,final,37.7,0.0,9.4,,0,13398,2095.6,release run: SIGNOFF PASS with 30 checks with the release bars (mutants 30/30 and 18/20); own checks; accept top with the notes of 27cf859; late runs; record release_1_5
+gls_port_wires,64724c8,stu_top_eco,final,,,,,,,,timed simulation at SS with a scratch SDF lacking the apb_pready and apb_pslverr port wires: 34 neither applied nor unresolved and 36471 applied (36 with them); record release_1_5

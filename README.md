@@ -63,7 +63,8 @@ Both grades are signed off in release 1.5, release run `release_1_5` on
 --release` on each configuration. The session that ran it stopped after
 both tiles had passed; the tops' sign-off and the steps after it were run
 again in the same build folder, and the acceptance of the top abstract
-passed only with the integration notes' clock tables of 27cf859
+passed only with the integration notes' clock tables of 27cf859, and the
+1.0 GHz timed simulations only with the port wire allowance of 64724c8
 (`runs/release_1_5.rst`).
 
 - 1.0 GHz: `SIGNOFF PASS` with the release bars for `stu_tile` (28
